@@ -1,0 +1,532 @@
+import math
+import random
+import shutil
+import sys
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+sys.path.insert(0, str(HERE.parent / "model"))
+
+import sam_model as sam  # noqa: E402
+
+CASES = HERE / "cases"
+COLUMNS = sam.read_columns()
+NUMBERS = sam.template_numbers(COLUMNS)
+
+# SPECTRA
+# Bands run from 900 nm to 1687.5 nm in 12.5 nm steps (InGaAs line camera).
+WAVELENGTHS = [900.0 + 12.5 * band for band in range(sam.BANDS)]
+
+
+class Material:
+    def __init__(self, level, slope, features, class_number=None, threshold=None):
+        self.level = level          # reflectance at 1300 nm
+        self.slope = slope          # reflectance change per 400 nm
+        self.features = features    # absorption bands (centre nm, width nm, depth)
+        self.class_number = class_number
+        self.threshold = threshold  # cosine of the widest accepted angle
+
+    def reflectance(self, depth_scale=1.0, slope_offset=0.0):
+        values = []
+        for wavelength in WAVELENGTHS:
+            value = self.level + (self.slope + slope_offset) * (wavelength - 1300.0) / 400.0
+            for centre, width, depth in self.features:
+                value *= 1.0 - depth * depth_scale * math.exp(-(((wavelength - centre) / width) ** 2))
+            values.append(max(value, 0.0))
+        return values
+
+
+MATERIALS = {
+    "belt": Material(0.09, 0.060, [(1190, 15, 0.50), (1400, 25, 0.40), (1660, 18, 0.70)], 0, 0.985),
+    "almond": Material(0.60, 0.150, [(970, 30, 0.15), (1200, 25, 0.30), (1450, 60, 0.55), (1510, 40, 0.15)], 1, 0.995),
+    "hazelnut": Material(0.50, -0.100, [(1210, 20, 0.45), (1390, 20, 0.30), (1450, 50, 0.25), (1725, 40, 0.70)], 2, 0.995),
+    "shell": Material(0.35, 0.250, [(1200, 30, 0.15), (1450, 80, 0.45), (1490, 30, 0.25), (1590, 40, 0.10)], 3, 0.995),
+    "stone": Material(0.30, -0.080, [(950, 150, 0.35), (1410, 20, 0.15)], 4, 0.995),
+    "husk": Material(0.45, 0.050, [(1100, 60, 0.30), (1200, 35, 0.10), (1450, 55, 0.35)], 5, 0.995),
+    "twig": Material(0.30, 0.300, [(1200, 25, 0.20), (1450, 60, 0.60), (1490, 25, 0.30)], 14, 0.995),
+    "mould": Material(0.30, -0.150, [(970, 40, 0.20), (1450, 80, 0.60), (1530, 40, 0.35), (1200, 25, 0.15)], 15, 0.995),
+    "paper": Material(0.70, 0.020, [(1200, 40, 0.10), (1490, 35, 0.50), (1590, 30, 0.30)]),
+    "nylon": Material(0.50, 0.000, [(1150, 15, 0.35), (1500, 20, 0.60), (1540, 15, 0.40)]),
+    "rubber": Material(0.08, 0.060, [(1130, 20, 0.50), (1350, 30, 0.40)]),
+    "glass": Material(0.85, -0.300, [(1100, 120, 0.40)]),
+    "pet": Material(0.50, 0.000, [(1130, 12, 0.45), (1420, 15, 0.35), (1660, 15, 0.70)]),
+}
+
+TIES = (
+    # material, lower template, higher template, class of each
+    ("paper", (0, 0, 1), (2, 5, 2), 6, 7),
+    ("nylon", (1, COLUMNS - 1, 3), (3, 0, 0), 8, 9),
+    ("rubber", (1, 1, 2), (1, 4, 0), 10, 11),
+    ("glass", (3, 3, 0), (3, 3, 3), 12, 13),
+)
+TIE_THRESHOLD = 0.990
+CLASS_MATERIALS = ["belt", "almond", "hazelnut", "shell", "stone", "husk", "twig", "mould"]
+
+
+def quantize(values, scale):
+    return [min(sam.SAMPLE_MAX, max(0, round(scale * value))) for value in values]
+
+
+def mix(first, second, weight):
+    return [weight * a + (1.0 - weight) * b for a, b in zip(first, second)]
+
+
+def template_number(partition, column, slot):
+    return (partition << 6) | (column << 2) | slot
+
+
+def clean_reference(reflectance):
+    return sam.normalize(quantize(reflectance, 4000.0 / max(reflectance)))
+
+
+# TEMPLATES AND CLASS TABLE
+
+def build_templates():
+    templates = {}
+    class_table = {}
+    for name, lower, higher, lower_class, higher_class in TIES:
+        reference = clean_reference(MATERIALS[name].reflectance())
+        for place, class_number in ((lower, lower_class), (higher, higher_class)):
+            number = template_number(*place)
+            templates[number] = reference
+            class_table[number] = (class_number << 12) | round(TIE_THRESHOLD * 4096)
+
+    # Spread the class variants over every partition, column and slot
+    free = [number for number in NUMBERS if number not in templates]
+    random.Random(11).shuffle(free)
+    for index, number in enumerate(free):
+        name = CLASS_MATERIALS[index % len(CLASS_MATERIALS)]
+        variant = index // len(CLASS_MATERIALS)
+        material = MATERIALS[name]
+        depth_scale = 0.8 + 0.4 * ((variant * 0.6180339887) % 1.0)
+        slope_offset = 0.04 * (((variant * 0.7548776662) % 1.0) - 0.5)
+        templates[number] = clean_reference(material.reflectance(depth_scale, slope_offset))
+        class_table[number] = (material.class_number << 12) | round(material.threshold * 4096)
+    return templates, class_table
+
+
+# PALETTE
+# An entry holds a scene letter, the samples, the outcome at the reset floor (a class, "foreign" or
+# "dark") and a name.
+
+def spectrum(rng, reflectance, gain):
+    noisy = [value * (1.0 + rng.gauss(0.0, 0.01)) for value in reflectance]
+    return quantize(noisy, 4095.0 * gain)
+
+
+def material_variant(rng, name):
+    material = MATERIALS[name]
+    reflectance = material.reflectance(rng.uniform(0.85, 1.15), rng.uniform(-0.015, 0.015))
+    return spectrum(rng, reflectance, rng.uniform(0.6, 1.0))
+
+
+def dark_pair(rng):
+    """Two dim almond pixels whose sums of squares differ by exactly one."""
+    upper = spectrum(rng, MATERIALS["almond"].reflectance(), 0.09)
+    target = sam.sum_of_squares(upper) - 1
+    for first in range(sam.BANDS):
+        for second in range(first + 1, sam.BANDS):
+            for step_first in (-2, -1, 1, 2):
+                for step_second in (-2, -1, 1, 2):
+                    lower = list(upper)
+                    lower[first] += step_first
+                    lower[second] += step_second
+                    if sam.sum_of_squares(lower) == target:
+                        return lower, upper
+    raise RuntimeError("no dark pair found")
+
+
+def build_palette():
+    rng = random.Random(7)
+    entries = []
+    groups = (
+        ("belt", ".", 6), ("almond", "a", 6), ("hazelnut", "h", 6), ("shell", "s", 6),
+        ("stone", "t", 5), ("husk", "u", 4), ("mould", "m", 4), ("twig", "w", 3),
+    )
+    for name, letter, count in groups:
+        for _ in range(count):
+            entries.append((letter, material_variant(rng, name), MATERIALS[name].class_number, name))
+    for (name, _, _, lower_class, _), letter in zip(TIES, "pnrg"):
+        for _ in range(2):
+            entries.append((letter, material_variant(rng, name), lower_class, name))
+
+    # Foreign material
+    almond = MATERIALS["almond"].reflectance()
+    belt = MATERIALS["belt"].reflectance()
+    entries.append(("f", material_variant(rng, "pet"), "foreign", "PET film"))
+    ramp = [round(4095 * (63 - band) / 63) for band in range(sam.BANDS)]
+    entries.append(("f", ramp, "foreign", "falling ramp"))
+    entries.append(("f", [3000 if band == 30 else 0 for band in range(sam.BANDS)], "foreign", "single band"))
+    entries.append(("f", [400 + 300 * (band % 6) for band in range(sam.BANDS)], "foreign", "sawtooth"))
+    entries.append(("f", [2500 if band < 32 else 300 for band in range(sam.BANDS)], "foreign", "step"))
+    entries.append(("f", spectrum(rng, mix(almond, belt, 0.2), 0.9), "foreign", "almond edge on belt"))
+
+    # Dark pixels, one exactly at the reset floor
+    entries.append(("k", [rng.randint(0, 7) for _ in range(sam.BANDS)], "dark", "black"))
+    entries.append(("k", [rng.randint(0, 5) for _ in range(sam.BANDS)], "dark", "black"))
+    entries.append(("k", [8] * sam.BANDS, "dark", "black, sum of squares 4096"))
+    entries.append(("k", quantize(belt, 8.0 / max(belt)), "dark", "black belt"))
+    entries.append(("z", [0] * sam.BANDS, "dark", "zero"))
+
+    # Dark floor edge, the lower pixel sets DARK_FLOOR in the classify case
+    lower, upper = dark_pair(rng)
+    entries.append(("d", lower, 1, "dim almond at the classify floor"))
+    entries.append(("e", upper, 1, "dim almond one above it"))
+
+    # Mixed and clipped pixels
+    husk = MATERIALS["husk"].reflectance()
+    stone = MATERIALS["stone"].reflectance()
+    entries.append(("a", spectrum(rng, mix(almond, husk, 0.7), 0.8), 1, "almond with skin"))
+    entries.append(("a", spectrum(rng, almond, 1.6), 1, "clipped almond"))
+    entries.append(("t", spectrum(rng, mix(stone, belt, 0.8), 0.7), 4, "stone edge on belt"))
+    assert len(entries) == 64
+    return entries
+
+
+def check_palette(palette, classifier):
+    for index, (letter, samples, outcome, _) in enumerate(palette):
+        result = classifier.classify(samples)
+        if result.dark:
+            got = "dark"
+        elif result.hit:
+            got = result.class_number
+        else:
+            got = "foreign"
+        if got != outcome:
+            raise AssertionError(f"palette entry {index} ({letter}) is {got}, intended {outcome}")
+
+
+# SCENES
+# Rows of letters, one row a line and one letter a pixel. A row shorter than 256 is a short line.
+# Each letter stands for any palette entry with that letter, picked at random per pixel.
+
+def workload_rows(rng):
+    canvas = [["."] * sam.PIXELS_PER_LINE for _ in range(3)]
+    x = rng.randint(0, 3)
+    while x < 248:
+        width = rng.randint(3, 12)
+        first = rng.randint(0, 2)
+        last = rng.randint(first, 2)
+        letter = rng.choice("aaahhhsstuwm")
+        for line in range(first, last + 1):
+            inset = 1 if last > first and line in (first, last) and width > 4 else 0
+            for column in range(x + inset, min(sam.PIXELS_PER_LINE, x + width - inset)):
+                draw = rng.random()
+                if draw < 0.06:
+                    canvas[line][column] = rng.choice("ahs")
+                elif draw < 0.09:
+                    canvas[line][column] = "k"
+                elif draw < 0.11:
+                    canvas[line][column] = "f"
+                elif draw < 0.115:
+                    canvas[line][column] = "z"
+                else:
+                    canvas[line][column] = letter
+
+        # A gap of 0 lets neighbouring objects touch and merge
+        x += width + rng.choice((0, 1, 2, 3, 5, 8))
+    return ["".join(row) for row in canvas]
+
+
+def classify_rows():
+    line = ["."] * sam.PIXELS_PER_LINE
+    for index in range(64):
+        line[4 * index] = index
+    return [line, "." * 8]
+
+
+SHAPES = [
+    # U, diagonal joins, new IDs next to a pending merged ID
+    "..aaa.....aaa.....h.....t...",
+    "..aaa.....aaa......h...t....",
+    "..aaa.....aaa.......h.......",
+    "..aaaaaaaaaaa........hh.....",
+    "..........................s.",
+    "....ss.......u....w......s..",
+    "............................",
+    # W, and a bar that merges a later left arm into an earlier right arm beside a stone
+    "a.....a.....a.............aa....",
+    "a.....a.....a....tt...aa..aa....",
+    ".a...a.a...a.....tt...aa..aa....",
+    "..a.a...a.a......tt...aaaaaa....",
+    "...a.....a......................",
+    "................................",
+    # Spiral, and a blob with dark and zero pixels inside
+    "aaaaaaaaa.......................",
+    "a.......a.......hhhh............",
+    "a.aaaaa.a......hhhhhh...........",
+    "a.a...a.a......hhkkhh...........",
+    "a.a.a.a.a......hhkzhh...........",
+    "a.a.aaa.a.......hhhh............",
+    "a.a.....a.......................",
+    "a.aaaaaaa.......................",
+    "a...............................",
+    "................................",
+    # Comb whose bar merges twice in one line, read back through the alias on the next line
+    "..............ss............",
+    "........ss....ss............",
+    "..ss....ss....ss............",
+    "..ss....ss....ss............",
+    "..ssssssssssssss............",
+    "..ss........................",
+    "..........................u.",
+    "............................",
+    # Labels beyond a shorter previous line are background
+    "........................tttt....",
+    "..aa............",
+    "..aa....a...............tt......",
+    "...............w",
+    "................w.............",
+    "..............................",
+    # Diagonal merge, dark hole, two stones joined from below
+    "..a.h.......uuuu............",
+    "...s.......uuuuuu...tt.tt...",
+    "...........uukkuu....ttt....",
+    "............uuuu............",
+    "........................",
+]
+
+
+def tall_rows(rng):
+    rows = []
+    for line in range(72):
+        row = ["."] * 16
+        if line <= 70:
+            centre = 5 + round(3 * math.sin(line / 6))
+            for column in range(centre - 1, centre + 1 + (line % 3 == 0)):
+                row[column] = "s" if rng.random() < 0.2 else "a"
+        for first, last, column in ((2, 17, 11), (20, 36, 13), (5, 68, 15)):
+            if first <= line <= last:
+                row[column] = "h"
+        rows.append("".join(row))
+    return rows
+
+
+def height_rows():
+    rows = [("a." if line % 2 == 0 else ".a") for line in range(259)]
+    return rows + [".."]
+
+
+def fill_rows():
+    rows = []
+
+    # 64 objects, then three pixels refused
+    row = ["."] * 136
+    for x in range(0, 128, 2):
+        row[x] = "a"
+    for x in (130, 131, 134):
+        row[x] = "h"
+    rows.append(row)
+
+    # Half continue, a bar merges four, a refused pixel below a refused one
+    row = ["."] * 136
+    for x in range(0, 64, 2):
+        row[x] = "a"
+    for x in range(64, 71):
+        row[x] = "s"
+    row[131] = "h"
+    rows.append(row)
+
+    # New objects while three merged IDs are pending
+    row = ["."] * 136
+    for x in range(0, 32, 2):
+        row[x] = "a"
+    for x in range(100, 108, 2):
+        row[x] = "m"
+    rows.append(row)
+
+    row = ["."] * 40
+    for x in range(0, 16, 2):
+        row[x] = "a"
+    row[36] = "w"
+    rows.append(row)
+
+    # Pixels beyond the short line above start new objects
+    row = ["."] * 140
+    for x in range(0, 16, 2):
+        row[x] = "a"
+    for x in range(100, 107):
+        row[x] = "t"
+    row[36] = "w"
+    row[37] = "w"
+    rows.append(row)
+    return ["".join(row) for row in rows]
+
+
+def dark_rows():
+    row = ["."] * sam.PIXELS_PER_LINE
+    for x in range(10, 31):
+        row[x] = "k"
+    row[31] = "z"
+    row[100] = "z"
+    for x in range(200, 212):
+        row[x] = "k" if x % 5 else "z"
+    return ["".join(row)]
+
+
+# CASES
+
+def resolve(rows, palette, rng):
+    groups = {}
+    for index, (letter, *_) in enumerate(palette):
+        groups.setdefault(letter, []).append(index)
+    lines = []
+    for row in rows:
+        line = [item if isinstance(item, int) else rng.choice(groups[item]) for item in row]
+        assert 1 <= len(line) <= sam.PIXELS_PER_LINE
+        lines.append(line)
+    return lines
+
+
+def write_case(folder, lines, dark_floor, templates, class_table, palette):
+    model = sam.SamModel(templates, class_table, dark_floor, COLUMNS)
+    samples = [entry[1] for entry in palette]
+    for line in lines:
+        model.feed_line([samples[index] for index in line])
+    model.flush()
+
+    folder.mkdir(parents=True)
+    params = [len(lines), len(model.records), dark_floor, 1, model.frame_errors, model.overflows, 0, 0]
+    padded = []
+    for line in lines:
+        padded += line + [sam.END_OF_LINE] * (sam.PIXELS_PER_LINE - len(line))
+    sam.write_hex(folder / "params.hex", params, 8)
+    sam.write_hex(folder / "templates.hex", [value for number in NUMBERS for value in templates[number]], 3)
+    sam.write_hex(folder / "class.hex", [class_table[number] for number in NUMBERS], 4)
+    sam.write_hex(folder / "palette.hex", [value for sample in samples for value in sample], 3)
+    sam.write_hex(folder / "lines.hex", padded, 2)
+    sam.write_hex(folder / "expect.hex", model.records, 16)
+    return params
+
+
+DESCRIPTIONS = {
+    "workload": "Three full lines of mixed nuts, shells, stones and husks on the belt, "
+                "for throughput and activity.",
+    "classify": "Every palette entry once on a full line, with DARK_FLOOR at the sum of squares of one of two "
+                "dim almond pixels, and template ties across and inside partitions.",
+    "shapes": "U, W, spiral, comb and blob shapes with diagonal joins on short lines.",
+    "tall": "One object over 71 short lines beside objects of 16, 17 and 64 lines.",
+    "height": "One diagonal object over 259 lines of two pixels, whose height saturates at 255.",
+    "fill": "Sixty-four open objects, refused pixels, merged IDs pending and labels "
+            "beyond a short line.",
+    "dark": "Black and all-zero pixels at the reset value of DARK_FLOOR, which give no record.",
+}
+
+
+def write_readme(output, summary, palette):
+    text = [
+        "Test cases",
+        "==========",
+        "",
+        "Every file in this folder is generated by ``tests/gen_cases.py`` with the",
+        "reference model ``model/sam_model.py``. Run ``python3 tests/gen_cases.py`` to",
+        "regenerate them instead of editing them. The file formats are given in the",
+        'specification (Units of the RTL, "Test cases"). Every case uses the same',
+        "templates, class table and palette and ends with a flush.",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - case",
+        "     - lines",
+        "     - records",
+        "     - framing errors",
+        "     - overflows",
+        "     - content",
+    ]
+    for name, params in summary:
+        text += [
+            f"   * - ``{name}``",
+            f"     - {params[0]}",
+            f"     - {params[1]}",
+            f"     - {params[4]}",
+            f"     - {params[5]}",
+            f"     - {DESCRIPTIONS[name]}",
+        ]
+
+    text += [
+        "",
+        "Palette",
+        "-------",
+        "",
+        "The outcome is the one at the reset value of ``DARK_FLOOR``. The dim almond",
+        "at the classify floor is dark in the ``classify`` case.",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - entries",
+        "     - content",
+        "     - outcome",
+    ]
+    groups = []
+    for index, (_, _, outcome, name) in enumerate(palette):
+        if groups and groups[-1][2:] == [outcome, name]:
+            groups[-1][1] = index
+        else:
+            groups.append([index, index, outcome, name])
+    for first, last, outcome, name in groups:
+        text += [
+            f"   * - {first}" + (f" to {last}" if last > first else ""),
+            f"     - {name}",
+            f"     - {outcome if isinstance(outcome, str) else f'class {outcome}'}",
+        ]
+
+    text += [
+        "",
+        "Ties",
+        "----",
+        "",
+        "Each pair of templates below holds one reference. The lower template number",
+        "must win, so a pixel of that material takes the first class.",
+        "",
+        ".. list-table::",
+        "   :header-rows: 1",
+        "",
+        "   * - material",
+        "     - templates",
+        "     - classes",
+    ]
+    for name, lower, higher, lower_class, higher_class in TIES:
+        text += [
+            f"   * - {name}",
+            f"     - 0x{template_number(*lower):02X}, 0x{template_number(*higher):02X}",
+            f"     - {lower_class}, {higher_class}",
+        ]
+    (output / "README.rst").write_text("\n".join(text) + "\n")
+
+
+def main(output=CASES):
+    templates, class_table = build_templates()
+    palette = build_palette()
+    check_palette(palette, sam.Classifier(templates, class_table, sam.DARK_FLOOR_RESET, COLUMNS))
+
+    # The lower pixel of the dim pair is dark only at the classify floor
+    classify_floor = sam.sum_of_squares(next(entry[1] for entry in palette if entry[0] == "d"))
+    edge = sam.Classifier(templates, class_table, classify_floor, COLUMNS)
+    assert [edge.classify(entry[1]).dark for entry in palette if entry[0] in "de"] == [True, False]
+
+    scenes = (
+        ("workload", workload_rows(random.Random(101)), sam.DARK_FLOOR_RESET),
+        ("classify", classify_rows(), classify_floor),
+        ("shapes", SHAPES, sam.DARK_FLOOR_RESET),
+        ("tall", tall_rows(random.Random(103)), sam.DARK_FLOOR_RESET),
+        ("height", height_rows(), sam.DARK_FLOOR_RESET),
+        ("fill", fill_rows(), sam.DARK_FLOOR_RESET),
+        ("dark", dark_rows(), sam.DARK_FLOOR_RESET),
+    )
+    output.mkdir(parents=True, exist_ok=True)
+    for stale in output.glob("*/params.hex"):
+        shutil.rmtree(stale.parent)
+    summary = []
+    for seed, (name, rows, dark_floor) in enumerate(scenes):
+        lines = resolve(rows, palette, random.Random(200 + seed))
+        params = write_case(output / name, lines, dark_floor, templates, class_table, palette)
+        summary.append((name, params))
+        print(f"{name}: {params[0]} lines, {params[1]} records, "
+              f"{params[4]} framing errors, {params[5]} overflows")
+    write_readme(output, summary, palette)
+
+
+if __name__ == "__main__":
+    main(Path(sys.argv[1]) if len(sys.argv) > 1 else CASES)
