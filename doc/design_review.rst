@@ -1,0 +1,130 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it. Findings 1 to 9 come from that review. A1 to A3
+come from a second review of the changed plan, and their fixes are listed in
+the plan, section Changes to the architecture plan. A test marked planned
+does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - item
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - In a U shape, the right arm B (15 pixels on lines 0 to 4) was merged
+       into A on line 5 but still closed at that line end, and its pixels
+       left in two records.
+     - high
+     - A merged-away ID leaves the open objects at the merge, is never
+       closed, and is freed two line ends later.
+     - objects, with U, W and spiral shapes against the model's records
+   * - 2
+     - After a core reset at pixel 120, a pixel at x = 130 on the next line
+       joined ID 17 through a stale label, though 17 was free and held old
+       votes. An early ``pix_sol`` or a mid-line disable did the same.
+     - high
+     - A register counts the labels that the previous line wrote, labels
+       beyond it read as background, and a core reset or flush clears it. A
+       new ID's votes and descriptor are cleared at allocation.
+     - resets, framing, fill (labels beyond a short line), disable
+   * - 3
+     - A class-table write during a 1 ms core reset held ``apb_ready`` low for
+       50,000 ``pclk`` and then completed. A 30 ns core reset inside the
+       handshake made the core run an access twice.
+     - high
+     - A core-in-reset flag in the ``pclk`` domain ends pending and new
+       core-side accesses with ``apb_slverr``, and the core's request
+       detector waits for the request to fall after reset. ``presetn`` is
+       handled the same way on the ``clk`` side.
+     - resets, with a reset in each cycle of a core-side write, access
+       carried out at most once
+   * - 4
+     - At 9 or 10 columns two 256x64 SRAMs need 1,569 um in a 1,383 um
+       outline, and a fifth compare level puts the merge at edge 6 with no
+       reserve.
+     - high
+     - None needed from 6 to 8 columns. 9 or 10 need stacked SRAM strips and
+       the slot-3 compare in its accumulate cycle, and are reviewed again
+       first.
+     - first synthesis record with the cell count and the chosen ``COLUMNS``
+       (planned)
+   * - 5
+     - With equal scores in partitions 0 and 2 (templates 1 and 22), a
+       compare of the whole third beat kept partition 2.
+     - medium
+     - The third compare uses the score bits only, and remaining ties go to
+       the lowest partition.
+     - classify, with template ties across and inside partitions
+   * - 6
+     - After an APB reset the floor was 0. An all-zero pixel scored 0,
+       template 0 won, and with any threshold above 0 the pixel became
+       foreign and made a record.
+     - medium
+     - A pixel is dark when S is at or below the floor, and the floor resets
+       to 0x1000.
+     - dark, black and zero pixels after an APB reset give no record
+   * - 7
+     - ``rst_n`` timed as recovery into 2,200 flops up to 1.87 mm from the
+       port field needed about 2.0 ns inside a one-flop budget of about
+       0.7 ns.
+     - medium
+     - ``rst_n`` is registered at the partition port by a plain flop (see
+       A1), so the inside has a full cycle.
+     - placed timing, and flat timing (planned), recovery and removal
+   * - 8
+     - Counting the top's clock latency of about 2.8 ns from the port,
+       ``rec_data`` would miss its 3.65 ns output budget.
+     - medium
+     - No change to the budgets, which count from the mean clock arrival at
+       the registers, with the port registers near that mean. The plan sets
+       insertion targets (2.0 ns partition, 3.0 ns top, slow corner), and the
+       integration notes give the measured values.
+     - final timing reports, clock latency at both levels (planned)
+   * - 9
+     - A result appears about 15 cycles after the next broadcast must start,
+       so with one reserved result slot every pixel would wait and the line
+       would exceed its 14 cycles of margin.
+     - low
+     - The result FIFO has 4 slots.
+     - workload with ``FIGURE cycles_per_line``, and backpressure
+   * - A1
+     - A core reset asserted asynchronously during a template write can clear
+       the SRAM's enable, address or data flops inside the macro's setup or
+       hold window and corrupt a word that the reset must keep.
+     - high
+     - Both resets are synchronized on both edges in their own domain, and
+       the partition's port reset flop is a plain flop, so SRAM-driving flops
+       change only just after a clock edge.
+     - resets, with templates read back after the reset sweeps, placed
+       timing, and final timing reports of the reset paths (planned)
+   * - A2
+     - ``enable`` fell with an object open at x = 40 on line 10. After
+       re-enable, a pixel at x = 41 on the next line joined it through the
+       stale previous line, and one record covered two objects.
+     - high
+     - Disabling flushes. The complete pixels are finished, the line ends,
+       every open object is closed and reported, and the previous line
+       becomes background before the core is idle.
+     - disable, with a new object at an overlapping x after re-enable
+   * - A3
+     - An object on lines 3 to 72 gave first and last line modulo 64 of 3 and
+       8, so its record showed 6 lines.
+     - medium
+     - The record holds the last line modulo 16 and a height saturating at
+       255. The labeler takes no pixel of a later line until a line end's
+       records are taken.
+     - objects, with the tall case (71 lines beside objects of 16, 17 and
+       64 lines), and the height case of 259 lines (planned)
+
+Checked and found sound: the band-major schedule back to back, the broadcast
+latency (4 of 5 cycles), S in 30 bits, the 64-bit record, the label SRAM ports
+never meeting on one address, the spine at 87 of 141 tracks, SRAM capture with
+about 1.1 ns left, the 30-bit accumulate, the far pair's data paths, the top
+region width, static IR at 1.5% per level with feeds at the die edges, and
+scan shift at 25 MHz.

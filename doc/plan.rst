@@ -1,0 +1,610 @@
+Tropea-SAM plan
+===============
+
+Tropea-SAM classifies every pixel of a hyperspectral line-scan camera by its
+spectral angle to 128 reference spectra, and groups the classified pixels into
+objects for the ejector scheduler of the sorter. We build it in IHP SG13G2 at
+137 MHz as the top ``tropea_sam`` with four copies of one hardened partition,
+``sam_partition``. The top buffers each pixel, normalizes it, broadcasts it
+band by band to the partitions, merges their reports, applies the winner's
+class and threshold and labels the objects. Each partition scores 32 templates
+on eight multiply-accumulate columns fed from two SRAMs.
+
+Ports, registers and arithmetic are given in the interface specification
+(Tropea-SAM interface), and the RTL units in Units of the RTL. Sizes, delays
+and power in this note are plan estimates until runs/ holds measured figures.
+
+Rates
+-----
+
+A column does one multiply-accumulate per cycle and a pixel needs 4 templates
+x 64 bands of them. A pixel therefore takes 256 cycles whatever the number of
+columns. Lines follow each other with no gap, and the broadcast runs back to
+back across line ends.
+
+========================  ===================================  ===================
+figure                    derivation                           value
+========================  ===================================  ===================
+cycles per pixel          4 slots x 64 bands                   256
+cycles per line           256 pixels x 256                     65,536
+line time                 65,536 x 7.299 ns                    478.3 us
+line rate                 137 MHz / 65,536                     2,090.45 lines/s
+cycles allowed per line   137 MHz / 2,090 lines/s              65,550
+margin per line           65,550 - 65,536                      14 cycles
+input load                64 beats in 256 cycles               25%
+templates                 4 partitions x 8 columns x 4 slots   128
+========================  ===================================  ===================
+
+With 14 cycles of margin a line, the broadcast must not wait in steady state.
+The pixel buffer decouples it from the camera, and the result FIFO from the
+labeler.
+
+``COLUMNS`` (8 planned, 6 to 10 accepted) is set after the first synthesis to
+come nearest to 16,000 partition cells. Each column carries 16 templates
+across the chip, and the pixel rate does not change. From 6 to 8 columns this
+plan holds as written. At 9 or 10 the partition SRAM becomes the 256x64 macro
+(784.48 um), two of which no longer fit in one row, and the compare tree needs
+a fifth level. That change needs stacked SRAM strips and the slot-3 compare
+moved into its accumulate cycle, and it is reviewed again before it is made.
+
+Pipeline
+--------
+
+Pixel input and root
+~~~~~~~~~~~~~~~~~~~~
+
+The input writes each accepted sample into the pixel buffer and adds its
+square into S, with the 24-bit square in one stage and the 30-bit sum in the
+next. The buffer holds four pixels of 64 words, which lets the input run three
+pixels ahead of the broadcast. Framing and hunting follow the interface
+specification, section Pixel input.
+
+When a pixel is complete, the root unit compares S with ``DARK_FLOOR`` and
+computes j, q and R by digit recurrence, as integer square root followed by
+restoring division, with one trial subtraction a cycle.
+
+========================================================  ==================
+step                                                      cycles
+========================================================  ==================
+load and dark test                                        1
+normalization, S shifted two bits a cycle                 j + 1, at most 15
+integer square root, one bit of q a cycle                 15
+restoring division 2^30 / q, one bit of R a cycle         17
+total                                                     at most 48
+========================================================  ==================
+
+The result is exact to the integer definition in the interface specification,
+section Classification, and no rounding error has to be analysed. The root
+never holds the input, because the next pixel is complete 64 cycles later at
+the earliest and a pixel leaves 192 of its 256 cycles free.
+
+Broadcast
+~~~~~~~~~
+
+A pixel's broadcast starts when its root is ready, the previous broadcast has
+ended and a slot of the result FIFO can be reserved for its result. It then
+runs its 256 cycles without a stall, and the partitions have no stall input.
+Each band is read once from the buffer and held on ``bc_data`` for four
+cycles. Edges below count from E, the edge at which the buffer takes the read
+of band b.
+
+======  ===================================================================
+edge    step
+======  ===================================================================
+E       pixel buffer takes the read of band b
+E + 1   sample captured at the buffer pins
+E + 2   x[b] shifted left by j (below 2^15, because x[b]^2 <= S), and its
+        two partial products with the low 9 and high 8 bits of R
+E + 3   sum with the rounding term 2^17, bits 29:18 saturated to 4095 into
+        the ``bc_data`` register at the spine mouth
+E + 4   partition port registers take the sample
+======  ===================================================================
+
+Buffer read to partition port takes 4 cycles against the limit of 5. The four
+partitions take each sample on the same edge from shared nets.
+
+Multiply-accumulate
+~~~~~~~~~~~~~~~~~~~
+
+Edges below count as in the interface specification, section Partition
+``sam_partition``, from edge 0 at which the port registers take ``bc_first``.
+The columns share one sample register, clock-gated to load once a band at
+edge 4b + 3, when the first reference of the band is captured. The product of
+the sample taken at edge 4b + s with reference (s, b) enters accumulator s
+six edges later.
+
+==============  ==========================================================
+edge            step
+==============  ==========================================================
+0               port registers take band 0 and ``bc_first``
+4b + s + 1      SRAM address register takes word {s, b}
+4b + s + 2      SRAM A and B take the address
+4b + s + 3      references captured at the macro pins
+4b + s + 4, 5   two multiplier stages (12 x 12)
+4b + s + 6      accumulator s adds the product (first at edge 6)
+256             next pixel's band 0 at the port
+261             last accumulate (slot 3, band 63)
+262             slot-3 compare and first tree level
+263             partition best, first report beat (``RPT_EDGE``)
+264, 265        second and third report beats
+==============  ==========================================================
+
+Each accumulator is clock-gated to its one cycle in four. A column keeps a
+running best of its slots as they finish, which leaves only slot 3 for the
+last accumulate. The eight column bests then reduce in three more levels, two
+compare levels a cycle, and the 36-bit best leaves the partition most
+significant beat first.
+
+Merge, class and results
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top takes ``rpt_data`` of all four partitions straight into the compare,
+with no register in front.
+
+=====  ==============================================================
+edge   step (top, same numbering)
+=====  ==============================================================
+264    set of partitions still tied after beat 1
+265    tied set after beat 2
+266    merged best, score and 8-bit template number
+267    class table takes the template number
+268    class and threshold captured
+269    hit, vote and snapshot registered, result written to the FIFO
+=====  ==============================================================
+
+The merged best follows the last accumulate by 5 cycles against the limit of
+6. The spare cycle is the reserve for a register in front of the compare if
+flat timing to the far pair needs one. The third compare uses the score bits
+of beat 3 only, and remaining ties go to the lowest partition.
+
+A result reaches the FIFO some 15 to 20 cycles after the next pixel had to
+reserve its slot, so a broadcast starts with two slots reserved, its own and
+its predecessor's. The FIFO has 4 slots. The two beyond those reserved let the
+labeler fall about two pixel times (some 500 cycles) behind before a broadcast
+waits, which covers the close work of a line end.
+
+Labeler and records
+~~~~~~~~~~~~~~~~~~~
+
+The labeler takes results in order, one at a time. For a pixel it reads the
+label above-right from the previous-line SRAM into a three-entry window
+(above-left, above, above-right), applies the rules of the interface
+specification, section Objects and records, writes the pixel's label, and
+read-modify-writes one vote counter and the descriptor. A merge adds four vote
+words and joins two descriptors. A new ID clears its vote words and
+descriptor. This takes tens of cycles against the 256 of a pixel. The alias
+table, the free list and the open and touched sets are flip-flops. A register
+holds how many labels the previous line wrote, and labels at or beyond that
+count read as background.
+
+At a line end the labeler closes the open objects that got no pixel, in
+ascending ID. For each it reads four vote words (argmax of 16 counters, lowest
+on ties) and the descriptor and sends the record. We plan about 6 cycles a
+closed object. Closing 64 objects then takes about 400 cycles, within the
+FIFO's reserve while records are taken as they come. The labeler takes no
+pixel of the next line until every record of the line end has been taken. A
+record is therefore never older than the line after its last line, and the
+last line modulo 16 with an 8-bit saturating height identifies the object for
+the receiver. IDs merged away two line ends earlier are freed after the close.
+
+When the core sees ``enable`` fall, or the flag of an APB reset, the input
+stops and drops its partial pixel. The complete pixels are broadcast and
+labelled, the line ends, and a flush item follows the line end in the result
+stream. The labeler then closes all open objects in ascending ID, frees all
+IDs and clears the previous-line count. ``STATUS.idle`` rises when the last
+record has been taken.
+
+Configuration
+~~~~~~~~~~~~~
+
+While ``enable`` is 0 and the core is idle, the configuration engine uses the
+broadcast bus (``cfg_op``, ``cfg_sel``, read data on ``rpt_data``). Each APB
+access crosses to ``clk`` by the request/acknowledge handshake in about 6
+``pclk`` cycles, and the 4,096 writes of a full template set take about
+0.5 ms.
+
+Clocks, modes and resets
+------------------------
+
+=========  ==============================  =======  =========================
+clock      functional                      shift    enters
+=========  ==============================  =======  =========================
+``clk``    7.299 ns (137 MHz)              40 ns    west edge, spine height
+``pclk``   20 ns (50 MHz), asynchronous    40 ns    south edge, west end
+=========  ==============================  =======  =========================
+
+=======  ===========  =============  ==========================================
+mode     ``scan_en``  ``test_mode``  use
+=======  ===========  =============  ==========================================
+func     0            0              operation, both clocks at speed
+shift    1            1              the tester shifts six chains at 25 MHz
+=======  ===========  =============  ==========================================
+
+Chains never mix the two clocks, so no lockup latch is needed between domains.
+The resets and the crossing between ``clk`` and ``pclk`` use these elements,
+all behind the wrappers in rtl/ except the partition's reset flop.
+
+===========================  ======================  =======  ==========================================
+element                      wrapper                 clock    function
+===========================  ======================  =======  ==========================================
+core reset                   ``sam_reset_sync``      clk      ``rst_n`` asserted and released on ``clk``
+                                                              edges
+APB reset                    ``sam_reset_sync``      pclk     ``presetn``, the same on ``pclk`` edges
+core-in-reset flag           ``sam_reset_flag``      pclk     set when ``rst_n`` falls, cleared two
+                                                              ``pclk`` edges after it rises
+APB-in-reset flag            ``sam_reset_flag``      clk      set when ``presetn`` falls, seen as
+                                                              ``enable`` = 0
+enable                       ``sam_sync``            clk      ``CTRL.enable`` into the core
+idle, overflow, framing      ``sam_sync``            pclk     levels from core flops into ``STATUS`` and
+                                                              ``IRQ_STATUS``
+request, acknowledge         ``sam_sync``            both     register crossing
+partition reset              plain flop              clk      one more cycle at each partition port
+===========================  ======================  =======  ==========================================
+
+Both resets are synchronized on both edges. The flops that drive SRAM inputs
+then change only just after a clock edge, as in normal operation, and a reset
+cannot move them inside a macro's setup or hold window while a template or
+class-table write is under way. The partition registers the synchronized reset
+once more with a plain flop. The four partitions then enter and leave reset on
+one edge, one cycle after the top, and the inside of the partition has a full
+cycle for recovery and removal. In ``test_mode`` the synchronizers and the
+partition's port flop are bypassed. The tester then controls reset directly,
+and a reset flop in a chain cannot clear the chain while it shifts.
+
+Both clocks must run during a reset, because assertion needs clock edges. The
+minimum lengths and what each reset alone does are in the interface
+specification, section Resets.
+
+Core-side registers (``DARK_FLOOR``, the template window, the snapshot, the
+counters and the class-table window) sit in the ``clk`` domain behind the
+request/acknowledge crossing, next to the events that they count. The irq
+status bits are levels (counter non-zero) synchronized into ``pclk``. A level
+cannot be lost or counted twice, and clearing a counter is an ordinary
+core-side write. Paths into synchronizers are bounded by one ``clk`` period
+(7.299 ns) rather than cut.
+
+Clock gates are ``sg13g2_slgcp_1`` behind ``sam_clock_gate``, with the test
+enable on ``scan_en`` so that every gated flop shifts. They serve the 32
+accumulators of each partition and registers that load rarely.
+
+Memories
+--------
+
+There are 13 SRAMs. Sizes are from the kit's LEF.
+
+====================  ===================================  =====  ===============  ========================================================
+memory                macro                                count  size (um)        content
+====================  ===================================  =====  ===============  ========================================================
+templates A, B        ``RM_IHPSG13_1P_256x48_c2_bm_bist``  8      596.48 x 118.78  word {slot, band}, 4 lanes of 12 bits
+pixel buffer          ``RM_IHPSG13_2P_256x16_c2_bm_bist``  1      419.95 x 136.97  4 pixels x 64 samples
+previous-line labels  ``RM_IHPSG13_2P_256x16_c2_bm_bist``  1      419.95 x 136.97  one label per pixel position
+class table           ``RM_IHPSG13_1P_256x16_c2_bm_bist``  1      236.8 x 118.78   class 4 bits, threshold 12 bits
+votes                 ``RM_IHPSG13_1P_256x64_c2_bm_bist``  1      784.48 x 118.78  64 objects x 4 words x 4 counters
+descriptors           ``RM_IHPSG13_1P_64x64_c2_bm_bist``   1      784.48 x 64.36   pixels 16, x_min 8, x_max 8, first and last line 16 each
+====================  ===================================  =====  ===============  ========================================================
+
+The template SRAMs sit two to a partition, and the other five in the top.
+Macro area is 141,700 um2 per partition and 286,840 um2 in the top.
+
+The kit's slow Liberty gives 5.0 to 5.6 ns from clock to read data across its
+load table, which leaves about 1.1 ns of the period after uncertainty and
+derate. Read data is therefore captured by a flop at the macro pins with no
+logic in front, and the data output load stays under the macro's 64 fF limit.
+BIST inputs are tied inactive and ``A_DLY``/``B_DLY`` to 1 in the wrappers.
+The kit's fast SRAM view is characterized at 1.32 V and -55 °C. We use it at
+the fast corner (1.32 V, -40 °C) as the nearest view.
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+==================================  ==============================  ============
+item                                estimate                        area (um2)
+==================================  ==============================  ============
+scan flops                          2,200 x 69 um2 (sdfrbp_1)       151,800
+other cells                         13,800 x 11 um2                 151,800
+clock tree and repair               15%                             45,540
+cells                                                               349,140
+SRAMs                               2 x 596.48 x 118.78             141,700
+core at 56%                         (cells + SRAMs) / 0.56          876,500
+core                                1,335 x 656 um
+outline, 2:1                        1,343 x 672 um                  902,500
+==================================  ==============================  ============
+
+The core is inset by two rows (7.56 um) at the north and south and eight
+sites (3.84 um) at the sides, and the outline is the 2:1 rectangle whose core
+holds the estimate at 56%, near the 1,330 x 665 um of a bare 2:1 core. The
+floorplan computes the outline from the synthesized netlist, with its flops
+counted as scan flops, and it becomes a locked goal at RTL freeze. The layout
+follows the data flow.
+
+* Both SRAMs lie in one row along the south edge, flipped (MX) so that their
+  pins face north into the logic. The row is 1,193 um of 1,335 um of core,
+  and the macros sit at the west and east core edges with about 140 um
+  between them. The keep-out is 5 um at their sides and 10 um above the
+  pins, where the capture flops are wired.
+* Columns 0 to 3 stand over SRAM A (west) and 4 to 7 over SRAM B (east), each
+  with its read-capture flops at the macro pins.
+* Above the row and its keep-out the cells see about 50% density (349,140
+  um2 in 1,335 x 528 um).
+* All 37 signal ports sit on the north edge in a field from 20 to 200 um at
+  the west end. The compare tree funnels to this field, and the sample net
+  runs from it along the columns.
+* Signals use Metal1 to Metal5. The SRAMs block Metal1 to Metal4, and only
+  Metal5 crosses them.
+
+Top
+~~~
+
+The four partitions form a 2x2 array to the east of the top region. The lower
+pair is placed R0 and the upper pair MX. All port fields then face the
+horizontal spine between the rows, and the SRAM rows lie along the outer
+edges. The core is inset by the same margins as the partition's.
+
+==========================  =====================================================  ==============
+item                        derivation                                             value
+==========================  =====================================================  ==============
+top cells                   about 1,800 scan flops and 11,200 other, +15%          284,500 um2
+top SRAMs                   five macros above                                      286,840 um2
+array height                2 x 672 + 20                                           1,363 um
+top region at 56%           571,340 um2 / 0.56 / 1,363 um                          749 um wide
+top region width            at least the widest macro, 784.48 um, with 20 um       825 um
+                            on each side
+top region density          571,340 um2 in 825 x 1,363 um                          51%
+channels                    spine from the track budget below, the other two       20 um
+                            the same
+outline                     3.84 + 825 + 20 + 1,343 + 20 + 1,343 + 3.84 by         3,558 x
+                            7.56 + 1,363 + 7.56                                    1,378 um
+density                     2.53 mm2 of cells and SRAMs in 4.90 mm2                52%
+==========================  =====================================================  ==============
+
+The widest macro sets the top region, and the area that it leaves sits at the
+mouth, where the broadcast and the merge fan out. Channels hold no cells and
+no rows. The far pair's port fields are about 1,383 um from the mouth, a
+partition width farther than the near pair's.
+
+==========================  ============================  ===========  ===============
+block                       place                         orientation  origin (um)
+==========================  ============================  ===========  ===============
+top region                  west, full height                          (3.84, 7.56)
+``u_part0``                 lower row, near               R0           (848.5, 7.56)
+``u_part1``                 upper row, near               MX           (848.5, 699)
+``u_part2``                 lower row, far                R0           (2211.5, 7.56)
+``u_part3``                 upper row, far                MX           (2211.5, 699)
+==========================  ============================  ===========  ===============
+
+.. list-table::
+   :header-rows: 1
+
+   * - strip
+     - y (um)
+     - logic
+     - SRAMs
+   * - north
+     - 970 to 1,371
+     - labeler
+     - descriptors on the north edge with pins south and votes under them
+       with pins north, facing each other across the labeler logic,
+       previous-line labels under the votes with pins south
+   * - middle
+     - 155 to 970
+     - pixel input, root, broadcast launch, merge, class, result FIFO and
+       configuration engine, with the mouth at the spine (679 to 699)
+     - none
+   * - south
+     - 7.56 to 155
+     - APB slave and registers and the request side of the crossing, in the
+       south-west corner
+     - pixel buffer and class table on the south edge at the east end of the
+       region, pins north
+
+``pix_*``, ``rec_*``, ``clk`` and ``rst_n`` enter on the west edge within
+150 um of the spine's height. ``apb_*``, ``irq``, ``pclk``, ``presetn`` and
+the scan ports enter on the south edge west of the pixel buffer. Top signals
+use Metal1 to TopMetal1.
+
+Spine
+~~~~~
+
+All partition nets pass the mouth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets at the mouth
+     - count
+   * - shared: ``bc_data`` 12, ``bc_valid``, ``bc_first``, ``cfg_op`` 2,
+       ``rst_n``, ``scan_en``, ``test_mode``
+     - 19
+   * - per partition: ``clk``, ``cfg_sel``, ``rpt_data`` 12, times 4
+     - 56
+   * - scan: 2 in and 2 out for each pair
+     - 8
+   * - total
+     - 83
+   * - tracks with double spacing on the four clock nets
+     - 87
+   * - tracks in 20 um at 0.42 um pitch, 47 each on Metal1, Metal3 and Metal5
+     - 141
+   * - use
+     - 62%
+
+Metal3 and Metal5 alone (94 tracks) would be 93% full, so Metal1 must be
+usable in the channels, which hold no rows. Past the near pair the spine
+carries 51 nets. If global routing of the spine overflows, the report drops
+to four 9-bit beats (71 nets, no latency reserve), ``bc_valid`` is derived
+from ``bc_first``, or each partition gets one chain. Each of these changes the
+interface and is reviewed first.
+
+Power
+-----
+
+=========  ==========  ===========  ===============================================
+level      layer       direction    use
+=========  ==========  ===========  ===============================================
+partition  Metal1      horizontal   cell rails
+partition  Metal5      horizontal   2 um straps at 10 um pitch across the SRAMs'
+                                    Metal4 supply pins
+partition  TopMetal1   vertical     4 um straps, a VDD and VSS pair every 60 um,
+                                    the partition's supply pins
+top        Metal1,     as above     the same grid over the top region's cells and
+           Metal5,                  SRAMs
+           TopMetal1
+top        TopMetal2   horizontal   10 um straps over the whole outline, one VDD and
+                                    VSS pair every 100 um, fed at the west and east
+                                    edges
+=========  ==========  ===========  ===============================================
+
+The partitions' TopMetal1 pins join the TopMetal2 straps through a macro grid
+that only places vias where they cross. The SRAMs' ``VDD!`` and ``VDDARRAY!``
+both join VDD. The chip's grid feeds the TopMetal2 straps at their ends on the
+west and east edges, and those ends are the sources of the drop analysis.
+
+Static IR drop is 3% per rail, split 1.5% in the partition and 1.5% in the
+top, because the drops of the two levels add. Wherever a TopMetal2 line wider
+than 5 um runs beside another for over 50 um, the two keep 5 um of space
+(TM2.bR), straps and rings included. Our straps keep 40 um.
+
+For sizing we assume 20 mW per partition and 30 mW in the top until the
+workload run gives activity. A TopMetal2 strap of 10 um over 3,558 um is 5.2
+ohm, each of the 13 VDD straps then carries 7.1 mA, and with both ends fed the
+worst point drops 7.1 mA x 5.2 ohm / 8 = 4.5 mV, which is 0.4% of 1.2 V
+against the top's 1.5%. Inside the partition the TopMetal2 straps cross the
+TopMetal1 straps every 100 um, and the drop is set by the via stacks and
+rails, far below its share.
+
+Clock tree
+----------
+
+``clk`` enters at the west edge. The top's tree has a trunk to the mouth, four
+partition branches, and branches for the top's registers and SRAMs. The
+branches to the near pair are delayed to match the far pair's extra 1,363 um
+of spine wire and each partition's insertion delay from its timing view. The
+four clock nets run in the spine with double spacing and no cells. In the
+partition the tree starts with a trunk from the port field to the centre, so
+that the mean arrival is the same for all registers. ``pclk`` has a small tree
+of its own from the south edge.
+
+Targets at the slow corner are 2.0 ns of insertion delay in the partition and
+3.0 ns in the top. The partition's constraint set therefore assumes 1.0 ns of
+clock latency at its ``clk`` port, the same for all four placements. The final
+timing reports give the measured values, which the integration notes carry.
+
+Port budgets
+------------
+
+Each partition input is registered at the port, and each output is driven from
+a register. The inside of a port path is one flop and a buffer, and the
+outside gets the rest of the cycle. Budgets count from the mean clock arrival
+at the registers on both levels, and the port registers stay near that mean,
+so insertion delay does not consume them. Sign-off checks the skew at the port
+registers.
+
+The partition has one set of budgets for all four placements. The report path
+is the tightest outside part, because the top compares the beats on arrival at
+the far pair's distance, and the first budget gives it the most. After the
+first flat run with extracted parasitics of both levels, the budgets are set
+once more from the measured arrivals in all four instances, both levels
+re-close, and flat timing must then hold with no further change. The budget
+table lists every port of all four instances before and after that step. The
+top's budgets are fixed by the requirements and listed in the integration
+notes. Each timing exception carries its reason in the constraint file.
+
+Scan
+----
+
+All flops are on scan chains, with two chains in each partition. The upper and
+lower partition of a pair are chained across the spine, where the hop is short
+and needs no cell in the channel. Each partition meets hold on its scan input
+by itself, against the shift-mode skew between the two branches.
+
+=========  ====================================================================  =====  ============
+top chain  contents                                                              clock  flops (est.)
+=========  ====================================================================  =====  ============
+0, 1       near pair: chain 0 or 1 of ``u_part0``, then the same of ``u_part1``  clk    2,200 each
+2, 3       far pair: chain 0 or 1 of ``u_part2``, then the same of ``u_part3``   clk    2,200 each
+4          top core                                                              clk    1,650
+5          APB side                                                              pclk   150
+=========  ====================================================================  =====  ============
+
+A load of the longest chain takes 2,200 x 40 ns = 88 us in shift.
+
+Verification and sign-off
+-------------------------
+
+The specification and a bit-accurate Python model come before the RTL. The
+model writes the test cases into tests/cases in the format of Units of the
+RTL, section Test cases. The self-checking top-level testbench is written
+from the specification by someone other than the RTL's author. It loads
+templates over APB, drives pixels with random gaps and takes records with
+random back-pressure. Each partition is tested in place by the top's
+testbench.
+
+================  ===========================================================
+run               checks
+================  ===========================================================
+workload          sustained full-rate lines with records free on average,
+                  ``FIGURE cycles_per_line`` at most 65,550 (65,536 planned),
+                  activity for power
+classify          winners across and within partitions, ties, thresholds,
+                  hits and foreign pixels, ``LAST_SCORE`` and ``LAST_RESULT``
+objects           U, W and spiral shapes, merges, objects over 64 and 255
+                  lines, records against the model
+fill              all 64 IDs open, ``OVERFLOWS``, ``irq``, IDs freed and reused
+backpressure      long ``rec_ready`` stalls back to ``pix_ready``, nothing
+                  dropped
+framing           early and missing ``pix_sol``, hunting, ``FRAME_ERRORS``
+config            template window, pointer wrap, class table, read-back, every
+                  ``apb_slverr`` case
+resets            each reset alone and both together, at minimum length, in
+                  mid-traffic, from a random state, in each cycle of the
+                  crossing handshake, and an access in the first cycle after
+                  each reset
+dark              black and zero pixels, the floor's reset value
+disable           ``enable`` falling mid-line, the flush, re-enable
+================  ===========================================================
+
+``signoff`` is configured in signoff/ for ``sam_partition`` and
+``tropea_sam``, in ``func`` and ``shift``, at the slow, typical and fast
+corners with extracted parasitics and 5% OCV. Our own scripts cover the rest:
+
+* scan shift simulation through every chain
+* a four-state reset simulation (Icarus) in which no control output is
+  unknown after reset
+* flat timing of both levels with all four instances, and the port budget
+  table
+* utilization, channel widths and TopMetal2 spacing on the final layout
+* in CI, the placed design and the flow's settings against the floorplan and
+  scan targets.
+
+CI runs ``signoff run --only lock,design,bench``, ``signoff run --early`` on
+each level, and the partition flow through global placement. ``make signoff``
+rebuilds both levels from a clean checkout and runs everything above.
+
+Changes to the architecture plan
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+   * - reciprocal square root by digit recurrence (integer square root, then
+       restoring division) with one subtraction a cycle, in place of an
+       iterative multiplier
+     - exact to the integer definition, no multiplier, at most 48 of the 192
+       free cycles
+   * - both resets synchronized on both edges, partition port reset flop plain
+     - an asynchronous core reset could corrupt templates (review case A1)
+   * - disabling flushes the line and closes every open object before the
+       core is idle
+     - disabled objects stayed open and joined unrelated objects after
+       re-enable (A2)
+   * - record holds the last line modulo 16 and an 8-bit saturating height,
+       and the labeler waits for a line end's records
+     - objects over 64 lines had a wrong extent (A3)
+   * - core-side registers in the ``clk`` domain behind the crossing, irq
+       status bits as synchronized levels
+     - counters sit with their events, and a level cannot be lost or doubled
