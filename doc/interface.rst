@@ -335,7 +335,7 @@ accessible while ``presetn`` is high. Core-side registers and windows cross to
      - core
      - RO
      - 0
-     - [7:0] template, [11:8] class, [12] hit, [13] dark
+     - [7:0] winning template, [11:8] its class, [12] hit, [13] dark
    * - 0x0114
      - ``FRAME_ERRORS``
      - core
@@ -361,7 +361,10 @@ accessible while ``presetn`` is high. Core-side registers and windows cross to
      -
      - entry of template ``t`` at 0x0400 + 4t: [11:0] threshold, [15:12] class
 
-Bits not listed read 0 and ignore writes. ``irq`` is high while any bit of
+Bits not listed read 0 and ignore writes. ``LAST_SCORE`` and ``LAST_RESULT``
+follow every classified pixel, dark ones included. For a dark pixel the
+template, class and hit fields are those of the winner as if it were not dark,
+and ``dark`` is 1. ``irq`` is high while any bit of
 ``IRQ_STATUS & IRQ_ENABLE`` is set. Writing ``FRAME_ERRORS`` or ``OVERFLOWS``
 (any value) clears it, which clears its ``IRQ_STATUS`` bit within a few
 ``pclk`` cycles. ``STATUS.idle`` is 1 while the core sees ``enable`` = 0 and
@@ -374,7 +377,7 @@ The access ends with ``apb_slverr`` and has no effect when:
 * it writes ``ID``, ``CONFIG``, ``STATUS``, ``IRQ_STATUS``, ``LAST_SCORE``,
   ``LAST_RESULT`` or ``LINES``;
 * it is a core-side access while the core is in reset, or the core enters
-  reset before the access completes;
+  reset before it has carried the access out;
 * it writes ``TEMPLATE_ADDR`` with a template that does not exist;
 * it reads or writes ``TEMPLATE_DATA`` or ``CLASS[t]`` while the core sees
   ``enable`` = 1 or is not idle (checked in the core when the access is
@@ -387,7 +390,11 @@ access then advances the pointer by one pair. After the last pair of a
 template it moves to band 0 of the next existing template, and after the last
 template to template 0. A failed access leaves the pointer unchanged.
 
-A core-side access is carried out exactly once or not at all. The pointer and
+A core-side access is carried out exactly once or not at all. A core reset
+that arrives after the core has carried out an access, but before the APB
+side has completed it, can still end the access with ``apb_slverr``.
+APB-side registers answer after one wait state, and ``apb_rdata`` is 0 on
+writes and on any access that ends with ``apb_slverr``. The pointer and
 the core-side registers keep their values over an APB reset, and are cleared
 by a core reset. Template and class-table contents are kept over both resets.
 

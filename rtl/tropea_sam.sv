@@ -1,0 +1,254 @@
+// Top of the spectral-angle classifier with its APB slave and four partitions.
+module tropea_sam (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        pclk,
+  input  logic        presetn,
+  input  logic        pix_valid,
+  output logic        pix_ready,
+  input  logic [11:0] pix_data,
+  input  logic        pix_sol,
+  output logic        rec_valid,
+  input  logic        rec_ready,
+  output logic [63:0] rec_data,
+  input  logic        apb_sel,
+  input  logic        apb_enable,
+  input  logic        apb_write,
+  input  logic [15:0] apb_addr,
+  input  logic [31:0] apb_wdata,
+  output logic [31:0] apb_rdata,
+  output logic        apb_ready,
+  output logic        apb_slverr,
+  output logic        irq,
+  input  logic        scan_en,
+  input  logic        test_mode,
+  input  logic [5:0]  scan_in,
+  output logic [5:0]  scan_out
+);
+
+  logic core_rst_n;
+  logic apb_rst_n;
+  logic core_in_reset;                 // pclk domain
+  logic apb_in_reset;                  // clk domain
+  logic apb_reset_seen;
+  logic ctrl_enable;
+  logic enable_seen;
+  logic core_enable;
+
+  logic        req;
+  logic        req_write;
+  logic [15:2] req_addr;
+  logic [31:0] req_wdata;
+  logic        ack;
+  logic [31:0] ack_rdata;
+  logic        ack_error;
+
+  logic        creg_valid;
+  logic        creg_write;
+  logic [15:0] creg_addr;
+  logic [31:0] creg_wdata;
+  logic        creg_done;
+  logic [31:0] creg_rdata;
+  logic        creg_error;
+  logic        core_idle;
+  logic        core_overflow;
+  logic        core_framing;
+
+  logic [11:0] bc_data;
+  logic        bc_valid;
+  logic        bc_first;
+  logic [1:0]  cfg_op;
+  logic [3:0]  cfg_sel;
+  logic [47:0] rpt_data;
+
+  // RESETS
+  sam_reset_sync u_core_reset (
+    .clk         (clk),
+    .rst_n_async (rst_n),
+    .test_mode   (test_mode),
+    .rst_n_sync  (core_rst_n)
+  );
+
+  sam_reset_sync u_apb_reset (
+    .clk         (pclk),
+    .rst_n_async (presetn),
+    .test_mode   (test_mode),
+    .rst_n_sync  (apb_rst_n)
+  );
+
+  sam_reset_flag u_core_reset_flag (
+    .clk           (pclk),
+    .foreign_rst_n (rst_n),
+    .test_mode     (test_mode),
+    .in_reset      (core_in_reset)
+  );
+
+  sam_reset_flag u_apb_reset_flag (
+    .clk           (clk),
+    .foreign_rst_n (presetn),
+    .test_mode     (test_mode),
+    .in_reset      (apb_in_reset)
+  );
+
+  // ENABLE AS SEEN BY THE CORE
+  // The APB-reset flag rises asynchronously to clk, so it is synchronized
+  // before it gates the enable and steers the core port.
+  sam_sync u_apb_reset_sync (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .in    (apb_in_reset),
+    .out   (apb_reset_seen)
+  );
+
+  sam_sync u_enable_sync (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .in    (ctrl_enable),
+    .out   (enable_seen)
+  );
+
+  assign core_enable = enable_seen & ~apb_reset_seen;
+
+  // APB AND CROSSING
+  sam_apb u_apb (
+    .pclk          (pclk),
+    .rst_n         (apb_rst_n),
+    .apb_sel       (apb_sel),
+    .apb_enable    (apb_enable),
+    .apb_write     (apb_write),
+    .apb_addr      (apb_addr),
+    .apb_wdata     (apb_wdata),
+    .apb_rdata     (apb_rdata),
+    .apb_ready     (apb_ready),
+    .apb_slverr    (apb_slverr),
+    .irq           (irq),
+    .ctrl_enable   (ctrl_enable),
+    .core_reset    (core_in_reset),
+    .core_idle     (core_idle),
+    .core_overflow (core_overflow),
+    .core_framing  (core_framing),
+    .req           (req),
+    .req_write     (req_write),
+    .req_addr      (req_addr),
+    .req_wdata     (req_wdata),
+    .ack           (ack),
+    .ack_rdata     (ack_rdata),
+    .ack_error     (ack_error)
+  );
+
+  sam_core_port u_core_port (
+    .clk        (clk),
+    .rst_n      (core_rst_n),
+    .apb_reset  (apb_reset_seen),
+    .req        (req),
+    .req_write  (req_write),
+    .req_addr   (req_addr),
+    .req_wdata  (req_wdata),
+    .ack        (ack),
+    .ack_rdata  (ack_rdata),
+    .ack_error  (ack_error),
+    .creg_valid (creg_valid),
+    .creg_write (creg_write),
+    .creg_addr  (creg_addr),
+    .creg_wdata (creg_wdata),
+    .creg_done  (creg_done),
+    .creg_rdata (creg_rdata),
+    .creg_error (creg_error)
+  );
+
+  // CORE
+  sam_core u_core (
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
+    .core_enable   (core_enable),
+    .creg_valid    (creg_valid),
+    .creg_write    (creg_write),
+    .creg_addr     (creg_addr),
+    .creg_wdata    (creg_wdata),
+    .creg_done     (creg_done),
+    .creg_rdata    (creg_rdata),
+    .creg_error    (creg_error),
+    .core_idle     (core_idle),
+    .core_overflow (core_overflow),
+    .core_framing  (core_framing),
+    .pix_valid     (pix_valid),
+    .pix_data      (pix_data),
+    .pix_sol       (pix_sol),
+    .pix_ready     (pix_ready),
+    .rec_valid     (rec_valid),
+    .rec_ready     (rec_ready),
+    .rec_data      (rec_data),
+    .bc_data       (bc_data),
+    .bc_valid      (bc_valid),
+    .bc_first      (bc_first),
+    .cfg_op        (cfg_op),
+    .cfg_sel       (cfg_sel),
+    .rpt_data      (rpt_data)
+  );
+
+  // PARTITIONS
+  // Scan chains are stitched by the flow, so the chain ports stay open here.
+  sam_partition u_part0 (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .bc_data   (bc_data),
+    .bc_valid  (bc_valid),
+    .bc_first  (bc_first),
+    .cfg_op    (cfg_op),
+    .cfg_sel   (cfg_sel[0]),
+    .rpt_data  (rpt_data[11:0]),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (2'b00),
+    .scan_out  ()
+  );
+
+  sam_partition u_part1 (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .bc_data   (bc_data),
+    .bc_valid  (bc_valid),
+    .bc_first  (bc_first),
+    .cfg_op    (cfg_op),
+    .cfg_sel   (cfg_sel[1]),
+    .rpt_data  (rpt_data[23:12]),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (2'b00),
+    .scan_out  ()
+  );
+
+  sam_partition u_part2 (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .bc_data   (bc_data),
+    .bc_valid  (bc_valid),
+    .bc_first  (bc_first),
+    .cfg_op    (cfg_op),
+    .cfg_sel   (cfg_sel[2]),
+    .rpt_data  (rpt_data[35:24]),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (2'b00),
+    .scan_out  ()
+  );
+
+  sam_partition u_part3 (
+    .clk       (clk),
+    .rst_n     (core_rst_n),
+    .bc_data   (bc_data),
+    .bc_valid  (bc_valid),
+    .bc_first  (bc_first),
+    .cfg_op    (cfg_op),
+    .cfg_sel   (cfg_sel[3]),
+    .rpt_data  (rpt_data[47:36]),
+    .scan_en   (scan_en),
+    .test_mode (test_mode),
+    .scan_in   (2'b00),
+    .scan_out  ()
+  );
+
+  assign scan_out = 6'b000000;
+
+endmodule
