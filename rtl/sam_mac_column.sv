@@ -5,7 +5,8 @@ module sam_mac_column
   input  logic                   clk,
   input  logic                   scan_en,
   input  logic [SAMPLE_BITS-1:0] ref_lane,
-  input  logic [SAMPLE_BITS-1:0] sample,
+  input  logic                   sample_clk,
+  input  logic [SAMPLE_BITS-1:0] sample_in,
   input  logic [SLOTS-1:0]       acc_enable,
   input  logic [SLOTS-1:0]       acc_select,
   input  logic                   best_load,
@@ -15,12 +16,12 @@ module sam_mac_column
   output logic [1:0]             column_slot
 );
 
-  localparam int HALF_BITS = SAMPLE_BITS / 2;
-  localparam int PARTIAL_BITS = SAMPLE_BITS + HALF_BITS;
+  localparam int DIGIT_BITS = SAMPLE_BITS / 3;
+  localparam int PARTIAL_BITS = SAMPLE_BITS + DIGIT_BITS;
   localparam int PRODUCT_BITS = 2 * SAMPLE_BITS;
 
-  logic [PARTIAL_BITS-1:0]          partial_low;
-  logic [PARTIAL_BITS-1:0]          partial_high;
+  logic [SAMPLE_BITS-1:0]           sample;
+  logic [2:0][PARTIAL_BITS-1:0]     partial;
   logic [PRODUCT_BITS-1:0]          product;
 
   logic [SLOTS-1:0]                 acc_clk;
@@ -43,14 +44,24 @@ module sam_mac_column
     ref_lane_q <= ref_lane;
   end
 
+  // SAMPLE COPY
+  // One copy a column keeps the sample's fanout inside the column. The keep
+  // stops synthesis from merging the copies back into one register.
+  (* keep *)
+  always_ff @(posedge sample_clk) begin
+    sample <= sample_in;
+  end
+
   // MULTIPLIER
+  // Three 12x4 partial products, then their sum, to balance the two stages.
   always_ff @(posedge clk) begin
-    partial_low <= sample * ref_lane_q[HALF_BITS-1:0];
-    partial_high <= sample * ref_lane_q[SAMPLE_BITS-1:HALF_BITS];
+    for (int d = 0; d < 3; d++) begin
+      partial[d] <= sample * ref_lane_q[d*DIGIT_BITS +: DIGIT_BITS];
+    end
   end
 
   always_ff @(posedge clk) begin
-    product <= PRODUCT_BITS'(partial_low) + {partial_high, HALF_BITS'(0)};
+    product <= PRODUCT_BITS'(partial[0]) + {partial[1], DIGIT_BITS'(0)} + {partial[2], (2*DIGIT_BITS)'(0)};
   end
 
   // ACCUMULATORS

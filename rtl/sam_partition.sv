@@ -46,7 +46,6 @@ module sam_partition
   logic [SAMPLE_BITS-1:0] read_data;
 
   logic                   sample_clk;
-  logic [SAMPLE_BITS-1:0] sample_q;
 
   logic [7:0]                   sram_addr;
   logic [LANES*SAMPLE_BITS-1:0] sram_wdata;
@@ -124,17 +123,13 @@ module sam_partition
 
   // SAMPLE HOLD
   // Loaded once a band, so it serves the four slots of the band three
-  // cycles after the port register.
+  // cycles after the port register. Each column keeps its own copy.
   sam_clock_gate u_sample_gate (
     .clk         (clk),
     .enable      (sample_load),
     .test_enable (scan_en),
     .gated_clk   (sample_clk)
   );
-
-  always_ff @(posedge sample_clk) begin
-    sample_q <= bc_data_q;
-  end
 
   // SRAMS
   assign sram_addr = pixel_read ? pixel_word : cfg_word;
@@ -186,7 +181,8 @@ module sam_partition
       .clk          (clk),
       .scan_en      (scan_en),
       .ref_lane     (ref_lane),
-      .sample       (sample_q),
+      .sample_clk   (sample_clk),
+      .sample_in    (bc_data_q),
       .acc_enable   (acc_enable),
       .acc_select   (acc_select),
       .best_load    (best_load),
