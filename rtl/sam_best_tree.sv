@@ -58,6 +58,9 @@ module sam_best_tree
 
   // LEVELS 2 AND 3
   // Held by pair_q until the next pixel, and read by the report register.
+  // The four pair winners are compared all against all in one level, so the
+  // report register sees one comparator and a one-hot select, not two
+  // compare-and-select levels in series.
   for (genvar n = 0; n < 4; n++) begin : g_node
     if (n < PAIRS) begin : g_pair_node
       assign node[n] = pair_q[n];
@@ -66,6 +69,28 @@ module sam_best_tree
     end
   end
 
-  assign best = pick(pick(node[0], node[1]), pick(node[2], node[3]));
+  logic [3:0][3:0] greater;                        // greater[i][j]: node i beats node j, i > j
+  logic [3:0]      win;
+
+  always_comb begin
+    greater = '0;
+    for (int i = 1; i < 4; i++) begin
+      for (int j = 0; j < i; j++) begin
+        greater[i][j] = node[i][NODE_BITS-1:6] > node[j][NODE_BITS-1:6];
+      end
+    end
+  end
+
+  assign win[0] = ~greater[1][0] & ~greater[2][0] & ~greater[3][0];
+  assign win[1] = greater[1][0] & ~greater[2][1] & ~greater[3][1];
+  assign win[2] = greater[2][0] & greater[2][1] & ~greater[3][2];
+  assign win[3] = greater[3][0] & greater[3][1] & greater[3][2];
+
+  always_comb begin
+    best = '0;
+    for (int n = 0; n < 4; n++) begin
+      best |= node[n] & {NODE_BITS{win[n]}};
+    end
+  end
 
 endmodule
