@@ -1,0 +1,166 @@
+source $::env(FLOW_DIR)/common.tcl
+
+read_physical_libraries
+read_verilog $level_dir/synth.v
+link_design $level
+read_constraints
+source $platform/setRC.tcl
+
+# Buffers from ABC are dropped here; placement and repair size the nets again.
+remove_buffers
+
+# SIZES
+set block [ord::get_db_block]
+set db [ord::get_db]
+set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [find_insts sam_partition]]
+if {[llength $partitions] != 4} {
+  error "expected four partitions in $level, found [llength $partitions]"
+}
+set partition_master [[lindex $partitions 0] getMaster]
+set partition_width [ord::dbu_to_microns [$partition_master getWidth]]
+set partition_height [ord::dbu_to_microns [$partition_master getHeight]]
+
+proc sram {name} {
+  set found [find_insts $name]
+  if {[llength $found] != 1} {
+    error "expected one $name, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+set descriptors [sram RM_IHPSG13_1P_64x64_c2_bm_bist]
+set votes [sram RM_IHPSG13_1P_256x64_c2_bm_bist]
+set class_table [sram RM_IHPSG13_1P_256x16_c2_bm_bist]
+set two_ports [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [find_insts RM_IHPSG13_2P_256x16_c2_bm_bist]]
+set labels {}
+set pixel_buffer {}
+foreach inst $two_ports {
+  if {[string match *label* [$inst getName]]} {
+    lappend labels $inst
+  } elseif {[string match *pixel* [$inst getName]]} {
+    lappend pixel_buffer $inst
+  }
+}
+if {[llength $labels] != 1 || [llength $pixel_buffer] != 1} {
+  error "two-port SRAMs not found by name (labels and pixel buffer): [lmap i $two_ports {$i getName}]"
+}
+
+# Top region: its cells after scan replacement with 15% for the tree and repair, and its SRAMs,
+# at 56% over the array's height, and never narrower than the widest SRAM with its halos.
+set utilization 0.56
+set growth 1.15
+set plain_flop [$db findMaster sg13g2_dfrbpq_1]
+set scan_flop [$db findMaster sg13g2_sdfrbpq_1]
+set scan_extra [expr {([ord::dbu_to_microns [$scan_flop getWidth]] - [ord::dbu_to_microns [$plain_flop getWidth]]) \
+  * [ord::dbu_to_microns [$plain_flop getHeight]]}]
+set cell_area 0.0
+set macro_area 0.0
+set flops 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] eq "sam_partition"} {
+    continue
+  }
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + [master_area $inst]}]
+    continue
+  }
+  set cell_area [expr {$cell_area + [master_area $inst]}]
+  if {[$master isSequential]} {
+    incr flops
+  }
+}
+set site_width 0.48
+set row_height 3.78
+set channel 20.0
+set margin_x [expr {8 * $site_width}]
+set margin_y [expr {2 * $row_height}]
+set array_height [expr {2 * $partition_height + $channel}]
+set region_area [expr {(($cell_area + $flops * $scan_extra) * $growth + $macro_area) / $utilization}]
+set region_width [expr {max($region_area / $array_height, 784.48 + 2 * $channel)}]
+set region_width [expr {ceil($region_width / $site_width) * $site_width}]
+set die_width [expr {2 * $margin_x + $region_width + 2 * $channel + 2 * $partition_width}]
+set die_width [expr {ceil($die_width / $site_width) * $site_width}]
+set die_height [expr {2 * $margin_y + $array_height}]
+set die_height [expr {ceil($die_height / $row_height) * $row_height}]
+puts "FLOORPLAN top cells [format %.0f $cell_area] um2 flops $flops srams [format %.0f $macro_area] um2 region [format %.2f $region_width] um wide"
+puts "FLOORPLAN die [format %.2f $die_width] x [format %.2f $die_height]"
+
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
+set_tracks_and_layers TopMetal1
+
+# PARTITION ARRAY
+# 2x2 east of the top region. The lower pair is R0 and the upper pair MX, so that every port field
+# faces the spine. Near pair u_part0 (lower) and u_part1 (upper), far pair u_part2 and u_part3.
+set region_east [expr {$margin_x + $region_width}]
+set near_x [snap [expr {$region_east + $channel}] $site_width]
+set far_x [snap [expr {$near_x + $partition_width + $channel}] $site_width]
+set lower_y $margin_y
+set upper_y [expr {$margin_y + $partition_height + $channel}]
+foreach inst $partitions x [list $near_x $near_x $far_x $far_x] y [list $lower_y $upper_y $lower_y $upper_y] \
+    orient {R0 MX R0 MX} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+}
+
+# TOP SRAMS
+# North strip: descriptors at the north edge and votes below them face each other across the
+# labeler, with the previous-line labels under the votes. South strip: pixel buffer and class table
+# at the east end, facing north, so that the APB logic keeps the corner at the south-west pins.
+set halo_x 5.0
+set halo_y 10.0
+set top_y [expr {$die_height - $margin_y}]
+set labeler_band 60.0
+set descriptors_y [expr {$top_y - 64.36}]
+set votes_y [expr {$descriptors_y - $labeler_band - 118.78}]
+set labels_y [expr {$votes_y - 2 * $halo_y - 136.97}]
+place_macro -macro_name [$descriptors getName] -location [list $margin_x $descriptors_y] -orientation R0
+place_macro -macro_name [$votes getName] -location [list $margin_x $votes_y] -orientation MX
+place_macro -macro_name [[lindex $labels 0] getName] -location [list $margin_x $labels_y] -orientation R0
+set class_x [snap [expr {$region_east - 236.8}] $site_width]
+set pixel_x [snap [expr {$class_x - 2 * $halo_x - 419.95}] $site_width]
+place_macro -macro_name [[lindex $pixel_buffer 0] getName] -location [list $pixel_x $margin_y] -orientation MX
+place_macro -macro_name [$class_table getName] -location [list $class_x $margin_y] -orientation MX
+foreach inst [list $descriptors $votes [lindex $labels 0] [lindex $pixel_buffer 0] $class_table] {
+  $inst setPlacementStatus FIRM
+}
+
+# ROWS
+# Rows stay in the top region only. The channels between partitions are plain, so Metal1 can carry
+# signals there too.
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y
+set region_east_dbu [ord::microns_to_dbu $region_east]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] <= $region_east_dbu} {
+    continue
+  }
+  set name [$row getName]
+  set site [$row getSite]
+  set origin [$row getOrigin]
+  set orient [$row getOrient]
+  set spacing [$row getSpacing]
+  set sites [expr {($region_east_dbu - [lindex $origin 0]) / $spacing}]
+  odb::dbRow_destroy $row
+  if {$sites > 0} {
+    odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites $spacing
+  }
+}
+
+# PINS
+# Pixel, record, clock and core reset at the middle of the west edge, beside the spine's mouth.
+# APB, its clock and reset, and scan at the west end of the south edge.
+set spine_y [expr {$margin_y + $partition_height + $channel / 2}]
+set west_ports [get_ports {pix_* rec_* clk rst_n}]
+set south_ports [get_ports {apb_* irq pclk presetn scan_*  test_mode}]
+set_io_pin_constraint -region left:[expr {$spine_y - 150}]-[expr {$spine_y + 150}] -pin_names $west_ports
+set_io_pin_constraint -region bottom:20-[expr {$pixel_x - 20}] -pin_names $south_ports
+place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
+
+# CHECKS
+check_macros
+check_endpoints
+
+report_design_area
+save_stage floorplan

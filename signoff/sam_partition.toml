@@ -1,0 +1,53 @@
+include = "signoff/sam_partition.limits.toml"
+design = "designs/sam_partition.json"
+
+[files]
+synth = "build/sam_partition/synth.v"
+odb = "build/sam_partition/final.odb"
+gds = "build/sam_partition/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/sam_partition.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/sam_partition.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "two scan chains are stitched after global placement on the RTL's own scan ports"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# PORT BUDGETS
+# The first budgets of the partition, one set for all four placements. scan_en and test_mode are
+# static in func and have no budget there.
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["rst_n", "bc_*", "cfg_*", "scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = ["rpt_data*"]
+modes = ["func"]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
