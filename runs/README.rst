@@ -1,0 +1,70 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at the slow
+corner (``slow_1p08V_125C``) with 5% derates and 220 ps of setup uncertainty.
+Before the clock tree the clocks are ideal, so the hold column is only a
+guide. Area is the placed standard-cell area without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - commit
+   * - placement without repair
+     - ``sam_partition``
+     - place
+     - -4.65
+     - -1818
+     - -0.48
+     - not run
+     - not run
+     - not recorded
+     - before ``d127cf4``
+   * - placement without repair
+     - ``tropea_sam``
+     - place
+     - -3.30
+     - -310
+     - -0.74
+     - not run
+     - not run
+     - not recorded
+     - before ``d127cf4``
+   * - placement with repair
+     - ``sam_partition``
+     - place
+     - -0.033
+     - -0.05
+     - -0.47
+     - not run
+     - not run
+     - 361,474
+     - ``e5a4b00``
+   * - placement with repair
+     - ``tropea_sam``
+     - place
+     - +0.042
+     - 0.00
+     - -0.68
+     - not run
+     - not run
+     - 313,454
+     - ``e5a4b00``
+
+Records
+-------
+
+* `First synthesis and sizing <first_synthesis.rst>`_
+* `Placed timing <placed_timing.rst>`_
+* `Checks of the flow <flow_checks.rst>`_
+
+Pictures of the placed levels are in ``pictures/``.
