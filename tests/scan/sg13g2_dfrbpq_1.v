@@ -1,0 +1,20 @@
+module sg13g2_dfrbpq_1 (Q, CLK, D, RESET_B);
+  output reg Q;
+  input CLK;
+  input D;
+  input RESET_B;
+
+  wire next = D;
+
+  // An unknown clear or clock edge gives an unknown state unless both outcomes agree.
+  always @(posedge CLK or negedge RESET_B)
+    if (RESET_B === 1'b0)
+      Q <= 1'b0;
+    else if (RESET_B === 1'b1 && CLK === 1'b1)
+      Q <= next;
+    else if (RESET_B === 1'b1)
+      Q <= Q === next ? Q : 1'bx;
+    else
+      Q <= Q === 1'b0 && next === 1'b0 ? 1'b0 : 1'bx;
+
+endmodule
