@@ -70,11 +70,20 @@
       "tests/cases"
     ],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=classify",
+      "+test=objects",
+      "+test=fill",
+      "+test=backpressure",
+      "+test=framing",
+      "+test=config",
+      "+test=resets +seed=1",
+      "+test=dark",
+      "+test=disable"
     ]
   },
   "spec": "doc/interface.rst",
-  "model": null,
+  "model": "model/sam_model.py",
   "macros": [
     "RM_IHPSG13_1P_256x48_c2_bm_bist",
     "RM_IHPSG13_2P_256x16_c2_bm_bist",

@@ -59,7 +59,16 @@
     ],
     "instance": "dut.u_part0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=classify",
+      "+test=objects",
+      "+test=fill",
+      "+test=backpressure",
+      "+test=framing",
+      "+test=config",
+      "+test=resets +seed=1",
+      "+test=dark",
+      "+test=disable"
     ]
   },
   "spec": "doc/interface.rst",

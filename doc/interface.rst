@@ -390,9 +390,13 @@ access then advances the pointer by one pair. After the last pair of a
 template it moves to band 0 of the next existing template, and after the last
 template to template 0. A failed access leaves the pointer unchanged.
 
-A core-side access is carried out exactly once or not at all. A core reset
-that arrives after the core has carried out an access, but before the APB
-side has completed it, can still end the access with ``apb_slverr``.
+A core-side access is carried out exactly once or not at all, with one
+exception: a ``TEMPLATE_DATA`` write stores its two bands in two SRAM words
+one after the other, so a core reset that arrives between them leaves band b
+written and band b + 1 unchanged. Such an access always ends with
+``apb_slverr``, and software repeats it. A core reset that arrives after the
+core has carried out an access, but before the APB side has completed it, can
+still end the access with ``apb_slverr``.
 APB-side registers answer after one wait state, and ``apb_rdata`` is 0 on
 writes and on any access that ends with ``apb_slverr``. The pointer and
 the core-side registers keep their values over an APB reset, and are cleared

@@ -290,7 +290,6 @@ module sam_core
   sam_core_regs u_core_regs (
     .clk              (clk),
     .rst_n            (rst_n),
-    .scan_en          (scan_en),
     .creg_valid       (creg_valid),
     .creg_write       (creg_write),
     .creg_addr        (creg_addr),

@@ -4,7 +4,6 @@ module sam_core_regs
 (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
 
   input  logic        creg_valid,
   input  logic        creg_write,
@@ -73,7 +72,6 @@ module sam_core_regs
   logic        clear_frame_errors;
   logic        clear_overflows;
   logic        write_dark_floor;
-  logic        dark_floor_clk;
 
   // DECODE
   assign word = creg_addr[15:2];
@@ -173,17 +171,10 @@ module sam_core_regs
   // DARK FLOOR
   assign write_dark_floor = creg_valid && creg_write && sel_dark_floor;
 
-  sam_clock_gate u_dark_floor_gate (
-    .clk         (clk),
-    .enable      (write_dark_floor),
-    .test_enable (scan_en),
-    .gated_clk   (dark_floor_clk)
-  );
-
-  always_ff @(posedge dark_floor_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dark_floor <= 30'h1000;
-    end else begin
+    end else if (write_dark_floor) begin
       dark_floor <= creg_wdata[29:0];
     end
   end

@@ -353,6 +353,18 @@ def fill_rows():
     return ["".join(row) for row in rows]
 
 
+def framing_rows():
+    # Lines cut short by an early pix_sol, with objects across the cuts
+    return [
+        "....aaaa....hhhh........aaaa............",
+        "....aa......",
+        "..aaaa......aaaa....ssss................",
+        "a",
+        "aa....ssss....................",
+        "aaa.....ssss............hhhh............",
+    ]
+
+
 def dark_rows():
     row = ["."] * sam.PIXELS_PER_LINE
     for x in range(10, 31):
@@ -410,6 +422,7 @@ DESCRIPTIONS = {
     "fill": "Sixty-four open objects, refused pixels, merged IDs pending and labels "
             "beyond a short line.",
     "dark": "Black and all-zero pixels at the reset value of DARK_FLOOR, which give no record.",
+    "framing": "Six lines, five of them cut by an early pix_sol, with objects across the cuts.",
 }
 
 
@@ -514,6 +527,7 @@ def main(output=CASES):
         ("height", height_rows(), sam.DARK_FLOOR_RESET),
         ("fill", fill_rows(), sam.DARK_FLOOR_RESET),
         ("dark", dark_rows(), sam.DARK_FLOOR_RESET),
+        ("framing", framing_rows(), sam.DARK_FLOOR_RESET),
     )
     output.mkdir(parents=True, exist_ok=True)
     for stale in output.glob("*/params.hex"):

@@ -15,7 +15,7 @@ sys.path.insert(0, str(HERE))
 import sam_model as sam  # noqa: E402
 
 CASES = HERE / "cases"
-CASE_NAMES = ["workload", "classify", "shapes", "tall", "height", "fill", "dark"]
+CASE_NAMES = ["workload", "classify", "shapes", "tall", "height", "fill", "dark", "framing"]
 
 
 # ARITHMETIC
