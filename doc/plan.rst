@@ -108,10 +108,11 @@ Multiply-accumulate
 
 Edges below count as in the interface specification, section Partition
 ``sam_partition``, from edge 0 at which the port registers take ``bc_first``.
-The columns share one sample register, clock-gated to load once a band at
-edge 4b + 3, when the first reference of the band is captured. The product of
-the sample taken at edge 4b + s with reference (s, b) enters accumulator s
-six edges later.
+Each column keeps its own copy of the sample, clock-gated to load once a band
+at edge 4b + 3, when the first reference of the band is captured. One shared
+register would fan out to every multiplier of the partition, which cost 4.5 ns
+at placement. The product of the sample taken at edge 4b + s with reference
+(s, b) enters accumulator s six edges later.
 
 ==============  ==========================================================
 edge            step
@@ -120,7 +121,7 @@ edge            step
 4b + s + 1      SRAM address register takes word {s, b}
 4b + s + 2      SRAM A and B take the address
 4b + s + 3      references captured at the macro pins
-4b + s + 4, 5   two multiplier stages (12 x 12)
+4b + s + 4, 5   three 12 x 4 partial products, then their sum
 4b + s + 6      accumulator s adds the product (first at edge 6)
 256             next pixel's band 0 at the port
 261             last accumulate (slot 3, band 63)
@@ -131,9 +132,11 @@ edge            step
 
 Each accumulator is clock-gated to its one cycle in four. A column keeps a
 running best of its slots as they finish, which leaves only slot 3 for the
-last accumulate. The eight column bests then reduce in three more levels, two
-compare levels a cycle, and the 36-bit best leaves the partition most
-significant beat first.
+last accumulate. The eight column bests then reduce to the partition best in
+two cycles. The first pairs them at edge 262. The second compares the four
+pair winners all against all in one level of six comparators and selects the
+winner one-hot, which is shorter than two compare-and-select levels in series.
+The 36-bit best leaves the partition most significant beat first.
 
 Merge, class and results
 ~~~~~~~~~~~~~~~~~~~~~~~~
