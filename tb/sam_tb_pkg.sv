@@ -37,6 +37,150 @@ package sam_tb_pkg;
     return root;
   endfunction
 
+  function automatic string record_text(logic [63:0] record);
+    return $sformatf("%016h (class %0d votes %0d pixels %0d x %0d-%0d last_line %0d height %0d)",
+                     record, record[63:60], record[59:44], record[43:28], record[27:20],
+                     record[19:12], record[11:8], record[7:0]);
+  endfunction
+
+  // PIXEL BEATS
+  localparam int ZERO_PIXEL = 8'hFE;               // line code of an all-zero pixel
+
+  typedef struct packed {
+    logic sol;
+    logic [11:0] data;
+  } beat_t;
+
+  // Beats waiting for the pixel driver, built from palette codes or raw pixels
+  class beat_source;
+    logic [11:0] palette [64 * BANDS];
+    beat_t beats [$];
+
+    function pixel_t palette_pixel(int code);
+      pixel_t pixel;
+      for (int b = 0; b < BANDS; b++)
+        pixel[b] = code == ZERO_PIXEL ? 12'd0 : palette[code * BANDS + b];
+      return pixel;
+    endfunction
+
+    function void push_beat(bit sol, logic [11:0] data);
+      beat_t item;
+      item.sol = sol;
+      item.data = data;
+      beats.push_back(item);
+    endfunction
+
+    function void push_pixel(pixel_t pixel, bit sol, int count = BANDS);
+      for (int b = 0; b < count; b++)
+        push_beat(sol && b == 0, pixel[b]);
+    endfunction
+
+    // Pixels first to last of a line in codes, the first with pix_sol if it starts the line
+    function void push_codes(int codes [], int first, int last);
+      for (int x = first; x <= last; x++)
+        push_pixel(palette_pixel(codes[x]), x == 0);
+    endfunction
+  endclass
+
+  // CHECK COUNTS
+  // Kept in a class, so that the many call sites of the bench do not each get a copy.
+  class bench_log;
+    static int errors = 0;
+    static int checks = 0;
+    static string test_name = "";
+
+    static function void fail(realtime now, string message);
+      errors++;
+      $display("BENCH FAIL [%0.3f ns] %s: %s", now, test_name, message);
+    endfunction
+
+    static function void check(realtime now, bit condition, string message);
+      checks++;
+      if (!condition)
+        fail(now, message);
+    endfunction
+
+    static function void check_value(realtime now, string what, longint got, longint expected);
+      checks++;
+      if (got != expected)
+        fail(now, $sformatf("%s is 0x%0h, expected 0x%0h", what, got, expected));
+    endfunction
+  endclass
+
+  typedef class sam_model;
+
+  // RECORD SCOREBOARD
+  // DUT records are compared in order with the case's records, or with the model's
+  // once a run leaves the case's traffic. In case mode the model's own records are
+  // checked against the case as well.
+  class record_scoreboard;
+    logic [63:0] expected [$];
+    logic [63:0] received [$];
+    logic [63:0] case_check [$];
+    bit case_mode = 0;
+    int records_matched = 0;
+
+    function void match(realtime now);
+      while (expected.size() > 0 && received.size() > 0) begin
+        logic [63:0] want = expected.pop_front();
+        logic [63:0] got = received.pop_front();
+        bench_log::check(now, got === want, $sformatf("record %0d is %s, expected %s",
+                         records_matched, record_text(got), record_text(want)));
+        records_matched++;
+      end
+    endfunction
+
+    function void collect(sam_model model, realtime now);
+      while (model.records.size() > 0) begin
+        logic [63:0] record = model.records.pop_front();
+        if (case_mode) begin
+          if (case_check.size() == 0) begin
+            bench_log::fail(now, $sformatf("bench model gives a record beyond the case's: %s", record_text(record)));
+          end else begin
+            bench_log::check(now, case_check[0] === record, $sformatf("bench model gives %s where the case has %s",
+                             record_text(record), record_text(case_check[0])));
+            void'(case_check.pop_front());
+          end
+        end else begin
+          expected.push_back(record);
+        end
+      end
+      match(now);
+    endfunction
+
+    function void start_case(logic [63:0] records [$]);
+      expected = records;
+      case_check = records;
+      case_mode = 1;
+    endfunction
+
+    function void end_case(realtime now, string where);
+      bench_log::check_value(now, {where, ": records still due from the bench model"}, case_check.size(), 0);
+      case_check.delete();
+      case_mode = 0;
+    endfunction
+
+    // Everything expected has arrived, and nothing else
+    function void done(sam_model model, realtime now, string where);
+      collect(model, now);
+      bench_log::check(now, expected.size() == 0, $sformatf("%s: %0d records missing, first %s", where,
+                       expected.size(), expected.size() > 0 ? record_text(expected[0]) : ""));
+      bench_log::check(now, received.size() == 0, $sformatf("%s: %0d records not expected, first %s", where,
+                       received.size(), received.size() > 0 ? record_text(received[0]) : ""));
+      expected.delete();
+      received.delete();
+    endfunction
+
+    // At a core reset: what arrived is explained, what is still due is lost
+    function void reset(sam_model model, realtime now);
+      collect(model, now);
+      bench_log::check(now, received.size() == 0, $sformatf("%0d records arrived that no traffic explains, first %s",
+                       received.size(), received.size() > 0 ? record_text(received[0]) : ""));
+      expected.delete();
+      received.delete();
+    endfunction
+  endclass
+
   // BIT-ACCURATE MODEL OF THE CORE
   // Fed with the beats that the input takes, so its records can be compared in order.
   class sam_model;

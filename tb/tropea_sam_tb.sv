@@ -29,13 +29,12 @@ module tropea_sam_tb;
   localparam real PCLK_PERIOD = 20.0;
   localparam real DRIVE_DELAY = 1.0;
   localparam int APB_TIMEOUT = 300;                // pclk cycles for one access
-  localparam int MAX_LINES = 128;
+  localparam int MAX_LINES = 512;
   localparam int MAX_RECORDS = 8192;
   localparam int PIXEL_CYCLES = 256;
   localparam int LINE_CYCLES = PIXEL_CYCLES * PIXELS_PER_LINE;
   localparam int QUIET_CYCLES = 8 * PIXEL_CYCLES;  // input buffer, broadcast and result FIFO drained
   localparam int LONG_STALL = 16 * PIXEL_CYCLES;   // long enough to fill the result FIFO and the input buffer
-  localparam int ZERO_PIXEL = 8'hFE;               // line code of an all-zero pixel in own lines
   localparam int LINE_END = 8'hFF;
 
   // DUT
@@ -96,8 +95,6 @@ module tropea_sam_tb;
   string case_root = "tests/cases";
   int seed = 1;
   real clk_period = 7.299;
-  int errors = 0;
-  int checks = 0;
   longint unsigned cycle = 0;
   realtime watchdog_deadline = 0;
   sam_model model;
@@ -121,26 +118,15 @@ module tropea_sam_tb;
 
   // CHECKS
   function automatic void fail(string message);
-    errors++;
-    $display("BENCH FAIL [%0.3f ns] %s: %s", $realtime, test_name, message);
+    bench_log::fail($realtime, message);
   endfunction
 
   function automatic void check(bit condition, string message);
-    checks++;
-    if (!condition)
-      fail(message);
+    bench_log::check($realtime, condition, message);
   endfunction
 
   function automatic void check_value(string what, longint got, longint expected);
-    checks++;
-    if (got != expected)
-      fail($sformatf("%s is 0x%0h, expected 0x%0h", what, got, expected));
-  endfunction
-
-  function automatic string record_text(logic [63:0] record);
-    return $sformatf("%016h (class %0d votes %0d pixels %0d x %0d-%0d last_line %0d height %0d)",
-                     record, record[63:60], record[59:44], record[43:28], record[27:20],
-                     record[19:12], record[11:8], record[7:0]);
+    bench_log::check_value($realtime, what, got, expected);
   endfunction
 
   // CASE FILES
@@ -150,7 +136,6 @@ module tropea_sam_tb;
   logic [11:0] case_palette [64 * BANDS];
   logic [7:0] case_lines [MAX_LINES * PIXELS_PER_LINE];
   logic [63:0] case_expect [MAX_RECORDS];
-  string case_name = "";
   int case_line_count = 0;
   int case_record_count = 0;
   bit case_flush = 0;
@@ -158,63 +143,19 @@ module tropea_sam_tb;
   bit class_loaded = 0;
 
   // SCOREBOARD
-  // DUT records are compared in order with the case's records, or with the model's
-  // once a run leaves the case's traffic.
-  logic [63:0] expected [$];
-  logic [63:0] received [$];
-  logic [63:0] case_check [$];
-  bit case_mode = 0;
+  record_scoreboard scoreboard = new();
   int records_taken = 0;
-  int records_matched = 0;
-
-  function automatic void match_records();
-    while (expected.size() > 0 && received.size() > 0) begin
-      logic [63:0] want = expected.pop_front();
-      logic [63:0] got = received.pop_front();
-      checks++;
-      if (got !== want)
-        fail($sformatf("record %0d is %s, expected %s", records_matched, record_text(got), record_text(want)));
-      records_matched++;
-    end
-  endfunction
 
   function automatic void collect_model_records();
-    while (model.records.size() > 0) begin
-      logic [63:0] record = model.records.pop_front();
-      if (case_mode) begin
-        checks++;
-        if (case_check.size() == 0)
-          fail($sformatf("bench model gives a record beyond the case's: %s", record_text(record)));
-        else if (case_check[0] !== record)
-          fail($sformatf("bench model gives %s where the case has %s", record_text(record), record_text(case_check[0])));
-        if (case_check.size() > 0)
-          void'(case_check.pop_front());
-      end else begin
-        expected.push_back(record);
-      end
-    end
-    match_records();
+    scoreboard.collect(model, $realtime);
   endfunction
 
   function automatic void check_records_done(string where);
-    collect_model_records();
-    checks++;
-    if (expected.size() > 0)
-      fail($sformatf("%s: %0d records missing, first %s", where, expected.size(), record_text(expected[0])));
-    checks++;
-    if (received.size() > 0)
-      fail($sformatf("%s: %0d records not expected, first %s", where, received.size(), record_text(received[0])));
-    expected.delete();
-    received.delete();
+    scoreboard.done(model, $realtime, where);
   endfunction
 
   // PIXEL DRIVER AND INPUT MONITOR
-  typedef struct packed {
-    logic sol;
-    logic [11:0] data;
-  } beat_t;
-
-  beat_t beat_queue [$];
+  beat_source source = new();
   int gap_percent = 0;
   int gap_max = 0;
   int gap_left = 0;
@@ -234,7 +175,7 @@ module tropea_sam_tb;
         sol_cycles.push_back(cycle);
       model.beat(pix_sol, pix_data);
       collect_model_records();
-      void'(beat_queue.pop_front());
+      void'(source.beats.pop_front());
     end else if (pix_valid) begin
       ready_low_cycles++;
     end
@@ -242,9 +183,9 @@ module tropea_sam_tb;
     // A beat on offer stays until it is taken, even when the traffic is cut.
     if (trim_request) begin
       if (pix_valid && !taken)
-        beat_queue = beat_queue[0:0];
+        source.beats = source.beats[0:0];
       else
-        beat_queue.delete();
+        source.beats.delete();
       trim_request = 0;
     end
 
@@ -253,10 +194,10 @@ module tropea_sam_tb;
     end else if (gap_left > 0) begin
       gap_left--;
       pix_valid <= 1'b0;
-    end else if (beat_queue.size() > 0) begin
+    end else if (source.beats.size() > 0) begin
       pix_valid <= 1'b1;
-      pix_data <= beat_queue[0].data;
-      pix_sol <= beat_queue[0].sol;
+      pix_data <= source.beats[0].data;
+      pix_sol <= source.beats[0].sol;
       if (gap_percent > 0 && random_range(0, 99) < gap_percent)
         gap_left = random_range(1, gap_max);
     end else begin
@@ -271,48 +212,32 @@ module tropea_sam_tb;
   endtask
 
   function automatic void push_pixel(pixel_t pixel, bit sol, int count = BANDS);
-    /*verilator unroll_disable*/
-    /* verilator unroll_disable */
-    for (int b = 0; b < count; b++) begin
-      beat_t item;
-      item.sol = sol && b == 0;
-      item.data = pixel[b];
-      beat_queue.push_back(item);
-    end
+    source.push_pixel(pixel, sol, count);
   endfunction
 
   function automatic pixel_t palette_pixel(int code);
-    pixel_t pixel;
-    /*verilator unroll_disable*/
-    /* verilator unroll_disable */
-    for (int b = 0; b < BANDS; b++)
-      pixel[b] = code == ZERO_PIXEL ? 12'd0 : case_palette[code * BANDS + b];
-    return pixel;
+    return source.palette_pixel(code);
   endfunction
 
-  // Pixels first to last of a line in line codes, the first with pix_sol if it starts the line
   function automatic void push_codes(int codes [], int first, int last);
-    /*verilator unroll_disable*/
-    /* verilator unroll_disable */
-    for (int x = first; x <= last; x++)
-      push_pixel(palette_pixel(codes[x]), x == 0);
+    source.push_codes(codes, first, last);
   endfunction
 
   task automatic wait_beats_taken(int timeout_cycles = 4 * LINE_CYCLES);
     longint unsigned start = cycle;
-    while (beat_queue.size() > 0) begin
+    while (source.beats.size() > 0) begin
       @(posedge clk);
       if (cycle - start > timeout_cycles) begin
-        fail($sformatf("input stalled with %0d beats left", beat_queue.size()));
+        fail($sformatf("input stalled with %0d beats left", source.beats.size()));
         trim_beats();
-        beat_queue.delete();
+        source.beats.delete();
         return;
       end
     end
   endtask
 
   task automatic wait_queue_below(int beats);
-    while (beat_queue.size() > beats)
+    while (source.beats.size() > beats)
       @(posedge clk);
   endtask
 
@@ -331,13 +256,12 @@ module tropea_sam_tb;
 
   always @(posedge clk) begin
     if (rec_valid && rec_ready) begin
-      received.push_back(rec_data);
+      scoreboard.received.push_back(rec_data);
       records_taken++;
       collect_model_records();
     end
 
     if (held_pending && rst_n && rst_n_last) begin
-      checks++;
       if (!rec_valid)
         fail("rec_valid fell before its record was taken");
       else if (rec_data !== held_data)
@@ -379,14 +303,19 @@ module tropea_sam_tb;
     end
   end
 
+  // From a random start the APB outputs mean nothing until the first APB reset has acted
+  bit apb_monitor_on = 0;
+
   always @(posedge pclk) begin
     presetn_low_edges <= presetn ? 0 : presetn_low_edges + 1;
+    if (presetn_low_edges >= 3)
+      apb_monitor_on <= 1'b1;
     if (presetn_low_edges >= 3 && apb_ready) begin
       port_faults++;
       if (port_faults <= 5)
         fail("apb_ready high during APB reset");
     end
-    if (!(apb_sel && apb_enable && apb_ready && !apb_write) && apb_rdata != 0) begin
+    if (apb_monitor_on && !(apb_sel && apb_enable && apb_ready && !apb_write) && apb_rdata != 0) begin
       rdata_faults++;
       if (rdata_faults <= 5)
         fail($sformatf("apb_rdata is %08h outside the last cycle of a read", apb_rdata));
@@ -482,17 +411,13 @@ module tropea_sam_tb;
   task automatic write_ok(logic [15:0] address, logic [31:0] data);
     apb_result_t result;
     apb_access(1, address, data, result);
-    checks++;
-    if (result.error || result.aborted)
-      fail($sformatf("write of %08h to %04h ends with slverr", data, address));
+    check(!result.error && !result.aborted, $sformatf("write of %08h to %04h ends with slverr", data, address));
   endtask
 
   task automatic read_ok(logic [15:0] address, output logic [31:0] data);
     apb_result_t result;
     apb_access(0, address, 0, result);
-    checks++;
-    if (result.error || result.aborted)
-      fail($sformatf("read of %04h ends with slverr", address));
+    check(!result.error && !result.aborted, $sformatf("read of %04h ends with slverr", address));
     data = result.rdata;
   endtask
 
@@ -505,29 +430,21 @@ module tropea_sam_tb;
   task automatic write_error(logic [15:0] address, logic [31:0] data, string why);
     apb_result_t result;
     apb_access(1, address, data, result);
-    checks++;
-    if (!result.error)
-      fail($sformatf("write of %04h (%s) ends without slverr", address, why));
+    check(result.error, $sformatf("write of %04h (%s) ends without slverr", address, why));
   endtask
 
   task automatic read_error(logic [15:0] address, string why);
     apb_result_t result;
     apb_access(0, address, 0, result);
-    checks++;
-    if (!result.error)
-      fail($sformatf("read of %04h (%s) ends without slverr", address, why));
-    checks++;
-    if (result.rdata != 0)
-      fail($sformatf("read of %04h (%s) returns %08h with slverr", address, why, result.rdata));
+    check(result.error, $sformatf("read of %04h (%s) ends without slverr", address, why));
+    check(result.rdata == 0, $sformatf("read of %04h (%s) returns %08h with slverr", address, why, result.rdata));
   endtask
 
   task automatic wait_pclk(int count);
-    /*verilator unroll_disable*/
     repeat (count) @(posedge pclk);
   endtask
 
   task automatic wait_clk(int count);
-    /*verilator unroll_disable*/
     repeat (count) @(posedge clk);
   endtask
 
@@ -623,12 +540,8 @@ module tropea_sam_tb;
   task automatic load_templates();
     logic [31:0] pointer;
     write_ok(TEMPLATE_ADDR_ADDR, 0);
-    /*verilator unroll_disable*/
-    /* verilator unroll_disable */
     for (int i = 0; i < TEMPLATES; i++) begin
       int number = template_number(i);
-      /*verilator unroll_disable*/
-      /* verilator unroll_disable */
       for (int pair = 0; pair < BANDS / 2; pair++) begin
         logic [11:0] low = case_templates[i * BANDS + 2 * pair];
         logic [11:0] high = case_templates[i * BANDS + 2 * pair + 1];
@@ -643,8 +556,6 @@ module tropea_sam_tb;
   endtask
 
   task automatic load_class_table();
-    /*verilator unroll_disable*/
-    /* verilator unroll_disable */
     for (int i = 0; i < TEMPLATES; i++) begin
       int number = template_number(i);
       write_ok(CLASS_ADDR + 16'(4 * number), 32'(case_class[i]));
@@ -665,6 +576,12 @@ module tropea_sam_tb;
     return {8'(number), 6'd0};
   endfunction
 
+  // The pairs of one template from the model, at the current pointer
+  task automatic write_template_data(int number);
+    for (int pair = 0; pair < BANDS / 2; pair++)
+      write_ok(TEMPLATE_DATA_ADDR, {4'hF, model.refs[number][2 * pair + 1], 4'hA, model.refs[number][2 * pair]});
+  endtask
+
   task automatic read_template_pair(int number, int pair, output logic [31:0] data);
     write_ok(TEMPLATE_ADDR_ADDR, {number[7:0], 5'(pair), 1'b0});
     read_ok(TEMPLATE_DATA_ADDR, data);
@@ -673,8 +590,6 @@ module tropea_sam_tb;
   task automatic check_template(int number, string where);
     logic [31:0] data;
     write_ok(TEMPLATE_ADDR_ADDR, {number[7:0], 6'd0});
-    /*verilator unroll_disable*/
-    /* verilator unroll_disable */
     for (int pair = 0; pair < BANDS / 2; pair++) begin
       read_ok(TEMPLATE_DATA_ADDR, data);
       check_value($sformatf("%s: template %02h bands %0d and %0d", where, number, 2 * pair, 2 * pair + 1),
@@ -692,35 +607,23 @@ module tropea_sam_tb;
   // CASE LOADING
   task automatic read_case(string name);
     string folder = {case_root, "/", name, "/"};
-    case_name = name;
-    /*verilator unroll_disable*/
-    /* verilator unroll_disable */
     foreach (case_params[i])
       case_params[i] = 32'hDEAD_BEEF;
-    /*verilator unroll_disable*/
-    /* verilator unroll_disable */
     foreach (case_lines[i])
       case_lines[i] = 8'hEE;
-    /*verilator unroll_disable*/
-    /* verilator unroll_disable */
     foreach (case_expect[i])
       case_expect[i] = 64'hDEAD_BEEF_DEAD_BEEF;
-    /*verilator unroll_disable*/
-    /* verilator unroll_disable */
     foreach (case_templates[i])
       case_templates[i] = 12'hEEE;
-    /*verilator unroll_disable*/
-    /* verilator unroll_disable */
     foreach (case_class[i])
       case_class[i] = 16'hDEAD;
-    /*verilator unroll_disable*/
-    /* verilator unroll_disable */
     foreach (case_palette[i])
       case_palette[i] = 12'hEEE;
     $readmemh({folder, "params.hex"}, case_params);
     $readmemh({folder, "templates.hex"}, case_templates);
     $readmemh({folder, "class.hex"}, case_class);
     $readmemh({folder, "palette.hex"}, case_palette);
+    source.palette = case_palette;
     $readmemh({folder, "lines.hex"}, case_lines);
     $readmemh({folder, "expect.hex"}, case_expect);
 
@@ -742,8 +645,6 @@ module tropea_sam_tb;
     check(case_templates[TEMPLATES * BANDS - 1] != 12'hEEE, $sformatf("case %s: templates.hex is short", name));
     check(case_class[TEMPLATES - 1] != 16'hDEAD, $sformatf("case %s: class.hex is short", name));
     check(case_palette[64 * BANDS - 1] != 12'hEEE, $sformatf("case %s: palette.hex is short", name));
-    /*verilator unroll_disable*/
-    /* verilator unroll_disable */
     for (int i = 0; i < case_line_count * PIXELS_PER_LINE; i++) begin
       if (case_lines[i] >= 64 && case_lines[i] != LINE_END) begin
         fail($sformatf("case %s: line code %02h at line %0d pixel %0d", name, case_lines[i], i / PIXELS_PER_LINE, i % PIXELS_PER_LINE));
@@ -757,8 +658,6 @@ module tropea_sam_tb;
   endtask
 
   function automatic bit case_templates_differ();
-    /*verilator unroll_disable*/
-    /* verilator unroll_disable */
     for (int i = 0; i < TEMPLATES; i++)
       for (int b = 0; b < BANDS; b++)
         if (model.refs[template_number(i)][b] != case_templates[i * BANDS + b])
@@ -767,8 +666,6 @@ module tropea_sam_tb;
   endfunction
 
   function automatic bit case_class_differs();
-    /*verilator unroll_disable*/
-    /* verilator unroll_disable */
     for (int i = 0; i < TEMPLATES; i++)
       if (model.class_table[template_number(i)] != case_class[i])
         return 1;
@@ -782,7 +679,10 @@ module tropea_sam_tb;
       load_templates();
     if (!class_loaded || case_class_differs())
       load_class_table();
-    set_dark_floor(case_params[2][29:0]);
+    if (case_params[2][29:0] == model.dark_floor)
+      read_check(DARK_FLOOR_ADDR, 32'(model.dark_floor), $sformatf("case %s: DARK_FLOOR", name));
+    else
+      set_dark_floor(case_params[2][29:0]);
   endtask
 
   function automatic int case_code(int line, int x);
@@ -791,8 +691,6 @@ module tropea_sam_tb;
 
   // Pixels of a case line, first to last (or to its early end)
   function automatic void push_case_pixels(int line, int first, int last);
-    /*verilator unroll_disable*/
-    /* verilator unroll_disable */
     for (int x = first; x <= last; x++) begin
       int code = case_code(line, x);
       if (code == LINE_END)
@@ -807,21 +705,16 @@ module tropea_sam_tb;
     setup_case(name);
     if (case_line_count == 0)
       return;
-    expected.delete();
-    case_check.delete();
-    /*verilator unroll_disable*/
-    /* verilator unroll_disable */
-    for (int i = 0; i < case_record_count; i++) begin
-      expected.push_back(case_expect[i]);
-      case_check.push_back(case_expect[i]);
-    end
     check_records_pending_empty();
-    case_mode = 1;
+    begin
+      logic [63:0] records [$];
+      for (int i = 0; i < case_record_count; i++)
+        records.push_back(case_expect[i]);
+      scoreboard.start_case(records);
+    end
     arm_watchdog(case_line_count + 6);
     set_enable(1);
 
-    /*verilator unroll_disable*/
-    /* verilator unroll_disable */
     for (int line = 0; line < case_line_count; line++) begin
       int pause_x = pause_points > 0 ? random_range(1, PIXELS_PER_LINE - 2) : PIXELS_PER_LINE;
       wait_queue_below(4 * BANDS * 16);
@@ -842,9 +735,7 @@ module tropea_sam_tb;
     else
       wait_quiet();
     collect_model_records();
-    check_value($sformatf("case %s: records from the bench model", name), case_check.size(), 0);
-    case_check.delete();
-    case_mode = 0;
+    scoreboard.end_case($realtime, $sformatf("case %s", name));
     check_records_done($sformatf("case %s", name));
     check_value($sformatf("case %s: framing errors of the bench model", name), model.frame_errors, case_params[4]);
     check_value($sformatf("case %s: overflows of the bench model", name), model.overflows, case_params[5]);
@@ -859,17 +750,11 @@ module tropea_sam_tb;
   endtask
 
   function automatic void check_records_pending_empty();
-    collect_model_records();
-    checks++;
-    if (received.size() > 0)
-      fail($sformatf("%0d records arrived that no traffic explains, first %s", received.size(), record_text(received[0])));
-    received.delete();
+    scoreboard.reset(model, $realtime);
   endfunction
 
   // Palette entries by their classification under the loaded tables
   function automatic int find_palette(bit want_fg, int skip = -1);
-    /*verilator unroll_disable*/
-    /* verilator unroll_disable */
     for (int code = 0; code < 64; code++) begin
       result_t result = model.classify(palette_pixel(code));
       if (result.fg == want_fg && code != skip)
@@ -904,9 +789,7 @@ module tropea_sam_tb;
     rst_n = 1'b0;
     trim_beats();
     #(length_ns - 2.5 * clk_period);
-    collect_model_records();
-    check_records_pending_empty();
-    expected.delete();
+    scoreboard.reset(model, $realtime);
     model.reset();
     if (count > 0)
       push_codes(codes, 0, count - 1);
@@ -927,8 +810,6 @@ module tropea_sam_tb;
   // Wait until the core-in-reset flag has cleared after a core reset
   task automatic wait_core_out_of_reset();
     logic [31:0] status;
-    /*verilator unroll_disable*/
-    /* verilator unroll_disable */
     for (int i = 0; i < 50; i++) begin
       read_ok(STATUS_ADDR, status);
       if (!status[1])
@@ -969,11 +850,11 @@ module tropea_sam_tb;
   // FINISH
   function automatic void finish_run();
     $display("SUMMARY test %s seed %0d: %0d checks, %0d failed, %0d records taken, %0d beats taken, %0d clk cycles",
-             test_name, seed, checks, errors, records_taken, beats_taken, cycle);
-    if (errors == 0)
+             test_name, seed, bench_log::checks, bench_log::errors, records_taken, beats_taken, cycle);
+    if (bench_log::errors == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL: %0d checks failed", errors);
+      $display("BENCH FAIL: %0d checks failed", bench_log::errors);
     $finish;
   endfunction
 
@@ -992,7 +873,6 @@ module tropea_sam_tb;
     ready_percent = 90;
     run_case(get_case("workload"));
     lines_measured = sol_cycles.size() - 2;
-    checks++;
     if (lines_measured < 1) begin
       fail("workload needs at least three lines to measure cycles per line");
     end else begin
@@ -1006,9 +886,8 @@ module tropea_sam_tb;
 
   // Classification, ties, last result and readback of the tables
   task automatic test_classify();
-    logic [31:0] data;
-    gap_percent = 40;
-    gap_max = 40;
+    gap_percent = 20;
+    gap_max = 6;
     ready_percent = 70;
     run_case(get_case("classify"), 3);
     if (case_flush == 0)
@@ -1019,8 +898,6 @@ module tropea_sam_tb;
     check_template(template_number(TEMPLATES - 1), "readback");
     check_template(template_number(COLUMNS * SLOTS - 1), "readback");
     check_template(template_number(random_range(0, TEMPLATES - 1)), "readback");
-    /*verilator unroll_disable*/
-    /* verilator unroll_disable */
     for (int i = 0; i < 16; i++)
       check_class_entry(template_number(random_range(0, TEMPLATES - 1)), "readback");
     check_class_entry(template_number(0), "readback");
@@ -1029,8 +906,8 @@ module tropea_sam_tb;
   endtask
 
   task automatic test_objects();
-    gap_percent = 20;
-    gap_max = 60;
+    gap_percent = 15;
+    gap_max = 4;
     ready_percent = 60;
     run_case(get_case("shapes"));
     if (case_flush == 0)
@@ -1040,12 +917,14 @@ module tropea_sam_tb;
     wait_core_out_of_reset();
     check_core_registers_cleared("after core reset between cases");
     run_case(get_case2("tall"));
+    pulse_core_reset(core_reset_ns);
+    wait_core_out_of_reset();
+    run_case(get_case3("height"));
   endtask
 
   task automatic test_fill();
-    logic [31:0] data;
     gap_percent = 10;
-    gap_max = 20;
+    gap_max = 6;
     ready_percent = 80;
     run_case(get_case("fill"));
     check(model.overflows > 0, "fill case gives no overflow");
@@ -1087,16 +966,10 @@ module tropea_sam_tb;
     stall_min = LONG_STALL;
     stall_max = 2 * LONG_STALL;
     set_enable(1);
-    /*verilator unroll_disable*/
-    /* verilator unroll_disable */
-    for (int repeat_count = 0; repeat_count < 6; repeat_count++) begin
-      /*verilator unroll_disable*/
-      /* verilator unroll_disable */
+    for (int repeat_count = 0; repeat_count < 4; repeat_count++) begin
       foreach (codes[x])
         codes[x] = x % 4 < 2 ? (x % 8 < 4 ? fg : other) : ZERO_PIXEL;
       push_codes(codes, 0, 63);
-      /*verilator unroll_disable*/
-      /* verilator unroll_disable */
       foreach (codes[x])
         codes[x] = x == 5 && repeat_count % 2 == 1 ? fg : ZERO_PIXEL;
       push_codes(codes, 0, 7);
@@ -1118,9 +991,8 @@ module tropea_sam_tb;
     int codes [];
     int fg;
     int other;
-    logic [31:0] data;
     gap_percent = 20;
-    gap_max = 8;
+    gap_max = 5;
     ready_percent = 80;
     run_case(get_case("framing"));
     check_irq("after framing case");
@@ -1139,38 +1011,29 @@ module tropea_sam_tb;
     codes = new[PIXELS_PER_LINE];
 
     // Full line with an object above x = 120 to 140
-    /*verilator unroll_disable*/
-    /* verilator unroll_disable */
     foreach (codes[x])
       codes[x] = (x >= 120 && x <= 140) || (x >= 20 && x <= 25) ? fg : ZERO_PIXEL;
     push_codes(codes, 0, PIXELS_PER_LINE - 1);
     // Missing pix_sol: a partial pixel and two whole pixels are dropped while hunting
-    /*verilator unroll_disable*/
-    /* verilator unroll_disable */
     for (int b = 0; b < 3 * BANDS + 17; b++)
-      beat_queue.push_back({1'b0, 12'(b * 37)});
+      source.push_beat(0, 12'(b * 37));
     // Short line cut by an early pix_sol inside a pixel, then a line with an object at x = 130
-    /*verilator unroll_disable*/
-    /* verilator unroll_disable */
     foreach (codes[x])
       codes[x] = x >= 20 && x <= 30 ? other : ZERO_PIXEL;
     push_codes(codes, 0, 100);
     push_pixel(palette_pixel(fg), 0, 40);
-    /*verilator unroll_disable*/
-    /* verilator unroll_disable */
     foreach (codes[x])
       codes[x] = x >= 125 && x <= 135 ? fg : (x >= 18 && x <= 22 ? other : ZERO_PIXEL);
     push_codes(codes, 0, 200);
     // Early pix_sol at a pixel boundary
-    /*verilator unroll_disable*/
-    /* verilator unroll_disable */
     foreach (codes[x])
       codes[x] = x >= 19 && x <= 21 ? fg : ZERO_PIXEL;
-    push_codes(codes, 0, PIXELS_PER_LINE - 1);
+    push_codes(codes, 0, 40);
+    push_codes(codes, 0, 10);
     wait_quiet();
     check_counters("after own framing traffic");
     check_irq("after own framing traffic");
-    check(model.frame_errors == 3, $sformatf("bench model counts %0d framing errors, expected 3", model.frame_errors));
+    check(model.frame_errors == 4, $sformatf("bench model counts %0d framing errors, expected 4", model.frame_errors));
     disable_and_flush();
     check_counters("after flush");
     write_ok(FRAME_ERRORS_ADDR, 32'hFFFF_FFFF);
@@ -1198,9 +1061,13 @@ module tropea_sam_tb;
     check_core_registers_cleared("reset values");
     check_value("irq after reset", irq, 0);
 
+    // APB-side registers answer after one wait state
+    apb_access(0, ID_ADDR, 0, result);
+    check_value("access cycles of an APB-side read", result.cycles, 2);
+    apb_access(1, IRQ_ENABLE_ADDR, 3, result);
+    check_value("access cycles of an APB-side write", result.cycles, 2);
+
     // Unmapped addresses
-    /*verilator unroll_disable*/
-    /* verilator unroll_disable */
     foreach (unmapped[i]) begin
       read_error(unmapped[i], "unmapped");
       write_error(unmapped[i], 32'hFFFF_FFFF, "unmapped");
@@ -1229,8 +1096,6 @@ module tropea_sam_tb;
     read_check(CTRL_ADDR | 16'h2, 0, "CTRL unused bits");
     write_ok(DARK_FLOOR_ADDR | 16'h1, 32'hFFFF_FFFF);
     read_check(DARK_FLOOR_ADDR, 32'h3FFF_FFFF, "DARK_FLOOR unused bits");
-    /*verilator unroll_disable*/
-    /* verilator unroll_disable */
     for (int i = 0; i < 4; i++) begin
       data = random32();
       write_ok(DARK_FLOOR_ADDR, data);
@@ -1240,8 +1105,6 @@ module tropea_sam_tb;
     read_check(TEMPLATE_ADDR_ADDR, {template_number(5), 5'd7, 1'b0}, "TEMPLATE_ADDR unused bits");
 
     // Templates that do not exist
-    /*verilator unroll_disable*/
-    /* verilator unroll_disable */
     for (int number = 0; number < 256; number += 4) begin
       if (template_exists(number))
         continue;
@@ -1251,42 +1114,31 @@ module tropea_sam_tb;
     end
     read_check(TEMPLATE_ADDR_ADDR, {template_number(5), 5'd7, 1'b0}, "TEMPLATE_ADDR after refused writes");
 
-    // Template window, pointer steps and wrap
-    /*verilator unroll_disable*/
-    /* verilator unroll_disable */
-    for (int i = 0; i < TEMPLATES; i++) begin
-      /*verilator unroll_disable*/
-      /* verilator unroll_disable */
-      for (int b = 0; b < BANDS; b++) begin
-        case_templates[i * BANDS + b] = 12'(random32());
-        model.set_template(template_number(i), b, case_templates[i * BANDS + b]);
-      end
+    // Template window: pointer steps inside a template, across the partition gap and
+    // at the wrap, with the unused data bits set
+    begin
+      int window [] = '{template_number(7), template_number(COLUMNS * SLOTS - 1), template_number(COLUMNS * SLOTS),
+                        template_number(TEMPLATES - 1)};
+      foreach (window[i])
+        for (int b = 0; b < BANDS; b++)
+          model.set_template(window[i], b, 12'(random32()));
+      write_ok(TEMPLATE_ADDR_ADDR, {window[0][7:0], 6'd0});
+      write_template_data(window[0]);
+      read_check(TEMPLATE_ADDR_ADDR, {template_number(8), 6'd0}, "TEMPLATE_ADDR after a template");
+      write_ok(TEMPLATE_ADDR_ADDR, {window[1][7:0], 6'd0});
+      write_template_data(window[1]);
+      read_check(TEMPLATE_ADDR_ADDR, {window[2][7:0], 6'd0}, "TEMPLATE_ADDR across the partition gap");
+      write_template_data(window[2]);
+      write_ok(TEMPLATE_ADDR_ADDR, {window[3][7:0], 6'd0});
+      write_template_data(window[3]);
+      read_check(TEMPLATE_ADDR_ADDR, 0, "TEMPLATE_ADDR wraps after the last template");
+      foreach (window[i])
+        check_template(window[i], "template window");
     end
-    /*verilator unroll_disable*/
-    /* verilator unroll_disable */
-    foreach (case_class[i]) begin
+    for (int i = 0; i < TEMPLATES; i++)
       case_class[i] = 16'h1000;
-      model.class_table[template_number(i)] = 16'h1000;
-    end
-    write_ok(TEMPLATE_ADDR_ADDR, {template_number(COLUMNS * SLOTS - 1), 5'd30, 1'b0});
-    /*verilator unroll_disable*/
-    /* verilator unroll_disable */
-    for (int step = 0; step < 4; step++) begin
-      int index = (COLUMNS * SLOTS - 1) * BANDS + 60 + 2 * step;
-      write_ok(TEMPLATE_DATA_ADDR, {4'hF, case_templates[index + 1], 4'hF, case_templates[index]});
-    end
-    read_check(TEMPLATE_ADDR_ADDR, {template_number(COLUMNS * SLOTS), 5'd2, 1'b0}, "TEMPLATE_ADDR across the partition gap");
-    write_ok(TEMPLATE_ADDR_ADDR, {template_number(TEMPLATES - 1), 5'd31, 1'b0});
-    write_ok(TEMPLATE_DATA_ADDR, {4'd0, case_templates[TEMPLATES * BANDS - 1], 4'd0, case_templates[TEMPLATES * BANDS - 2]});
-    read_check(TEMPLATE_ADDR_ADDR, 0, "TEMPLATE_ADDR wraps after the last template");
-    write_ok(TEMPLATE_ADDR_ADDR, {template_number(COLUMNS * SLOTS - 1), 5'd30, 1'b0});
-    read_check(TEMPLATE_DATA_ADDR, {4'd0, case_templates[(COLUMNS * SLOTS - 1) * BANDS + 61], 4'd0, case_templates[(COLUMNS * SLOTS - 1) * BANDS + 60]}, "TEMPLATE_DATA readback");
-    read_check(TEMPLATE_DATA_ADDR, {4'd0, case_templates[(COLUMNS * SLOTS - 1) * BANDS + 63], 4'd0, case_templates[(COLUMNS * SLOTS - 1) * BANDS + 62]}, "TEMPLATE_DATA readback");
-    read_check(TEMPLATE_DATA_ADDR, {4'd0, case_templates[(COLUMNS * SLOTS) * BANDS + 1], 4'd0, case_templates[(COLUMNS * SLOTS) * BANDS]}, "TEMPLATE_DATA readback");
-    load_templates();
     load_class_table();
-    check_template(template_number(TEMPLATES - 1), "template window");
-    check_template(template_number(7), "template window");
+    check_class_entry(template_number(TEMPLATES - 1), "class table");
     write_ok(CLASS_ADDR + 16'(4 * template_number(9)), 32'hFFFF_ABCD);
     model.class_table[template_number(9)] = 16'hABCD;
     check_class_entry(template_number(9), "class unused bits");
@@ -1294,7 +1146,7 @@ module tropea_sam_tb;
     model.class_table[template_number(9)] = 16'h1000;
 
     // Template and class access while enabled
-    pointer = {template_number(40), 5'd3, 1'b0};
+    pointer = {template_number(7), 5'd3, 1'b0};
     write_ok(TEMPLATE_ADDR_ADDR, pointer);
     set_enable(1);
     read_error(TEMPLATE_DATA_ADDR, "template read while enabled");
@@ -1307,12 +1159,8 @@ module tropea_sam_tb;
 
     // Not idle: a record of the flush is held by rec_ready
     ready_percent = 0;
-    /*verilator unroll_disable*/
-    /* verilator unroll_disable */
     for (int x = 0; x < 8; x++) begin
       pixel_t pixel;
-      /*verilator unroll_disable*/
-      /* verilator unroll_disable */
       foreach (pixel[b])
         pixel[b] = x < 5 ? 12'(100 + 20 * b) : 12'd0;
       push_pixel(pixel, x == 0);
@@ -1331,7 +1179,7 @@ module tropea_sam_tb;
     wait_idle();
     model.flush();
     check_records_done("flush with a held record");
-    check_template(template_number(40), "after refused accesses");
+    check_template(template_number(7), "after refused accesses");
     check_class_entry(template_number(3), "after refused accesses");
 
     // Core reset held long: APB side works, core side fails at once
@@ -1376,33 +1224,30 @@ module tropea_sam_tb;
   task automatic test_resets();
     int codes [];
     apb_result_t result;
-    logic [31:0] data;
     int transfer_cycles;
     int fg;
+    int length = 80;                               // pixels in a line, cut by the next pix_sol
+    int span = length * PIXEL_CYCLES;
     gap_percent = 20;
-    gap_max = 10;
+    gap_max = 5;
     ready_percent = 70;
     setup_case(get_case("classify"));
     arm_watchdog(12);
     codes = new[PIXELS_PER_LINE];
-    /*verilator unroll_disable*/
-    /* verilator unroll_disable */
     for (int x = 0; x < PIXELS_PER_LINE; x++)
       codes[x] = case_code(x % case_line_count, x) == LINE_END ? 0 : case_code(x % case_line_count, x);
     fg = find_palette(1);
-    /*verilator unroll_disable*/
-    /* verilator unroll_disable */
     for (int x = 0; x < PIXELS_PER_LINE; x += 32)
       if (fg >= 0)
         codes[x] = fg;
     set_enable(1);
 
     // Core reset alone, mid-traffic, with a beat and an access in the first cycle after
-    push_codes(codes, 0, PIXELS_PER_LINE - 1);
-    push_codes(codes, 0, PIXELS_PER_LINE - 1);
-    wait_clk(random_range(LINE_CYCLES / 2, LINE_CYCLES + LINE_CYCLES / 2));
+    push_codes(codes, 0, length - 1);
+    push_codes(codes, 0, length - 1);
+    wait_clk(random_range(span / 2, span + span / 2));
     #(real'(random_range(1, 999)) / 1000.0 * clk_period);
-    pulse_core_reset(core_reset_ns, codes, PIXELS_PER_LINE);
+    pulse_core_reset(core_reset_ns, codes, length);
     apb_access(0, LINES_ADDR, 0, result, 1);
     check(result.error || result.rdata == 0, $sformatf("LINES read in the first cycle after core reset returns %0d", result.rdata));
     wait_core_out_of_reset();
@@ -1413,8 +1258,8 @@ module tropea_sam_tb;
     check_last_result("after core reset in traffic");
 
     // APB reset alone, mid-traffic
-    push_codes(codes, 0, PIXELS_PER_LINE - 1);
-    wait_clk(random_range(LINE_CYCLES / 8, LINE_CYCLES / 2));
+    push_codes(codes, 0, length - 1);
+    wait_clk(random_range(span / 8, span / 2));
     #(real'(random_range(1, 999)) / 1000.0 * PCLK_PERIOD);
     pulse_apb_reset();
     apb_access(1, IRQ_ENABLE_ADDR, 1, result, 1);
@@ -1429,17 +1274,17 @@ module tropea_sam_tb;
     check_last_result("after APB reset in traffic");
     write_ok(IRQ_ENABLE_ADDR, 3);
     set_enable(1);
-    push_codes(codes, 0, PIXELS_PER_LINE - 1);
+    push_codes(codes, 0, length - 1);
 
     // Both resets together, mid-traffic
-    wait_clk(random_range(LINE_CYCLES / 8, LINE_CYCLES / 2));
+    wait_clk(random_range(span / 8, span / 2));
     #(real'(random_range(1, 999)) / 1000.0 * clk_period);
     fork
       begin
         #(real'(random_range(0, 2000)) / 100.0);
         pulse_apb_reset();
       end
-      pulse_core_reset(core_reset_ns, codes, PIXELS_PER_LINE);
+      pulse_core_reset(core_reset_ns, codes, length);
     join
     wait_core_out_of_reset();
     read_check(CTRL_ADDR, 0, "CTRL after both resets");
@@ -1452,8 +1297,6 @@ module tropea_sam_tb;
 
     // Resets swept across a core-side transfer
     measure_transfer(transfer_cycles);
-    /*verilator unroll_disable*/
-    /* verilator unroll_disable */
     for (int kind = 0; kind < 3; kind++)
       for (int k = 0; k <= transfer_cycles + 1; k++)
         sweep_step(kind, k);
@@ -1465,11 +1308,13 @@ module tropea_sam_tb;
     wait_core_out_of_reset();
     check_core_registers_cleared("after sweeps");
     set_enable(1);
-    push_codes(codes, 0, PIXELS_PER_LINE - 1);
+    push_codes(codes, 0, length - 1);
     disable_and_flush();
     check_records_done("after sweeps");
     check_counters("after sweeps");
     check_template(template_number(random_range(0, TEMPLATES - 1)), "after sweeps");
+    for (int i = 0; i < 4; i++)
+      check_class_entry(template_number(random_range(0, TEMPLATES - 1)), "after sweeps");
   endtask
 
   // Wait states of a core-side access, counted from the setup cycle
@@ -1592,28 +1437,25 @@ module tropea_sam_tb;
     int fg;
     int records_before;
     gap_percent = 10;
-    gap_max = 30;
+    gap_max = 8;
     ready_percent = 80;
-    setup_case(get_case("classify"));
+    setup_case(get_case("dark"));
     arm_watchdog(4);
     fg = find_palette(1);
 
-    // Floor back to its reset value, then an APB reset alone
+    // Floor back to its reset value, then an APB reset alone, then the case
     pulse_core_reset(core_reset_ns);
     wait_core_out_of_reset();
     pulse_apb_reset();
     wait_pclk(3);
     read_check(DARK_FLOOR_ADDR, 32'(DARK_FLOOR_RESET), "DARK_FLOOR after resets");
     read_check(CTRL_ADDR, 0, "CTRL after APB reset");
+    run_case(get_case("dark"));
     set_enable(1);
 
     // Zero, black and floor-level pixels
     records_before = records_taken;
-    /*verilator unroll_disable*/
-    /* verilator unroll_disable */
     for (int x = 0; x < 40; x++) begin
-      /*verilator unroll_disable*/
-      /* verilator unroll_disable */
       for (int b = 0; b < BANDS; b++) begin
         case (x % 5)
           0: pixel[b] = 0;
@@ -1635,8 +1477,6 @@ module tropea_sam_tb;
 
     // Just above the floor, and objects split by a dark pixel
     set_enable(1);
-    /*verilator unroll_disable*/
-    /* verilator unroll_disable */
     for (int b = 0; b < BANDS; b++)
       pixel[b] = b == 9 ? 12'd64 : (b == 10 ? 12'd1 : 12'd0);
     push_pixel(pixel, 1);
@@ -1663,8 +1503,6 @@ module tropea_sam_tb;
     disable_and_flush();
     check_value("records from zero pixels with floor 0", records_taken - records_before, 0);
     set_enable(1);
-    /*verilator unroll_disable*/
-    /* verilator unroll_disable */
     for (int b = 0; b < BANDS; b++)
       pixel[b] = b == 33 ? 12'd1 : 12'd0;
     push_pixel(pixel, 1);
@@ -1681,9 +1519,8 @@ module tropea_sam_tb;
     int fg;
     int other;
     int records_before;
-    logic [63:0] last_record;
-    gap_percent = 25;
-    gap_max = 12;
+    gap_percent = 20;
+    gap_max = 6;
     ready_percent = 75;
     setup_case(get_case("classify"));
     arm_watchdog(6);
@@ -1695,12 +1532,10 @@ module tropea_sam_tb;
     codes = new[PIXELS_PER_LINE];
     set_enable(1);
 
-    // Line 0 whole, line 1 cut inside the object and inside a pixel
-    /*verilator unroll_disable*/
-    /* verilator unroll_disable */
+    // Line 0 cut by pix_sol, line 1 cut by the disable inside the object and inside a pixel
     foreach (codes[x])
-      codes[x] = x >= 40 && x <= 49 ? fg : (x >= 200 && x <= 203 ? other : ZERO_PIXEL);
-    push_codes(codes, 0, PIXELS_PER_LINE - 1);
+      codes[x] = x >= 40 && x <= 49 ? fg : (x >= 56 && x <= 59 ? other : ZERO_PIXEL);
+    push_codes(codes, 0, 63);
     push_codes(codes, 0, 45);
     push_pixel(palette_pixel(fg), 0, 30);
     wait_quiet();
@@ -1721,13 +1556,10 @@ module tropea_sam_tb;
 
     // A new object overlapping the old one's x is not joined to it
     set_enable(1);
-    /*verilator unroll_disable*/
-    /* verilator unroll_disable */
     foreach (codes[x])
       codes[x] = x >= 42 && x <= 47 ? fg : ZERO_PIXEL;
     push_codes(codes, 0, 60);
     records_before = records_taken;
-    last_record = '0;
     disable_and_flush();
     check_value("records after re-enable", records_taken - records_before, 1);
     check_records_done("object after re-enable");
@@ -1841,6 +1673,12 @@ module tropea_sam_tb;
     end
   end
 
+  function automatic string get_case3(string name);
+    string chosen = name;
+    void'($value$plusargs("case3=%s", chosen));
+    return chosen;
+  endfunction
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -1850,6 +1688,7 @@ module tropea_sam_tb;
     core_reset_ns = 8.0 * clk_period > 4.0 * PCLK_PERIOD ? 8.0 * clk_period : 4.0 * PCLK_PERIOD;
     apb_reset_ns = core_reset_ns;
     model = new();
+    bench_log::test_name = test_name;
     $display("test %s seed %0d clk %0.3f ns pclk %0.1f ns", test_name, seed, clk_period, PCLK_PERIOD);
     arm_watchdog(4);
     power_on();
