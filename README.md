@@ -1,0 +1,78 @@
+# Tropea-SAM
+
+Tropea-SAM is the spectral-angle classifier of a hyperspectral nut and grain
+sorter. It takes calibrated reflectance from a line-scan camera (64 bands of
+12 bits a pixel, 256 pixels a line), normalizes each pixel, scores it against
+128 unit-length reference spectra, applies the winner's class and angle
+threshold, groups the classified pixels into 8-connected objects and sends one
+64-bit record for each closed object to the ejector scheduler. It is built in
+IHP SG13G2 at 137 MHz as the top `tropea_sam` with four copies of one hardened
+partition, `sam_partition`, and 13 SRAMs.
+
+<img src="runs/pictures/tropea_sam_place.png" alt="Placed top: top region with its five SRAMs at the west end, four partitions in a 2x2 array" width="480">
+
+The picture is the placed top of commit `e5a4b00`: the top region with its
+five SRAMs at the west end and the four partition abstracts in a 2x2 array
+around the spine.
+
+## Status
+
+The design is **not signed off**. The RTL, model, testbench, constraints and
+the flow through placement are complete at full size; clock tree, routing,
+GDS and the sign-off runs are under way and not yet landed. The RTL is not
+frozen.
+
+| target | required | measured | run, commit |
+|---|---|---|---|
+| throughput | 2,090 lines/s (65,550 cycles a line or fewer) | 65,536 cycles a line, 2,090.45 lines/s | `signoff run --only bench`, workload run, `cdcf17e` |
+| setup at the slow corner, 137 MHz, 5% OCV, 220 ps | WNS >= 0 at sign-off | placed: partition -0.033 ns, top +0.042 ns (estimate, placement parasitics) | `runs/placed_timing.rst`, `e5a4b00` |
+| hold, 50 ps uncertainty, fast corner | >= 0 | not measured (no clock tree yet) | |
+| partition outline | 2:1 at 56% utilization | 1,391.04 x 695.52 um (2.000:1), 53.5% placed | `scripts/floorplan_check.py`, `e5a4b00` |
+| partition ports | one long edge | 37 ports on the north edge, x = 165 to 200 um | `e5a4b00` |
+| channels between partitions | plain, at most 20 um | 20.00 um (spine), 19.68 um | `e5a4b00` |
+| signal layers | partition Metal1-Metal5, top Metal1-TopMetal1 | flow settings as required | `e5a4b00` |
+| static IR drop | 3% per rail (1.5% per level) | not measured | |
+| partition cells | about 16,000 | 21,411 logic cells at 8 columns | `runs/first_synthesis.rst`, `de62624` |
+| top cells of its own | about 13,000 | 16,174 logic cells | `runs/first_synthesis.rst`, `de62624` |
+| testbench | self-checking, at most 12 runs, under 40 s | 10 runs pass, 35 s with the build | `signoff run --only bench`, `cdcf17e` |
+| sign-off (`signoff run`, both levels) | SIGNOFF PASS | not run past `--early` | |
+
+## Open
+
+- Clock trees, routing, GDS, the partition's hand-off views and the first
+  full `signoff run` at both levels.
+- Flat timing of both levels, the port budget table and the rebudget.
+- Static IR drop and the TopMetal2 spacing check.
+- Mutants in CI (see `runs/`), coverage at RTL freeze.
+- The partition is 34% over its planned cell count, though near its planned
+  area (`runs/first_synthesis.rst`).
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file; `sam_pkg.sv` holds `COLUMNS` and the fixed latencies |
+| `tb/` | self-checking top-level testbench |
+| `model/` | bit-accurate Python model |
+| `tests/` | case generator and generated cases, model tests, scan and reset simulation harnesses |
+| `flow/` | Yosys and OpenROAD scripts, one a stage, and the SDC by level |
+| `scripts/` | measurements and the project's own checks |
+| `signoff/` | sign-off configuration and the locked limits |
+| `doc/` | plan, interface specification, units, budgets, design review, integration notes |
+| `runs/` | run table, run records and layout pictures |
+
+## Tools
+
+The flow needs Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator,
+Icarus Verilog, KLayout, Python 3, the IHP SG13G2 PDK under `$PDK_ROOT` and
+the flow platform under `$FLOW_HOME`, and the `signoff` command, which is the
+project's sign-off.
+
+## Use
+
+    make place          # both levels through placement, in build/
+    make ci             # the checks that CI runs (.ci/run)
+    python3 tests/gen_cases.py   # regenerate tests/cases from the model
+
+`build/` is the build folder; everything in it is rebuilt from the committed
+files.
