@@ -53,7 +53,6 @@ does not exist yet.
        the slot-3 compare in its accumulate cycle, and are reviewed again
        first.
      - first synthesis record with the cell count and the chosen ``COLUMNS``
-       (planned)
    * - 5
      - With equal scores in partitions 0 and 2 (templates 1 and 22), a
        compare of the whole third beat kept partition 2.
@@ -101,8 +100,9 @@ does not exist yet.
      - Both resets are synchronized on both edges in their own domain, and
        the partition's port reset flop is a plain flop, so SRAM-driving flops
        change only just after a clock edge.
-     - resets, with templates read back after the reset sweeps, placed
-       timing, and final timing reports of the reset paths (planned)
+     - resets, with templates read back and classification checked after
+       the reset sweeps; the reset-assertion timing check into the kept SRAMs
+       (placed, final planned)
    * - A2
      - ``enable`` fell with an object open at x = 40 on line 10. After
        re-enable, a pixel at x = 41 on the next line joined it through the
@@ -120,7 +120,7 @@ does not exist yet.
        255. The labeler takes no pixel of a later line until a line end's
        records are taken.
      - objects, with the tall case (71 lines beside objects of 16, 17 and
-       64 lines), and the height case of 259 lines (planned)
+       64 lines) and the height case of 259 lines
 
 Checked and found sound: the band-major schedule back to back, the broadcast
 latency (4 of 5 cycles), S in 30 bits, the 64-bit record, the label SRAM ports
