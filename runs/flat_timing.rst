@@ -1,0 +1,217 @@
+Flat timing
+===========
+
+Sign-off times the top with the partition's Liberty view, so paths that cross a
+partition edge are only seen whole in a flat run. ``make flat-timing`` links the
+top's netlist with the partition's netlist under all four instances, reads each
+level's parasitics (the partition's under each instance path) and the top's
+constraints in ``func``, one session for each corner. ``make port-budgets``
+then holds every port of the four instances to its budget, in a table that is
+generated with the run records.
+
+First runs
+----------
+
+The first figures are on mixed databases, so the top's side of them is an
+estimate. The partition is routed (``final``), with its own extraction scaled
+to each corner as the flow does (capacitance times 1.12 and 0.88). The top was
+not yet routed, and its netlist and SPEF were written for these runs from two
+of its databases, with parasitics estimated by ``estimate_parasitics`` and
+scaled the same way:
+
+* run A, the top after the clock tree (``cts.odb``), estimated from placement;
+* run B, a later top after global routing (``global_route.odb``, with a new
+  clock tree), estimated from the global routes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - corner
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold WNS (ns)
+     - hold TNS (ns)
+   * - A
+     - slow
+     - -1.057
+     - -81.34
+     - 0.115
+     - 0
+   * - A
+     - fast
+     - 1.909
+     - 0
+     - -0.019
+     - -0.046
+   * - B
+     - slow
+     - -2.691
+     - -107.33
+     - -0.677
+     - -1.966
+   * - B
+     - fast
+     - 1.039
+     - 0
+     - -0.963
+     - -16.20
+
+The worst setup path of run B lies inside the top (``u_core.u_labeler``), as
+expected at global routing. The worst path across each partition edge, setup
+at the slow corner and hold at the fast corner, was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - instance
+     - inputs setup (ns)
+     - inputs hold (ns)
+     - ``rpt_data`` setup (ns)
+     - ``rpt_data`` hold (ns)
+   * - A
+     - ``u_part0``
+     - 1.589
+     - 0.273
+     - -0.150
+     - 0.597
+   * - A
+     - ``u_part1``
+     - 2.382
+     - 0.265
+     - -0.080
+     - 0.651
+   * - A
+     - ``u_part2``
+     - -0.285
+     - 0.201
+     - -1.057
+     - 1.598
+   * - A
+     - ``u_part3``
+     - 2.899
+     - 0.203
+     - -0.882
+     - 1.573
+   * - B
+     - ``u_part0``
+     - 1.601
+     - 0.066
+     - 0.056
+     - 0.689
+   * - B
+     - ``u_part1``
+     - 2.870
+     - 0.091
+     - -0.112
+     - 0.711
+   * - B
+     - ``u_part2``
+     - 0.536
+     - 0.427
+     - -0.159
+     - 0.805
+   * - B
+     - ``u_part3``
+     - 4.536
+     - -0.963
+     - -1.246
+     - 1.920
+
+The port table (port budgets before the rebudget) was generated from run B.
+
+Findings
+--------
+
+The report digits bind, as expected. The worst path of run A runs from the
+report register of the far pair into the merge::
+
+  Startpoint: u_part2/rpt_data[8]$_DFF_PN0_
+     0.66    4.25 ^ u_part2/rpt_data[8]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+     0.82    5.09 ^ u_part2/output32/X (sg13g2_buf_2)
+     0.58    5.67 ^ rebuffer4930/A (sg13g2_buf_16)
+     ...     (the merge compare)
+            -1.057   slack (VIOLATED)
+
+The output buffer is an ``sg13g2_buf_2`` that drives 0.34 pF of the top's wire,
+where the budget assumes 10 fF. The partition's own part of ``rpt_data`` is
+therefore 1.08 to 1.76 ns after the mean clock arrival in run A, against the
+1.079 ns that a 6.0 ns budget leaves. Every ``rpt_data`` port is outside its
+budget in run A, and 43 of the 48 in run B. The rebudget has to start from the
+real load on these ports, or the partition has to drive them harder.
+
+In run A, ``scan_in[2]`` of the top reaches the scan input of ``u_part2``
+0.285 ns late in ``func``. The top's scan inputs carry the pixel budget of
+2.9 ns in this mode, and this chain runs across the die to the far pair.
+
+The partitions' registers are clocked later than the top's, and the pairs move
+against each other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - run A, slow (ns)
+     - run A, fast (ns)
+     - run B, slow (ns)
+     - run B, fast (ns)
+   * - top
+     - 2.941
+     - 1.307
+     - 2.725
+     - 1.203
+   * - ``u_part0``
+     - 3.449
+     - 1.416
+     - 3.114
+     - 1.413
+   * - ``u_part1``
+     - 3.443
+     - 1.414
+     - 3.087
+     - 1.390
+   * - ``u_part2``
+     - 3.367
+     - 1.778
+     - 2.633
+     - 1.252
+   * - ``u_part3``
+     - 3.365
+     - 1.777
+     - 4.117
+     - 2.437
+
+In run A the top's branches to the near pair end in ``sg13g2_dlygate4sd1_1``
+and those to the far pair in ``sg13g2_buf_16``, and the two scale differently
+between corners. The far pair is 0.08 ns ahead of the near pair at the slow
+corner and 0.36 ns behind it at the fast corner. The hold miss of run A lies
+inside ``u_part2``, on a shift path (``g_column[7].u_column.g_slot[3].acc[3]``
+to the ``SCD`` pin of ``product[5]``).
+
+In run B the clock net into ``u_part3`` (``clk_u_part3``) has 13.9 kOhm in its
+global routes, against 1.2 kOhm into ``u_part2``. Its slew at the first clock
+buffer inside the instance is 2.8 ns and the wire takes 1.47 ns, so ``u_part3``
+is clocked 1.5 ns after ``u_part2`` at the slow corner. The scan chain from
+``u_part2`` into ``u_part3`` then misses hold by 0.963 ns at the fast corner,
+and the top's inputs reach ``u_part3`` up to 0.99 ns before its mean clock
+arrival, below the budget's minimum of 0.
+
+The SPEF reader missed nodes on clock nets of the top, 83 on eight nets in run
+A and 163 on six in run B (``clk_trunk_0`` to ``clk_trunk_3``, ``clk_delay_0``
+to ``clk_delay_3``). These nets carry the names of the buffers that drive them,
+and the reader takes ``NAME:N`` as pin ``N`` of instance ``NAME``. An extracted
+SPEF names its nodes the same way, so the top's final parasitics will lose
+these nets too until the nets are renamed.
+
+In the flat session the top's constraints pick their reference register
+(``at_mean_arrival``) among all registers, the partitions' included. The top's
+own port budgets therefore count from a slightly different register here than
+in the top's sign-off, which sees the partitions as Liberty views.
+
+Not run
+-------
+
+The ``shift`` mode was not timed flat. The top was not routed, so no figure
+here rests on extracted parasitics of both levels, and neither run is the
+first flat run with extraction that the rebudget waits for.
