@@ -113,7 +113,8 @@ beats. ``pix_sol`` is high on the first beat of a line and low on every other
 beat. The input accepts at most one beat per cycle and keeps a buffer of four
 pixels, so it can run up to three pixels ahead of the classifier. ``pix_ready``
 is low while the core is in reset, while ``CTRL.enable`` as seen by the core
-is 0, while the buffer is full and while a flush is in progress.
+is 0, while the buffer is full and while a flush is in progress, and high
+otherwise.
 
 After a core reset and after ``enable`` rises, the input hunts: beats without
 ``pix_sol`` are taken and dropped without an error count, and the first beat
@@ -438,7 +439,8 @@ rises. While it is set, a pending or new core-side access ends with
 ``apb_slverr`` and is not carried out. The core leaves reset waiting for the
 request of the crossing to fall before it accepts another.
 
-During an APB reset ``apb_ready`` is low. The APB side leaves reset two
+During an APB reset ``apb_ready`` is low, and ``pix_ready`` is low from the
+fourth rising edge of ``clk`` after ``presetn`` falls. The APB side leaves reset two
 ``pclk`` edges after ``presetn`` rises, and an access that starts in the first
 cycle after it rises is held with wait states until then and completes
 normally. A core-side access that is cut by an APB reset is either carried

@@ -306,6 +306,25 @@ module tropea_sam_tb;
   // From a random start the APB outputs mean nothing until the first APB reset has acted
   bit apb_monitor_on = 0;
 
+  // The input stops within three clk cycles after presetn falls (Tropea-SAM interface,
+  // Resets), so pix_ready is low from the fourth clk edge on. The bench sets the fall
+  // time with presetn, and a clk edge at that same time is not counted.
+  realtime presetn_fall_time = 0.0;
+  int presetn_clk_edges = 0;
+  int apb_reset_ready_faults = 0;
+
+  always @(posedge clk) begin
+    if (presetn)
+      presetn_clk_edges = 0;
+    else if ($realtime > presetn_fall_time)
+      presetn_clk_edges++;
+    if (apb_monitor_on && presetn_clk_edges >= 4 && pix_ready) begin
+      apb_reset_ready_faults++;
+      if (apb_reset_ready_faults <= 5)
+        fail($sformatf("pix_ready high at clk edge %0d after presetn fell", presetn_clk_edges));
+    end
+  end
+
   always @(posedge pclk) begin
     presetn_low_edges <= presetn ? 0 : presetn_low_edges + 1;
     if (presetn_low_edges >= 3)
@@ -460,6 +479,7 @@ module tropea_sam_tb;
 
   // APB reset alone, at the current time; it clears CTRL
   task automatic pulse_apb_reset();
+    presetn_fall_time = $realtime;
     presetn = 1'b0;
     #(apb_reset_ns);
     presetn = 1'b1;
@@ -943,6 +963,11 @@ module tropea_sam_tb;
     model.overflows = 0;
     read_check(OVERFLOWS_ADDR, 0, "OVERFLOWS after clear");
     check_irq("after OVERFLOWS clear");
+
+    // Every ID read back through its alias, from line 0 after a core reset
+    pulse_core_reset(core_reset_ns);
+    wait_core_out_of_reset();
+    run_case(get_case2("aliases"));
   endtask
 
   // Long record stalls hold the pipeline back to pix_ready and lose nothing. Short
@@ -1362,8 +1387,10 @@ module tropea_sam_tb;
         #(real'(k + 1) * PCLK_PERIOD + phase);
         if (core_reset)
           rst_n = 1'b0;
-        if (apb_reset)
+        if (apb_reset) begin
+          presetn_fall_time = $realtime;
           presetn = 1'b0;
+        end
         #(core_reset_ns);
         if (kind == 2)
           #(real'(random_range(0, 1000)) / 100.0);
@@ -1443,10 +1470,16 @@ module tropea_sam_tb;
     arm_watchdog(4);
     fg = find_palette(1);
 
-    // Floor back to its reset value, then an APB reset alone, then the case
+    // Floor back to its reset value, then an APB reset alone with the input ready, then the case
     pulse_core_reset(core_reset_ns);
     wait_core_out_of_reset();
+    set_enable(1);
+    wait_clk(8);
+    check(pix_ready, "pix_ready low while enabled with no traffic");
+    #(DRIVE_DELAY);
     pulse_apb_reset();
+    wait_idle();
+    model.flush();
     wait_pclk(3);
     read_check(DARK_FLOOR_ADDR, 32'(DARK_FLOOR_RESET), "DARK_FLOOR after resets");
     read_check(CTRL_ADDR, 0, "CTRL after APB reset");

@@ -365,6 +365,27 @@ def framing_rows():
     ]
 
 
+def alias_rows():
+    # Sixty-four objects, then a zigzag below them that merges each ID in turn and reads
+    # its label back through the alias at the next pixel
+    rows = [
+        "".join("." if x % 2 else "a" for x in range(127)),
+        "".join("h" if x % 2 else "." for x in range(126)),
+        ".",
+    ]
+
+    # Chain: the bar merges the left object into the middle one, that one into the right
+    # one, and the next line reads labels of the first through both aliases
+    rows += [
+        "." * 30 + "s",
+        "." * 20 + "t" + "." * 9 + "s",
+        "." * 5 + "u" + "." * 14 + "t" + "." * 9 + "s",
+        "." * 5 + "a" * 26,
+        "." * 10 + "a" + "." * 14 + "h",
+    ]
+    return rows
+
+
 def dark_rows():
     row = ["."] * sam.PIXELS_PER_LINE
     for x in range(10, 31):
@@ -423,6 +444,8 @@ DESCRIPTIONS = {
             "beyond a short line.",
     "dark": "Black and all-zero pixels at the reset value of DARK_FLOOR, which give no record.",
     "framing": "Six lines, five of them cut by an early pix_sol, with objects across the cuts.",
+    "aliases": "Sixty-four objects merged one by one with each label read back through its alias, "
+               "and a chain of two merges read back on the next line.",
 }
 
 
@@ -528,6 +551,7 @@ def main(output=CASES):
         ("fill", fill_rows(), sam.DARK_FLOOR_RESET),
         ("dark", dark_rows(), sam.DARK_FLOOR_RESET),
         ("framing", framing_rows(), sam.DARK_FLOOR_RESET),
+        ("aliases", alias_rows(), sam.DARK_FLOOR_RESET),
     )
     output.mkdir(parents=True, exist_ok=True)
     for stale in output.glob("*/params.hex"):

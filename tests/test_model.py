@@ -15,7 +15,7 @@ sys.path.insert(0, str(HERE))
 import sam_model as sam  # noqa: E402
 
 CASES = HERE / "cases"
-CASE_NAMES = ["workload", "classify", "shapes", "tall", "height", "fill", "dark", "framing"]
+CASE_NAMES = ["workload", "classify", "shapes", "tall", "height", "fill", "dark", "framing", "aliases"]
 
 
 # ARITHMETIC
@@ -262,6 +262,23 @@ class ShallowAlias(sam.Labeler):
         self.merged[victim] = 2
 
 
+class AliasEntryKept(sam.Labeler):
+    """Entry 44 of the alias table never follows a merge."""
+
+    def merge(self, victim, survivor):
+        kept = self.alias[44]
+        super().merge(victim, survivor)
+        self.alias[44] = kept
+
+
+class AliasEntryFollowsAll(sam.Labeler):
+    """Entry 60 of the alias table follows every merge, related or not."""
+
+    def merge(self, victim, survivor):
+        super().merge(victim, survivor)
+        self.alias[60] = survivor
+
+
 class StaleLabels(sam.Labeler):
     def __init__(self):
         super().__init__()
@@ -356,6 +373,9 @@ FAULTS = [
     (FreeAtFirstLineEnd, None, "shapes"),
     (FreeAtMerge, None, "shapes"),
     (ShallowAlias, None, "shapes"),
+    (ShallowAlias, None, "aliases"),
+    (AliasEntryKept, None, "aliases"),
+    (AliasEntryFollowsAll, None, "aliases"),
     (StaleLabels, None, "shapes"),
     (StaleLabels, None, "fill"),
     (DescendingClose, None, "fill"),
