@@ -5,44 +5,63 @@ module sam_best_tree
   input  logic                               clk,
   input  logic                               scan_en,
   input  logic                               load,
-  input  logic [COLUMNS-1:0][SCORE_BITS-1:0] column_score,
+  input  logic [COLUMNS-1:0][SCORE_BITS-1:0] column_best,      // running best of slots 0 to 2
   input  logic [COLUMNS-1:0][1:0]            column_slot,
-  output logic [SCORE_BITS+5:0]              best     // {score, column, slot}
+  input  logic [COLUMNS-1:0][SCORE_BITS-1:0] column_last,      // slot 3
+  output logic [SCORE_BITS+5:0]              best              // {score, column, slot}
 );
 
   localparam int NODE_BITS = SCORE_BITS + 6;
-  localparam int PAIRS = (COLUMNS + 1) / 2;        // at most 4
+  localparam int PAIRS = (COLUMNS + 1) / 2;                    // at most 4
 
-  logic [2*PAIRS-1:0][NODE_BITS-1:0] leaf;
+  logic [4*PAIRS-1:0][NODE_BITS-1:0] leaf;
   logic                              pair_clk;
   logic [PAIRS-1:0][NODE_BITS-1:0]   pair_q;
   logic [3:0][NODE_BITS-1:0]         node;
 
-  // The node on the right, which holds the higher template numbers, wins
-  // only with a strictly greater score.
-  function automatic logic [NODE_BITS-1:0] pick(
-    input logic [NODE_BITS-1:0] left,
-    input logic [NODE_BITS-1:0] right
+  // Four nodes in template order are compared all against all in one level
+  // and the winner is selected one-hot. A node wins only over lower nodes
+  // with a strictly greater score, so equal scores go to the lowest template,
+  // and the path is one comparator and a select instead of two in series.
+  function automatic logic [NODE_BITS-1:0] pick4(
+    input logic [3:0][NODE_BITS-1:0] candidate
   );
-    if (right[NODE_BITS-1:6] > left[NODE_BITS-1:6]) begin
-      return right;
+    logic [3:0][3:0] greater;
+    logic [3:0]      win;
+    logic [NODE_BITS-1:0] chosen;
+    greater = '0;
+    for (int i = 1; i < 4; i++) begin
+      for (int j = 0; j < i; j++) begin
+        greater[i][j] = candidate[i][NODE_BITS-1:6] > candidate[j][NODE_BITS-1:6];
+      end
     end
-    return left;
+    win[0] = ~greater[1][0] & ~greater[2][0] & ~greater[3][0];
+    win[1] = greater[1][0] & ~greater[2][1] & ~greater[3][1];
+    win[2] = greater[2][0] & greater[2][1] & ~greater[3][2];
+    win[3] = greater[3][0] & greater[3][1] & greater[3][2];
+    chosen = '0;
+    for (int n = 0; n < 4; n++) begin
+      chosen |= candidate[n] & {NODE_BITS{win[n]}};
+    end
+    return chosen;
   endfunction
 
   // LEAVES
-  // A missing column enters with score 0, which never wins.
+  // Two a column, the running best before slot 3. A missing column enters
+  // with score 0, which never wins.
   for (genvar c = 0; c < 2 * PAIRS; c++) begin : g_leaf
     if (c < COLUMNS) begin : g_column
-      assign leaf[c] = {column_score[c], 4'(c), column_slot[c]};
+      assign leaf[2*c] = {column_best[c], 4'(c), column_slot[c]};
+      assign leaf[2*c+1] = {column_last[c], 4'(c), 2'd3};
     end else begin : g_empty
-      assign leaf[c] = '0;
+      assign leaf[2*c] = '0;
+      assign leaf[2*c+1] = '0;
     end
   end
 
   // LEVEL 1
-  // Registered at the edge after the last accumulate together with the
-  // slot 3 compare of each column.
+  // Registered at the edge after the last accumulate. It takes slot 3 of two
+  // columns together with their running bests.
   sam_clock_gate u_pair_gate (
     .clk         (clk),
     .enable      (load),
@@ -52,15 +71,12 @@ module sam_best_tree
 
   always_ff @(posedge pair_clk) begin
     for (int p = 0; p < PAIRS; p++) begin
-      pair_q[p] <= pick(leaf[2*p], leaf[2*p+1]);
+      pair_q[p] <= pick4(leaf[4*p +: 4]);
     end
   end
 
   // LEVELS 2 AND 3
   // Held by pair_q until the next pixel, and read by the report register.
-  // The four pair winners are compared all against all in one level, so the
-  // report register sees one comparator and a one-hot select, not two
-  // compare-and-select levels in series.
   for (genvar n = 0; n < 4; n++) begin : g_node
     if (n < PAIRS) begin : g_pair_node
       assign node[n] = pair_q[n];
@@ -69,28 +85,6 @@ module sam_best_tree
     end
   end
 
-  logic [3:0][3:0] greater;                        // greater[i][j]: node i beats node j, i > j
-  logic [3:0]      win;
-
-  always_comb begin
-    greater = '0;
-    for (int i = 1; i < 4; i++) begin
-      for (int j = 0; j < i; j++) begin
-        greater[i][j] = node[i][NODE_BITS-1:6] > node[j][NODE_BITS-1:6];
-      end
-    end
-  end
-
-  assign win[0] = ~greater[1][0] & ~greater[2][0] & ~greater[3][0];
-  assign win[1] = greater[1][0] & ~greater[2][1] & ~greater[3][1];
-  assign win[2] = greater[2][0] & greater[2][1] & ~greater[3][2];
-  assign win[3] = greater[3][0] & greater[3][1] & greater[3][2];
-
-  always_comb begin
-    best = '0;
-    for (int n = 0; n < 4; n++) begin
-      best |= node[n] & {NODE_BITS{win[n]}};
-    end
-  end
+  assign best = pick4(node);
 
 endmodule

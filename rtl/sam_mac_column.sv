@@ -12,8 +12,9 @@ module sam_mac_column
   input  logic                   best_load,
   input  logic                   best_first,
   output logic [SAMPLE_BITS-1:0] ref_lane_q,
-  output logic [SCORE_BITS-1:0]  column_score,
-  output logic [1:0]             column_slot
+  output logic [SCORE_BITS-1:0]  column_best,
+  output logic [1:0]             column_slot,
+  output logic [SCORE_BITS-1:0]  column_last
 );
 
   localparam int DIGIT_BITS = SAMPLE_BITS / 3;
@@ -33,7 +34,6 @@ module sam_mac_column
   logic [SCORE_BITS-1:0]            compare_low;
   logic [SCORE_BITS-1:0]            compare_high;
   logic                             high_greater;
-  logic                             last_greater;
   logic [SCORE_BITS-1:0]            best_score_next;
   logic [1:0]                       best_slot_next;
   logic [SCORE_BITS-1:0]            best_score;
@@ -121,10 +121,11 @@ module sam_mac_column
     best_slot <= best_slot_next;
   end
 
-  // SLOT 3 COMPARE
-  // First compare level of the tree cycle, after the last accumulate.
-  assign last_greater = acc_q[3] > best_score;
-  assign column_score = last_greater ? acc_q[3] : best_score;
-  assign column_slot = last_greater ? 2'd3 : best_slot;
+  // SLOT 3
+  // Compared in the tree's first level, not here, to keep one comparator on
+  // the path after the last accumulate.
+  assign column_best = best_score;
+  assign column_slot = best_slot;
+  assign column_last = acc_q[3];
 
 endmodule

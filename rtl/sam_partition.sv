@@ -55,8 +55,9 @@ module sam_partition
   logic [LANES*SAMPLE_BITS-1:0] rdata_b;
 
   logic [COLUMNS-1:0][SAMPLE_BITS-1:0] lane_data;
-  logic [COLUMNS-1:0][SCORE_BITS-1:0]  column_score;
+  logic [COLUMNS-1:0][SCORE_BITS-1:0]  column_best;
   logic [COLUMNS-1:0][1:0]             column_slot;
+  logic [COLUMNS-1:0][SCORE_BITS-1:0]  column_last;
   logic [REPORT_BITS-1:0]              best;
   logic [SAMPLE_BITS-1:0]              report_next;
 
@@ -188,8 +189,9 @@ module sam_partition
       .best_load    (best_load),
       .best_first   (best_first),
       .ref_lane_q   (lane_data[c]),
-      .column_score (column_score[c]),
-      .column_slot  (column_slot[c])
+      .column_best  (column_best[c]),
+      .column_slot  (column_slot[c]),
+      .column_last  (column_last[c])
     );
   end
 
@@ -198,8 +200,9 @@ module sam_partition
     .clk          (clk),
     .scan_en      (scan_en),
     .load         (tree_load),
-    .column_score (column_score),
+    .column_best  (column_best),
     .column_slot  (column_slot),
+    .column_last  (column_last),
     .best         (best)
   );
 
