@@ -46,6 +46,10 @@ if {[info exists ::timing_view]} {
 }
 set_load 0.010 [all_outputs]
 
+# The report beats cross the spine to the top's merge with no repeater, because the channels hold
+# no cells. The far pair's wire is about 1.6 mm, measured at 0.34 pF in the first flat run.
+set_load 0.400 [get_ports rpt_data*]
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
