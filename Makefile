@@ -23,23 +23,33 @@ P = $(BUILD)/$(PARTITION)
 T = $(BUILD)/$(TOP)
 
 # LEVEL SETTINGS
+# The top reads the partition's views from the routed partition, or from the placed one (trial) in CI.
+PARTITION_VIEWS ?= $(P)
 P_ENV = LEVEL=$(PARTITION) LEVEL_DIR=$(P) MACROS="$(PARTITION_MACROS)" BLACK_BOXES=""
-T_ENV = LEVEL=$(TOP) LEVEL_DIR=$(T) MACROS="$(TOP_MACROS)" BLACK_BOXES="$(PARTITION)"
+T_ENV = LEVEL=$(TOP) LEVEL_DIR=$(T) MACROS="$(TOP_MACROS)" BLACK_BOXES="$(PARTITION)" VIEWS_DIR=$(PARTITION_VIEWS)
 export RTL_FILES
 
 COMMON = flow/common.tcl flow/checks.tcl
 
-.PHONY: synth floorplan pdn place partition-gpl partition-place top-gpl top-place partition-abstract \
-	ci clean-partition clean-top
+.PHONY: synth floorplan pdn place cts global_route detail_route fill final partition-gpl partition-place \
+	partition-final partition-views partition-abstract top-gpl top-place top-final ci clean-partition clean-top
 synth: $(P)/synth.v $(T)/synth.v
 floorplan: $(P)/floorplan.odb $(T)/floorplan.odb
 pdn: $(P)/pdn.odb $(T)/pdn.odb
 place: $(P)/place.odb $(T)/place.odb
 partition-gpl: $(P)/global_place.odb
 partition-place: $(P)/place.odb
-partition-abstract: $(P)/$(PARTITION).lef
+partition-abstract: $(P)/trial/$(PARTITION).lef
+partition-final: $(P)/final.gds
+partition-views: $(P)/$(PARTITION).lef
 top-gpl: $(T)/global_place.odb
 top-place: $(T)/place.odb
+top-final: $(T)/final.gds
+cts: $(P)/cts.odb $(T)/cts.odb
+global_route: $(P)/global_route.odb $(T)/global_route.odb
+detail_route: $(P)/detail_route.odb $(T)/detail_route.odb
+fill: $(P)/fill.odb $(T)/fill.odb
+final: $(P)/final.gds $(P)/$(PARTITION).lef $(T)/final.gds
 
 # SYNTHESIS
 export ABC_PERIOD_PS = 7299
@@ -70,16 +80,69 @@ $(P)/place.odb: $(P)/global_place.odb flow/place.tcl scripts/placement_report.py
 	$(P_ENV) $(KLAYOUT) -zz -r flow/picture.py -rd level_dir=$(@D) -rd stage=place > /dev/null 2>&1
 	$(P_ENV) $(OPENROAD) -exit -no_init -python scripts/placement_report.py $@ > $(@D)/place_measure.rpt 2>&1 || (cat $(@D)/place_measure.rpt; exit 1)
 
-# Trial abstract from the placed partition; the final views come from the routed one.
+# Trial views from the placed partition, so that the top can be placed before the partition is routed.
 # Each corner's timing view is written in a session of its own.
-$(P)/$(PARTITION).lef: $(P)/place.odb flow/abstract.tcl flow/sdc/$(PARTITION).sdc $(COMMON)
+$(P)/trial/$(PARTITION).lef: $(P)/place.odb flow/abstract.tcl flow/sdc/$(PARTITION).sdc $(COMMON)
+	mkdir -p $(@D)
 	for corner in fast typ slow; do \
-	  CORNER=$$corner $(P_ENV) $(OPENROAD) -exit -no_init flow/abstract.tcl > $(@D)/abstract_$$corner.log 2>&1 \
+	  STAGE=place VIEW_DIR=$(@D) CORNER=$$corner $(P_ENV) $(OPENROAD) -exit -no_init flow/abstract.tcl > $(@D)/abstract_$$corner.log 2>&1 \
+	    || { tail -20 $(@D)/abstract_$$corner.log; exit 1; }; \
+	done
+
+# ROUTING STAGES
+# Both levels run the same stage scripts, with the slow and the fast corner loaded.
+STAGE_ENV = CORNERS="slow fast"
+
+define routing_stage
+$(1)/$(2).odb: $(1)/$(3).odb flow/$(2).tcl $(COMMON) $(4)
+	$$($(5)) $$(STAGE_ENV) $$(OPENROAD) -exit -no_init flow/$(2).tcl > $$(@D)/$(2).log 2>&1 || (tail -20 $$(@D)/$(2).log; exit 1)
+	$$($(5)) $$(KLAYOUT) -zz -r flow/picture.py -rd level_dir=$$(@D) -rd stage=$(2) > /dev/null 2>&1
+endef
+
+$(eval $(call routing_stage,$(P),cts,place,flow/partition/clock.tcl,P_ENV))
+$(eval $(call routing_stage,$(P),global_route,cts,,P_ENV))
+$(eval $(call routing_stage,$(P),detail_route,global_route,,P_ENV))
+$(eval $(call routing_stage,$(P),fill,detail_route,,P_ENV))
+$(eval $(call routing_stage,$(T),cts,place,flow/top/clock.tcl,T_ENV))
+$(eval $(call routing_stage,$(T),global_route,cts,flow/top/antenna.tcl flow/top/spine.tcl,T_ENV))
+$(eval $(call routing_stage,$(T),detail_route,global_route,,T_ENV))
+$(eval $(call routing_stage,$(T),fill,detail_route,,T_ENV))
+
+# FINAL
+# The database, DEF, netlist, constraints and parasitics, then the GDS streamed by KLayout with
+# the cells' and macros' layouts merged in.
+PARTITION_GDS = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
+	$(foreach macro,$(PARTITION_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(macro).gds)
+TOP_GDS = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
+	$(foreach macro,$(TOP_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(macro).gds) \
+	$(PARTITION_VIEWS)/final.gds
+
+$(P)/final.odb: $(P)/fill.odb flow/final.tcl flow/sdc/$(PARTITION).sdc $(COMMON)
+	$(P_ENV) $(STAGE_ENV) $(OPENROAD) -exit -no_init flow/final.tcl > $(@D)/final.log 2>&1 || (tail -20 $(@D)/final.log; exit 1)
+	$(P_ENV) $(KLAYOUT) -zz -r flow/picture.py -rd level_dir=$(@D) -rd stage=final > /dev/null 2>&1
+
+$(P)/final.gds: $(P)/final.odb flow/stream.py
+	$(P_ENV) $(KLAYOUT) -zz -r flow/stream.py -rd level_dir=$(@D) -rd gds_files="$(PARTITION_GDS)" > $(@D)/stream.log 2>&1 \
+	  || (tail -20 $(@D)/stream.log; exit 1)
+
+$(T)/final.odb: $(T)/fill.odb flow/final.tcl flow/sdc/$(TOP).sdc $(COMMON)
+	$(T_ENV) $(STAGE_ENV) $(OPENROAD) -exit -no_init flow/final.tcl > $(@D)/final.log 2>&1 || (tail -20 $(@D)/final.log; exit 1)
+	$(T_ENV) $(KLAYOUT) -zz -r flow/picture.py -rd level_dir=$(@D) -rd stage=final > /dev/null 2>&1
+
+$(T)/final.gds: $(T)/final.odb flow/stream.py $(PARTITION_VIEWS)/final.gds
+	$(T_ENV) $(KLAYOUT) -zz -r flow/stream.py -rd level_dir=$(@D) -rd gds_files="$(TOP_GDS)" > $(@D)/stream.log 2>&1 \
+	  || (tail -20 $(@D)/stream.log; exit 1)
+
+# Hand-off views of the routed partition: its abstract, and a timing view for each corner from
+# that corner's parasitics, each in a session of its own.
+$(P)/$(PARTITION).lef: $(P)/final.odb flow/abstract.tcl flow/sdc/$(PARTITION).sdc $(COMMON)
+	for corner in fast typ slow; do \
+	  STAGE=final VIEW_DIR=$(@D) CORNER=$$corner $(P_ENV) $(OPENROAD) -exit -no_init flow/abstract.tcl > $(@D)/abstract_$$corner.log 2>&1 \
 	    || { tail -20 $(@D)/abstract_$$corner.log; exit 1; }; \
 	done
 
 # TOP
-$(T)/floorplan.odb: $(T)/synth.v $(P)/$(PARTITION).lef flow/top/floorplan.tcl flow/sdc/$(TOP).sdc $(COMMON)
+$(T)/floorplan.odb: $(T)/synth.v $(PARTITION_VIEWS)/$(PARTITION).lef flow/top/floorplan.tcl flow/sdc/$(TOP).sdc $(COMMON)
 	$(T_ENV) $(OPENROAD) -exit -no_init flow/top/floorplan.tcl > $(@D)/floorplan.log 2>&1 || (tail -20 $(@D)/floorplan.log; exit 1)
 	$(T_ENV) $(KLAYOUT) -zz -r flow/picture.py -rd level_dir=$(@D) -rd stage=floorplan > /dev/null 2>&1
 
@@ -106,12 +169,12 @@ clean-top:
 # whole flow to its global placement takes a few minutes.
 CI_LOGS = $(BUILD)/ci
 CI_STEPS = \
-	"signoff-bench signoff run signoff/$(TOP).toml --only lock,design,bench" \
+	"signoff-bench signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(NUM_THREADS)" \
 	"partition-gpl $(MAKE) partition-gpl" \
-	"partition-early signoff run signoff/$(PARTITION).toml --early $(P)/global_place.odb" \
+	"partition-early signoff run signoff/$(PARTITION).toml --early $(P)/global_place.odb -D build=$(BUILD)" \
 	"partition-floorplan $(OPENROAD) -exit -no_init -python scripts/floorplan_check.py $(P) global_place" \
-	"top-gpl $(MAKE) top-gpl" \
-	"top-early signoff run signoff/$(TOP).toml --early $(T)/global_place.odb -D partition=$(P)" \
+	"top-gpl $(MAKE) top-gpl PARTITION_VIEWS=$(P)/trial" \
+	"top-early signoff run signoff/$(TOP).toml --early $(T)/global_place.odb -D build=$(BUILD) -D partition=$(P)/trial" \
 	"top-floorplan $(OPENROAD) -exit -no_init -python scripts/floorplan_check.py $(T) global_place" \
 	"model python3 tests/test_model.py"
 
@@ -128,3 +191,40 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# SCAN AND RESET SIMULATION
+# Both run on the final netlists and fail when one is missing. Neither target builds them.
+.PHONY: scan-flush reset-xcheck
+scan-flush:
+	python3 scripts/scan_flush.py --jobs $(NUM_THREADS) --work $(P)/scan_flush $(P)/final.v
+	python3 scripts/scan_flush.py --jobs $(NUM_THREADS) --work $(T)/scan_flush $(T)/final.v $(P)/final.v
+
+reset-xcheck:
+	python3 scripts/reset_xcheck.py --work $(T)/reset_xcheck $(T)/final.v $(P)/final.v
+
+# FLAT TIMING AND TOP METAL
+# Both levels' final netlists and parasitics timed as one layout, in a session for each corner,
+# then every partition port against its budget. Neither target builds the levels, and both fail
+# when a file is missing.
+FLAT = $(BUILD)/flat
+PORT_BUDGET_TITLE ?= Port budgets before the rebudget
+PORT_BUDGET_NOTE ?=
+TM2_GDS ?= $(T)/final.gds
+
+.PHONY: flat-timing port-budgets tm2-spacing
+flat-timing:
+	@mkdir -p $(FLAT); failed=0; \
+	for corner in slow fast; do \
+	  CORNER=$$corner PARTITION_DIR=$(P) TOP_DIR=$(T) FLAT_DIR=$(FLAT) MACROS="$(PARTITION_MACROS) $(TOP_MACROS)" \
+	    sta -threads $(NUM_THREADS) -no_init -no_splash -exit scripts/flat_timing.tcl > $(FLAT)/flat_$$corner.log 2>&1 \
+	    || failed=1; \
+	  grep -E '^FLAT (PASS|FAIL)' $(FLAT)/flat_$$corner.log || tail -3 $(FLAT)/flat_$$corner.log; \
+	done; \
+	test $$failed -eq 0
+
+port-budgets:
+	python3 scripts/port_budget_table.py --flat-dir $(FLAT) --netlist $(P)/final.v \
+	  --title "$(PORT_BUDGET_TITLE)" --note "$(PORT_BUDGET_NOTE)" --output runs/port_budgets.rst
+
+tm2-spacing:
+	$(KLAYOUT) -b -r scripts/tm2_spacing.py -rd gds=$(TM2_GDS)

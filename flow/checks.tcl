@@ -90,3 +90,81 @@ proc report_setup {stage} {
   set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
   puts [format "TIMING %s: worst slack %.3f tns %.2f" $stage $wns $tns]
 }
+
+# Setup and hold at each loaded corner, one line each.
+proc report_corners {stage} {
+  global corners
+  foreach name $corners {
+    if {[llength $corners] > 1} {
+      set scene [sta::find_scene $name]
+      set setup [sta::worst_slack_scene $scene max]
+      set setup_tns [sta::total_negative_slack_scene_cmd $scene max]
+      set hold [sta::worst_slack_scene $scene min]
+      set hold_tns [sta::total_negative_slack_scene_cmd $scene min]
+    } else {
+      set setup [sta::worst_slack_cmd max]
+      set setup_tns [sta::total_negative_slack_cmd max]
+      set hold [sta::worst_slack_cmd min]
+      set hold_tns [sta::total_negative_slack_cmd min]
+    }
+    puts [format "TIMING %s %s: setup wns %.3f tns %.2f hold wns %.3f tns %.2f" $stage $name \
+      [sta::time_sta_ui $setup] [sta::time_sta_ui $setup_tns] [sta::time_sta_ui $hold] [sta::time_sta_ui $hold_tns]]
+  }
+}
+
+# Insertion delay: the mean clock arrival at the registers at the slow corner, without the source
+# latency that the partition's constraints assume. This zeroes that latency, so it runs last in a stage.
+proc report_clock_tree {stage} {
+  global corners
+  set buffers 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(clkbuf|clkload|delaybuf|clk_)} [$inst getName]]} {
+      incr buffers
+    }
+  }
+  set_clock_latency -source 0 [all_clocks]
+  report_clock_latency -clocks [get_clocks clk]
+  if {[llength $corners] > 1} {
+    set insertion [mean_clock_arrival clk slow]
+  } else {
+    set insertion [mean_clock_arrival clk]
+  }
+  puts [format "CLOCK %s: insertion delay %.3f ns at slow, %d tree cells" $stage $insertion $buffers]
+}
+
+# Global routing with its overflow, read from the router's congestion table (Total row, last column).
+proc route_globally {stage args} {
+  utl::teeStringBegin
+  global_route {*}$args
+  set text [utl::teeStringEnd]
+  if {[regexp -line {^Total\s.*\s(\d+)\s*$} $text -> overflow]} {
+    puts "OVERFLOW $stage: $overflow"
+  } else {
+    puts "OVERFLOW $stage: no congestion table"
+  }
+}
+
+# Router violations left, counted in its report.
+proc report_markers {stage report} {
+  set count 0
+  if {[file exists $report]} {
+    set handle [open $report]
+    set count [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+  }
+  puts "DRC $stage: $count markers"
+}
+
+# Every signal net with two or more pins has wires.
+proc check_routed {} {
+  set failures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    if {[$net getITermCount] + [$net getBTermCount] >= 2 && [$net getWire] eq "NULL"} {
+      lappend failures "[$net getName] has no wires"
+    }
+  }
+  flow_check routed $failures
+}

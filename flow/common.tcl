@@ -5,20 +5,33 @@ set level_dir $::env(LEVEL_DIR)
 set_thread_count $::env(NUM_THREADS)
 
 # TIMING LIBRARIES
-# One corner a session, slow unless named. The SRAMs' fast corner is characterized at -55 C.
-if {[info exists ::env(CORNER)]} {
-  set corner $::env(CORNER)
+# One corner a session, slow unless named. Stages that repair hold load the corners that CORNERS
+# lists, and name them. The SRAMs' fast corner is characterized at -55 C.
+if {[info exists ::env(CORNERS)]} {
+  set corners $::env(CORNERS)
+} elseif {[info exists ::env(CORNER)]} {
+  set corners [list $::env(CORNER)]
 } else {
-  set corner slow
+  set corners slow
 }
-set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
-read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
-foreach macro $::env(MACROS) {
-  read_liberty $sram_dir/lib/${macro}_$sram_corner.lib
+set corner [lindex $corners 0]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
 }
-foreach block $::env(BLACK_BOXES) {
-  read_liberty $::env(BUILD_DIR)/$block/${block}_$corner.lib
+foreach name $corners {
+  set corner_args {}
+  if {[llength $corners] > 1} {
+    set corner_args [list -corner $name]
+  }
+  set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $name]
+  set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $name]
+  read_liberty {*}$corner_args $platform/lib/sg13g2_stdcell_$cell_corner.lib
+  foreach macro $::env(MACROS) {
+    read_liberty {*}$corner_args $sram_dir/lib/${macro}_$sram_corner.lib
+  }
+  foreach block $::env(BLACK_BOXES) {
+    read_liberty {*}$corner_args $::env(VIEWS_DIR)/${block}_$name.lib
+  }
 }
 
 proc read_physical_libraries {} {
@@ -29,7 +42,7 @@ proc read_physical_libraries {} {
     read_lef $sram_dir/lef/$macro.lef
   }
   foreach block $::env(BLACK_BOXES) {
-    read_lef $::env(BUILD_DIR)/$block/$block.lef
+    read_lef $::env(VIEWS_DIR)/$block.lef
   }
 }
 
@@ -107,11 +120,121 @@ proc set_tracks_and_layers {top_signal_layer} {
   make_tracks Metal5 -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
   make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
   make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
-  set_routing_layers -signal Metal1-$top_signal_layer -clock Metal2-$top_signal_layer
-  set_global_routing_layer_adjustment Metal1 0.8
+  set_routing $top_signal_layer
+}
+
+# Layer adjustments keep Metal2 and Metal3 free enough for the detailed router, which is slow on a
+# crowded Metal2. The placer reads them too. The top keeps more of Metal1 and Metal3, because its
+# spine carries every partition net on them beside the pin rows, and with the partition's settings
+# the global router sent clock branches around a whole partition.
+# The top's clock nets stay on Metal4 and above, where the partition branches cross the spine on thick
+# metal; on Metal1 a far branch took 1.3 ns.
+proc set_routing {top_signal_layer} {
+  global level
+  if {$level eq "tropea_sam"} {
+    set_routing_layers -signal Metal1-$top_signal_layer -clock Metal4-$top_signal_layer
+    set_global_routing_layer_adjustment Metal1 0.4
+    set_global_routing_layer_adjustment Metal3 0.25
+  } else {
+    set_routing_layers -signal Metal1-$top_signal_layer -clock Metal2-$top_signal_layer
+    set_global_routing_layer_adjustment Metal1 0.8
+    set_global_routing_layer_adjustment Metal3 0.5
+  }
   set_global_routing_layer_adjustment Metal2 0.65
-  set_global_routing_layer_adjustment Metal3 0.5
   set_global_routing_layer_adjustment Metal4-$top_signal_layer 0.15
+}
+
+proc top_signal_layer {} {
+  global level
+  return [dict get {sam_partition Metal5 tropea_sam TopMetal1} $level]
+}
+
+# REBUFFER CHAINS
+# repair_timing strings single-fanout buffers in series, up to 35 stacked on one spot, which then
+# cost more than they gain.
+proc buffer_chains {} {
+  set next {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input [[$inst findITerm A] getNet]
+    set net [[$inst findITerm X] getNet]
+    if {$input eq "NULL" || $net eq "NULL" || [$input getBTermCount] > 0 || [$net getBTermCount] > 0} {
+      continue
+    }
+    if {[$input getSigType] eq "CLOCK" || [$net getSigType] eq "CLOCK" || [regexp {^(clk|delaybuf)} [$inst getName]]} {
+      continue
+    }
+    if {[$net getITermCount] != 2} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set sink [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$sink getMaster] getName]]} {
+        dict set next [$inst getName] [$sink getName]
+      }
+    }
+  }
+  set sinks [dict values $next]
+  set chains {}
+  dict for {head tail} $next {
+    if {$head in $sinks} {
+      continue
+    }
+    set chain [list $head]
+    while {[dict exists $next [lindex $chain end]]} {
+      lappend chain [dict get $next [lindex $chain end]]
+    }
+    lappend chains $chain
+  }
+  return $chains
+}
+
+proc repair_without_chains {stage args} {
+  global setup_margin
+  set lengths [lsort -integer -decreasing [lmap chain [buffer_chains] {llength $chain}]]
+  puts "CHAINS before $stage: [llength $lengths] chains, longest [lrange $lengths 0 9]"
+  set chained {}
+  foreach chain [buffer_chains] {
+    if {[llength $chain] >= 3} {
+      lappend chained {*}$chain
+    }
+  }
+  if {[llength $chained] == 0} {
+    return
+  }
+  remove_buffers {*}$chained
+  estimate_parasitics -placement
+  report_setup "$stage, [llength $chained] chained buffers removed"
+  repair_timing -setup -setup_margin $setup_margin {*}$args
+  report_setup $stage
+}
+
+# PARASITICS
+# Extracted with the platform's rules, which are nominal. Each corner gets the spread that sign-off
+# applies to them: capacitance times 1.12 at the slow corner and 0.88 at the fast one.
+proc extract_corners {name} {
+  global platform level_dir corners
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+  write_spef $level_dir/$name.spef
+  set handle [open $level_dir/$name.spef]
+  set text [read $handle]
+  close $handle
+  foreach corner {slow typ fast} {
+    set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+    set handle [open $level_dir/${name}_$corner.spef w]
+    puts -nonewline $handle [string map [list "*C_UNIT 1 PF" "*C_UNIT $scale PF"] $text]
+    close $handle
+  }
+  foreach corner $corners {
+    if {[llength $corners] > 1} {
+      read_spef -corner $corner $level_dir/${name}_$corner.spef
+    } else {
+      read_spef $level_dir/${name}_$corner.spef
+    }
+  }
 }
 
 source $::env(FLOW_DIR)/checks.tcl

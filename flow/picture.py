@@ -9,7 +9,7 @@ sram_lef = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g
 # LIBRARIES
 lefs = [os.path.join(platform, "lef", "sg13g2_tech.lef"), os.path.join(platform, "lef", "sg13g2_stdcell.lef")]
 lefs += [os.path.join(sram_lef, macro + ".lef") for macro in os.environ["MACROS"].split()]
-lefs += [os.path.abspath(os.path.join(os.environ["BUILD_DIR"], block, block + ".lef")) for block in os.environ["BLACK_BOXES"].split()]
+lefs += [os.path.abspath(os.path.join(os.environ["VIEWS_DIR"], block + ".lef")) for block in os.environ["BLACK_BOXES"].split()]
 
 options = pya.LoadLayoutOptions()
 config = options.lefdef_config

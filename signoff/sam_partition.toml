@@ -1,10 +1,14 @@
 include = "signoff/sam_partition.limits.toml"
 design = "designs/sam_partition.json"
 
+# The build folder; a run in another one names it with -D build=FOLDER.
+[vars]
+build = "build"
+
 [files]
-synth = "build/sam_partition/synth.v"
-odb = "build/sam_partition/final.odb"
-gds = "build/sam_partition/final.gds"
+synth = "$build/sam_partition/synth.v"
+odb = "$build/sam_partition/final.odb"
+gds = "$build/sam_partition/final.gds"
 
 [[mode]]
 name = "func"

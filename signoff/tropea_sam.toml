@@ -1,14 +1,15 @@
 include = "signoff/tropea_sam.limits.toml"
 design = "design.json"
 
-# The partition's views; CI points this at the build folder that it used.
+# The build folder and the partition's views; CI and runs in another folder name them with -D.
 [vars]
 partition = "build/sam_partition"
+build = "build"
 
 [files]
-synth = "build/tropea_sam/synth.v"
-odb = "build/tropea_sam/final.odb"
-gds = "build/tropea_sam/final.gds"
+synth = "$build/tropea_sam/synth.v"
+odb = "$build/tropea_sam/final.odb"
+gds = "$build/tropea_sam/final.gds"
 
 [[mode]]
 name = "func"

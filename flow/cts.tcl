@@ -1,0 +1,50 @@
+source $::env(FLOW_DIR)/common.tcl
+load_stage place
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
+
+# CLOCK TREE
+source $::env(FLOW_DIR)/[dict get {sam_partition partition tropea_sam top} $level]/clock.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+detailed_placement
+report_clock_tree tree
+
+# PORT BUDGETS
+# The budgets count from the registers' mean clock arrival, which only the built tree gives.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_corners tree
+
+# TIMING REPAIR
+# Both corners are loaded, so hold is repaired where sign-off checks it, at the fast corner.
+repair_design
+set setup_margin 0.1
+repair_timing -setup -setup_margin $setup_margin
+report_corners setup_repair
+# One round of chain removal only: a second one, without new buffers, left the best tree's compare
+# paths 1 ns short.
+repair_without_chains chain_repair
+repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
+report_corners hold_repair
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# CHECKS
+check_macros
+check_supplies
+check_endpoints
+
+# REPORTS
+estimate_parasitics -placement
+report_corners cts
+report_design_area
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -scenes slow
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {fanout cap slew} -scenes fast
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_clock_tree cts
+save_stage cts
