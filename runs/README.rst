@@ -59,6 +59,16 @@ guide. Area is the placed standard-cell area without macros.
      - not run
      - 313,454
      - ``e5a4b00``
+   * - first route
+     - ``sam_partition``
+     - final
+     - -0.540
+     - -10.52
+     - +0.034
+     - 0
+     - 0 (DRC PASS)
+     - 424,430
+     - ``8427d1c`` flow, ``cdcf17e`` RTL
 
 Records
 -------
@@ -66,5 +76,11 @@ Records
 * `First synthesis and sizing <first_synthesis.rst>`_
 * `Placed timing <placed_timing.rst>`_
 * `Checks of the flow <flow_checks.rst>`_
+* `First routed partition <routed_partition.rst>`_
+* `Reset assertion into the kept SRAMs <reset_sram_timing.rst>`_
+* `Mutants <mutants.rst>`_
+* `Scan flush <scan_flush.rst>`_ and `reset simulation <reset_xcheck.rst>`_
+* `Flat timing <flat_timing.rst>`_, `port budgets <port_budgets.rst>`_ and
+  `TopMetal2 spacing <tm2_spacing.rst>`_
 
 Pictures of the placed levels are in ``pictures/``.

@@ -1,0 +1,63 @@
+First routed partition
+======================
+
+The partition was carried from placement to GDS with the flow of commit
+``8427d1c`` on the RTL of ``cdcf17e`` (before the tree change of
+``eb4ad3d``), and judged by ``signoff run signoff/sam_partition.toml`` with
+the groups timing and layout, and separately drc and lvs. The top did not
+finish detailed routing in this run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup, func, slow corner
+     - -0.540 ns (64 of 4,656 endpoints)
+   * - setup, func, typical and fast corners
+     - +0.472 ns, +0.701 ns
+   * - hold, func, fast corner
+     - +0.034 ns
+   * - shift mode
+     - setup +20.7 ns, hold +0.034 ns
+   * - clock arrival at the registers, slow
+     - 2.96 ns with the assumed 1.0 ns at the port, so about 1.96 ns of
+       insertion against the 2.0 ns target
+   * - clock skew, port skew, clock slew
+     - 0.307 ns, 0.117 ns, 58 ps
+   * - utilization (cells and macros over core)
+     - 60.1%
+   * - router violations, DRC, LVS
+     - 0, PASS, PASS
+   * - wire length
+     - 1.137 m, most on Metal3 (0.42 m) and Metal2 (0.33 m)
+
+The tool's lines for the failures:
+
+::
+
+  FAIL  slack        41 of 42 items passed
+        fail setup/func/slow_1p08V_125C: -0.53957 ns (at least 0),
+        g_column[6].u_column.g_slot[3].acc[9]$_DFF_P_/Q to u_tree.pair_q[126]$_DFF_P_/D;
+        64 of 4656 endpoints miss, by 10.52 ns in all
+  ERROR power        error run: the bench does not build: %Error-MODMISSING:
+        rtl/sam_sram_2p_256x16.sv:14:3: Cannot find file containing module:
+        'RM_IHPSG13_2P_256x16_c2_bm_bist'
+  ERROR ir           (the same)
+
+Diagnosis and fixes:
+
+* The setup miss is the slot-3 compare of a column and the first tree
+  compare in series after the last accumulate. ``eb4ad3d`` moves slot 3 into
+  the first tree level, where the two columns' running bests and slot-3 sums
+  are compared all against all, one comparator deep. Not yet rerun.
+* Power and IR did not run, because the partition's configuration names
+  only its own SRAM, while its workload is the top's testbench, which needs
+  the top's four SRAM types as well. Open.
+* An earlier route of the same partition lost the router's patches
+  (8,301 Min_Area markers on Metal2) because the database was written after
+  parasitic extraction. The flow now writes the database and DEF before
+  extraction, and the markers are gone.
+
+Not run: equivalence, crossings, gate-level simulation and the rest of the
+function group on this layout, and IR drop.
