@@ -18,32 +18,41 @@ around the spine.
 ## Status
 
 The design is **not signed off**. The RTL, model, testbench, constraints and
-the flow through placement are complete at full size; clock tree, routing,
-GDS and the sign-off runs are under way and not yet landed. The RTL is not
-frozen.
+the flow are complete at full size. The partition has been routed to GDS
+once; the top has not finished detailed routing. The RTL is not frozen.
+Figures below come from the commits named in each row; `signoff/pending`
+lists every open item.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
 | throughput | 2,090 lines/s (65,550 cycles a line or fewer) | 65,536 cycles a line, 2,090.45 lines/s | `signoff run --only bench`, workload run, `cdcf17e` |
-| setup at the slow corner, 137 MHz, 5% OCV, 220 ps | WNS >= 0 at sign-off | placed: partition -0.033 ns, top +0.042 ns (estimate, placement parasitics) | `runs/placed_timing.rst`, `e5a4b00` |
-| hold, 50 ps uncertainty, fast corner | >= 0 | not measured (no clock tree yet) | |
-| partition outline | 2:1 at 56% utilization | 1,391.04 x 695.52 um (2.000:1), 53.5% placed | `scripts/floorplan_check.py`, `e5a4b00` |
+| setup at the slow corner, 137 MHz, 5% OCV, 220 ps | WNS >= 0 at sign-off | partition routed: -0.540 ns (signoff); placed: top +0.042 ns (estimate, placement parasitics) | `runs/routed_partition.rst`, `8427d1c`; `runs/placed_timing.rst`, `e5a4b00` |
+| hold, 50 ps uncertainty, fast corner | >= 0 | partition routed: +0.034 ns (signoff); top not measured | `runs/routed_partition.rst`, `8427d1c` |
+| partition DRC and LVS | clean | PASS, PASS (signoff) | `runs/routed_partition.rst`, `8427d1c` |
+| clock insertion, slow corner | partition 2.0 ns, top 3.0 ns | partition about 1.96 ns; top not measured | `runs/routed_partition.rst`, `8427d1c` |
+| partition outline | 2:1 at 56% utilization | 1,391.04 x 695.52 um (2.000:1), 53.5% placed, 60.1% routed | `scripts/floorplan_check.py`, `e5a4b00`; `8427d1c` |
 | partition ports | one long edge | 37 ports on the north edge, x = 165 to 200 um | `e5a4b00` |
 | channels between partitions | plain, at most 20 um | 20.00 um (spine), 19.68 um | `e5a4b00` |
 | signal layers | partition Metal1-Metal5, top Metal1-TopMetal1 | flow settings as required | `e5a4b00` |
 | static IR drop | 3% per rail (1.5% per level) | not measured | |
 | partition cells | about 16,000 | 21,411 logic cells at 8 columns | `runs/first_synthesis.rst`, `de62624` |
 | top cells of its own | about 13,000 | 16,174 logic cells | `runs/first_synthesis.rst`, `de62624` |
-| testbench | self-checking, at most 12 runs, under 40 s | 10 runs pass, 35 s with the build | `signoff run --only bench`, `cdcf17e` |
+| testbench | self-checking, at most 12 runs, under 40 s | 10 runs pass, 30 s of runs | `signoff run --only bench`, `8427d1c` |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | `runs/mutants.rst`, `8427d1c` |
+| coverage | 90% of lines and branches | PASS (3 of 3 items) | `signoff run --only coverage`, `cdcf17e` |
 | sign-off (`signoff run`, both levels) | SIGNOFF PASS | not run past `--early` | |
 
 ## Open
 
-- Clock trees, routing, GDS, the partition's hand-off views and the first
-  full `signoff run` at both levels.
-- Flat timing of both levels, the port budget table and the rebudget.
-- Static IR drop and the TopMetal2 spacing check.
-- Mutants in CI (see `runs/`), coverage at RTL freeze.
+- The top's detailed routing, GDS and first full `signoff run`; the
+  partition's rerun with the tree fix of `eb4ad3d` and the 0.4 pF report
+  load of `ed94fc0`.
+- Flat timing of both levels on routed databases, the port budget table and
+  the rebudget (the first flat run, on an unrouted top, misses).
+- Static IR drop at both levels; the TopMetal2 spacing check, scan flush and
+  four-state reset simulation on final layouts (each passes on earlier
+  stages).
+- Coverage joins CI at RTL freeze.
 - The partition is 34% over its planned cell count, though near its planned
   area (`runs/first_synthesis.rst`).
 
