@@ -51,13 +51,17 @@ Diagnosis and fixes:
   compare in series after the last accumulate. ``eb4ad3d`` moves slot 3 into
   the first tree level, where the two columns' running bests and slot-3 sums
   are compared all against all, one comparator deep. Not yet rerun.
-* Power and IR did not run, because the partition's configuration names
+* Power and IR did not run, because the partition's configuration named
   only its own SRAM, while its workload is the top's testbench, which needs
-  the top's four SRAM types as well. Open.
+  the top's four SRAM types as well. With those entries added, the same
+  routed partition gives ``power_mw=31.76`` (clock 9.13, SRAMs 6.92) on the
+  workload run and ``ir_drop_pct=0.072`` (0.87 mV, fed at its 23 TopMetal1
+  pin shapes a net), against the partition's share of 1.5%; both checks
+  pass.
 * An earlier route of the same partition lost the router's patches
   (8,301 Min_Area markers on Metal2) because the database was written after
   parasitic extraction. The flow now writes the database and DEF before
   extraction, and the markers are gone.
 
 Not run: equivalence, crossings, gate-level simulation and the rest of the
-function group on this layout, and IR drop.
+function group on this layout.

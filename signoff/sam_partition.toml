@@ -27,6 +27,19 @@ reason = "two scan chains are stitched after global placement on the RTL's own s
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
+# The top's SRAMs, which the workload of the top's testbench needs
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
 # PORT BUDGETS
 # The first budgets of the partition, one set for all four placements. scan_en and test_mode are
 # static in func and have no budget there.

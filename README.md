@@ -34,7 +34,7 @@ lists every open item.
 | partition ports | one long edge | 37 ports on the north edge, x = 165 to 200 um | `e5a4b00` |
 | channels between partitions | plain, at most 20 um | 20.00 um (spine), 19.68 um | `e5a4b00` |
 | signal layers | partition Metal1-Metal5, top Metal1-TopMetal1 | flow settings as required | `e5a4b00` |
-| static IR drop | 3% per rail (1.5% per level) | not measured | |
+| static IR drop | 3% per rail (1.5% per level) | partition 0.072% at 31.8 mW on the workload; top not measured | `signoff run --only power,ir` on the first routed partition, `8427d1c` flow |
 | partition cells | about 16,000 | 21,411 logic cells at 8 columns | `runs/first_synthesis.rst`, `de62624` |
 | top cells of its own | about 13,000 | 16,174 logic cells | `runs/first_synthesis.rst`, `de62624` |
 | testbench | self-checking, at most 12 runs, under 40 s | 10 runs pass, 30 s of runs | `signoff run --only bench`, `8427d1c` |
@@ -49,7 +49,7 @@ lists every open item.
   load of `ed94fc0`.
 - Flat timing of both levels on routed databases, the port budget table and
   the rebudget (the first flat run, on an unrouted top, misses).
-- Static IR drop at both levels; the TopMetal2 spacing check, scan flush and
+- Static IR drop at the top; the TopMetal2 spacing check, scan flush and
   four-state reset simulation on final layouts (each passes on earlier
   stages).
 - Coverage joins CI at RTL freeze.
