@@ -69,6 +69,16 @@ guide. Area is the placed standard-cell area without macros.
      - 0 (DRC PASS)
      - 424,430
      - ``8427d1c`` flow, ``cdcf17e`` RTL
+   * - second route (flow figures)
+     - ``sam_partition``
+     - detail route
+     - -0.476
+     - -1.09
+     - +0.012
+     - 0
+     - 0 router violations
+     - not recorded
+     - ``501e2ed``
 
 Records
 -------

@@ -65,3 +65,50 @@ Diagnosis and fixes:
 
 Not run: equivalence, crossings, gate-level simulation and the rest of the
 function group on this layout.
+
+Second route
+------------
+
+The partition was routed again with ``make partition-final`` at commit
+``501e2ed``, which holds the tree change of ``eb4ad3d`` and the 0.4 pF report
+load of ``ed94fc0``. Figures are the flow's own after detailed routing
+(extracted, slow capacitance times 1.12), not sign-off's, since the run ended
+with the session's time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first route
+     - second route
+   * - setup WNS / TNS, slow
+     - -0.540 / -10.52 ns
+     - -0.476 / -1.09 ns
+   * - hold WNS, slow / fast
+     - +0.179 / +0.037 ns
+     - +0.211 / +0.012 ns
+   * - router violations
+     - 0
+     - 0
+   * - insertion delay, slow
+     - 1.96 ns
+     - 1.78 ns
+
+The accumulator-to-tree paths no longer lead. Five endpoints still miss, the
+worst two in the report register at the port field:
+
+::
+
+  Endpoint: rpt_data[1]$_DFF_PN0_          -0.48   slack (VIOLATED)
+  Endpoint: rpt_data[7]$_DFF_PN0_          -0.24   slack (VIOLATED)
+  Endpoint: g_column[6].u_column.partial[30]$_DFF_P_   -0.22
+  Endpoint: g_column[6].u_column.partial[31]$_DFF_P_   -0.10
+  Endpoint: u_tree.pair_q[124]$_DFF_P_     -0.04
+
+The report path runs from ``u_tree.pair_q`` through the last compare level
+and the beat select to the port field, about 600 um away, and ends in small
+gates driving 0.08 pF (slew up to 1.18 ns). Global-route repair took the
+partition from -0.674 to -0.328 ns, and detailed routing lost 0.15 ns. The
+flow has no repair after detailed routing yet. The next step is a scripted
+ECO on the routed database (sizing and buffering of these nets), and
+keeping the tree's last level near the port field.

@@ -26,7 +26,7 @@ lists every open item.
 | target | required | measured | run, commit |
 |---|---|---|---|
 | throughput | 2,090 lines/s (65,550 cycles a line or fewer) | 65,536 cycles a line, 2,090.45 lines/s | `signoff run --only bench`, workload run, `cdcf17e` |
-| setup at the slow corner, 137 MHz, 5% OCV, 220 ps | WNS >= 0 at sign-off | partition routed: -0.540 ns (signoff); placed: top +0.042 ns (estimate, placement parasitics) | `runs/routed_partition.rst`, `8427d1c`; `runs/placed_timing.rst`, `e5a4b00` |
+| setup at the slow corner, 137 MHz, 5% OCV, 220 ps | WNS >= 0 at sign-off | partition routed: -0.540 ns (signoff, first route), -0.476 ns (flow, second route); placed: top +0.042 ns (estimate, placement parasitics) | `runs/routed_partition.rst`, `8427d1c` and `501e2ed`; `runs/placed_timing.rst`, `e5a4b00` |
 | hold, 50 ps uncertainty, fast corner | >= 0 | partition routed: +0.034 ns (signoff); top not measured | `runs/routed_partition.rst`, `8427d1c` |
 | partition DRC and LVS | clean | PASS, PASS (signoff) | `runs/routed_partition.rst`, `8427d1c` |
 | clock insertion, slow corner | partition 2.0 ns, top 3.0 ns | partition about 1.96 ns; top not measured | `runs/routed_partition.rst`, `8427d1c` |
@@ -44,9 +44,9 @@ lists every open item.
 
 ## Open
 
-- The top's detailed routing, GDS and first full `signoff run`; the
-  partition's rerun with the tree fix of `eb4ad3d` and the 0.4 pF report
-  load of `ed94fc0`.
+- The top's detailed routing, GDS and first full `signoff run`; an ECO
+  stage after detailed routing for the partition's last setup misses (report
+  register, -0.476 ns on the second route).
 - Flat timing of both levels on routed databases, the port budget table and
   the rebudget (the first flat run, on an unrouted top, misses).
 - Static IR drop at the top; the TopMetal2 spacing check, scan flush and
