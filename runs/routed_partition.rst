@@ -94,7 +94,7 @@ with the session's time.
      - 1.96 ns
      - 1.78 ns
 
-The accumulator-to-tree paths no longer lead. Five endpoints still miss, the
+The accumulator-to-tree paths are no longer the worst. Five endpoints still miss, the
 worst two in the report register at the port field:
 
 ::
