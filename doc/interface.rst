@@ -524,13 +524,14 @@ Report. ``RPT_EDGE`` = 263 (a package constant). The partition's best score
 and template (``{column, slot}``, lowest on ties) form 36 bits
 ``{score[29:0], column[3:0], slot[1:0]}``. ``rpt_data`` carries bits 35:24
 after edge ``RPT_EDGE``, bits 23:12 after edge ``RPT_EDGE`` + 1 and bits 11:0
-after edge ``RPT_EDGE`` + 2, one beat a cycle. The top compares the beats on
-arrival and registers the merged best at edge ``RPT_EDGE`` + 3.
+after edge ``RPT_EDGE`` + 2, one beat a cycle. The top registers each beat at
+its input one edge later, compares the registered beats and registers the
+merged best at edge ``RPT_EDGE`` + 4.
 
 Configuration. Only a partition with ``cfg_sel`` = 1 acts on ``cfg_op``.
 An address beat takes ``bc_data`` = ``{column[3:0], slot[1:0], band[5:0]}``.
 A write beat writes ``bc_data`` into that column's lane of word
 ``{slot, band}`` and leaves the other lanes unchanged. A read returns that lane
-on ``rpt_data`` in the single cycle after edge ``CFG_READ_EDGE`` = 5 counted
+on ``rpt_data`` in the single cycle after edge ``CFG_READ_EDGE`` = 6 counted
 from the edge that takes the read beat. The top sends at most one beat a
 cycle and no beat in the 8 cycles after a read.

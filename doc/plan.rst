@@ -141,24 +141,28 @@ The 36-bit best leaves the partition most significant beat first.
 Merge, class and results
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top takes ``rpt_data`` of all four partitions straight into the compare,
-with no register in front.
+The top registers ``rpt_data`` of all four partitions at the spine's mouth
+(``RPT_INPUT_DELAY`` = 1), so the far pair's beats have a cycle for the
+spine, and compares the registered beats.
 
 =====  ==============================================================
 edge   step (top, same numbering)
 =====  ==============================================================
-264    set of partitions still tied after beat 1
-265    tied set after beat 2
-266    merged best, score and 8-bit template number
-267    class table takes the template number
-268    class and threshold captured
-269    hit, vote and snapshot registered, result written to the FIFO
+264    beat 1 registered at the mouth
+265    set of partitions still tied after beat 1
+266    tied set after beat 2
+267    merged best, score and 8-bit template number
+268    class table takes the template number
+269    class and threshold captured
+270    hit, vote and snapshot registered, result written to the FIFO
 =====  ==============================================================
 
-The merged best follows the last accumulate by 5 cycles against the limit of
-6. The spare cycle is the reserve for a register in front of the compare if
-flat timing to the far pair needs one. The third compare uses the score bits
-of beat 3 only, and remaining ties go to the lowest partition.
+The merged best follows the last accumulate by 6 cycles, the limit. The
+register in front of the compare uses the cycle that the first plan kept in
+reserve, because the top's global routes missed setup by 0.85 to 2.4 ns from
+the far pair's reports into the compare (run record of the top's routing).
+The third compare uses the score bits of beat 3 only, and remaining ties go
+to the lowest partition.
 
 A result reaches the FIFO some 15 to 20 cycles after the next pixel had to
 reserve its slot, so a broadcast starts with two slots reserved, its own and

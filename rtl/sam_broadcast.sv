@@ -39,7 +39,7 @@ module sam_broadcast
 );
 
   // Cycles from the end of a pixel's reads to its first report digit
-  localparam logic [3:0] REPORT_WAIT = 4'(RPT_EDGE + 5 - 256);
+  localparam logic [3:0] REPORT_WAIT = 4'(RPT_EDGE + 5 + RPT_INPUT_DELAY - 256);
 
   logic [16:0] table_recip [4];
   logic [3:0]  table_shift [4];

@@ -30,9 +30,9 @@ module sam_cfg_engine
 
   // Steps of a template read: address and read beat for each band, then
   // the quiet cycles after the read, with the data taken in between.
-  localparam logic [4:0] READ_TAKE = 5'(1 + CFG_READ_EDGE + 2);
+  localparam logic [4:0] READ_TAKE = 5'(1 + CFG_READ_EDGE + 2 + RPT_INPUT_DELAY);
   localparam logic [4:0] READ_HALF = 5'd10;
-  localparam logic [4:0] READ_LAST = 5'd19;
+  localparam logic [4:0] READ_LAST = 5'(READ_TAKE + READ_HALF + 1);
   localparam logic [4:0] WRITE_LAST = 5'd3;
   localparam logic [4:0] CLASS_LAST = 5'd3;
 

@@ -107,6 +107,7 @@ module sam_core
   logic        lab_idle;
   logic        lab_overflow;
   logic        pipe_empty;
+  logic [47:0] rpt_q;
 
   sam_pixel_in u_pixel_in (
     .clk            (clk),
@@ -185,6 +186,17 @@ module sam_core
     .broadcast_idle (broadcast_idle)
   );
 
+  // REPORT INPUT
+  // The far pair's reports cross the spine in a cycle of their own, so the
+  // compare starts from registers at the mouth.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rpt_q <= '0;
+    end else begin
+      rpt_q <= rpt_data;
+    end
+  end
+
   sam_cfg_engine u_cfg_engine (
     .clk          (clk),
     .rst_n        (rst_n),
@@ -201,7 +213,7 @@ module sam_core
     .cfg_word     (cfg_word),
     .cfg_op       (cfg_op),
     .cfg_sel      (cfg_sel),
-    .rpt_data     (rpt_data),
+    .rpt_data     (rpt_q),
     .class_en     (class_en),
     .class_write  (class_write),
     .class_addr   (class_addr),
@@ -213,7 +225,7 @@ module sam_core
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
-    .rpt_data      (rpt_data),
+    .rpt_data      (rpt_q),
     .report_due    (report_due),
     .best_valid    (best_valid),
     .best_score    (best_score),

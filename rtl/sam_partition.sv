@@ -31,8 +31,8 @@ module sam_partition
   logic                   pixel_read;
   logic [7:0]             pixel_word;
   logic                   sample_load;
-  logic [SLOTS-1:0]       acc_enable;
-  logic [SLOTS-1:0]       acc_select;
+  logic [COLUMNS-1:0][SLOTS-1:0] acc_enable;
+  logic [COLUMNS-1:0][SLOTS-1:0] acc_select;
   logic                   best_load;
   logic                   best_first;
   logic                   tree_load;
@@ -184,8 +184,8 @@ module sam_partition
       .ref_lane     (ref_lane),
       .sample_clk   (sample_clk),
       .sample_in    (bc_data_q),
-      .acc_enable   (acc_enable),
-      .acc_select   (acc_select),
+      .acc_enable   (acc_enable[c]),
+      .acc_select   (acc_select[c]),
       .best_load    (best_load),
       .best_first   (best_first),
       .ref_lane_q   (lane_data[c]),

@@ -28,7 +28,8 @@ module sam_partition_cfg
   logic                   in_sram_a;
   logic                   in_sram_b;
   logic                   access;
-  logic [READ_DELAY-1:0]  read_q;
+  logic [SAMPLE_BITS-1:0] read_next;
+  logic [READ_DELAY-2:0]  read_q;
 
   // BEAT DECODE
   assign addr_beat = cfg_sel & (cfg_op == CFG_ADDR);
@@ -52,16 +53,16 @@ module sam_partition_cfg
   // SRAM ACCESS
   // A write goes to the SRAM straight from the port registers. A read is
   // delayed so that its data reaches rpt_data after edge CFG_READ_EDGE,
-  // which must be 4 or more.
+  // which must be 5 or more.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_q <= '0;
     end else begin
-      read_q <= {read_q[READ_DELAY-2:0], read_beat};
+      read_q <= {read_q[READ_DELAY-3:0], read_beat};
     end
   end
 
-  assign access = write_beat | read_q[READ_DELAY-3];
+  assign access = write_beat | read_q[READ_DELAY-4];
   assign cfg_en_a = access & in_sram_a;
   assign cfg_en_b = access & in_sram_b;
   assign cfg_write = write_beat;
@@ -71,10 +72,20 @@ module sam_partition_cfg
   end
 
   // READ RETURN
+  // The lane is picked into a register, so that the lane multiplexer stays
+  // beside the columns and off the report path into rpt_data.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data <= '0;
+    end else begin
+      read_data <= read_next;
+    end
+  end
+
   always_comb begin
-    read_data = '0;
+    read_next = '0;
     for (int c = 0; c < COLUMNS; c++) begin
-      read_data |= lane_data[c] & {SAMPLE_BITS{read_q[READ_DELAY-1] & (column == 4'(c))}};
+      read_next |= lane_data[c] & {SAMPLE_BITS{read_q[READ_DELAY-2] & (column == 4'(c))}};
     end
   end
 

@@ -9,8 +9,8 @@ module sam_partition_seq
   output logic             pixel_read,
   output logic [7:0]       pixel_word,
   output logic             sample_load,
-  output logic [SLOTS-1:0] acc_enable,
-  output logic [SLOTS-1:0] acc_select,
+  output logic [COLUMNS-1:0][SLOTS-1:0] acc_enable,
+  output logic [COLUMNS-1:0][SLOTS-1:0] acc_select,
   output logic             best_load,
   output logic             best_first,
   output logic             tree_load,
@@ -71,17 +71,29 @@ module sam_partition_seq
   // all columns leave flops and the 30-bit accumulate keeps its cycle.
   // The running best compares slots 0 and 1 while slot 2 finishes, then
   // slot 2 while slot 3 finishes.
+  // Each column gets its own copy, placed beside it, because one register
+  // could not drive all columns' 30-bit selects within the cycle. The keep
+  // stops synthesis from merging the copies.
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column_controls
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        acc_enable[c] <= '0;
+        acc_select[c] <= '0;
+      end else begin
+        for (int s = 0; s < SLOTS; s++) begin
+          acc_enable[c][s] <= tag_valid & (tag_slot == 2'(s));
+          acc_select[c][s] <= ~tag_first & (tag_slot == 2'(s));
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      acc_enable <= '0;
-      acc_select <= '0;
       best_load <= 1'b0;
       best_first <= 1'b0;
     end else begin
-      for (int s = 0; s < SLOTS; s++) begin
-        acc_enable[s] <= tag_valid & (tag_slot == 2'(s));
-        acc_select[s] <= ~tag_first & (tag_slot == 2'(s));
-      end
       best_load <= tag_valid & tag_last & tag_slot[1];
       best_first <= ~tag_slot[0];
     end

@@ -14,7 +14,8 @@ package sam_pkg;
   // PARTITION TIMING
   // Edges after the one that registers bc_first at the partition port
   localparam int RPT_EDGE = 263;                   // first report beat leaves
-  localparam int CFG_READ_EDGE = 5;                // read data leaves
+  localparam int CFG_READ_EDGE = 6;                // read data leaves
+  localparam int RPT_INPUT_DELAY = 1;              // top register on rpt_data
 
   // BROADCAST CONFIGURATION OPS
   localparam logic [1:0] CFG_IDLE = 2'd0;
