@@ -31,7 +31,7 @@ export RTL_FILES
 
 COMMON = flow/common.tcl flow/checks.tcl
 
-.PHONY: synth floorplan pdn place cts global_route detail_route fill final partition-gpl partition-place \
+.PHONY: synth floorplan pdn place cts global_route detail_route eco fill final partition-gpl partition-place \
 	partition-final partition-views partition-abstract top-gpl top-place top-final ci clean-partition clean-top
 synth: $(P)/synth.v $(T)/synth.v
 floorplan: $(P)/floorplan.odb $(T)/floorplan.odb
@@ -48,6 +48,7 @@ top-final: $(T)/final.gds
 cts: $(P)/cts.odb $(T)/cts.odb
 global_route: $(P)/global_route.odb $(T)/global_route.odb
 detail_route: $(P)/detail_route.odb $(T)/detail_route.odb
+eco: $(P)/eco.odb $(T)/eco.odb
 fill: $(P)/fill.odb $(T)/fill.odb
 final: $(P)/final.gds $(P)/$(PARTITION).lef $(T)/final.gds
 
@@ -102,11 +103,13 @@ endef
 $(eval $(call routing_stage,$(P),cts,place,flow/partition/clock.tcl,P_ENV))
 $(eval $(call routing_stage,$(P),global_route,cts,,P_ENV))
 $(eval $(call routing_stage,$(P),detail_route,global_route,,P_ENV))
-$(eval $(call routing_stage,$(P),fill,detail_route,,P_ENV))
+$(eval $(call routing_stage,$(P),eco,detail_route,,P_ENV))
+$(eval $(call routing_stage,$(P),fill,eco,,P_ENV))
 $(eval $(call routing_stage,$(T),cts,place,flow/top/clock.tcl,T_ENV))
 $(eval $(call routing_stage,$(T),global_route,cts,flow/top/antenna.tcl flow/top/spine.tcl,T_ENV))
 $(eval $(call routing_stage,$(T),detail_route,global_route,,T_ENV))
-$(eval $(call routing_stage,$(T),fill,detail_route,,T_ENV))
+$(eval $(call routing_stage,$(T),eco,detail_route,,T_ENV))
+$(eval $(call routing_stage,$(T),fill,eco,,T_ENV))
 
 # FINAL
 # The database, DEF, netlist, constraints and parasitics, then the GDS streamed by KLayout with
@@ -169,7 +172,7 @@ clean-top:
 # whole flow to its global placement takes a few minutes.
 CI_LOGS = $(BUILD)/ci
 CI_STEPS = \
-	"signoff-bench signoff run signoff/$(TOP).toml --only lock,design,bench,mutants -j $(NUM_THREADS)" \
+	"signoff-bench signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j $(NUM_THREADS)" \
 	"partition-gpl $(MAKE) partition-gpl" \
 	"partition-early signoff run signoff/$(PARTITION).toml --early $(P)/global_place.odb -D build=$(BUILD)" \
 	"partition-floorplan $(OPENROAD) -exit -no_init -python scripts/floorplan_check.py $(P) global_place" \
@@ -228,3 +231,31 @@ port-budgets:
 
 tm2-spacing:
 	$(KLAYOUT) -b -r scripts/tm2_spacing.py -rd gds=$(TM2_GDS)
+
+# SIGN-OFF
+# Every level from synthesis to GDS and the partition's views, then the command on each level and
+# our own scripts. Each step prints one line and every step runs; the target fails if one failed.
+SIGNOFF_OUT = $(BUILD)/signoff
+SIGNOFF_STEPS = \
+	"partition signoff run signoff/$(PARTITION).toml --out $(SIGNOFF_OUT)/$(PARTITION) -D build=$(BUILD) -j $(NUM_THREADS)" \
+	"top signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT)/$(TOP) -D build=$(BUILD) -D partition=$(P) -j $(NUM_THREADS)" \
+	"scan-flush $(MAKE) scan-flush" \
+	"reset-xcheck $(MAKE) reset-xcheck" \
+	"flat-timing $(MAKE) flat-timing" \
+	"port-budgets $(MAKE) port-budgets" \
+	"tm2-spacing $(MAKE) tm2-spacing"
+
+.PHONY: signoff
+signoff: final
+	@mkdir -p $(SIGNOFF_OUT); passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  name=$${step%% *}; command=$${step#* }; start=$$(date +%s); \
+	  if $$command > $(SIGNOFF_OUT)/$$name.log 2>&1; then \
+	    result=PASS; passed=$$((passed + 1)); \
+	  else \
+	    result=FAIL; failed=$$((failed + 1)); \
+	  fi; \
+	  echo "$$result $$name ($$(( $$(date +%s) - start )) s, $(SIGNOFF_OUT)/$$name.log)"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

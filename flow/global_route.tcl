@@ -16,12 +16,13 @@ estimate_parasitics -global_routing
 report_corners global_route
 
 # TIMING REPAIR
+# The setup margin covers what detailed routing lost on the first routes, about 0.15 ns.
 # Wires now follow their routes. New and resized cells are legalized and everything is routed
 # again, since the incremental router gave up on congestion that a full run resolves.
 # Buffer removal is left out: on routed estimates it took the buffers off the partitions' long
 # report nets at the top and left them at 7 ns of slew.
 repair_design
-repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
+repair_timing -setup -setup_margin 0.15 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
 repair_design
 detailed_placement

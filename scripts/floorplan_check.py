@@ -143,9 +143,9 @@ def check_top_srams(block):
         if "64x64" in master:
             expected.append((inst, "R0", "south", "descriptors at the north edge"))
         elif "256x64" in master:
-            expected.append((inst, "MX", "north", "votes below the descriptors"))
+            expected.append((inst, "R0", "south", "votes below the descriptors"))
         elif "label" in name:
-            expected.append((inst, "R0", "south", "previous-line labels under the votes"))
+            expected.append((inst, "MX", "north", "previous-line labels facing the votes"))
         else:
             expected.append((inst, "MX", "north", "south strip"))
     report("top SRAM count", len(expected) == 5, f"{len(expected)} SRAMs")

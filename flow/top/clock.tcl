@@ -47,6 +47,8 @@ proc add_buffer {name master x y input output} {
   return $inst
 }
 
+# A net never takes the name of a cell, because the parasitics reader takes a node name such as
+# clk_trunk_1:2 for a pin of the cell clk_trunk_1 and drops it.
 proc add_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   $net setSigType CLOCK
@@ -64,7 +66,7 @@ set stops 4
 for {set stop 0} {$stop < $stops} {incr stop} {
   set x [expr {$port_x + ($mouth_x - $port_x) * $stop / ($stops - 1)}]
   set y [expr {$stop == 0 ? $port_y : $mouth_y}]
-  set next [add_net clk_trunk_$stop]
+  set next [add_net clk_trunk_net_$stop]
   add_buffer clk_trunk_$stop sg13g2_buf_16 $x $y $net $next
   set net $next
 }
@@ -79,6 +81,13 @@ foreach partition $partitions {
   set branch [add_net clk_$name]
   lappend branch_buffers [add_buffer clk_branch_$name sg13g2_buf_16 $mouth_x $mouth_y $mouth_net $branch]
   [$partition findITerm clk] connect $branch
+}
+
+# Double width and spacing on the branches. The global router put a far branch on Metal3 once the
+# spine was crowded, and at single width its 1.5 mm then gave 1.85 ns of slew at the partition pin.
+create_ndr -name clock_branch -spacing {*2} -width {*2}
+foreach partition $partitions {
+  assign_ndr -ndr clock_branch -net clk_[$partition getName]
 }
 
 # SRAM CLOCKS
@@ -201,7 +210,7 @@ while {$delays < 12} {
     set net [[$trunk findITerm A] getNet]
   }
   lassign [$trunk getLocation] x y
-  set delayed [add_net clk_delay_$delays]
+  set delayed [add_net clk_delay_net_$delays]
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && ($miss < 0 || [$iterm getInst] ne $trunk)} {
       $iterm disconnect

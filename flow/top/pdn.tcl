@@ -43,6 +43,18 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
+# SRAM BLOCKAGES
+# The SRAMs leave gaps in their Metal4 obstruction between their supply pins. Signals crossing the
+# north strip were routed there, beside the pins and the grid's vias, and the detailed router could
+# not clear those spots. Metal4 is blocked over every SRAM, so crossings use TopMetal1.
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "sam_partition"} {
+    set box [$inst getBBox]
+    odb::dbObstruction_create [ord::get_db_block] $metal4 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
+}
+
 # CHECKS
 check_supplies
 check_macros

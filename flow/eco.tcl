@@ -1,0 +1,129 @@
+source $::env(FLOW_DIR)/common.tcl
+set ::clock_tree_built 1
+load_stage detail_route
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
+set_routing [top_signal_layer]
+
+# Pins and places of every net's terminals, to find the nets whose wires the repair invalidates.
+proc net_terminals {} {
+  set terminals {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [$bterm getName]
+    }
+    dict set terminals [$net getName] [lsort $pins]
+  }
+  return $terminals
+}
+
+proc inst_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# EXTRACTED TIMING
+# Repair estimates the nets that it changes from their placement, and the rest keep the extracted
+# parasitics read over the estimates. Estimates from the global routes read back from the database
+# stop on nets whose guides miss a pin (RSZ-0074).
+global_route -start_incremental
+estimate_parasitics -placement
+extract_corners eco_input
+report_corners eco_input
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+# A level that meets both checks on its routed wires is passed on unchanged.
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
+  puts "ECO: setup and hold met, nothing to repair"
+  save_stage eco
+  exit
+}
+set terminals_before [net_terminals]
+set masters_before [inst_masters]
+
+# REPAIR
+repair_design
+report_corners design_repair
+repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -repair_tns 100
+report_corners setup_repair
+repair_timing -hold -hold_margin 0.02 -setup_margin 0.0
+report_corners hold_repair
+
+# LEGALIZATION
+# Only new and resized cells may move, so that the routing of the rest stays valid.
+set locked {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# REROUTE
+# The detailed router does not take the old wires as a start: with them loaded it routes every
+# guide again on top of them. So every signal wire is removed, the guides of the changed nets are
+# updated, and the whole level is routed again from its guides.
+set terminals_after [net_terminals]
+set changed 0
+dict for {name pins} $terminals_after {
+  if {![dict exists $terminals_before $name] || [dict get $terminals_before $name] ne $pins} {
+    incr changed
+  }
+}
+puts "ECO: [expr {[dict size $terminals_after] - [dict size $terminals_before]}] nets added, $changed nets changed"
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+
+set route_args [list -output_drc $level_dir/eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# ANTENNAS
+set rounds 0
+while {[check_antennas -report_file $level_dir/eco_antenna.rpt] > 0 && $rounds < 3} {
+  repair_antennas sg13g2_antennanp -iterations 3
+  detailed_route {*}$route_args
+  incr rounds
+}
+puts "ANTENNA eco: [check_antennas -report_file $level_dir/eco_antenna.rpt] nets after $rounds rounds of repair"
+
+# CHECKS
+global_connect
+check_placement -verbose
+check_supplies
+check_routed
+save_stage eco
+
+# REPORTS
+report_markers eco $level_dir/eco_drc.rpt
+extract_corners eco
+report_corners eco
+report_design_area
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -scenes slow
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {fanout cap slew} -scenes fast
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_clock_tree eco
