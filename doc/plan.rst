@@ -370,16 +370,17 @@ density                     2.53 mm2 of cells and SRAMs in 4.90 mm2             
 The widest macro sets the top region, and the area that it leaves sits at the
 mouth, where the broadcast and the merge fan out. Channels hold no cells and
 no rows. The far pair's port fields are about 1,383 um from the mouth, a
-partition width farther than the near pair's.
+partition width farther than the near pair's. The origins below are those of
+the floorplan stage at commit ``3548df4``.
 
 ==========================  ============================  ===========  ===============
 block                       place                         orientation  origin (um)
 ==========================  ============================  ===========  ===============
 top region                  west, full height                          (3.84, 7.56)
-``u_part0``                 lower row, near               R0           (848.5, 7.56)
-``u_part1``                 upper row, near               MX           (848.5, 699)
-``u_part2``                 lower row, far                R0           (2211.5, 7.56)
-``u_part3``                 upper row, far                MX           (2211.5, 699)
+``u_part0``                 lower row, near               R0           (848.16, 7.56)
+``u_part1``                 upper row, near               MX           (848.16, 719.30)
+``u_part2``                 lower row, far                R0           (2251.68, 7.56)
+``u_part3``                 upper row, far                MX           (2251.68, 719.30)
 ==========================  ============================  ===========  ===============
 
 .. list-table::
@@ -390,15 +391,17 @@ top region                  west, full height                          (3.84, 7.
      - logic
      - SRAMs
    * - north
-     - 970 to 1,371
+     - 944 to 1,414
      - labeler
-     - descriptors on the north edge with pins south and votes under them
-       with pins north, facing each other across the labeler logic,
-       previous-line labels under the votes with pins south
+     - descriptors on the north edge with pins south, votes under them with
+       pins south, previous-line labels under the votes with pins north,
+       facing the votes across a band of labeler logic. Only the
+       descriptors' nets cross an SRAM (the votes), on TopMetal1, since
+       Metal4 is blocked over the top's SRAMs.
    * - middle
-     - 155 to 970
+     - 155 to 944
      - pixel input, root, broadcast launch, merge, class, result FIFO and
-       configuration engine, with the mouth at the spine (679 to 699)
+       configuration engine, with the mouth at the spine (699 to 719)
      - none
    * - south
      - 7.56 to 155

@@ -79,6 +79,56 @@ guide. Area is the placed standard-cell area without macros.
      - 0 router violations
      - not recorded
      - ``501e2ed``
+   * - ECO stage on the second route
+     - ``sam_partition``
+     - eco (repair on extracted wires, full reroute)
+     - -0.527
+     - -0.81
+     - +0.044
+     - 0
+     - 0 router violations
+     - 413,242
+     - ``3548df4`` flow on the ``501e2ed`` route
+   * - first top route
+     - ``tropea_sam``
+     - detail route, stopped at iteration 13
+     - -0.846 (global route)
+     - -7.13 (global route)
+     - +0.053 (global route)
+     - 0
+     - 125 router violations
+     - 358,543
+     - ``8427d1c`` flow
+   * - TopMetal1 pitch and SRAM Metal4 blockage
+     - ``tropea_sam``
+     - global route, stopped
+     - -24.6 (before repair)
+     - -1303
+     - -1.35
+     - 0 (wire 2.078 m)
+     - not run
+     - not recorded
+     - before ``3548df4``
+   * - north strip reordered
+     - ``tropea_sam``
+     - global route
+     - -2.427
+     - -121.95
+     - -0.104
+     - 0 (wire 1.916 m)
+     - not run
+     - 375,883
+     - before ``3548df4``, ``3856386`` RTL
+   * - third route
+     - ``sam_partition``
+     - final
+     - +0.011
+     - 0.00
+     - +0.021
+     - 0
+     - 0 router violations
+     - 410,531
+     - ``3548df4``
 
 Records
 -------
@@ -86,7 +136,9 @@ Records
 * `First synthesis and sizing <first_synthesis.rst>`_
 * `Placed timing <placed_timing.rst>`_
 * `Checks of the flow <flow_checks.rst>`_
-* `First routed partition <routed_partition.rst>`_
+* `First routed partition <routed_partition.rst>`_, with the ECO stage and
+  the third route
+* `Routing the top <top_routing.rst>`_
 * `Reset assertion into the kept SRAMs <reset_sram_timing.rst>`_
 * `Mutants <mutants.rst>`_
 * `Scan flush <scan_flush.rst>`_ and `reset simulation <reset_xcheck.rst>`_

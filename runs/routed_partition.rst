@@ -112,3 +112,64 @@ partition from -0.674 to -0.328 ns, and detailed routing lost 0.15 ns. The
 flow has no repair after detailed routing yet. The next step is a scripted
 ECO on the routed database (sizing and buffering of these nets), and
 keeping the tree's last level near the port field.
+
+ECO stage on the second route
+-----------------------------
+
+``flow/eco.tcl`` loads the routed database, extracts it, repairs setup and
+hold, legalizes only new and resized cells and routes the level again. Run
+on the second route, it reached -0.121 ns in the repair's own estimate, but
+-0.527 ns once routed and extracted again. The repair saw the changed nets by
+their placement, and their routed wires were longer. Three tool limits shaped
+the stage:
+
+::
+
+  [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(196.8, 691.32)
+    end=(197.76, 672), layer Metal2 on net rpt_data[0]
+  [ERROR RSZ-0074] Failed to build tree from global routes for pin
+    'g_column\[0\].u_column.product\[18\]$_DFF_P_/Q' ... found route to 3 pins, expected 4
+  [INFO DRT-0199]   Number of violations = 191097.
+
+The router cannot read back its own jogs to off-grid SRAM and port pins,
+estimates from global routes read back from the database stop on some nets,
+and with the old wires loaded the router routes every guide again on top of
+them. The stage therefore estimates changed nets by placement and removes
+every signal wire before routing again, which costs a full detailed route.
+A level that meets setup and hold passes through unchanged.
+
+The placement of the worst path showed the real cause. The report
+multiplexer's gates sat at y = 521, 189 and 669 um: the read-return lane
+multiplexer, which is merged into the same gates, pulled one of them down to
+the SRAM row, so the path crossed the partition twice on 0.07 to 0.11 pF.
+
+Third route
+-----------
+
+``07156e9`` registers the read return inside the configuration unit
+(``CFG_READ_EDGE`` 6) and gives every column its own accumulator enables and
+selects, since a single register missed the far columns by 0.11 ns at global
+route. The flow of ``3548df4`` adds 0.15 ns of setup margin to the
+global-route repair. Flow figures, slow corner unless named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS / TNS
+     - hold WNS, fast
+   * - clock tree
+     - +0.107 / 0 ns
+     - +0.047 ns
+   * - global route, before repair
+     - -0.545 / -57.30 ns
+     - +0.021 ns
+   * - global route, after repair
+     - +0.010 / 0 ns
+     - +0.038 ns
+   * - detailed route (0 violations, antennas clean after one round)
+     - +0.011 / 0 ns
+     - +0.021 ns
+
+The ECO stage found nothing to repair. Insertion delay is 1.909 ns at the
+slow corner after global routing.

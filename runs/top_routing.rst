@@ -1,0 +1,74 @@
+Routing the top
+===============
+
+The top was taken through the clock tree and global routing several times
+while its detailed routing did not converge. Each run below used the
+partition views named with it. Slack is the flow's own (slow corner,
+estimates from the global routes), not sign-off's.
+
+First detailed route
+--------------------
+
+Flow of ``8427d1c``, partition views of the first routed partition. Global
+routing had no overflow and -0.846 ns of setup after repair. Detailed routing
+stalled from its sixth iteration on and was stopped after the thirteenth:
+
+::
+
+  [INFO DRT-0199]   Number of violations = 125.
+  Viol/Layer      Metal4 Metal5 To..l1
+  Metal Spacing       19      2     48
+  Short               43      2     11
+
+A diagnostic run of five iterations on the same global route wrote the
+markers out. All 186 of them lay in one spot over the vote SRAM (x 280 to
+485 um, y 1155 to 1297 um): Metal4 shorts with the SRAM's ``VDD!`` pins,
+via spacing to the SRAM grid, and spacing between signal wires on
+neighbouring TopMetal1 tracks. Two causes were found.
+
+* In the first floorplan the descriptor and vote SRAMs faced each other
+  across a 60 um band, while most of the labeler was placed south of the
+  votes. Both SRAMs' nets, about 280, crossed the vote SRAM, where only
+  TopMetal1 and the gaps of its Metal4 obstruction between the supply pins
+  are free.
+* TopMetal1 wires are 1.64 um wide with 1.64 um of space, but its tracks
+  were made at the technology's 2.28 um pitch. The global router counted
+  twice the tracks that the detailed router could use.
+
+Fixes and the global routes after them
+--------------------------------------
+
+The TopMetal1 tracks were set to 3.28 um and Metal4 was blocked over the
+top's SRAMs. With the same floorplan, global routing had no overflow but
+sent nets round the partition array (wire 2.078 m against 1.789 m), and
+setup before repair read -24.6 ns: the net into the descriptors'
+``A_DIN[35]`` had 0.79 pF, its guides spanning x 468 to 2,261 um. The
+crossing over the vote SRAM was now counted at its true capacity and did not
+fit.
+
+The north strip was then reordered: the votes face south like the
+descriptors, and the previous-line labels face the votes across a band of
+their own, so that only the descriptors' 138 nets cross an SRAM. Global
+routing gave no overflow and 1.916 m of wire, and setup after repair was
+-2.43 ns, all of it from the far pair's reports into the merge compare:
+
+::
+
+     1    0.42    0.04    0.12    0.65 ^ clk_branch_u_part2/X (sg13g2_buf_16)
+                  1.85    0.97    1.62 ^ u_part2/clk (sam_partition)
+     2    0.52    0.50    2.87    4.49 v u_part2/rpt_data[8] (sam_partition)
+     2    0.06    0.17    2.85    7.34 v rebuffer5025/X (sg13g2_buf_16)
+  ...
+                                 -2.43   slack (VIOLATED)
+
+The far branch of the clock had been routed 1,548 um on Metal3 (on Metal5
+in the first route), so it reached ``u_part2`` late and with 1.85 ns of
+slew, and the report nets ran on Metal1 and Metal3 along the 20 um spine.
+
+* The clock branches now have double width and spacing, as the spine budget
+  of the plan assumed.
+* ``07156e9`` registers the report buses at the mouth, in the cycle that the
+  plan kept in reserve, so the spine has a cycle of its own and the compare
+  starts from registers.
+
+Not yet run with these changes: detailed routing of the top.
