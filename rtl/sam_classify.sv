@@ -69,9 +69,11 @@ module sam_classify (
   assign fill_vote = hit ? class_id : 4'd0;
 
   // LAST RESULT
+  // The gate opens during reset, so that the snapshot clears even where the
+  // reset was already low when the clock started.
   sam_clock_gate u_last_gate (
     .clk         (clk),
-    .enable      (decide),
+    .enable      (decide | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (last_clk)
   );

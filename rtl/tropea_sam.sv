@@ -29,6 +29,9 @@ module tropea_sam (
   logic core_rst_n;
   logic apb_rst_n;
   logic core_in_reset;                 // pclk domain
+  logic ports_in_reset;                // clk domain, set by rst_n at once
+  logic core_pix_ready;
+  logic core_rec_valid;
   logic apb_in_reset;                  // clk domain
   logic apb_reset_seen;
   logic ctrl_enable;
@@ -82,6 +85,19 @@ module tropea_sam (
     .test_mode     (test_mode),
     .in_reset      (core_in_reset)
   );
+
+  // The core's reset asserts on its second clk edge, so the handshake
+  // outputs are held low by a flag that rst_n sets at once. Without it a
+  // power-up state could offer a record or take a sample in those edges.
+  sam_reset_flag u_ports_reset_flag (
+    .clk           (clk),
+    .foreign_rst_n (rst_n),
+    .test_mode     (test_mode),
+    .in_reset      (ports_in_reset)
+  );
+
+  assign pix_ready = core_pix_ready & ~ports_in_reset;
+  assign rec_valid = core_rec_valid & ~ports_in_reset;
 
   sam_reset_flag u_apb_reset_flag (
     .clk           (clk),
@@ -175,8 +191,8 @@ module tropea_sam (
     .pix_valid     (pix_valid),
     .pix_data      (pix_data),
     .pix_sol       (pix_sol),
-    .pix_ready     (pix_ready),
-    .rec_valid     (rec_valid),
+    .pix_ready     (core_pix_ready),
+    .rec_valid     (core_rec_valid),
     .rec_ready     (rec_ready),
     .rec_data      (rec_data),
     .bc_data       (bc_data),
