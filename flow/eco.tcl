@@ -44,9 +44,11 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # A level that meets both checks on its routed wires is passed on unchanged.
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
+# Extraction has dropped the router's patches from this session, so the routed files are copied.
 if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
   puts "ECO: setup and hold met, nothing to repair"
-  save_stage eco
+  file copy -force $level_dir/detail_route.odb $level_dir/eco.odb
+  file copy -force $level_dir/detail_route.def $level_dir/eco.def
   exit
 }
 set terminals_before [net_terminals]

@@ -107,6 +107,24 @@ foreach {check side} {setup max hold min} {
   report_checks -path_delay $side -group_path_count 1 -format full_clock_expanded -fields {cap slew input_pins} >> $paths_file
 }
 
+# RECOVERY AND REMOVAL
+# The partitions' reset pipeline flops and the top's synchronizers into every register they clear.
+foreach {check side} {recovery max removal min} {
+  set paths [find_timing_paths -path_delay $side -path_group asynchronous -group_path_count 1]
+  if {[llength $paths] == 0} {
+    set failed 1
+    note "FLAT FAIL $check $corner: no $check check found"
+    continue
+  }
+  set path [lindex $paths 0]
+  set worst [get_property $path slack]
+  set status [expr {$worst < 0 ? "FAIL" : "PASS"}]
+  if {$worst < 0} {
+    set failed 1
+  }
+  note [format "FLAT %s %s %s: WNS %.3f ns at %s" $status $check $corner $worst [get_full_name [get_property $path endpoint]]]
+}
+
 # CLOCK AT THE PARTITION REGISTERS
 # The mean of every register's early and late clock arrival, as the port budgets count it. SRAMs
 # are left out, as in the budgets.

@@ -141,11 +141,11 @@ def check_top_srams(block):
         name = inst.getName()
         master = inst.getMaster().getName()
         if "64x64" in master:
-            expected.append((inst, "R0", "south", "descriptors at the north edge"))
+            expected.append((inst, "MX", "north", "descriptors facing the votes"))
         elif "256x64" in master:
-            expected.append((inst, "R0", "south", "votes below the descriptors"))
+            expected.append((inst, "R0", "south", "votes at the north edge"))
         elif "label" in name:
-            expected.append((inst, "MX", "north", "previous-line labels facing the votes"))
+            expected.append((inst, "R0", "south", "previous-line labels inside the labeler"))
         else:
             expected.append((inst, "MX", "north", "south strip"))
     report("top SRAM count", len(expected) == 5, f"{len(expected)} SRAMs")

@@ -105,22 +105,22 @@ foreach inst $partitions x [list $near_x $near_x $far_x $far_x] y [list $lower_y
 }
 
 # TOP SRAMS
-# North strip: descriptors at the north edge, facing south into a band that holds their capture and
-# write logic. Below the band the votes face south too, across a second band, to the previous-line
-# labels, which face north. Only the descriptors' nets then cross an SRAM, the votes. South strip:
-# pixel buffer and class table at the east end, facing north, so that the APB logic keeps the
-# corner at the south-west pins.
+# North strip: the votes on the north edge and the descriptors at the strip's south edge face each
+# other across the labeler, with the previous-line labels inside it at the west end, facing south.
+# Every labeler SRAM then faces the labeler, and only its results, records and registers cross
+# an SRAM (the descriptors). Nothing routes over an SRAM but TopMetal1. South strip: pixel buffer
+# and class table at the east end, facing north, so that the APB logic keeps the corner at the
+# south-west pins.
 set halo_x 5.0
 set halo_y 10.0
 set top_y [expr {$die_height - $margin_y}]
-set descriptor_band 60.0
-set labeler_band 80.0
-set descriptors_y [expr {$top_y - 64.36}]
-set votes_y [expr {$descriptors_y - $descriptor_band - 118.78}]
-set labels_y [expr {$votes_y - $labeler_band - 136.97}]
-place_macro -macro_name [$descriptors getName] -location [list $margin_x $descriptors_y] -orientation R0
+set labeler_band 350.0
+set votes_y [expr {$top_y - 118.78}]
+set descriptors_y [expr {$votes_y - $labeler_band - 64.36}]
+set labels_y [expr {$descriptors_y + 64.36 + ($labeler_band - 136.97) / 2}]
 place_macro -macro_name [$votes getName] -location [list $margin_x $votes_y] -orientation R0
-place_macro -macro_name [[lindex $labels 0] getName] -location [list $margin_x $labels_y] -orientation MX
+place_macro -macro_name [$descriptors getName] -location [list $margin_x $descriptors_y] -orientation MX
+place_macro -macro_name [[lindex $labels 0] getName] -location [list $margin_x $labels_y] -orientation R0
 set class_x [snap [expr {$region_east - 236.8}] $site_width]
 set pixel_x [snap [expr {$class_x - 2 * $halo_x - 419.95}] $site_width]
 place_macro -macro_name [[lindex $pixel_buffer 0] getName] -location [list $pixel_x $margin_y] -orientation MX

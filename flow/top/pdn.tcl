@@ -44,9 +44,9 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 pdngen
 
 # SRAM BLOCKAGES
-# The SRAMs leave gaps in their Metal4 obstruction between their supply pins. Signals crossing the
-# north strip were routed there, beside the pins and the grid's vias, and the detailed router could
-# not clear those spots. Metal4 is blocked over every SRAM, so crossings use TopMetal1.
+# The SRAMs' Metal4 obstruction and supply pins cover all but narrow gaps between the pins. Signals
+# that the global router sent through those gaps left markers that the detailed router could not
+# clear, so Metal4 is blocked over every SRAM and crossings use TopMetal1.
 set metal4 [[ord::get_db_tech] findLayer Metal4]
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne "sam_partition"} {
