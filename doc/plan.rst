@@ -391,15 +391,16 @@ top region                  west, full height                          (3.84, 7.
      - logic
      - SRAMs
    * - north
-     - 944 to 1,414
+     - 870 to 1,414
      - labeler
-     - descriptors on the north edge with pins south, votes under them with
-       pins south, previous-line labels under the votes with pins north,
-       facing the votes across a band of labeler logic. Only the
-       descriptors' nets cross an SRAM (the votes), on TopMetal1, since
-       Metal4 is blocked over the top's SRAMs.
+     - votes on the north edge with pins south and descriptors at the
+       strip's south edge with pins north, facing each other across a
+       350 um band of labeler logic, with the previous-line labels inside
+       the band at its west end, pins south. Only the labeler's results,
+       records and registers cross an SRAM (the descriptors), on TopMetal1,
+       since Metal4 is blocked over the top's SRAMs.
    * - middle
-     - 155 to 944
+     - 155 to 870
      - pixel input, root, broadcast launch, merge, class, result FIFO and
        configuration engine, with the mouth at the spine (699 to 719)
      - none
