@@ -58,6 +58,38 @@ lef = "$partition/sam_partition.lef"
 gds = "$partition/final.gds"
 lib = { slow = "$partition/sam_partition_slow.lib", typical = "$partition/sam_partition_typ.lib", fast = "$partition/sam_partition_fast.lib" }
 
+# CROSSINGS
+# clk and pclk are asynchronous. The interface specification (APB registers, Resets) defines the
+# handshake and the flags.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.ctrl_enable", "u_apb.req", "u_core.u_core_regs.core_framing", "u_core.u_core_regs.core_idle", "u_core.u_core_regs.core_overflow", "u_core_port.ack"]
+reason = "single-bit request, acknowledge, enable and status levels, each held until the other side has seen it through two flip-flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset_flag.stage1", "u_core_reset_flag.stage2", "u_ports_reset_flag.stage1", "u_ports_reset_flag.stage2"]
+modes = ["func"]
+reason = "the core reset's synchronizer, the core-in-reset flag in the pclk domain and the flag that holds the handshake outputs low, each set by rst_n at once or on a clk edge and cleared two edges after it rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.stage1", "u_apb_reset_flag.stage1", "u_apb_reset_flag.stage2"]
+modes = ["func"]
+reason = "the APB reset's synchronizer and the APB-in-reset flag in the clk domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.req_write", "u_apb.req_wdata", "u_apb.req_addr"]
+reason = "the request's write flag, data and address are held from before the request rises until the acknowledge returns, and the core takes them on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_port.ack_error", "u_core_port.ack_rdata"]
+reason = "the acknowledge's error flag and read data are held from before the acknowledge rises until the request falls, and the APB side takes them on its synchronized acknowledge"
+
 # Written by scripts/power_sources.py from the top's power grid stage.
 # The chip's grid feeds the TopMetal2 straps at their west and east ends.
 [power]

@@ -28,6 +28,9 @@ set_timing_derate -late 1.05 -net_delay
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
+  # The tester holds both resets inactive while it shifts. Test mode takes the reset pins straight
+  # to every register, so they are timed in func only.
+  set_case_analysis 1 [get_ports {rst_n presetn}]
 } elseif {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
@@ -102,15 +105,27 @@ if {$mode eq "shift"} {
 # ASYNCHRONOUS RESETS
 # Both resets are asynchronous at the pins and synchronized inside, so they get a bound of one core
 # period from the pin instead of a budget, and no hold check.
-set_input_delay {*}$core 0.0 [get_ports rst_n]
-set_input_delay {*}$apb 0.0 [get_ports presetn]
+if {$mode eq "shift"} {
+  set_input_delay {*}$core -max 16.0 [get_ports rst_n]
+  set_input_delay {*}$core -min 0.0 [get_ports rst_n]
+  set_input_delay {*}$apb -max 16.0 [get_ports presetn]
+  set_input_delay {*}$apb -min 0.0 [get_ports presetn]
+} else {
+  set_input_delay {*}$core 0.0 [get_ports rst_n]
+  set_input_delay {*}$apb 0.0 [get_ports presetn]
+}
+# reset pins bounded to one core period
 set_max_delay 7.299 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# reset pins have no hold check
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # CLOCK CROSSINGS
 # clk and pclk are asynchronous. Every crossing goes through a synchronizer or a held handshake
 # register, so the bound of one core period keeps the crossing delay short and hold does not apply.
 set_max_delay 7.299 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# pclk to clk crossings bounded alike
 set_max_delay 7.299 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# no hold check into pclk synchronizers
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+# no hold check into clk synchronizers
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

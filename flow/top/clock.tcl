@@ -92,10 +92,35 @@ foreach partition $partitions {
 
 # SRAM CLOCKS
 # Each SRAM clock pin joins the nearest leaf net of the register tree that has room under the
-# fanout limit, so that it is clocked with its capture flops.
+# fanout limit, so that it is clocked with its capture flops. Leaves behind a clock gate are left
+# out: on one, the class table was clocked only when the last-result snapshot was taken.
+proc behind_gate {inst} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
+      return 1
+    }
+    set inst $driver
+  }
+  return 1
+}
+
 set leaves {}
 foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]]} {
+  if {![string match clkbuf* [$inst getName]] || [behind_gate $inst]} {
     continue
   }
   set net [output_net $inst]
@@ -140,6 +165,50 @@ foreach iterm $sram_pins {
   if {$sinks < 8} {
     lappend leaves $best
   }
+}
+
+# FANOUT
+# The tree builder hung up to 16 leaf buffers on one root, over the library's fanout limit of 8.
+# Such a net gets a level of buffers, each for a group of at most 8 loads sorted by x, so that
+# every load keeps the same number of levels.
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    } elseif {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {[llength $loads] <= 8 || $driver eq ""} {
+    continue
+  }
+  set groups [expr {int(ceil([llength $loads] / 8.0))}]
+  set size [expr {int(ceil([llength $loads] / double($groups)))}]
+  set loads [lsort -command {apply {{a b} {expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}}}} $loads]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+    set x 0
+    set y 0
+    foreach iterm $members {
+      lassign [$iterm getAvgXY] found px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+    }
+    set name [$net getName]_split_$group
+    set branch [add_net $name]
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    add_buffer ${name}_buffer sg13g2_buf_16 [ord::dbu_to_microns [expr {$x / [llength $members]}]] \
+      [ord::dbu_to_microns [expr {$y / [llength $members]}]] $net $branch
+  }
+  puts "CLOCK [$net getName]: [llength $loads] loads split under $groups buffers"
 }
 
 # BALANCE
