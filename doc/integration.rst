@@ -51,8 +51,10 @@ Resets
 synchronized on both edges in its own domain, so the chip needs no
 synchronizer of its own. The minimum length of each reset, what it clears
 alone and what an access in the first cycle after it does are given in the
-interface specification, section Resets. With ``test_mode`` = 1 the pins
-drive the resets directly.
+interface specification, section Resets. ``pix_ready`` and ``rec_valid`` go
+low as soon as ``rst_n`` falls, before the synchronized reset arrives. With
+``test_mode`` = 1 the pins drive the resets directly, and in shift the tester
+must hold both inactive.
 
 Port timing
 -----------

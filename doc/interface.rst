@@ -432,7 +432,8 @@ Both clocks must run during either reset. Template and class-table contents
 survive a reset because the reset asserts on a ``clk`` edge: the flops that
 drive the SRAMs clear together, and no SRAM is enabled while they change.
 
-During a core reset ``pix_ready`` and ``rec_valid`` are low, and
+During a core reset ``pix_ready`` and ``rec_valid`` are low from the
+moment ``rst_n`` falls, whatever the state before it, and
 ``STATUS.core_reset`` is 1. The core-in-reset flag is set in the ``pclk``
 domain as soon as ``rst_n`` falls and clears two ``pclk`` edges after it
 rises. While it is set, a pending or new core-side access ends with

@@ -1,0 +1,91 @@
+Sign-off of the third partition route
+=====================================
+
+``signoff run signoff/sam_partition.toml`` was run on the third route (flow
+and RTL of ``3548df4`` and ``07156e9``, top RTL of ``a9f9126`` for the
+testbench), with every check, in both modes at the slow, typical and fast
+corners.
+
+First run
+---------
+
+The first full run on this route failed four checks besides the mutants:
+
+::
+
+  FAIL  routing      5 of 9 items passed
+        fail rules/Min_Area/Metal2: 8093 in .../routing/violations.txt
+        note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+  FAIL  rtl          5 of 6 items passed
+        fail registers: 2 of 2279 registers' next states differ from the RTL: rpt_data[3], rpt_data[4]
+        note: 4 registers of the RTL have no partner: u_tree.node[39], u_tree.node[76], u_tree.node[112], u_tree.node[111]
+  FAIL  gatesim      0 of 20 items passed
+        fail synth/test=workload: fails from ones: BENCH FAIL [771661.680 ns] workload: 1 records
+        arrived that no traffic explains, first ffffffffffffffff
+        fail synth/test=config: fails from seed3, ones: BENCH FAIL [1081.680 ns] config: reset
+        values: LAST_SCORE is 0xca21e55, expected 0x0
+
+* Routing: the ECO stage found nothing to repair and saved the database after
+  its extraction, which drops the router's patches. It now passes the routed
+  files on unchanged.
+* RTL: each tree pair holds one of two fixed columns, so four column bits
+  are 1 after the first load and synthesis ties them off. They are listed
+  under ``[[retimed]]`` with that reason.
+* Gate-level simulation: from an all-ones start, ``rec_valid`` offered a
+  record in the two ``clk`` edges before the synchronized core reset arrived,
+  and the last-result snapshot, behind its clock gate, kept its random start
+  value when the reset had been low from the start. ``a9f9126`` holds
+  ``pix_ready`` and ``rec_valid`` low by a flag that ``rst_n`` sets at once,
+  and opens the snapshot's gate during reset. The RTL testbench runs from
+  zeros, so it had not seen either.
+
+Second run
+----------
+
+Every check passes except these:
+
+::
+
+  FAIL  mutants      1 of 2 items passed
+        fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+  FAIL  slack        42 of 43 items passed
+        fail pending/*: nothing fails under the pending row sam_partition:slack: remove the row
+  ERROR record       0 of 1 items passed
+        error run: runs/signoff.csv has no row for sam_partition: run once with --record, and commit it
+
+The pending row has since been removed. The mutants' survivors are the
+subject of the record on mutants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup, func, slow / typical / fast
+     - +0.011 / +0.464 / +0.672 ns
+   * - hold, func, slow / typical / fast
+     - +0.192 / +0.088 / +0.021 ns
+   * - setup and hold, shift, slow
+     - +19.49 ns, +0.192 ns
+   * - recovery / removal of the port reset flop, func, slow
+     - +3.287 / +1.778 ns (``rst_n_q`` into ``u_cfg.read_data[1]`` and
+       ``cfg_op_q[1]``)
+   * - removal, func, fast
+     - +0.583 ns
+   * - clock latency (1.0 ns assumed at the port included), skew, port skew
+     - 2.772 ns, 0.311 ns, 0.157 ns
+   * - clock slew at the registers, typical
+     - 57 ps
+   * - cells, cell area, utilization
+     - 26,433 placed, 410,532 um2, 59.3%
+   * - wire, vias, router violations
+     - 1.118 m, 192,520, 0
+   * - power on the workload, IR drop
+     - 33.09 mW (clock 9.85, SRAMs 6.92), 0.041% (0.49 mV)
+   * - DRC, LVS, antenna
+     - PASS, PASS, PASS
+   * - coverage
+     - 100% of lines, 97.4% of branches
+
+The insertion delay is the latency less the 1.0 ns that the constraints
+assume at the port, 1.77 ns against the 2.0 ns target.
