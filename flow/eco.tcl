@@ -63,8 +63,11 @@ repair_timing -hold -hold_margin 0.02 -setup_margin 0.0
 report_corners hold_repair
 
 # Hold buffers at the top went onto long scan nets and broke the slew and capacitance limits.
+# Buffering those nets takes hold back, so hold is repaired once more on the buffered nets.
 repair_design
 report_corners last_design_repair
+repair_timing -hold -hold_margin 0.02 -setup_margin 0.0
+report_corners last_hold_repair
 
 # LEGALIZATION
 # Only new and resized cells may move, so that the routing of the rest stays valid.
