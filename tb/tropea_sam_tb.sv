@@ -35,6 +35,8 @@ module tropea_sam_tb;
   localparam int LINE_CYCLES = PIXEL_CYCLES * PIXELS_PER_LINE;
   localparam int QUIET_CYCLES = 8 * PIXEL_CYCLES;  // input buffer, broadcast and result FIFO drained
   localparam int LONG_STALL = 16 * PIXEL_CYCLES;   // long enough to fill the result FIFO and the input buffer
+  localparam int RESULT_TIMEOUT = 8 * PIXEL_CYCLES; // last beat of a lone pixel to its snapshot
+  localparam int WINNER_CASES = 4;
   localparam int LINE_END = 8'hFF;
 
   // DUT
@@ -546,6 +548,26 @@ module tropea_sam_tb;
     check_value({where, ": LAST_RESULT"}, data, {18'd0, last.dark, last.hit, last.class_number, last.template_number});
   endtask
 
+  // The snapshot of one pixel, read once the core has classified it. Consecutive pixels
+  // of a case have different results, so a change of LAST_RESULT marks the new snapshot.
+  logic [31:0] result_seen = '0;
+
+  task automatic check_pixel_result(string where);
+    result_t last;
+    logic [31:0] data;
+    longint unsigned start;
+    wait_beats_taken();
+    last = model.last_result;
+    start = cycle;
+    do
+      read_ok(LAST_RESULT_ADDR, data);
+    while (data == result_seen && cycle - start < RESULT_TIMEOUT);
+    result_seen = data;
+    check_value({where, ": LAST_RESULT"}, data, {18'd0, last.dark, last.hit, last.class_number, last.template_number});
+    read_ok(LAST_SCORE_ADDR, data);
+    check_value({where, ": LAST_SCORE"}, data, last.score);
+  endtask
+
   task automatic check_irq(string where);
     logic [31:0] status;
     logic [31:0] enables;
@@ -720,7 +742,7 @@ module tropea_sam_tb;
   endfunction
 
   // Drive a whole case and check its records, counters and registers
-  task automatic run_case(string name, int pause_points = 0);
+  task automatic run_case(string name, int pause_points = 0, bit every_pixel = 0);
     logic [31:0] data;
     setup_case(name);
     if (case_line_count == 0)
@@ -733,12 +755,19 @@ module tropea_sam_tb;
       scoreboard.start_case(records);
     end
     arm_watchdog(case_line_count + 6);
+    if (every_pixel)
+      read_ok(LAST_RESULT_ADDR, result_seen);
     set_enable(1);
 
     for (int line = 0; line < case_line_count; line++) begin
       int pause_x = pause_points > 0 ? random_range(1, PIXELS_PER_LINE - 2) : PIXELS_PER_LINE;
       wait_queue_below(4 * BANDS * 16);
-      if (pause_x < PIXELS_PER_LINE && case_code(line, pause_x) != LINE_END && (line == 0 || case_code(line, 0) != LINE_END)) begin
+      if (every_pixel) begin
+        for (int x = 0; x < PIXELS_PER_LINE && case_code(line, x) != LINE_END; x++) begin
+          push_case_pixels(line, x, x);
+          check_pixel_result($sformatf("case %s line %0d pixel %0d", name, line, x));
+        end
+      end else if (pause_x < PIXELS_PER_LINE && case_code(line, pause_x) != LINE_END && (line == 0 || case_code(line, 0) != LINE_END)) begin
         // Stop inside the line, so that the last classified pixel is known
         push_case_pixels(line, 0, pause_x);
         wait_quiet();
@@ -904,7 +933,7 @@ module tropea_sam_tb;
     end
   endtask
 
-  // Classification, ties, last result and readback of the tables
+  // Classification, ties, last result, readback of the tables, and every template as the winner
   task automatic test_classify();
     gap_percent = 20;
     gap_max = 6;
@@ -923,6 +952,16 @@ module tropea_sam_tb;
     check_class_entry(template_number(0), "readback");
     check_class_entry(template_number(TEMPLATES - 1), "readback");
     check_counters("classify end");
+
+    // Every template wins on near-ties, and every pixel's snapshot is read
+    gap_percent = 5;
+    gap_max = 3;
+    ready_percent = 90;
+    for (int index = 0; index < WINNER_CASES; index++) begin
+      pulse_core_reset(core_reset_ns);
+      wait_core_out_of_reset();
+      run_case($sformatf("winners%0d", index), 0, 1);
+    end
   endtask
 
   task automatic test_objects();

@@ -397,6 +397,178 @@ def dark_rows():
     return ["".join(row)]
 
 
+# WINNER CASES
+# Templates come in pairs that differ by one step in two bands, so that one pixel ties a pair
+# and the next puts its higher template one point ahead. Each template wins once in each pass,
+# and each near-tie is settled where the two templates meet: inside a column, between columns
+# or between partitions.
+WINNER_CASES = 4
+WINNER_PASSES = 2
+
+
+def gf8_product(first, second):
+    product = 0
+    for bit in range(3):
+        if second >> bit & 1:
+            product ^= first << bit
+    for bit in (4, 3):
+        if product >> bit & 1:
+            product ^= 0b1011 << (bit - 3)
+    return product
+
+
+def band_supports():
+    """Lines of the affine plane over GF(8) on an 8 x 8 grid of bands, so two share at most one band."""
+    return [
+        [8 * x + (gf8_product(slope, x) ^ offset) for x in range(8)]
+        for slope in range(8)
+        for offset in range(8)
+    ]
+
+
+def placement(number):
+    return number >> 6, (number >> 2) & 15, number & 3
+
+
+def meeting(low, high):
+    low_partition, low_column, low_slot = placement(low)
+    high_partition, high_column, high_slot = placement(high)
+    if low_partition != high_partition:
+        return ("partitions", low_partition, high_partition)
+    if low_column // 2 != high_column // 2:
+        return ("column pairs", low_column // 2, high_column // 2)
+    if low_column != high_column:
+        return ("columns", low_column // 2, low_slot == 3, high_slot == 3)
+    if high_slot == 3:
+        return ("slot 3", low_column)
+    if high_slot == 1:
+        return ("slots 0 and 1", low_column)
+    return ("slot 2", low_column, low_slot)
+
+
+def wanted_meetings():
+    wanted = []
+    for column in range(COLUMNS):
+        wanted += [("slots 0 and 1", column), ("slot 2", column, 0), ("slot 2", column, 1), ("slot 3", column)]
+    pairs = COLUMNS // 2
+    for pair in range(pairs):
+        wanted += [("columns", pair, low, high) for low in (False, True) for high in (False, True)]
+    wanted += [("column pairs", low, high) for low in range(pairs) for high in range(low + 1, pairs)]
+    wanted += [("partitions", low, high) for low in range(sam.PARTITIONS) for high in range(low + 1, sam.PARTITIONS)]
+    return wanted
+
+
+def pair_templates(rng):
+    """Pairs of templates, one for each wanted meeting, then the rest paired at random."""
+    candidates = {}
+    for low in NUMBERS:
+        for high in NUMBERS:
+            if low < high:
+                candidates.setdefault(meeting(low, high), []).append((low, high))
+    used = set()
+    pairs = []
+
+    # Depth first, the meeting with the fewest free pairs first
+    def search(left):
+        if not left:
+            return True
+        free = {key: [pair for pair in candidates[key] if not used & set(pair)] for key in left}
+        key = min(left, key=lambda item: len(free[item]))
+        rest = list(left)
+        rest.remove(key)
+        options = free[key]
+        rng.shuffle(options)
+        for pair in options:
+            used.update(pair)
+            pairs.append(pair)
+            if search(rest):
+                return True
+            used.difference_update(pair)
+            pairs.pop()
+        return False
+
+    if not search(wanted_meetings()):
+        raise RuntimeError("no pairing covers every meeting")
+    rest = sorted(set(NUMBERS) - used)
+    rng.shuffle(rest)
+    pairs += [tuple(sorted(rest[index:index + 2])) for index in range(0, len(rest), 2)]
+    return pairs
+
+
+def winner_templates(rng):
+    supports = band_supports()
+    rng.shuffle(supports)
+    templates = {}
+    groups = []
+    for index, (low, high) in enumerate(pair_templates(rng)):
+        support = supports[index]
+        amplitude = 1000 + 3095 * ((index * 0.6180339887) % 1.0)
+        references = [rng.randint(0, 40) for _ in range(sam.BANDS)]
+        for band in support:
+            references[band] = min(4094, round(amplitude * rng.uniform(0.75, 1.0)))
+        up, down = rng.sample(support, 2)
+        references[down] = max(references[down], 1)
+        templates[low] = references
+        templates[high] = list(references)
+        templates[high][up] += 1
+        templates[high][down] -= 1
+        groups.append((low, high, support, up, down))
+    return templates, groups
+
+
+def near_tie_pixel(rng, support, up, down, lead, level):
+    """A pixel whose normalized samples at up and down differ by lead."""
+    for _ in range(1000):
+        pixel = [rng.randint(0, 24) for _ in range(sam.BANDS)]
+        for band in support:
+            pixel[band] = round(level * rng.uniform(0.6, 1.0))
+        pixel[up] = pixel[down]
+        if lead == 0:
+            return pixel
+        for step in range(1, 40):
+            pixel[up] = pixel[down] + step
+            normalized = sam.normalize(pixel)
+            if normalized[up] - normalized[down] >= lead:
+                break
+        if normalized[up] - normalized[down] == lead:
+            return pixel
+    raise RuntimeError("no near-tie pixel found")
+
+
+def winner_cases():
+    rng = random.Random(23)
+    templates, groups = winner_templates(rng)
+    classifier = sam.Classifier(templates, {number: 0 for number in NUMBERS}, sam.DARK_FLOOR_RESET, COLUMNS)
+    passes = []
+    for variant in range(WINNER_PASSES):
+        pixels = []
+        for index, (low, high, support, up, down) in enumerate(groups):
+            level = 1800 + 2295 * (((WINNER_PASSES * index + variant) * 0.7548776662) % 1.0)
+            for lead, winner in ((0, low), (1, high)):
+                pixel = near_tie_pixel(rng, support, up, down, lead, level)
+                result = classifier.classify(pixel)
+                if result.template != winner:
+                    raise AssertionError(f"template {result.template:02x} wins where {winner:02x} should")
+                pixels.append((pixel, winner, result.score))
+        passes.append(pixels)
+
+    # Thresholds at the higher winning score of each template, so the lower one can miss
+    class_table = {}
+    for index, (low, high, *_) in enumerate(groups):
+        for number, offset in ((low, 0), (high, 7)):
+            best = max(score for pixels in passes for _, winner, score in pixels if winner == number)
+            class_table[number] = ((3 * index + offset) % 16) << 12 | min(best >> 12, 4095)
+
+    cases = []
+    per_case = len(groups) * 2 * WINNER_PASSES // WINNER_CASES
+    everything = [entry for pixels in passes for entry in pixels]
+    for index in range(WINNER_CASES):
+        chosen = everything[index * per_case:(index + 1) * per_case]
+        palette = [("w", pixel, "winner", f"template {winner:02X}") for pixel, winner, _ in chosen]
+        cases.append((f"winners{index}", [list(range(len(chosen)))], templates, class_table, palette))
+    return cases
+
+
 # CASES
 
 def resolve(rows, palette, rng):
@@ -449,6 +621,16 @@ DESCRIPTIONS = {
 }
 
 
+def describe(name):
+    if name in DESCRIPTIONS:
+        return DESCRIPTIONS[name]
+    index = int(name.removeprefix("winners"))
+    pairs = 64 * WINNER_PASSES // WINNER_CASES
+    first = index * pairs % 64
+    return (f"Pairs {first} to {first + pairs - 1} of the winner templates in pass {index * pairs // 64}, "
+            "on one short line.")
+
+
 def write_readme(output, summary, palette):
     text = [
         "Test cases",
@@ -457,8 +639,9 @@ def write_readme(output, summary, palette):
         "Every file in this folder is generated by ``tests/gen_cases.py`` with the",
         "reference model ``model/sam_model.py``. Run ``python3 tests/gen_cases.py`` to",
         "regenerate them instead of editing them. The file formats are given in the",
-        'specification (Units of the RTL, "Test cases"). Every case uses the same',
-        "templates, class table and palette and ends with a flush.",
+        'specification (Units of the RTL, "Test cases"). Every case ends with a flush.',
+        "The winners cases have templates, a class table and palettes of their own,",
+        "and the other cases share those described below.",
         "",
         ".. list-table::",
         "   :header-rows: 1",
@@ -477,7 +660,7 @@ def write_readme(output, summary, palette):
             f"     - {params[1]}",
             f"     - {params[4]}",
             f"     - {params[5]}",
-            f"     - {DESCRIPTIONS[name]}",
+            f"     - {describe(name)}",
         ]
 
     text += [
@@ -529,6 +712,23 @@ def write_readme(output, summary, palette):
             f"     - 0x{template_number(*lower):02X}, 0x{template_number(*higher):02X}",
             f"     - {lower_class}, {higher_class}",
         ]
+
+    text += [
+        "",
+        "Winners",
+        "-------",
+        "",
+        "The 128 templates of the winners cases form 64 pairs. The two templates of a",
+        "pair differ by one step in two bands. Each pair is built on eight bands, and",
+        "two pairs share at most one band. Each pair takes two consecutive pixels in",
+        "each of two passes: one that ties the pair, so the lower template wins, and",
+        "one that puts the higher template one point ahead. Every template therefore",
+        "wins twice, and consecutive pixels have different winners.",
+        "The pairs are placed so that such near-ties are settled between the slots of",
+        "every column, between columns of a partition and between every two partitions.",
+        "A template's threshold is its higher winning score rounded down to a step of",
+        "the threshold, or the largest threshold for scores above that.",
+    ]
     (output / "README.rst").write_text("\n".join(text) + "\n")
 
 
@@ -563,6 +763,10 @@ def main(output=CASES):
         summary.append((name, params))
         print(f"{name}: {params[0]} lines, {params[1]} records, "
               f"{params[4]} framing errors, {params[5]} overflows")
+    for name, lines, own_templates, own_class_table, own_palette in winner_cases():
+        params = write_case(output / name, lines, sam.DARK_FLOOR_RESET, own_templates, own_class_table, own_palette)
+        summary.append((name, params))
+        print(f"{name}: {params[0]} lines, {params[1]} records")
     write_readme(output, summary, palette)
 
 

@@ -6,6 +6,7 @@ import shutil
 import sys
 import tempfile
 import traceback
+from collections import Counter
 from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
@@ -15,7 +16,8 @@ sys.path.insert(0, str(HERE))
 import sam_model as sam  # noqa: E402
 
 CASES = HERE / "cases"
-CASE_NAMES = ["workload", "classify", "shapes", "tall", "height", "fill", "dark", "framing", "aliases"]
+WINNER_NAMES = [f"winners{index}" for index in range(4)]
+CASE_NAMES = ["workload", "classify", "shapes", "tall", "height", "fill", "dark", "framing", "aliases"] + WINNER_NAMES
 
 
 # ARITHMETIC
@@ -231,6 +233,32 @@ def test_cases_regenerate_identically():
                 assert not mismatch and not errors, (attempt, folder.name, mismatch, errors)
 
 
+def test_winner_cases_settle_every_meeting():
+    import gen_cases
+
+    wins = Counter()
+    meetings = set()
+    for name in WINNER_NAMES:
+        case = sam.load_case(CASES / name)
+        classifier = sam.Classifier(case["templates"], case["class_table"], case["params"][2], case["columns"])
+        previous = 0                               # LAST_RESULT after the core reset before each case
+        for row in case["lines"]:
+            for index in row:
+                pixel = case["palette"][index]
+                result = classifier.classify(pixel)
+                normalized = sam.normalize(pixel)
+                ranked = sorted((-sam.dot(normalized, references), number)
+                                for number, references in case["templates"].items())
+                (first, winner), (second, runner_up) = ranked[:2]
+                assert winner == result.template and second - first in (0, 1), (name, index)
+                meetings.add(gen_cases.meeting(*sorted((winner, runner_up))))
+                assert sam.last_result(result) != previous, (name, index)
+                previous = sam.last_result(result)
+                wins[winner] += 1
+    assert set(wins) == set(sam.template_numbers(sam.read_columns()))
+    assert not set(gen_cases.wanted_meetings()) - meetings
+
+
 # KNOWN FAULTS
 # Each fault below must change the records or counts of at least one case.
 
@@ -384,6 +412,8 @@ FAULTS = [
     (HeightWraps, None, "height"),
     (None, HighestOnTies, "classify"),
     (None, TieOnDigit, "classify"),
+    (None, HighestOnTies, "winners0"),
+    (None, TieOnDigit, "winners1"),
     (None, StrictDark, "dark"),
     (None, StrictDark, "classify"),
     (None, ForeignVotesWinner, "classify"),
