@@ -210,8 +210,9 @@ reset-xcheck:
 # then every partition port against its budget. Neither target builds the levels, and both fail
 # when a file is missing.
 FLAT = $(BUILD)/flat
-PORT_BUDGET_TITLE ?= Port budgets before the rebudget
+PORT_BUDGET_TITLE ?= Port budgets after the rebudget
 PORT_BUDGET_NOTE ?=
+PORT_BUDGET_OUTPUT ?= runs/port_budgets_after.rst
 TM2_GDS ?= $(T)/final.gds
 
 .PHONY: flat-timing port-budgets tm2-spacing
@@ -227,7 +228,7 @@ flat-timing:
 
 port-budgets:
 	python3 scripts/port_budget_table.py --flat-dir $(FLAT) --netlist $(P)/final.v \
-	  --title "$(PORT_BUDGET_TITLE)" --note "$(PORT_BUDGET_NOTE)" --output runs/port_budgets.rst
+	  --title "$(PORT_BUDGET_TITLE)" --note "$(PORT_BUDGET_NOTE)" --output $(PORT_BUDGET_OUTPUT)
 
 tm2-spacing:
 	$(KLAYOUT) -b -r scripts/tm2_spacing.py -rd gds=$(TM2_GDS)

@@ -25,7 +25,10 @@ report_corners setup_repair
 # One round of chain removal only: a second one, without new buffers, left the best tree's compare
 # paths 1 ns short.
 repair_without_chains chain_repair
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
+# The partition keeps more hold margin: in the flat run of both levels a far instance lost 0.037 ns of
+# hold inside, from the slower clock edge at its pin.
+set hold_margin [dict get {sam_partition 0.10 tropea_sam 0.05} $level]
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
 report_corners hold_repair
 
 # DETAILED PLACEMENT

@@ -23,7 +23,8 @@ report_corners global_route
 # report nets at the top and left them at 7 ns of slew.
 repair_design
 repair_timing -setup -setup_margin 0.15 -skip_buffer_removal
-repair_timing -hold -hold_margin 0.05 -setup_margin 0.0
+set hold_margin [dict get {sam_partition 0.10 tropea_sam 0.05} $level]
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
 repair_design
 detailed_placement
 route_globally timing_repair -allow_congestion -congestion_iterations 50 -congestion_report_file $level_dir/congestion_repair.rpt -verbose

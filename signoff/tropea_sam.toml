@@ -21,7 +21,7 @@ sdc = ["flow/sdc/tropea_sam.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in*", "scan_out*", "u_part*/scan_in*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement on the RTL's own scan ports: the top's flops on scan_in[4] (clk) and scan_in[5] (pclk), and the partitions' chains, which the RTL ties off, from scan_in[0] to [3] through the lower and then the upper instance of each pair"
 
@@ -57,6 +57,21 @@ name = "sam_partition"
 lef = "$partition/sam_partition.lef"
 gds = "$partition/final.gds"
 lib = { slow = "$partition/sam_partition_slow.lib", typical = "$partition/sam_partition_typ.lib", fast = "$partition/sam_partition_fast.lib" }
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["apb_rdata[31]"]
+reason = "no register of the interface specification (APB registers) has a field in bit 31, and ID reads 0x5341_4D01, so bit 31 always reads 0"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_addr[0]", "apb_addr[1]", "apb_wdata[30]", "apb_wdata[31]"]
+reason = "accesses are decoded from apb_addr[15:2], and no writable register has a field in bits 31 and 30 of apb_wdata (interface specification, APB registers)"
+
+[[retimed]]
+registers = ["u_core.u_labeler.left_label"]
+reason = "synthesis adds one register without a name (_25541_ in the netlists), fed from the labeler's state, which the left label's load enable uses; the gate-level runs from random and all-ones starts cover the labeler"
 
 # CROSSINGS
 # clk and pclk are asynchronous. The interface specification (APB registers, Resets) defines the

@@ -64,8 +64,14 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -min 0.0 [all_outputs]
 } else {
   # broadcast and configuration from the top
-  set_input_delay {*}$outside -max 5.5 [concat $data_inputs $test_inputs]
-  set_input_delay {*}$outside -min 0.0 [concat $data_inputs $test_inputs]
+  set_input_delay {*}$outside -max 5.5 $data_inputs
+  set_input_delay {*}$outside -min 0.0 $data_inputs
+
+  # Scan chains hop between partitions and run from the top's south-west pins to the far pair. The
+  # rebudget after the first flat run gives scan_in 0.5 ns more outside, since it arrived up to
+  # 5.83 ns after the mean clock, and scan_out 1.0 ns more inside, since it left up to 2.27 ns after.
+  set_input_delay {*}$outside -max 6.0 $test_inputs
+  set_input_delay {*}$outside -min 0.0 $test_inputs
 
   # The scan controls are static outside shift, so their fan-out trees get the whole cycle.
   set_input_delay {*}$outside 0.0 $test_controls
@@ -75,6 +81,6 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -min 0.0 [get_ports rpt_data*]
 
   # scan outputs
-  set_output_delay {*}$outside -max 5.5 [get_ports scan_out*]
+  set_output_delay {*}$outside -max 4.5 [get_ports scan_out*]
   set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 }
