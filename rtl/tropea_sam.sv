@@ -63,6 +63,8 @@ module tropea_sam (
   logic [1:0]  cfg_op;
   logic [3:0]  cfg_sel;
   logic [47:0] rpt_data;
+  logic [1:0]  scan_link_near;              // u_part0 to u_part1
+  logic [1:0]  scan_link_far;               // u_part2 to u_part3
 
   // RESETS
   sam_reset_sync u_core_reset (
@@ -204,7 +206,8 @@ module tropea_sam (
   );
 
   // PARTITIONS
-  // Scan chains are stitched by the flow, so the chain ports stay open here.
+  // Each pair's two chains run through the lower and then the upper
+  // instance. The top's own flops are stitched onto scan_in[5:4] by the flow.
   sam_partition u_part0 (
     .clk       (clk),
     .rst_n     (core_rst_n),
@@ -216,8 +219,8 @@ module tropea_sam (
     .rpt_data  (rpt_data[11:0]),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (2'b00),
-    .scan_out  ()
+    .scan_in   (scan_in[1:0]),
+    .scan_out  (scan_link_near)
   );
 
   sam_partition u_part1 (
@@ -231,8 +234,8 @@ module tropea_sam (
     .rpt_data  (rpt_data[23:12]),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (2'b00),
-    .scan_out  ()
+    .scan_in   (scan_link_near),
+    .scan_out  (scan_out[1:0])
   );
 
   sam_partition u_part2 (
@@ -246,8 +249,8 @@ module tropea_sam (
     .rpt_data  (rpt_data[35:24]),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (2'b00),
-    .scan_out  ()
+    .scan_in   (scan_in[3:2]),
+    .scan_out  (scan_link_far)
   );
 
   sam_partition u_part3 (
@@ -261,10 +264,10 @@ module tropea_sam (
     .rpt_data  (rpt_data[47:36]),
     .scan_en   (scan_en),
     .test_mode (test_mode),
-    .scan_in   (2'b00),
-    .scan_out  ()
+    .scan_in   (scan_link_far),
+    .scan_out  (scan_out[3:2])
   );
 
-  assign scan_out = 6'b000000;
+  assign scan_out[5:4] = 2'b00;
 
 endmodule

@@ -21,9 +21,9 @@ sdc = ["flow/sdc/tropea_sam.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*", "u_part*/scan_in*"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after global placement on the RTL's own scan ports: the top's flops on scan_in[4] (clk) and scan_in[5] (pclk), and the partitions' chains, which the RTL ties off, from scan_in[0] to [3] through the lower and then the upper instance of each pair"
+reason = "the top's own flops are stitched after global placement onto scan_in[4] and scan_out[4] (clk) and scan_in[5] and scan_out[5] (pclk), which the RTL ties off; the partitions' chains are wired in the RTL, through the lower and then the upper instance of each pair"
 
 # PORT BUDGETS
 # Scan ports carry no data in func and take the pixel budget of their clock domain.

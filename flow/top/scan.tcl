@@ -1,14 +1,9 @@
 # SCAN CHAINS
-# Partition chains: scan_in[0] and [1] run through the near pair, [2] and [3] through the far pair,
-# each first through the lower and then the upper instance, so that the hop crosses only the spine.
-# The top's own flops: scan_in[4] to scan_out[4] on clk and scan_in[5] to scan_out[5] on pclk.
+# The RTL runs scan_in[0] and [1] through the near pair and [2] and [3] through the far pair, each
+# first through the lower and then the upper instance, so that the hop crosses only the spine. They
+# are checked here. The top's own flops are stitched below: scan_in[4] to scan_out[4] on clk and
+# scan_in[5] to scan_out[5] on pclk.
 set block [ord::get_db_block]
-
-proc connect_pin {inst pin net} {
-  set iterm [$inst findITerm $pin]
-  $iterm disconnect
-  $iterm connect $net
-}
 
 proc lower_left {a b} {
   set first [$a getBBox]
@@ -19,6 +14,10 @@ proc lower_left {a b} {
   return [expr {[$first yMin] - [$second yMin]}]
 }
 
+proc pin_net {inst pin} {
+  return [[$inst findITerm $pin] getNet]
+}
+
 # PARTITION CHAINS
 set partitions [lsort -command lower_left [find_insts sam_partition]]
 if {[llength $partitions] != 4} {
@@ -27,11 +26,12 @@ if {[llength $partitions] != 4} {
 set index 0
 foreach {lower upper} $partitions {
   for {set chain 0} {$chain < 2} {incr chain} {
-    connect_pin $lower "scan_in\[$chain\]" [move_port "scan_in\[$index\]"]
-    set link [odb::dbNet_create $block "scan_link_$index"]
-    connect_pin $lower "scan_out\[$chain\]" $link
-    connect_pin $upper "scan_in\[$chain\]" $link
-    connect_pin $upper "scan_out\[$chain\]" [move_port "scan_out\[$index\]"]
+    set head [[$block findBTerm "scan_in\[$index\]"] getNet]
+    set tail [[$block findBTerm "scan_out\[$index\]"] getNet]
+    if {[pin_net $lower "scan_in\[$chain\]"] ne $head || [pin_net $lower "scan_out\[$chain\]"] ne [pin_net $upper "scan_in\[$chain\]"] \
+        || [pin_net $upper "scan_out\[$chain\]"] ne $tail} {
+      error "scan_in\[$index\] does not run through [$lower getName] and then [$upper getName] to scan_out\[$index\]"
+    }
     puts "SCAN scan_in\[$index\] [$lower getName] [$upper getName] scan_out\[$index\]"
     incr index
   }
