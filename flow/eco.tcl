@@ -59,6 +59,11 @@ repair_design
 report_corners design_repair
 repair_timing -setup -setup_margin 0.05 -skip_buffer_removal -repair_tns 100
 report_corners setup_repair
+# At the top, hold is short on long scan nets to the far pair, and a delay cell there drove up to
+# 670 fF against its limit of 300 to 600. Plain buffers drive such nets.
+if {$level eq "tropea_sam"} {
+  set_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+}
 repair_timing -hold -hold_margin 0.02 -setup_margin 0.0
 report_corners hold_repair
 

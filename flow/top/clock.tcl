@@ -138,7 +138,35 @@ foreach inst [$block getInsts] {
     lappend leaves [list $inst $net]
   }
 }
-foreach iterm $sram_pins {
+# Registers that the tree builder left on a net between tree levels, where the slew is that of a
+# long branch (255 ps at one of them), join a leaf in the same way.
+set stray {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set leaf_loads 0
+  set flop_pins {}
+  set driver ""
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[string match clkbuf* [$inst getName]]} {
+      incr leaf_loads
+    } elseif {[[$inst getMaster] isSequential]} {
+      lappend flop_pins $iterm
+    }
+  }
+  if {$driver ne "" && $leaf_loads > 0 && [string match clkbuf* [$driver getName]] && ![behind_gate $driver]} {
+    lappend stray {*}$flop_pins
+  }
+}
+foreach iterm $stray {
+  $iterm disconnect
+}
+
+foreach iterm [concat $sram_pins $stray] {
   set box [$iterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
