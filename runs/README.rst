@@ -129,6 +129,26 @@ guide. Area is the placed standard-cell area without macros.
      - 0 router violations
      - 410,531
      - ``3548df4``
+   * - top, north strip with labeler band (sign-off run 1)
+     - ``tropea_sam``
+     - final, ECO from -1.690
+     - -0.150
+     - -0.25
+     - +0.019
+     - 0
+     - 0 router violations
+     - not recorded
+     - ``e3867ef``
+   * - top, ungated SRAM clocks (sign-off run 2)
+     - ``tropea_sam``
+     - final, ECO from -1.828
+     - -0.048
+     - -0.07
+     - +0.021
+     - 0
+     - 0 router violations, DRC PASS
+     - 360,724
+     - ``6cbf09e``, ``f95dbcf``
 
 Records
 -------
@@ -139,10 +159,12 @@ Records
 * `First routed partition <routed_partition.rst>`_, with the ECO stage and
   the third route
 * `Routing the top <top_routing.rst>`_
+* `Sign-off of the third partition route <signoff_partition.rst>`_ and
+  `of the routed top <signoff_top.rst>`_
 * `Reset assertion into the kept SRAMs <reset_sram_timing.rst>`_
 * `Mutants <mutants.rst>`_
 * `Scan flush <scan_flush.rst>`_ and `reset simulation <reset_xcheck.rst>`_
 * `Flat timing <flat_timing.rst>`_, `port budgets <port_budgets.rst>`_ and
   `TopMetal2 spacing <tm2_spacing.rst>`_
 
-Pictures of the placed levels are in ``pictures/``.
+Pictures of the placed and routed levels are in ``pictures/``.

@@ -215,3 +215,53 @@ Not run
 The ``shift`` mode was not timed flat. The top was not routed, so no figure
 here rests on extracted parasitics of both levels, and neither run is the
 first flat run with extraction that the rebudget waits for.
+
+Routed levels
+-------------
+
+Both levels routed to GDS: the partition's third route (flow ``3548df4``,
+``final`` with its own extraction) and the top's route of ``6cbf09e`` and
+``f95dbcf`` with the RTL of ``a9f9126`` (after its ECO stage). Every SPEF node
+was found.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup WNS / TNS (ns)
+     - hold WNS / TNS (ns)
+     - recovery / removal WNS (ns)
+   * - slow
+     - -0.048 / -0.077
+     - +0.149 / 0
+     - +2.023 / +0.747
+   * - fast
+     - +1.978 / 0
+     - -0.016 / -0.016
+     - +5.284 / +0.252
+
+::
+
+  FLAT FAIL setup slow: WNS -0.048 ns, TNS -0.077 ns
+    worst setup path: u_core.u_labeler.label_capture[3]$_DFF_P_/Q -> u_core.u_labeler.action[4]$_DFF_PN0_/D
+  FLAT FAIL hold fast: WNS -0.016 ns, TNS -0.016 ns
+    worst hold path: u_part2/u_seq.step[2]$_DFF_PN0_/Q -> u_part2/u_sram_b.u_macro/A_ADDR[0]
+  clock clk: top registers mean 2.674 ns (2219 registers)
+  clock clk: u_part0 registers mean 2.660 ns, spread 0.311 ns (2268 registers)
+  clock clk: u_part1 registers mean 2.657 ns, spread 0.311 ns (2268 registers)
+  clock clk: u_part2 registers mean 2.926 ns, spread 0.311 ns (2268 registers)
+  clock clk: u_part3 registers mean 2.666 ns, spread 0.311 ns (2268 registers)
+
+The setup miss is the top's own, and sign-off of the top gives the same
+figure. The hold miss lies inside ``u_part2``, whose own sign-off gives
++0.021 ns at the fast corner. Its clock arrives 0.27 ns after the other
+three instances' (its branch was routed longer than the tree builder
+estimated), and with the slower edge at its pin the path into the SRAM lost
+0.037 ns. Recovery and removal, which the review asked for (finding 7), pass
+in every instance. Within the partition alone they are +3.287 / +1.778 ns at
+the slow corner and +0.583 ns of removal at the fast one, from the port reset
+flop ``rst_n_q``.
+
+The partition now repairs hold to 0.10 ns instead of 0.05 ns, and the
+rebudget of the scan ports follows this run (runs/port_budgets.rst). Neither
+has been through a flat run yet.

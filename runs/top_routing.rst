@@ -71,4 +71,42 @@ slew, and the report nets ran on Metal1 and Metal3 along the 20 um spine.
   plan kept in reserve, so the spine has a cycle of its own and the compare
   starts from registers.
 
-Not yet run with these changes: detailed routing of the top.
+
+Descriptors across the votes
+----------------------------
+
+With the branch rule and the report register (flow ``3548df4``, partition
+views of its third route), global routing again sent nets round the array:
+-22.7 ns after repair, from 0.75 pF into the descriptors' ``A_ADDR[0]``. The
+descriptors' 138 nets had to cross the vote SRAM, where TopMetal1 offers
+about 170 tracks between the grid's straps. Unblocking Metal4 with half its
+capacity counted over the SRAMs did not help (-9.9 ns before repair): the
+SRAMs' Metal4 obstruction and supply pins together leave only narrow gaps.
+
+``e3867ef`` puts the votes on the north edge and the descriptors at the
+strip's south edge, facing each other across a 350 um labeler band that
+also holds the previous-line labels, and blocks Metal4 over the SRAMs again.
+Only the labeler's results, records and registers cross an SRAM now.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - first route (``8427d1c``)
+     - labeler band (``e3867ef``)
+   * - global route, setup after repair
+     - -0.846 ns
+     - -1.410 ns
+   * - detailed route, violations
+     - 125 at iteration 13, stopped
+     - 0 after the second iteration
+   * - detailed route, setup / hold (fast)
+     - not reached
+     - -1.690 / -0.031 ns
+   * - after the ECO stage
+     - not reached
+     - -0.150 / +0.019 ns
+
+The worst paths after global routing are now inside the labeler and on the
+scan inputs of the far pair, whose hold buffers drive the long nets. The
+route after the next fix is in the sign-off record of the top.

@@ -1,0 +1,93 @@
+Sign-off of the routed top
+==========================
+
+``signoff run signoff/tropea_sam.toml`` was run with every check on the
+first tops that completed detailed routing, with the RTL of ``a9f9126`` and
+the views of the partition's third route. The first run was on the flow of
+``e3867ef``, the second on the flow of ``6cbf09e`` with the ECO stage of
+``f95dbcf``, whose SDC and configuration the second run read as well.
+
+First run: no record from the final netlist
+-------------------------------------------
+
+::
+
+  OPEN  power        0 of 1 items passed
+        error run: the workload test=workload fails on the final netlist: BENCH FAIL
+        [2208381.680 ns] workload: case workload: 20 records missing, first 3000100011616001
+
+The clock tree step had joined the class table's clock pin to the nearest
+leaf that had room, and that leaf lay behind the clock gate of the last-result
+snapshot. The class table was then clocked only when a snapshot was taken, so
+no pixel was classified and no record left. Equivalence had passed, since it
+compares the logic, not the clock tree. ``6cbf09e`` skips leaves behind a
+clock gate, so the SRAM clock pins land on leaves of the free-running tree. The same run also counted 120
+crossings with no entry, which are now listed by scheme.
+
+Second run
+----------
+
+After that fix, the top was routed again from the clock tree (detailed routing 0 markers,
+antennas clean after one round, ECO stage from -1.828 to -0.048 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - gatesim, bench, coverage, crossings, exceptions, sdc, constrained
+     - pass
+   * - placement, macros, grid, routing, antenna, DRC, LVS
+     - pass (LVS with the partition and the SRAMs as black boxes)
+   * - power, IR
+     - 160.7 mW on the workload (each partition at 33.09 mW of its own
+       run), 0.363% (4.36 mV) fed at the 94 TopMetal2 strap ends
+   * - setup, func, slow
+     - -0.048 ns, 5 of 4,951 endpoints, labeler label capture into its
+       action decode
+   * - hold, fast
+     - +0.021 ns
+   * - clocks
+     - latency 2.674 ns at slow (target 3.0 ns); one register at 255 ps of
+       clock slew at typical (limit 150 ps)
+   * - electrical
+     - 9 mux select pins at 3.13 ns of slew (limit 2.51 ns), hold buffers
+       on long scan nets up to 670 fF (limits 300 and 600 fF)
+   * - structure
+     - ``apb_rdata[31]`` constant and four unread APB input bits, not yet
+       listed
+   * - equiv, rtl
+     - the partitions' scan inputs differ from the RTL's tie-offs; the RTL
+       check could not pair the left label register of the labeler, which
+       synthesis recodes with one unnamed register
+
+The tool's lines for the misses:
+
+::
+
+  fail setup/func/slow_1p08V_125C: -0.048082 ns (at least 0),
+       u_core.u_labeler.label_capture[3]$_DFF_P_/Q to u_core.u_labeler.action[4]$_DFF_PN0_/D;
+       5 of 4951 endpoints miss, by 0.07373 ns in all
+  fail slew/func/typ_1p20V_25C: 254.56 ps (at most 150), u_core.u_labeler.record_fields[6]$_SDFFCE_PP1P_/CLK
+  fail capacitance/func/slow_1p08V_125C: 7 pins over; worst hold5587/X 387.4 fF (at most 300),
+       hold5573/X 669.2 fF (at most 600)
+  fail macros: 8 of 1110 macro inputs differ from the synthesised netlist: u_part3/scan_in[0], ...
+  fail registers: 7 of 2314 registers' next states differ from the RTL: u_core.u_labeler.left_label[0], ...
+
+Fixes made after this run, not yet through a run of their own:
+
+* The top RTL wires the partitions' scan chains as the flow did, and the flow
+  only checks them.
+* The constant and unread APB bits, and the recoded left label register, are
+  listed in the configuration with their reasons. A run of the structure
+  check alone then passed (apart from its pending row).
+* A register that the tree builder leaves on a net between tree levels joins a
+  leaf.
+* The ECO stage's hold repair at the top uses plain buffers, which drive the
+  long scan nets.
+
+The project's own scripts on this layout: scan flush PASS (chains 0 to 3 of
+2,268 flops each through two partitions, 2,219 top flops on ``clk`` and 97 on
+``pclk``), four-state reset simulation PASS,
+TopMetal2 spacing PASS (47 shapes, none wider than 5 um), flat timing FAIL
+(runs/flat_timing.rst).

@@ -9,52 +9,61 @@ threshold, groups the classified pixels into 8-connected objects and sends one
 IHP SG13G2 at 137 MHz as the top `tropea_sam` with four copies of one hardened
 partition, `sam_partition`, and 13 SRAMs.
 
-<img src="runs/pictures/tropea_sam_place.png" alt="Placed top: top region with its five SRAMs at the west end, four partitions in a 2x2 array" width="480">
+<img src="runs/pictures/tropea_sam_routed.png" alt="Routed top: top region with its five SRAMs at the west end, four partitions in a 2x2 array around the spine" width="480">
 
-The picture is the placed top of commit `e5a4b00`: the top region with its
+The picture is the routed top of commit `6cbf09e`: the top region with its
 five SRAMs at the west end and the four partition abstracts in a 2x2 array
 around the spine.
 
 ## Status
 
-The design is **not signed off**. The RTL, model, testbench, constraints and
-the flow are complete at full size. The partition has been routed to GDS
-once; the top has not finished detailed routing. The RTL is not frozen.
-Figures below come from the commits named in each row; `signoff/pending`
-lists every open item.
+The design is **not signed off**. Both levels have been carried from RTL to
+GDS and through a full `signoff run` each. The partition passes every check
+of the command except its record row; the top misses setup by 0.048 ns and
+the slew, capacitance and clock slew limits at a few pins, and flat timing
+misses setup by 0.048 ns and hold by 0.016 ns. The RTL is frozen at
+`dc6b0c0`; later RTL changes need a reason from a report, a review or a
+failing test. Figures below come from the commits named in each row;
+`signoff/pending` lists every open item with its figure.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| throughput | 2,090 lines/s (65,550 cycles a line or fewer) | 65,536 cycles a line, 2,090.45 lines/s | `signoff run --only bench`, workload run, `cdcf17e` |
-| setup at the slow corner, 137 MHz, 5% OCV, 220 ps | WNS >= 0 at sign-off | partition routed: -0.540 ns (signoff, first route), -0.476 ns (flow, second route); placed: top +0.042 ns (estimate, placement parasitics) | `runs/routed_partition.rst`, `8427d1c` and `501e2ed`; `runs/placed_timing.rst`, `e5a4b00` |
-| hold, 50 ps uncertainty, fast corner | >= 0 | partition routed: +0.034 ns (signoff); top not measured | `runs/routed_partition.rst`, `8427d1c` |
-| partition DRC and LVS | clean | PASS, PASS (signoff) | `runs/routed_partition.rst`, `8427d1c` |
-| clock insertion, slow corner | partition 2.0 ns, top 3.0 ns | partition about 1.96 ns; top not measured | `runs/routed_partition.rst`, `8427d1c` |
-| partition outline | 2:1 at 56% utilization | 1,391.04 x 695.52 um (2.000:1), 53.5% placed, 60.1% routed | `scripts/floorplan_check.py`, `e5a4b00`; `8427d1c` |
-| partition ports | one long edge | 37 ports on the north edge, x = 165 to 200 um | `e5a4b00` |
-| channels between partitions | plain, at most 20 um | 20.00 um (spine), 19.68 um | `e5a4b00` |
-| signal layers | partition Metal1-Metal5, top Metal1-TopMetal1 | flow settings as required | `e5a4b00` |
-| static IR drop | 3% per rail (1.5% per level) | partition 0.072% at 31.8 mW on the workload; top not measured | `signoff run --only power,ir` on the first routed partition, `8427d1c` flow |
-| partition cells | about 16,000 | 21,411 logic cells at 8 columns | `runs/first_synthesis.rst`, `de62624` |
-| top cells of its own | about 13,000 | 16,174 logic cells | `runs/first_synthesis.rst`, `de62624` |
-| testbench | self-checking, at most 12 runs, under 40 s | 10 runs pass, 30 s of runs | `signoff run --only bench`, `8427d1c` |
-| mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | `runs/mutants.rst`, `8427d1c` |
-| coverage | 90% of lines and branches | PASS (3 of 3 items) | `signoff run --only coverage`, `cdcf17e` |
-| sign-off (`signoff run`, both levels) | SIGNOFF PASS | not run past `--early` | |
+| throughput | 2,090 lines/s (65,550 cycles a line or fewer) | 65,536 cycles a line, 2,090.45 lines/s | `signoff run --only bench`, workload run, `1bf620e` |
+| setup, slow corner, 137 MHz, 5% OCV, 220 ps | WNS >= 0 at sign-off | partition +0.011 ns; top -0.048 ns (5 endpoints); flat -0.048 ns | `runs/signoff_partition.rst` (flow `3548df4`); `runs/signoff_top.rst` (flow `6cbf09e`, `f95dbcf`); `runs/flat_timing.rst` |
+| hold, 50 ps, fast corner | >= 0 | partition +0.021 ns; top +0.021 ns; flat -0.016 ns (inside `u_part2`) | same runs |
+| recovery and removal of the partition reset (review finding 7) | >= 0 | partition +3.287 / +1.778 ns slow, removal +0.583 ns fast; flat +2.023 / +0.747 ns slow | `runs/signoff_partition.rst`, `runs/flat_timing.rst` |
+| clock insertion, slow (review finding 8) | partition 2.0 ns, top 3.0 ns | partition 1.77 ns (2.772 ns with the 1.0 ns assumed at its port); top 2.674 ns | same runs |
+| DRC, LVS, antennas | clean | partition PASS, PASS, PASS; top PASS, PASS, PASS | same runs |
+| static IR drop | 1.5% per level (3% per rail) | partition 0.041% at 33.09 mW; top 0.363% at 160.7 mW, fed at the TopMetal2 strap ends | same runs |
+| partition outline | 2:1 at 56% utilization | 1,383.84 x 691.74 um (2.000:1), 59.3% of the core with cells and SRAMs | `runs/signoff_partition.rst` |
+| partition ports | one long edge | every port on the north edge, in the field at its west end | `scripts/floorplan_check.py` in CI |
+| channels between partitions | plain, at most 20 um | 20.00 um (spine) and 19.68 um, no cells or rows | `scripts/floorplan_check.py` in CI |
+| signal layers | partition Metal1-Metal5, top Metal1-TopMetal1, TopMetal2 power | as required; wire 1.118 m (partition), 1.305 m (top) | sign-off routing figures |
+| TopMetal2 spacing (5 um beside a line over 5 um wide) | none closer | PASS on the top's GDS | `make tm2-spacing`, `runs/signoff_top.rst` |
+| partition cells | about 16,000 | 20,538 synthesized (26,433 placed with the tree and repair) | `runs/signoff_partition.rst` |
+| top cells of its own | about 13,000 | 15,185 synthesized | `runs/signoff_top.rst` |
+| testbench | self-checking, at most 12 runs, under 40 s | 10 runs pass, about 27 s of runs | `signoff run --only bench`, `1bf620e` |
+| mutants | 85% of 30, 70% of 20 in control | partition 26 of 30, 18 of 20; top 28 of 30, 17 of 20 | `runs/mutants.rst`, `1bf620e` |
+| coverage | 90% of lines and branches | 100% of lines, 97.4% of branches | `signoff run --only coverage`, in CI |
+| scan | full scan, chains within a clock domain | 6 chains flushed on the final netlists | `make scan-flush`, `runs/signoff_top.rst` |
+| port budgets | every port of the four instances within its budget | before the rebudget 143 of 148 ports inside, 5 scan ports outside in func by up to 0.69 ns | `runs/port_budgets.rst` |
+| sign-off (`signoff run`, both levels) | SIGNOFF PASS | FAIL at both levels (partition: record row only) | `runs/signoff_partition.rst`, `runs/signoff_top.rst` |
 
 ## Open
 
-- The top's detailed routing, GDS and first full `signoff run`; an ECO
-  stage after detailed routing for the partition's last setup misses (report
-  register, -0.476 ns on the second route).
-- Flat timing of both levels on routed databases, the port budget table and
-  the rebudget (the first flat run, on an unrouted top, misses).
-- Static IR drop at the top; the TopMetal2 spacing check, scan flush and
-  four-state reset simulation on final layouts (each passes on earlier
-  stages).
-- Coverage joins CI at RTL freeze.
-- The partition is 34% over its planned cell count, though near its planned
-  area (`runs/first_synthesis.rst`).
+- The top's last setup miss (-0.048 ns in the labeler), the slew and
+  capacitance misses on hold buffers and mux selects, and one register's
+  clock slew. Flow fixes for the last two are committed but not yet run.
+- The rebudget of the partition's scan ports and the re-close of both levels
+  with it: the constraints are changed (`6d281ca`), the table after the
+  rebudget and the flat run after it have not been made.
+- Flat hold inside `u_part2` (-0.016 ns): the far lower partition's clock
+  arrives 0.27 ns late after routing. The partition now repairs hold to a
+  0.10 ns margin, not yet run.
+- Equivalence and the RTL check at the top: fixed in the RTL and the
+  configuration, not yet rerun. The records of both levels in
+  `runs/signoff.csv` are written from one build once both pass.
+- The partition is 28% over its planned cell count.
 
 ## Layout of the repository
 
@@ -80,6 +89,8 @@ project's sign-off.
 ## Use
 
     make place          # both levels through placement, in build/
+    make final          # both levels to GDS, with the partition's views
+    make signoff        # every level to GDS, then signoff run and our own scripts
     make ci             # the checks that CI runs (.ci/run)
     python3 tests/gen_cases.py   # regenerate tests/cases from the model
 
