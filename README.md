@@ -18,8 +18,9 @@ around the spine.
 ## Status
 
 The design is **not signed off**. Both levels have been carried from RTL to
-GDS and through a full `signoff run` each. The partition passes every check
-of the command except its record row; the top misses setup by 0.048 ns and
+GDS and through a full `signoff run` each. The partition's run failed only
+its mutants (fixed by new tests, then passed in a run of that check alone), a
+stale pending row and its record row; the top misses setup by 0.048 ns and
 the slew, capacitance and clock slew limits at a few pins, and flat timing
 misses setup by 0.048 ns and hold by 0.016 ns. The RTL is frozen at
 `dc6b0c0`; later RTL changes need a reason from a report, a review or a
