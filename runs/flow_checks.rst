@@ -77,3 +77,20 @@ The constraint check reads the SDC once in each stage, so the same fault also
 stops the later stages. The unconstrained check runs in the flow's own mode,
 with ``scan_en`` free, once the chains are stitched, so that scan inputs and
 outputs count as endpoints.
+
+North strip order
+-----------------
+
+When the north strip was reordered (``e3867ef``), the floorplan check's
+expectations followed: votes on the north core edge with their pins south,
+descriptors facing them with their pins north, labels inside the band with
+their pins south. On the placed top of the first route, with the old order,
+the check fails as it should:
+
+::
+
+  FAIL SRAM u_core.u_labeler.u_descriptor_ram.u_macro: R0, pins face south (descriptors facing the votes: MX, north)
+  FAIL SRAM u_core.u_labeler.u_vote_ram.u_macro: MX, pins face north (votes at the north edge: R0, south)
+  FAIL top SRAM strips: votes on the north core edge, pixel buffer and class table on the south core edge
+
+On the placed top of the new order every item passes.

@@ -152,12 +152,12 @@ def check_top_srams(block):
     for inst, orient, side, role in expected:
         report(f"SRAM {inst.getName()}", inst.getOrient() == orient and pin_side(inst) == side,
                f"{inst.getOrient()}, pins face {pin_side(inst)} ({role}: {orient}, {side})")
-    north = [i for i, _, _, role in expected if role.startswith("descriptors")]
+    north = [i for i, _, _, role in expected if role.startswith("votes")]
     south = [i for i, _, _, role in expected if role == "south strip"]
     edge = block.getCoreArea()
     report("top SRAM strips",
            all(i.getBBox().yMax() == edge.yMax() for i in north) and all(i.getBBox().yMin() == edge.yMin() for i in south),
-           "descriptors on the north core edge, pixel buffer and class table on the south core edge")
+           "votes on the north core edge, pixel buffer and class table on the south core edge")
 
 
 def check_halos(block):
