@@ -50,6 +50,11 @@ set_load 0.010 [all_outputs]
 # no cells. The far pair's wire is about 1.6 mm, measured at 0.34 pF in the first flat run.
 set_load 0.400 [get_ports rpt_data*]
 
+# The scan outputs drive the next partition or the top's scan pins at the south-west corner, up to
+# 2.5 mm away. With the default load they left the far pair up to 2.27 ns after the mean clock in the
+# first flat run, against 1.58 ns in the budget.
+set_load 0.400 [get_ports scan_out*]
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
@@ -69,7 +74,7 @@ if {$mode eq "shift"} {
 
   # Scan chains hop between partitions and run from the top's south-west pins to the far pair. The
   # rebudget after the first flat run gives scan_in 0.5 ns more outside, since it arrived up to
-  # 5.83 ns after the mean clock, and scan_out 1.0 ns more inside, since it left up to 2.27 ns after.
+  # 5.83 ns after the mean clock.
   set_input_delay {*}$outside -max 6.0 $test_inputs
   set_input_delay {*}$outside -min 0.0 $test_inputs
 
@@ -81,6 +86,6 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -min 0.0 [get_ports rpt_data*]
 
   # scan outputs
-  set_output_delay {*}$outside -max 4.5 [get_ports scan_out*]
+  set_output_delay {*}$outside -max 5.5 [get_ports scan_out*]
   set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 }
