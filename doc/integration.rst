@@ -2,14 +2,13 @@ Tropea-SAM integration notes
 ============================
 
 Tropea-SAM is delivered as one hard block, ``tropea_sam``, which contains its
-four ``sam_partition`` instances. The outline is about 3,558 x 1,378 um (see
+four ``sam_partition`` instances. The outline is 3,640.32 x 1,421.28 um (see
 the plan, section Floorplan). The pixel and record ports, ``clk`` and
 ``rst_n`` sit on the west edge at the height of the spine. APB, ``irq``,
 ``pclk``, ``presetn`` and the scan ports sit on the south edge at its west
 end. The block uses Metal1 to TopMetal1 for signals and TopMetal2 for power,
 and leaves no layer for chip routing over it. Ports and protocols are given in
-the interface specification. Figures here are plan estimates until runs/ holds
-measured ones.
+the interface specification. Figures here are plan estimates where no run is named.
 
 Clocks
 ------
@@ -17,8 +16,9 @@ Clocks
 The port budgets below count from the mean clock arrival at the block's
 registers. The chip's registers that talk to the block must therefore be
 clocked at the block's insertion delay, and the chip's tree balances to the
-figures below. The measured values come from the final timing reports of both
-levels at the slow and fast corners.
+figures below. The measured values are mean arrivals from the flat timing run
+of both routed levels (top of ``6cbf09e``), and the partition's own sign-off
+for the part inside it. ``pclk`` has not been measured yet.
 
 .. list-table::
    :header-rows: 1
@@ -33,14 +33,15 @@ levels at the slow and fast corners.
      - 7.299 ns (137 MHz)
      - 40 ns
      - 3.0 ns at the top, of which 2.0 ns inside a partition
-     - not yet measured
-     - not yet measured
+     - 2.67 ns at the top's registers, 2.66 to 2.93 ns at the partitions'
+       registers; 1.77 ns inside a partition
+     - 1.17 ns at the top's registers, 1.20 to 1.48 ns at the partitions'
    * - ``pclk``
      - 20 ns (50 MHz), asynchronous to ``clk``
      - 40 ns
      - none set, small tree
-     - not yet measured
-     - not yet measured
+     - not measured
+     - not measured
 
 Both clocks must run whenever either reset is asserted.
 
