@@ -110,3 +110,17 @@ Only the labeler's results, records and registers cross an SRAM now.
 The worst paths after global routing are now inside the labeler and on the
 scan inputs of the far pair, whose hold buffers drive the long nets. The
 route after the next fix is in the sign-off record of the top.
+
+The spine at the mouth, from the global routes of sign-off run 2
+(``flow/top/spine.tcl``):
+
+::
+
+  SPINE Metal1: 21 nets on 47 tracks
+  SPINE Metal3: 32 nets on 47 tracks
+  SPINE Metal5: 26 nets on 47 tracks
+  SPINE mouth: 91 nets on 141 horizontal tracks (65%)
+
+The plan counted 83 nets and double spacing on the four clock branches, 62%.
+Global routing had no overflow there, and 21 nets use Metal1, whose
+resistance makes it the slowest way along the 1.4 mm to the far pair.
