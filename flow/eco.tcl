@@ -49,6 +49,8 @@ if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
   puts "ECO: setup and hold met, nothing to repair"
   file copy -force $level_dir/detail_route.odb $level_dir/eco.odb
   file copy -force $level_dir/detail_route.def $level_dir/eco.def
+  file mtime $level_dir/eco.odb [clock seconds]
+  file mtime $level_dir/eco.def [clock seconds]
   exit
 }
 set terminals_before [net_terminals]
