@@ -1,0 +1,14 @@
+name,figure,value
+sam_partition,bench_cycles_per_line,65536
+sam_partition,cell_area_um2,411932
+sam_partition,core_area_um2,931137
+sam_partition,die_area_um2,957257
+sam_partition,excepted_endpoints,0
+sam_partition,exceptions,4
+sam_partition,hold_slack_ns,0.045628
+sam_partition,period_ns,7.299
+sam_partition,power_mw,33.1007
+sam_partition,setup_slack_ns,0.055772
+sam_partition,synth_cells,20538
+sam_partition,timed_endpoints,9890
+sam_partition,wire_length_um,1.11946e+06
