@@ -89,3 +89,50 @@ subject of the record on mutants.
 
 The insertion delay is the latency less the 1.0 ns that the constraints
 assume at the port, 1.77 ns against the 2.0 ns target.
+
+After the rebudget
+------------------
+
+The partition was built again from a clean folder with the constraints of the
+rebudget and the partition's 0.10 ns hold margin (flow of ``6d281ca`` with
+the scan output change of the following commit, RTL of ``dc6b0c0``), and
+signed off with ``--record``. Every check passed except ``record``, which
+failed only on a pending row that no longer had anything under it; the row
+has been removed and ``runs/signoff.csv`` holds the run's figures.
+
+::
+
+  FAIL  record       0 of 1 items passed
+        fail pending/*: nothing fails under the pending row sam_partition:record: remove the row
+  SIGNOFF FAIL sam_partition (not signed off): 28 passed; failed: record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - third route
+     - after the rebudget
+   * - setup, func, slow / typical / fast
+     - +0.011 / +0.464 / +0.672 ns
+     - +0.056 / +0.471 / +0.673 ns
+   * - hold, func, slow / typical / fast
+     - +0.192 / +0.088 / +0.021 ns
+     - +0.216 / +0.114 / +0.046 ns
+   * - recovery / removal, func, slow
+     - +3.287 / +1.778 ns
+     - +3.317 / +1.747 ns
+   * - removal, func, fast
+     - +0.583 ns
+     - +0.574 ns
+   * - clock latency (with 1.0 ns at the port), skew, port skew
+     - 2.772, 0.311, 0.157 ns
+     - 2.779, 0.309, 0.159 ns
+   * - cells, cell area, utilization
+     - 26,433, 410,532 um2, 59.3%
+     - 26,513, 411,932 um2, 59.5%
+   * - power, IR drop
+     - 33.09 mW, 0.041%
+     - 33.10 mW, 0.041%
+   * - mutants, all / control
+     - 80% / 80% (before the new tests)
+     - 86.7% / 90%
