@@ -94,8 +94,8 @@ After the rebudget
 ------------------
 
 The partition was built again from a clean folder with the constraints of the
-rebudget and the partition's 0.10 ns hold margin (flow of ``6d281ca`` with
-the scan output change of the following commit, RTL of ``dc6b0c0``), and
+rebudget and the partition's 0.10 ns hold margin (flow of ``6dfb343``, RTL
+of ``dc6b0c0``), and
 signed off with ``--record``. Every check passed except ``record``, which
 failed only on a pending row that no longer had anything under it; the row
 has been removed and ``runs/signoff.csv`` holds the run's figures.
