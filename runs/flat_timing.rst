@@ -265,3 +265,42 @@ flop ``rst_n_q``.
 The partition now repairs hold to 0.10 ns instead of 0.05 ns, and the
 rebudget of the scan ports follows this run (runs/port_budgets.rst). Neither
 has been through a flat run yet.
+
+After the rebudget
+------------------
+
+Both levels built again with the rebudgeted constraints (partition flow
+``6dfb343``, top flow of ``4d1cef6`` and the RTL of ``dc6b0c0``). Every port
+of the four instances is now inside its budget (runs/port_budgets_after.rst).
+The flat run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup WNS / TNS (ns)
+     - hold WNS / TNS (ns)
+     - recovery / removal WNS (ns)
+   * - slow
+     - -0.346 / -2.631
+     - +0.120 / 0
+     - +1.371 / +0.847
+   * - fast
+     - +1.844 / 0
+     - -0.043 / -0.191
+     - +5.188 / +0.289
+
+::
+
+  FLAT FAIL setup slow: WNS -0.346 ns, TNS -2.631 ns
+    worst setup path: u_core.u_labeler.label_capture[1]$_DFF_P_/Q -> u_core.u_labeler.target[4]$_DFFE_PN0P_/D
+  FLAT FAIL hold fast: WNS -0.043 ns, TNS -0.191 ns
+    worst hold path: u_core.u_labeler.u_record.head[61]$_DFFE_PP_/Q -> rec_data[61]
+
+The hold miss inside ``u_part2`` is gone with the partition's larger hold
+margin. Both misses left are the top's own: the labeler's label capture into
+its action decode, where a small gate drives 0.13 pF after routing (the ECO
+stage took it from -0.659 to -0.346 ns only), and the record outputs' hold
+against their 0 ns minimum budget. The top's route is worse in setup than the
+one before (-0.048 ns); the cause, a different placement of the labeler's
+decode, has not been worked on.
