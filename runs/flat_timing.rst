@@ -302,5 +302,4 @@ margin. Both misses left are the top's own: the labeler's label capture into
 its action decode, where a small gate drives 0.13 pF after routing (the ECO
 stage took it from -0.659 to -0.346 ns only), and the record outputs' hold
 against their 0 ns minimum budget. The top's route is worse in setup than the
-one before (-0.048 ns); the cause, a different placement of the labeler's
-decode, has not been worked on.
+one before (-0.048 ns); why has not been analysed.
