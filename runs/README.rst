@@ -149,6 +149,26 @@ guide. Area is the placed standard-cell area without macros.
      - 0 router violations, DRC PASS
      - 360,724
      - ``6cbf09e``, ``f95dbcf``
+   * - partition after the rebudget
+     - ``sam_partition``
+     - final
+     - +0.056
+     - 0.00
+     - +0.046
+     - 0
+     - 0 router violations, DRC PASS
+     - 411,932
+     - ``6dfb343``
+   * - top after the rebudget (sign-off run 3)
+     - ``tropea_sam``
+     - final, ECO from -0.659
+     - -0.346
+     - -2.58
+     - +0.006
+     - 0
+     - 0 router violations, DRC PASS
+     - 360,367
+     - ``4d1cef6``
 
 Records
 -------

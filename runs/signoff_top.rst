@@ -91,3 +91,56 @@ The project's own scripts on this layout: scan flush PASS (chains 0 to 3 of
 ``pclk``), four-state reset simulation PASS,
 TopMetal2 spacing PASS (47 shapes, none wider than 5 um), flat timing FAIL
 (runs/flat_timing.rst).
+
+Third run, after the rebudget
+-----------------------------
+
+Both levels were built again from clean folders with the rebudgeted
+constraints and the fixes above (partition flow ``6dfb343``, top flow
+``4d1cef6``, RTL ``dc6b0c0``) and signed off with ``--record``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - second run
+     - third run
+   * - equiv, rtl, structure
+     - fail (scan inputs, recoded register, APB bits)
+     - pass
+   * - setup, func, slow
+     - -0.048 ns, 5 endpoints
+     - -0.346 ns, 15 endpoints (label capture into target and action)
+   * - hold, fast
+     - +0.021 ns
+     - +0.006 ns
+   * - clock slew at registers, typical
+     - 255 ps at one register
+     - 40 ps
+   * - port skew
+     - pass
+     - 0.514 ns at 4 of 148 port registers (limit 0.5 ns)
+   * - electrical
+     - hold cells up to 670 fF, selects at 3.13 ns
+     - hold cells of the global-route stage up to 482 fF, 3.04 ns
+   * - clock latency, slow
+     - 2.674 ns
+     - 2.812 ns
+   * - DRC, LVS, IR, power
+     - pass, pass, 0.363%, 160.7 mW
+     - pass, pass, 0.363%, 160.7 mW
+
+::
+
+  fail setup/func/slow_1p08V_125C: -0.34581 ns (at least 0), u_core.u_labeler.label_capture[1]$_DFF_P_/Q
+       to u_core.u_labeler.target[4]$_DFFE_PN0P_/D; 15 of 4951 endpoints miss, by 2.579 ns in all
+  fail port_skew/func/slow_1p08V_125C/clk: 0.51353 ns (at most 0.5),
+       u_core.u_labeler.u_record.spare[25]$_DFFE_PP_/CLK at 3.326, mean 2.812; 4 of 148 port registers over
+  fail capacitance/func/slow_1p08V_125C: 4 pins over; worst hold5433/X 482.3 fF (at most 300)
+
+The ECO stage's hold repair now uses plain buffers, but the delay cells that
+the global-route stage put on the long scan nets remain, and the labeler's
+decode path got worse on this route. The project's scripts on this build:
+scan flush PASS (6 chains), four-state reset simulation PASS, TopMetal2
+spacing PASS, port budgets PASS (148 of 148), flat timing FAIL
+(runs/flat_timing.rst).
