@@ -168,7 +168,7 @@ guide. Area is the placed standard-cell area without macros.
      - 0
      - 0 router violations, DRC PASS
      - 360,367
-     - ``4d1cef6``
+     - ``6dfb343``
 
 Records
 -------

@@ -270,7 +270,7 @@ After the rebudget
 ------------------
 
 Both levels built again with the rebudgeted constraints (partition flow
-``6dfb343``, top flow of ``4d1cef6`` and the RTL of ``dc6b0c0``). Every port
+``6dfb343``, top flow of ``6dfb343`` and the RTL of ``dc6b0c0``). Every port
 of the four instances is now inside its budget (runs/port_budgets_after.rst).
 The flat run:
 

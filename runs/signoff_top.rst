@@ -96,8 +96,8 @@ Third run, after the rebudget
 -----------------------------
 
 Both levels were built again from clean folders with the rebudgeted
-constraints and the fixes above (partition flow ``6dfb343``, top flow
-``4d1cef6``, RTL ``dc6b0c0``) and signed off with ``--record``.
+constraints and the fixes above (flow ``6dfb343`` at both levels, RTL
+``dc6b0c0``) and signed off with ``--record``.
 
 .. list-table::
    :header-rows: 1
