@@ -11,59 +11,59 @@ partition, `sam_partition`, and 13 SRAMs.
 
 <img src="runs/pictures/tropea_sam_routed.png" alt="Routed top: top region with its five SRAMs at the west end, four partitions in a 2x2 array around the spine" width="480">
 
-The picture is the routed top of commit `6cbf09e`: the top region with its
-five SRAMs at the west end and the four partition abstracts in a 2x2 array
-around the spine.
+The picture is the routed top of the last build (flow `6dfb343`): the top
+region with its five SRAMs at the west end and the four partition abstracts
+in a 2x2 array around the spine.
 
 ## Status
 
-The design is **not signed off**. Both levels have been carried from RTL to
-GDS and through a full `signoff run` each. The partition's run failed only
-its mutants (fixed by new tests, then passed in a run of that check alone), a
-stale pending row and its record row; the top misses setup by 0.048 ns and
-the slew, capacitance and clock slew limits at a few pins, and flat timing
-misses setup by 0.048 ns and hold by 0.016 ns. The RTL is frozen at
+The design is **not signed off**. Both levels have been built from clean
+folders to GDS, rebudgeted once after the first flat run and built again,
+and signed off with `signoff run` each. On the last build the partition
+passed every check except a stale pending row (since removed). The top misses
+setup by 0.346 ns in its labeler (an earlier route missed by 0.048 ns), port
+skew by 0.014 ns at four record registers, and the slew and capacitance
+limits at a few hold cells and mux selects; flat timing misses setup by
+0.346 ns and hold by 0.043 ns at a record output. The RTL is frozen at
 `dc6b0c0`; later RTL changes need a reason from a report, a review or a
-failing test. Figures below come from the commits named in each row;
+failing test. Figures come from the commits named in each row;
 `signoff/pending` lists every open item with its figure.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
 | throughput | 2,090 lines/s (65,550 cycles a line or fewer) | 65,536 cycles a line, 2,090.45 lines/s | `signoff run --only bench`, workload run, `1bf620e` |
-| setup, slow corner, 137 MHz, 5% OCV, 220 ps | WNS >= 0 at sign-off | partition +0.011 ns; top -0.048 ns (5 endpoints); flat -0.048 ns | `runs/signoff_partition.rst` (flow `3548df4`); `runs/signoff_top.rst` (flow `6cbf09e`, `f95dbcf`); `runs/flat_timing.rst` |
-| hold, 50 ps, fast corner | >= 0 | partition +0.021 ns; top +0.021 ns; flat -0.016 ns (inside `u_part2`) | same runs |
-| recovery and removal of the partition reset (review finding 7) | >= 0 | partition +3.287 / +1.778 ns slow, removal +0.583 ns fast; flat +2.023 / +0.747 ns slow | `runs/signoff_partition.rst`, `runs/flat_timing.rst` |
-| clock insertion, slow (review finding 8) | partition 2.0 ns, top 3.0 ns | partition 1.77 ns (2.772 ns with the 1.0 ns assumed at its port); top 2.674 ns | same runs |
+| setup, slow corner, 137 MHz, 5% OCV, 220 ps | WNS >= 0 at sign-off | partition +0.056 ns; top -0.346 ns (15 endpoints), -0.048 ns on the route before; flat -0.346 ns | `runs/signoff_partition.rst`, `runs/signoff_top.rst`, `runs/flat_timing.rst`, flow `6dfb343` (earlier route `6cbf09e`) |
+| hold, 50 ps, fast corner | >= 0 | partition +0.046 ns; top +0.006 ns; flat -0.043 ns (`rec_data[61]`) | same runs |
+| recovery and removal of the partition reset (review finding 7) | >= 0 | partition +3.317 / +1.747 ns slow, removal +0.574 ns fast; flat +1.371 / +0.847 ns slow | same runs |
+| clock insertion, slow (review finding 8) | partition 2.0 ns, top 3.0 ns | partition 1.78 ns (2.779 ns with the 1.0 ns assumed at its port); top 2.812 ns | same runs |
 | DRC, LVS, antennas | clean | partition PASS, PASS, PASS; top PASS, PASS, PASS | same runs |
-| static IR drop | 1.5% per level (3% per rail) | partition 0.041% at 33.09 mW; top 0.363% at 160.7 mW, fed at the TopMetal2 strap ends | same runs |
-| partition outline | 2:1 at 56% utilization | 1,383.84 x 691.74 um (2.000:1), 59.3% of the core with cells and SRAMs | `runs/signoff_partition.rst` |
+| static IR drop | 1.5% per level (3% per rail) | partition 0.041% at 33.10 mW; top 0.363% at 160.7 mW, fed at the TopMetal2 strap ends | same runs |
+| partition outline | 2:1 at 56% utilization | 1,383.84 x 691.74 um (2.000:1), 59.5% of the core with cells and SRAMs | `runs/signoff_partition.rst` |
 | partition ports | one long edge | every port on the north edge, in the field at its west end | `scripts/floorplan_check.py` in CI |
 | channels between partitions | plain, at most 20 um | 20.00 um (spine) and 19.68 um, no cells or rows | `scripts/floorplan_check.py` in CI |
-| signal layers | partition Metal1-Metal5, top Metal1-TopMetal1, TopMetal2 power | as required; wire 1.118 m (partition), 1.305 m (top) | sign-off routing figures |
-| TopMetal2 spacing (5 um beside a line over 5 um wide) | none closer | PASS on the top's GDS | `make tm2-spacing`, `runs/signoff_top.rst` |
-| partition cells | about 16,000 | 20,538 synthesized (26,433 placed with the tree and repair) | `runs/signoff_partition.rst` |
-| top cells of its own | about 13,000 | 15,185 synthesized | `runs/signoff_top.rst` |
+| signal layers | partition Metal1-Metal5, top Metal1-TopMetal1, TopMetal2 power | as required; wire 1.119 m (partition), 1.290 m (top) | sign-off routing figures |
+| TopMetal2 spacing (5 um beside a line over 5 um wide) | none closer | PASS on the top's GDS | `make tm2-spacing` |
+| port budgets, all four instances | every port within its budget | before the rebudget 143 of 148, after it 148 of 148 | `runs/port_budgets.rst`, `runs/port_budgets_after.rst` |
+| partition cells | about 16,000 | 20,538 synthesized (26,513 placed with the tree and repair) | `runs/signoff_partition.rst` |
+| top cells of its own | about 13,000 | 15,181 synthesized | `runs/signoff_top.rst` |
 | testbench | self-checking, at most 12 runs, under 40 s | 10 runs pass, about 27 s of runs | `signoff run --only bench`, `1bf620e` |
 | mutants | 85% of 30, 70% of 20 in control | partition 26 of 30, 18 of 20; top 28 of 30, 17 of 20 | `runs/mutants.rst`, `1bf620e` |
 | coverage | 90% of lines and branches | 100% of lines, 97.4% of branches | `signoff run --only coverage`, in CI |
-| scan | full scan, chains within a clock domain | 6 chains flushed on the final netlists | `make scan-flush`, `runs/signoff_top.rst` |
-| port budgets | every port of the four instances within its budget | before the rebudget 143 of 148 ports inside, 5 scan ports outside in func by up to 0.69 ns | `runs/port_budgets.rst` |
-| sign-off (`signoff run`, both levels) | SIGNOFF PASS | FAIL at both levels (partition: record row only) | `runs/signoff_partition.rst`, `runs/signoff_top.rst` |
+| scan | full scan, chains within a clock domain | 6 chains flushed on the final netlists | `make scan-flush` |
+| four-state reset simulation | no unknown control output after reset | PASS on the final netlists | `make reset-xcheck` |
+| sign-off (`signoff run`, both levels) | SIGNOFF PASS | partition: only a stale pending row failed; top FAIL | `runs/signoff_partition.rst`, `runs/signoff_top.rst` |
 
 ## Open
 
-- The top's last setup miss (-0.048 ns in the labeler), the slew and
-  capacitance misses on hold buffers and mux selects, and one register's
-  clock slew. Flow fixes for the last two are committed but not yet run.
-- The rebudget of the partition's scan ports and the re-close of both levels
-  with it: the constraints are changed (`6d281ca`), the table after the
-  rebudget and the flat run after it have not been made.
-- Flat hold inside `u_part2` (-0.016 ns): the far lower partition's clock
-  arrives 0.27 ns late after routing. The partition now repairs hold to a
-  0.10 ns margin, not yet run.
-- Equivalence and the RTL check at the top: fixed in the RTL and the
-  configuration, not yet rerun. The records of both levels in
-  `runs/signoff.csv` are written from one build once both pass.
+- The top's setup in the labeler's decode after label capture (-0.346 ns on
+  the last build), which the ECO stage does not close; port skew at four
+  record registers; hold delay cells of the global-route stage on the long
+  scan nets, over their capacitance limit; mux selects over their slew
+  limit.
+- Flat hold at `rec_data[61]` (-0.043 ns against its 0 ns minimum budget).
+- A sign-off run of the partition with no pending row left, for a clean
+  verdict, and `make signoff` from a clean checkout, which has not been run
+  as one command.
 - The partition is 28% over its planned cell count.
 
 ## Layout of the repository
