@@ -34,11 +34,16 @@ is the inside part, after the setup uncertainty.
      - outside (ns)
      - inside (ns)
    * - ``rst_n``, ``bc_data``, ``bc_valid``, ``bc_first``, ``cfg_op``,
-       ``cfg_sel``, ``scan_in``
+       ``cfg_sel``
      - in
      - ``func``
      - 5.5
      - 1.579
+   * - ``scan_in``
+     - in
+     - ``func``
+     - 6.0
+     - 1.079
    * - ``scan_en``, ``test_mode``
      - in
      - ``func``
@@ -60,8 +65,9 @@ is the inside part, after the setup uncertainty.
      - 16.0
      - 23.78
 
-Minimum delays are 0 ns on every port. Inputs are driven by ``sg13g2_buf_4``
-and outputs load 10 fF. The partition's timing views are written without the
+Minimum delays are 0 ns on every port. Inputs are driven by ``sg13g2_buf_4``.
+Outputs load 10 fF, except ``rpt_data`` and ``scan_out``, which load 0.4 pF
+for their wires across the spine and to the top's scan pins. The partition's timing views are written without the
 driver on ``clk``, because the timing model would count it into every clock
 arc. Each corner's view is written in a session of its own.
 
@@ -76,9 +82,10 @@ more than half of it as margin. The rest goes to the top, which launches the
 broadcast from its own registers at the spine's mouth and drives the shared
 nets to the far pair, about one partition width away.
 
-The report path is the tightest outside part, because the top compares the
-report digits as they arrive, with no register in front of the merge. The
-first budget therefore gives ``rpt_data`` 0.5 ns more than the inputs. Its
+The report path was the tightest outside part while the top compared the
+report digits as they arrived. The first budget therefore gives ``rpt_data``
+0.5 ns more than the inputs. The top now registers the digits at the mouth,
+and the budget was kept. Its
 inside part covers the clock-to-output delay of the report register, the
 output buffer into 10 fF and the register's offset from the mean, about 0.45,
 0.2 and up to 0.3 ns at the slow corner.
@@ -87,6 +94,14 @@ The inside figures are estimates from the Liberty tables, not measured
 arrivals. After the first flat run with extracted parasitics of both levels,
 the budgets are set once more from the arrivals measured at every port of all
 four instances, and both levels close again with no further change.
+
+The first flat run of both routed levels put five scan ports outside their
+budgets and every other port inside. The rebudget gave ``scan_in`` 0.5 ns
+more outside, since the top's scan nets reach the far pair late, and kept
+``scan_out`` at 5.5 ns, which the partition's sign-off limits require, with
+the 0.4 pF load of its wire instead of 10 fF. After it, every port of the four
+instances is inside its budget (run records, port budgets after the
+rebudget).
 
 The scan controls are held by case analysis in ``func`` and ``shift``. The
 flow times ``scan_en`` as a live input, so that the shift paths are repaired
