@@ -75,7 +75,9 @@ does not exist yet.
      - medium
      - ``rst_n`` is registered at the partition port by a plain flop (see
        A1), so the inside has a full cycle.
-     - placed timing, and flat timing (planned), recovery and removal
+     - recovery and removal in the partition's sign-off (+3.317 / +1.747 ns
+       at the slow corner), the top's and the flat run (+1.371 / +0.847 ns),
+       run records of both sign-offs and of flat timing
    * - 8
      - Counting the top's clock latency of about 2.8 ns from the port,
        ``rec_data`` would miss its 3.65 ns output budget.
@@ -84,7 +86,9 @@ does not exist yet.
        the registers, with the port registers near that mean. The plan sets
        insertion targets (2.0 ns partition, 3.0 ns top, slow corner), and the
        integration notes give the measured values.
-     - final timing reports, clock latency at both levels (planned)
+     - clock latency in both levels' sign-off: 1.78 ns inside the
+       partition and 2.812 ns at the top, slow corner (run records of both
+       sign-offs, integration notes)
    * - 9
      - A result appears about 15 cycles after the next broadcast must start,
        so with one reserved result slot every pixel would wait and the line
