@@ -17,7 +17,7 @@ The port budgets below count from the mean clock arrival at the block's
 registers. The chip's registers that talk to the block must therefore be
 clocked at the block's insertion delay, and the chip's tree balances to the
 figures below. The measured values are mean arrivals from the flat timing run
-of both routed levels (top of ``6cbf09e``), and the partition's own sign-off
+of both routed levels (flow ``6dfb343``), and the partition's own sign-off
 for the part inside it. ``pclk`` has not been measured yet.
 
 .. list-table::
@@ -33,9 +33,9 @@ for the part inside it. ``pclk`` has not been measured yet.
      - 7.299 ns (137 MHz)
      - 40 ns
      - 3.0 ns at the top, of which 2.0 ns inside a partition
-     - 2.67 ns at the top's registers, 2.66 to 2.93 ns at the partitions'
-       registers; 1.77 ns inside a partition
-     - 1.17 ns at the top's registers, 1.20 to 1.48 ns at the partitions'
+     - 2.81 ns at the top's registers, 2.65 to 2.98 ns at the partitions'
+       registers; 1.78 ns inside a partition
+     - 1.22 ns at the top's registers, 1.19 to 1.51 ns at the partitions'
    * - ``pclk``
      - 20 ns (50 MHz), asynchronous to ``clk``
      - 40 ns
