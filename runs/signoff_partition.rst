@@ -136,3 +136,9 @@ has been removed and ``runs/signoff.csv`` holds the run's figures.
    * - mutants, all / control
      - 80% / 80% (before the new tests)
      - 86.7% / 90%
+
+A second run on the same build, after the stale row was removed:
+
+::
+
+  SIGNOFF PASS sam_partition: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record

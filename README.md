@@ -20,7 +20,7 @@ in a 2x2 array around the spine.
 The design is **not signed off**. Both levels have been built from clean
 folders to GDS, rebudgeted once after the first flat run and built again,
 and signed off with `signoff run` each. On the last build the partition
-passed every check except a stale pending row (since removed). The top misses
+gives **SIGNOFF PASS** (28 checks). The top misses
 setup by 0.346 ns in its labeler (an earlier route missed by 0.048 ns), port
 skew by 0.014 ns at four record registers, and the slew and capacitance
 limits at a few hold cells and mux selects; flat timing misses setup by
@@ -51,7 +51,7 @@ failing test. Figures come from the commits named in each row;
 | coverage | 90% of lines and branches | 100% of lines, 97.4% of branches | `signoff run --only coverage`, in CI |
 | scan | full scan, chains within a clock domain | 6 chains flushed on the final netlists | `make scan-flush` |
 | four-state reset simulation | no unknown control output after reset | PASS on the final netlists | `make reset-xcheck` |
-| sign-off (`signoff run`, both levels) | SIGNOFF PASS | partition: only a stale pending row failed; top FAIL | `runs/signoff_partition.rst`, `runs/signoff_top.rst` |
+| sign-off (`signoff run`, both levels) | SIGNOFF PASS | partition SIGNOFF PASS; top FAIL (setup, port skew, electrical; levels from the partition's earlier report) | `runs/signoff_partition.rst`, `runs/signoff_top.rst`, flow `6dfb343` |
 
 ## Open
 
@@ -61,9 +61,9 @@ failing test. Figures come from the commits named in each row;
   scan nets, over their capacitance limit; mux selects over their slew
   limit.
 - Flat hold at `rec_data[61]` (-0.043 ns against its 0 ns minimum budget).
-- A sign-off run of the partition with no pending row left, for a clean
-  verdict, and `make signoff` from a clean checkout, which has not been run
-  as one command.
+- `make signoff` from a clean checkout has not been run as one command; the
+  builds above ran its steps (`make partition-views`, `make top-final`,
+  `signoff run` on each level and the project's scripts) one by one.
 - The partition is 28% over its planned cell count.
 
 ## Layout of the repository
