@@ -16,7 +16,7 @@ module sam_partition
   output logic [1:0]             scan_out
 );
 
-  localparam int LANES = 4;                        // columns per SRAM
+  localparam int LANES = 4;                        // 12-bit lanes in an SRAM word
   localparam int REPORT_BITS = SCORE_BITS + 6;
 
   logic                   rst_n_q;
@@ -140,10 +140,10 @@ module sam_partition
     wmask_a = '0;
     wmask_b = '0;
     for (int c = 0; c < COLUMNS; c++) begin
-      if (c < LANES) begin
+      if (c < SRAM_COLUMNS) begin
         wmask_a[c*SAMPLE_BITS +: SAMPLE_BITS] = {SAMPLE_BITS{lane_mask[c]}};
       end else begin
-        wmask_b[(c-LANES)*SAMPLE_BITS +: SAMPLE_BITS] = {SAMPLE_BITS{lane_mask[c]}};
+        wmask_b[(c-SRAM_COLUMNS)*SAMPLE_BITS +: SAMPLE_BITS] = {SAMPLE_BITS{lane_mask[c]}};
       end
     end
   end
@@ -172,10 +172,10 @@ module sam_partition
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
     logic [SAMPLE_BITS-1:0] ref_lane;
 
-    if (c < LANES) begin : g_lane_a
+    if (c < SRAM_COLUMNS) begin : g_lane_a
       assign ref_lane = rdata_a[c*SAMPLE_BITS +: SAMPLE_BITS];
     end else begin : g_lane_b
-      assign ref_lane = rdata_b[(c-LANES)*SAMPLE_BITS +: SAMPLE_BITS];
+      assign ref_lane = rdata_b[(c-SRAM_COLUMNS)*SAMPLE_BITS +: SAMPLE_BITS];
     end
 
     sam_mac_column u_column (

@@ -16,7 +16,6 @@ module sam_partition_cfg
   output logic [SAMPLE_BITS-1:0]              read_data
 );
 
-  localparam int LANES = 4;                        // columns per SRAM
   localparam int READ_DELAY = CFG_READ_EDGE - 1;   // read beat to return cycle
 
   logic                   addr_beat;
@@ -47,8 +46,8 @@ module sam_partition_cfg
 
   assign column = target[11:8];
   assign cfg_word = target[7:0];
-  assign in_sram_a = (column < 4'(LANES));
-  assign in_sram_b = (column >= 4'(LANES)) & (column < 4'(COLUMNS));
+  assign in_sram_a = (column < 4'(SRAM_COLUMNS));
+  assign in_sram_b = (column >= 4'(SRAM_COLUMNS)) & (column < 4'(COLUMNS));
 
   // SRAM ACCESS
   // A write goes to the SRAM straight from the port registers. A read is

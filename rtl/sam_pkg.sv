@@ -2,7 +2,8 @@
 package sam_pkg;
 
   // SIZING
-  localparam int COLUMNS = 8;                      // MAC columns per partition
+  localparam int COLUMNS = 6;                      // MAC columns per partition
+  localparam int SRAM_COLUMNS = (COLUMNS + 1) / 2; // columns over each SRAM
   localparam int PARTITIONS = 4;
   localparam int SLOTS = 4;                        // templates per column
   localparam int BANDS = 64;

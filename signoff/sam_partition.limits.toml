@@ -20,3 +20,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.22]
+
+# Outline of the 2:1 partition at 56% utilization with six MAC columns
+[[goal]]
+figure = "die_area_um2"
+max = 860000

@@ -598,7 +598,9 @@ def write_case(folder, lines, dark_floor, templates, class_table, palette):
     sam.write_hex(folder / "params.hex", params, 8)
     sam.write_hex(folder / "templates.hex", [value for number in NUMBERS for value in templates[number]], 3)
     sam.write_hex(folder / "class.hex", [class_table[number] for number in NUMBERS], 4)
-    sam.write_hex(folder / "palette.hex", [value for sample in samples for value in sample], 3)
+    # The palette file always has 64 entries; unused ones are black.
+    padding = [[0] * sam.BANDS] * (64 - len(samples))
+    sam.write_hex(folder / "palette.hex", [value for sample in samples + padding for value in sample], 3)
     sam.write_hex(folder / "lines.hex", padded, 2)
     sam.write_hex(folder / "expect.hex", model.records, 16)
     return params
@@ -625,9 +627,10 @@ def describe(name):
     if name in DESCRIPTIONS:
         return DESCRIPTIONS[name]
     index = int(name.removeprefix("winners"))
-    pairs = 64 * WINNER_PASSES // WINNER_CASES
-    first = index * pairs % 64
-    return (f"Pairs {first} to {first + pairs - 1} of the winner templates in pass {index * pairs // 64}, "
+    total = len(NUMBERS) // 2
+    pairs = total * WINNER_PASSES // WINNER_CASES
+    first = index * pairs % total
+    return (f"Pairs {first} to {first + pairs - 1} of the winner templates in pass {index * pairs // total}, "
             "on one short line.")
 
 
@@ -718,7 +721,7 @@ def write_readme(output, summary, palette):
         "Winners",
         "-------",
         "",
-        "The 128 templates of the winners cases form 64 pairs. The two templates of a",
+        f"The {len(NUMBERS)} templates of the winners cases form {len(NUMBERS) // 2} pairs. The two templates of a",
         "pair differ by one step in two bands. Each pair is built on eight bands, and",
         "two pairs share at most one band. Each pair takes two consecutive pixels in",
         "each of two passes: one that ties the pair, so the lower template wins, and",
