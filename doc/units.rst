@@ -167,6 +167,36 @@ Ports of ``sam_labeler``
 ``lab_idle``, ``lab_overflow`` (out); ``rec_valid`` (out), ``rec_ready``,
 ``rec_data[63:0]`` (out).
 
+The labeler takes a pixel result in ``ST_IDLE`` and decides its label in the
+states below. The alias table is read twice, each time into a register of its
+own, so the 64-entry read and the root compare that uses it fall in different
+cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - work
+   * - ``ST_READ``
+     - reads the above-right label (position x + 1) from the previous-line
+       SRAM and compares x + 1 with the previous line's length
+   * - ``ST_WAIT``
+     - ``label_capture`` takes the SRAM's read data; the group's label (above,
+       else above-left) is looked up into ``above_root``
+   * - ``ST_RIGHT_LOOKUP``
+     - ``label_capture`` is looked up into ``right_root``, and the
+       above-right label with its valid bit goes into ``right_label``
+   * - ``ST_DECIDE``
+     - root compare, action, target and merged ID, from flops only
+   * - ``ST_COMMIT``
+     - writes the pixel's label and shifts the window; the commit strobes
+       update the alias table and the object sets at the end of the cycle
+
+A pixel then takes 6 cycles from ``ST_IDLE`` to the end of ``ST_COMMIT``,
+10 for a new object or a vote and 26 for a merge, well within its 256. The
+next pixel's first lookup comes at least six cycles after the alias table
+was written, so the table needs no bypass.
+
 Test cases
 ----------
 

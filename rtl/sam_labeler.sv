@@ -30,6 +30,7 @@ module sam_labeler (
     ST_IDLE,
     ST_READ,
     ST_WAIT,
+    ST_RIGHT_LOOKUP,
     ST_DECIDE,
     ST_COMMIT,
     ST_NEW,
@@ -197,7 +198,8 @@ module sam_labeler (
           end
         end
         ST_READ: state <= ST_WAIT;
-        ST_WAIT: state <= ST_DECIDE;
+        ST_WAIT: state <= ST_RIGHT_LOOKUP;
+        ST_RIGHT_LOOKUP: state <= ST_DECIDE;
         ST_DECIDE: state <= ST_COMMIT;
         ST_COMMIT: begin
           case (action)
@@ -259,7 +261,10 @@ module sam_labeler (
   // Neighbours
   // Left, above-left and above always belong to one object when labelled, so
   // a merge can only pair that group with above-right. The group is looked up
-  // in ST_WAIT and above-right in ST_DECIDE, which saves a second lookup port.
+  // in ST_WAIT and above-right in ST_RIGHT_LOOKUP, each into a register, to
+  // keep the table read out of the decision's cycle. The table is written in
+  // a pixel's ST_COMMIT, at least six cycles before the next pixel's first
+  // lookup, so it needs no bypass.
   assign above_lookup = above_label[LABEL_VALID] ? above_label[5:0] : above_left_label[5:0];
   assign alias_lookup = state == ST_WAIT ? above_lookup : label_capture[5:0];
 
@@ -278,9 +283,18 @@ module sam_labeler (
     if (state == ST_WAIT) begin
       above_root <= alias_root;
     end
+    if (state == ST_RIGHT_LOOKUP) begin
+      right_root <= alias_root;
+    end
   end
 
-  assign right_root = alias_root;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      right_label <= '0;
+    end else if (state == ST_RIGHT_LOOKUP) begin
+      right_label <= {label_capture[LABEL_VALID] && right_in_range, label_capture[5:0]};
+    end
+  end
 
   logic       group_valid;
   logic [5:0] group_root;
@@ -288,7 +302,7 @@ module sam_labeler (
 
   assign group_valid = left_label[LABEL_VALID] || above_label[LABEL_VALID] || above_left_label[LABEL_VALID];
   assign group_root = left_label[LABEL_VALID] ? left_label[5:0] : above_root;
-  assign right_valid = label_capture[LABEL_VALID] && right_in_range;
+  assign right_valid = right_label[LABEL_VALID];
 
   action_t    decision;
 
@@ -309,10 +323,8 @@ module sam_labeler (
       action <= ACT_BACKGROUND;
       target <= '0;
       merged <= '0;
-      right_label <= '0;
     end else if (state == ST_DECIDE) begin
       action <= decision;
-      right_label <= {right_valid, label_capture[5:0]};
       if (!group_valid && !right_valid) begin
         target <= free_id;
       end else if (group_valid && right_valid) begin
