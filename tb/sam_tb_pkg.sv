@@ -107,6 +107,231 @@ package sam_tb_pkg;
     endfunction
   endclass
 
+  // LATENCY MONITOR
+  // Fed by probes bound to the pixel buffer, the class table and the partition
+  // ports, which keep their names in the netlists. The last accumulate is not
+  // visible at a port and is placed at RPT_EDGE - 2 after bc_first.
+  localparam int BROADCAST_LIMIT = 5;              // buffer read to partition port
+  localparam int MERGE_LIMIT = 6;                  // last accumulate to merged best
+  localparam int LAST_ACCUMULATE_EDGE = RPT_EDGE - 2;
+
+  typedef enum int {SRAM_OTHER, SRAM_PIXEL_BUFFER, SRAM_CLASS_TABLE} sram_role_t;
+
+  typedef struct packed {
+    logic rst_n;
+    logic valid;
+    logic first;
+    logic [SAMPLE_BITS-1:0] data;
+  } port_sample_t;
+
+  function automatic bit path_has(string path, string part);
+    for (int i = 0; i + part.len() <= path.len(); i++)
+      if (path.substr(i, i + part.len() - 1) == part)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic sram_role_t sram_role(string path);
+    if (path_has(path, "u_pixel_buffer"))
+      return SRAM_PIXEL_BUFFER;
+    if (path_has(path, "u_class_table"))
+      return SRAM_CLASS_TABLE;
+    return SRAM_OTHER;
+  endfunction
+
+  function automatic int partition_index(string path);
+    for (int p = 0; p < PARTITIONS; p++)
+      if (path_has(path, $sformatf("u_part%0d", p)))
+        return p;
+    return -1;
+  endfunction
+
+  class latency_monitor;
+    static int buffer_probes = 0;
+    static int class_probes = 0;
+    static int port_probes [PARTITIONS] = '{default: 0};
+    static int stray_probes = 0;
+
+    static realtime port_time [PARTITIONS] = '{default: -1.0};
+    static port_sample_t port_value [PARTITIONS];
+    static realtime last_edge = -1.0;
+    static bit armed = 0;                          // reset seen at the ports
+    static int band_cycle = 0;
+
+    static realtime buffer_reads [$];
+    static realtime class_reads [$];
+    static realtime pixel_starts [$];
+
+    static int worst_broadcast = -1;
+    static int worst_merge = -1;
+    static longint samples = 0;
+    static longint pixels = 0;
+    static longint merges = 0;
+    static int failures [string];
+
+    // A broken path fails on every pixel, so only the first few of a kind are printed.
+    static function void complain(string kind, realtime now, string message);
+      if (!failures.exists(kind))
+        failures[kind] = 0;
+      failures[kind]++;
+      if (failures[kind] <= 5)
+        bench_log::fail(now, message);
+      else
+        bench_log::errors++;
+    endfunction
+
+    // PROBE ENTRIES
+    static function void add_sram(sram_role_t role);
+      if (role == SRAM_PIXEL_BUFFER)
+        buffer_probes++;
+      else if (role == SRAM_CLASS_TABLE)
+        class_probes++;
+    endfunction
+
+    static function void add_port(int index);
+      if (index < 0)
+        stray_probes++;
+      else
+        port_probes[index]++;
+    endfunction
+
+    static function void sram_read(sram_role_t role, realtime now);
+      if (role == SRAM_PIXEL_BUFFER)
+        buffer_reads.push_back(now);
+      else if (role == SRAM_CLASS_TABLE)
+        class_reads.push_back(now);
+    endfunction
+
+    static function void port_sample(int index, realtime now, port_sample_t value);
+      port_time[index] = now;
+      port_value[index] = value;
+    endfunction
+
+    static function int cycles(realtime later, realtime earlier, real period);
+      return int'((later - earlier) / period);
+    endfunction
+
+    // EDGE CHECK
+    // Called once a cycle between rising edges, it judges the edge before.
+    static function void step(real period);
+      realtime clock_edge = port_time[0];
+      port_sample_t value = port_value[0];
+
+      if (clock_edge < 0.0 || clock_edge == last_edge)
+        return;
+      last_edge = clock_edge;
+
+      if (armed) begin
+        for (int p = 1; p < PARTITIONS; p++)
+          if (port_time[p] != clock_edge || port_value[p] != value)
+            complain("skew", clock_edge, $sformatf(
+              "u_part%0d took rst_n/bc_valid/bc_first/bc_data %0b/%0b/%0b/%03h at %0.3f ns, u_part0 %0b/%0b/%0b/%03h at %0.3f ns",
+              p, port_value[p].rst_n, port_value[p].valid, port_value[p].first, port_value[p].data, port_time[p],
+              value.rst_n, value.valid, value.first, value.data, clock_edge));
+      end
+
+      // Reads that reset cuts off never reach the ports.
+      if (!value.rst_n) begin
+        armed = 1;
+        band_cycle = 0;
+        buffer_reads.delete();
+        class_reads.delete();
+        pixel_starts.delete();
+        return;
+      end
+      if (!armed) begin
+        buffer_reads.delete();
+        class_reads.delete();
+        return;
+      end
+
+      // BROADCAST
+      // A band is held for four cycles, and its first cycle takes the oldest read.
+      if (value.valid) begin
+        if (value.first) begin
+          band_cycle = 0;
+          pixel_starts.push_back(clock_edge);
+          pixels++;
+        end
+        if (band_cycle % 4 == 0) begin
+          if (buffer_reads.size() == 0) begin
+            complain("no read", clock_edge, "partitions took a band with no pixel-buffer read before it");
+          end else begin
+            int latency = cycles(clock_edge, buffer_reads.pop_front(), period);
+            samples++;
+            if (latency > worst_broadcast)
+              worst_broadcast = latency;
+            if (latency > BROADCAST_LIMIT)
+              complain("broadcast", clock_edge, $sformatf("broadcast latency %0d cycles from pixel-buffer read to partition port, limit %0d",
+                                              latency, BROADCAST_LIMIT));
+          end
+        end
+        band_cycle++;
+      end
+      while (buffer_reads.size() > 0 && cycles(clock_edge, buffer_reads[0], period) > BROADCAST_LIMIT + 4) begin
+        complain("lost read", clock_edge, $sformatf("pixel-buffer read at %0.3f ns never reached the partition ports", buffer_reads[0]));
+        void'(buffer_reads.pop_front());
+      end
+
+      // MERGE
+      // The class table takes the merged template one edge after the merge
+      // register. Reads before the last accumulate are configuration.
+      while (class_reads.size() > 0) begin
+        realtime lookup = class_reads.pop_front();
+        if (pixel_starts.size() > 0 && cycles(lookup, pixel_starts[0], period) > LAST_ACCUMULATE_EDGE) begin
+          int latency = cycles(lookup, pixel_starts.pop_front(), period) - 1 - LAST_ACCUMULATE_EDGE;
+          merges++;
+          if (latency > worst_merge)
+            worst_merge = latency;
+          if (latency > MERGE_LIMIT)
+            complain("merge", lookup, $sformatf("merge latency %0d cycles from last accumulate to merged best, limit %0d",
+                                            latency, MERGE_LIMIT));
+        end
+      end
+      while (pixel_starts.size() > 0 && cycles(clock_edge, pixel_starts[0], period) > LAST_ACCUMULATE_EDGE + 1 + MERGE_LIMIT + 4) begin
+        complain("no merge", clock_edge, $sformatf("pixel with bc_first at %0.3f ns has no class-table read", pixel_starts[0]));
+        void'(pixel_starts.pop_front());
+      end
+    endfunction
+
+    // RUN END
+    static function bit bound();
+      return buffer_probes + class_probes + stray_probes + port_probes.sum() > 0;
+    endfunction
+
+    // The probes are compiled in only for the latency runs, because the
+    // sign-off bench may not bind into the design. +latency makes them required.
+    static function void finish(realtime now, real period);
+      if (!bound() && !$test$plusargs("latency"))
+        return;
+      bench_log::check(now, buffer_probes == 1, $sformatf("%0d probes on the pixel buffer, expected 1", buffer_probes));
+      bench_log::check(now, class_probes == 1, $sformatf("%0d probes on the class table, expected 1", class_probes));
+      for (int p = 0; p < PARTITIONS; p++)
+        bench_log::check(now, port_probes[p] == 1, $sformatf("%0d probes on u_part%0d, expected 1", port_probes[p], p));
+      bench_log::check(now, stray_probes == 0, $sformatf("%0d sam_partition probes without a known instance name", stray_probes));
+      if (buffer_reads.size() > 0)
+        bench_log::check(now, cycles(last_edge, buffer_reads[0], period) <= BROADCAST_LIMIT,
+                         $sformatf("pixel-buffer read at %0.3f ns still not at the partition ports", buffer_reads[0]));
+      if (pixel_starts.size() > 0)
+        bench_log::check(now, cycles(last_edge, pixel_starts[0], period) <= LAST_ACCUMULATE_EDGE + 1 + MERGE_LIMIT,
+                         $sformatf("pixel with bc_first at %0.3f ns still has no class-table read", pixel_starts[0]));
+    endfunction
+
+    static function void report();
+      if (!bound() && !$test$plusargs("latency")) begin
+        $display("LATENCY not measured, no probes bound");
+        return;
+      end
+      $display("LATENCY %0d band samples, %0d pixels broadcast, %0d merges measured", samples, pixels, merges);
+      foreach (failures[kind])
+        $display("LATENCY %0d failures of kind '%s'", failures[kind], kind);
+      if (samples > 0)
+        $display("FIGURE broadcast_latency_cycles %0d", worst_broadcast);
+      if (worst_merge >= 0)
+        $display("FIGURE merge_latency_cycles %0d", worst_merge);
+    endfunction
+  endclass
+
   typedef class sam_model;
 
   // RECORD SCOREBOARD

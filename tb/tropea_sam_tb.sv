@@ -896,10 +896,16 @@ module tropea_sam_tb;
     wait_core_out_of_reset();
   endtask
 
+  // LATENCY LIMITS
+  always @(negedge clk)
+    latency_monitor::step(clk_period);
+
   // FINISH
   function automatic void finish_run();
+    latency_monitor::finish($realtime, clk_period);
     $display("SUMMARY test %s seed %0d: %0d checks, %0d failed, %0d records taken, %0d beats taken, %0d clk cycles",
              test_name, seed, bench_log::checks, bench_log::errors, records_taken, beats_taken, cycle);
+    latency_monitor::report();
     if (bench_log::errors == 0)
       $display("BENCH PASS");
     else
