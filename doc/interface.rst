@@ -2,12 +2,12 @@ Tropea-SAM interface
 ====================
 
 Tropea-SAM classifies each pixel of a hyperspectral line-scan camera by its
-spectral angle to 128 unit-length reference spectra (templates) and groups
+spectral angle to 96 unit-length reference spectra (templates) and groups
 the classified pixels of consecutive lines into objects. Each closed object
 leaves as one 64-bit record. This note gives what is seen at the ports and
 in the registers of the top ``tropea_sam`` and of its partition
 ``sam_partition``. The constants below are those of the package
-``sam_pkg`` with ``COLUMNS`` = 8.
+``sam_pkg`` with ``COLUMNS`` = 6.
 
 Clocks and ports of the top
 ---------------------------
@@ -163,8 +163,9 @@ arithmetic is on unsigned integers.
    counter 0.
 
 Template numbers are 8 bits, ``{partition[1:0], column[3:0], slot[1:0]}``.
-Templates whose column is ``COLUMNS`` or more do not exist. With 8 columns
-the 128 templates are 0x00-0x1F, 0x40-0x5F, 0x80-0x9F and 0xC0-0xDF.
+Templates whose column is ``COLUMNS`` or more do not exist. With 6 columns
+the 96 templates are 0x00-0x17, 0x40-0x57, 0x80-0x97 and 0xC0-0xD7, and
+numbers 0x18 to 0x3F of each partition's window of 64 name no template.
 
 Objects and records
 -------------------
@@ -281,8 +282,8 @@ accessible while ``presetn`` is high. Core-side registers and windows cross to
      - ``CONFIG``
      - APB
      - RO
-     - ``COLUMNS``
-     - [3:0] ``COLUMNS``, [15:8] templates (``COLUMNS`` x 16)
+     - 0x0000_6006
+     - [3:0] ``COLUMNS`` (6), [15:8] templates (96, ``COLUMNS`` x 16)
    * - 0x0008
      - ``CTRL``
      - APB
@@ -379,17 +380,21 @@ The access ends with ``apb_slverr`` and has no effect when:
   ``LAST_RESULT`` or ``LINES``;
 * it is a core-side access while the core is in reset, or the core enters
   reset before it has carried the access out;
-* it writes ``TEMPLATE_ADDR`` with a template that does not exist;
+* it writes ``TEMPLATE_ADDR`` with a template that does not exist (column
+  field ``apb_wdata[11:8]`` of 6 or more);
 * it reads or writes ``TEMPLATE_DATA`` or ``CLASS[t]`` while the core sees
   ``enable`` = 1 or is not idle (checked in the core when the access is
-  carried out), or ``CLASS[t]`` for a template that does not exist.
+  carried out);
+* it reads or writes ``CLASS[t]`` for a template that does not exist
+  (0x0460-0x04FC, 0x0560-0x05FC, 0x0660-0x06FC and 0x0760-0x07FC).
 
 Template window. ``TEMPLATE_ADDR`` points at a pair of bands of one template.
 A write of ``TEMPLATE_DATA`` stores two references, ``[11:0]`` at band b and
 ``[27:16]`` at band b + 1, and a read returns the two stored there. Either
 access then advances the pointer by one pair. After the last pair of a
-template it moves to band 0 of the next existing template, and after the last
-template to template 0. A failed access leaves the pointer unchanged.
+template it moves to band 0 of the next existing template (from 0x17 to
+0x40, for example), and after template 0xD7 to template 0. A failed access
+leaves the pointer unchanged.
 
 A core-side access is carried out exactly once or not at all, with one
 exception: a ``TEMPLATE_DATA`` write stores its two bands in two SRAM words
@@ -458,10 +463,12 @@ Partition ``sam_partition``
 ---------------------------
 
 The top broadcasts each normalized pixel band by band to all four partitions
-on shared nets. A partition holds 32 templates (``COLUMNS`` x 4) in two
+on shared nets. A partition holds 24 templates (``COLUMNS`` x 4) in two
 256x48 SRAMs. Word ``{slot[1:0], band[5:0]}`` of SRAM A holds the references
-of slot ``slot``, band ``band`` for columns 0 to 3 (lane ``c`` in bits
-``12c+11:12c``). SRAM B holds columns 4 to 7 the same way.
+of slot ``slot``, band ``band`` for columns 0 to 2 (lane ``c`` in bits
+``12c+11:12c``). SRAM B holds columns 3 to 5 the same way in its lanes 0 to 2
+(column ``c`` in lane ``c - 3``). The fourth lane (bits 47:36) of each word is
+never written, and its read data is ignored.
 
 .. list-table::
    :header-rows: 1
@@ -535,4 +542,6 @@ A write beat writes ``bc_data`` into that column's lane of word
 ``{slot, band}`` and leaves the other lanes unchanged. A read returns that lane
 on ``rpt_data`` in the single cycle after edge ``CFG_READ_EDGE`` = 6 counted
 from the edge that takes the read beat. The top sends at most one beat a
-cycle and no beat in the 8 cycles after a read.
+cycle and no beat in the 8 cycles after a read. An address with column 6 or
+more selects no SRAM, so a write has no effect and a read returns 0. The top
+never sends one, because the core refuses such templates.

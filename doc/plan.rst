@@ -2,13 +2,13 @@ Tropea-SAM plan
 ===============
 
 Tropea-SAM classifies every pixel of a hyperspectral line-scan camera by its
-spectral angle to 128 reference spectra, and groups the classified pixels into
+spectral angle to 96 reference spectra, and groups the classified pixels into
 objects for the ejector scheduler of the sorter. We build it in IHP SG13G2 at
 137 MHz as the top ``tropea_sam`` with four copies of one hardened partition,
 ``sam_partition``. The top buffers each pixel, normalizes it, broadcasts it
 band by band to the partitions, merges their reports, applies the winner's
-class and threshold and labels the objects. Each partition scores 32 templates
-on eight multiply-accumulate columns fed from two SRAMs.
+class and threshold and labels the objects. Each partition scores 24 templates
+on six multiply-accumulate columns fed from two SRAMs.
 
 Ports, registers and arithmetic are given in the interface specification
 (Tropea-SAM interface), and the RTL units in Units of the RTL. Sizes, delays
@@ -32,20 +32,19 @@ line rate                 137 MHz / 65,536                     2,090.45 lines/s
 cycles allowed per line   137 MHz / 2,090 lines/s              65,550
 margin per line           65,550 - 65,536                      14 cycles
 input load                64 beats in 256 cycles               25%
-templates                 4 partitions x 8 columns x 4 slots   128
+templates                 4 partitions x 6 columns x 4 slots   96
 ========================  ===================================  ===================
 
 With 14 cycles of margin a line, the broadcast must not wait in steady state.
 The pixel buffer decouples it from the camera, and the result FIFO from the
 labeler.
 
-``COLUMNS`` (8 planned, 6 to 10 accepted) is set after the first synthesis to
-come nearest to 16,000 partition cells. Each column carries 16 templates
-across the chip, and the pixel rate does not change. From 6 to 8 columns this
-plan holds as written. At 9 or 10 the partition SRAM becomes the 256x64 macro
-(784.48 um), two of which no longer fit in one row, and the compare tree needs
-a fifth level. That change needs stacked SRAM strips and the slot-3 compare
-moved into its accumulate cycle, and it is reviewed again before it is made.
+``COLUMNS`` is 6. The requirements accept 6 to 10 columns and ask for the
+count whose partition comes nearest to 16,000 cells at synthesis. Six columns
+give 16,194 logic cells (16,198 with the buffers and SRAMs) against 21,411 at
+the 8 first planned (run record of the first synthesis, build r8). Each column carries 16 templates across the chip,
+and the pixel rate does not change. Three columns stand over each SRAM, and
+the fourth 12-bit lane of every SRAM word is left unused.
 
 Pipeline
 --------
@@ -132,10 +131,11 @@ edge            step
 
 Each accumulator is clock-gated to its one cycle in four. A column keeps a
 running best of its slots as they finish, which leaves only slot 3 for the
-last accumulate. The eight column bests then reduce to the partition best in
-two cycles. The first pairs them at edge 262. The second compares the four
-pair winners all against all in one level of six comparators and selects the
-winner one-hot, which is shorter than two compare-and-select levels in series.
+last accumulate. The six column bests then reduce to the partition best in
+two cycles. The first pairs them at edge 262 into three pair winners. The
+second compares these and a fourth node tied to score 0, which never wins,
+all against all in one level of six comparators and selects the winner
+one-hot, which is shorter than two compare-and-select levels in series.
 The 36-bit best leaves the partition most significant beat first.
 
 Merge, class and results
@@ -207,8 +207,8 @@ Configuration
 While ``enable`` is 0 and the core is idle, the configuration engine uses the
 broadcast bus (``cfg_op``, ``cfg_sel``, read data on ``rpt_data``). Each APB
 access crosses to ``clk`` by the request/acknowledge handshake in about 6
-``pclk`` cycles, and the 4,096 writes of a full template set take about
-0.5 ms.
+``pclk`` cycles, and the 3,072 writes of a full template set (96 x 64
+references, two a write) take about 0.4 ms.
 
 Clocks, modes and resets
 ------------------------
@@ -271,7 +271,7 @@ core-side write. Paths into synchronizers are bounded by one ``clk`` period
 (7.299 ns) rather than cut.
 
 Clock gates are ``sg13g2_slgcp_1`` behind ``sam_clock_gate``, with the test
-enable on ``scan_en`` so that every gated flop shifts. They serve the 32
+enable on ``scan_en`` so that every gated flop shifts. They serve the 24
 accumulators of each partition and registers that load rarely.
 
 Memories
@@ -282,7 +282,7 @@ There are 13 SRAMs. Sizes are from the kit's LEF.
 ====================  ===================================  =====  ===============  ========================================================
 memory                macro                                count  size (um)        content
 ====================  ===================================  =====  ===============  ========================================================
-templates A, B        ``RM_IHPSG13_1P_256x48_c2_bm_bist``  8      596.48 x 118.78  word {slot, band}, 4 lanes of 12 bits
+templates A, B        ``RM_IHPSG13_1P_256x48_c2_bm_bist``  8      596.48 x 118.78  word {slot, band}, 3 of its 4 lanes of 12 bits used
 pixel buffer          ``RM_IHPSG13_2P_256x16_c2_bm_bist``  1      419.95 x 136.97  4 pixels x 64 samples
 previous-line labels  ``RM_IHPSG13_2P_256x16_c2_bm_bist``  1      419.95 x 136.97  one label per pixel position
 class table           ``RM_IHPSG13_1P_256x16_c2_bm_bist``  1      236.8 x 118.78   class 4 bits, threshold 12 bits
@@ -307,35 +307,40 @@ Floorplan
 Partition
 ~~~~~~~~~
 
-==================================  ==============================  ============
-item                                estimate                        area (um2)
-==================================  ==============================  ============
-scan flops                          2,200 x 69 um2 (sdfrbp_1)       151,800
-other cells                         13,800 x 11 um2                 151,800
-clock tree and repair               15%                             45,540
-cells                                                               349,140
-SRAMs                               2 x 596.48 x 118.78             141,700
-core at 56%                         (cells + SRAMs) / 0.56          876,500
-core                                1,335 x 656 um
-outline, 2:1                        1,343 x 672 um                  902,500
-==================================  ==============================  ============
+The estimate starts from the synthesized partition of build r8, 16,198 cells
+with 2 buffers and the 2 SRAMs among them.
+
+==================================  ===============================================  ============
+item                                estimate                                         area (um2)
+==================================  ===============================================  ============
+synthesized cells                   16,194, buffers removed                          229,208
+scan replacement                    1,755 flops and clock gates, +14.52 um2 each     25,474
+clock tree and repair               15%                                              38,202
+cells                                                                                292,884
+SRAMs                               2 x 596.48 x 118.78                              141,700
+core at 56%                         (cells + SRAMs) / 0.56                           776,040
+core                                1,255.20 x 616.14 um, height in whole rows       773,380
+outline, 2:1                        1,262.88 x 631.26 um                             797,200
+==================================  ===============================================  ============
 
 The core is inset by two rows (7.56 um) at the north and south and eight
 sites (3.84 um) at the sides, and the outline is the 2:1 rectangle whose core
-holds the estimate at 56%, near the 1,330 x 665 um of a bare 2:1 core. The
-floorplan computes the outline from the synthesized netlist, with its flops
-counted as scan flops, and it becomes a locked goal at RTL freeze. The layout
+holds the estimate at 56%, near the 1,246 x 623 um of a bare 2:1 core. The
+floorplan computes the outline in this way from the synthesized netlist, with
+every flop counted as a scan flop. The partition's sign-off limits lock the
+die area at 860,000 um2 or less, 7.9% above the 797,200 um2 of build r8, and
+placement of that build measured 19,939 cells at 55.3% utilization. The layout
 follows the data flow.
 
 * Both SRAMs lie in one row along the south edge, flipped (MX) so that their
-  pins face north into the logic. The row is 1,193 um of 1,335 um of core,
-  and the macros sit at the west and east core edges with about 140 um
+  pins face north into the logic. The row is 1,193 um of 1,255 um of core,
+  and the macros sit at the west and east core edges with about 62 um
   between them. The keep-out is 5 um at their sides and 10 um above the
   pins, where the capture flops are wired.
-* Columns 0 to 3 stand over SRAM A (west) and 4 to 7 over SRAM B (east), each
+* Columns 0 to 2 stand over SRAM A (west) and 3 to 5 over SRAM B (east), each
   with its read-capture flops at the macro pins.
-* Above the row and its keep-out the cells see about 50% density (349,140
-  um2 in 1,335 x 528 um).
+* Above the row and its keep-out the cells see about 48% density (292,884
+  um2 in 1,255 x 487 um).
 * All 37 signal ports sit on the north edge in a field from 20 to 200 um at
   the west end. The compare tree funnels to this field, and the sample net
   runs from it along the columns.
@@ -355,32 +360,35 @@ item                        derivation                                          
 ==========================  =====================================================  ==============
 top cells                   about 1,800 scan flops and 11,200 other, +15%          284,500 um2
 top SRAMs                   five macros above                                      286,840 um2
-array height                2 x 672 + 20                                           1,363 um
-top region at 56%           571,340 um2 / 0.56 / 1,363 um                          749 um wide
+array height                2 x 631.26 + 20                                        1,282.5 um
+top region at 56%           571,340 um2 / 0.56 / 1,282.5 um                        796 um wide
 top region width            at least the widest macro, 784.48 um, with 20 um       825 um
                             on each side
-top region density          571,340 um2 in 825 x 1,363 um                          51%
+top region density          571,340 um2 in 825 x 1,282.5 um                        54%
 channels                    spine from the track budget below, the other two       20 um
                             the same
-outline                     3.84 + 825 + 20 + 1,343 + 20 + 1,343 + 3.84 by         3,558 x
-                            7.56 + 1,363 + 7.56                                    1,378 um
-density                     2.53 mm2 of cells and SRAMs in 4.90 mm2                52%
+outline                     3.84 + 825 + 20 + 1,262.88 + 20 + 1,262.88 + 3.84 by   3,398 x
+                            7.56 + 1,282.5 + 7.56                                  1,298 um
+density                     2.31 mm2 of cells and SRAMs in 4.41 mm2                52%
 ==========================  =====================================================  ==============
 
-The widest macro sets the top region, and the area that it leaves sits at the
-mouth, where the broadcast and the merge fan out. Channels hold no cells and
-no rows. The far pair's port fields are about 1,383 um from the mouth, a
-partition width farther than the near pair's. The origins below are those of
-the floorplan stage at commit ``3548df4``.
+The widest macro sets the top region in the estimate, and the area that it
+leaves sits at the mouth, where the broadcast and the merge fan out. The
+floorplan sizes the region from the synthesized top instead. In build r8 its
+245,953 um2 of cells and 2,329 flops need 847.68 um at 56%, which gives a die
+of 3,421.44 x 1,300.32 um. Channels hold no cells and no rows. The far pair's
+port fields are a partition width and a channel (1,282.56 um) farther from the
+mouth than the near pair's. The origins below are those of the floorplan
+stage of build r8.
 
 ==========================  ============================  ===========  ===============
 block                       place                         orientation  origin (um)
 ==========================  ============================  ===========  ===============
 top region                  west, full height                          (3.84, 7.56)
-``u_part0``                 lower row, near               R0           (848.16, 7.56)
-``u_part1``                 upper row, near               MX           (848.16, 719.30)
-``u_part2``                 lower row, far                R0           (2251.68, 7.56)
-``u_part3``                 upper row, far                MX           (2251.68, 719.30)
+``u_part0``                 lower row, near               R0           (871.20, 7.56)
+``u_part1``                 upper row, near               MX           (871.20, 658.82)
+``u_part2``                 lower row, far                R0           (2153.76, 7.56)
+``u_part3``                 upper row, far                MX           (2153.76, 658.82)
 ==========================  ============================  ===========  ===============
 
 .. list-table::
@@ -391,7 +399,7 @@ top region                  west, full height                          (3.84, 7.
      - logic
      - SRAMs
    * - north
-     - 870 to 1,414
+     - 760 to 1,293
      - labeler
      - votes on the north edge with pins south and descriptors at the
        strip's south edge with pins north, facing each other across a
@@ -400,9 +408,9 @@ top region                  west, full height                          (3.84, 7.
        records and registers cross an SRAM (the descriptors), on TopMetal1,
        since Metal4 is blocked over the top's SRAMs.
    * - middle
-     - 155 to 870
+     - 155 to 760
      - pixel input, root, broadcast launch, merge, class, result FIFO and
-       configuration engine, with the mouth at the spine (699 to 719)
+       configuration engine, with the mouth at the spine (639 to 659)
      - none
    * - south
      - 7.56 to 155
@@ -479,9 +487,9 @@ than 5 um runs beside another for over 50 um, the two keep 5 um of space
 (TM2.bR), straps and rings included. Our straps keep 40 um.
 
 For sizing we assume 20 mW per partition and 30 mW in the top until the
-workload run gives activity. A TopMetal2 strap of 10 um over 3,558 um is 5.2
+workload run gives activity. A TopMetal2 strap of 10 um over 3,398 um is 5.0
 ohm, each of the 13 VDD straps then carries 7.1 mA, and with both ends fed the
-worst point drops 7.1 mA x 5.2 ohm / 8 = 4.5 mV, which is 0.4% of 1.2 V
+worst point drops 7.1 mA x 5.0 ohm / 8 = 4.4 mV, which is 0.4% of 1.2 V
 against the top's 1.5%. Inside the partition the TopMetal2 straps cross the
 TopMetal1 straps every 100 um, and the drop is set by the via stacks and
 rails, far below its share.
@@ -491,7 +499,7 @@ Clock tree
 
 ``clk`` enters at the west edge. The top's tree has a trunk to the mouth, four
 partition branches, and branches for the top's registers and SRAMs. The
-branches to the near pair are delayed to match the far pair's extra 1,363 um
+branches to the near pair are delayed to match the far pair's extra 1,283 um
 of spine wire and each partition's insertion delay from its timing view. The
 four clock nets run in the spine with double spacing and no cells. In the
 partition the tree starts with a trunk from the port field to the centre, so
@@ -534,13 +542,15 @@ by itself, against the shift-mode skew between the two branches.
 =========  ====================================================================  =====  ============
 top chain  contents                                                              clock  flops (est.)
 =========  ====================================================================  =====  ============
-0, 1       near pair: chain 0 or 1 of ``u_part0``, then the same of ``u_part1``  clk    2,200 each
-2, 3       far pair: chain 0 or 1 of ``u_part2``, then the same of ``u_part3``   clk    2,200 each
+0, 1       near pair: chain 0 or 1 of ``u_part0``, then the same of ``u_part1``  clk    1,723 each
+2, 3       far pair: chain 0 or 1 of ``u_part2``, then the same of ``u_part3``   clk    1,723 each
 4          top core                                                              clk    1,650
 5          APB side                                                              pclk   150
 =========  ====================================================================  =====  ============
 
-A load of the longest chain takes 2,200 x 40 ns = 88 us in shift.
+A load of a pair's chain takes 1,723 x 40 ns = 69 us in shift. The top core's
+chain is longer than its estimate (2,169 flops in the run record of the scan
+shift simulation), and its load of 87 us is the longest.
 
 Verification and sign-off
 -------------------------

@@ -62,3 +62,65 @@ at the cost of 16 or 32 templates, which the requirements do not ask for.
 The top's own logic is 24% over its 13,000 estimate. The labeler alone is
 7,754 cells (synthesized alone), of which the flat alias table of 64 entries
 is about 3,000.
+
+Six columns
+-----------
+
+The sizing rule of the requirements asks for the column count, from 6 to 10,
+whose partition comes nearest to 16,000 cells at synthesis. The 21,411 logic
+cells at 8 columns are 34% over, and the estimates above put 7 columns at
+about 18,700, so ``COLUMNS`` is now 6 (``5485625``) and the choice of 8 above
+no longer holds. The chip then holds 96 templates. Build r8 synthesized the
+partition at 6 columns with the same script:
+
+.. code-block:: text
+
+       16198 2.29E+05 cells
+           2        -   RM_IHPSG13_1P_256x48_c2_bm_bist
+        1723 8.44E+04   sg13g2_dfrbpq_1
+          32  987.034   sg13g2_slgcp_1
+      Chip area for module '\sam_partition': 229181.853600
+        of which used for sequential elements: 84407.702400 (36.83%)
+
+Of the 16,198 cells, 2 are buffers and 2 the SRAMs, which leaves 16,194 logic
+cells, 1.2% over the plan. The floorplan stage counts the cells with the
+buffers removed, adds the scan flop's extra 14.52 um2 to each of its 1,755
+sequential cells (1,723 flops and 32 clock gates) and 15% for the tree and
+repair, and sizes the 2:1 outline so that the core holds cells and SRAMs at
+56%:
+
+.. code-block:: text
+
+   FLOORPLAN cells 229208 um2 flops 1755 planned 292884 um2 macros 141700 um2
+   FLOORPLAN die 1262.88 x 631.26 core 1255.20 x 616.14
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 8 columns (``de62624``)
+     - 6 columns (build r8)
+   * - logic cells at synthesis
+     - 21,411
+     - 16,194
+   * - flops
+     - 2,200
+     - 1,723
+   * - cell area at synthesis
+     -
+     - 229,182 um2, 84,408 um2 of it sequential
+   * - outline (die)
+     - 1,391.04 x 695.52 um
+     - 1,262.88 x 631.26 um (797,200 um2)
+   * - core
+     -
+     - 1,255.20 x 616.14 um
+   * - placement
+     - 53.5% of the core
+     - 19,939 cells, 55.3% of the core
+
+The partition's sign-off limits now lock the die area at 860,000 um2 or less.
+Each SRAM carries three columns, and the fourth lane of every word is unused.
+The top of build r8 synthesized to 15,318 logic cells of its own and 2,323
+flops (``cells.rpt``). This record holds no cell area or core at 8 columns,
+so those entries are empty.

@@ -3,7 +3,7 @@
 Tropea-SAM is the spectral-angle classifier of a hyperspectral nut and grain
 sorter. It takes calibrated reflectance from a line-scan camera (64 bands of
 12 bits a pixel, 256 pixels a line), normalizes each pixel, scores it against
-128 unit-length reference spectra, applies the winner's class and angle
+96 unit-length reference spectra, applies the winner's class and angle
 threshold, groups the classified pixels into 8-connected objects and sends one
 64-bit record for each closed object to the ejector scheduler. It is built in
 IHP SG13G2 at 137 MHz as the top `tropea_sam` with four copies of one hardened
