@@ -178,3 +178,123 @@ cost of the new cases. The top's draw has changed since the section above:
 its survivors are now 5, 22, 98, 103 and 109. Survivor 22 holds the
 ``test_mode`` branch of the port reset flag at 1, which functional runs with
 ``test_mode`` = 0 never use.
+
+Upper score bits
+----------------
+
+The partition's mutant run on ``r8`` caught 24 of 30, and one survivor was a
+stuck accumulator bit::
+
+   27,all,survived,,"rtl/sam_mac_column.sv:88: g_column[3].u_column.g_slot[2].acc[26] stuck at 0 (Yosys's $dff, pin Q, bit 26 of 30)"
+
+The shared cases load unit-length templates, which keep their scores within a
+few thousand of 2^24 (16.78e6 at most). The winners templates are near full
+scale on eight bands only, and their scores stay below 40.8e6. No case
+therefore set bit 26 (67.1e6) of any accumulator, running best or tree node.
+A template is a set of plain 12-bit values, so it may be longer than unit
+length. The normalized pixel is about 4096 long, which bounds a score by
+4096 x 4095 x 8, about 1.34e8. Bits 24 to 26 can therefore be driven, and bits
+27 to 29 never.
+
+We added three ``bigscore`` cases, run in the classify run after the winners
+cases with ``LAST_RESULT`` and ``LAST_SCORE`` read after every pixel. A case
+palette holds 64 pixels, so the 192 pixels need three cases. The 96 templates
+are 3800 to 4095 on 48 bands, with a notch of eight bands and eight dump bands
+(every eighth band) near zero. Two notches share at most two bands. Each
+template wins two pixels that are dark in its notch. The share of a pixel's
+energy in the dump bands lowers every score alike, which sets the winning
+score without changing the winner. Bits 26 to 24 of a template's two winning
+scores are complements (110 and 001, 101 and 010, or 100 and 011), so a stuck
+bit 24, 25 or 26 in the winner's accumulator changes ``LAST_SCORE`` or the
+winner in one of the two. Winning scores run from 19.7e6 to 110.3e6, and the
+runner-up trails by 2.2e6 to 13.5e6, which is below 2^24. A losing template
+whose bit 24, 25 or 26 is clear and forced to 1 therefore takes the win on at
+least one pixel for every template and bit (288 of 288 in the model). Every
+threshold is 4095, which such scores always pass. The generator stops if a
+template misses a bit value, or if some losing template never takes the win
+with one of these bits forced to 1. It was seen to stop when one pattern was
+set to 111, which no template reaches, when both patterns of a template were
+equal, and when the second check was given the first pixel only.
+
+With the mutant in place the classify run fails first at pixel 26 of
+``bigscore0``, which template 0x8E (partition 2, column 3, slot 2) wins with
+bit 26 set::
+
+   BENCH FAIL [2976921.680 ns] classify: case bigscore0 line 0 pixel 26: LAST_RESULT is 0x1641, expected 0x1b8e
+   BENCH FAIL [2977081.680 ns] classify: case bigscore0 line 0 pixel 26: LAST_SCORE is 0x3b7aa42, expected 0x432c2d6
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``r8``
+     - ``build/bigscore``
+   * - partition mutants, all
+     - 24 of 30 (80%), FAIL
+     - 25 of 30 (83.3%), FAIL
+   * - partition mutants, control
+     - 17 of 20 (85%)
+     - 17 of 20 (85%)
+   * - top bench, 10 runs
+     - PASS, 21.1 s
+     - PASS, 21.8 to 24.0 s (three runs)
+   * - classify run
+     - 2.39 s, 316933 cycles
+     - 3.50 to 3.57 s, 478744 cycles
+
+The mutant figures come from ``signoff run signoff/sam_partition.toml --only
+lock,design,bench,mutants -D build=build/r8`` with ``--out
+build/bigscore/pmut``, and the bench figures from ``signoff run
+signoff/tropea_sam.toml --only lock,design,bench`` with ``--out
+build/bigscore/bench``. The bench times are simulation wall times on a shared
+machine. The partition check still fails its 85% bar. The five survivors of
+the main draw below cannot be seen at the top's ports from a cleared start, so
+no new test raises this draw above 25 of 30.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - mutant
+     - reason it is not observable
+   * - 5
+     - read enable of SRAM A held high in configuration writes
+     - the macro then writes through to its output, which a later read
+       replaces before use, because template accesses need the core stopped
+       and empty
+   * - 8
+     - accumulator enables on between pixels
+     - a pixel is broadcast in 256 consecutive cycles and every slot restarts
+       at band 0. After band 63 the extra enables start at slot 0, once the
+       running best has taken slots 0 to 2, and reach slot 3 three edges
+       after the tree has taken it
+   * - 12
+     - bit 28 of slot 1 always fed back in column 2
+     - no accumulator reaches 2^27, so the bit ORs a 0 unless the
+       accumulator, which has no reset, powers up with it set
+   * - 18
+     - SRAM B enabled for every configuration access
+     - a write to columns 0 to 2 has every lane mask of SRAM B off, and a
+       read there changes SRAM B's output, which the read return does not
+       select and the next pixel read replaces
+   * - 20
+     - SRAM B enabled for column 2 as well
+     - the same as 18, for column 2 only
+   * - 90 (control)
+     - partition reset taken straight from ``rst_n``
+     - the partition enters and leaves reset one ``clk`` edge earlier, in step
+       with the core, whose broadcast and configuration outputs hold their
+       reset values around both edges
+   * - 95 (control)
+     - SRAM A enabled in every cycle for columns 0 to 2
+     - outside pixels it reads the configuration target word, which is the
+       word a configuration read of that target returns
+   * - 102 (control)
+     - ``column < COLUMNS`` held true in the SRAM B decode
+     - the template pointer never names column 6 or above, because a
+       ``TEMPLATE_ADDR`` write with such a column is refused and the pointer
+       steps only through existing templates
+
+These reasons come from reading the RTL and the SRAM model and were not run
+on mutated copies. Bits 27 to 29 of the accumulators, running bests and tree
+are covered by no case, because no input can set them.

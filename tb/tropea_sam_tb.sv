@@ -37,6 +37,7 @@ module tropea_sam_tb;
   localparam int LONG_STALL = 16 * PIXEL_CYCLES;   // long enough to fill the result FIFO and the input buffer
   localparam int RESULT_TIMEOUT = 8 * PIXEL_CYCLES; // last beat of a lone pixel to its snapshot
   localparam int WINNER_CASES = 4;
+  localparam int BIG_CASES = 3;
   localparam int LINE_END = 8'hFF;
 
   // DUT
@@ -967,6 +968,13 @@ module tropea_sam_tb;
       pulse_core_reset(core_reset_ns);
       wait_core_out_of_reset();
       run_case($sformatf("winners%0d", index), 0, 1);
+    end
+
+    // Winning scores with bits 24 to 26 set and clear for every template
+    for (int index = 0; index < BIG_CASES; index++) begin
+      pulse_core_reset(core_reset_ns);
+      wait_core_out_of_reset();
+      run_case($sformatf("bigscore%0d", index), 0, 1);
     end
   endtask
 

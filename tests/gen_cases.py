@@ -569,6 +569,138 @@ def winner_cases():
     return cases
 
 
+# UPPER SCORE BITS
+# The other cases never reach 2^26. These templates are near full scale on 48 bands, so a pixel
+# aligned with one scores up to about 2^27. Each template has its own notch of
+# eight bands near zero and wins the pixels that are dark in its notch. Every template is also
+# near zero on the eight dump bands, where a pixel's energy lowers all scores alike, which sets
+# the winning score without changing the winner.
+BIG_CASES = 3
+BIG_BITS = (24, 25, 26)
+BIG_PATTERNS = ((0b110, 0b001), (0b101, 0b010), (0b100, 0b011))  # bits 26 to 24 in each pass
+DUMP_BANDS = [band for band in range(sam.BANDS) if band % 8 == 7]
+ACTIVE_BANDS = [band for band in range(sam.BANDS) if band % 8 != 7]
+
+
+def notches(rng, count, size=8, overlap=2):
+    chosen = []
+    while len(chosen) < count:
+        notch = set(rng.sample(ACTIVE_BANDS, size))
+        if all(len(notch & other) <= overlap for other in chosen):
+            chosen.append(notch)
+    return chosen
+
+
+def big_templates(rng):
+    templates = {}
+    for number, notch in zip(NUMBERS, notches(rng, len(NUMBERS))):
+        templates[number] = [
+            rng.randint(0, 20) if band in notch or band in DUMP_BANDS else rng.randint(3800, 4095)
+            for band in range(sam.BANDS)
+        ]
+    return templates
+
+
+def big_pixel(rng, references, pattern, fraction):
+    """A pixel dark in the notch of references whose score has bits 26 to 24 at pattern."""
+    low = pattern << 24
+    active = [band for band in ACTIVE_BANDS if references[band] > 20]
+    shape = [rng.uniform(0.97, 1.03) for _ in range(sam.BANDS)]
+    gain = rng.uniform(0.5, 1.0)
+    floor = [rng.randint(0, 12) for _ in range(sam.BANDS)]
+
+    def build(angle):
+        pixel = list(floor)
+        for band in active:
+            pixel[band] = math.cos(angle) * shape[band]
+        for band in DUMP_BANDS:
+            pixel[band] = math.sin(angle) * shape[band]
+        scale = 4095.0 * gain / max(pixel[band] for band in active + DUMP_BANDS)
+        for band in active + DUMP_BANDS:
+            pixel[band] = min(sam.SAMPLE_MAX, round(pixel[band] * scale))
+        return pixel
+
+    # The score falls as the angle moves energy to the dump bands
+    highest = sam.dot(sam.normalize(build(0.0)), references)
+    target = low + fraction * (min(highest, low + (1 << 24)) - low)
+    first, last = 0.0, math.pi / 2
+    for _ in range(40):
+        middle = (first + last) / 2
+        if sam.dot(sam.normalize(build(middle)), references) > target:
+            first = middle
+        else:
+            last = middle
+    return build(first)
+
+
+def big_bits(score):
+    return score >> 24 & 0b111
+
+
+def big_cases():
+    rng = random.Random(31)
+    templates = big_templates(rng)
+    class_table = {number: ((5 * index) % 15 + 1) << 12 | 4095 for index, number in enumerate(NUMBERS)}
+    classifier = sam.Classifier(templates, class_table, sam.DARK_FLOOR_RESET, COLUMNS)
+    pixels = []
+    for side in range(2):
+        order = list(NUMBERS)
+        rng.shuffle(order)
+        if pixels and order[0] == pixels[-1][1]:
+            order.append(order.pop(0))
+        for number in order:
+            pattern = BIG_PATTERNS[NUMBERS.index(number) % len(BIG_PATTERNS)][side]
+            fraction = 0.15 + 0.7 * ((len(pixels) * 0.6180339887) % 1.0)
+            pixel = big_pixel(rng, templates[number], pattern, fraction)
+            result = classifier.classify(pixel)
+            if result.template != number or big_bits(result.score) != pattern or not result.hit:
+                raise AssertionError(f"template {number:02x} does not win with bits {pattern:03b}")
+            pixels.append((pixel, number, result.score))
+
+    samples = [pixel for pixel, *_ in pixels]
+    gaps = big_score_gaps(templates, samples)
+    if gaps:
+        raise AssertionError(f"upper score bits not driven both ways: {gaps[:4]}")
+    missed = {(number, bit) for number in NUMBERS for bit in BIG_BITS} - big_flips(templates, samples)
+    if missed:
+        raise AssertionError(f"no pixel where a losing score with its bit set wins: {sorted(missed)[:4]}")
+
+    cases = []
+    per_case = len(pixels) // BIG_CASES
+    for index in range(BIG_CASES):
+        chosen = pixels[index * per_case:(index + 1) * per_case]
+        palette = [("b", pixel, "winner", f"template {number:02X}") for pixel, number, _ in chosen]
+        cases.append((f"bigscore{index}", [list(range(len(chosen)))], templates, class_table, palette))
+    return cases
+
+
+def big_score_gaps(templates, pixels):
+    """Templates and bits for which no pixel shows a stuck-at fault of the winning score."""
+    wanted = {(number, bit, value) for number in templates for bit in BIG_BITS for value in (0, 1)}
+    for pixel in pixels:
+        normalized = sam.normalize(pixel)
+        score, number = max((sam.dot(normalized, references), -number) for number, references in templates.items())
+        for bit in BIG_BITS:
+            wanted.discard((-number, bit, score >> bit & 1))
+    return sorted(wanted)
+
+
+def big_flips(templates, pixels):
+    """Bits of losing templates whose stuck-at-1 fault takes the win from the winner."""
+    flips = set()
+    for pixel in pixels:
+        normalized = sam.normalize(pixel)
+        scores = {number: sam.dot(normalized, references) for number, references in templates.items()}
+        best = max(scores.values())
+        winner = min(number for number, score in scores.items() if score == best)
+        for number, score in scores.items():
+            for bit in BIG_BITS:
+                raised = score | 1 << bit
+                if number != winner and raised != score and (raised > best or (raised == best and number < winner)):
+                    flips.add((number, bit))
+    return flips
+
+
 # CASES
 
 def resolve(rows, palette, rng):
@@ -626,6 +758,11 @@ DESCRIPTIONS = {
 def describe(name):
     if name in DESCRIPTIONS:
         return DESCRIPTIONS[name]
+    if name.startswith("bigscore"):
+        index = int(name.removeprefix("bigscore"))
+        per_case = 2 * len(NUMBERS) // BIG_CASES
+        return (f"Pixels {index * per_case} to {(index + 1) * per_case - 1} of the full-scale templates, "
+                "on one short line.")
     index = int(name.removeprefix("winners"))
     total = len(NUMBERS) // 2
     pairs = total * WINNER_PASSES // WINNER_CASES
@@ -643,8 +780,8 @@ def write_readme(output, summary, palette):
         "reference model ``model/sam_model.py``. Run ``python3 tests/gen_cases.py`` to",
         "regenerate them instead of editing them. The file formats are given in the",
         'specification (Units of the RTL, "Test cases"). Every case ends with a flush.',
-        "The winners cases have templates, a class table and palettes of their own,",
-        "and the other cases share those described below.",
+        "The winners and bigscore cases have templates, a class table and palettes of",
+        "their own, and the other cases share those described below.",
         "",
         ".. list-table::",
         "   :header-rows: 1",
@@ -731,6 +868,18 @@ def write_readme(output, summary, palette):
         "every column, between columns of a partition and between every two partitions.",
         "A template's threshold is its higher winning score rounded down to a step of",
         "the threshold, or the largest threshold for scores above that.",
+        "",
+        "Upper score bits",
+        "----------------",
+        "",
+        f"The bigscore cases share {len(NUMBERS)} templates near full scale on 48 bands, with",
+        "a notch of eight bands and the eight dump bands near zero. Two notches share at",
+        "most two bands. Each template wins two pixels, which are dark in its notch and",
+        "carry energy in the dump bands that sets the winning score between 2^24 and",
+        "2^27. Bits 26 to 24 of the two winning scores are complements (110 and 001,",
+        "101 and 010, or 100 and 011), so a stuck-at fault of any of these bits in any",
+        "accumulator changes ``LAST_SCORE`` or the winner. The runner-up stays within",
+        "2^24 of the winner. Every threshold is 4095, which every such score passes.",
     ]
     (output / "README.rst").write_text("\n".join(text) + "\n")
 
@@ -767,6 +916,10 @@ def main(output=CASES):
         print(f"{name}: {params[0]} lines, {params[1]} records, "
               f"{params[4]} framing errors, {params[5]} overflows")
     for name, lines, own_templates, own_class_table, own_palette in winner_cases():
+        params = write_case(output / name, lines, sam.DARK_FLOOR_RESET, own_templates, own_class_table, own_palette)
+        summary.append((name, params))
+        print(f"{name}: {params[0]} lines, {params[1]} records")
+    for name, lines, own_templates, own_class_table, own_palette in big_cases():
         params = write_case(output / name, lines, sam.DARK_FLOOR_RESET, own_templates, own_class_table, own_palette)
         summary.append((name, params))
         print(f"{name}: {params[0]} lines, {params[1]} records")

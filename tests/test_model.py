@@ -17,7 +17,9 @@ import sam_model as sam  # noqa: E402
 
 CASES = HERE / "cases"
 WINNER_NAMES = [f"winners{index}" for index in range(4)]
-CASE_NAMES = ["workload", "classify", "shapes", "tall", "height", "fill", "dark", "framing", "aliases"] + WINNER_NAMES
+BIG_NAMES = [f"bigscore{index}" for index in range(3)]
+CASE_NAMES = ["workload", "classify", "shapes", "tall", "height", "fill", "dark", "framing", "aliases"]
+CASE_NAMES += WINNER_NAMES + BIG_NAMES
 
 
 # ARITHMETIC
