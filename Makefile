@@ -145,7 +145,7 @@ $(P)/$(PARTITION).lef: $(P)/final.odb flow/abstract.tcl flow/sdc/$(PARTITION).sd
 	done
 
 # TOP
-$(T)/floorplan.odb: $(T)/synth.v $(PARTITION_VIEWS)/$(PARTITION).lef flow/top/floorplan.tcl flow/sdc/$(TOP).sdc $(COMMON)
+$(T)/floorplan.odb: $(T)/synth.v $(PARTITION_VIEWS)/$(PARTITION).lef flow/top/floorplan.tcl flow/top/channels.tcl flow/sdc/$(TOP).sdc $(COMMON)
 	$(T_ENV) $(OPENROAD) -exit -no_init flow/top/floorplan.tcl > $(@D)/floorplan.log 2>&1 || (tail -20 $(@D)/floorplan.log; exit 1)
 	$(T_ENV) $(KLAYOUT) -zz -r flow/picture.py -rd level_dir=$(@D) -rd stage=floorplan > /dev/null 2>&1
 
@@ -172,7 +172,8 @@ clean-top:
 # whole flow to its global placement takes a few minutes.
 CI_LOGS = $(BUILD)/ci
 CI_STEPS = \
-	"signoff-bench signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage -j $(NUM_THREADS)" \
+	"signoff-bench signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(CI_LOGS)/signoff -j $(NUM_THREADS)" \
+	"latency scripts/latency_runs.sh $(CI_LOGS)/signoff/bench $(CI_LOGS)/latency" \
 	"partition-gpl $(MAKE) partition-gpl" \
 	"partition-early signoff run signoff/$(PARTITION).toml --early $(P)/global_place.odb -D build=$(BUILD)" \
 	"partition-floorplan $(OPENROAD) -exit -no_init -python scripts/floorplan_check.py $(P) global_place" \
@@ -240,6 +241,8 @@ SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_STEPS = \
 	"partition signoff run signoff/$(PARTITION).toml --out $(SIGNOFF_OUT)/$(PARTITION) -D build=$(BUILD) -j $(NUM_THREADS)" \
 	"top signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT)/$(TOP) -D build=$(BUILD) -D partition=$(P) -j $(NUM_THREADS)" \
+	"latency-rtl scripts/latency_runs.sh $(SIGNOFF_OUT)/$(TOP)/bench $(SIGNOFF_OUT)/latency/rtl" \
+	"latency-final scripts/latency_runs.sh $(SIGNOFF_OUT)/$(TOP)/gatesim/final $(SIGNOFF_OUT)/latency/final" \
 	"scan-flush $(MAKE) scan-flush" \
 	"reset-xcheck $(MAKE) reset-xcheck" \
 	"flat-timing $(MAKE) flat-timing" \
@@ -260,3 +263,44 @@ signoff: final
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# HAND-OFF VIEWS
+# Layout, abstracts, timing models, netlists, parasitics and constraints of both levels, from their
+# final databases. The target builds neither level and fails when a final file is missing. The
+# partition's timing views are written in the mode the top was built against, the top's in func.
+VIEWS ?= $(BUILD)/views
+VIEW_CORNERS = slow typ fast
+VIEW_MODES = func shift
+P_VIEW_MODE = flow
+T_VIEW_MODE = func
+VIEW_INPUTS = $(foreach level,$(P) $(T),$(foreach file,final.odb final.v final.gds final.sdc \
+	$(foreach corner,$(VIEW_CORNERS),final_$(corner).spef),$(level)/$(file))) \
+	$(foreach corner,$(VIEW_CORNERS),$(PARTITION_VIEWS)/$(PARTITION)_$(corner).lib)
+
+.PHONY: views
+views:
+	@missing=0; for file in $(VIEW_INPUTS); do \
+	  test -s $$file || { echo "views: $$file is missing or empty; build the levels first"; missing=1; }; \
+	done; test $$missing -eq 0
+	mkdir -p $(VIEWS)/logs
+	rm -f $(VIEWS)/$(PARTITION)[._]* $(VIEWS)/$(TOP)[._]* $(VIEWS)/MANIFEST.rst
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_DIR=$(VIEWS) CORNER=$$corner SIGNOFF_MODE=$(P_VIEW_MODE) $(P_ENV) $(OPENROAD) -exit -no_init flow/views.tcl \
+	    > $(VIEWS)/logs/$(PARTITION)_$$corner.log 2>&1 || { tail -20 $(VIEWS)/logs/$(PARTITION)_$$corner.log; exit 1; }; \
+	  VIEW_DIR=$(VIEWS) CORNER=$$corner SIGNOFF_MODE=$(T_VIEW_MODE) $(T_ENV) $(OPENROAD) -exit -no_init flow/views.tcl \
+	    > $(VIEWS)/logs/$(TOP)_$$corner.log 2>&1 || { tail -20 $(VIEWS)/logs/$(TOP)_$$corner.log; exit 1; }; \
+	done
+	for level_dir in $(P) $(T); do \
+	  level=$$(basename $$level_dir); \
+	  cp $$level_dir/final.gds $(VIEWS)/$$level.gds; \
+	  cp $$level_dir/final.v $(VIEWS)/$$level.v; \
+	  for corner in $(VIEW_CORNERS); do cp $$level_dir/final_$$corner.spef $(VIEWS)/$${level}_$$corner.spef; done; \
+	  for mode in $(VIEW_MODES); do \
+	    { echo "# $$mode mode, and propagated clocks with port delays from the tree's mean arrival"; \
+	      echo "set ::env(SIGNOFF_MODE) $$mode"; echo "set ::clock_tree_built 1"; \
+	      cat $$level_dir/final.sdc; } > $(VIEWS)/$${level}_$$mode.sdc; \
+	  done; \
+	done
+	python3 scripts/view_manifest.py --views $(VIEWS) --build $(BUILD) --output $(VIEWS)/MANIFEST.rst \
+	  --partition $(PARTITION) --partition-dir $(P) --partition-blocks "$(PARTITION_MACROS)" --partition-timing-mode $(P_VIEW_MODE) \
+	  --top $(TOP) --top-dir $(T) --top-blocks "$(PARTITION) $(TOP_MACROS)" --top-timing-mode $(T_VIEW_MODE)

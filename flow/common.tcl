@@ -127,23 +127,29 @@ proc set_tracks_and_layers {top_signal_layer} {
 
 # Layer adjustments keep Metal2 and Metal3 free enough for the detailed router, which is slow on a
 # crowded Metal2. The placer reads them too. The top keeps more of Metal1 and Metal3, because its
-# spine carries every partition net on them beside the pin rows, and with the partition's settings
-# the global router sent clock branches around a whole partition.
-# The top's clock nets stay on Metal4 and above, where the partition branches cross the spine on thick
-# metal; on Metal1 a far branch took 1.3 ns.
+# spine carries every partition net on them beside the pin rows. At the top Metal3 and Metal5 keep
+# their full capacity, because the spine's mouth holds about 90 nets on 141 tracks, and with less the
+# global router sent the far clock branches around a whole partition.
+# The clock range holds only for nets that drive the tree's buffers. The partition branches end on a
+# register clock pin, so they take the signal range, and the far pair's run Metal3 or Metal5 because
+# the top's floorplan blocks Metal1 in the spine past the near pair.
 proc set_routing {top_signal_layer} {
   global level
   if {$level eq "tropea_sam"} {
     set_routing_layers -signal Metal1-$top_signal_layer -clock Metal4-$top_signal_layer
     set_global_routing_layer_adjustment Metal1 0.4
-    set_global_routing_layer_adjustment Metal3 0.25
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.0
+    set_global_routing_layer_adjustment Metal4 0.15
+    set_global_routing_layer_adjustment Metal5 0.0
+    set_global_routing_layer_adjustment TopMetal1 0.15
   } else {
     set_routing_layers -signal Metal1-$top_signal_layer -clock Metal2-$top_signal_layer
     set_global_routing_layer_adjustment Metal1 0.8
+    set_global_routing_layer_adjustment Metal2 0.65
     set_global_routing_layer_adjustment Metal3 0.5
+    set_global_routing_layer_adjustment Metal4-$top_signal_layer 0.15
   }
-  set_global_routing_layer_adjustment Metal2 0.65
-  set_global_routing_layer_adjustment Metal4-$top_signal_layer 0.15
 }
 
 proc top_signal_layer {} {

@@ -24,6 +24,11 @@ report_corners global_route
 repair_design
 repair_timing -setup -setup_margin 0.15 -skip_buffer_removal
 set hold_margin [dict get {sam_partition 0.10 tropea_sam 0.05} $level]
+# At the top the hold misses lie on long scan nets to the far pair, which cross the spine where no
+# cell can stand. A delay cell there drove up to 482 fF against its limit, so plain buffers serve.
+if {$level eq "tropea_sam"} {
+  set_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+}
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
 repair_design
 detailed_placement

@@ -62,7 +62,7 @@ set_tracks_and_layers Metal5
 
 # SRAM ROW
 # Both SRAMs sit on the south core edge, flipped so that their pins (on the LEF's bottom edge)
-# face north into the logic. SRAM A (columns 0 to 3) takes the west end.
+# face north into the logic. SRAM A (columns 0 to 2) takes the west end.
 set srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $srams]
 if {[llength $srams] != 2} {
   error "expected two SRAMs in $level, found [llength $srams]"

@@ -240,11 +240,15 @@ foreach net [$block getNets] {
 }
 
 # BALANCE
-# Slow corner. The near pair's branches get a delay cell ahead of their buffers to match the far
-# pair's wire, so that every partition pin keeps a strong driver. The partitions' flops are clocked
+# Slow corner. The near pair's branches get buffers ahead of their own to match the far pair's wire,
+# so that every partition pin keeps a strong driver. The partitions' flops are clocked
 # at the branch's arrival plus the partition's own insertion delay, taken midway between the
 # earliest and latest clock tree path of its timing view. The top's registers are balanced to that.
+# Clock wires are estimated at Metal5's values here, the layer class of the far branches in the
+# spine. The platform's clock wire has 3.6 times Metal5's resistance, and with it the near pair
+# would be delayed for a far branch that routes faster.
 set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer Metal5
 estimate_parasitics -placement
 proc arrival {pin_name} {
   return [get_property [sta::find_pin $pin_name] arrival_max_rise]
@@ -256,49 +260,46 @@ regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}
 regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $view -> latest
 set partition_insertion [expr {($earliest + $latest) / 2}]
 
+# The near pair's branch buffers get buffers ahead of them, one at a time, while the far pair is
+# later by more than half a buffer's delay. Buffers follow the far pair's buffer and wire from corner
+# to corner more closely than delay cells.
 set far [expr {([arrival u_part2/clk] + [arrival u_part3/clk]) / 2}]
-set near_delays {}
-foreach buffer [lrange $branch_buffers 0 1] {
-  set name [$buffer getName]
-  lassign [$buffer getLocation] x y
-  set delayed [add_net ${name}_delayed]
-  set input [[$buffer findITerm A] getNet]
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $delayed
-  lappend near_delays [add_buffer ${name}_delay sg13g2_buf_2 [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $input $delayed]
-}
-set best_master ""
-foreach master {sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
-  foreach delay $near_delays {
-    replace_cell [$delay getName] $master
+set near_buffers 0
+while {$near_buffers < 6} {
+  set near [expr {([arrival u_part0/clk] + [arrival u_part1/clk]) / 2}]
+  puts [format "CLOCK near pair: %.3f ns against the far pair's %.3f ns, %d buffers ahead" $near $far $near_buffers]
+  if {$far - $near < 0.05} {
+    break
+  }
+  foreach buffer [lrange $branch_buffers 0 1] {
+    set name [$buffer getName]
+    lassign [$buffer getLocation] x y
+    set delayed [add_net ${name}_delayed_$near_buffers]
+    set input [[$buffer findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $delayed
+    add_buffer ${name}_delay_$near_buffers sg13g2_buf_2 [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $input $delayed
   }
   estimate_parasitics -placement
-  set near [expr {([arrival u_part0/clk] + [arrival u_part1/clk]) / 2}]
-  set miss [expr {abs($near - $far)}]
-  if {$best_master eq "" || $miss < $best_miss} {
-    set best_master $master
-    set best_miss $miss
-  }
+  incr near_buffers
 }
-foreach delay $near_delays {
-  replace_cell [$delay getName] $best_master
-}
-estimate_parasitics -placement
-puts [format "CLOCK near pair: %s ahead of the branch buffers, %.3f ns from the far pair" $best_master $best_miss]
 
-# Whichever side is early gets delay cells at its start, one at a time, the smaller the nearer.
+# Whichever side is early gets a chain of buffers at its start, one at a time. Each new buffer goes
+# ahead of the last, so the first one, a buf_16, ends the chain and drives the side's long wire. A
+# delay cell there drove 0.2 pF at 1.25 ns of slew. Buffers also follow the partitions' own trees
+# from corner to corner, which delay cells do not.
 set ::clock_tree_built 1
 set delays 0
-while {$delays < 12} {
+while {$delays < 24} {
   set pins [expr {([arrival u_part0/clk] + [arrival u_part1/clk] + [arrival u_part2/clk] + [arrival u_part3/clk]) / 4}]
   set registers [mean_clock_arrival clk slow]
   set miss [expr {$pins + $partition_insertion - $registers}]
   puts [format "CLOCK balance: branches %.3f + partition %.3f against registers %.3f, %d delay cells" \
     $pins $partition_insertion $registers $delays]
-  if {abs($miss) < 0.1} {
+  if {abs($miss) < 0.05} {
     break
   }
-  set master [expr {abs($miss) > 0.5 ? "sg13g2_dlygate4sd3_1" : abs($miss) > 0.25 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_4"}]
+  set master [expr {$delays == 0 ? "sg13g2_buf_16" : "sg13g2_buf_2"}]
   if {$miss > 0} {
     set trunk [$block findInst clk_trunk_0]
     set net $clock_net
@@ -318,3 +319,4 @@ while {$delays < 12} {
   estimate_parasitics -placement
   incr delays
 }
+source $platform/setRC.tcl

@@ -103,6 +103,7 @@ foreach inst $partitions x [list $near_x $near_x $far_x $far_x] y [list $lower_y
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
 }
+source $::env(FLOW_DIR)/top/channels.tcl
 
 # TOP SRAMS
 # North strip: the votes on the north edge and the descriptors at the strip's south edge face each
@@ -119,7 +120,11 @@ set votes_y [expr {$top_y - 118.78}]
 set descriptors_y [expr {$votes_y - $labeler_band - 64.36}]
 set labels_y [expr {$descriptors_y + 64.36 + ($labeler_band - 136.97) / 2}]
 place_macro -macro_name [$votes getName] -location [list $margin_x $votes_y] -orientation R0
-place_macro -macro_name [$descriptors getName] -location [list $margin_x $descriptors_y] -orientation MX
+# The descriptors take the east end of the strip, so that the labeler reaches the record and pixel
+# ports through the gap at the west end. Flush with the west edge they closed the band off from the
+# middle, and every net between the two crossed them on TopMetal1, the only layer over an SRAM.
+set descriptors_x [snap [expr {$region_east - 784.48 - $site_width}] $site_width]
+place_macro -macro_name [$descriptors getName] -location [list $descriptors_x $descriptors_y] -orientation MX
 place_macro -macro_name [[lindex $labels 0] getName] -location [list $margin_x $labels_y] -orientation R0
 set class_x [snap [expr {$region_east - 236.8}] $site_width]
 set pixel_x [snap [expr {$class_x - 2 * $halo_x - 419.95}] $site_width]
@@ -155,9 +160,11 @@ foreach row [$block getRows] {
 # Pixel, record, clock and core reset at the middle of the west edge, beside the spine's mouth.
 # APB, its clock and reset, and scan at the west end of the south edge.
 set spine_y [expr {$margin_y + $partition_height + $channel / 2}]
-set west_ports [get_ports {pix_* rec_* clk rst_n}]
 set south_ports [get_ports {apb_* irq pclk presetn scan_*  test_mode}]
-set_io_pin_constraint -region left:[expr {$spine_y - 150}]-[expr {$spine_y + 150}] -pin_names $west_ports
+# The clock enters at the spine's height, below the descriptors, where its trunk can start.
+set_io_pin_constraint -region left:[expr {$spine_y - 10}]-[expr {$spine_y + 10}] -pin_names [get_ports clk]
+set_io_pin_constraint -region left:[expr {$spine_y - 150}]-[expr {$spine_y + 150}] \
+  -pin_names [get_ports {pix_* rec_* rst_n}]
 set_io_pin_constraint -region bottom:20-[expr {$pixel_x - 20}] -pin_names $south_ports
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
 
