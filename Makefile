@@ -235,8 +235,9 @@ tm2-spacing:
 	$(KLAYOUT) -b -r scripts/tm2_spacing.py -rd gds=$(TM2_GDS)
 
 # SIGN-OFF
-# Every level from synthesis to GDS and the partition's views, then the command on each level and
-# our own scripts. Each step prints one line and every step runs; the target fails if one failed.
+# Every level from synthesis to GDS and the partition's views, then the command on each level, our
+# own scripts, the floorplan and scan targets on the final layouts and the hand-off views. Each step
+# prints one line and every step runs; the target fails if one failed.
 SIGNOFF_OUT = $(BUILD)/signoff
 SIGNOFF_STEPS = \
 	"partition signoff run signoff/$(PARTITION).toml --out $(SIGNOFF_OUT)/$(PARTITION) -D build=$(BUILD) -j $(NUM_THREADS)" \
@@ -247,7 +248,10 @@ SIGNOFF_STEPS = \
 	"reset-xcheck $(MAKE) reset-xcheck" \
 	"flat-timing $(MAKE) flat-timing" \
 	"port-budgets $(MAKE) port-budgets" \
-	"tm2-spacing $(MAKE) tm2-spacing"
+	"tm2-spacing $(MAKE) tm2-spacing" \
+	"partition-floorplan $(OPENROAD) -exit -no_init -python scripts/floorplan_check.py $(P) final" \
+	"top-floorplan $(OPENROAD) -exit -no_init -python scripts/floorplan_check.py $(T) final" \
+	"views $(MAKE) views"
 
 .PHONY: signoff
 signoff: final
