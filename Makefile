@@ -100,15 +100,23 @@ $(1)/$(2).odb: $(1)/$(3).odb flow/$(2).tcl $(COMMON) $(4)
 	$$($(5)) $$(KLAYOUT) -zz -r flow/picture.py -rd level_dir=$$(@D) -rd stage=$(2) > /dev/null 2>&1
 endef
 
+# The ECO stage runs in two rounds, each in a session of its own.
+define eco_stage
+$(1)/eco.odb: $(1)/detail_route.odb flow/eco.tcl $(COMMON) $(2)
+	$$($(3)) $$(STAGE_ENV) ECO_ROUND=1 $$(OPENROAD) -exit -no_init flow/eco.tcl > $$(@D)/eco.log 2>&1 || (tail -20 $$(@D)/eco.log; exit 1)
+	$$($(3)) $$(STAGE_ENV) ECO_ROUND=2 $$(OPENROAD) -exit -no_init flow/eco.tcl > $$(@D)/eco_round2.log 2>&1 || (tail -20 $$(@D)/eco_round2.log; exit 1)
+	$$($(3)) $$(KLAYOUT) -zz -r flow/picture.py -rd level_dir=$$(@D) -rd stage=eco > /dev/null 2>&1
+endef
+
 $(eval $(call routing_stage,$(P),cts,place,flow/partition/clock.tcl,P_ENV))
 $(eval $(call routing_stage,$(P),global_route,cts,,P_ENV))
 $(eval $(call routing_stage,$(P),detail_route,global_route,,P_ENV))
-$(eval $(call routing_stage,$(P),eco,detail_route,,P_ENV))
+$(eval $(call eco_stage,$(P),,P_ENV))
 $(eval $(call routing_stage,$(P),fill,eco,,P_ENV))
 $(eval $(call routing_stage,$(T),cts,place,flow/top/clock.tcl,T_ENV))
 $(eval $(call routing_stage,$(T),global_route,cts,flow/top/antenna.tcl flow/top/spine.tcl,T_ENV))
 $(eval $(call routing_stage,$(T),detail_route,global_route,,T_ENV))
-$(eval $(call routing_stage,$(T),eco,detail_route,,T_ENV))
+$(eval $(call eco_stage,$(T),flow/top/balance.tcl,T_ENV))
 $(eval $(call routing_stage,$(T),fill,eco,,T_ENV))
 
 # FINAL

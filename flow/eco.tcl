@@ -1,6 +1,14 @@
 source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
-load_stage detail_route
+
+# ROUNDS
+# The stage runs twice, each time in a session of its own: a round repairs against the extracted
+# wires and routes the level again, which moves the wires of every net, so the second round repairs
+# what the first one's wires still miss. In one session the second round stopped on the global
+# router's own routes (RSZ-0074).
+set round $::env(ECO_ROUND)
+set input_stage [expr {$round == 1 ? "detail_route" : "eco"}]
+load_stage $input_stage
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
 set_routing [top_signal_layer]
 
@@ -41,14 +49,24 @@ estimate_parasitics -placement
 extract_corners eco_input
 report_corners eco_input
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-# A level that meets both checks on its routed wires is passed on unchanged.
+
+# CLOCK BALANCE
+set balance_changes 0
+if {$level eq "tropea_sam" && $round == 1} {
+  source $::env(FLOW_DIR)/top/balance.tcl
+  report_corners clock_balance
+}
+
+# A level that meets both checks on its routed wires and is balanced is passed on unchanged.
+# Extraction has dropped the router's patches from this session, so the routed files are copied.
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
-# Extraction has dropped the router's patches from this session, so the routed files are copied.
-if {$setup_slack >= 0.0 && $hold_slack >= 0.0} {
-  puts "ECO: setup and hold met, nothing to repair"
-  file copy -force $level_dir/detail_route.odb $level_dir/eco.odb
-  file copy -force $level_dir/detail_route.def $level_dir/eco.def
+if {$balance_changes == 0 && $setup_slack >= 0.0 && $hold_slack >= 0.0} {
+  puts "ECO round $round: setup and hold met, nothing to repair"
+  if {$input_stage ne "eco"} {
+    file copy -force $level_dir/$input_stage.odb $level_dir/eco.odb
+    file copy -force $level_dir/$input_stage.def $level_dir/eco.def
+  }
   file mtime $level_dir/eco.odb [clock seconds]
   file mtime $level_dir/eco.def [clock seconds]
   exit
@@ -66,15 +84,19 @@ report_corners setup_repair
 if {$level eq "tropea_sam"} {
   set_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 }
-repair_timing -hold -hold_margin 0.02 -setup_margin 0.0
+repair_timing -hold -hold_margin 0.04 -setup_margin 0.0
 report_corners hold_repair
 
 # Hold buffers at the top went onto long scan nets and broke the slew and capacitance limits.
-# Buffering those nets takes hold back, so hold is repaired once more on the buffered nets.
-repair_design
-report_corners last_design_repair
-repair_timing -hold -hold_margin 0.02 -setup_margin 0.0
-report_corners last_hold_repair
+# Buffering those nets takes hold back, so hold is repaired once more on the buffered nets. In the
+# second round this pass stopped on a net whose guide misses a pin of the first round's (RSZ-0074),
+# so it runs in the first round only.
+if {$round == 1} {
+  repair_design
+  report_corners last_design_repair
+  repair_timing -hold -hold_margin 0.04 -setup_margin 0.0
+  report_corners last_hold_repair
+}
 
 # LEGALIZATION
 # Only new and resized cells may move, so that the routing of the rest stays valid.
@@ -107,7 +129,7 @@ dict for {name pins} $terminals_after {
     incr changed
   }
 }
-puts "ECO: [expr {[dict size $terminals_after] - [dict size $terminals_before]}] nets added, $changed nets changed"
+puts "ECO round $round: [expr {[dict size $terminals_after] - [dict size $terminals_before]}] nets added, $changed nets changed"
 foreach net [[ord::get_db_block] getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
