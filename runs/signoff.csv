@@ -1,17 +1,17 @@
 name,figure,value
 sam_partition,bench_cycles_per_line,65536
-sam_partition,cell_area_um2,411932
-sam_partition,core_area_um2,931137
-sam_partition,die_area_um2,957257
+sam_partition,cell_area_um2,317054
+sam_partition,core_area_um2,773379
+sam_partition,die_area_um2,797206
 sam_partition,excepted_endpoints,0
 sam_partition,exceptions,4
-sam_partition,hold_slack_ns,0.045628
+sam_partition,hold_slack_ns,0.024155
 sam_partition,period_ns,7.299
-sam_partition,power_mw,33.1007
-sam_partition,setup_slack_ns,0.055772
-sam_partition,synth_cells,20538
-sam_partition,timed_endpoints,9890
-sam_partition,wire_length_um,1.11946e+06
+sam_partition,power_mw,27.8769
+sam_partition,setup_slack_ns,0.090126
+sam_partition,synth_cells,16196
+sam_partition,timed_endpoints,7610
+sam_partition,wire_length_um,860893
 tropea_sam,bench_cycles_per_line,65536
 tropea_sam,cell_area_um2,360367
 tropea_sam,core_area_um2,5.10807e+06
