@@ -74,30 +74,42 @@ if {$balance_changes == 0 && $setup_slack >= 0.0 && $hold_slack >= 0.0} {
 set terminals_before [net_terminals]
 set masters_before [inst_masters]
 
-# REPAIR
-# The reroute that follows moves wires by up to about 0.1 ns of setup on the labeler's long paths
-# (build r9: +0.057 ns repaired, -0.049 ns routed), so setup is repaired to 0.15 ns.
-repair_design
-report_corners design_repair
-repair_timing -setup -setup_margin 0.15 -skip_buffer_removal -repair_tns 100
-report_corners setup_repair
-# At the top, hold is short on long scan nets to the far pair, and a delay cell there drove up to
-# 670 fF against its limit of 300 to 600. Plain buffers drive such nets.
-if {$level eq "tropea_sam"} {
-  set_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-}
-repair_timing -hold -hold_margin 0.04 -setup_margin 0.0
-report_corners hold_repair
-
-# Hold buffers at the top went onto long scan nets and broke the slew and capacitance limits.
-# Buffering those nets takes hold back, so hold is repaired once more on the buffered nets. In the
-# second round this pass stopped on a net whose guide misses a pin of the first round's (RSZ-0074),
-# so it runs in the first round only.
-if {$round == 1} {
+# The second round can stop on a net whose guide misses a pin that the first round's antenna repair
+# added (RSZ-0074). The first round's routed database then stands as the stage's result.
+if {[catch {
+  # REPAIR
+  # The reroute that follows moves wires by up to about 0.1 ns of setup on the labeler's long paths
+  # (build r9: +0.057 ns repaired, -0.049 ns routed), so setup is repaired to 0.15 ns.
   repair_design
-  report_corners last_design_repair
+  report_corners design_repair
+  repair_timing -setup -setup_margin 0.15 -skip_buffer_removal -repair_tns 100
+  report_corners setup_repair
+  # At the top, hold is short on long scan nets to the far pair, and a delay cell there drove up to
+  # 670 fF against its limit of 300 to 600. Plain buffers drive such nets.
+  if {$level eq "tropea_sam"} {
+    set_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  }
   repair_timing -hold -hold_margin 0.04 -setup_margin 0.0
-  report_corners last_hold_repair
+  report_corners hold_repair
+
+  # Hold buffers at the top went onto long scan nets and broke the slew and capacitance limits.
+  # Buffering those nets takes hold back, so hold is repaired once more on the buffered nets. In the
+  # second round this pass stopped on a net whose guide misses a pin of the first round's (RSZ-0074),
+  # so it runs in the first round only.
+  if {$round == 1} {
+    repair_design
+    report_corners last_design_repair
+    repair_timing -hold -hold_margin 0.04 -setup_margin 0.0
+    report_corners last_hold_repair
+  }
+} message]} {
+  if {$round == 1} {
+    error $message
+  }
+  puts "ECO round $round: repair stopped, the first round's database stands: $message"
+  file mtime $level_dir/eco.odb [clock seconds]
+  file mtime $level_dir/eco.def [clock seconds]
+  exit
 }
 
 # LEGALIZATION
