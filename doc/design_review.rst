@@ -126,6 +126,69 @@ does not exist yet.
      - objects, with the tall case (71 lines beside objects of 16, 17 and
        64 lines) and the height case of 259 lines
 
+The closure of the first full pass was reviewed against its sign-off reports.
+Its findings are B1 to B7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 34 20
+
+   * - item
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - B1
+     - At 8 columns synthesis counted 21,411 partition cells against the
+       estimate of about 16,000, and the chip about 100,000 against 77,000.
+     - medium
+     - ``COLUMNS`` = 6, the count nearest the estimate (16,198 cells), with
+       three columns over each SRAM and 96 templates.
+     - runs/first_synthesis.rst, section Six columns (build r8)
+   * - B2
+     - The labeler's above-right lookup, root compare and decision missed
+       setup by 0.346 ns on one route and 0.048 ns on another of the same RTL.
+     - high
+     - The lookup has a registered state of its own, so the decision starts
+       from flops.
+     - bench, mutants and coverage (runs/labeler_lookup.rst); the top's
+       sign-off slack of the release build
+   * - B3
+     - The far pair's clock branches ran round the lower pair along the die
+       margin (2.8 mm, 1 ns of slew at the pins), and the partitions'
+       registers were clocked from 2.65 to 2.98 ns.
+     - high
+     - The margins and channels outside the spine are blocked, Metal1 is
+       blocked in the spine past the near pair, and the near pair's branches
+       get buffers to match the far pair's.
+     - clock arrivals of the release build (integration notes, section
+       Clocks)
+   * - B4
+     - Delay cells from hold repair drove the long scan nets to the far pair,
+       up to 482 fF against 300 fF.
+     - medium
+     - The top repairs hold with buffers only.
+     - the top's electrical check and the scan flush of the release build
+   * - B5
+     - 21 spine nets ran on Metal1 for about 1.4 mm.
+     - medium
+     - Metal1 is blocked in the spine between the near and the far pin
+       fields, so the long nets take Metal3 and Metal5.
+     - the spine report of the global-route stage (runs/top_routing.rst)
+   * - B6
+     - The latency limits of the broadcast (5 cycles) and the merge
+       (6 cycles) were not measured by any run.
+     - medium
+     - A monitor with probes at the SRAM and partition pins measures both on
+       every pixel. The merge takes exactly its 6 cycles.
+     - runs/latency_checks.rst, in CI and in ``make signoff``
+   * - B7
+     - The flat run scales one extraction by 1.12 and 0.88 for the corners,
+       and its figures had never been compared with the top's sign-off.
+     - low
+     - The worst paths of both are compared at each corner.
+     - runs/flat_timing.rst (release build)
+
 Checked and found sound: the band-major schedule back to back, the broadcast
 latency (4 of 5 cycles), S in 30 bits, the 64-bit record, the label SRAM ports
 never meeting on one address, the spine at 87 of 141 tracks, SRAM capture with

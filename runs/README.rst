@@ -169,6 +169,36 @@ guide. Area is the placed standard-cell area without macros.
      - 0 router violations, DRC PASS
      - 360,367
      - ``6dfb343``
+   * - six columns, partition (``r8``)
+     - ``sam_partition``
+     - final; sign-off
+     - +0.157; +0.090
+     - 0.00
+     - +0.044; +0.024
+     - 0
+     - 0 router violations, DRC PASS
+     - 317,054
+     - ``5485625``
+   * - six columns, top, channel blockages (``r8``)
+     - ``tropea_sam``
+     - global route; detailed route stopped
+     - -0.681
+     - -2.15
+     - -0.118
+     - 0
+     - 42 Metal2 spacing violations from iteration 7 on
+     - not recorded
+     - before ``5f5b735``
+   * - descriptors at the east end (``r9``)
+     - ``tropea_sam``
+     - final, one ECO round; sign-off
+     - -0.015
+     - -0.02
+     - -0.002
+     - 0
+     - 0 router violations; 6,144 off-grid markers on the kit SRAM's pins
+     - 368,450
+     - ``5f5b735``, partition of ``r8``
 
 Records
 -------
@@ -186,5 +216,7 @@ Records
 * `Scan flush <scan_flush.rst>`_ and `reset simulation <reset_xcheck.rst>`_
 * `Flat timing <flat_timing.rst>`_, `port budgets <port_budgets.rst>`_ and
   `TopMetal2 spacing <tm2_spacing.rst>`_
+* `Labeler lookup <labeler_lookup.rst>`_ and `latency checks <latency_checks.rst>`_
+* `Closure after the sizing change <closure.rst>`_ and `cell growth <cell_growth.rst>`_
 
 Pictures of the placed and routed levels are in ``pictures/``.

@@ -303,3 +303,156 @@ its action decode, where a small gate drives 0.13 pF after routing (the ECO
 stage took it from -0.659 to -0.346 ns only), and the record outputs' hold
 against their 0 ns minimum budget. The top's route is worse in setup than the
 one before (-0.048 ns); why has not been analysed.
+
+Correlation with the top's sign-off
+-----------------------------------
+
+The flat run reads each level's flow extraction (``final_slow.spef`` and
+``final_fast.spef``), while the top's sign-off extracts the top again on its
+own and times the partitions by their Liberty views. Paths that start and end
+on the top's own registers or SRAMs see neither partition, so both runs must
+give them the same slack. We compared them on the development build r9: the
+flat run of ``make flat-timing BUILD=build/r9`` (``build/r9/flat``) against
+the top's sign-off of the same build (``build/r9/signoff_top``), in ``func``.
+
+``scripts/flat_correlation.py`` takes the ten worst endpoints of the sign-off
+at each corner (setup at ``slow_1p08V_125C``, hold at ``fast_1p32V_m40C``)
+whose worst path starts on a top cell and ends on one, ports and partition
+pins excluded. It then loads the flat design exactly as the flat run did,
+from the netlists and parasitics named in the flat run's report, and times
+each endpoint from the same startpoint. The limit is 2% of the ``clk``
+period, 0.146 ns. The script fails when a report, an input of the flat run or
+an endpoint is missing, when an input has changed since the flat run, or when
+a difference exceeds the limit.
+
+.. list-table:: Setup at the slow corner (ns)
+   :header-rows: 1
+
+   * - endpoint
+     - sign-off
+     - flat
+     - difference
+   * - ``u_core.u_labeler.desc_acc[18]$_DFFE_PP_/D``
+     - -0.015
+     - -0.015
+     - 0.000
+   * - ``u_core.u_labeler.desc_acc[19]$_DFFE_PP_/D``
+     - 0.002
+     - 0.002
+     - 0.000
+   * - ``u_core.u_labeler.desc_acc[20]$_DFFE_PP_/D``
+     - 0.009
+     - 0.009
+     - 0.000
+   * - ``u_core.u_labeler.desc_acc[22]$_DFFE_PP_/D``
+     - 0.020
+     - 0.020
+     - 0.000
+   * - ``u_core.u_labeler.desc_acc[21]$_DFFE_PP_/D``
+     - 0.027
+     - 0.027
+     - 0.000
+   * - ``u_core.u_labeler.desc_acc[17]$_DFFE_PP_/D``
+     - 0.047
+     - 0.047
+     - 0.000
+   * - ``u_core.u_labeler.desc_acc[23]$_DFFE_PP_/D``
+     - 0.049
+     - 0.049
+     - 0.000
+   * - ``u_core.u_labeler.u_ids.open[5]$_DFFE_PN0P_/D``
+     - 0.090
+     - 0.090
+     - 0.000
+   * - ``u_core.u_labeler.u_ids.open[45]$_DFFE_PN0P_/D``
+     - 0.100
+     - 0.100
+     - 0.000
+   * - ``u_core.u_labeler.desc_acc[26]$_DFFE_PP_/D``
+     - 0.112
+     - 0.112
+     - 0.000
+
+.. list-table:: Hold at the fast corner (ns)
+   :header-rows: 1
+
+   * - endpoint
+     - sign-off
+     - flat
+     - difference
+   * - ``u_core.u_labeler.u_vote_ram.u_macro/A_ADDR[4]``
+     - -0.002
+     - -0.002
+     - 0.000
+   * - ``u_core.u_labeler.u_vote_ram.u_macro/A_DIN[16]``
+     - 0.013
+     - 0.013
+     - 0.000
+   * - ``u_core.u_labeler.u_vote_ram.u_macro/A_DIN[15]``
+     - 0.014
+     - 0.014
+     - 0.000
+   * - ``u_core.u_labeler.u_vote_ram.u_macro/A_ADDR[0]``
+     - 0.018
+     - 0.018
+     - 0.000
+   * - ``u_core.u_labeler.u_alias.root[59][1]$_SDFFCE_PN1P_/SCD``
+     - 0.021
+     - 0.021
+     - 0.000
+   * - ``u_core.u_labeler.u_descriptor_ram.u_macro/A_DIN[45]``
+     - 0.023
+     - 0.023
+     - 0.000
+   * - ``u_core.u_labeler.u_alias.root[12][0]$_SDFFCE_PN0P_/SCD``
+     - 0.023
+     - 0.023
+     - 0.000
+   * - ``u_core.u_classify.u_class_table.u_macro/A_DIN[3]``
+     - 0.024
+     - 0.024
+     - 0.000
+   * - ``u_core.u_labeler.u_alias.root[54][4]$_SDFFCE_PN1P_/SCD``
+     - 0.026
+     - 0.026
+     - 0.000
+   * - ``u_core.u_labeler.u_descriptor_ram.u_macro/A_DIN[59]``
+     - 0.027
+     - 0.027
+     - 0.000
+
+::
+
+  CORRELATION PASS slow: 10 endpoints, mean |difference| 0.000000 ns, max 0.000000 ns, limit 0.146 ns
+  CORRELATION PASS fast: 10 endpoints, mean |difference| 0.000000 ns, max 0.000000 ns, limit 0.146 ns
+
+The mean and the largest difference are 0 at both corners, to the six
+decimals of the sign-off's endpoint table, far inside 0.146 ns. In every row
+the flat run's worst path into the endpoint starts at the same register as
+the sign-off's. The agreement is exact because on r9 the sign-off's
+extraction of the top is the same file as the flow's ``final_slow.spef`` and
+``final_fast.spef`` apart from its date line. Both take the nominal rules'
+capacitance times 1.12 and 0.88. The flat run therefore needs no change for
+top-internal paths on this build.
+
+This holds for r9 only. The comparison will be repeated on the release build,
+whose flat run and top sign-off are kept under
+``/var/cache/tropea-release/build``. The script is run from the project's
+root, and reads the netlists and parasitics named in the flat run's reports::
+
+  python3 scripts/flat_correlation.py --flat-dir build/r9/flat \
+    --signoff-dir build/r9/signoff_top --work build/corr --threads 3
+
+  python3 scripts/flat_correlation.py --flat-dir /var/cache/tropea-release/build/flat \
+    --signoff-dir /var/cache/tropea-release/build/signoff/tropea_sam \
+    --work build/corr/release --threads 3
+
+The script was seen to fail on three altered copies of the sign-off's
+endpoint tables and on a missing flat run. With the fast corner's table
+removed it stops at the missing file. With one slow endpoint renamed
+(``desc_acc[99]``) the flat run cannot find it. With one hold slack lowered
+by 0.2 ns it reports ``CORRELATION FAIL fast`` with a largest difference of
+0.200 ns.
+
+Paths that cross a partition edge, ports, recovery and removal, and the
+``shift`` mode were not part of this comparison.

@@ -1,0 +1,284 @@
+Tropea-SAM floorplan
+====================
+
+The top ``tropea_sam`` holds its own logic and five SRAMs in a region at the
+west end of the die, and four hardened ``sam_partition`` in a 2x2 array east
+of it, with a horizontal spine between the rows for every partition net. Both
+levels size their outline from the synthesized netlist. The figures are from
+the release build of flow ``ac52a89`` with ``COLUMNS`` = 6.
+
+Partition
+---------
+
+The core holds cells and SRAMs at 56%. Cells are counted after synthesis with
+ABC's buffers removed, every sequential cell as a scan flop (3.84 um wider
+than the plain flop, 14.52 um2), and with 15% for the clock tree and repair.
+
+======================  ==========================================  ===================
+item                    derivation                                  release build
+======================  ==========================================  ===================
+cells                   synthesized, buffers removed                229,208 um2
+sequential cells        flops and clock gates                       1,755
+planned cells           (cells + 1,755 x 14.52 um2) x 1.15          292,884 um2
+SRAMs                   2 x 596.48 x 118.78 um                      141,700 um2
+core area A             (planned cells + SRAMs) / 0.56              776,044 um2
+core                    height in whole rows                        1,255.20 x 616.14 um
+die                     2:1, width on the site grid                 1,262.88 x 631.26 um
+======================  ==========================================  ===================
+
+The core is inset by m_x = 3.84 um (8 sites) at the sides and m_y = 7.56 um
+(2 rows) north and south. The die is 2:1, so a core of height h is
+2h + 4 m_y - 2 m_x wide, a little wider than 2:1, and the floorplan takes h
+from the quadratic below.
+
+::
+
+  2h^2 + e h - A = 0,   e = 4 m_y - 2 m_x = 22.56 um,   h = (sqrt(e^2 + 8A) - e) / 4
+
+In the release build this gives 617.30 um, rounded to 163 rows (616.14 um),
+and the planned area fills 56.2% of the core. Placement measured 19,939 cells
+of 285,959 um2 with 1,723 scan flops, which with the SRAMs is 55.3% of the
+core.
+
+SRAM row, ports and columns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Both SRAMs (``RM_IHPSG13_1P_256x48_c2_bm_bist``) sit on the south core
+  edge, A at the west end and B at the east end (x = 4.26 to 600.74 and
+  662.34 to 1,258.82 um). They are placed MX, so the pins on the LEF's
+  bottom edge face north into the logic.
+* Rows are cut 10 um above the pins, where the read-capture flops are wired,
+  and 5 um at the sides. Only Metal5 crosses the SRAMs.
+* All signal ports are constrained to the north edge from x = 20 to 200 um,
+  as vertical Metal2 pins (Metal3 is the horizontal pin layer and is unused).
+  With the lower pair R0 and the upper pair MX every field faces the spine,
+  and the west end is nearest the mouth, which keeps the far pair's nets
+  short. The pin placer put all 37 ports between x = 165.1 and 199.7 um.
+
+With ``COLUMNS`` = 6, columns 0 to 2 read lanes of SRAM A and 3 to 5 lanes of
+SRAM B. The flow does not constrain where a column goes. The partition has no
+region, group or fence, and the placer puts each column over its SRAM only
+through its read lanes, as the 253 flops and clock gates of each column show
+after placement.
+
+======  =====  ==================  ====================  ===========
+column  SRAM   mean x of flops     10% to 90% of flops   mean y
+======  =====  ==================  ====================  ===========
+0       A      240 um              85 to 462 um          500 um
+1       A      284 um              166 to 420 um         344 um
+2       A      515 um              421 to 585 um         350 um
+3       B      738 um              646 to 813 um         340 um
+4       B      914 um              832 to 1,007 um       366 um
+5       B      1,051 um            859 to 1,152 um       469 um
+======  =====  ==================  ====================  ===========
+
+.. image:: ../runs/pictures/sam_partition_place.png
+   :width: 100%
+
+Top
+---
+
+The top region follows the partition's rule over the height of the array, and
+is never narrower than the widest SRAM (784.48 um) with a channel each side.
+
+==================  ===============================================================  ================
+item                derivation                                                       release build
+==================  ===============================================================  ================
+top cells           partitions excluded, buffers removed                             245,953 um2
+sequential cells                                                                     2,329
+SRAMs               five macros                                                      286,838 um2
+array height H      2 x 631.26 + 20                                                  1,282.52 um
+region width        max(((cells + flops x 14.52) x 1.15 + SRAMs) / 0.56 / H,         847.68 um
+                    784.48 + 2 x 20), on the site grid
+die width           2 x 3.84 + region + 2 x 20 + 2 x 1,262.88, on the site grid      3,421.44 um
+die height          2 x 7.56 + H, in whole rows                                      1,300.32 um
+==================  ===============================================================  ================
+
+Array, channels and spine
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+====================  ===========  ===========  ======================
+partition             row, pair    orientation  origin (um)
+====================  ===========  ===========  ======================
+``u_part0``           lower, near  R0           871.20, 7.56
+``u_part1``           upper, near  MX           871.20, 658.82
+``u_part2``           lower, far   R0           2,153.76, 7.56
+``u_part3``           upper, far   MX           2,153.76, 658.82
+====================  ===========  ===========  ======================
+
+* The spine is 20 um high (y = 638.82 to 658.82 um). The channels west of
+  each pair are 20 um before the origins snap down to the site grid
+  (19.68 um), and hold no rows and no cells.
+* Seven blockages on Metal1 to TopMetal1 close the die margins south, north
+  and east of the array and the channel west of each pair, above and below
+  the spine. They reach 8 um over the partitions, because the partition's
+  abstract leaves its own 4 to 7 um margins open. Without them the global
+  router took a far clock branch under the lower pair along the die edge.
+* Past the near pair's pin fields the spine carries only far-pair nets.
+  Metal1 is blocked there, from 20 um east of the near pair's last pin to
+  20 um west of the far pair's first pin (x = 1,091.0 to 2,298.8 um), so
+  these nets run on Metal3 and Metal5, and Metal1 serves the hops at the mouth.
+* The spine uses Metal1, Metal3 and Metal5, 47 tracks each at 0.42 um pitch.
+  The global route had 89 nets at the mouth on these 141 tracks (63%),
+  11 on Metal1, 41 on Metal3 and 37 on Metal5.
+
+Top region and its SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the north strip the votes on the north edge and the descriptors at the
+strip's south edge face each other across a 350 um band of labeler logic, and
+the previous-line labels sit in the band at its west end, centred in height.
+Every labeler SRAM then faces the labeler, and only its results, records and
+registers cross an SRAM (the descriptors), on TopMetal1. The descriptors stand
+at the east end of the region and leave 57.6 um of rows (120 sites) at the
+west core edge, through which the labeler reaches the record and pixel ports.
+Flush with the west edge they closed the band off from those ports, and every
+net between the two crossed them on TopMetal1. Metal4 is blocked over every
+top SRAM, because signals in the gaps between its supply pins left violations
+that the detailed router could not clear. The pixel buffer and the class table
+stand on the south edge at the east end of the region, so that the APB logic
+keeps the south-west corner beside its ports.
+
+============  ===================================  ======  ==================  =====  =====================================
+SRAM          macro                                orient  origin (um)         pins   origin from the script
+============  ===================================  ======  ==================  =====  =====================================
+votes         ``RM_IHPSG13_1P_256x64_c2_bm_bist``  R0      4.26, 1,173.98      south  y = core top - 118.78
+descriptors   ``RM_IHPSG13_1P_64x64_c2_bm_bist``   MX      66.66, 759.62       north  x = region east - 784.48 - 0.48,
+                                                                                      y = votes y - 350 - 64.36
+labels        ``RM_IHPSG13_2P_256x16_c2_bm_bist``  R0      3.92, 930.50        south  y = descriptors top + (350 - 136.97) / 2
+pixel buffer  ``RM_IHPSG13_2P_256x16_c2_bm_bist``  MX      184.40, 7.56        north  x = class table x - 2 x 5 - 419.95
+class table   ``RM_IHPSG13_1P_256x16_c2_bm_bist``  MX      614.82, 7.56        north  x = region east - 236.8
+============  ===================================  ======  ==================  =====  =====================================
+
+The top's ports use the partition's pin layers.
+
+* ``clk`` on the west edge within 10 um of the spine's centre (y = 648.82 um),
+  where its trunk starts below the descriptors. It is placed at
+  y = 658.56 um.
+* ``pix_*``, ``rec_*`` and ``rst_n`` on the west edge within 150 um of the
+  spine's centre (82 ports at y = 630.8 to 699.7 um).
+* APB, ``irq``, ``pclk``, ``presetn``, ``test_mode`` and scan on the south
+  edge from x = 20 um to 20 um short of the pixel buffer (102 ports at
+  x = 20.2 to 164.2 um).
+
+.. image:: ../runs/pictures/tropea_sam_place.png
+   :width: 100%
+
+Routing layers
+--------------
+
+=========  ================  ================  ==========================================================
+level      signals           clock tree nets   global routing adjustment
+=========  ================  ================  ==========================================================
+partition  Metal1-Metal5     Metal2-Metal5     Metal1 0.8, Metal2 0.65, Metal3 0.5, Metal4-Metal5 0.15
+top        Metal1-TopMetal1  Metal4-TopMetal1  Metal1 0.4, Metal2 0.65, Metal3 0, Metal4 0.15, Metal5 0,
+                                               TopMetal1 0.15
+=========  ================  ================  ==========================================================
+
+The clock range holds only for nets that drive tree buffers, so the partition
+branches take the signal range. At the top Metal3 and Metal5 keep their full
+capacity, because with less the far clock branches were routed around a whole
+partition. TopMetal1 tracks are at 3.28 um pitch (1.64 um wire and space)
+rather than the technology's 2.28 um, to avoid counting tracks that the
+detailed router cannot use.
+
+.. image:: ../runs/pictures/sam_partition_routed.png
+   :width: 100%
+
+.. image:: ../runs/pictures/tropea_sam_routed.png
+   :width: 100%
+
+Power grid
+----------
+
+=========  =========  ==========  ==========  =============  ==========  ==========================================
+grid       layer      direction   width (um)  spacing (um)   pitch (um)  use
+=========  =========  ==========  ==========  =============  ==========  ==========================================
+core       Metal1     horizontal  0.44                                   cell rails, both levels
+core       TopMetal1  vertical    4.0         6.0            60          partition supply pins, top region straps
+core       TopMetal2  horizontal  5.0         10.0           60          top only, its supply pins
+SRAM       Metal5     horizontal  2.0         2.0            10          across the SRAMs' Metal4 supply pins
+=========  =========  ==========  ==========  =============  ==========  ==========================================
+
+* The first straps lie 20 um from the core edge. The SRAM grid covers each
+  SRAM and its halo and joins Metal4, Metal5 and TopMetal1.
+* The partition's core grid joins Metal1 directly to TopMetal1. At the top a
+  macro grid on each ``sam_partition`` only places TopMetal1 to TopMetal2 vias
+  where the straps cross, one for each net in every 60 x 60 um.
+* The top has 14 TopMetal1 pairs over its region (x = 23.84 to 813.84 um)
+  and TopMetal2 straps from core edge to core edge.
+* No strap is wider than 5 um, so the kit's rule TM2.bR (5 um of space beside
+  a line wider than 5 um over more than 50 um) does not apply inside the
+  block. The plan, section Power, sized 10 um straps every 100 um, which the
+  rule would cover. Chip metal that meets the straps must still keep it.
+
+The chip's grid feeds the TopMetal2 straps at both ends, the sources of the
+drop analysis. ``scripts/power_sources.py`` lists each end 2.5 um inside the
+strap on its centre line, from the top's power grid stage. On the release
+build it gives 21 VDD and 22 VSS straps with sources at x = 6.34 and
+3,415.10 um, VSS at y = 27.56 + 60k um and VDD at y = 42.56 + 60k um, the
+same points as the sign-off configuration holds.
+
+Clock
+-----
+
+The partition's tree starts at the centre of its registers with a
+``sg13g2_buf_16`` root, and its trunk, the root wire from the ``clk`` port in
+the north-west field, is buffered every 100 um. Leaves take at most eight
+sinks within 60 um, for the library's fanout limit of 8. The tree has
+720 cells and 1.648 ns of mean register arrival at slow, and the top takes the
+midpoint of the slow view's clock tree paths (1.217 to 1.444 ns), 1.330 ns, as
+the partition's insertion delay.
+
+At the top the partitions and SRAMs are taken off ``clk`` first, and the tree
+builder makes the register tree alone, with the same leaf and root wire
+settings. Each SRAM clock pin then joins the nearest leaf that has room and
+is not behind a clock gate, so that it is clocked with its capture flops.
+
+* The trunk is four ``sg13g2_buf_16`` from 10 um east of the port to the
+  mouth, 10 um west of the region's east end at the spine's centre, spaced
+  (mouth x - port x) / 3, about 277 um.
+* One ``sg13g2_buf_16`` at the mouth drives each partition branch, which
+  runs the spine without cells at double width and spacing, because a far
+  branch at single width on Metal3 had too much slew. Both far branches are
+  routed on Metal3 for about 1.5 mm.
+* At the slow corner, with clock wires estimated at Metal5's values, the near
+  pair gets ``sg13g2_buf_2`` buffers ahead of its branch buffers, one at a
+  time and up to six, until it is less than 0.05 ns earlier than the far pair.
+  The release build took three (1.170 ns against 1.141 ns).
+* The partitions' registers are clocked at the mean branch arrival plus the
+  partition's insertion delay, and the top's registers are balanced to that.
+  The early side gets up to 24 buffers at its start until the two are within
+  0.05 ns. The first is a ``sg13g2_buf_16``, and each later ``sg13g2_buf_2``
+  goes ahead of it, so the strong buffer still drives the long wire. In the
+  release build the register tree was early and took 11 cells (2.361 ns
+  against 0.999 + 1.330 ns).
+
+The routed wires do not follow the estimate, so the ECO stage balances again
+at slow on the extracted wires before it repairs timing. It takes out or puts
+in one ``sg13g2_buf_2`` at a time, first ahead of the near pair's branch
+buffers and then at the head of the register chain, until each side is within
+0.05 ns. The chain's ``sg13g2_buf_16`` always stays. In the release build it
+made six changes. Two buffers came out ahead of each near branch buffer and
+four out of the chain, which leaves one and seven cells.
+
+===============  ==========  =============  =================
+slow corner      routed      after balance  target
+===============  ==========  =============  =================
+near pair        1.077 ns    0.854 ns       0.841 ns
+top registers    2.591 ns    2.182 ns       0.842 + 1.330 ns
+===============  ==========  =============  =================
+
+The final arrivals of the release build, from ``scripts/clock_arrivals.tcl``
+on the final database and its extracted wires, are below. The chip's arrivals
+are in the Tropea-SAM integration notes, section Clocks.
+
+====================================  ===============================  ===============================
+clock pins                            slow                             fast
+====================================  ===============================  ===============================
+``u_part0``, ``u_part1``              0.867, 0.862 ns                  0.386, 0.385 ns
+``u_part2``, ``u_part3``              0.851, 0.850 ns                  0.429, 0.428 ns
+slew at the partition pins            0.099 to 0.353 ns                0.049 to 0.251 ns
+top registers on ``clk`` (2,233)      mean 2.297 ns, 2.059 to 2.647    mean 1.039 ns, 0.905 to 1.227
+top registers on ``pclk`` (97)        mean 0.482 ns                    mean 0.211 ns
+====================================  ===============================  ===============================

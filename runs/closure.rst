@@ -1,0 +1,177 @@
+Closure after the sizing change
+===============================
+
+These are the runs between the first full pass (build ``r7``, eight columns)
+and the release build, with six columns. Builds ``r8`` and ``r9`` are
+development builds in a build folder of their own. ``r9``'s top was built
+against ``r8``'s partition, which the release build reproduces exactly (same
+scripts, same thread count). Each section gives the tool's lines, the cause we
+found and the fix, in the order the misses were met.
+
+Routing of the far clock branches
+---------------------------------
+
+Build ``r7``'s top sign-off had the partitions' registers clocked from 2.65 to
+2.98 ns. The routed DEF showed why. The far pair's branches left the mouth
+southwards, ran along the die margin under the lower pair and came up through
+the channel between the pairs:
+
+::
+
+  clk_u_part2 {'Metal1': 1595, 'Metal2': 1358, 'Metal3': 26, 'Metal4': 26}   (um of wire, r7)
+  ARR slow u_part2 rise 1.224 slew 1.008                                        (pin of the far lower partition)
+
+The partition's abstract leaves its margins of 4 to 7 um open, and with the
+top's die margin that made a corridor of about 14 um around the array. The
+clock layer range (Metal4 and above) did not hold either, because the global
+router applies it only to nets that drive tree buffers, and a branch ends on
+the partition's clock pin. We block every routing layer over the margins and
+over the channels outside the spine (flow/top/channels.tcl), and Metal1 in the
+spine between the near and the far pin fields, so the far pair's nets take
+Metal3 and Metal5. At the top both keep their full global-routing capacity.
+
+.. list-table::
+   :header-rows: 1
+
+   * - far lower branch
+     - r7
+     - r9
+   * - route
+     - round the lower pair, 2.98 mm
+     - through the spine, 1.54 mm
+   * - layers
+     - Metal1 1,595 um, Metal2 1,358 um
+     - Metal3 1,503 um
+   * - slew at the pin, slow
+     - 1.008 ns
+     - 0.376 ns
+
+The first build with the blockages (``r8``) stopped converging in detailed
+routing at 42 Metal2 spacing violations. The channel blockage started exactly
+at the top region's last site, so cells there had pins within spacing of it.
+The blockages now keep 2 um from the rows, and ``r9`` routed to 0 violations.
+
+Record buffer and the descriptors
+---------------------------------
+
+Global routing of ``r8`` reported the record path as its worst:
+
+::
+
+  rec_ready (in) -> ... _23409_/Y (sg13g2_a21oi_1) 0.17 pF 2.17 ns slew -> u_record.head[39]/D    slack -0.68 ns
+
+The descriptors stood flush with the west edge of the labeler strip, 785 of
+the region's 848 um, and split the labeler band from the middle band with the
+record ports. The head registers were placed by the ports and part of their
+next-value logic above the descriptors, so that net crossed them on
+TopMetal1, the only layer over an SRAM, 0.9 mm round. A placement region for
+the record buffer below the descriptors was not honoured by the placer, and
+its 130 registers' inputs overflowed the TopMetal1 tracks over the
+descriptors (2,776 global-routing overflows in a trial). The descriptors now
+take the east end of the strip, and the labeler reaches the ports through the
+58 um gap at the west end. Global routing of ``r9`` has no overflow, and the
+record path is no longer among its worst.
+
+Clock balance
+-------------
+
+The clock stage matches the branches and the register tree on estimated
+wires. Routed, ``r9`` had the far pair ahead and the top's registers late
+(``scripts/clock_arrivals.tcl``, slow corner):
+
+::
+
+  ARRIVAL slow u_part0/clk rise 1.060 ns     ARRIVAL slow u_part2/clk rise 0.856 ns
+  ARRIVAL slow u_part1/clk rise 1.092 ns     ARRIVAL slow u_part3/clk rise 0.847 ns
+  REGISTERS slow clk: 2233 pins, mean 2.720 ns
+
+With the partition's own insertion of 1.33 ns, the partitions' registers were
+about 0.43 ns ahead of the top's. Flat timing then missed hold at a record
+input by 0.035 ns, measured from the mean arrival of all registers. The clock
+stage now uses buffers only (a delay cell had driven the register tree's root
+wire at 1.25 ns of slew in ``r8``), and the ECO stage balances again on the
+extracted wires (flow/top/balance.tcl): it takes out or puts in buffers ahead
+of the near pair's branch buffers and at the head of the register tree's
+chain. On ``r9``'s routed database it took two of the three buffers out of
+each near branch and four buffers out of the chain:
+
+::
+
+  BALANCE near pair 1.077 ns, far pair 0.841 ns   ->   0.854 ns, 0.841 ns
+  BALANCE branches 0.847 + partition 1.330 against registers 2.591   ->   0.842 + 1.330 against 2.182
+
+The release build repeats ``r9`` up to its ECO stage and took out the same
+buffers. Its final layout, measured with ``scripts/clock_arrivals.tcl``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``r9``, before the balance
+     - release build
+   * - partition pins, slow
+     - 0.847 to 1.092 ns (0.245 ns apart)
+     - 0.850 to 0.867 ns (0.017 ns apart)
+   * - partition pins, fast
+     - 0.426 to 0.479 ns
+     - 0.385 to 0.429 ns (0.044 ns apart)
+   * - top registers, mean, slow
+     - 2.720 ns
+     - 2.297 ns
+
+Electrical
+----------
+
+``r7``'s global-route stage repaired hold with delay cells on the long scan
+nets to the far pair (482 fF against 300 fF). The top now repairs hold with
+buffers only, and ``r9``'s sign-off has no hold cell over a limit. It still
+failed slew at one labeler net and capacitance at two port buffers:
+
+::
+
+  fail slew/func/slow_1p08V_125C: 2 pins over; worst u_core.u_labeler.right_label[6]$_DFFE_PN0P_/D 3.363 ns (at most 2.507)
+  fail capacitance/func/slow_1p08V_125C: 3 pins over; worst input69/X 656 fF (at most 600), input68/X 612.7 fF (at most 600)
+
+The labeler net runs from below the descriptors through the west gap into the
+band, about 1 mm, from an ``o21ai_1``. The ECO stage repairs the design on
+extracted wires and then routes every net again, which moves such wires, so
+it now runs a second round on the second extraction when the first leaves a
+miss.
+
+Setup and hold
+--------------
+
+``r9`` after one ECO round:
+
+::
+
+  fail setup/func/slow_1p08V_125C: -0.015493 ns, u_core.u_labeler.desc_acc[16]$_DFFE_PP_/Q to u_core.u_labeler.desc_acc[18]$_DFFE_PP_/D; 1 of 4965 endpoints miss
+  fail hold/func/fast_1p32V_m40C: -0.002222 ns, u_core.u_labeler.close_id[2]$_DFFE_PN0P_/Q to u_core.u_labeler.u_vote_ram.u_macro/A_ADDR[4]; 1 of 4955 endpoints miss
+
+The labeler's old worst path (``label_capture`` to the decision, -0.346 ns in
+``r7``) is gone after its RTL change (runs/labeler_lookup.rst). The new worst
+is the descriptor join, logic that fills the cycle (26 cells on the path). We
+tried three ways to close it on the routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - repaired to
+     - after the reroute
+   * - one ECO round, setup margin 0.05 ns (``r9``)
+     - -0.021 ns (design repair left the gap)
+     - -0.015 ns
+   * - a second round on ``r9``'s first, margin 0.05 ns
+     - +0.057 ns
+     - -0.049 ns
+   * - clock balance, margin 0.15 ns (release build)
+     - +0.034 ns
+     - -0.053 ns
+
+Every reroute of the whole level moves these wires by up to 0.1 ns, and the
+repair cannot take the path past +0.06 ns without new logic. In the release
+run the second round stopped on RSZ-0074, a net whose guide misses a pin that
+the first round's antenna repair had added. The stage now keeps the first
+round's database when that happens, which is the release build's layout.
+Hold at the fast corner is +0.011 ns in the flow's own extraction.
