@@ -109,3 +109,83 @@ too, and its fan-out tree to every scan flip-flop then has the whole cycle.
 
 In ``shift`` every port gets 16 ns of the 40 ns period, the same as the top's
 scan ports.
+
+Final budget table
+------------------
+
+The release build's flat run (``make flat-timing`` and ``make port-budgets``,
+commit ``ac52a89``) measured every port of the four instances against the
+budgets after the rebudget. The table gives, for each port group, the budget
+before and after the rebudget and the worst margin over the four instances, at
+the slow corner for the late side and the fast corner for the early side. All
+148 budgeted ports are inside their budgets. The full table by instance and
+port is in runs/port_budgets_after.rst, and the one before the rebudget in
+runs/port_budgets.rst.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - budget before (ns)
+     - budget after (ns)
+     - worst late margin (ns)
+     - worst early margin (ns)
+   * - ``bc_data``
+     - in
+     - 5.5
+     - 5.5
+     - 4.508 (u_part3)
+     - 0.150 (u_part2)
+   * - ``bc_valid``
+     - in
+     - 5.5
+     - 5.5
+     - 4.581 (u_part3)
+     - 0.221 (u_part0)
+   * - ``bc_first``
+     - in
+     - 5.5
+     - 5.5
+     - 4.596 (u_part3)
+     - 0.230 (u_part0)
+   * - ``cfg_op``
+     - in
+     - 5.5
+     - 5.5
+     - 4.550 (u_part3)
+     - 0.206 (u_part2)
+   * - ``cfg_sel``
+     - in
+     - 5.5
+     - 5.5
+     - 4.581 (u_part2)
+     - 0.135 (u_part0)
+   * - ``rst_n``
+     - in
+     - 5.5
+     - 5.5
+     - 3.586 (u_part1)
+     - 0.492 (u_part2)
+   * - ``scan_in``
+     - in
+     - 5.5
+     - 6.0
+     - 1.479 (u_part2)
+     - 0.200 (u_part0)
+   * - ``rpt_data``
+     - out
+     - 6.0
+     - 6.0
+     - 0.079 (u_part3)
+     - 0.130 (u_part0)
+   * - ``scan_out``
+     - out
+     - 5.5
+     - 5.5, with a 0.4 pF load
+     - 0.515 (u_part2)
+     - 0.152 (u_part0)
+
+The clock arrives at the four partitions' registers at 2.225 to 2.316 ns at
+the slow corner and 1.005 to 1.095 ns at the fast one in the same run, against
+a mean of 2.297 and 1.039 ns at the top's registers.

@@ -2,13 +2,15 @@ Tropea-SAM integration notes
 ============================
 
 Tropea-SAM is delivered as one hard block, ``tropea_sam``, which contains its
-four ``sam_partition`` instances. The outline is 3,640.32 x 1,421.28 um (see
-the plan, section Floorplan). The pixel and record ports, ``clk`` and
+four ``sam_partition`` instances. The outline is 3,421.44 x 1,300.32 um (see
+the floorplan note). The pixel and record ports, ``clk`` and
 ``rst_n`` sit on the west edge at the height of the spine. APB, ``irq``,
 ``pclk``, ``presetn`` and the scan ports sit on the south edge at its west
 end. The block uses Metal1 to TopMetal1 for signals and TopMetal2 for power,
 and leaves no layer for chip routing over it. Ports and protocols are given in
-the interface specification. Figures here are plan estimates where no run is named.
+the interface specification. Figures here come from the release build (commit ``ac52a89``, see the README)
+where no other run is named. The pins by side and layer are listed in Pins of
+tropea_sam below.
 
 Clocks
 ------
@@ -16,9 +18,10 @@ Clocks
 The port budgets below count from the mean clock arrival at the block's
 registers. The chip's registers that talk to the block must therefore be
 clocked at the block's insertion delay, and the chip's tree balances to the
-figures below. The measured values are mean arrivals from the flat timing run
-of both routed levels (flow ``6dfb343``), and the partition's own sign-off
-for the part inside it. ``pclk`` has not been measured yet.
+figures below. They were measured on the release build's final layouts with
+their extracted wires, by ``scripts/clock_arrivals.tcl``, from the clock pin
+with no source latency. A partition's registers are clocked at its pin's
+arrival plus its own insertion.
 
 .. list-table::
    :header-rows: 1
@@ -29,19 +32,36 @@ for the part inside it. ``pclk`` has not been measured yet.
      - insertion target (slow)
      - measured (slow)
      - measured (fast)
-   * - ``clk``
+   * - ``clk``, top registers and SRAMs
      - 7.299 ns (137 MHz)
      - 40 ns
-     - 3.0 ns at the top, of which 2.0 ns inside a partition
-     - 2.81 ns at the top's registers, 2.65 to 2.98 ns at the partitions'
-       registers; 1.78 ns inside a partition
-     - 1.22 ns at the top's registers, 1.19 to 1.51 ns at the partitions'
+     - 3.0 ns
+     - mean 2.297 ns, 2.059 to 2.647 ns over 2,233 pins
+     - mean 1.039 ns, 0.905 to 1.227 ns
+   * - ``clk``, partition pins
+     -
+     -
+     -
+     - 0.850 to 0.867 ns (0.017 ns apart), slew 0.099 to 0.353 ns
+     - 0.385 to 0.429 ns (0.044 ns apart)
+   * - ``clk``, inside a partition
+     -
+     -
+     - 2.0 ns
+     - mean 1.680 ns, 1.522 to 1.760 ns, from its pin driven by a
+       ``sg13g2_buf_4``
+     - mean 0.727 ns, 0.661 to 0.766 ns
    * - ``pclk``
      - 20 ns (50 MHz), asynchronous to ``clk``
      - 40 ns
-     - none set, small tree
-     - not measured
-     - not measured
+     - none set
+     - mean 0.482 ns, 0.474 to 0.487 ns over 97 pins
+     - mean 0.211 ns, 0.204 to 0.216 ns
+
+The partition's figures come from its own layout with the driver that its
+constraints put on ``clk``. In the top a ``sg13g2_buf_16`` branch drives the
+pin, and the partition's timing view, written without that driver, gives
+1.217 to 1.444 ns from the pin to its registers at the slow corner.
 
 Both clocks must run whenever either reset is asserted.
 
@@ -117,8 +137,23 @@ Static IR drop is 3% per rail from the strap ends to the cells, shared out as
 1.5% in the partitions and 1.5% in the top. The chip's drop up to the strap
 ends is outside this share. Chip metal that meets the straps keeps the kit's
 TopMetal2 spacing rule (TM2.bR), which asks for 5 um between lines where one
-is wider than 5 um and they run side by side for over 50 um. The block's power
-at the workload is not yet measured.
+is wider than 5 um and they run side by side for over 50 um.
+
+The release build's sign-off measured, on the workload run at the typical
+corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - power
+     - static IR drop, VDD and VSS (share 1.5%)
+   * - ``tropea_sam``, the whole block
+     - 140.4 mW, each partition counted with its own 27.9 mW
+     - 0.331% and 0.318%, worst over a partition
+   * - ``sam_partition``, each
+     - 27.9 mW
+     - 0.048% and 0.041%
 
 Scan
 ----
@@ -149,29 +184,43 @@ and is not timed as a mode of its own.
    * - ``scan_in``, ``scan_out`` bit
      - chain
      - clock
-     - flops (estimate)
-   * - 0, 1
+     - flops
+   * - 0
      - near pair, lower partition then upper
      - ``clk``
-     - 2,200 each
-   * - 2, 3
+     - 1,724
+   * - 1
+     - near pair, lower partition then upper
+     - ``clk``
+     - 1,722
+   * - 2
      - far pair, lower partition then upper
      - ``clk``
-     - 2,200 each
+     - 1,724
+   * - 3
+     - far pair, lower partition then upper
+     - ``clk``
+     - 1,722
    * - 4
      - top core
      - ``clk``
-     - 1,650
+     - 2,226
    * - 5
      - APB side
      - ``pclk``
-     - 150
+     - 97
+
+The lengths are those that the scan flush of the release build's final
+netlists measured (``make scan-flush``): each pattern left its chain after
+exactly that many shift cycles. The longest chain takes 89 us at 25 MHz.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views of both levels into build/views/ from the
-final routed databases. They are built and not kept in the repository.
+final routed databases, with a generated manifest (``MANIFEST.rst``) that
+names the source, stage, commit, corner and mode of each file. They are built
+and not kept in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -180,25 +229,31 @@ final routed databases. They are built and not kept in the repository.
      - files
      - content
    * - GDS
-     - ``tropea_sam.gds``
-     - full layout, partitions included
+     - ``tropea_sam.gds``, ``sam_partition.gds``
+     - full layouts; the top's holds the partition and the SRAMs
    * - LEF
-     - ``tropea_sam.lef``
-     - abstract with signal pins, TopMetal2 power pins and obstructions
+     - ``tropea_sam.lef``, ``sam_partition.lef``
+     - abstracts with signal pins, power pins and obstructions by layer
    * - Liberty
-     - ``tropea_sam_slow_1p08V_125C.lib``, ``tropea_sam_typ_1p20V_25C.lib``,
-       ``tropea_sam_fast_1p32V_m40C.lib``
-     - timing model of the final layout, one per corner
+     - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - timing models of the final layouts, each corner written in a session
+       of its own
    * - netlist
-     - ``tropea_sam.v``, ``sam_partition.v``
-     - final Verilog netlists of both levels
+     - ``LEVEL.v``, ``LEVEL_pwr.v``
+     - final Verilog netlists, without and with power pins
    * - SPEF
-     - ``tropea_sam_CORNER.spef``, ``sam_partition_CORNER.spef``
+     - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
      - extracted parasitics of each level and corner
    * - SDC
-     - ``tropea_sam_func.sdc``, ``tropea_sam_shift.sdc``
-     - constraints by mode
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - constraints by mode, as sign-off reads them
 
-The Liberty models are written from constraints without the port driving
-cell, so the chip times its own drivers. The partition's GDS, LEF and Liberty
-views are written beside the top's for flat analysis.
+The SDC views set the mode and source the port budget procedures of the
+sign-off installation (``/opt/signoff/sdc.tcl``), which place every port
+budget at the mean clock arrival of the layout's registers. A chip team
+without that installation must replace those two lines by the arrivals given
+under Clocks. The top's Liberty views carry the ``sg13g2_buf_4`` driver that
+its constraints put on ``clk`` and ``pclk`` in every clock arc, about 90 ps at
+the slow corner, while the partition's are written without it.
+
+.. include:: pins.rst

@@ -456,3 +456,46 @@ by 0.2 ns it reports ``CORRELATION FAIL fast`` with a largest difference of
 
 Paths that cross a partition edge, ports, recovery and removal, and the
 ``shift`` mode were not part of this comparison.
+
+Release build
+-------------
+
+``make signoff`` of the release build (commit ``ac52a89``) timed both levels
+as one layout at each corner:
+
+::
+
+  FLAT FAIL setup slow: WNS -0.053 ns, TNS -0.168 ns
+    worst setup path: u_core.u_labeler.desc_acc[16]$_DFFE_PP_/Q -> u_core.u_labeler.desc_acc[18]$_DFFE_PP_/D
+  FLAT PASS hold slow: WNS 0.098 ns, TNS 0.000 ns
+  FLAT PASS recovery slow: WNS 2.990 ns at u_core.u_labeler.u_ids.open[24]$_DFFE_PN0P_/RESET_B
+  FLAT PASS removal slow: WNS 0.793 ns at u_apb.u_overflow_sync.stage2$_DFF_PN0_/RESET_B
+  FLAT PASS setup fast: WNS 2.195 ns, TNS 0.000 ns
+  FLAT PASS hold fast: WNS 0.011 ns, TNS 0.000 ns
+  FLAT PASS recovery fast: WNS 5.606 ns at u_core.u_labeler.state[4]$_DFF_PN0_/RESET_B
+  FLAT PASS removal fast: WNS 0.269 ns at u_apb.u_overflow_sync.stage2$_DFF_PN0_/RESET_B
+
+The setup miss is the top's own (runs/closure.rst, Setup and hold). Every
+path into and out of the four instances meets setup and hold. The hold miss
+at ``rec_data[61]`` after the rebudget (-0.043 ns) and the one at
+``rec_ready`` on build ``r9`` (-0.035 ns) are gone, since the partitions'
+registers (2.225 to 2.316 ns) and the top's (2.297 ns) are now clocked
+together. ``scripts/flat_correlation.py`` gave the same slack as the top's
+sign-off on the ten worst top-internal endpoints at each corner, to the
+picosecond, as on ``r9``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - after the rebudget (eight columns)
+     - release build
+   * - setup, slow
+     - -0.346 ns
+     - -0.053 ns
+   * - hold, fast
+     - -0.043 ns
+     - +0.011 ns
+   * - ports within budget
+     - 148 of 148
+     - 148 of 148

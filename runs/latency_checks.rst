@@ -180,16 +180,14 @@ merge. The runs with probes took 20.8 s of simulation, the same as without.
 Results on a netlist
 --------------------
 
-No gate-level run of the current design exists. We ran the script on
-``build/r7/signoff_top/gatesim/final``, the routed top netlist of an older
-build with eight columns, three random starts and one all-ones start per run,
-against the current six-column partition RTL and testbench
-(``build/latency-tb/latency-r7-final``, 40 runs). Every run failed its functional
-checks, as expected from that mismatch. No latency or probe check failed, and
-all runs measured 4 and 6 cycles. The probes found the flattened, escaped
-instances (``\u_u_core.u_pixel_buffer.u_macro``,
+``make signoff`` of the release build runs the script on the routed top's
+netlist as sign-off simulated it (``latency-final``, ``gatesim/final`` of the
+top's sign-off folder): ten runs, each from three random starts and one of all
+ones. All 40 gave BENCH PASS with 4 and 6 cycles, and the probes found the
+flattened, escaped instances (``\u_u_core.u_pixel_buffer.u_macro``,
 ``\u_u_core.u_classify.u_class_table.u_macro``, ``\u_u_part0`` to
-``\u_u_part3``).
+``\u_u_part3``). The same step on the RTL (``latency-rtl``) passed all ten
+runs with 4 and 6 cycles.
 
 Failing runs on patched copies
 ------------------------------
@@ -242,7 +240,7 @@ Not checked
 
 * The sign-off runs (bench, gatesim, mutants) do not measure latency, because
   the probes are outside the sign-off bench.
-* No run used the current synthesized or routed netlist.
+* The synthesized netlist was not run with the probes, only the routed one.
 * The last accumulate is inferred from ``RPT_EDGE``, not observed. A partition
   whose accumulator runs late without moving its report would not be caught
   here.

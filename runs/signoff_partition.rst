@@ -142,3 +142,24 @@ A second run on the same build, after the stale row was removed:
 ::
 
   SIGNOFF PASS sam_partition: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+Release build
+-------------
+
+``make signoff`` of the release build (commit ``ac52a89``, six columns) ran
+``signoff run signoff/sam_partition.toml`` on the partition:
+
+::
+
+  PASS  slack        42 of 42 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          10 of 10 items passed
+  FAIL  mutants      1 of 2 items passed
+          fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent) [open: ...]
+  PASS  record       15 of 15 items passed
+  SIGNOFF OPEN sam_partition (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults
+
+Setup +0.090 ns at ``rpt_data[4]``, hold +0.024 ns, IR drop 0.048% (VDD),
+27.9 mW on the workload, 797,206 um2 of die. The mutant score is the only
+miss (runs/mutants.rst, Upper score bits). The same figures came from build
+``r8``, which the release build repeats.

@@ -7,77 +7,124 @@ sorter. It takes calibrated reflectance from a line-scan camera (64 bands of
 threshold, groups the classified pixels into 8-connected objects and sends one
 64-bit record for each closed object to the ejector scheduler. It is built in
 IHP SG13G2 at 137 MHz as the top `tropea_sam` with four copies of one hardened
-partition, `sam_partition`, and 13 SRAMs.
+partition, `sam_partition` (six MAC columns of four templates), and 13 SRAMs.
 
-<img src="runs/pictures/tropea_sam_routed.png" alt="Routed top: top region with its five SRAMs at the west end, four partitions in a 2x2 array around the spine" width="480">
+<img src="runs/pictures/tropea_sam_routed.png" alt="Routed top: the top region with its five SRAMs at the west end, and the four partitions in a 2x2 array around the spine" width="480">
 
-The picture is the routed top of the last build (flow `6dfb343`): the top
-region with its five SRAMs at the west end and the four partition abstracts
-in a 2x2 array around the spine.
+The picture is the routed top of the release build: the top region with its
+five SRAMs at the west end and the four partitions in a 2x2 array around the
+spine.
 
 ## Status
 
-The design is **not signed off**. Both levels have been built from clean
-folders to GDS, rebudgeted once after the first flat run and built again,
-and signed off with `signoff run` each. On the last build the partition
-gives **SIGNOFF PASS** (28 checks). The top misses
-setup by 0.346 ns in its labeler (an earlier route missed by 0.048 ns), port
-skew by 0.014 ns at four record registers, and the slew and capacitance
-limits at a few hold cells and mux selects; flat timing misses setup by
-0.346 ns and hold by 0.043 ns at a record output. The RTL is frozen at
-`dc6b0c0`; later RTL changes need a reason from a report, a review or a
-failing test. Figures come from the commits named in each row;
-`signoff/pending` lists every open item with its figure.
+The design is **not signed off**. The release build (commit `ac52a89`, see
+Release 1.0) rebuilt both levels from an empty build folder to GDS and ran
+`signoff run` on each and our own scripts. The partition gives **SIGNOFF
+OPEN**: every check passes except its mutant score (25 of 30 against 85%),
+whose five survivors we argue are unobservable at the ports. The top gives
+**SIGNOFF FAIL**: setup misses by 0.053 ns on five endpoints of the labeler's
+descriptor join, one labeler net is over the slew limit and one flop output
+over the capacitance limit. Hold, clocks, DRC, LVS, IR drop, mutants,
+coverage and equivalence pass at the top, and flat timing of both levels
+meets hold, recovery and removal, with the same setup miss. The RTL is frozen
+at `16fd6b7` (six columns from `5485625`, the labeler's lookup from
+`16fd6b7`); later RTL changes need a reason from a report, a review or a
+failing test. `signoff/pending` lists every open item with its figure. All
+figures below come from the release build unless the row names another run.
 
-| target | required | measured | run, commit |
+| target | required | measured | run |
 |---|---|---|---|
-| throughput | 2,090 lines/s (65,550 cycles a line or fewer) | 65,536 cycles a line, 2,090.45 lines/s | `signoff run --only bench`, workload run, `1bf620e` |
-| setup, slow corner, 137 MHz, 5% OCV, 220 ps | WNS >= 0 at sign-off | partition +0.056 ns; top -0.346 ns (15 endpoints), -0.048 ns on the route before; flat -0.346 ns | `runs/signoff_partition.rst`, `runs/signoff_top.rst`, `runs/flat_timing.rst`, flow `6dfb343` (earlier route `6cbf09e`) |
-| hold, 50 ps, fast corner | >= 0 | partition +0.046 ns; top +0.006 ns; flat -0.043 ns (`rec_data[61]`) | same runs |
-| recovery and removal of the partition reset (review finding 7) | >= 0 | partition +3.317 / +1.747 ns slow, removal +0.574 ns fast; flat +1.371 / +0.847 ns slow | same runs |
-| clock insertion, slow (review finding 8) | partition 2.0 ns, top 3.0 ns | partition 1.78 ns (2.779 ns with the 1.0 ns assumed at its port); top 2.812 ns | same runs |
-| DRC, LVS, antennas | clean | partition PASS, PASS, PASS; top PASS, PASS, PASS | same runs |
-| static IR drop | 1.5% per level (3% per rail) | partition 0.041% at 33.10 mW; top 0.363% at 160.7 mW, fed at the TopMetal2 strap ends | same runs |
-| partition outline | 2:1 at 56% utilization | 1,383.84 x 691.74 um (2.000:1), 59.5% of the core with cells and SRAMs | `runs/signoff_partition.rst` |
-| partition ports | one long edge | every port on the north edge, in the field at its west end | `scripts/floorplan_check.py` in CI |
-| channels between partitions | plain, at most 20 um | 20.00 um (spine) and 19.68 um, no cells or rows | `scripts/floorplan_check.py` in CI |
-| signal layers | partition Metal1-Metal5, top Metal1-TopMetal1, TopMetal2 power | as required; wire 1.119 m (partition), 1.290 m (top) | sign-off routing figures |
-| TopMetal2 spacing (5 um beside a line over 5 um wide) | none closer | PASS on the top's GDS | `make tm2-spacing` |
-| port budgets, all four instances | every port within its budget | before the rebudget 143 of 148, after it 148 of 148 | `runs/port_budgets.rst`, `runs/port_budgets_after.rst` |
-| partition cells | about 16,000 | 20,538 synthesized (26,513 placed with the tree and repair) | `runs/signoff_partition.rst` |
-| top cells of its own | about 13,000 | 15,181 synthesized | `runs/signoff_top.rst` |
-| testbench | self-checking, at most 12 runs, under 40 s | 10 runs pass, about 27 s of runs | `signoff run --only bench`, `1bf620e` |
-| mutants | 85% of 30, 70% of 20 in control | partition 26 of 30, 18 of 20; top 28 of 30, 17 of 20 | `runs/mutants.rst`, `1bf620e` |
-| coverage | 90% of lines and branches | 100% of lines, 97.4% of branches | `signoff run --only coverage`, in CI |
-| scan | full scan, chains within a clock domain | 6 chains flushed on the final netlists | `make scan-flush` |
+| throughput | 2,090 lines/s (65,550 cycles a line or fewer) | 65,536 cycles a line, 2,090.5 lines/s | workload run of the top's sign-off |
+| setup, slow corner, 137 MHz, 5% OCV, 220 ps | WNS >= 0 | partition +0.090 ns; top -0.053 ns (5 endpoints, TNS -0.168 ns); flat -0.053 ns | `runs/signoff_partition.rst`, `runs/signoff_top.rst`, `runs/flat_timing.rst` |
+| hold, 50 ps, fast corner | >= 0 | partition +0.024 ns; top +0.011 ns; flat +0.011 ns | same |
+| recovery and removal | >= 0 | top +2.990 / +0.793 ns slow; flat the same, removal +0.269 ns fast | same |
+| clock insertion, slow | partition 2.0 ns, top 3.0 ns | partition 1.680 ns (its own run) and 1.217 to 1.444 ns in its view; top registers 2.297 ns | `scripts/clock_arrivals.tcl`, integration notes |
+| partition clock pins, both corners | within 0.1 ns | 0.017 ns apart (slow), 0.044 ns (fast) | same |
+| port skew at port registers | at most 0.5 ns | top 0.240 ns, partition 0.080 ns | sign-off clocks check |
+| latency, broadcast and merge | at most 5 and 6 cycles | 4 and 6 cycles on every pixel, RTL and routed netlist | `runs/latency_checks.rst` |
+| DRC, LVS, antennas | clean | partition PASS, PASS, PASS; top PASS, PASS, PASS | sign-off |
+| static IR drop | 1.5% a level (3% a rail) | partition 0.048%; top 0.331%, fed at the TopMetal2 strap ends | sign-off |
+| power on the workload, typical | none set | 140.4 mW for the block, 27.9 mW a partition | sign-off |
+| partition outline | 2:1 at 56%, at most 860,000 um2 | 1,262.88 x 631.26 um (2.001:1), 797,206 um2, 56.1% at sizing | `scripts/floorplan_check.py` in `make signoff` |
+| partition ports | one long edge | every port on the north edge, x 165 to 200 um | same |
+| channels between partitions | plain, at most 20 um | 20.00 um (spine) and 19.68 um, no cells or rows | same |
+| signal layers | partition Metal1 to Metal5, top Metal1 to TopMetal1, TopMetal2 power | as required; wire 0.861 m (partition), 1.221 m (top) | sign-off routing |
+| TopMetal2 spacing | 5 um beside a line over 5 um wide | PASS on the top's GDS | `make tm2-spacing` |
+| port budgets, all four instances | every port within its budget | 143 of 148 before the rebudget (eight columns), 148 of 148 after it on the release build | `runs/port_budgets.rst`, `runs/port_budgets_after.rst`, `doc/budgets.rst` |
+| cells | partition about 16,000, top about 13,000, chip about 77,000 | 16,196 and 15,321 synthesized, 80,105 for the chip | `runs/first_synthesis.rst`, `runs/cell_growth.rst` |
+| testbench | self-checking, runs under 40 s together | 10 runs pass, about 30 s | sign-off bench |
+| mutants | 85% of 30, 70% of 20 in control | partition 25 of 30 (miss), 17 of 20; top 28 of 30, 17 of 20 | `runs/mutants.rst` |
+| coverage | 90% of lines and branches | 99.8% of lines, 98.4% of branches | sign-off coverage |
+| scan | full scan, chains within a clock domain | 6 chains of 97 to 2,226 flops flushed on the final netlists | `make scan-flush` |
 | four-state reset simulation | no unknown control output after reset | PASS on the final netlists | `make reset-xcheck` |
-| sign-off (`signoff run`, both levels) | SIGNOFF PASS | partition SIGNOFF PASS; top FAIL (setup, port skew, electrical; levels from the partition's earlier report) | `runs/signoff_partition.rst`, `runs/signoff_top.rst`, flow `6dfb343` |
+| sign-off (`signoff run`, both levels) | SIGNOFF PASS | partition SIGNOFF OPEN (mutants); top SIGNOFF FAIL (setup, electrical; open: levels, record) | `runs/signoff_partition.rst`, `runs/signoff_top.rst` |
 
 ## Open
 
-- The top's setup in the labeler's decode after label capture (-0.346 ns on
-  the last build), which the ECO stage does not close; port skew at four
-  record registers; hold delay cells of the global-route stage on the long
-  scan nets, over their capacitance limit; mux selects over their slew
-  limit.
-- Flat hold at `rec_data[61]` (-0.043 ns against its 0 ns minimum budget).
-- `make signoff` from a clean checkout has not been run as one command; the
-  builds above ran its steps (`make partition-views`, `make top-final`,
-  `signoff run` on each level and the project's scripts) one by one.
-- The partition is 28% over its planned cell count.
+- Top setup: -0.053 ns on five endpoints of `u_core.u_labeler.desc_acc`,
+  the descriptor join that fills the cycle. Three attempts on the routed
+  database missed, each losing up to 0.1 ns in the full reroute of the ECO
+  stage; the best was -0.015 ns on build r9 (`runs/closure.rst`).
+- Top electrical: `right_label[6]` at 3.498 ns of slew (limit 2.507 ns),
+  driven by an `o21ai_1` over about 1 mm, and `action[1]` at 316 fF (limit
+  300 fF). The ECO stage's second round, which would repair them on the
+  routed wires, stopped on RSZ-0074 and kept the first round's layout.
+- Partition mutants: 25 of 30 (83.3%). The five survivors are argued
+  unobservable in `runs/mutants.rst`; accumulator bits 27 to 29 can be set by
+  no input.
+- The top's sign-off counts the partition as open while its mutant score
+  misses (`levels`).
+- The top's Liberty views carry the port driver on `clk` and `pclk` (about
+  90 ps at the slow corner), and the SDC views source the sign-off
+  installation's port-budget procedures (integration notes, Hand-off views).
+- `make signoff` did not run as one command: the first run stopped in the
+  ECO stage's second round (RSZ-0074). The stage was made to keep the first
+  round's layout in that case, which is what the stopped run had written,
+  and the second `make signoff` in the same build folder built the top from
+  the fill stage on and ran every check (see Release 1.0).
+
+## Release 1.0
+
+The release build is commit `ac52a89`. `make signoff NUM_THREADS=8` was
+started at `20b4b24` in a fresh clone with an empty build folder; before any
+ECO stage ran, the clone was moved to `ac52a89`, whose changes are the ECO
+stage (`flow/eco.tcl`) and `signoff/pending` only. The first run stopped in
+round 2 of the top's ECO stage (2,709 s). With `flow/eco.tcl` of `ac52a89`,
+which keeps round 1's layout on that stop, dated before the stage so that
+make took the written layout as done, `make signoff` ran again in the same
+folder (1,694 s) and printed:
+
+    PASS partition, FAIL top, PASS latency-rtl, PASS latency-final,
+    PASS scan-flush, PASS reset-xcheck, FAIL flat-timing, PASS port-budgets,
+    PASS tm2-spacing, PASS partition-floorplan, PASS top-floorplan, PASS views
+    10 passed, 2 failed
+
+| level | verdict | open items |
+|---|---|---|
+| `sam_partition` | SIGNOFF OPEN | mutants 25 of 30 (83.3%, at least 85%) |
+| `tropea_sam` | SIGNOFF FAIL | setup -0.053 ns (5 endpoints); slew 3.498 ns at one net, 316 fF at one flop output; levels (the partition is open); record (recorded again afterwards) |
+| flat timing | FAIL | setup -0.053 ns, the top's own path; hold +0.011 ns |
+
+The design is released from this build **not signed off**. Its hand-off
+views (`make views`: GDS, LEF, Liberty at three corners, netlists, SPEF and
+SDC by mode of both levels, with a manifest) come from the same build folder.
+Later commits add documents, records, the sign-off record of the top and the
+script that compares flat timing with sign-off (`scripts/flat_correlation.py`). `signoff run --release` was
+not run, because the levels above are not signed off and the release bars
+allow nothing open.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `sam_pkg.sv` holds `COLUMNS` and the fixed latencies |
-| `tb/` | self-checking top-level testbench |
+| `tb/` | self-checking top-level testbench and the latency probes |
 | `model/` | bit-accurate Python model |
 | `tests/` | case generator and generated cases, model tests, scan and reset simulation harnesses |
-| `flow/` | Yosys and OpenROAD scripts, one a stage, and the SDC by level |
+| `flow/` | Yosys and OpenROAD scripts, one a stage, and the SDC by level (`flow/sdc/`) |
 | `scripts/` | measurements and the project's own checks |
-| `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | plan, interface specification, units, budgets, design review, integration notes |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `doc/` | plan, interface specification, units, budgets, floorplan note, design review, integration notes |
 | `runs/` | run table, run records and layout pictures |
 
 ## Tools
@@ -85,15 +132,22 @@ failing test. Figures come from the commits named in each row;
 The flow needs Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator,
 Icarus Verilog, KLayout, Python 3, the IHP SG13G2 PDK under `$PDK_ROOT` and
 the flow platform under `$FLOW_HOME`, and the `signoff` command, which is the
-project's sign-off.
+project's sign-off. `.ci/run` installs the distribution's packages that are
+missing and stops with a tool's name when a flow tool is not there.
 
 ## Use
 
     make place          # both levels through placement, in build/
     make final          # both levels to GDS, with the partition's views
     make signoff        # every level to GDS, then signoff run and our own scripts
+    make views          # hand-off views of both levels into build/views/
     make ci             # the checks that CI runs (.ci/run)
     python3 tests/gen_cases.py   # regenerate tests/cases from the model
 
-`build/` is the build folder; everything in it is rebuilt from the committed
-files.
+`make signoff` runs, after both levels are built: `signoff run` on the
+partition and then the top, the latency checks on the RTL and the final
+netlist, the scan flush, the four-state reset simulation, flat timing at both
+corners, the port budget table, the TopMetal2 spacing check, the floorplan and
+scan targets on both final layouts, and `make views`. Each step prints one
+line, and the target fails if any step failed. `build/` is the build folder;
+everything in it is rebuilt from the committed files.
