@@ -199,6 +199,26 @@ guide. Area is the placed standard-cell area without macros.
      - 0 router violations; 6,144 off-grid markers on the kit SRAM's pins
      - 368,450
      - ``5f5b735``, partition of ``r8``
+   * - release build, partition
+     - ``sam_partition``
+     - final; sign-off OPEN (mutants)
+     - +0.090
+     - 0.00
+     - +0.024
+     - 0
+     - 0 router violations, DRC PASS
+     - 317,054
+     - ``ac52a89``
+   * - release build, top
+     - ``tropea_sam``
+     - final, ECO round 1 kept; sign-off FAIL
+     - -0.053
+     - -0.17
+     - +0.011
+     - 0
+     - 0 router violations, DRC PASS
+     - 368,630
+     - ``ac52a89``
 
 Records
 -------
