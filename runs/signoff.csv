@@ -13,17 +13,17 @@ sam_partition,synth_cells,16196
 sam_partition,timed_endpoints,7610
 sam_partition,wire_length_um,860893
 tropea_sam,bench_cycles_per_line,65536
-tropea_sam,cell_area_um2,360367
-tropea_sam,core_area_um2,5.10807e+06
-tropea_sam,die_area_um2,5.17391e+06
+tropea_sam,cell_area_um2,368630
+tropea_sam,core_area_um2,4.38736e+06
+tropea_sam,die_area_um2,4.44897e+06
 tropea_sam,excepted_endpoints,356
 tropea_sam,exceptions,11
-tropea_sam,hold_slack_ns,0.006323
+tropea_sam,hold_slack_ns,0.011481
 tropea_sam,lines_per_second,2090.45
 tropea_sam,max_delays_ns,7.299
 tropea_sam,period_ns,7.299
-tropea_sam,power_mw,160.654
-tropea_sam,setup_slack_ns,-0.345811
-tropea_sam,synth_cells,15181
-tropea_sam,timed_endpoints,10954
-tropea_sam,wire_length_um,1.29026e+06
+tropea_sam,power_mw,140.391
+tropea_sam,setup_slack_ns,-0.053085
+tropea_sam,synth_cells,15321
+tropea_sam,timed_endpoints,10983
+tropea_sam,wire_length_um,1.22057e+06
