@@ -248,11 +248,11 @@ and not kept in the repository.
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - constraints by mode, as sign-off reads them
 
-The SDC views set the mode and source the port budget procedures of the
-sign-off installation (``/opt/signoff/sdc.tcl``), which place every port
-budget at the mean clock arrival of the layout's registers. A chip team
-without that installation must replace those two lines by the arrivals given
-under Clocks. The top's Liberty views carry the ``sg13g2_buf_4`` driver that
+The SDC views set the mode and then source the port-budget procedures of the
+sign-off installation (``/opt/signoff/sdc.tcl``), which count every port
+budget from the mean clock arrival at the layout's registers. Without that
+installation, the reference (``at_mean_arrival``) is replaced by the clock
+with the mean arrival given under Clocks as its latency. The top's Liberty views carry the ``sg13g2_buf_4`` driver that
 its constraints put on ``clk`` and ``pclk`` in every clock arc, about 90 ps at
 the slow corner, while the partition's are written without it.
 
