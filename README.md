@@ -109,9 +109,11 @@ The design is released from this build **not signed off**. Its hand-off
 views (`make views`: GDS, LEF, Liberty at three corners, netlists, SPEF and
 SDC by mode of both levels, with a manifest) come from the same build folder.
 Later commits add documents, records, the sign-off record of the top and the
-script that compares flat timing with sign-off (`scripts/flat_correlation.py`). `signoff run --release` was
-not run, because the levels above are not signed off and the release bars
-allow nothing open.
+script that compares flat timing with sign-off (`scripts/flat_correlation.py`). `signoff run --release` on the release build, with the pending list of
+`a4aeb82`, gives **SIGNOFF FAIL** at both levels, since the release bars allow
+nothing open: the partition on its mutant score, the top on setup, electrical
+and levels, with the same figures as above. The hand-off therefore goes out
+from this build as not signed off.
 
 ## Layout of the repository
 
