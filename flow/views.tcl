@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/common.tcl
 
-# The partition's SDC leaves its clock undriven in a timing view. The top's drives clk and pclk with
-# a sg13g2_buf_4 regardless, which adds about 90 ps to every clock arc of its slow view.
+# Both SDCs leave the clocks undriven in a timing view, because write_timing_model counts a clock
+# driver into every clock arc.
 set ::timing_view 1
 set ::clock_tree_built 1
 set view_dir $::env(VIEW_DIR)

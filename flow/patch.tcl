@@ -1,0 +1,206 @@
+source $::env(FLOW_DIR)/common.tcl
+set ::clock_tree_built 1
+
+# ROUNDS
+# The stage runs up to three times, each in a session of its own, because extraction drops the
+# router's patches from the session's database. A round repairs on the extraction of the last and
+# routes only the nets that it changed, about two minutes at the top.
+set round $::env(PATCH_ROUND)
+set input_stage [expr {$round == 1 ? "eco" : "patch"}]
+load_stage $input_stage
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
+set_routing [top_signal_layer]
+set block [ord::get_db_block]
+
+# EXTRACTED TIMING
+foreach name $corners {
+  read_spef -corner $name $level_dir/${input_stage}_$name.spef
+}
+report_corners patch_input_$round
+
+# Pins over the slew or capacitance limit, as the checker lists them.
+proc electrical_violators {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The global router follows the edits from here, to route the changed nets only.
+global_route -start_incremental
+set edits 0
+set new_nets {}
+
+# ELECTRICAL
+# A net over its slew or capacitance limit after routing is long, and its driver is a small gate or
+# a flop. A buf_8 beside the driver takes over all its loads, so the driver sees one input pin.
+foreach pin_name [electrical_violators] {
+  set iterm [sta::sta_to_db_pin [sta::find_pin $pin_name]]
+  set net [$iterm getNet]
+  if {[$net getSigType] eq "CLOCK" || [lsearch $new_nets [$net getName]] >= 0} {
+    continue
+  }
+  set driver [driver_iterm $net]
+  if {$driver eq ""} {
+    puts "PATCH $pin_name: net [$net getName] has no driving cell, left as it is"
+    continue
+  }
+  lassign [[$driver getInst] getLocation] x y
+  set name patch_buffer_$edits
+  # The tool appends a number to the names that it is given.
+  set buffer [sta::sta_to_db_inst [insert_buffer -net [get_nets -of_objects [sta::find_pin $pin_name]] \
+    -buffer_cell sg13g2_buf_8 -buffer_name $name -net_name patch_net_$edits \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]]
+  lappend new_nets [$net getName] [[[$buffer findITerm X] getNet] getName]
+  puts "PATCH $pin_name: [$buffer getName] drives the loads of [$net getName] from [[$driver getInst] getName]"
+  incr edits
+}
+
+# SETUP
+# The last setup misses at the top lie on registers clocked early on the register tree, while the
+# paths that they launch have slack. Their clock pins move behind a buffer on their own leaf, which
+# delays the capture edge by about 0.1 ns at the slow corner. A register takes it only where hold at
+# its inputs and setup on the paths that it launches have 0.15 ns before the delay, and only once.
+# Endpoints within 0.05 ns of a miss are taken too, for the difference to sign-off's extraction.
+set endpoints {}
+foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max 0.05 -scenes slow] {
+  lappend endpoints [get_full_name [get_property $path endpoint]]
+}
+set groups {}
+foreach endpoint [lsort -unique $endpoints] {
+  set pin [sta::find_pin $endpoint]
+  set cell [get_cells -of_objects $pin]
+  set inst [sta::sta_to_db_inst $cell]
+  if {![[$inst getMaster] isSequential]} {
+    puts "PATCH setup miss at $endpoint: not a register, left as it is"
+    continue
+  }
+  set hold [get_property $pin slack_min]
+  set launched 1e9
+  foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+    set slack [get_property $output slack_max]
+    if {$slack ne "INF" && $slack < $launched} {
+      set launched $slack
+    }
+  }
+  if {$hold < 0.15 || $launched < 0.15} {
+    puts [format "PATCH setup miss at %s: hold %.3f ns, launched paths %.3f ns, left as it is" $endpoint $hold $launched]
+    continue
+  }
+  set clock_pin ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" && [$iterm isInputSignal]} {
+      set clock_pin $iterm
+    }
+  }
+  set leaf [$clock_pin getNet]
+  if {[string match patch_* [[[driver_iterm $leaf] getInst] getName]]} {
+    continue
+  }
+  dict lappend groups [$leaf getName] [list $clock_pin "[get_full_name $cell]/[[$clock_pin getMTerm] getName]"]
+}
+dict for {leaf pins} $groups {
+  set x 0
+  set y 0
+  set names {}
+  set load_pins {}
+  foreach entry $pins {
+    lassign $entry iterm pin_name
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x / [llength $pins]}]
+    set y [expr {$y + $pin_y / [llength $pins]}]
+    lappend names $pin_name
+    lappend load_pins [sta::find_pin $pin_name]
+  }
+  set name patch_clock_$edits
+  set buffer [sta::sta_to_db_inst [insert_buffer -net [get_nets -of_objects [lindex $load_pins 0]] \
+    -load_pins $load_pins -buffer_cell sg13g2_buf_2 -buffer_name $name -net_name patch_clock_net_$edits \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]]
+  set output [[$buffer findITerm X] getNet]
+  $output setSigType CLOCK
+  lappend new_nets $leaf [$output getName]
+  puts "PATCH [$buffer getName] on $leaf delays [llength $names] clock pins: [join $names]"
+  incr edits
+}
+
+# A round without repairs passes its input on. Only the first round copies it.
+if {$edits == 0} {
+  puts "PATCH round $round: nothing to repair"
+  if {$round == 1} {
+    foreach suffix {.odb .def _slow.spef _typ.spef _fast.spef} {
+      file copy -force $level_dir/eco$suffix $level_dir/patch$suffix
+    }
+  }
+  foreach suffix {.odb .def} {
+    file mtime $level_dir/patch$suffix [clock seconds]
+  }
+  exit
+}
+
+# LEGALIZATION
+# Only the new buffers move.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match patch_* [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# REROUTE
+# Only the nets that the buffers split lose their wires. The rest keep theirs.
+foreach name [lsort -unique $new_nets] {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+set route_args [list -output_drc $level_dir/patch_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# ANTENNAS
+set rounds 0
+while {[check_antennas -report_file $level_dir/patch_antenna.rpt] > 0 && $rounds < 3} {
+  repair_antennas sg13g2_antennanp -iterations 3
+  detailed_route {*}$route_args
+  incr rounds
+}
+puts "ANTENNA patch round $round: [check_antennas -report_file $level_dir/patch_antenna.rpt] nets after $rounds rounds of repair"
+
+# CHECKS
+global_connect
+check_placement -verbose
+check_supplies
+check_routed
+save_stage patch
+
+# REPORTS
+report_markers patch $level_dir/patch_drc.rpt
+extract_corners patch
+report_corners patch_$round
+report_design_area
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -scenes slow
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {fanout cap slew} -scenes fast
+report_check_types -max_slew -max_capacitance -max_fanout -violators
