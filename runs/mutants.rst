@@ -258,12 +258,12 @@ no new test raises this draw above 25 of 30.
      - mutant
      - reason it is not observable
    * - 5
-     - read enable of SRAM A held high in configuration writes
+     - read enable of SRAM B held high in configuration writes
      - the macro then writes through to its output, which a later read
        replaces before use, because template accesses need the core stopped
        and empty
    * - 8
-     - accumulator enables on between pixels
+     - accumulator enable of column 3, slot 0, on between pixels
      - a pixel is broadcast in 256 consecutive cycles and every slot restarts
        at band 0. After band 63 the extra enables start at slot 0, once the
        running best has taken slots 0 to 2, and reach slot 3 three edges
@@ -295,6 +295,62 @@ no new test raises this draw above 25 of 30.
        ``TEMPLATE_ADDR`` write with such a column is refused and the pointer
        steps only through existing templates
 
-These reasons come from reading the RTL and the SRAM model and were not run
-on mutated copies. Bits 27 to 29 of the accumulators, running bests and tree
-are covered by no case, because no input can set them.
+Mutated copies
+--------------
+
+The reasons above first came from reading the RTL and the SRAM model. We then
+ran survivors 5, 8, 12, 18 and 20 on mutated copies of the RTL, with the
+Verilator command, flags and SRAM models of sign-off's bench. The copies, the
+scratch testbench and their logs stay in a build folder and are not part of
+the repository.
+
+- All ten runs of the top-level testbench pass on each of the five copies.
+  A copy with SRAM A's enable stuck at 0, run the same way as a check of the
+  set-up, fails the config run (97 failure lines) and the classify run (834).
+- A scratch testbench runs the partition and its mutated copy side by side,
+  compares ``rpt_data`` at every edge, and checks the unmutated partition
+  against expected read data and best template and score. Its traffic keeps
+  to the partition interface of the interface specification (no beat in the 8
+  cycles after a read, no configuration while a pixel is inside, normalized
+  samples) with random gaps, back-to-back pixels and resets at any edge. Each
+  set of 40 seeds gave 59,352 pixels, 185,907 reads, 205,636 lane writes and
+  12,755 resets, with winning scores up to 134,215,652.
+- On sign-off's mutated netlist it catches the 25 mutants that the bench
+  catches and none of the five survivors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - legal traffic, 40 seeds, cleared start
+     - what it takes to show (outside the specification)
+   * - 5
+     - 0 mismatches; SRAM B's output differs in 821,903 cycles, read
+       returns and compare-tree inputs never
+     - a configuration beat inside a read's 8 quiet cycles (10 of 10 runs)
+   * - 8
+     - 0 mismatches; the accumulator differs in 4.1 million cycles,
+       compare-tree inputs never
+     - ``bc_valid`` low for one cycle inside a pixel (6 of 10)
+   * - 12
+     - 0 mismatches with the flops at all zeros or all ones at power-up
+     - raw samples, not normalized (10 of 10); 22 of 40 runs also show it
+       with random power-up values
+   * - 18
+     - 0 mismatches; SRAM B's output differs in 1,178,908 cycles, read
+       returns never
+     - a beat inside a read's quiet cycles (10 of 10)
+   * - 20
+     - 0 mismatches; SRAM B's output differs in 438,401 cycles, read
+       returns never
+     - a beat inside a read's quiet cycles (10 of 10)
+
+The partition's check therefore stays at 25 of 30 (83.3%) on this draw. A
+run with ``--out`` of its own repeated the figure and the survivors. The side
+by side runs also showed that control mutant 90 changes the partition's ports
+when ``rst_n`` falls in the cycle right after a write beat, which drops that
+write. The top-level testbench's reset run does not catch it (control draw 17
+of 20), and we have not checked whether it ever cuts a template write at that
+edge. We list that as a possible gap of the reset run. Scan shift was not
+exercised in these runs. Bits 27 to 29 of the accumulators, running bests and
+tree are covered by no case, because no input can set them.
