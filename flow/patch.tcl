@@ -4,7 +4,7 @@ set ::clock_tree_built 1
 # ROUNDS
 # The stage runs up to three times, each in a session of its own, because extraction drops the
 # router's patches from the session's database. A round repairs on the extraction of the last and
-# routes only the nets that it changed, about two minutes at the top.
+# routes the level again, about ten minutes at the top.
 set round $::env(PATCH_ROUND)
 set input_stage [expr {$round == 1 ? "eco" : "patch"}]
 load_stage $input_stage
@@ -41,7 +41,7 @@ proc driver_iterm {net} {
   return ""
 }
 
-# The global router follows the edits from here, to route the changed nets only.
+# The global router follows the edits from here, and routes the changed nets again at the end.
 global_route -start_incremental
 set edits 0
 set new_nets {}
@@ -169,10 +169,11 @@ check_placement -verbose
 global_connect
 
 # REROUTE
-# Only the nets that the buffers split lose their wires. The rest keep theirs.
-foreach name [lsort -unique $new_nets] {
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
+# The detailed router does not take old wires as a start: with them loaded it routes every guide
+# again on top of them, and so left the partition clock branches open at the partitions' pins. Every
+# signal wire is removed, and the level is routed again from its guides, as in the ECO stage.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
