@@ -48,7 +48,8 @@ set new_nets {}
 
 # ELECTRICAL
 # A net over its slew or capacitance limit after routing is long, and its driver is a small gate or
-# a flop. A buf_8 beside the driver takes over all its loads, so the driver sees one input pin.
+# a flop or an SRAM output. A buf_8 beside the driver takes over all its loads, so the driver sees
+# one input pin.
 foreach pin_name [electrical_violators] {
   set iterm [sta::sta_to_db_pin [sta::find_pin $pin_name]]
   set net [$iterm getNet]
@@ -60,7 +61,8 @@ foreach pin_name [electrical_violators] {
     puts "PATCH $pin_name: net [$net getName] has no driving cell, left as it is"
     continue
   }
-  lassign [[$driver getInst] getLocation] x y
+  # Beside the driving pin, since an SRAM's origin can lie hundreds of microns from its pins.
+  lassign [$driver getAvgXY] found x y
   set name patch_buffer_$edits
   # The tool appends a number to the names that it is given.
   set buffer [sta::sta_to_db_inst [insert_buffer -net [get_nets -of_objects [sta::find_pin $pin_name]] \
