@@ -139,6 +139,15 @@ that the detailed router could not clear. The pixel buffer and the class table
 stand on the south edge at the east end of the region, so that the APB logic
 keeps the south-west corner beside its ports.
 
+The crossing is the floorplan's weak point. Global routing counts less
+TopMetal1 over the descriptors than the labeler's nets need, so about half of
+them run round through the west gap, up to 1.2 mm for 0.2 mm between pins,
+clock nets of the register tree among them. That spreads the register
+tree's arrivals (2.06 to 2.65 ns at the slow corner) and left one net over the
+slew limit and one flop over the capacitance limit. The patch stage repairs
+those few misses on the routed database, and a fence of the labeler at
+placement did not reduce the crossing (run records, closure).
+
 ============  ===================================  ======  ==================  =====  =====================================
 SRAM          macro                                orient  origin (um)         pins   origin from the script
 ============  ===================================  ======  ==================  =====  =====================================

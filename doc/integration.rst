@@ -252,8 +252,9 @@ The SDC views set the mode and then source the port-budget procedures of the
 sign-off installation (``/opt/signoff/sdc.tcl``), which count every port
 budget from the mean clock arrival at the layout's registers. Without that
 installation, the reference (``at_mean_arrival``) is replaced by the clock
-with the mean arrival given under Clocks as its latency. The top's Liberty views carry the ``sg13g2_buf_4`` driver that
-its constraints put on ``clk`` and ``pclk`` in every clock arc, about 90 ps at
-the slow corner, while the partition's are written without it.
+with the mean arrival given under Clocks as its latency. The Liberty views of
+both levels are written with ``clk`` and ``pclk`` undriven, because the
+timing-model writer would count the ``sg13g2_buf_4`` driver of the
+constraints into every clock arc (about 90 ps at the slow corner).
 
 .. include:: pins.rst

@@ -175,3 +175,114 @@ run the second round stopped on RSZ-0074, a net whose guide misses a pin that
 the first round's antenna repair had added. The stage now keeps the first
 round's database when that happens, which is the release build's layout.
 Hold at the fast corner is +0.011 ns in the flow's own extraction.
+
+Nets across the descriptors
+---------------------------
+
+The release build's top registers are clocked from 2.06 to 2.65 ns at the
+slow corner (``scripts/clock_arrivals.tcl`` with a histogram), and the setup
+miss at ``desc_acc[18]`` is mostly this spread: its launch flop sits on a leaf
+at 2.646 ns and its capture flop on one at 2.165 ns. The register tree's
+nets that cross the descriptor SRAM are the cause. The SRAM spans 785 of the
+region's 860 um, and over it only TopMetal1 runs vertically (Metal4 is
+blocked over every SRAM). In the routed top, 87 of the 154 nets with pins on
+both sides of it do not use TopMetal1 and go round through the 58 um gap at
+the west end:
+
+::
+
+  clknet_1_1_0_clk_regs   207 um between its pins, 1,004 um of wire (Metal4 197, Metal5 807)
+  u_core.u_labeler.action[1]   329 um between its pins, 1,235 um of wire
+  _00829_ (right_label[6])     184 um between its pins, 1,171 um of wire
+
+So the slew at ``right_label[6]`` and the load on ``action[1]`` have the
+same cause. We ran the global router alone on the release build's tree stage
+to find what sets the crossing (nets with pins on both sides, 159 there):
+
+.. list-table::
+   :header-rows: 1
+
+   * - global routing of the release build's tree stage
+     - nets on TopMetal1
+     - nets more than 40 um round
+   * - as built
+     - 66
+     - 80
+   * - TopMetal1 adjustment 0 (0.15 built)
+     - 68
+     - 77
+   * - TopMetal1 tracks at the technology's 2.28 um pitch
+     - 66
+     - 80
+   * - no TopMetal1 straps over the region
+     - 63
+     - 78
+   * - TopMetal1 tracks at 1.14 um (not routable, a probe only)
+     - 117
+     - 2
+   * - Metal2 and Metal4 capacity of the west gap cut by 90%
+     - 132
+     - 88, and 73 TopMetal1 overflows
+
+The global router's TopMetal1 capacity over the SRAM is the limit, and it
+does not follow the track pitch or the straps in a way that we could set.
+We then tried to cut the crossing instead, with the labeler's cells fenced
+above the descriptors during global placement (an exclusive region, with
+the unnamed gates that feed only labeler cells as members), in a build of
+its own (``r10``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - fence
+     - result
+   * - labeler cells, band of 350 um
+     - detailed placement failed in the tree stage (DPL-0036, 12 cells at
+       the vote SRAM's pins)
+   * - the same, band of 420 um
+     - 153 crossing nets, 113 round the gap; global routing demand 25.96%
+       against 18.45%, 36 overflows
+   * - only gates that are also driven from the labeler
+     - 200 crossing nets
+   * - with the result FIFO and the record buffer, record ports moved beside
+       the labeler
+     - 179 crossing nets; global routing did not finish in 300 s
+
+The labeler talks to the result FIFO, the record ports and the rest through
+more nets than the crossing holds, wherever its cells stand, and the fence
+only moved the cut. We dropped it and kept the floorplan.
+
+Patch stage
+-----------
+
+The remaining misses are few and local, so a new stage after the ECO
+(``flow/patch.tcl``) repairs them on the routed database, up to three rounds
+of a session each:
+
+- A net over its slew or capacitance limit gets a ``buf_8`` beside its
+  driving pin, which takes all its loads.
+- A register that misses setup, or is within 0.05 ns of it, gets its clock
+  pin behind a ``buf_2`` on its own leaf, about 0.1 ns later at the slow
+  corner. It needs 0.15 ns of hold at its inputs and of setup on the paths
+  that it launches, and each register is delayed once.
+
+The first version routed only the changed nets. On the release build's
+routed top (``r11``) it gave +0.047 ns of setup in the flow's extraction
+after two rounds, with 0 router markers, but sign-off found the four
+partition clock branches open at the partitions' pins:
+
+::
+
+  fail opens: 4 of 22578 signal nets open: clk_u_part0 (u_part0/clk on Metal2 at 1054.560 638.460 um does not reach clk_branch_u_part0/X), ...
+  fail rules/Short/Metal2: 5 in .../routing/violations.txt: clk_u_part2 and inst:u_part2 at 2336.970 638.820 um, ...
+
+Its setup figure (+0.047 ns, the same as the flow's) does not count, since
+the partitions' clock nets had no complete parasitics. The detailed router
+routes every net that has a guide, over its old wires if they are still
+there, and so rebuilt the branches badly. With the guides of
+all unchanged nets removed, about 100 Metal1 violations stayed where the new
+buffers stood under other nets' wires, which the router could not move. The
+stage now removes every signal wire and routes the level from its guides, as
+the ECO stage does. The same sign-off also found the descriptor SRAM's
+``A_DOUT[10]`` at 64.56 fF against 64 fF, and a buffer for an SRAM output now
+goes beside the pin rather than at the macro's origin.
