@@ -219,6 +219,26 @@ guide. Area is the placed standard-cell area without macros.
      - 0 router violations, DRC PASS
      - 368,630
      - ``ac52a89``
+   * - labeler fenced above the descriptors (``r10``)
+     - ``tropea_sam``
+     - tree; global routing alone
+     - not recorded
+     - not recorded
+     - not recorded
+     - 36 (153 nets across the descriptors, 113 round the gap)
+     - not run
+     - not recorded
+     - not committed, ``540e2c9`` plus the fence
+   * - patch stage, changed nets only (``r11``)
+     - ``tropea_sam``
+     - final from the release build's ECO stage; sign-off FAIL
+     - +0.047 (not valid, clock branches open)
+     - 0.00
+     - +0.011
+     - 0
+     - 0 router markers; sign-off: 4 opens, 5 Metal2 shorts, 4 minimum-area errors on the clock branches
+     - not recorded
+     - ``540e2c9``
 
 Records
 -------
