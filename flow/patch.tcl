@@ -3,8 +3,8 @@ set ::clock_tree_built 1
 
 # ROUNDS
 # The stage runs up to three times, each in a session of its own, because extraction drops the
-# router's patches from the session's database. A round repairs on the extraction of the last and
-# routes the level again, about ten minutes at the top.
+# router's patches from the session's database. A round repairs on its own extraction of the last
+# round's layout and routes the level again, about ten minutes at the top.
 set round $::env(PATCH_ROUND)
 set input_stage [expr {$round == 1 ? "eco" : "patch"}]
 load_stage $input_stage
@@ -13,9 +13,8 @@ set_routing [top_signal_layer]
 set block [ord::get_db_block]
 
 # EXTRACTED TIMING
-foreach name $corners {
-  read_spef -corner $name $level_dir/${input_stage}_$name.spef
-}
+# The ECO stage writes no parasitics when it passes its input on, so each round extracts its own.
+extract_corners patch_input_$round
 report_corners patch_input_$round
 
 # Pins over the slew or capacitance limit, as the checker lists them.
@@ -144,7 +143,7 @@ dict for {leaf pins} $groups {
 if {$edits == 0} {
   puts "PATCH round $round: nothing to repair"
   if {$round == 1} {
-    foreach suffix {.odb .def _slow.spef _typ.spef _fast.spef} {
+    foreach suffix {.odb .def} {
       file copy -force $level_dir/eco$suffix $level_dir/patch$suffix
     }
   }
