@@ -28,6 +28,23 @@ proc electrical_violators {} {
       lappend pins $pin
     }
   }
+  # SRAM inputs within 15% of their slew limit too, because each reroute moves wires, and round 3
+  # of build r11b left a label SRAM address at 0.5953 ns against 0.5952 ns.
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "sam_partition"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+        continue
+      }
+      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew > 0.85 * 0.5952} {
+        lappend pins [get_full_name $pin]
+      }
+    }
+  }
   return [lsort -unique $pins]
 }
 
@@ -205,4 +222,8 @@ report_corners patch_$round
 report_design_area
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -scenes slow
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {fanout cap slew} -scenes fast
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+# In round 3 of build r11b this report stopped the session with 'invalid command name "-violators"'
+# after its slew table, once the database had been saved; the error is printed and the stage goes on.
+if {[catch {report_check_types -max_slew -max_capacitance -max_fanout -violators} message]} {
+  puts "PATCH report_check_types stopped: $message"
+}
