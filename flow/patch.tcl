@@ -28,20 +28,28 @@ proc electrical_violators {} {
       lappend pins $pin
     }
   }
-  # SRAM inputs within 15% of their slew limit too, because each reroute moves wires, and round 3
-  # of build r11b left a label SRAM address at 0.5953 ns against 0.5952 ns.
+  # SRAM pins within 15% of their limits too (0.5952 ns of slew, 64 fF on an output), because each
+  # reroute moves wires. Build r11b ended with a label SRAM address at 0.5978 ns and a descriptor
+  # output at 64 fF in sign-off.
+  set slow [sta::find_scene slow]
   foreach inst [[ord::get_db_block] getInsts] {
     if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "sam_partition"} {
       continue
     }
     foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] eq "CLOCK"} {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {CLOCK POWER GROUND}} {
         continue
       }
       set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-      if {$slew > 0.85 * 0.5952} {
-        lappend pins [get_full_name $pin]
+      if {[$iterm isInputSignal]} {
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew > 0.85 * 0.5952} {
+          lappend pins [get_full_name $pin]
+        }
+      } elseif {[$iterm isOutputSignal]} {
+        if {[sta::Net_capacitance [get_nets -of_objects $pin] $slow max] > 0.85 * 64e-15} {
+          lappend pins [get_full_name $pin]
+        }
       }
     }
   }

@@ -286,3 +286,45 @@ stage now removes every signal wire and routes the level from its guides, as
 the ECO stage does. The same sign-off also found the descriptor SRAM's
 ``A_DOUT[10]`` at 64.56 fF against 64 fF, and a buffer for an SRAM output now
 goes beside the pin rather than at the macro's origin.
+
+On the release build's ECO database again (``r11b``), with the full reroute,
+three rounds gave in the flow's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - repairs
+     - setup after, slow
+     - hold after, fast
+     - router markers
+   * - input
+     - 
+     - -0.053 ns
+     - +0.011 ns
+     - 
+   * - 1
+     - ``buf_8`` on ``right_label[6]`` and ``action[1]``; clock buffers for
+       ``desc_acc[18]`` to ``desc_acc[23]`` on four leaves
+     - +0.016 ns
+     - +0.012 ns
+     - 0
+   * - 2
+     - ``buf_8`` on the vote SRAM's ``A_MEN`` net; clock buffer for
+       ``desc_acc[17]``
+     - +0.066 ns
+     - +0.019 ns
+     - 0
+   * - 3
+     - ``buf_8`` on the port buffer ``input69``
+     - +0.120 ns
+     - +0.019 ns
+     - 0
+
+Each full reroute left a new net near a limit: the vote SRAM's enable after
+round 1, ``input69`` (640 fF against 600 fF) after round 2, and the label
+SRAM's ``A_ADDR[1]`` at its 0.5952 ns slew limit after round 3. SRAM inputs
+within 15% of their slew limit now count as misses too. The last report of
+round 3 stopped the session (``invalid command name "-violators"`` after its
+slew table), which we could not repeat in a session of its own; the stage now
+prints such an error and goes on, since the database is saved before it.
