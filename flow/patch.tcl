@@ -164,6 +164,36 @@ dict for {leaf pins} $groups {
   incr edits
 }
 
+# HOLD
+# A buf_8 on a long net can take away the hold that the weak driver's slow edge gave. In build r12
+# the buffers on the label SRAM's address nets left -0.091 ns of hold there at the slow corner. Each
+# endpoint that misses hold at either corner gets a delay cell right in front of it, where setup at
+# the endpoint has 0.6 ns to give.
+set hold_endpoints {}
+foreach scene {slow fast} {
+  foreach path [find_timing_paths -path_delay min -group_path_count 100 -slack_max 0.0 -scenes $scene] {
+    lappend hold_endpoints [get_full_name [get_property $path endpoint]]
+  }
+}
+foreach endpoint [lsort -unique $hold_endpoints] {
+  set pin [sta::find_pin $endpoint]
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] getName] eq "sam_partition"} {
+    puts "PATCH hold miss at $endpoint: a partition pin in the channel, left as it is"
+    continue
+  }
+  set setup [get_property $pin slack_max]
+  if {$setup < 0.6} {
+    puts [format "PATCH hold miss at %s: setup %.3f ns, left as it is" $endpoint $setup]
+    continue
+  }
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  set buffer [sta::sta_to_db_inst [insert_buffer -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+    -buffer_cell sg13g2_dlygate4sd1_1 -buffer_name patch_hold_$edits -net_name patch_hold_net_$edits \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]]
+  puts "PATCH [$buffer getName] delays $endpoint, whose setup has [format %.3f $setup] ns"
+  incr edits
+}
+
 # A round without repairs passes its input on. Only the first round copies it.
 if {$edits == 0} {
   puts "PATCH round $round: nothing to repair"

@@ -328,3 +328,35 @@ within 15% of their slew limit now count as misses too. The last report of
 round 3 stopped the session (``invalid command name "-violators"`` after its
 slew table), which we could not repeat in a session of its own; the stage now
 prints such an error and goes on, since the database is saved before it.
+
+Build ``r12``: one ``make signoff`` from a clean clone
+------------------------------------------------------
+
+``make signoff`` ran in a fresh clone with an empty build folder, started at
+commit ``3717720``. The clone was moved forward twice while the partition was
+being built, each time before any stage that reads the changed files:
+
+- to ``f403733`` (the SRAM output margin in ``flow/patch.tcl``) before the
+  top's first stage. The partition's patch rounds had already run with the
+  older script and passed it on unchanged; the newer script finds nothing to
+  repair on that database either (a selection-only run of its first round).
+- to ``a2aaee3`` and ``c289679``, which change only ``signoff/pending``,
+  before any sign-off step.
+
+The partition and the top up to the ECO stage repeat the release build
+exactly (ECO: setup -0.053 ns, hold +0.011 ns). The patch stage then made 15
+repairs in its first round and none in the next two:
+
+::
+
+  PATCH _20073_/Y: patch_buffer_06481 drives the loads of _00829_ from _20073_
+  PATCH u_core.u_labeler.u_label_ram.u_macro/A_ADDR[1]: patch_buffer_46485 drives the loads of net3879 from fanout3883
+  PATCH patch_clock_116492 on clknet_leaf_106_clk_regs delays 1 clock pins: u_core.u_labeler.desc_acc[18]$_DFFE_PP_/CLK
+  TIMING patch_1 slow: setup wns 0.061 tns 0.00 hold wns -0.091 tns -0.20
+  TIMING patch_1 fast: setup wns 2.112 tns 0.00 hold wns -0.042 tns -0.11
+
+Setup and the electrical limits were met in the flow's extraction, but the
+``buf_8`` on the label SRAM's address nets took away the hold that their weak
+drivers' slow edges gave (four address pins, -0.091 ns at the slow corner and
+-0.042 ns at the fast one). The stage did not look at hold, so its later
+rounds found nothing to do.
