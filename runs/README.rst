@@ -239,6 +239,36 @@ guide. Area is the placed standard-cell area without macros.
      - 0 router markers; sign-off: 4 opens, 5 Metal2 shorts, 4 minimum-area errors on the clock branches
      - not recorded
      - ``540e2c9``
+   * - patch stage on the release build's ECO database (``r11b``)
+     - ``tropea_sam``
+     - final after three patch rounds; sign-off without DRC
+     - +0.120
+     - 0.00
+     - +0.019
+     - 0
+     - 0 router markers; sign-off: A_ADDR[1] 0.5978 ns, A_DOUT[10] 64 fF
+     - not recorded
+     - ``cdeac43``
+   * - one clean ``make signoff`` (``r12``), partition
+     - ``sam_partition``
+     - final; sign-off OPEN (mutants)
+     - +0.090
+     - 0.00
+     - +0.024
+     - 0
+     - 0 router violations, DRC PASS
+     - 317,050
+     - ``3717720`` to ``c289679``
+   * - one clean ``make signoff`` (``r12``), top
+     - ``tropea_sam``
+     - final after the patch stage; sign-off FAIL (hold, record row)
+     - +0.061
+     - 0.00
+     - -0.091 (slow), -0.042 (fast)
+     - 0
+     - 0 router violations, DRC PASS
+     - 368,940
+     - ``3717720`` to ``c289679``
 
 Records
 -------

@@ -321,10 +321,14 @@ three rounds gave in the flow's extraction:
      - +0.019 ns
      - 0
 
-Each full reroute left a new net near a limit: the vote SRAM's enable after
+Sign-off of the third round's layout, without DRC, gave setup +0.120 ns and
+hold +0.019 ns, and failed two SRAM pins that the flow's own check had
+passed: the label SRAM's ``A_ADDR[1]`` at 0.5978 ns (limit 0.5952 ns) and the
+descriptor SRAM's ``A_DOUT[10]`` at 64 fF (limit 64 fF). Each full reroute
+left a new net near a limit: the vote SRAM's enable after
 round 1, ``input69`` (640 fF against 600 fF) after round 2, and the label
-SRAM's ``A_ADDR[1]`` at its 0.5952 ns slew limit after round 3. SRAM inputs
-within 15% of their slew limit now count as misses too. The last report of
+SRAM's ``A_ADDR[1]`` at its 0.5952 ns slew limit after round 3. SRAM pins
+within 15% of their slew or capacitance limit now count as misses too. The last report of
 round 3 stopped the session (``invalid command name "-violators"`` after its
 slew table), which we could not repeat in a session of its own; the stage now
 prints such an error and goes on, since the database is saved before it.
