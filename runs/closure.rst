@@ -364,3 +364,41 @@ Setup and the electrical limits were met in the flow's extraction, but the
 drivers' slow edges gave (four address pins, -0.091 ns at the slow corner and
 -0.042 ns at the fast one). The stage did not look at hold, so its later
 rounds found nothing to do.
+
+The stage now also looks at hold: an endpoint that misses it at either corner
+gets a ``dlygate4sd1_1`` right in front of it, where setup at the endpoint
+has 0.6 ns to give, and partition pins in the channels are left alone. Build
+``r13`` took ``r12``'s patched top through the new stage once more, in a
+build folder of its own with ``r12``'s partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - repairs
+     - setup after, slow
+     - hold after, slow / fast
+   * - input (``r12``)
+     - 
+     - +0.061 ns
+     - -0.091 / -0.042 ns
+   * - 1
+     - delay cells at ``A_ADDR[0..2]`` and ``B_ADDR[0]`` of the label SRAM
+       (setup there 3.5 to 6.7 ns)
+     - -0.000 ns
+     - +0.097 / +0.013 ns
+   * - 2
+     - ``buf_8`` on the port buffer ``input68``; clock buffer for
+       ``desc_acc[17]``
+     - +0.088 ns
+     - +0.099 / +0.007 ns
+   * - 3
+     - none
+     - 
+     - 
+
+The top's ``signoff run`` on ``r13`` passes slack (36 of 36 items),
+electrical, parasitics, routing, LVS, clocks, equivalence, gate-level
+simulation, coverage and mutants. Its DRC had not finished when this record
+was written. ``r13`` is not one clean ``make signoff``: a clean run would
+take the same rounds in a different order, so its figures can differ.
