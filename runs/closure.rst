@@ -400,5 +400,8 @@ build folder of its own with ``r12``'s partition:
 The top's ``signoff run`` on ``r13`` passes slack (36 of 36 items),
 electrical, parasitics, routing, LVS, clocks, equivalence, gate-level
 simulation, coverage and mutants. Its DRC had not finished when this record
-was written. ``r13`` is not one clean ``make signoff``: a clean run would
-take the same rounds in a different order, so its figures can differ.
+was written. ``r13`` is not one clean ``make signoff``. With the stage of
+``c576975``, a clean run's first round would find no hold miss on the ECO
+stage's database (+0.011 ns) and repeat ``r12``'s, and its next two rounds
+would start from the same databases as ``r13``'s, since the flow repeats
+exactly at a fixed thread count. That run has not been made.
