@@ -441,9 +441,11 @@ During a core reset ``pix_ready`` and ``rec_valid`` are low from the
 moment ``rst_n`` falls, whatever the state before it, and
 ``STATUS.core_reset`` is 1. The core-in-reset flag is set in the ``pclk``
 domain as soon as ``rst_n`` falls and clears two ``pclk`` edges after it
-rises. While it is set, a pending or new core-side access ends with
-``apb_slverr`` and is not carried out. The core leaves reset waiting for the
-request of the crossing to fall before it accepts another.
+rises. While it is set, a new core-side access ends with ``apb_slverr`` and
+is not carried out. A pending access also ends with ``apb_slverr``, and the
+section APB registers says when the core may have carried it out first. The
+core leaves reset waiting for the request of the crossing to fall before it
+accepts another.
 
 During an APB reset ``apb_ready`` is low, and ``pix_ready`` is low from the
 fourth rising edge of ``clk`` after ``presetn`` falls. The APB side leaves reset two

@@ -283,8 +283,14 @@ no new test raises this draw above 25 of 30.
    * - 90 (control)
      - partition reset taken straight from ``rst_n``
      - the partition enters and leaves reset one ``clk`` edge earlier, in step
-       with the core, whose broadcast and configuration outputs hold their
-       reset values around both edges
+       with the core. A configuration write beat taken at the edge where the
+       partition's reset falls is then dropped, so a cut ``TEMPLATE_DATA``
+       write leaves both bands unchanged instead of band b written, or band b
+       alone written instead of both. The core-in-reset flag is set when
+       ``rst_n`` falls at the pin, before that write's acknowledge can rise,
+       so the access ends with ``apb_slverr``, and the interface
+       specification (APB registers) allows each outcome. Not observable at
+       the top's ports, though the partition's own ports show it
    * - 95 (control)
      - SRAM A enabled in every cycle for columns 0 to 2
      - outside pixels it reads the configuration target word, which is the
@@ -349,8 +355,14 @@ The partition's check therefore stays at 25 of 30 (83.3%) on this draw. A
 run with ``--out`` of its own repeated the figure and the survivors. The side
 by side runs also showed that control mutant 90 changes the partition's ports
 when ``rst_n`` falls in the cycle right after a write beat, which drops that
-write. The top-level testbench's reset run does not catch it (control draw 17
-of 20), and we have not checked whether it ever cuts a template write at that
-edge. We list that as a possible gap of the reset run. Scan shift was not
+write. Probes in a scratch copy of the testbench show that the reset run
+(seed 1) cuts a template write at that edge once, on its second beat in
+``u_part1``, and never in ``u_part0``, the instance that the partition's
+mutant run mutates. Seeds 5 and 9 cut a first beat in ``u_part0``. On a copy
+with the mutant written into every partition, all ten runs pass and the reset
+run reports one partly written access, which ends with ``apb_slverr`` as the
+specification allows, so no test within the specification catches it. The
+partition's own mutant run on that clone gave 25 of 30 and 17 of 20 again,
+with survivors 5, 8, 12, 18 and 20, and 90, 95 and 102. Scan shift was not
 exercised in these runs. Bits 27 to 29 of the accumulators, running bests and
 tree are covered by no case, because no input can set them.
