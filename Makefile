@@ -296,6 +296,9 @@ signoff: final
 VIEWS ?= $(BUILD)/views
 VIEW_CORNERS = slow typ fast
 VIEW_MODES = func shift
+# The SDC views are written by the timer from the routed layout, with the port delays' reference pin
+# picked at both corners as the routing stages load them.
+VIEW_SDC_CORNERS = slow fast
 P_VIEW_MODE = flow
 T_VIEW_MODE = func
 VIEW_INPUTS = $(foreach level,$(P) $(T),$(foreach file,final.odb final.v final.gds final.sdc \
@@ -320,11 +323,12 @@ views:
 	  cp $$level_dir/final.gds $(VIEWS)/$$level.gds; \
 	  cp $$level_dir/final.v $(VIEWS)/$$level.v; \
 	  for corner in $(VIEW_CORNERS); do cp $$level_dir/final_$$corner.spef $(VIEWS)/$${level}_$$corner.spef; done; \
-	  for mode in $(VIEW_MODES); do \
-	    { echo "# $$mode mode, and propagated clocks with port delays from the tree's mean arrival"; \
-	      echo "set ::env(SIGNOFF_MODE) $$mode"; echo "set ::clock_tree_built 1"; \
-	      cat $$level_dir/final.sdc; } > $(VIEWS)/$${level}_$$mode.sdc; \
-	  done; \
+	done
+	for mode in $(VIEW_MODES); do \
+	  VIEW_DIR=$(VIEWS) SIGNOFF_MODE=$$mode CORNERS="$(VIEW_SDC_CORNERS)" $(P_ENV) $(OPENROAD) -exit -no_init flow/view_sdc.tcl \
+	    > $(VIEWS)/logs/$(PARTITION)_$${mode}_sdc.log 2>&1 || { tail -20 $(VIEWS)/logs/$(PARTITION)_$${mode}_sdc.log; exit 1; }; \
+	  VIEW_DIR=$(VIEWS) SIGNOFF_MODE=$$mode CORNERS="$(VIEW_SDC_CORNERS)" $(T_ENV) $(OPENROAD) -exit -no_init flow/view_sdc.tcl \
+	    > $(VIEWS)/logs/$(TOP)_$${mode}_sdc.log 2>&1 || { tail -20 $(VIEWS)/logs/$(TOP)_$${mode}_sdc.log; exit 1; }; \
 	done
 	python3 scripts/view_manifest.py --views $(VIEWS) --build $(BUILD) --output $(VIEWS)/MANIFEST.rst \
 	  --partition $(PARTITION) --partition-dir $(P) --partition-blocks "$(PARTITION_MACROS)" --partition-timing-mode $(P_VIEW_MODE) \

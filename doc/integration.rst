@@ -246,15 +246,62 @@ and not kept in the repository.
      - extracted parasitics of each level and corner
    * - SDC
      - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
-     - constraints by mode, as sign-off reads them
+     - plain SDC by mode, with the port delays of the routed layout
 
-The SDC views set the mode and then source the port-budget procedures of the
-sign-off installation (``/opt/signoff/sdc.tcl``), which count every port
-budget from the mean clock arrival at the layout's registers. Without that
-installation, the reference (``at_mean_arrival``) is replaced by the clock
-with the mean arrival given under Clocks as its latency. The Liberty views of
-both levels are written with ``clk`` and ``pclk`` undriven, because the
-timing-model writer would count the ``sg13g2_buf_4`` driver of the
-constraints into every clock arc (about 90 ps at the slow corner).
+The SDC views are plain SDC and need no sign-off installation. They are
+written by ``write_sdc`` from each level's final database, with the slow and
+fast parasitics read before the level's constraints. The clocks are propagated, and
+every port delay has a ``-reference_pin`` on the register clock pin whose
+arrival is nearest the mean at both corners, because the port budgets count
+from the mean clock arrival. The manifest names that pin for each view. A
+later change of the clock tree moves the mean, so it needs new SDC views.
+
+We read each SDC view against the level's own SDC with the sign-off
+port-budget procedures, on the layout of build r14. Each OpenROAD run read a
+level's netlist, Liberty and SPEF views with both corners loaded, then one of
+the two constraint files. The worst setup and hold slack, the worst slack of
+the paths from the inputs and to the outputs, the total negative slack and the
+number of unconstrained endpoints were the same to 0.1 ps in every row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - mode
+     - setup slack, slow / fast (ns)
+     - hold slack, slow / fast (ns)
+     - unconstrained endpoints
+   * - ``sam_partition``
+     - ``func``
+     - 0.0894 / 0.6735
+     - 0.1692 / 0.0246
+     - 0
+   * - ``sam_partition``
+     - ``shift``
+     - 19.4369 / 22.1320
+     - 0.1692 / 0.0246
+     - 0
+   * - ``tropea_sam``
+     - ``func``
+     - 0.0880 / 2.2365
+     - 0.0992 / 0.0069
+     - 0
+   * - ``tropea_sam``
+     - ``shift``
+     - 5.3045 / 6.5201
+     - 0.0991 / 0.0069
+     - 0
+
+Sign-off times each corner in a run of its own, where the procedures pick the
+register nearest the mean at that corner alone. On build r12's layout this was
+another register for the partition's ``clk`` and the top's ``pclk``, and a run
+with one corner loaded differed from the view by up to 0.7 ps (the partition's
+worst setup slack at the slow corner, 0.0901 ns against 0.0894 ns). With that
+register put into the view, the figures were the same again.
+
+The Liberty views of both levels are written with ``clk`` and ``pclk``
+undriven, because the timing-model writer would count the ``sg13g2_buf_4``
+driver of the constraints into every clock arc (about 90 ps at the slow
+corner).
 
 .. include:: pins.rst

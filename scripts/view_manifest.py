@@ -16,6 +16,10 @@ MODE_MEANINGS = {
 }
 
 
+# The SDC views are written from the routed layout with these corners' parasitics.
+SDC_CORNERS = ("slow", "fast")
+
+
 def expected_views(level, level_dir, blocks, timing_mode):
     database = os.path.join(level_dir, "final.odb")
     views = [
@@ -31,7 +35,8 @@ def expected_views(level, level_dir, blocks, timing_mode):
         views.append(dict(name=f"{level}_{corner}.spef", kind="SPEF", corner=corner,
                           source=os.path.join(level_dir, f"final_{corner}.spef")))
     for mode in MODES:
-        views.append(dict(name=f"{level}_{mode}.sdc", kind="SDC", mode=mode, source=os.path.join(level_dir, "final.sdc")))
+        views.append(dict(name=f"{level}_{mode}.sdc", kind="SDC", mode=mode, source=os.path.join(level_dir, "final.sdc"),
+                          inputs=[database] + [os.path.join(level_dir, f"final_{corner}.spef") for corner in SDC_CORNERS]))
     for view in views:
         view["level"] = level
     return views
@@ -69,10 +74,15 @@ def content_problem(path, view):
             return f"no SPEF header for {level}"
     elif name.endswith(".sdc"):
         text = read_head(path)
-        if f"set ::env(SIGNOFF_MODE) {view['mode']}\n" not in text or "set ::clock_tree_built 1\n" not in text:
-            return f"no {view['mode']} mode line or no clock tree line"
-        if "create_clock" not in text:
-            return "no clock"
+        case = "1" if view["mode"] == "shift" else "0"
+        if f"current_design {level}\n" not in text or "create_clock" not in text:
+            return f"no current_design {level} or no clock"
+        if f"set_case_analysis {case} [get_ports {{scan_en}}]" not in text:
+            return f"scan_en is not at {case} for {view['mode']}"
+        if re.search(r"^\s*(source|set|proc)\s|/opt/signoff", text, re.MULTILINE):
+            return "sources a file or runs Tcl"
+        if "-reference_pin" not in text:
+            return "no port delay with a reference pin"
     elif name.endswith(".gds"):
         return None
     return None
@@ -146,7 +156,7 @@ def main():
     merges = {}
     for view in views:
         path = os.path.join(arguments.views, view["name"])
-        sources = [view["source"]] + ([view["parasitics"]] if "parasitics" in view else [])
+        sources = [view["source"]] + ([view["parasitics"]] if "parasitics" in view else []) + view.get("inputs", [])
         missing = [source for source in sources if not os.path.isfile(source)]
         if missing:
             problems.append(f"{view['name']}: source {', '.join(missing)} is missing")
@@ -215,18 +225,19 @@ def main():
         lines.append(f"- {level}: mode ``{mode}``, {meaning}.")
     lines += [
         "",
-        "Every SDC view holds the level's SDC as the final stage copied it, after two lines. The first sets",
-        "SIGNOFF_MODE, from which the constraints select the mode. The second sets ::clock_tree_built, so",
-        "that the clocks are propagated and the port delays refer to the register clock pin nearest the",
-        "mean clock arrival. Without it the clocks stay ideal. Both variables stay set in the reading",
-        "session, and the netlist and parasitics must be read first.",
+        "Every SDC view is plain SDC, written by flow/view_sdc.tcl with write_sdc from the final database,",
+        f"with the {' and '.join(SDC_CORNERS)} parasitics read before the level's SDC. The clocks are propagated,",
+        "and every port delay refers to the register clock pin whose arrival is nearest the mean at both",
+        "corners. A change of the clock tree therefore needs new SDC views. The reference pins are:",
+        "",
     ]
-    dependencies = set()
     for level in (arguments.partition, arguments.top):
-        with open(os.path.join(arguments.views, f"{level}_func.sdc")) as handle:
-            dependencies.update(re.findall(r"^\s*source\s+(\S+)", handle.read(), re.MULTILINE))
-    if dependencies:
-        lines.append(f"The constraints source {', '.join(sorted(dependencies))}, which must be present where they are read.")
+        for mode in MODES:
+            with open(os.path.join(arguments.views, f"{level}_{mode}.sdc")) as handle:
+                pairs = sorted(set(re.findall(r"-clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{([^}]+)\}\]",
+                                              handle.read())))
+            found = ", ".join(f"``{clock}`` at ``{pin}``" for clock, pin in pairs)
+            lines.append(f"- ``{level}_{mode}.sdc``: {found}.")
     lines += [
         "",
         "Netlists",
