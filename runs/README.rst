@@ -269,6 +269,36 @@ guide. Area is the placed standard-cell area without macros.
      - 0 router violations, DRC PASS
      - 368,940
      - ``3717720`` to ``c289679``
+   * - patch stage with hold repair on ``r12``'s top (``r13``)
+     - ``tropea_sam``
+     - final after two more patch rounds; sign-off without a signed-off partition
+     - +0.088
+     - 0.00
+     - +0.099 (slow), +0.007 (fast)
+     - 0
+     - 0 router markers; DRC and LVS not judged (partition checked inside)
+     - not recorded
+     - ``c576975``
+   * - one clean ``make signoff`` (``r14``), partition
+     - ``sam_partition``
+     - final; sign-off OPEN (mutants)
+     - +0.090
+     - 0.00
+     - +0.024
+     - 0
+     - 0 router violations, DRC PASS
+     - 317,054
+     - ``a340181`` to ``94efa37``
+   * - one clean ``make signoff`` (``r14``), top
+     - ``tropea_sam``
+     - final after three patch rounds; sign-off OPEN (levels)
+     - +0.088
+     - 0.00
+     - +0.099 (slow), +0.007 (fast)
+     - 0
+     - 0 router violations, DRC PASS
+     - 369,065
+     - ``a340181`` to ``94efa37``
 
 Records
 -------

@@ -398,10 +398,70 @@ build folder of its own with ``r12``'s partition:
      - 
 
 The top's ``signoff run`` on ``r13`` passes slack (36 of 36 items),
-electrical, parasitics, routing, LVS, clocks, equivalence, gate-level
-simulation, coverage and mutants. Its DRC had not finished when this record
-was written. ``r13`` is not one clean ``make signoff``. With the stage of
-``c576975``, a clean run's first round would find no hold miss on the ECO
-stage's database (+0.011 ns) and repeat ``r12``'s, and its next two rounds
-would start from the same databases as ``r13``'s, since the flow repeats
-exactly at a fixed thread count. That run has not been made.
+electrical, parasitics, routing, clocks, equivalence, gate-level simulation,
+coverage and mutants. LVS and DRC could not judge it there: that folder holds
+no sign-off of its partition for the command to find, so LVS stopped on the
+partition ("nothing shows that this macro is clean"), and DRC, run on its own
+later, looked inside the partition and failed on 6,144 ``metal1_pin_Offgrid``
+markers. Those lie in the kit's SRAM subcell ``RM_IHPSG13_1P_BLDRV`` (a pin
+box at x = 0.001 um) inside the partition's ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+macros, which a top with its partition signed off treats as a black box.
+
+Build ``r14``: one clean ``make signoff`` with the hold repair
+--------------------------------------------------------------
+
+``make signoff NUM_THREADS=8`` ran in a fresh clone with an empty build
+folder from ``a340181``. While the partition was being routed, the clone was
+moved to ``0d8f747`` and then ``94efa37``, which change only the pending list,
+the interface specification's reset paragraph and the mutant record. It took
+112 minutes and printed::
+
+   PASS partition (597 s), PASS top (633 s), PASS latency-rtl, PASS latency-final,
+   PASS scan-flush, PASS reset-xcheck, PASS flat-timing, PASS port-budgets,
+   PASS tm2-spacing, PASS partition-floorplan, PASS top-floorplan, PASS views
+   12 passed, 0 failed
+
+The partition's DEF and the top's ECO DEF are the same as ``r12``'s, and the
+top's patch DEF is the same as ``r13``'s. The patch stage took three rounds
+on the top: ``buf_8`` at the SRAM pins and the clock buffers of ``r12``'s
+round 1, the four delay cells of ``r13``'s round 1, then ``input68`` and
+``desc_acc[17]``. The partition's rounds found nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``r12``
+     - ``r14``
+   * - top setup, slow
+     - +0.061 ns
+     - +0.088 ns
+   * - top hold, slow / fast
+     - -0.091 / -0.042 ns
+     - +0.099 / +0.007 ns
+   * - flat setup, slow / fast
+     - +0.061 ns
+     - +0.088 / +2.199 ns
+   * - flat hold, slow / fast
+     - miss
+     - +0.099 / +0.007 ns
+   * - top DRC, LVS, electrical
+     - PASS
+     - PASS
+   * - top verdict
+     - SIGNOFF FAIL (slack, record row)
+     - SIGNOFF OPEN (levels)
+   * - partition verdict
+     - SIGNOFF OPEN (mutants)
+     - SIGNOFF OPEN (mutants)
+
+The sign-off lines::
+
+   SIGNOFF OPEN sam_partition (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF OPEN tropea_sam (not signed off): 29 passed; open: levels; not applicable: lock, frozen, rebuilt, faults
+
+The fast-corner hold of the top (+0.007 ns) is thin. It is at ``A_DIN[16]``
+of the vote SRAM, from ``pixel_vote[0]``, where the SRAM's hold time is
+0.352 ns at that corner and the ECO stage's hold buffer leaves 7 ps. Flat
+timing shows the same figure. The register tree's spread of about 0.56 ns (sign-off's clock skew)
+is unchanged, since the patch stage does not touch the tree.

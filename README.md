@@ -11,40 +11,37 @@ partition, `sam_partition` (six MAC columns of four templates), and 13 SRAMs.
 
 <img src="runs/pictures/tropea_sam_routed.png" alt="Routed top: the top region with its five SRAMs at the west end, and the four partitions in a 2x2 array around the spine" width="480">
 
-The picture is the routed top of build `r12`: the top region with its
+The picture is the routed top of build `r14`: the top region with its
 five SRAMs at the west end and the four partitions in a 2x2 array around the
 spine.
 
 ## Status
 
-The design is **not signed off**. Build `r12` is one `make signoff` from a
-fresh clone with an empty build folder (commit `3717720`, moved to `c289679`
-before the top was built; see Build r12 below). It rebuilt both levels to GDS
-in 89 minutes and ran `signoff run` on each and our own scripts. The partition
-gives **SIGNOFF OPEN**: every check passes except its mutant score (25 of 30
-against 85%), whose five survivors show at the ports only under traffic
-outside the interface specification (`runs/mutants.rst`). The top gives
-**SIGNOFF FAIL** on hold alone: the new patch stage met setup (+0.061 ns) and
-every slew and capacitance limit, but its buffers on the label SRAM's address
-nets left hold at -0.091 ns (slow) and -0.042 ns (fast) on four pins. Its
-record check failed only on a pending row that we had written for it. The
-patch stage now also repairs hold, which build `r13` shows on `r12`'s
-database (Build r13 below). The RTL is frozen at `16fd6b7` (six columns from
+The design is **not signed off**. Build `r14` is one `make signoff` from a
+fresh clone with an empty build folder (commit `a340181`, moved to `94efa37`
+while the partition was routed; see Build r14 below). It rebuilt both levels
+to GDS in 112 minutes, ran `signoff run` on each and then our own scripts, and
+every step passed. The top gives **SIGNOFF OPEN** with every check passed
+except `levels`, which counts the partition as open. The partition gives
+**SIGNOFF OPEN** on its mutant score alone (25 of 30 against 85%). Its five
+survivors show at the ports only under traffic that the interface
+specification rules out (`runs/mutants.rst`). Flat timing of both levels
+passes at both corners. The RTL is frozen at `16fd6b7` (six columns from
 `5485625`, the labeler's lookup from `16fd6b7`); later RTL changes need a
 reason from a report, a review or a failing test. `signoff/pending` lists
-every open item with its figure. Figures below come from build `r12` unless
+every open item with its figure. Figures below come from build `r14` unless
 the row names another run.
 
 | target | required | measured | run |
 |---|---|---|---|
 | throughput | 2,090 lines/s (65,550 cycles a line or fewer) | 65,536 cycles a line, 2,090.5 lines/s | workload run of the top's sign-off |
-| setup, slow corner, 137 MHz, 5% OCV, 220 ps | WNS >= 0 | partition +0.090 ns; top +0.061 ns; flat +0.061 ns | `runs/signoff_partition.rst`, `runs/closure.rst`, flat timing step |
-| hold, 50 ps, both corners | >= 0 | partition +0.024 ns; top -0.091 ns slow, -0.042 ns fast (4 label SRAM address pins); flat the same | same |
-| recovery and removal | >= 0 | flat +2.969 / +0.801 ns slow, +5.584 / +0.272 ns fast | flat timing step |
+| setup, slow corner, 137 MHz, 5% OCV, 220 ps | WNS >= 0 | partition +0.090 ns; top +0.088 ns; flat +0.088 ns | sign-off slack, flat timing step |
+| hold, 50 ps, both corners | >= 0 | partition +0.024 ns (fast); top +0.099 ns slow, +0.007 ns fast; flat the same as the top | same |
+| recovery and removal | >= 0 | flat +2.973 / +0.833 ns slow, +5.593 / +0.281 ns fast | flat timing step |
 | clock insertion, slow | partition 2.0 ns, top 3.0 ns | partition 1.680 ns (its own run) and 1.217 to 1.444 ns in its view; top registers 2.297 ns (release build) | `scripts/clock_arrivals.tcl`, integration notes |
-| partition clock pins, both corners | within 0.1 ns | 0.017 ns apart (slow), 0.044 ns (fast), release build; `r12` repeats its clock tree | same |
-| slew, capacitance, fanout | library and constraint limits | partition PASS; top PASS (was 3.498 ns and 316 fF before the patch stage) | sign-off electrical |
-| port skew at port registers | at most 0.5 ns | top 0.241 ns, partition 0.080 ns | sign-off clocks check |
+| partition clock pins, both corners | within 0.1 ns | 0.017 ns apart (slow), 0.044 ns (fast), release build; `r14` repeats its clock tree | same |
+| slew, capacitance, fanout | library and constraint limits | partition PASS; top PASS (3.498 ns and 316 fF before the patch stage) | sign-off electrical |
+| port skew at port registers | at most 0.5 ns | top 0.246 ns, partition 0.101 ns | sign-off clocks check |
 | latency, broadcast and merge | at most 5 and 6 cycles | 4 and 6 cycles on every pixel, RTL and routed netlist | `runs/latency_checks.rst` |
 | DRC, LVS, antennas | clean | partition PASS, PASS, PASS; top PASS, PASS, PASS | sign-off |
 | static IR drop | 1.5% a level (3% a rail) | partition 0.048%; top 0.331%, fed at the TopMetal2 strap ends | sign-off |
@@ -54,75 +51,64 @@ the row names another run.
 | channels between partitions | plain, at most 20 um | 20.00 um (spine) and 19.68 um, no cells or rows | same |
 | signal layers | partition Metal1 to Metal5, top Metal1 to TopMetal1, TopMetal2 power | as required; wire 0.861 m (partition), 1.220 m (top) | sign-off routing |
 | TopMetal2 spacing | 5 um beside a line over 5 um wide | PASS on the top's GDS | `make tm2-spacing` |
-| port budgets, all four instances | every port within its budget | 143 of 148 before the rebudget (eight columns), 148 of 148 after it on build `r12` | `runs/port_budgets.rst`, `runs/port_budgets_after.rst`, `doc/budgets.rst` |
+| port budgets, all four instances | every port within its budget | 143 of 148 before the rebudget (eight columns), 148 of 148 after it | `runs/port_budgets.rst`, `runs/port_budgets_after.rst`, `doc/budgets.rst` |
 | cells | partition about 16,000, top about 13,000, chip about 77,000 | 16,196 and 15,321 synthesized, 80,105 for the chip | `runs/first_synthesis.rst`, `runs/cell_growth.rst` |
-| testbench | self-checking, runs under 40 s together | 10 runs pass, about 30 s | sign-off bench |
+| testbench | self-checking, runs under 40 s together | 10 runs pass, about 25 s of simulation | sign-off bench |
 | mutants | 85% of 30, 70% of 20 in control | partition 25 of 30 (miss), 17 of 20; top 28 of 30, 17 of 20 | `runs/mutants.rst` |
-| coverage | 90% of lines and branches | 99.8% of lines, 98.4% of branches | sign-off coverage |
+| coverage | 90% of lines and branches | top 99.8% of lines, 98.4% of branches; partition 100% and 97.4% | sign-off coverage |
 | scan | full scan, chains within a clock domain | 6 chains of 97 to 2,226 flops flushed on the final netlists | `make scan-flush` |
 | four-state reset simulation | no unknown control output after reset | PASS on the final netlists | `make reset-xcheck` |
-| sign-off (`signoff run`, both levels) | SIGNOFF PASS | partition SIGNOFF OPEN (mutants); top SIGNOFF FAIL (hold, and the record row; open: levels) | `runs/signoff_partition.rst`, `runs/signoff_top.rst` |
+| sign-off (`signoff run`, both levels) | SIGNOFF PASS | partition SIGNOFF OPEN (mutants); top SIGNOFF OPEN (levels) | `runs/closure.rst`, Build r14 |
 
 ## Open
 
-- Top hold: -0.091 ns (slow) and -0.042 ns (fast) at four address pins of
-  the label SRAM in build `r12`, after the patch stage's `buf_8` on those
-  nets. The stage now puts a delay cell in front of each endpoint that
-  misses hold. Build `r13` ran the new stage on `r12`'s database; its figures
-  are under Build r13, and a clean `make signoff` with it has not been run.
-- Partition mutants: 25 of 30 (83.3%). The five survivors were run on
-  mutated copies and show at the ports only under traffic outside the
-  interface specification (`runs/mutants.rst`); accumulator bits 27 to 29 can
-  be set by no input. Its pending row is a `tool:` row: survivors 5, 18 and
-  20 only add SRAM B reads whose data is never used, which the command sets
-  aside by rule in the top's draw ("unused reads") but not in the
-  partition's, and our runs on mutated copies stand in for that check.
+- Partition mutants: 25 of 30 (83.3%) against 85%, in build `r12` and again
+  in `r14`. The runs on mutated copies show each survivor at the ports only
+  under traffic that the interface specification rules out: survivors 5, 18
+  and 20 add SRAM reads or zero-mask writes that show only with a
+  configuration beat inside a read's quiet cycles, survivor 8 only with
+  `bc_valid` low inside a pixel, and survivor 12 (accumulator bit 28) only
+  with samples that are not normalized. The command's analysis, which sets
+  such mutants aside when it can, takes the partition's inputs as free and so
+  keeps them. New cases raised the score from 24 to 26 on the draw at eight
+  columns (winners) and from 24 to 25 on this one (bigscore). This is the
+  one miss of the design, and the partition is therefore not signed off.
 - The top's sign-off counts the partition as open while its mutant score
   misses (`levels`).
+- Fast-corner hold at the top is +0.007 ns, at the vote SRAM's `A_DIN[16]`,
+  whose hold time there is 0.352 ns.
 - The descriptor SRAM spans the top region, and global routing sends about
   half of the nets across it round the west gap (`runs/closure.rst`, nets
   across the descriptors). The patch stage repairs the misses that this
-  leaves, but the register tree still spreads from 2.06 to 2.65 ns.
-- The SDC views source the sign-off installation's port-budget procedures
-  (integration notes, Hand-off views).
+  leaves, but the register tree still spreads by about 0.56 ns.
 
-## Build r12
+## Build r14
 
 `make signoff` (NUM_THREADS 8) ran in a fresh clone with an empty build
-folder from commit `3717720`. While the partition was being built, the clone
-was moved to `f403733` (the patch stage's margin on SRAM outputs, before any
-top stage ran; the partition's patch rounds had already passed it on
-unchanged, and the newer script finds nothing there either), and then to
-`a2aaee3` and `c289679`, which change the pending list only. It took 89 minutes and printed:
+folder from commit `a340181`. While the partition was being routed, the clone
+was moved to `0d8f747` and then to `94efa37`, which change the pending list,
+a paragraph of the interface specification and the mutant record only. It
+took 112 minutes and printed:
 
-    PASS partition, FAIL top, PASS latency-rtl, PASS latency-final,
-    PASS scan-flush, PASS reset-xcheck, FAIL flat-timing, PASS port-budgets,
+    PASS partition, PASS top, PASS latency-rtl, PASS latency-final,
+    PASS scan-flush, PASS reset-xcheck, PASS flat-timing, PASS port-budgets,
     PASS tm2-spacing, PASS partition-floorplan, PASS top-floorplan, PASS views
-    10 passed, 2 failed
+    12 passed, 0 failed
 
 | level | verdict | open items |
 |---|---|---|
 | `sam_partition` | SIGNOFF OPEN | mutants 25 of 30 (83.3%, at least 85%) |
-| `tropea_sam` | SIGNOFF FAIL | hold -0.091 ns slow, -0.042 ns fast (4 label SRAM address pins); the record row of the pending list, under a passing check; levels (the partition is open) |
-| flat timing | FAIL | hold, the top's own paths; setup +0.061 ns |
+| `tropea_sam` | SIGNOFF OPEN | levels (the partition is open) |
+| flat timing | PASS | setup +0.088 ns slow; hold +0.099 ns slow, +0.007 ns fast |
 
-Both levels repeat the release build up to the ECO stage (same DEF). The new
-patch stage then repaired the top's slew and capacitance misses and the
-setup miss, which every other check confirms, and broke hold on four pins.
-
-## Build r13
-
-Build `r13` is `r12`'s patched top, taken through the patch stage of `c576975`
-once more (fill, final and the top's sign-off in a build folder of its own,
-with `r12`'s partition). Its first round put four delay cells in front of the
-label SRAM's address pins, and its second buffered the port buffer `input68`
-and delayed `desc_acc[17]`'s clock. Flow extraction after round 2: setup
-+0.088 ns, hold +0.099 ns slow and +0.007 ns fast, 0 router markers. The
-top's `signoff run` on it passes slack (36 of 36 items), electrical,
-parasitics, routing, LVS, clocks, equivalence, gate-level simulation,
-coverage and mutants; DRC had not finished when this was written. Since
-`r13` is not one clean `make signoff`, the hold row stays in the pending list
-until one confirms it.
+Both levels repeat build `r12` up to the ECO stage (same DEF), and the top's
+patch stage gives the same layout as build `r13` (`runs/closure.rst`). Commit
+`1d413f8` then changed only how `make views` writes the SDC views (plain SDC
+from `write_sdc`, integration notes, Hand-off views), and `make views` ran
+again on `r14`'s build folder with it. Build `r12` (`3717720`) had ended with
+the top at SIGNOFF FAIL on hold (-0.091 ns slow, -0.042 ns fast at four label
+SRAM address pins, after the patch stage's own `buf_8`), which the stage's
+delay cells now repair.
 
 ## Release 1.0
 
@@ -154,7 +140,8 @@ script that compares flat timing with sign-off (`scripts/flat_correlation.py`). 
 `a4aeb82`, gives **SIGNOFF FAIL** at both levels, since the release bars allow
 nothing open: the partition on its mutant score, the top on setup, electrical
 and levels, with the same figures as above. The hand-off therefore goes out
-from this build as not signed off.
+from this build as not signed off. Build `r14` now holds the better layout
+for a next hand-off. No release has been made from it.
 
 ## Layout of the repository
 
