@@ -366,3 +366,42 @@ partition's own mutant run on that clone gave 25 of 30 and 17 of 20 again,
 with survivors 5, 8, 12, 18 and 20, and 90, 95 and 102. Scan shift was not
 exercised in these runs. Bits 27 to 29 of the accumulators, running bests and
 tree are covered by no case, because no input can set them.
+
+Top draw of the six-column design
+---------------------------------
+
+The top's sign-off in builds ``r12`` to ``r14`` caught 28 of 30 and 17 of 20.
+Its survivors are 4, 21, 99, 107 and 110. Survivors 4, 99 and 110 are the
+``queue_is_pixel``, ``commit_merge`` and ``!line_end_due`` mutants of the first
+table under their new numbers. We ran the other two on mutated copies of the
+RTL, with the top-level testbench as sign-off runs it, and with probes in a
+scratch copy that count where the mutated signal differs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - mutant
+     - reason it is not observable
+   * - 21
+     - ``test_mode`` branch of the port reset flag stuck at 1
+     - the branch is used only while ``test_mode`` is 1, which the interface
+       specification rules out in functional use. On a copy with the mutant
+       all ten runs pass, and the flag never differs in 2,887,625 ``clk``
+       cycles. With ``test_mode`` held at 1 in a scratch testbench the
+       unmutated RTL passes all ten runs and the mutant fails nine, because
+       ``pix_ready`` stays low
+   * - 107 (control)
+     - ``state == ST_READ`` inverted as the load condition of the labeler's
+       ``right_in_range``
+     - equivalent under every input. The flag is read only in
+       ``ST_RIGHT_LOOKUP``, which always follows ``ST_READ`` and ``ST_WAIT``.
+       The mutant skips the load in ``ST_READ`` and loads in ``ST_WAIT`` from
+       the same ``pixel_x`` and ``prev_pixels``, since ``pixel_x`` loads only
+       in ``ST_IDLE`` and ``prev_pixels`` changes only at a line end, a flush
+       or a reset. In the ten runs the flag differed in 278,161 cycles and in
+       none of the 7,211 lookups
+
+In the ``test_mode`` scratch runs, the mutant's resets run (seed 1) stopped
+with a crash of the simulator (exit -11) and printed nothing, twice. That run
+is outside the specification and was not looked into further.
