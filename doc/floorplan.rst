@@ -278,16 +278,17 @@ near pair        1.077 ns    0.854 ns       0.841 ns
 top registers    2.591 ns    2.182 ns       0.842 + 1.330 ns
 ===============  ==========  =============  =================
 
-The final arrivals of the release build, from ``scripts/clock_arrivals.tcl``
-on the final database and its extracted wires, are below. The chip's arrivals
-are in the Tropea-SAM integration notes, section Clocks.
+The final arrivals of build r14, from ``scripts/clock_arrivals.tcl`` on the
+final database and its extracted wires, are below. The patch stage's reroute
+moved the partition pins by up to 23 ps from the release build's. The chip's
+arrivals are in the Tropea-SAM integration notes, section Clocks.
 
 ====================================  ===============================  ===============================
 clock pins                            slow                             fast
 ====================================  ===============================  ===============================
-``u_part0``, ``u_part1``              0.867, 0.862 ns                  0.386, 0.385 ns
-``u_part2``, ``u_part3``              0.851, 0.850 ns                  0.429, 0.428 ns
-slew at the partition pins            0.099 to 0.353 ns                0.049 to 0.251 ns
-top registers on ``clk`` (2,233)      mean 2.297 ns, 2.059 to 2.647    mean 1.039 ns, 0.905 to 1.227
-top registers on ``pclk`` (97)        mean 0.482 ns                    mean 0.211 ns
+``u_part0``, ``u_part1``              0.869, 0.864 ns                  0.388, 0.386 ns
+``u_part2``, ``u_part3``              0.828, 0.851 ns                  0.416, 0.428 ns
+slew at the partition pins            0.099 to 0.356 ns                0.049 to 0.252 ns
+top registers on ``clk`` (2,233)      mean 2.296 ns, 2.058 to 2.647    mean 1.039 ns, 0.904 to 1.225
+top registers on ``pclk`` (97)        mean 0.481 ns                    mean 0.211 ns
 ====================================  ===============================  ===============================

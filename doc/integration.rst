@@ -18,9 +18,10 @@ Clocks
 The port budgets below count from the mean clock arrival at the block's
 registers. The chip's registers that talk to the block must therefore be
 clocked at the block's insertion delay, and the chip's tree balances to the
-figures below. They were measured on the release build's final layouts with
+figures below. They were measured on the final layouts of build r14 with
 their extracted wires, by ``scripts/clock_arrivals.tcl``, from the clock pin
-with no source latency. A partition's registers are clocked at its pin's
+with no source latency. The partition's own figures come from the release
+build, whose partition layout r14 repeats. A partition's registers are clocked at its pin's
 arrival plus its own insertion.
 
 .. list-table::
@@ -36,14 +37,14 @@ arrival plus its own insertion.
      - 7.299 ns (137 MHz)
      - 40 ns
      - 3.0 ns
-     - mean 2.297 ns, 2.059 to 2.647 ns over 2,233 pins
-     - mean 1.039 ns, 0.905 to 1.227 ns
+     - mean 2.296 ns, 2.058 to 2.647 ns over 2,233 pins
+     - mean 1.039 ns, 0.904 to 1.225 ns
    * - ``clk``, partition pins
      -
      -
      -
-     - 0.850 to 0.867 ns (0.017 ns apart), slew 0.099 to 0.353 ns
-     - 0.385 to 0.429 ns (0.044 ns apart)
+     - 0.828 to 0.869 ns (0.041 ns apart), slew 0.099 to 0.356 ns
+     - 0.386 to 0.428 ns (0.042 ns apart)
    * - ``clk``, inside a partition
      -
      -
@@ -55,8 +56,8 @@ arrival plus its own insertion.
      - 20 ns (50 MHz), asynchronous to ``clk``
      - 40 ns
      - none set
-     - mean 0.482 ns, 0.474 to 0.487 ns over 97 pins
-     - mean 0.211 ns, 0.204 to 0.216 ns
+     - mean 0.481 ns, 0.474 to 0.486 ns over 97 pins
+     - mean 0.211 ns, 0.204 to 0.215 ns
 
 The partition's figures come from its own layout with the driver that its
 constraints put on ``clk``. In the top a ``sg13g2_buf_16`` branch drives the

@@ -38,8 +38,8 @@ the row names another run.
 | setup, slow corner, 137 MHz, 5% OCV, 220 ps | WNS >= 0 | partition +0.090 ns; top +0.088 ns; flat +0.088 ns | sign-off slack, flat timing step |
 | hold, 50 ps, both corners | >= 0 | partition +0.024 ns (fast); top +0.099 ns slow, +0.007 ns fast; flat the same as the top | same |
 | recovery and removal | >= 0 | flat +2.973 / +0.833 ns slow, +5.593 / +0.281 ns fast | flat timing step |
-| clock insertion, slow | partition 2.0 ns, top 3.0 ns | partition 1.680 ns (its own run) and 1.217 to 1.444 ns in its view; top registers 2.297 ns (release build) | `scripts/clock_arrivals.tcl`, integration notes |
-| partition clock pins, both corners | within 0.1 ns | 0.017 ns apart (slow), 0.044 ns (fast), release build; `r14` repeats its clock tree | same |
+| clock insertion, slow | partition 2.0 ns, top 3.0 ns | partition 1.680 ns (its own run, release build) and 1.217 to 1.444 ns in its view; top registers mean 2.296 ns | `scripts/clock_arrivals.tcl`, integration notes |
+| partition clock pins, both corners | within 0.1 ns | 0.041 ns apart (slow), 0.042 ns (fast) | same |
 | slew, capacitance, fanout | library and constraint limits | partition PASS; top PASS (3.498 ns and 316 fF before the patch stage) | sign-off electrical |
 | port skew at port registers | at most 0.5 ns | top 0.246 ns, partition 0.101 ns | sign-off clocks check |
 | latency, broadcast and merge | at most 5 and 6 cycles | 4 and 6 cycles on every pixel, RTL and routed netlist | `runs/latency_checks.rst` |
