@@ -299,6 +299,16 @@ guide. Area is the placed standard-cell area without macros.
      - 0 router violations, DRC PASS
      - 369,065
      - ``a340181`` to ``94efa37``
+   * - one clean ``make signoff`` at one commit (``r15``), both levels
+     - both
+     - final; sign-off OPEN at both levels (mutants; levels)
+     - +0.090 / +0.088
+     - 0.00
+     - +0.024 / +0.099 (slow), +0.007 (fast)
+     - 0
+     - 0 router violations, DRC PASS
+     - 317,054 / 369,065
+     - ``422bc64``
 
 Records
 -------

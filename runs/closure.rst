@@ -465,3 +465,10 @@ of the vote SRAM, from ``pixel_vote[0]``, where the SRAM's hold time is
 0.352 ns at that corner and the ECO stage's hold buffer leaves 7 ps. Flat
 timing shows the same figure. The register tree's spread of about 0.56 ns (sign-off's clock skew)
 is unchanged, since the patch stage does not touch the tree.
+
+Build ``r15`` ran ``make signoff`` once more at ``422bc64``, from a fresh
+clone that was not moved during the run, to include the plain SDC views of
+``1d413f8``. It took 112 minutes, printed 12 passed and 0 failed, and gave the
+same final DEF at both levels as ``r14``, the same sign-off figures and the
+same verdicts (partition SIGNOFF OPEN on mutants, top SIGNOFF OPEN on
+levels).

@@ -11,17 +11,16 @@ partition, `sam_partition` (six MAC columns of four templates), and 13 SRAMs.
 
 <img src="runs/pictures/tropea_sam_routed.png" alt="Routed top: the top region with its five SRAMs at the west end, and the four partitions in a 2x2 array around the spine" width="480">
 
-The picture is the routed top of build `r14`: the top region with its
-five SRAMs at the west end and the four partitions in a 2x2 array around the
-spine.
+The picture is the routed top of builds `r14` and `r15`: the top region with
+its five SRAMs at the west end and the four partitions in a 2x2 array around
+the spine.
 
 ## Status
 
-The design is **not signed off**. Build `r14` is one `make signoff` from a
-fresh clone with an empty build folder (commit `a340181`, moved to `94efa37`
-while the partition was routed; see Build r14 below). It rebuilt both levels
-to GDS in 112 minutes, ran `signoff run` on each and then our own scripts, and
-every step passed. The top gives **SIGNOFF OPEN** with every check passed
+The design is **not signed off**. Build `r15` is one `make signoff` at
+commit `422bc64` from a fresh clone with an empty build folder (Build r15
+below). It rebuilt both levels to GDS in 112 minutes, ran `signoff run` on
+each and then our own scripts, and every step passed. The top gives **SIGNOFF OPEN** with every check passed
 except `levels`, which counts the partition as open. The partition gives
 **SIGNOFF OPEN** on its mutant score alone (25 of 30 against 85%). Its five
 survivors show at the ports only under traffic that the interface
@@ -29,8 +28,9 @@ specification rules out (`runs/mutants.rst`). Flat timing of both levels
 passes at both corners. The RTL is frozen at `16fd6b7` (six columns from
 `5485625`, the labeler's lookup from `16fd6b7`); later RTL changes need a
 reason from a report, a review or a failing test. `signoff/pending` lists
-every open item with its figure. Figures below come from build `r14` unless
-the row names another run.
+every open item with its figure. Figures below come from build `r15`, whose
+layouts are the same as `r14`'s, unless the row names another run. Later
+commits change documents only.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -58,12 +58,12 @@ the row names another run.
 | coverage | 90% of lines and branches | top 99.8% of lines, 98.4% of branches; partition 100% and 97.4% | sign-off coverage |
 | scan | full scan, chains within a clock domain | 6 chains of 97 to 2,226 flops flushed on the final netlists | `make scan-flush` |
 | four-state reset simulation | no unknown control output after reset | PASS on the final netlists | `make reset-xcheck` |
-| sign-off (`signoff run`, both levels) | SIGNOFF PASS | partition SIGNOFF OPEN (mutants); top SIGNOFF OPEN (levels) | `runs/closure.rst`, Build r14 |
+| sign-off (`signoff run`, both levels) | SIGNOFF PASS | partition SIGNOFF OPEN (mutants); top SIGNOFF OPEN (levels) | `runs/closure.rst`, Build r15 |
 
 ## Open
 
-- Partition mutants: 25 of 30 (83.3%) against 85%, in build `r12` and again
-  in `r14`. The runs on mutated copies show each survivor at the ports only
+- Partition mutants: 25 of 30 (83.3%) against 85%, in builds `r12`, `r14`
+  and `r15`. The runs on mutated copies show each survivor at the ports only
   under traffic that the interface specification rules out: survivors 5, 18
   and 20 add SRAM reads or zero-mask writes that show only with a
   configuration beat inside a read's quiet cycles, survivor 8 only with
@@ -82,13 +82,11 @@ the row names another run.
   across the descriptors). The patch stage repairs the misses that this
   leaves, but the register tree still spreads by about 0.56 ns.
 
-## Build r14
+## Build r15
 
-`make signoff` (NUM_THREADS 8) ran in a fresh clone with an empty build
-folder from commit `a340181`. While the partition was being routed, the clone
-was moved to `0d8f747` and then to `94efa37`, which change the pending list,
-a paragraph of the interface specification and the mutant record only. It
-took 112 minutes and printed:
+`make signoff` (NUM_THREADS 8) ran at commit `422bc64` in a fresh clone with
+an empty build folder, and the clone was not moved during the run. It took
+112 minutes and printed:
 
     PASS partition, PASS top, PASS latency-rtl, PASS latency-final,
     PASS scan-flush, PASS reset-xcheck, PASS flat-timing, PASS port-budgets,
@@ -101,14 +99,14 @@ took 112 minutes and printed:
 | `tropea_sam` | SIGNOFF OPEN | levels (the partition is open) |
 | flat timing | PASS | setup +0.088 ns slow; hold +0.099 ns slow, +0.007 ns fast |
 
-Both levels repeat build `r12` up to the ECO stage (same DEF), and the top's
-patch stage gives the same layout as build `r13` (`runs/closure.rst`). Commit
-`1d413f8` then changed only how `make views` writes the SDC views (plain SDC
-from `write_sdc`, integration notes, Hand-off views), and `make views` ran
-again on `r14`'s build folder with it. Build `r12` (`3717720`) had ended with
-the top at SIGNOFF FAIL on hold (-0.091 ns slow, -0.042 ns fast at four label
-SRAM address pins, after the patch stage's own `buf_8`), which the stage's
-delay cells now repair.
+Build `r14` (`a340181`, moved to `94efa37` while the partition was routed)
+gave the same final DEF at both levels and the same verdicts. `r15` adds the
+plain SDC views of `1d413f8` to the run. Both levels repeat build `r12` up to
+the ECO stage, and the top's patch stage gives the same layout as build `r13`
+(`runs/closure.rst`). Build `r12` (`3717720`) had ended with the top at
+SIGNOFF FAIL on hold (-0.091 ns slow, -0.042 ns fast at four label SRAM
+address pins, after the patch stage's own `buf_8`), which the stage's delay
+cells now repair.
 
 ## Release 1.0
 
@@ -140,7 +138,7 @@ script that compares flat timing with sign-off (`scripts/flat_correlation.py`). 
 `a4aeb82`, gives **SIGNOFF FAIL** at both levels, since the release bars allow
 nothing open: the partition on its mutant score, the top on setup, electrical
 and levels, with the same figures as above. The hand-off therefore goes out
-from this build as not signed off. Build `r14` now holds the better layout
+from this build as not signed off. Build `r15` now holds the better layout
 for a next hand-off. No release has been made from it.
 
 ## Layout of the repository
