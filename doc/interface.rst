@@ -527,8 +527,14 @@ after edge 0, the edge at which the port registers take ``bc_first`` = 1.
 Broadcast. During a pixel, band b is on ``bc_data`` for the four cycles taken
 at edges 4b to 4b + 3, and at edge 4b + s each column accumulates
 ``bc_data * ref[slot s][band b]`` of its own lane into its accumulator s. A new
-pixel can start at edge 256, directly after the last band. ``cfg_op`` is 0
-while any pixel is in the partition.
+pixel can start at edge 256, directly after the last band. A pixel is in the
+partition from edge 0 to edge ``RPT_EDGE`` + 2, and ``cfg_op`` is 0 while any
+pixel is in the partition.
+
+Scores are exact for any 12-bit samples and references, normalized or not:
+the accumulators have 30 bits, and 64 products of at most 4095 x 4095 add up
+to less than 2^30. The top sends normalized samples, whose scores reach about
+2^27 at most.
 
 Report. ``RPT_EDGE`` = 263 (a package constant). The partition's best score
 and template (``{column, slot}``, lowest on ties) form 36 bits
@@ -544,6 +550,7 @@ A write beat writes ``bc_data`` into that column's lane of word
 ``{slot, band}`` and leaves the other lanes unchanged. A read returns that lane
 on ``rpt_data`` in the single cycle after edge ``CFG_READ_EDGE`` = 6 counted
 from the edge that takes the read beat. The top sends at most one beat a
-cycle and no beat in the 8 cycles after a read. An address with column 6 or
+cycle, no beat in the 8 cycles after a read, and no pixel in those cycles
+either (template accesses need the core stopped and empty). An address with column 6 or
 more selects no SRAM, so a write has no effect and a read returns 0. The top
 never sends one, because the core refuses such templates.
