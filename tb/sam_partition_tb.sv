@@ -21,6 +21,7 @@
 module sam_partition_tb;
 
   import sam_pkg::*;
+  import sam_tb_pkg::*;
 
   localparam real DRIVE_DELAY = 1.0;
   localparam int READ_QUIET = 8;                    // no beat in the 8 cycles after a read
@@ -32,8 +33,6 @@ module sam_partition_tb;
   string test_name = "range";
   int seed = 1;
   real clk_period = 7.299;
-  int checks = 0;
-  int errors = 0;
   int pixels = 0;
   int reads = 0;
 
@@ -82,33 +81,6 @@ module sam_partition_tb;
     edge_count = edge_count + 1;
   end
 
-  // RANDOM NUMBERS
-  logic [63:0] random_state = 64'h5DEE_CE66_D1CE_4E5B;
-
-  function automatic int unsigned random32();
-    random_state ^= random_state << 13;
-    random_state ^= random_state >> 7;
-    random_state ^= random_state << 17;
-    return random_state[31:0];
-  endfunction
-
-  function automatic int random_range(int low, int high);
-    return low + int'(random32() % (high - low + 1));
-  endfunction
-
-  // CHECKS
-  function automatic void fail(string message);
-    errors++;
-    $display("BENCH FAIL [%0.3f ns] %s: %s", $realtime, test_name, message);
-  endfunction
-
-  function automatic void check(bit condition, string message);
-    checks++;
-    if (!condition) begin
-      fail(message);
-    end
-  endfunction
-
   // TEMPLATE COPY
   // ref_copy[c][{slot, band}] is what lane c of that word should hold.
   logic [SAMPLE_BITS-1:0] ref_copy [COLUMNS][WORDS];
@@ -124,9 +96,9 @@ module sam_partition_tb;
     if (monitor_on) begin
       logic [SAMPLE_BITS-1:0] want;
       want = expect_data.exists(edge_count) ? expect_data[edge_count] : '0;
-      checks++;
+      bench_log::checks++;
       if (rpt_data !== want) begin
-        fail($sformatf("rpt_data after edge %0d is 0x%03h, expected 0x%03h (%s)", edge_count, rpt_data, want,
+        bench_log::fail($realtime, $sformatf("rpt_data after edge %0d is 0x%03h, expected 0x%03h (%s)", edge_count, rpt_data, want,
                        expect_what.exists(edge_count) ? expect_what[edge_count] : "idle"));
       end
       if (expect_data.exists(edge_count)) begin
@@ -141,7 +113,7 @@ module sam_partition_tb;
     forever begin
       @(posedge clk);
       if (edge_count > MAX_CYCLES) begin
-        fail("watchdog: the run did not finish in time");
+        bench_log::fail($realtime, "watchdog: the run did not finish in time");
         finish_run();
       end
     end
@@ -160,10 +132,10 @@ module sam_partition_tb;
     bc_first = 1'b0;
     cfg_op = CFG_IDLE;
     cfg_sel = 1'b0;
-    bc_data = SAMPLE_BITS'(random32());
+    bc_data = SAMPLE_BITS'(bench_random::next32());
     for (int i = 0; i < cycles; i++) begin
       next_cycle();
-      bc_data = SAMPLE_BITS'(random32());
+      bc_data = SAMPLE_BITS'(bench_random::next32());
     end
   endtask
 
@@ -202,7 +174,7 @@ module sam_partition_tb;
       expect_what[taken + CFG_READ_EDGE] = $sformatf("read of column %0d slot %0d band %0d", column, slot, band);
       reads++;
     end
-    beat(CFG_READ, SAMPLE_BITS'(random32()), sel);
+    beat(CFG_READ, SAMPLE_BITS'(bench_random::next32()), sel);
     idle(READ_QUIET);
   endtask
 
@@ -220,7 +192,7 @@ module sam_partition_tb;
           score += longint'(sample[b]) * longint'(ref_copy[c][{2'(s), 6'(b)}]);
         end
         if (score >= (longint'(1) << SCORE_BITS)) begin
-          fail($sformatf("bench: score %0d of column %0d slot %0d does not fit", score, c, s));
+          bench_log::fail($realtime, $sformatf("bench: score %0d of column %0d slot %0d does not fit", score, c, s));
         end
         if (score > best_score) begin
           best_score = score;
@@ -274,14 +246,14 @@ module sam_partition_tb;
 
   function automatic pixel_t random_pixel(int low, int high);
     pixel_t p;
-    for (int b = 0; b < BANDS; b++) p[b] = SAMPLE_BITS'(random_range(low, high));
+    for (int b = 0; b < BANDS; b++) p[b] = SAMPLE_BITS'(bench_random::range(low, high));
     return p;
   endfunction
 
   function automatic pixel_t sparse_pixel(int bands, int high);
     pixel_t p;
     for (int b = 0; b < BANDS; b++) p[b] = '0;
-    for (int k = 0; k < bands; k++) p[random_range(0, BANDS - 1)] = SAMPLE_BITS'(random_range(1, high));
+    for (int k = 0; k < bands; k++) p[bench_random::range(0, BANDS - 1)] = SAMPLE_BITS'(bench_random::range(1, high));
     return p;
   endfunction
 
@@ -292,7 +264,7 @@ module sam_partition_tb;
     real scale;
     energy = 0;
     for (int b = 0; b < BANDS; b++) begin
-      p[b] = SAMPLE_BITS'(random_range(0, 4095));
+      p[b] = SAMPLE_BITS'(bench_random::range(0, 4095));
       energy += longint'(p[b]) * longint'(p[b]);
     end
     scale = (energy == 0) ? 0.0 : 4096.0 / $sqrt(real'(energy));
@@ -344,7 +316,7 @@ module sam_partition_tb;
         default: p = random_pixel(0, 3);
       endcase
       pixel(p, i % 4 == 0 ? "full scale" : i % 4 == 2 ? "random" : "small");
-      gap = random_range(0, 5);
+      gap = bench_random::range(0, 5);
       if (i % 3 == 0) gap = 0;
       if (gap > 0) idle(gap);
     end
@@ -359,7 +331,7 @@ module sam_partition_tb;
     pixel(random_pixel(0, 2), "small");
     drain();
     // One band lower in the lowest of the three hands the win to the next.
-    write_word(1, 1, random_range(0, BANDS - 1), 12'hFFE);
+    write_word(1, 1, bench_random::range(0, BANDS - 1), 12'hFFE);
     idle(2);
     pixel(full_pixel(), "tie of two at full scale");
     pixel(sparse_pixel(1, 4095), "single band");
@@ -370,10 +342,10 @@ module sam_partition_tb;
     for (int k = 0; k < 6; k++) begin
       int c0, c1, s0, s1;
       pixel_t refs;
-      c0 = random_range(0, COLUMNS - 1);
-      c1 = random_range(0, COLUMNS - 1);
-      s0 = random_range(0, SLOTS - 1);
-      s1 = random_range(0, SLOTS - 1);
+      c0 = bench_random::range(0, COLUMNS - 1);
+      c1 = bench_random::range(0, COLUMNS - 1);
+      s0 = bench_random::range(0, SLOTS - 1);
+      s1 = bench_random::range(0, SLOTS - 1);
       refs = random_pixel(3000, 4095);
       load_template(c0, s0, refs);
       load_template(c1, s1, refs);
@@ -394,43 +366,30 @@ module sam_partition_tb;
         read_word(c, w / BANDS, w % BANDS);
       end
     end
-    // A lane write leaves the other lanes of the word as they were.
-    for (int k = 0; k < 16; k++) begin
-      int c, s, b;
-      c = random_range(0, COLUMNS - 1);
-      s = random_range(0, SLOTS - 1);
-      b = random_range(0, BANDS - 1);
-      write_word(c, s, b, SAMPLE_BITS'(random32()));
-      for (int other = 0; other < COLUMNS; other++) begin
-        read_word(other, s, b);
-      end
-    end
-    // Beats for another partition change nothing and return nothing.
-    for (int k = 0; k < 16; k++) begin
-      int c, s, b;
-      c = random_range(0, COLUMNS - 1);
-      s = random_range(0, SLOTS - 1);
-      b = random_range(0, BANDS - 1);
-      write_word(c, s, b, SAMPLE_BITS'(random32()), 1'b0);
-      read_word(c, s, b, 1'b0);
-      read_word(c, s, b);
-    end
-    // Columns 6 and above: a write has no effect and a read returns 0.
-    for (int k = 0; k < 16; k++) begin
-      int c, s, b;
-      c = random_range(COLUMNS, 15);
-      s = random_range(0, SLOTS - 1);
-      b = random_range(0, BANDS - 1);
-      write_word(c, s, b, SAMPLE_BITS'(random32()));
-      read_word(c, s, b);
-      for (int other = 0; other < COLUMNS; other++) begin
-        read_word(other, s, b);
+    // A lane write leaves the other lanes of the word as they were (kind 0),
+    // beats for another partition change nothing and return nothing (kind 1),
+    // and for columns 6 and above a write has no effect and a read returns 0
+    // (kind 2). Each write is followed by a read of its target and of every
+    // lane of its word.
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int k = 0; k < 16; k++) begin
+        int c, s, b;
+        bit sel;
+        c = kind == 2 ? bench_random::range(COLUMNS, 15) : bench_random::range(0, COLUMNS - 1);
+        s = bench_random::range(0, SLOTS - 1);
+        b = bench_random::range(0, BANDS - 1);
+        sel = (kind != 1);
+        write_word(c, s, b, SAMPLE_BITS'(bench_random::next32()), sel);
+        read_word(c, s, b, sel);
+        for (int other = 0; other < COLUMNS; other++) begin
+          read_word(other, s, b);
+        end
       end
     end
     // Pixels of unit length, back to back and with gaps.
     for (int i = 0; i < 8; i++) begin
       pixel(unit_pixel(), "unit length");
-      if (i % 2 == 1) idle(random_range(1, 9));
+      if (i % 2 == 1) idle(bench_random::range(1, 9));
     end
     drain();
     // A reset between pixels keeps the templates.
@@ -440,28 +399,29 @@ module sam_partition_tb;
     end
     drain();
     for (int k = 0; k < 24; k++) begin
-      read_word(random_range(0, COLUMNS - 1), random_range(0, SLOTS - 1), random_range(0, BANDS - 1));
+      read_word(bench_random::range(0, COLUMNS - 1), bench_random::range(0, SLOTS - 1), bench_random::range(0, BANDS - 1));
     end
   endtask
 
   // FINISH
   function automatic void finish_run();
     if (expect_data.num() != 0) begin
-      fail($sformatf("%0d expected rpt_data values were never checked", expect_data.num()));
+      bench_log::fail($realtime, $sformatf("%0d expected rpt_data values were never checked", expect_data.num()));
     end
     $display("SUMMARY test %s seed %0d: %0d checks, %0d failed, %0d pixels, %0d reads, %0d clk cycles",
-             test_name, seed, checks, errors, pixels, reads, edge_count);
-    if (errors == 0)
+             test_name, seed, bench_log::checks, bench_log::errors, pixels, reads, edge_count);
+    if (bench_log::errors == 0)
       $display("BENCH PASS");
     else
-      $display("BENCH FAIL: %0d checks failed", errors);
+      $display("BENCH FAIL: %0d checks failed", bench_log::errors);
     $finish;
   endfunction
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    random_state = 64'h5DEE_CE66_D1CE_4E5B ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
+    bench_random::seed(64'h5DEE_CE66_D1CE_4E5B, seed);
+    bench_log::test_name = test_name;
     $display("test %s seed %0d clk %0.3f ns", test_name, seed, clk_period);
     // Power-on: inputs idle and rst_n low for 8 cycles; rpt_data is judged
     // from the fourth cycle of reset on.
@@ -473,7 +433,7 @@ module sam_partition_tb;
     case (test_name)
       "range": run_range();
       "config": run_config();
-      default: fail($sformatf("unknown test %s", test_name));
+      default: bench_log::fail($realtime, $sformatf("unknown test %s", test_name));
     endcase
     idle(8);
     finish_run();

@@ -82,6 +82,27 @@ package sam_tb_pkg;
     endfunction
   endclass
 
+  // RANDOM NUMBERS
+  // One xorshift64 stream a run, seeded from the run's +seed.
+  class bench_random;
+    static logic [63:0] state = 64'h2545_F491_4F6C_DD1D;
+
+    static function void seed(logic [63:0] base, int value);
+      state = base ^ (64'(value) * 64'h9E37_79B9_7F4A_7C15);
+    endfunction
+
+    static function int unsigned next32();
+      state ^= state << 13;
+      state ^= state >> 7;
+      state ^= state << 17;
+      return state[31:0];
+    endfunction
+
+    static function int range(int low, int high);
+      return low + int'(next32() % (high - low + 1));
+    endfunction
+  endclass
+
   // CHECK COUNTS
   // Kept in a class, so that the many call sites of the bench do not each get a copy.
   class bench_log;

@@ -106,17 +106,12 @@ module tropea_sam_tb;
     cycle <= cycle + 1;
 
   // RANDOM NUMBERS
-  logic [63:0] random_state = 64'h2545_F491_4F6C_DD1D;
-
   function automatic int unsigned random32();
-    random_state ^= random_state << 13;
-    random_state ^= random_state >> 7;
-    random_state ^= random_state << 17;
-    return random_state[31:0];
+    return bench_random::next32();
   endfunction
 
   function automatic int random_range(int low, int high);
-    return low + int'(random32() % (high - low + 1));
+    return bench_random::range(low, high);
   endfunction
 
   // CHECKS
@@ -1770,7 +1765,7 @@ module tropea_sam_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clk_period));
     void'($value$plusargs("cases=%s", case_root));
-    random_state = 64'h2545_F491_4F6C_DD1D ^ (64'(seed) * 64'h9E37_79B9_7F4A_7C15);
+    bench_random::seed(64'h2545_F491_4F6C_DD1D, seed);
     core_reset_ns = 8.0 * clk_period > 4.0 * PCLK_PERIOD ? 8.0 * clk_period : 4.0 * PCLK_PERIOD;
     apb_reset_ns = core_reset_ns;
     model = new();
