@@ -195,7 +195,7 @@ CI_LOGS = $(BUILD)/ci
 CI_STEPS = \
 	"signoff-bench signoff run signoff/$(TOP).toml --only lock,design,bench,mutants,coverage --out $(CI_LOGS)/signoff -j $(NUM_THREADS)" \
 	"latency scripts/latency_runs.sh $(CI_LOGS)/signoff/bench $(CI_LOGS)/latency" \
-	"partition-bench signoff run signoff/$(PARTITION).toml --only lock,design,bench --out $(CI_LOGS)/partition-signoff -j $(NUM_THREADS)" \
+	"partition-bench signoff run signoff/$(PARTITION).toml --only lock,design,bench,coverage,mutants --out $(CI_LOGS)/partition-signoff -j $(NUM_THREADS)" \
 	"partition-gpl $(MAKE) partition-gpl" \
 	"partition-early signoff run signoff/$(PARTITION).toml --early $(P)/global_place.odb -D build=$(BUILD)" \
 	"partition-floorplan $(OPENROAD) -exit -no_init -python scripts/floorplan_check.py $(P) global_place" \

@@ -561,7 +561,14 @@ RTL, section Test cases. The self-checking top-level testbench is written
 from the specification by someone other than the RTL's author. It loads
 templates over APB, drives pixels with random gaps and takes records with
 random back-pressure. Each partition is tested in place by the top's
-testbench.
+testbench, and at its own ports by the partition bench (tb/sam_partition_tb.sv),
+which drives configuration beats and pixels as the interface specification
+(Partition ``sam_partition``) allows and checks ``rpt_data`` in every cycle.
+Its ``range`` run uses full-scale references and samples, which the top never
+sends, so that every score bit is set and cleared; its ``config`` run writes
+and reads back every word, beats for other partitions, columns 6 and above,
+and a reset between pixels. The partition's sign-off runs it as an extra
+bench, which counts for the mutant score but not at a release.
 
 ================  ===========================================================
 run               checks
@@ -600,9 +607,11 @@ corners with extracted parasitics and 5% OCV. Our own scripts cover the rest:
 * in CI, the placed design and the flow's settings against the floorplan and
   scan targets.
 
-CI runs ``signoff run --only lock,design,bench``, ``signoff run --early`` on
-each level, and the partition flow through global placement. ``make signoff``
-rebuilds both levels from a clean checkout and runs everything above.
+CI runs ``signoff run --only lock,design,bench,mutants,coverage`` on both
+levels (the partition's with its own bench), the latency checks, ``signoff
+run --early`` on each level, and both levels' flows through global placement.
+``make signoff`` rebuilds both levels from a clean checkout and runs
+everything above.
 
 Changes to the architecture plan
 --------------------------------

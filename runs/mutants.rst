@@ -367,6 +367,89 @@ with survivors 5, 8, 12, 18 and 20, and 90, 95 and 102. Scan shift was not
 exercised in these runs. Bits 27 to 29 of the accumulators, running bests and
 tree are covered by no case, because no input can set them.
 
+Partition bench
+---------------
+
+Survivor 12 forces bit 28 of slot 1's feedback on in column 2, so that once
+that accumulator holds bit 28, every slot of the column adds it in. The top
+sends normalized samples, so no accumulator of the top's cases reaches 2^27.
+The requirements ask for 30-bit dot products, and the interface specification
+(Partition ``sam_partition``) now states that scores are exact for any 12-bit
+samples and references. The top's bench cannot check that, so the partition
+got a bench of its own at its ports, ``tb/sam_partition_tb.sv``, written from
+that section. It drives configuration beats and pixels as the section allows
+them (one beat a cycle, none in the 8 cycles after a read, no pixel in those
+cycles, no beat while a pixel is in the partition), keeps its own copy of the
+templates, and checks ``rpt_data`` after every edge once reset has acted:
+the read return in the one cycle after edge 6, the three report beats after
+edges 263 to 265, and 0 in every other cycle.
+
+- ``+test=range``: random full-scale references and samples (scores up to
+  1.07e9, every score bit set and cleared), large and small pixels in turn
+  with gaps of 0 to 5 cycles, a tie of three full-scale templates across both
+  SRAMs, then of two, an all-zero pixel (a tie of all 24), and six ties
+  between random columns and slots.
+- ``+test=config``: unit-length references, every word of the six columns
+  read back, lane writes followed by reads of every lane of the word, beats
+  with ``cfg_sel`` low, targets of columns 6 to 15 (a write has no effect, a
+  read returns 0), unit-length pixels back to back and with gaps, and a reset
+  between pixels after which the templates are still there.
+
+``signoff/sam_partition.toml`` runs both as an extra bench, and CI runs the
+partition's bench, coverage and mutants. Seen to fail: on a copy of the RTL
+with bit 28 of slot 1 fed back in every column, the range run fails at the
+report of its first pixel (three ``rpt_data`` mismatches), while the config
+run passes; a run with an unknown test name fails.
+
+``signoff run signoff/sam_partition.toml --only
+lock,design,bench,coverage,mutants,gatesim`` on build ``r15``'s netlists
+(``--out`` of its own, commit ``0612674``) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``r15``
+     - with the partition bench
+   * - mutants, all
+     - 25 of 30 (83.3%), FAIL
+     - 26 of 30 (86.7%), PASS
+   * - mutants, control
+     - 17 of 20 (85%)
+     - 17 of 20 (85%)
+   * - coverage, lines and branches
+     - 100%, 97.4%
+     - 100%, 97.4%
+   * - gatesim, the top's 10 runs on both netlists
+     - PASS
+     - PASS
+
+Mutant 12 is now caught by the range run::
+
+   12,all,caught,sam_partition_tb.test=range,"rtl/sam_mac_column.sv:72: g_column[2].u_column.acc_select[1] stuck at 1 in 'acc_q[s] & {SCORE_BITS{acc_select[s]}}', in the logic of g_column[2].u_column.acc_feedback (Yosys's $and, pin B, bit 28 of 30)"
+   BENCH FAIL [24455.000 ns] range: rpt_data after edge 3350 is 0xf4c, expected 0x8f2 (report beat 0 of pixel 0 (full scale): score 600335190, column 0, slot 3)
+
+It fails the same way with the flops at zeros, ones or random values at
+power-up. The survivors are 5, 8, 18 and 20, and 90, 95 and 102 in control,
+for the reasons in the tables above: each needs traffic that the section
+rules out, and the partition bench keeps to it.
+
+What this does not change:
+
+- An extra bench counts for the mutant score but not at a release. The
+  command prints ``all: 83.3% by the design's own bench alone, which is what
+  binds at a release``, so ``signoff run --release`` on the partition still
+  fails on its mutant score (25 of 30 with the top's bench alone).
+- gatesim runs the top's ten runs only, not the extra bench. We built the
+  partition bench by hand on the command's own copies of build ``r15``'s
+  synthesized and final partition netlists (its ``gatesim`` folder, with its
+  cell and SRAM models and Verilator flags), and both runs passed on each
+  from flops at zeros, ones and random values (12 of 12). That build is not
+  part of ``make signoff``. The bench's runs on the RTL take about 0.1 s.
+- The partition bench checks only ``rpt_data``. Scan ports are held at 0
+  (``scan_en`` and ``test_mode`` low), and resets are applied between pixels,
+  not at every edge.
+
 Top draw of the six-column design
 ---------------------------------
 
