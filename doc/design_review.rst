@@ -127,7 +127,8 @@ does not exist yet.
        64 lines) and the height case of 259 lines
 
 The closure of the first full pass was reviewed against its sign-off reports.
-Its findings are B1 to B7.
+Its findings are B1 to B7. B8 came from the mutant runs of builds ``r12`` to
+``r15``.
 
 .. list-table::
    :header-rows: 1
@@ -188,6 +189,18 @@ Its findings are B1 to B7.
      - low
      - The worst paths of both are compared at each corner.
      - runs/flat_timing.rst (release build)
+   * - B8
+     - The partition's mutant score stayed at 25 of 30 against 85%. One
+       survivor was an upper accumulator bit, which no case could set,
+       because the top sends normalized samples and scores stay below about
+       2^27, while the requirements ask for 30-bit dot products.
+     - medium
+     - A bench of the partition at its own ports drives full-scale
+       references and samples and checks ``rpt_data`` in every cycle; the
+       interface specification states that scores are exact for any 12-bit
+       samples. At a release only the top's bench counts, which still gives
+       25 of 30.
+     - runs/mutants.rst (Partition bench), build ``r16``
 
 Checked and found sound: the band-major schedule back to back, the broadcast
 latency (4 of 5 cycles), S in 30 bits, the 64-bit record, the label SRAM ports

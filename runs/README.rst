@@ -309,6 +309,17 @@ guide. Area is the placed standard-cell area without macros.
      - 0 router violations, DRC PASS
      - 317,054 / 369,065
      - ``422bc64``
+   * - one clean ``make signoff`` with the partition bench (``r16``), both
+       levels
+     - both
+     - final; SIGNOFF PASS at both levels, 12 of 12 steps
+     - +0.090 / +0.088
+     - 0.00
+     - +0.024 / +0.099 (slow), +0.007 (fast)
+     - 0
+     - 0 router violations, DRC PASS
+     - 317,054 / 369,065
+     - ``0612674``
 
 Records
 -------

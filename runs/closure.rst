@@ -472,3 +472,31 @@ clone that was not moved during the run, to include the plain SDC views of
 same final DEF at both levels as ``r14``, the same sign-off figures and the
 same verdicts (partition SIGNOFF OPEN on mutants, top SIGNOFF OPEN on
 levels).
+
+Build ``r16``: both levels signed off
+-------------------------------------
+
+Build ``r16`` ran ``make signoff NUM_THREADS=8`` at ``0612674`` in a fresh
+clone with an empty build folder, not moved during the run. That commit adds
+the partition bench (``tb/sam_partition_tb.sv``) as the partition's extra
+bench and empties ``signoff/pending``; RTL, constraints and flow are those of
+``r15``. It took 114 minutes and printed::
+
+   PASS partition, PASS top, PASS latency-rtl, PASS latency-final,
+   PASS scan-flush, PASS reset-xcheck, PASS flat-timing, PASS port-budgets,
+   PASS tm2-spacing, PASS partition-floorplan, PASS top-floorplan, PASS views
+   12 passed, 0 failed
+
+The final DEF of each level equals ``r15``'s byte for byte, and so do the
+sign-off figures. The partition's mutant check now catches 26 of 30 (86.7%),
+with survivor 12 caught by the partition bench's range run
+(``runs/mutants.rst``, Partition bench), and the top's ``levels`` check reads
+the partition's PASS. The sign-off lines::
+
+   SIGNOFF PASS sam_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS tropea_sam: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+``lock`` is not applicable because a clone outside the project's folder has
+no lock to compare; ``signoff lock`` in the working copy passed on the same
+files. The command notes at the partition's mutant and coverage checks that
+at a release only the design's own bench counts: 25 of 30 (83.3%) there.

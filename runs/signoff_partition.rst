@@ -163,3 +163,26 @@ Setup +0.090 ns at ``rpt_data[4]``, hold +0.024 ns, IR drop 0.048% (VDD),
 27.9 mW on the workload, 797,206 um2 of die. The mutant score is the only
 miss (runs/mutants.rst, Upper score bits). The same figures came from build
 ``r8``, which the release build repeats.
+
+Build ``r16``
+-------------
+
+``make signoff`` of build ``r16`` (commit ``0612674``, fresh clone, empty
+build folder) ran ``signoff run signoff/sam_partition.toml`` with the
+partition bench as an extra bench:
+
+::
+
+  PASS  slack        42 of 42 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          10 of 10 items passed
+  PASS  mutants      2 of 2 items passed
+          note: all: 83.3% by the design's own bench alone, which is what binds at a release
+  PASS  record       15 of 15 items passed
+  SIGNOFF PASS sam_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The mutant check caught 26 of 30 (86.7%) and 17 of 20 (85%); survivor 12 is
+caught by the partition bench's range run (runs/mutants.rst, Partition
+bench). Setup +0.090 ns, hold +0.024 ns, port skew 0.080 ns (slow, ``func``),
+IR drop 0.048% (VDD), 27.9 mW on the workload: the same figures as the
+release build and ``r15``, from the same final DEF.

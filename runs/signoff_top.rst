@@ -203,3 +203,28 @@ Against the build after the rebudget (eight columns, ``r7``):
 The ``record`` check compares with figures recorded on ``r7``; they were
 recorded again from the release build afterwards. Causes and attempts are in
 runs/closure.rst.
+
+Build ``r16``
+-------------
+
+``make signoff`` of build ``r16`` (commit ``0612674``, fresh clone, empty
+build folder) ran ``signoff run signoff/tropea_sam.toml`` after the partition's
+run had passed:
+
+::
+
+  PASS  slack        36 of 36 items passed
+  PASS  clocks       16 of 16 items passed
+  PASS  electrical   19 of 19 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          14 of 14 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  levels       1 of 1 items passed
+  PASS  record       17 of 17 items passed
+  SIGNOFF PASS tropea_sam: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+Setup +0.088 ns, hold +0.099 ns (slow) and +0.007 ns (fast, the vote SRAM's
+``A_DIN[16]``), port skew 0.246 ns on ``clk`` and 0.007 ns on ``pclk`` (slow),
+IR drop 0.331% (VDD), 140.4 mW on the workload, mutants 28 of 30 and 17 of 20.
+The layout is the same as builds ``r14`` and ``r15``; only ``levels`` changed,
+from OPEN to PASS.
