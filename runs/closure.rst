@@ -500,3 +500,15 @@ the partition's PASS. The sign-off lines::
 no lock to compare; ``signoff lock`` in the working copy passed on the same
 files. The command notes at the partition's mutant and coverage checks that
 at a release only the design's own bench counts: 25 of 30 (83.3%) there.
+
+``signoff run --release`` on build ``r16``'s folder, one run for each level
+with an ``--out`` of its own, gave::
+
+   FAIL  mutants      1 of 2 items passed
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+   SIGNOFF FAIL sam_partition (not signed off): 28 passed; failed: mutants; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS tropea_sam: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The release bars count only the design's own bench, the top's testbench, for
+the partition's mutants. The top's ``levels`` check read the partition's
+report of the ``make signoff`` run (SIGNOFF PASS), not the release run's.

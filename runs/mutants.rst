@@ -430,7 +430,8 @@ Mutant 12 is now caught by the range run::
    BENCH FAIL [24455.000 ns] range: rpt_data after edge 3350 is 0xf4c, expected 0x8f2 (report beat 0 of pixel 0 (full scale): score 600335190, column 0, slot 3)
 
 It fails the same way with the flops at zeros, ones or random values at
-power-up. The survivors are 5, 8, 18 and 20, and 90, 95 and 102 in control,
+power-up. The partition's sign-off in build ``r16`` (``make signoff`` at
+``0612674``) gave the same figures and survivors, and SIGNOFF PASS. The survivors are 5, 8, 18 and 20, and 90, 95 and 102 in control,
 for the reasons in the tables above: each needs traffic that the section
 rules out, and the partition bench keeps to it.
 

@@ -137,8 +137,16 @@ script that compares flat timing with sign-off (`scripts/flat_correlation.py`). 
 `a4aeb82`, gives **SIGNOFF FAIL** at both levels, since the release bars allow
 nothing open: the partition on its mutant score, the top on setup, electrical
 and levels, with the same figures as above. The hand-off therefore goes out
-from this build as not signed off. Build `r15` now holds the better layout
-for a next hand-off. No release has been made from it.
+from this build as not signed off.
+
+Build `r16` now holds the signed-off layout for a next hand-off; no release
+has been made from it. `signoff run --release` on its build folder
+(commit `0612674`, `--out` of its own for each level) gives **SIGNOFF FAIL**
+for `sam_partition`, on its mutant score alone (25 of 30, 83.3%, since the
+release bars do not count the partition's own bench; 28 other checks pass),
+and **SIGNOFF PASS** for `tropea_sam` (30 passed). The top's `levels` check
+read the partition's report of the `make signoff` run, which is SIGNOFF PASS,
+not the release run's.
 
 ## Layout of the repository
 
