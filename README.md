@@ -153,7 +153,7 @@ not the release run's.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `sam_pkg.sv` holds `COLUMNS` and the fixed latencies |
-| `tb/` | self-checking top-level testbench and the latency probes |
+| `tb/` | self-checking top-level testbench, the partition bench at its own ports, and the latency probes |
 | `model/` | bit-accurate Python model |
 | `tests/` | case generator and generated cases, model tests, scan and reset simulation harnesses |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, and the SDC by level (`flow/sdc/`) |
