@@ -305,4 +305,13 @@ undriven, because the timing-model writer would count the ``sg13g2_buf_4``
 driver of the constraints into every clock arc (about 90 ps at the slow
 corner).
 
+Each corner's Liberty view is written in an OpenROAD session that loads that
+corner alone, for the trial views of the placed partition, the views that the
+top is built against and ``make views``. With several corners loaded, the
+timing-model writer gives the fast view the slow corner's clock-to-output,
+which would hide hold misses at the top. In the partition's views of build
+r16, the ``rpt_data`` clock-to-output at the first point of each table is
+1.899 to 2.166 ns slow, 1.223 to 1.378 ns typical and 0.856 to 0.950 ns fast,
+so each view carries its own corner's delays.
+
 .. include:: pins.rst
