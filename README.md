@@ -41,7 +41,7 @@ and add the partition's bench, coverage and mutants to CI.
 | clock insertion, slow | partition 2.0 ns, top 3.0 ns | partition 1.680 ns (its own run, release build) and 1.217 to 1.444 ns in its view; top registers mean 2.296 ns | `scripts/clock_arrivals.tcl`, integration notes |
 | partition clock pins, both corners | within 0.1 ns | 0.041 ns apart (slow), 0.042 ns (fast) | same |
 | slew, capacitance, fanout | library and constraint limits | partition PASS; top PASS (3.498 ns and 316 fF before the patch stage) | sign-off electrical |
-| port skew at port registers | at most 0.5 ns | top 0.246 ns, partition 0.101 ns | sign-off clocks check |
+| port skew at port registers | at most 0.5 ns in func, 1.2 ns in shift | func: top `clk` 0.246 ns, `pclk` 0.007 ns, partition 0.080 ns; shift: partition 0.101 ns | sign-off clocks check |
 | latency, broadcast and merge | at most 5 and 6 cycles | 4 and 6 cycles on every pixel, RTL and routed netlist | `runs/latency_checks.rst` |
 | DRC, LVS, antennas | clean | partition PASS, PASS, PASS; top PASS, PASS, PASS | sign-off |
 | static IR drop | 1.5% a level (3% a rail) | partition 0.048%; top 0.331%, fed at the TopMetal2 strap ends | sign-off |
