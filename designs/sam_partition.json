@@ -24,51 +24,21 @@
     "sync": false
   },
   "bench": {
-    "top": "tropea_sam_tb",
+    "top": "sam_partition_tb",
     "files": [
-      "rtl/sam_apb.sv",
-      "rtl/sam_broadcast.sv",
-      "rtl/sam_cfg_engine.sv",
-      "rtl/sam_classify.sv",
-      "rtl/sam_core.sv",
-      "rtl/sam_core_port.sv",
-      "rtl/sam_core_regs.sv",
-      "rtl/sam_label_alias.sv",
-      "rtl/sam_label_argmax.sv",
-      "rtl/sam_label_ids.sv",
-      "rtl/sam_labeler.sv",
-      "rtl/sam_merge.sv",
-      "rtl/sam_pixel_in.sv",
-      "rtl/sam_record_out.sv",
-      "rtl/sam_reset_flag.sv",
-      "rtl/sam_reset_sync.sv",
-      "rtl/sam_result_fifo.sv",
-      "rtl/sam_rsqrt.sv",
-      "rtl/sam_sram_1p_256x16.sv",
-      "rtl/sam_sram_1p_256x64.sv",
-      "rtl/sam_sram_1p_64x64.sv",
-      "rtl/sam_sram_2p_256x16.sv",
-      "rtl/sam_sync.sv",
-      "rtl/tropea_sam.sv",
       "tb/sam_tb_pkg.sv",
-      "tb/tropea_sam_tb.sv"
+      "tb/sam_partition_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "instance": "dut.u_part0",
+    "data": [],
     "plusargs": [
       "+test=workload",
-      "+test=classify",
-      "+test=objects",
-      "+test=fill",
-      "+test=backpressure",
-      "+test=framing",
+      "+test=range",
       "+test=config",
+      "+test=winners",
       "+test=resets +seed=1",
-      "+test=dark",
-      "+test=disable"
+      "+test=resets +seed=2",
+      "+test=overlap"
     ]
   },
   "spec": "doc/interface.rst",

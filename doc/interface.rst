@@ -554,3 +554,83 @@ cycle, no beat in the 8 cycles after a read, and no pixel in those cycles
 either (template accesses need the core stopped and empty). An address with column 6 or
 more selects no SRAM, so a write has no effect and a read returns 0. The top
 never sends one, because the core refuses such templates.
+
+Requests inside a read's quiet cycles. The top's configuration engine sends
+the next beat no earlier than 9 edges after a read beat, and starts no pixel
+while a template access is in progress. The partition's outcome is still
+fixed for most requests in those cycles. With the read beat taken at edge n
+and the other request at edge n + k:
+
+.. list-table::
+   :header-rows: 1
+
+   * - request at edge n + k
+     - k
+     - outcome
+   * - read beat
+     - 1 to 8
+     - both reads return the addressed lane, each in the single cycle after
+       its own edge 6
+   * - address beat
+     - 1
+     - the first read returns the lane of the new address
+   * - address beat
+     - 2, 3
+     - not defined: the read takes its word from the old address and its lane
+       from the new column, whose SRAM may not have been read
+   * - address beat
+     - 4 to 8
+     - the read returns the lane of the old address, and later beats use the
+       new one
+   * - write beat
+     - 1
+     - the write comes first, and the read returns the new value
+   * - write beat
+     - 2
+     - not defined: the read and the write meet at one SRAM edge
+   * - write beat
+     - 3 to 8
+     - the read returns the old value, and the write takes effect
+   * - first beat of a pixel
+     - 1
+     - the read returns its column's lane of word 0 (slot 0, band 0), and
+       the pixel is reported as usual
+   * - first beat of a pixel
+     - 2 to 8
+     - the read and the pixel are both unaffected
+
+A beat with ``cfg_sel`` = 0 has no effect at any time. A pixel whose
+``bc_valid`` falls before its 256th cycle is not defined. The top never
+sends one, because a pixel's broadcast starts only when it can run to its
+end.
+
+Reset. ``rst_n`` is driven on ``clk`` edges and taken by a register at the
+port, so the partition's reset follows the port by one edge. Let edge k be
+the first edge that samples ``rst_n`` = 0, and edge j the first edge after it
+that samples ``rst_n`` = 1. The minimum length is one cycle (``rst_n`` low at
+one rising edge, j = k + 1). The partition takes no input at edges k to j,
+and acts on a beat or on the first beat of a pixel from edge j + 1, the first
+cycle after the reset ends. The top leaves reset one edge before its
+partitions, so it sends nothing earlier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - a partition reset
+     - effect
+   * - clears
+     - the port registers, the address register (column 0, slot 0, band 0),
+       every read return and report beat due after edge k or later, and
+       ``rpt_data``, which is 0 from edge k until a read or pixel taken from
+       edge j + 1 returns
+   * - keeps
+     - template contents, and every write beat taken at edge k - 1 or
+       earlier
+   * - loses
+     - a write beat taken at edge k
+   * - leaves as they are
+     - accumulators, running bests and the compare tree, which every pixel
+       starts again at band 0
+
+A pixel cut by a reset is never reported, and the next one is reported as
+usual, even if it starts at edge j + 1.

@@ -28,27 +28,14 @@ reason = "two scan chains are stitched after global placement on the RTL's own s
 registers = ["u_tree.node[39]", "u_tree.node[76]"]
 reason = "each tree pair holds one of two fixed columns (pair 1 column 2 or 3, pair 2 column 4 or 5), so column bit 1 of pair 1 and bit 2 of pair 2 are 1 after the first load, and synthesis replaces those registers by the constant"
 
-# The partition's own bench, at its ports (tb/sam_partition_tb.sv)
-[[extra_bench]]
-top = "sam_partition_tb"
-files = ["tb/sam_partition_tb.sv"]
-plusargs = ["+test=range", "+test=config"]
-
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
-# The top's SRAMs, which the workload of the top's testbench needs
-[[macro]]
-name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+# Power from the workload's stream of pixels, without the template load before it
+[power]
+workload = "test=workload"
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"
 
 # PORT BUDGETS
 # The first budgets of the partition, one set for all four placements. scan_en and test_mode are
