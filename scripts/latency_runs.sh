@@ -1,5 +1,6 @@
 #!/bin/bash
-# Rebuild a bench that signoff has built, with the latency probes bound, and repeat its runs.
+# Rebuild a bench that signoff has built, with the latency probes and the partition rules bound,
+# and repeat its runs. The sign-off bench may not bind into the design, so these run here.
 # Usage: scripts/latency_runs.sh FOLDER OUT, where FOLDER holds build.log.cmd and run.*.log.cmd
 # (bench/ or gatesim/final/ of a signoff --out folder) and OUT is a new folder.
 set -euo pipefail
@@ -11,7 +12,7 @@ mkdir -p "$out"
 
 # BUILD
 build=$(sed -e "s#--Mdir [^ ]*#--Mdir $out/obj#" "$source_folder/build.log.cmd")
-eval "$build $root/tb/sam_latency_probes.sv" > "$out/build.log" 2>&1
+eval "$build $root/tb/sam_latency_probes.sv $root/tb/sam_partition_rules.sv" > "$out/build.log" 2>&1
 make -s -C "$out/obj" -f Vbench.mk -j "${JOBS:-4}" OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= >> "$out/build.log" 2>&1
 
 # RUNS
