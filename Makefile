@@ -231,11 +231,12 @@ reset-xcheck:
 # FLAT TIMING AND TOP METAL
 # Both levels' final netlists and parasitics timed as one layout, in a session for each corner,
 # then every partition port against its budget. Neither target builds the levels, and both fail
-# when a file is missing.
+# when a file is missing. The budget record is written into the build folder, naming the build and
+# commit, and runs/port_budgets_after.rst is its copy from the build that the README names.
 FLAT = $(BUILD)/flat
 PORT_BUDGET_TITLE ?= Port budgets after the rebudget
 PORT_BUDGET_NOTE ?=
-PORT_BUDGET_OUTPUT ?= runs/port_budgets_after.rst
+PORT_BUDGET_OUTPUT ?= $(FLAT)/port_budgets_after.rst
 TM2_GDS ?= $(T)/final.gds
 
 .PHONY: flat-timing port-budgets tm2-spacing
@@ -251,7 +252,8 @@ flat-timing:
 
 port-budgets:
 	python3 scripts/port_budget_table.py --flat-dir $(FLAT) --netlist $(P)/final.v \
-	  --title "$(PORT_BUDGET_TITLE)" --note "$(PORT_BUDGET_NOTE)" --output $(PORT_BUDGET_OUTPUT)
+	  --title "$(PORT_BUDGET_TITLE)" --build "$(realpath $(BUILD))" --note "$(PORT_BUDGET_NOTE)" \
+	  --output $(PORT_BUDGET_OUTPUT)
 
 tm2-spacing:
 	$(KLAYOUT) -b -r scripts/tm2_spacing.py -rd gds=$(TM2_GDS)
