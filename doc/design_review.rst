@@ -128,7 +128,7 @@ does not exist yet.
 
 The closure of the first full pass was reviewed against its sign-off reports.
 Its findings are B1 to B7. B8 came from the mutant runs of builds ``r12`` to
-``r15``.
+``r15``, and B9 and B10 from the release bars run on build ``r16``.
 
 .. list-table::
    :header-rows: 1
@@ -201,6 +201,32 @@ Its findings are B1 to B7. B8 came from the mutant runs of builds ``r12`` to
        samples. At a release only the top's bench counts, which still gives
        25 of 30.
      - runs/mutants.rst (Partition bench), build ``r16``
+   * - B9
+     - At a release only a design's own bench counts, and for the partition
+       that was the top's bench, so ``signoff run --release`` on build
+       ``r16`` failed the partition at 25 of 30 mutants. Its own bench alone
+       caught only 22 of 30 and 13 of 20, and its gate-level runs were built
+       by hand.
+     - high
+     - The partition bench is the partition's sign-off bench, with workload,
+       winners, resets and overlap runs. The interface specification states
+       the partition's reset and its minimum length.
+     - the partition's sign-off and release runs (bench, gatesim, coverage,
+       mutants 26 of 30 and 18 of 20), runs/mutants.rst (The partition's own
+       bench at sign-off)
+   * - B10
+     - Requests could meet a read in its 8 quiet cycles, and the interface
+       specification gave no outcome there, nor did any test show that the
+       top keeps the partition rules. Mutants 5, 18 and 20 showed only there.
+     - medium
+     - The specification gives the outcome of each request in those cycles,
+       or says that it is undefined and why the top never sends it. A checker
+       bound to every partition instance fails a run of the top's testbench
+       that breaks a rule. It failed the classify, config and resets runs on
+       a copy of the configuration engine with a read's next beat one cycle
+       early.
+     - the partition's overlap run; the top's probe runs in CI and in
+       ``make signoff`` (latency-rtl, latency-final)
 
 Checked and found sound: the band-major schedule back to back, the broadcast
 latency (4 of 5 cycles), S in 30 bits, the 64-bit record, the label SRAM ports

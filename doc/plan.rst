@@ -561,17 +561,44 @@ RTL, section Test cases. The self-checking top-level testbench is written
 from the specification by someone other than the RTL's author. It loads
 templates over APB, drives pixels with random gaps and takes records with
 random back-pressure. Each partition is tested in place by the top's
-testbench, and at its own ports by the partition bench (tb/sam_partition_tb.sv),
-which drives configuration beats and pixels as the interface specification
-(Partition ``sam_partition``) allows and checks ``rpt_data`` in every cycle.
-Its ``range`` run uses full-scale references and samples, which the top never
-sends, so that every score bit is set and cleared; its ``config`` run writes
-and reads back every word, beats for other partitions, columns 6 and above,
-and a reset between pixels. The partition's sign-off runs it as an extra
-bench, which counts for the mutant score but not at a release.
+testbench. Probe runs bind a checker to every partition instance there
+(tb/sam_partition_rules.sv), which fails a run when the top breaks a partition
+rule of the interface specification (Partition ``sam_partition``): one beat a
+cycle, nothing in the 8 cycles after a read, ``cfg_op`` 0 while a pixel is
+inside, and ``bc_valid`` high in all 256 cycles of a pixel. The sign-off bench
+may not bind into the design, so these checks run in the latency probe runs
+of CI and ``make signoff``, which repeat every run of the top's testbench.
+
+The partition is signed off by its own bench at its own ports
+(tb/sam_partition_tb.sv), which drives configuration beats and pixels as that
+section allows and checks ``rpt_data`` after every edge once reset has acted.
 
 ================  ===========================================================
-run               checks
+partition run     checks
+================  ===========================================================
+workload          a line of 256 unit-length pixels back to back against
+                  unit-length templates, each pixel near one template in
+                  turn; the stream's window gives the partition's power
+range             full-scale references and samples, so that every score bit
+                  is set and cleared, ties of three and of two
+config            every word written and read back, lane writes, beats for
+                  other partitions, columns 6 and above, a reset between
+                  pixels
+winners           every template against its own spectrum at four scales,
+                  a copy of it in another template that ties and then leads
+                  by one point
+resets (2 seeds)  resets of one to three cycles inside a pixel's broadcast,
+                  between its report beats, between a read and its return,
+                  between the beats of a write, write beats next to the
+                  reset's first edge, an address beat at the edge that ends
+                  it, 24 resets at random points of legal traffic, and a beat
+                  or pixel in the first cycle after each reset
+overlap           beats and pixels inside a read's quiet cycles, where the
+                  specification states the outcome
+================  ===========================================================
+
+================  ===========================================================
+top run           checks
 ================  ===========================================================
 workload          sustained full-rate lines with records free on average,
                   ``FIGURE cycles_per_line`` at most 65,550 (65,536 planned),

@@ -451,6 +451,109 @@ What this does not change:
   (``scan_en`` and ``test_mode`` low), and resets are applied between pixels,
   not at every edge.
 
+The partition's own bench at sign-off
+-------------------------------------
+
+A release counts only a design's own bench, so the partition bench became the
+partition's sign-off bench (``designs/sam_partition.json``) in commit
+``92d9d16``, and the top's bench no longer runs at the partition's sign-off.
+The top's bench still tests all four partitions in place at the top. The
+extra-bench entry and the hand build of its gate-level runs, described above,
+are gone, because the command now runs this bench on both netlists. With the
+partition bench alone and its first two runs, the draw gave 22 of 30 and 13
+of 20, below both bars. The top's bench had caught eight of these through its
+``winners`` and ``bigscore`` cases and its resets. The partition bench saw
+only three random full-scale pixels, so a running best that keeps the wrong
+slot, or a stuck upper accumulator bit, rarely reached the report.
+
+::
+
+   fail all: 73.333 % (at least 85), 22 of 30 caught (1 others proved equivalent)
+   fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
+
+We added four runs, written from the interface specification (Partition
+``sam_partition``). The specification now states the partition's reset (its
+minimum length of one cycle, what it clears and keeps, and the first cycle
+that it acts on again) and the outcome of each request inside a read's quiet
+cycles, except two cases that it leaves undefined.
+
+- ``workload``: 256 unit-length pixels back to back against unit-length
+  templates. The pixel stream's window gives the power activity.
+- ``winners``: every template against its own full-scale spectrum at four
+  scales, then a tie with a copy of it and a one-point lead for the copy.
+- ``resets`` (seeds 1 and 2): 60 resets of one to three cycles each, inside
+  broadcasts, between report beats, between a read and its return, between
+  the beats of a write, beside write beats, at the release edge and at random
+  points of legal traffic.
+- ``overlap``: every defined case of the quiet-cycle table.
+
+Runs of ``--only lock,design,bench,coverage,mutants`` with ``--out`` of their
+own (``build/i16/base`` before, ``build/i16/m3`` after) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 2 runs
+     - 7 runs
+   * - mutants, all
+     - 22 of 30 (73.3%), FAIL
+     - 26 of 30 (86.7%), PASS
+   * - mutants, control
+     - 13 of 20 (65%), FAIL
+     - 18 of 20 (90%), PASS
+   * - coverage, lines and branches
+     - 100%, 97.4%
+     - 100%, 97.4%
+   * - bench, simulated clk cycles
+     - 37,835
+     - 206,799
+   * - bench check, wall time
+     - 10 s
+     - 15 s
+
+The uncovered branch is the ``test_mode`` arm of the partition's reset
+select. The seven runs also passed in the command's gate-level simulation on
+build ``r16``'s synthesized and final netlists (``--only gatesim``, 14 of 14
+items). We compiled the partition rules checker into the partition bench in a
+scratch build, with the instance count set to one. Every run kept the rules
+except ``overlap``, which breaks them on purpose. The first version of
+``winners`` and of the random part of ``resets`` sent a beat while a pixel
+was still inside, which this check and a failing read return showed, and
+both were fixed before the runs above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - mutant
+     - reason it is not observable
+   * - 5
+     - the SRAM wrapper's read enable held high in writes
+     - the SRAM then changes its output on a write, which a read uses only
+       when the read and the write meet at one SRAM edge (a write beat 2
+       edges after the read beat) or when the read's lane comes from an SRAM
+       that it did not read (an address beat 2 or 3 edges after the read
+       beat). The specification leaves both undefined
+   * - 8
+     - accumulator enable on between pixels
+     - shows only when ``bc_valid`` falls inside a pixel (undefined)
+   * - 18, 20
+     - SRAM B enabled for configuration accesses to columns 0 to 2
+     - SRAM B's output then changes without a read of SRAM B, which shows
+       only with an address beat 2 or 3 edges after a read beat (undefined)
+   * - 95 (control)
+     - SRAM A enabled in every cycle for columns 0 to 2
+     - the same as 18, for SRAM A
+   * - 102 (control)
+     - SRAM B enabled for columns 6 and above
+     - the same as 18
+
+The reasons come from reading the RTL and from the earlier runs on mutated
+copies above. We did not run mutated copies with address beats 2 or 3 edges
+after a read, because the specification does not define what a read returns
+there.
+
 Top draw of the six-column design
 ---------------------------------
 
