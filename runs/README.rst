@@ -339,5 +339,6 @@ Records
   `TopMetal2 spacing <tm2_spacing.rst>`_
 * `Labeler lookup <labeler_lookup.rst>`_ and `latency checks <latency_checks.rst>`_
 * `Closure after the sizing change <closure.rst>`_ and `cell growth <cell_growth.rst>`_
+* `Releases and builds <releases.rst>`_, with Release 1.0 and build ``r16``
 
 Pictures of the placed and routed levels are in ``pictures/``.

@@ -1,0 +1,131 @@
+Releases and builds
+===================
+
+We hand off ``tropea_sam`` with its four ``sam_partition`` instances from a
+build folder that ``make signoff`` filled. The release bars are checked by
+``signoff run --release`` on that folder. They allow nothing open, and for the
+partition's mutants they count only the design's own bench, the top's
+testbench. Every build below is also a row of the run table
+(runs/README.rst), and the causes and fixes between builds are in
+runs/closure.rst.
+
+Build ``r16``
+-------------
+
+``make signoff`` (NUM_THREADS 8) ran at commit ``0612674`` in a fresh clone
+with an empty build folder, and the clone was not moved during the run. It
+took 114 minutes and printed::
+
+   PASS partition, PASS top, PASS latency-rtl, PASS latency-final,
+   PASS scan-flush, PASS reset-xcheck, PASS flat-timing, PASS port-budgets,
+   PASS tm2-spacing, PASS partition-floorplan, PASS top-floorplan, PASS views
+   12 passed, 0 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - open items
+   * - ``sam_partition``
+     - SIGNOFF PASS
+     - none (mutants 26 of 30, 17 of 20)
+   * - ``tropea_sam``
+     - SIGNOFF PASS
+     - none
+   * - flat timing
+     - PASS
+     - setup +0.088 ns slow; hold +0.099 ns slow, +0.007 ns fast
+
+``0612674`` differs from build ``r15`` (``422bc64``) by the partition bench,
+its entry in the partition's sign-off configuration, a random stream shared by
+both benches (the top's bench draws the same numbers), an empty pending list
+and documents. RTL, constraints and flow are the same, and both levels' final
+DEFs equal ``r15``'s byte for byte. The sign-off lines of each level are in
+runs/closure.rst (Build ``r16``), and the checks by level in
+runs/signoff_partition.rst and runs/signoff_top.rst.
+
+The builds before it did not pass at both levels:
+
+- ``r15`` (``422bc64``) gave SIGNOFF OPEN at both levels, on the partition's
+  mutant score (25 of 30) and on ``levels``.
+- ``r14`` (``a340181``, moved to ``94efa37`` while the partition was routed)
+  gave the same layouts and the same verdicts.
+- ``r12`` (``3717720``) had ended with the top at SIGNOFF FAIL on hold, which
+  the patch stage's delay cells now repair.
+
+Release bars on build ``r16``
+-----------------------------
+
+No release has been made from build ``r16``. ``signoff run --release`` on its
+build folder (commit ``0612674``, one run for each level with an ``--out`` of
+its own) gave **SIGNOFF FAIL** for ``sam_partition`` on its mutant score
+alone, 25 of 30 (83.3%), because the release bars do not count the
+partition's own bench. The top gave **SIGNOFF PASS**.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``make signoff``
+     - ``signoff run --release``
+   * - ``sam_partition``
+     - SIGNOFF PASS, 29 passed, mutants 26 of 30
+     - SIGNOFF FAIL, 28 passed, mutants 25 of 30
+   * - ``tropea_sam``
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 30 passed
+
+Note that the top's ``levels`` check read the partition's report of the
+``make signoff`` run, which is SIGNOFF PASS, not the release run's. The partition's
+survivors are described in runs/mutants.rst.
+
+Release 1.0
+-----------
+
+The release build is commit ``ac52a89``. ``make signoff NUM_THREADS=8`` was
+started at ``20b4b24`` in a fresh clone with an empty build folder. Before
+any ECO stage ran, the clone was moved to ``ac52a89``, whose changes are the
+ECO stage (``flow/eco.tcl``) and ``signoff/pending`` only.
+
+The first run stopped in round 2 of the top's ECO stage (2,709 s, on
+RSZ-0074, see runs/closure.rst, Setup and hold). The ``flow/eco.tcl`` of
+``ac52a89`` keeps round 1's layout on that stop. With it, dated before the
+stage so that make took the written layout as done, ``make signoff`` ran
+again in the same folder (1,694 s) and printed::
+
+   PASS partition, FAIL top, PASS latency-rtl, PASS latency-final,
+   PASS scan-flush, PASS reset-xcheck, FAIL flat-timing, PASS port-budgets,
+   PASS tm2-spacing, PASS partition-floorplan, PASS top-floorplan, PASS views
+   10 passed, 2 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - open items
+   * - ``sam_partition``
+     - SIGNOFF OPEN
+     - mutants 25 of 30 (83.3%, at least 85%)
+   * - ``tropea_sam``
+     - SIGNOFF FAIL
+     - setup -0.053 ns (5 endpoints); slew 3.498 ns at one net, 316 fF at
+       one flop output; levels (the partition is open); record (recorded
+       again afterwards)
+   * - flat timing
+     - FAIL
+     - setup -0.053 ns, the top's own path; hold +0.011 ns
+
+The design is released from this build **not signed off**. Its hand-off
+views come from the same build folder (``make views``: GDS, LEF, Liberty at
+three corners, netlists, SPEF and SDC by mode of both levels, with a
+manifest). Later commits add documents, records, the sign-off record of the
+top and the script that compares flat timing with sign-off
+(``scripts/flat_correlation.py``).
+
+``signoff run --release`` on the release build, with the pending list of
+``a4aeb82``, gives **SIGNOFF FAIL** at both levels, since the release bars
+allow nothing open. The partition fails on its mutant score, and the top on
+setup, electrical and levels, with the same figures as above. The hand-off
+therefore goes out from this build as not signed off.

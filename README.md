@@ -17,48 +17,53 @@ the spine.
 
 ## Status
 
-The design is **signed off** by the requirements' rule: build `r16`, one
-`make signoff` at commit `0612674` from a fresh clone with an empty build
-folder (Build r16 below), rebuilt both levels to GDS in 114 minutes, gave
-**SIGNOFF PASS** at both levels (`sam_partition` and `tropea_sam`), and all
-12 steps, our own scripts included, passed. Flat timing of both levels passes
-at both corners. `signoff/pending` is empty. Two limits of this verdict stay
-open (section Open): at a release only the top's testbench counts for the
+Build `r16`, one `make signoff` at commit `0612674` in a fresh clone with an
+empty build folder, gave **SIGNOFF PASS** at both levels (`sam_partition` and
+`tropea_sam`) and passed all 12 steps. The design is therefore **signed off**
+by the requirements' rule, and `signoff/pending` is empty. Flat timing of both
+levels passes at both corners. The figures below come from this build unless
+the run column names another one. Two limits of this verdict stay open
+(section Open). At a release only the top's testbench counts for the
 partition's mutant score, which then reads 25 of 30 against 85%, and the
-top's fast-corner hold margin is 7 ps. The RTL is frozen at `16fd6b7` (six
-columns from `5485625`, the labeler's lookup from `16fd6b7`); later RTL
-changes need a reason from a report, a review or a failing test. Figures
-below come from build `r16`, whose layouts are the same as `r14`'s and
-`r15`'s, unless the row names another run. Later commits change documents
-and add the partition's bench, coverage and mutants to CI.
+top's fast-corner hold margin is 7 ps.
+
+The RTL is frozen at `16fd6b7` (six columns from `5485625`, the labeler's
+lookup from `16fd6b7`). A later RTL change needs a reason from a report, a
+review or a failing test. Commits after `0612674` change documents and add
+the partition's bench, coverage and mutants to CI.
+
+## Targets
+
+Measured on build `r16` at commit `0612674`, except where the run column
+names an earlier build or record.
 
 | target | required | measured | run |
 |---|---|---|---|
-| throughput | 2,090 lines/s (65,550 cycles a line or fewer) | 65,536 cycles a line, 2,090.5 lines/s | workload run of the top's sign-off |
-| setup, slow corner, 137 MHz, 5% OCV, 220 ps | WNS >= 0 | partition +0.090 ns; top +0.088 ns; flat +0.088 ns | sign-off slack, flat timing step |
-| hold, 50 ps, both corners | >= 0 | partition +0.024 ns (fast); top +0.099 ns slow, +0.007 ns fast; flat the same as the top | same |
-| recovery and removal | >= 0 | flat +2.973 / +0.833 ns slow, +5.593 / +0.281 ns fast | flat timing step |
-| clock insertion, slow | partition 2.0 ns, top 3.0 ns | partition 1.680 ns (its own run, release build) and 1.217 to 1.444 ns in its view; top registers mean 2.296 ns | `scripts/clock_arrivals.tcl`, integration notes |
-| partition clock pins, both corners | within 0.1 ns | 0.041 ns apart (slow), 0.042 ns (fast) | same |
-| slew, capacitance, fanout | library and constraint limits | partition PASS; top PASS (3.498 ns and 316 fF before the patch stage) | sign-off electrical |
-| port skew at port registers | at most 0.5 ns in func, 1.2 ns in shift | func: top `clk` 0.246 ns, `pclk` 0.007 ns, partition 0.080 ns; shift: partition 0.101 ns | sign-off clocks check |
-| latency, broadcast and merge | at most 5 and 6 cycles | 4 and 6 cycles on every pixel, RTL and routed netlist | `runs/latency_checks.rst` |
-| DRC, LVS, antennas | clean | partition PASS, PASS, PASS; top PASS, PASS, PASS | sign-off |
-| static IR drop | 1.5% a level (3% a rail) | partition 0.048%; top 0.331%, fed at the TopMetal2 strap ends | sign-off |
-| power on the workload, typical | none set | 140.4 mW for the block, 27.9 mW a partition | sign-off |
-| partition outline | 2:1 at 56%, at most 860,000 um2 | 1,262.88 x 631.26 um (2.001:1), 797,206 um2, 56.1% at sizing | `scripts/floorplan_check.py` in `make signoff` |
-| partition ports | one long edge | every port on the north edge, x 165 to 200 um | same |
-| channels between partitions | plain, at most 20 um | 20.00 um (spine) and 19.68 um, no cells or rows | same |
-| signal layers | partition Metal1 to Metal5, top Metal1 to TopMetal1, TopMetal2 power | as required; wire 0.861 m (partition), 1.220 m (top) | sign-off routing |
-| TopMetal2 spacing | 5 um beside a line over 5 um wide | PASS on the top's GDS | `make tm2-spacing` |
-| port budgets, all four instances | every port within its budget | 143 of 148 before the rebudget (eight columns), 148 of 148 after it | `runs/port_budgets.rst`, `runs/port_budgets_after.rst`, `doc/budgets.rst` |
-| cells | partition about 16,000, top about 13,000, chip about 77,000 | 16,196 and 15,321 synthesized, 80,105 for the chip | `runs/first_synthesis.rst`, `runs/cell_growth.rst` |
-| testbench | self-checking, runs under 40 s together | top: 10 runs pass, about 25 s of simulation; partition bench at its own ports: 2 runs, about 0.1 s | sign-off bench and mutants |
-| mutants | 85% of 30, 70% of 20 in control | partition 26 of 30, 17 of 20 with its own bench (25 of 30 with the top's bench alone, which binds at a release); top 28 of 30, 17 of 20 | `runs/mutants.rst` |
-| coverage | 90% of lines and branches | top 99.8% of lines, 98.4% of branches; partition 100% and 97.4% | sign-off coverage |
-| scan | full scan, chains within a clock domain | 6 chains of 97 to 2,226 flops flushed on the final netlists | `make scan-flush` |
-| four-state reset simulation | no unknown control output after reset | PASS on the final netlists | `make reset-xcheck` |
-| sign-off (`signoff run`, both levels) | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF PASS | `runs/closure.rst`, Build r16 |
+| throughput | 2,090 lines/s (65,550 cycles a line or fewer) | 65,536 cycles a line, 2,090.5 lines/s | `r16`, workload run of the top's sign-off |
+| setup, slow corner, 137 MHz, 5% OCV, 220 ps | WNS >= 0 | partition +0.090 ns; top +0.088 ns; flat +0.088 ns | `r16`, sign-off slack and flat-timing step |
+| hold, 50 ps, both corners | >= 0 | partition +0.024 ns (fast); top +0.099 ns slow, +0.007 ns fast; flat the same as the top | `r16`, sign-off slack and flat-timing step |
+| recovery and removal | >= 0 | flat +2.973 / +0.833 ns slow, +5.593 / +0.281 ns fast | `r16`, flat-timing step |
+| clock insertion, slow | partition 2.0 ns, top 3.0 ns | partition 1.680 ns (its own run, release build) and 1.217 to 1.444 ns in its view; top registers mean 2.296 ns | `scripts/clock_arrivals.tcl` on `r14`'s layouts, which `r16` repeats (`doc/integration.rst`, Clocks) |
+| partition clock pins, both corners | within 0.1 ns | 0.041 ns apart (slow), 0.042 ns (fast) | `scripts/clock_arrivals.tcl` on `r14`'s layouts (`doc/integration.rst`, Clocks) |
+| slew, capacitance, fanout | library and constraint limits | partition PASS; top PASS (3.498 ns and 316 fF before the patch stage) | `r16`, sign-off electrical (release build before the patch stage) |
+| port skew at port registers | at most 0.5 ns in func, 1.2 ns in shift | func: top `clk` 0.246 ns, `pclk` 0.007 ns, partition 0.080 ns; shift: partition 0.101 ns | `r16`, sign-off clocks check |
+| latency, broadcast and merge | at most 5 and 6 cycles | 4 and 6 cycles on every pixel, RTL and routed netlist | `r16`, latency-rtl and latency-final steps (`runs/latency_checks.rst`) |
+| DRC, LVS, antennas | clean | partition PASS, PASS, PASS; top PASS, PASS, PASS | `r16`, sign-off |
+| static IR drop | 1.5% a level (3% a rail) | partition 0.048%; top 0.331%, fed at the TopMetal2 strap ends | `r16`, sign-off |
+| power on the workload, typical | none set | 140.4 mW for the block, 27.9 mW a partition | `r16`, sign-off |
+| partition outline | 2:1 at 56%, at most 860,000 um2 | 1,262.88 x 631.26 um (2.001:1), 797,206 um2, 56.1% at sizing | `r16`, partition-floorplan step (`scripts/floorplan_check.py`) |
+| partition ports | one long edge | every port on the north edge, x 165 to 200 um | `r16`, partition-floorplan step |
+| channels between partitions | plain, at most 20 um | 20.00 um (spine) and 19.68 um, no cells or rows | `r16`, top-floorplan step |
+| signal layers | partition Metal1 to Metal5, top Metal1 to TopMetal1, TopMetal2 power | as required; wire 0.861 m (partition), 1.220 m (top) | `r16`, sign-off routing |
+| TopMetal2 spacing | 5 um beside a line over 5 um wide | PASS on the top's GDS | `r16`, tm2-spacing step (`make tm2-spacing`) |
+| port budgets, all four instances | every port within its budget | 143 of 148 before the rebudget (eight columns), 148 of 148 after it | `r6` before the rebudget (`runs/port_budgets.rst`); `r15`, whose layouts `r16` repeats, after it (`runs/port_budgets_after.rst`); `doc/budgets.rst` |
+| cells | partition about 16,000, top about 13,000, chip about 77,000 | 16,196 and 15,321 synthesized, 80,105 for the chip | `r8`'s partition and the release build's top (`runs/first_synthesis.rst`, `runs/cell_growth.rst`) |
+| testbench | self-checking, runs under 40 s together | top: 10 runs pass, about 25 s of simulation; partition bench at its own ports: 2 runs, about 0.1 s | `r16`, sign-off bench and mutants |
+| mutants | 85% of 30, 70% of 20 in control | partition 26 of 30, 17 of 20 with its own bench (25 of 30 with the top's bench alone, which binds at a release); top 28 of 30, 17 of 20 | `r16`, sign-off and `signoff run --release` (`runs/mutants.rst`) |
+| coverage | 90% of lines and branches | top 99.8% of lines, 98.4% of branches; partition 100% and 97.4% | `r16`, sign-off coverage |
+| scan | full scan, chains within a clock domain | 6 chains of 97 to 2,226 flops flushed on the final netlists | `r16`, scan-flush step (`make scan-flush`) |
+| four-state reset simulation | no unknown control output after reset | PASS on the final netlists | `r16`, reset-xcheck step (`make reset-xcheck`) |
+| sign-off (`signoff run`, both levels) | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF PASS | `r16` (`runs/releases.rst`, `runs/closure.rst`) |
 
 ## Open
 
@@ -80,73 +85,12 @@ and add the partition's bench, coverage and mutants to CI.
   simulation runs the top's ten runs only. It passed by hand on build `r15`'s
   partition netlists (`runs/mutants.rst`), which `r16` repeats.
 
-## Build r16
+## Releases
 
-`make signoff` (NUM_THREADS 8) ran at commit `0612674` in a fresh clone with
-an empty build folder, and the clone was not moved during the run. It took
-114 minutes and printed:
+- Release 1.0, commit `ac52a89`, not signed off (`runs/releases.rst`).
 
-    PASS partition, PASS top, PASS latency-rtl, PASS latency-final,
-    PASS scan-flush, PASS reset-xcheck, PASS flat-timing, PASS port-budgets,
-    PASS tm2-spacing, PASS partition-floorplan, PASS top-floorplan, PASS views
-    12 passed, 0 failed
-
-| level | verdict | open items |
-|---|---|---|
-| `sam_partition` | SIGNOFF PASS | none (mutants 26 of 30, 17 of 20) |
-| `tropea_sam` | SIGNOFF PASS | none |
-| flat timing | PASS | setup +0.088 ns slow; hold +0.099 ns slow, +0.007 ns fast |
-
-`0612674` differs from build `r15` (`422bc64`) by the partition bench, its
-entry in the partition's sign-off configuration, a random stream shared by
-both benches (the top's bench draws the same numbers), an empty pending list
-and documents; RTL, constraints and flow are the same, and both levels' final DEFs equal
-`r15`'s byte for byte. Build `r15` gave SIGNOFF OPEN at both levels, on the
-partition's mutant score (25 of 30) and on `levels`. Build `r14`
-(`a340181`, moved to `94efa37` while the partition was routed) gave the same
-layouts. Build `r12` (`3717720`) had ended with the top at SIGNOFF FAIL on
-hold, which the patch stage's delay cells now repair.
-
-## Release 1.0
-
-The release build is commit `ac52a89`. `make signoff NUM_THREADS=8` was
-started at `20b4b24` in a fresh clone with an empty build folder; before any
-ECO stage ran, the clone was moved to `ac52a89`, whose changes are the ECO
-stage (`flow/eco.tcl`) and `signoff/pending` only. The first run stopped in
-round 2 of the top's ECO stage (2,709 s). With `flow/eco.tcl` of `ac52a89`,
-which keeps round 1's layout on that stop, dated before the stage so that
-make took the written layout as done, `make signoff` ran again in the same
-folder (1,694 s) and printed:
-
-    PASS partition, FAIL top, PASS latency-rtl, PASS latency-final,
-    PASS scan-flush, PASS reset-xcheck, FAIL flat-timing, PASS port-budgets,
-    PASS tm2-spacing, PASS partition-floorplan, PASS top-floorplan, PASS views
-    10 passed, 2 failed
-
-| level | verdict | open items |
-|---|---|---|
-| `sam_partition` | SIGNOFF OPEN | mutants 25 of 30 (83.3%, at least 85%) |
-| `tropea_sam` | SIGNOFF FAIL | setup -0.053 ns (5 endpoints); slew 3.498 ns at one net, 316 fF at one flop output; levels (the partition is open); record (recorded again afterwards) |
-| flat timing | FAIL | setup -0.053 ns, the top's own path; hold +0.011 ns |
-
-The design is released from this build **not signed off**. Its hand-off
-views (`make views`: GDS, LEF, Liberty at three corners, netlists, SPEF and
-SDC by mode of both levels, with a manifest) come from the same build folder.
-Later commits add documents, records, the sign-off record of the top and the
-script that compares flat timing with sign-off (`scripts/flat_correlation.py`). `signoff run --release` on the release build, with the pending list of
-`a4aeb82`, gives **SIGNOFF FAIL** at both levels, since the release bars allow
-nothing open: the partition on its mutant score, the top on setup, electrical
-and levels, with the same figures as above. The hand-off therefore goes out
-from this build as not signed off.
-
-Build `r16` now holds the signed-off layout for a next hand-off; no release
-has been made from it. `signoff run --release` on its build folder
-(commit `0612674`, `--out` of its own for each level) gives **SIGNOFF FAIL**
-for `sam_partition`, on its mutant score alone (25 of 30, 83.3%, since the
-release bars do not count the partition's own bench; 28 other checks pass),
-and **SIGNOFF PASS** for `tropea_sam` (30 passed). The top's `levels` check
-read the partition's report of the `make signoff` run, which is SIGNOFF PASS,
-not the release run's.
+Build `r16` and its run against the release bars are recorded in the same
+file.
 
 ## Layout of the repository
 
@@ -160,7 +104,7 @@ not the release run's.
 | `scripts/` | measurements and the project's own checks |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | plan, interface specification, units, budgets, floorplan note, design review, integration notes |
-| `runs/` | run table, run records and layout pictures |
+| `runs/` | run table, run records, the release record and layout pictures |
 
 ## Tools
 
