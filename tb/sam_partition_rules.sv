@@ -47,6 +47,7 @@ module sam_partition_rules
   int pixel_edge = -1;                             // edge of the latest pixel, -1 once it has left
   int read_edge = 0;                               // edge after the last read beat, 0 when quiet is over
   bit beat;
+  bit reset_seen = 0;                              // nothing is judged before the first reset
 
   initial begin
     place = $sformatf("%m");
@@ -60,15 +61,19 @@ module sam_partition_rules
   endfunction
 
   // EDGE CHECKS
-  // A reset of the partition also resets the top's broadcast and configuration
-  // engine, and it clears the partition's sequencer and read pipeline. So an
-  // edge with rst_n low ends any pixel and any quiet cycles of a read, and
+  // Gate-level runs start from random or all-ones flops, and the top's reset
+  // synchronizer reaches the partitions a few edges after power-up, so the
+  // ports are judged only from the first edge with rst_n low on. A reset of
+  // the partition also resets the top's broadcast and configuration engine,
+  // and it clears the partition's sequencer and read pipeline. So an edge
+  // with rst_n low ends any pixel and any quiet cycles of a read, and
   // tracking starts again with no pixel inside.
   always @(posedge clk) begin
     if (!rst_n) begin
+      reset_seen = 1;
       pixel_edge = -1;
       read_edge = 0;
-    end else begin
+    end else if (reset_seen) begin
       if (!counted) begin
         counted = 1;
         if (partition_beats::instances != PARTITIONS)
