@@ -320,6 +320,18 @@ guide. Area is the placed standard-cell area without macros.
      - 0 router violations, DRC PASS
      - 317,054 / 369,065
      - ``0612674``
+   * - one clean ``make signoff`` with the partition's own bench at
+       sign-off (``r17``), both levels
+     - both
+     - final, same DEFs as ``r16``; SIGNOFF FAIL at both levels (record;
+       levels), 9 of 12 steps (latency-final)
+     - +0.090 / +0.088
+     - 0.00
+     - +0.024 / +0.099 (slow), +0.007 (fast)
+     - 0
+     - 0 router violations, DRC PASS
+     - 317,054 / 369,065
+     - ``37185f3``
 
 Records
 -------
@@ -339,6 +351,6 @@ Records
   `TopMetal2 spacing <tm2_spacing.rst>`_
 * `Labeler lookup <labeler_lookup.rst>`_ and `latency checks <latency_checks.rst>`_
 * `Closure after the sizing change <closure.rst>`_ and `cell growth <cell_growth.rst>`_
-* `Releases and builds <releases.rst>`_, with Release 1.0 and build ``r16``
+* `Releases and builds <releases.rst>`_, with Release 1.0 and builds ``r16`` and later
 
 Pictures of the placed and routed levels are in ``pictures/``.

@@ -3,11 +3,48 @@ Releases and builds
 
 We hand off ``tropea_sam`` with its four ``sam_partition`` instances from a
 build folder that ``make signoff`` filled. The release bars are checked by
-``signoff run --release`` on that folder. They allow nothing open, and for the
-partition's mutants they count only the design's own bench, the top's
-testbench. Every build below is also a row of the run table
+``signoff run --release`` on that folder. They allow nothing open, and for
+mutants they count only a design's own bench. Up to build ``r16`` the
+partition's own bench was the top's testbench. From commit ``92d9d16`` it is
+the partition bench at the partition's ports. Every build below is also a row of the run table
 (runs/README.rst), and the causes and fixes between builds are in
 runs/closure.rst.
+
+Build ``r17``
+-------------
+
+``make signoff`` (NUM_THREADS 8) ran at commit ``37185f3``, the first with
+the partition's own bench at sign-off, in a fresh clone with an empty build
+folder, placed so that ``signoff lock`` finds the locked limits (LOCK PASS).
+It took 6,439 s (107 minutes) and printed::
+
+   FAIL partition, FAIL top, PASS latency-rtl, FAIL latency-final,
+   PASS scan-flush, PASS reset-xcheck, PASS flat-timing, PASS port-budgets,
+   PASS tm2-spacing, PASS partition-floorplan, PASS top-floorplan, PASS views
+   9 passed, 3 failed
+
+Both levels' final DEFs equal build ``r16``'s byte for byte, as they should,
+since RTL, constraints and flow are unchanged. The three failures came from
+the new bench and its records, not from the layouts:
+
+- ``record`` at both levels. The partition's power is now that of its own
+  pixel stream, 34.73 mW against the 27.88 mW recorded from the top's
+  workload, and the top counts each partition at its own run's figure, so
+  its power rose from 140.39 to 167.81 mW. The partition also no longer
+  measures ``bench_cycles_per_line``. Commit ``ea866c7`` renews
+  runs/signoff.csv from this build with ``signoff run --record``.
+- ``levels`` at the top, because the partition's report said FAIL.
+- ``latency-final``. The partition rules checker judged the ports from the
+  first edge, and in the all-ones start of the gate-level runs the top's
+  reset synchronizer reaches the partitions only a few edges later. All ten
+  ``ones`` runs failed at 10.9 ns (``cfg_op 2 at edge 0 of a pixel``), and
+  the 30 runs from random starts passed. From commit ``8f9fbf8`` the
+  checker judges only after the first edge with ``rst_n`` low, and the 40
+  runs on this build's final netlists pass.
+
+The partition's 29 other checks passed, with mutants at 26 of 30 and 18 of
+20 and gate-level simulation of its own seven runs at 14 of 14. The clone was
+left clean: the port budget record is now written into the build folder.
 
 Build ``r16``
 -------------
