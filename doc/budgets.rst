@@ -113,7 +113,7 @@ scan ports.
 Final budget table
 ------------------
 
-The release build's flat run (``make flat-timing`` and ``make port-budgets``,
+The Release 1.0 build's flat run (``make flat-timing`` and ``make port-budgets``,
 commit ``ac52a89``) measured every port of the four instances against the
 budgets after the rebudget. The table gives, for each port group, the budget
 before and after the rebudget and the worst margin over the four instances, at

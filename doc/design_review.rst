@@ -153,7 +153,7 @@ Its findings are B1 to B7. B8 came from the mutant runs of builds ``r12`` to
      - The lookup has a registered state of its own, so the decision starts
        from flops.
      - bench, mutants and coverage (runs/labeler_lookup.rst); the top's
-       sign-off slack of the release build
+       sign-off slack of the Release 1.0 build
    * - B3
      - The far pair's clock branches ran round the lower pair along the die
        margin (2.8 mm, 1 ns of slew at the pins), and the partitions'
@@ -162,14 +162,14 @@ Its findings are B1 to B7. B8 came from the mutant runs of builds ``r12`` to
      - The margins and channels outside the spine are blocked, Metal1 is
        blocked in the spine past the near pair, and the near pair's branches
        get buffers to match the far pair's.
-     - clock arrivals of the release build (integration notes, section
+     - clock arrivals of the Release 1.0 build (integration notes, section
        Clocks)
    * - B4
      - Delay cells from hold repair drove the long scan nets to the far pair,
        up to 482 fF against 300 fF.
      - medium
      - The top repairs hold with buffers only.
-     - the top's electrical check and the scan flush of the release build
+     - the top's electrical check and the scan flush of the Release 1.0 build
    * - B5
      - 21 spine nets ran on Metal1 for about 1.4 mm.
      - medium
@@ -188,7 +188,7 @@ Its findings are B1 to B7. B8 came from the mutant runs of builds ``r12`` to
        and its figures had never been compared with the top's sign-off.
      - low
      - The worst paths of both are compared at each corner.
-     - runs/flat_timing.rst (release build)
+     - runs/flat_timing.rst (Release 1.0 build)
    * - B8
      - The partition's mutant score stayed at 25 of 30 against 85%. One
        survivor was an upper accumulator bit, which no case could set,

@@ -5,7 +5,7 @@ The top ``tropea_sam`` holds its own logic and five SRAMs in a region at the
 west end of the die, and four hardened ``sam_partition`` in a 2x2 array east
 of it, with a horizontal spine between the rows for every partition net. Both
 levels size their outline from the synthesized netlist. The figures are from
-the release build of flow ``ac52a89`` with ``COLUMNS`` = 6.
+the Release 1.0 build (flow ``ac52a89``) with ``COLUMNS`` = 6.
 
 Partition
 ---------
@@ -15,7 +15,7 @@ ABC's buffers removed, every sequential cell as a scan flop (3.84 um wider
 than the plain flop, 14.52 um2), and with 15% for the clock tree and repair.
 
 ======================  ==========================================  ===================
-item                    derivation                                  release build
+item                    derivation                                  Release 1.0
 ======================  ==========================================  ===================
 cells                   synthesized, buffers removed                229,208 um2
 sequential cells        flops and clock gates                       1,755
@@ -35,7 +35,7 @@ from the quadratic below.
 
   2h^2 + e h - A = 0,   e = 4 m_y - 2 m_x = 22.56 um,   h = (sqrt(e^2 + 8A) - e) / 4
 
-In the release build this gives 617.30 um, rounded to 163 rows (616.14 um),
+In the Release 1.0 build this gives 617.30 um, rounded to 163 rows (616.14 um),
 and the planned area fills 56.2% of the core. Placement measured 19,939 cells
 of 285,959 um2 with 1,723 scan flops, which with the SRAMs is 55.3% of the
 core.
@@ -82,7 +82,7 @@ The top region follows the partition's rule over the height of the array, and
 is never narrower than the widest SRAM (784.48 um) with a channel each side.
 
 ==================  ===============================================================  ================
-item                derivation                                                       release build
+item                derivation                                                       Release 1.0
 ==================  ===============================================================  ================
 top cells           partitions excluded, buffers removed                             245,953 um2
 sequential cells                                                                     2,329
@@ -254,20 +254,20 @@ is not behind a clock gate, so that it is clocked with its capture flops.
 * At the slow corner, with clock wires estimated at Metal5's values, the near
   pair gets ``sg13g2_buf_2`` buffers ahead of its branch buffers, one at a
   time and up to six, until it is less than 0.05 ns earlier than the far pair.
-  The release build took three (1.170 ns against 1.141 ns).
+  The Release 1.0 build took three (1.170 ns against 1.141 ns).
 * The partitions' registers are clocked at the mean branch arrival plus the
   partition's insertion delay, and the top's registers are balanced to that.
   The early side gets up to 24 buffers at its start until the two are within
   0.05 ns. The first is a ``sg13g2_buf_16``, and each later ``sg13g2_buf_2``
   goes ahead of it, so the strong buffer still drives the long wire. In the
-  release build the register tree was early and took 11 cells (2.361 ns
+  Release 1.0 build the register tree was early and took 11 cells (2.361 ns
   against 0.999 + 1.330 ns).
 
 The routed wires do not follow the estimate, so the ECO stage balances again
 at slow on the extracted wires before it repairs timing. It takes out or puts
 in one ``sg13g2_buf_2`` at a time, first ahead of the near pair's branch
 buffers and then at the head of the register chain, until each side is within
-0.05 ns. The chain's ``sg13g2_buf_16`` always stays. In the release build it
+0.05 ns. The chain's ``sg13g2_buf_16`` always stays. In the Release 1.0 build it
 made six changes. Two buffers came out ahead of each near branch buffer and
 four out of the chain, which leaves one and seven cells.
 
@@ -280,7 +280,7 @@ top registers    2.591 ns    2.182 ns       0.842 + 1.330 ns
 
 The final arrivals of build r14, from ``scripts/clock_arrivals.tcl`` on the
 final database and its extracted wires, are below. The patch stage's reroute
-moved the partition pins by up to 23 ps from the release build's. The chip's
+moved the partition pins by up to 23 ps from the Release 1.0 build's. The chip's
 arrivals are in the Tropea-SAM integration notes, section Clocks.
 
 ====================================  ===============================  ===============================

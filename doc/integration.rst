@@ -8,8 +8,9 @@ the floorplan note). The pixel and record ports, ``clk`` and
 ``pclk``, ``presetn`` and the scan ports sit on the south edge at its west
 end. The block uses Metal1 to TopMetal1 for signals and TopMetal2 for power,
 and leaves no layer for chip routing over it. Ports and protocols are given in
-the interface specification. Figures here come from the release build (commit ``ac52a89``, see the README)
-where no other run is named. The pins by side and layer are listed in Pins of
+the interface specification. Figures here come from Release 1.1, build r18
+(commit ``ea866c7``, see the README), whose layouts are those of builds r14
+to r16, where no other run is named. The pins by side and layer are listed in Pins of
 tropea_sam below.
 
 Clocks
@@ -140,8 +141,7 @@ ends is outside this share. Chip metal that meets the straps keeps the kit's
 TopMetal2 spacing rule (TM2.bR), which asks for 5 um between lines where one
 is wider than 5 um and they run side by side for over 50 um.
 
-The release build's sign-off measured, on the workload run at the typical
-corner:
+Build r18's sign-off measured, at the typical corner:
 
 .. list-table::
    :header-rows: 1
@@ -149,12 +149,21 @@ corner:
    * - level
      - power
      - static IR drop, VDD and VSS (share 1.5%)
-   * - ``tropea_sam``, the whole block
-     - 140.4 mW, each partition counted with its own 27.9 mW
-     - 0.331% and 0.318%, worst over a partition
-   * - ``sam_partition``, each
-     - 27.9 mW
-     - 0.048% and 0.041%
+   * - ``tropea_sam``, the whole block, on the top's workload run
+     - 167.8 mW, each partition counted with its own 34.7 mW
+     - 0.403% and 0.386%, worst over a partition
+   * - ``sam_partition``, each, on its own workload run
+     - 34.7 mW
+     - 0.050% and 0.042%
+
+The partition's figure comes from its own bench, over the window of a line
+of pixels sent back to back at the full rate. On the top's workload run,
+whose activity is counted over the whole run (2.02 ms), the same layout drew
+27.9 mW (build r16). We did not split that run's activity by phase. The
+block total and the top's IR drop count the 34.7 mW figure for every
+partition, and these are the figures that we give for integration. Build
+r16, with 27.9 mW a partition, gave 140.4 mW for the block and 0.331% and
+0.318% of drop.
 
 Scan
 ----
@@ -211,7 +220,7 @@ and is not timed as a mode of its own.
      - ``pclk``
      - 97
 
-The lengths are those that the scan flush of the release build's final
+The lengths are those that the scan flush of build r18's final
 netlists measured (``make scan-flush``): each pattern left its chain after
 exactly that many shift cycles. The longest chain takes 89 us at 25 MHz.
 
@@ -221,7 +230,7 @@ Hand-off views
 ``make views`` writes the views of both levels into build/views/ from the
 final routed databases, with a generated manifest (``MANIFEST.rst``) that
 names the source, stage, commit, corner and mode of each file. They are built
-and not kept in the repository.
+and not kept in the repository. Release 1.1's views are those of build r18.
 
 .. list-table::
    :header-rows: 1

@@ -332,6 +332,17 @@ guide. Area is the placed standard-cell area without macros.
      - 0 router violations, DRC PASS
      - 317,054 / 369,065
      - ``37185f3``
+   * - Release 1.1, one clean ``make signoff`` (``r18``), both levels
+     - both
+     - final, same DEFs as ``r16``; SIGNOFF PASS at both levels, 12 of 12
+       steps; ``--release`` SIGNOFF PASS at both levels
+     - +0.090 / +0.088
+     - 0.00
+     - +0.024 / +0.099 (slow), +0.007 (fast)
+     - 0
+     - 0 router violations, DRC PASS
+     - 317,054 / 369,065
+     - ``ea866c7``
 
 Records
 -------
@@ -351,6 +362,6 @@ Records
   `TopMetal2 spacing <tm2_spacing.rst>`_
 * `Labeler lookup <labeler_lookup.rst>`_ and `latency checks <latency_checks.rst>`_
 * `Closure after the sizing change <closure.rst>`_ and `cell growth <cell_growth.rst>`_
-* `Releases and builds <releases.rst>`_, with Release 1.0 and builds ``r16`` and later
+* `Releases and builds <releases.rst>`_, with Releases 1.0 and 1.1 and builds ``r16`` to ``r18``
 
 Pictures of the placed and routed levels are in ``pictures/``.

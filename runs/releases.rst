@@ -10,6 +10,74 @@ the partition bench at the partition's ports. Every build below is also a row of
 (runs/README.rst), and the causes and fixes between builds are in
 runs/closure.rst.
 
+Release 1.1
+-----------
+
+Release 1.1 is build ``r18``, one ``make signoff NUM_THREADS=8`` at commit
+``ea866c7`` in a fresh clone with an empty build folder, placed so that
+``signoff lock`` finds the locked limits (LOCK PASS before the run, and the
+``lock`` check judged and passing at both levels). The clone was not moved
+and was clean after the run. It took 6,200 s (103 minutes) and printed::
+
+   PASS partition, PASS top, PASS latency-rtl, PASS latency-final,
+   PASS scan-flush, PASS reset-xcheck, PASS flat-timing, PASS port-budgets,
+   PASS tm2-spacing, PASS partition-floorplan, PASS top-floorplan, PASS views
+   12 passed, 0 failed
+
+``ea866c7`` differs from build ``r16`` (``0612674``) by the partition's own
+bench at sign-off, the partition rules checker of the probe runs, the port
+budget record in the build folder, the renewed sign-off record and
+documents. RTL, constraints and flow are the same, and both levels' final
+DEFs equal ``r16``'s byte for byte.
+
+After ``make signoff`` we saved its two sign-off folders and ran
+``signoff run --release`` on the partition with ``--out
+build/signoff/sam_partition``, then on the top with ``--out
+build/signoff/tropea_sam``, so that the top's ``levels`` check read the
+partition's release report::
+
+   SIGNOFF PASS sam_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tropea_sam: 31 passed; not applicable: frozen, rebuilt, faults
+
+The release runs took 198 s and 473 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``sam_partition``
+     - ``tropea_sam``
+   * - ``make signoff`` verdict
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 31 passed
+   * - ``--release`` verdict
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF PASS, 31 passed
+   * - setup, slow corner
+     - +0.090 ns
+     - +0.088 ns (flat +0.088 ns)
+   * - hold
+     - +0.024 ns
+     - +0.099 ns slow, +0.007 ns fast (flat the same)
+   * - mutants, by the level's own bench
+     - 26 of 30, 18 of 20
+     - 28 of 30, 17 of 20
+   * - coverage, lines and branches
+     - 100%, 97.4%
+     - 99.8%, 98.4%
+   * - power, typical
+     - 34.7 mW on its own workload
+     - 167.8 mW
+   * - static IR drop, VDD and VSS
+     - 0.050%, 0.042%
+     - 0.403%, 0.386%
+
+``make views`` ran as the last step of the same ``make signoff``, in the
+same build folder, and wrote 24 view files with their manifest
+(``build/views/MANIFEST.rst``). Nothing is open at either level. Two margins
+are thin but met: the top's fast-corner hold (+0.007 ns at the vote SRAM's
+``A_DIN[16]``) and the partition's hold (+0.024 ns).
+
 Build ``r17``
 -------------
 

@@ -11,86 +11,78 @@ partition, `sam_partition` (six MAC columns of four templates), and 13 SRAMs.
 
 <img src="runs/pictures/tropea_sam_routed.png" alt="Routed top: the top region with its five SRAMs at the west end, and the four partitions in a 2x2 array around the spine" width="480">
 
-The picture is the routed top of builds `r14` to `r16`: the top region with
+The picture is the routed top of builds `r14` to `r18`: the top region with
 its five SRAMs at the west end and the four partitions in a 2x2 array around
 the spine.
 
 ## Status
 
-Build `r16`, one `make signoff` at commit `0612674` in a fresh clone with an
-empty build folder, gave **SIGNOFF PASS** at both levels (`sam_partition` and
-`tropea_sam`) and passed all 12 steps. The design is therefore **signed off**
-by the requirements' rule, and `signoff/pending` is empty. Flat timing of both
-levels passes at both corners. The figures below come from this build unless
-the run column names another one. Two limits of this verdict stay open
-(section Open). At a release only the top's testbench counts for the
-partition's mutant score, which then reads 25 of 30 against 85%, and the
-top's fast-corner hold margin is 7 ps.
+Release 1.1 is **signed off**. Build `r18`, one `make signoff` at commit
+`ea866c7` in a fresh clone with an empty build folder and the locked limits
+in reach, gave **SIGNOFF PASS** at both levels (`sam_partition` and
+`tropea_sam`) and passed all 12 steps, and `signoff run --release` on the
+same build gave **SIGNOFF PASS** at both levels. `signoff/pending` is empty.
+The partition is signed off by its own bench at its own ports. The figures
+below come from build `r18` unless the run column names another run. Its
+final DEFs equal build `r16`'s byte for byte.
 
 The RTL is frozen at `16fd6b7` (six columns from `5485625`, the labeler's
 lookup from `16fd6b7`). A later RTL change needs a reason from a report, a
-review or a failing test. Commits after `0612674` change documents and add
-the partition's bench, coverage and mutants to CI.
+review or a failing test.
 
 ## Targets
 
-Measured on build `r16` at commit `0612674`, except where the run column
-names an earlier build or record.
-
 | target | required | measured | run |
 |---|---|---|---|
-| throughput | 2,090 lines/s (65,550 cycles a line or fewer) | 65,536 cycles a line, 2,090.5 lines/s | `r16`, workload run of the top's sign-off |
-| setup, slow corner, 137 MHz, 5% OCV, 220 ps | WNS >= 0 | partition +0.090 ns; top +0.088 ns; flat +0.088 ns | `r16`, sign-off slack and flat-timing step |
-| hold, 50 ps, both corners | >= 0 | partition +0.024 ns (fast); top +0.099 ns slow, +0.007 ns fast; flat the same as the top | `r16`, sign-off slack and flat-timing step |
-| recovery and removal | >= 0 | flat +2.973 / +0.833 ns slow, +5.593 / +0.281 ns fast | `r16`, flat-timing step |
-| clock insertion, slow | partition 2.0 ns, top 3.0 ns | partition 1.680 ns (its own run, release build) and 1.217 to 1.444 ns in its view; top registers mean 2.296 ns | `scripts/clock_arrivals.tcl` on `r14`'s layouts, which `r16` repeats (`doc/integration.rst`, Clocks) |
+| throughput | 2,090 lines/s (65,550 cycles a line or fewer) | 65,536 cycles a line, 2,090.5 lines/s | `r18`, workload run of the top's sign-off |
+| setup, slow corner, 137 MHz, 5% OCV, 220 ps | WNS >= 0 | partition +0.090 ns; top +0.088 ns; flat +0.088 ns | `r18`, sign-off slack and flat-timing step |
+| hold, 50 ps, both corners | >= 0 | partition +0.024 ns (fast); top +0.099 ns slow, +0.007 ns fast; flat the same as the top | `r18`, sign-off slack and flat-timing step |
+| recovery and removal | >= 0 | flat +2.973 / +0.833 ns slow, +5.593 / +0.281 ns fast | `r18`, flat-timing step |
+| clock insertion, slow | partition 2.0 ns, top 3.0 ns | partition 1.680 ns (its own run, Release 1.0 build) and 1.217 to 1.444 ns in its view; top registers mean 2.296 ns | `scripts/clock_arrivals.tcl` on `r14`'s layouts, which `r16` and `r18` repeat (`doc/integration.rst`, Clocks) |
 | partition clock pins, both corners | within 0.1 ns | 0.041 ns apart (slow), 0.042 ns (fast) | `scripts/clock_arrivals.tcl` on `r14`'s layouts (`doc/integration.rst`, Clocks) |
-| slew, capacitance, fanout | library and constraint limits | partition PASS; top PASS (3.498 ns and 316 fF before the patch stage) | `r16`, sign-off electrical (release build before the patch stage) |
-| port skew at port registers | at most 0.5 ns in func, 1.2 ns in shift | func: top `clk` 0.246 ns, `pclk` 0.007 ns, partition 0.080 ns; shift: partition 0.101 ns | `r16`, sign-off clocks check |
-| latency, broadcast and merge | at most 5 and 6 cycles | 4 and 6 cycles on every pixel, RTL and routed netlist | `r16`, latency-rtl and latency-final steps (`runs/latency_checks.rst`) |
-| DRC, LVS, antennas | clean | partition PASS, PASS, PASS; top PASS, PASS, PASS | `r16`, sign-off |
-| static IR drop | 1.5% a level (3% a rail) | partition 0.048%; top 0.331%, fed at the TopMetal2 strap ends | `r16`, sign-off |
-| power on the workload, typical | none set | 140.4 mW for the block, 27.9 mW a partition | `r16`, sign-off |
-| partition outline | 2:1 at 56%, at most 860,000 um2 | 1,262.88 x 631.26 um (2.001:1), 797,206 um2, 56.1% at sizing | `r16`, partition-floorplan step (`scripts/floorplan_check.py`) |
-| partition ports | one long edge | every port on the north edge, x 165 to 200 um | `r16`, partition-floorplan step |
-| channels between partitions | plain, at most 20 um | 20.00 um (spine) and 19.68 um, no cells or rows | `r16`, top-floorplan step |
-| signal layers | partition Metal1 to Metal5, top Metal1 to TopMetal1, TopMetal2 power | as required; wire 0.861 m (partition), 1.220 m (top) | `r16`, sign-off routing |
-| TopMetal2 spacing | 5 um beside a line over 5 um wide | PASS on the top's GDS | `r16`, tm2-spacing step (`make tm2-spacing`) |
-| port budgets, all four instances | every port within its budget | 143 of 148 before the rebudget (eight columns), 148 of 148 after it | `r6` before the rebudget (`runs/port_budgets.rst`); `r15`, whose layouts `r16` repeats, after it (`runs/port_budgets_after.rst`); `doc/budgets.rst` |
-| cells | partition about 16,000, top about 13,000, chip about 77,000 | 16,196 and 15,321 synthesized, 80,105 for the chip | `r8`'s partition and the release build's top (`runs/first_synthesis.rst`, `runs/cell_growth.rst`) |
-| testbench | self-checking, runs under 40 s together | top: 10 runs pass, about 25 s of simulation; partition bench at its own ports: 2 runs, about 0.1 s | `r16`, sign-off bench and mutants |
-| mutants | 85% of 30, 70% of 20 in control | partition 26 of 30, 17 of 20 with its own bench (25 of 30 with the top's bench alone, which binds at a release); top 28 of 30, 17 of 20 | `r16`, sign-off and `signoff run --release` (`runs/mutants.rst`) |
-| coverage | 90% of lines and branches | top 99.8% of lines, 98.4% of branches; partition 100% and 97.4% | `r16`, sign-off coverage |
-| scan | full scan, chains within a clock domain | 6 chains of 97 to 2,226 flops flushed on the final netlists | `r16`, scan-flush step (`make scan-flush`) |
-| four-state reset simulation | no unknown control output after reset | PASS on the final netlists | `r16`, reset-xcheck step (`make reset-xcheck`) |
-| sign-off (`signoff run`, both levels) | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF PASS | `r16` (`runs/releases.rst`, `runs/closure.rst`) |
+| slew, capacitance, fanout | library and constraint limits | partition PASS; top PASS | `r18`, sign-off electrical |
+| port skew at port registers | at most 0.5 ns in func, 1.2 ns in shift | func: top `clk` 0.246 ns, `pclk` 0.007 ns, partition 0.080 ns; shift: partition 0.101 ns | `r18`, sign-off clocks check |
+| latency, broadcast and merge | at most 5 and 6 cycles | 4 and 6 cycles on every pixel, RTL and routed netlist | `r18`, latency-rtl and latency-final steps (`runs/latency_checks.rst`) |
+| DRC, LVS, antennas | clean | partition PASS, PASS, PASS; top PASS, PASS, PASS | `r18`, sign-off |
+| static IR drop | 1.5% a level (3% a rail) | partition 0.050%; top 0.403%, fed at the TopMetal2 strap ends | `r18`, sign-off |
+| power, typical | none set | 34.7 mW a partition on its own full-rate pixel stream (27.9 mW on the top's workload in `r16`); 167.8 mW for the block, counting each partition at 34.7 mW | `r18`, sign-off |
+| partition outline | 2:1 at 56%, at most 860,000 um2 | 1,262.88 x 631.26 um (2.001:1), 797,206 um2, 56.1% at sizing | `r18`, partition-floorplan step (`scripts/floorplan_check.py`) |
+| partition ports | one long edge | every port on the north edge, x 165 to 200 um | `r18`, partition-floorplan step |
+| channels between partitions | plain, at most 20 um | 20.00 um (spine) and 19.68 um, no cells or rows | `r18`, top-floorplan step |
+| signal layers | partition Metal1 to Metal5, top Metal1 to TopMetal1, TopMetal2 power | as required; wire 0.861 m (partition), 1.220 m (top) | `r18`, sign-off routing |
+| TopMetal2 spacing | 5 um beside a line over 5 um wide | PASS on the top's GDS | `r18`, tm2-spacing step (`make tm2-spacing`) |
+| port budgets, all four instances | every port within its budget | 143 of 148 before the rebudget (eight columns), 148 of 148 after it | `r6` before the rebudget (`runs/port_budgets.rst`); `r18` after it (`runs/port_budgets_after.rst`); `doc/budgets.rst` |
+| cells | partition about 16,000, top about 13,000, chip about 77,000 | 16,196 and 15,321 synthesized, 80,105 for the chip | `r18`, sign-off size check (`runs/first_synthesis.rst`, `runs/cell_growth.rst`) |
+| testbench | self-checking, runs under 40 s together | top: 10 runs pass, about 25 s of simulation; partition: 7 runs at its own ports pass, about 0.5 s | `r18`, sign-off bench and gatesim at both levels |
+| mutants | 85% of 30, 70% of 20 in control | partition 26 of 30, 18 of 20 by its own bench; top 28 of 30, 17 of 20 | `r18`, sign-off and `signoff run --release` (`runs/mutants.rst`) |
+| coverage | 90% of lines and branches | top 99.8% of lines, 98.4% of branches; partition 100% and 97.4% | `r18`, sign-off coverage |
+| scan | full scan, chains within a clock domain | 6 chains of 97 to 2,226 flops flushed on the final netlists | `r18`, scan-flush step (`make scan-flush`) |
+| four-state reset simulation | no unknown control output after reset | PASS on the final netlists | `r18`, reset-xcheck step (`make reset-xcheck`) |
+| sign-off (`signoff run`, both levels) | SIGNOFF PASS, also under the release bars | partition SIGNOFF PASS; top SIGNOFF PASS; both again with `--release` | `r18` (`runs/releases.rst`) |
 
 ## Open
 
-- Release bar of the partition's mutants. The partition's own bench
-  (`tb/sam_partition_tb.sv`) catches survivor 12, an upper accumulator bit
-  that the top's normalized samples never reach, and raises the score from
-  25 to 26 of 30. The command counts such an extra bench for `signoff run`
-  but not for `signoff run --release`, where the top's bench alone gives 25
-  of 30 (83.3%). The four survivors left (5, 8, 18, 20) show at the
-  partition's ports only under traffic that the interface specification
-  rules out (`runs/mutants.rst`), so no test within it raises that figure.
+Nothing is open against the targets. These margins and limits are known:
+
 - Fast-corner hold at the top is +0.007 ns, at the vote SRAM's `A_DIN[16]`,
   whose hold time there is 0.352 ns.
 - The descriptor SRAM spans the top region, and global routing sends about
   half of the nets across it round the west gap (`runs/closure.rst`, nets
   across the descriptors). The patch stage repairs the misses that this
   leaves, but the register tree still spreads by about 0.56 ns.
-- The partition bench runs on the RTL in sign-off; the command's gate-level
-  simulation runs the top's ten runs only. It passed by hand on build `r15`'s
-  partition netlists (`runs/mutants.rst`), which `r16` repeats.
+- Six partition mutants survive its own bench (5, 8, 18, 20, 95 and 102).
+  Each shows only where the interface specification leaves the outcome
+  undefined: configuration beats 2 or 3 edges after a read beat, or
+  `bc_valid` falling inside a pixel (`runs/mutants.rst`).
+- The partition rules checker of the top's testbench runs in the probe runs
+  of CI and `make signoff`, not in the command's own bench runs, because the
+  sign-off bench may not bind into the design.
 
 ## Releases
 
+- Release 1.1, commit `ea866c7`, build `r18`: SIGNOFF PASS at both levels,
+  also under the release bars (`runs/releases.rst`).
 - Release 1.0, commit `ac52a89`, not signed off (`runs/releases.rst`).
-
-Build `r16` and its run against the release bars are recorded in the same
-file.
 
 ## Layout of the repository
 
