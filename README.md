@@ -32,6 +32,9 @@ review or a failing test.
 
 ## Targets
 
+Measured on build `r18` at commit `ea866c7` (Release 1.1), except where the
+run column names an earlier build or record.
+
 | target | required | measured | run |
 |---|---|---|---|
 | throughput | 2,090 lines/s (65,550 cycles a line or fewer) | 65,536 cycles a line, 2,090.5 lines/s | `r18`, workload run of the top's sign-off |
