@@ -239,7 +239,7 @@ PORT_BUDGET_NOTE ?=
 PORT_BUDGET_OUTPUT ?= $(FLAT)/port_budgets_after.rst
 TM2_GDS ?= $(T)/final.gds
 
-.PHONY: flat-timing port-budgets tm2-spacing
+.PHONY: flat-timing port-budgets tm2-spacing clock-arrivals net-detours release-targets
 flat-timing:
 	@mkdir -p $(FLAT); failed=0; \
 	for corner in slow fast; do \
@@ -258,6 +258,26 @@ port-budgets:
 tm2-spacing:
 	$(KLAYOUT) -b -r scripts/tm2_spacing.py -rd gds=$(TM2_GDS)
 
+# RELEASE TARGETS
+# Clock arrivals on the top's final layout at both corners, the nets that detour round a macro, and
+# the top's slack from its sign-off report with the patch stage's clock buffers. Each fails where a
+# target of the release is missed.
+clock-arrivals:
+	@failed=0; for corner in slow fast; do \
+	  CORNER=$$corner $(T_ENV) $(OPENROAD) -exit -no_init scripts/clock_arrivals.tcl > $(T)/clock_arrivals_$$corner.log 2>&1 \
+	    || failed=1; \
+	  grep -E '^(ARRIVAL|REGISTERS|SPREAD|CLOCK ARRIVALS)' $(T)/clock_arrivals_$$corner.log || tail -3 $(T)/clock_arrivals_$$corner.log; \
+	done; \
+	test $$failed -eq 0
+
+net-detours:
+	$(OPENROAD) -exit -no_init -python scripts/net_detours.py $(T) final --judge > $(T)/net_detours.rpt 2>&1 \
+	  || { grep -E '^(CROSSING|DETOURS|OVER|UNMEASURED)' $(T)/net_detours.rpt || tail -3 $(T)/net_detours.rpt; exit 1; }
+	grep -E '^(CROSSING|DETOURS)' $(T)/net_detours.rpt
+
+release-targets:
+	python3 scripts/release_targets.py --report $(SIGNOFF_OUT)/$(TOP)/report.json --netlist $(T)/final.v
+
 # SIGN-OFF
 # Every level from synthesis to GDS and the partition's views, then the command on each level, our
 # own scripts, the floorplan and scan targets on the final layouts and the hand-off views. Each step
@@ -273,6 +293,9 @@ SIGNOFF_STEPS = \
 	"flat-timing $(MAKE) flat-timing" \
 	"port-budgets $(MAKE) port-budgets" \
 	"tm2-spacing $(MAKE) tm2-spacing" \
+	"clock-arrivals $(MAKE) clock-arrivals" \
+	"net-detours $(MAKE) net-detours" \
+	"release-targets $(MAKE) release-targets" \
 	"partition-floorplan $(OPENROAD) -exit -no_init -python scripts/floorplan_check.py $(P) final" \
 	"top-floorplan $(OPENROAD) -exit -no_init -python scripts/floorplan_check.py $(T) final" \
 	"views $(MAKE) views"

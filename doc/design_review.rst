@@ -5,7 +5,10 @@ The plan was reviewed against the requirements before design work, by working
 concrete cases through it. Findings 1 to 9 come from that review. A1 to A3
 come from a second review of the changed plan, and their fixes are listed in
 the plan, section Changes to the architecture plan. A test marked planned
-does not exist yet.
+does not exist yet. C1 to C4 come from a review of the Release 1.2 top
+arrangement and clock structure (the floorplan note, Top region and its SRAMs,
+and Clock) against the requirements, with a placed and globally routed trial
+of it, before the release build.
 
 .. list-table::
    :header-rows: 1
@@ -227,6 +230,48 @@ Its findings are B1 to B7. B8 came from the mutant runs of builds ``r12`` to
        early.
      - the partition's overlap run; the top's probe runs in CI and in
        ``make signoff`` (latency-rtl, latency-final)
+   * - C1
+     - Release 1.2 proposal: useful skew of two ``sg13g2_buf_2`` on the
+       squarer's 23 registers. The clock stage's search also matched the
+       flops' reset tie cells and stopped on a missing clock pin; the paths
+       that the registers launch into the 30-bit sum had -0.129 to +0.040 ns
+       (``square[0]``, ``square[2]`` to ``sum[27]``); and 0.24 ns on them
+       would spread the top's registers to about 0.38 ns against the 0.25 ns
+       target.
+     - high
+     - Useful skew left out. The clock stage of build r19a measured the paths
+       that the squarer launches at -0.021 ns.
+     - build r19a (clock stage log); the release build's clock-arrivals step
+   * - C2
+     - Release 1.2 proposal: the class table standing below the mouth
+       (y = 362 to 599 um) split the merge and broadcast stages. Ten of the
+       17 nets across it were ``bc_data`` bits 3, 5, 6, 7 and 11 and
+       ``best_template`` bits 0 to 4, routed round its west side at 1.26 to
+       1.77 times their half-perimeter; ``bc_data[3]`` had -0.645 ns at
+       global route. Over a standing SRAM the TopMetal1 straps leave gaps of
+       2 and 4 um, too narrow for a 1.64 um wire with its spacing.
+     - medium
+     - The class table stands at the east end just above the descriptors,
+       and the strip below the mouth holds the merge and broadcast stages.
+     - the release build: net-detours step, sign-off slack
+   * - C3
+     - Release 1.2 proposal: the class table's clock pin joined
+       ``clknet_4_14_0_clk_tap_net_1_regs``, a net between tree levels with
+       four leaf buffers, one ``sg13g2_buf_16`` stage early (2.516 ns
+       against its part's mean of 2.636 ns at slow). The leaf list was made
+       before the stray registers left such nets.
+     - low
+     - Leaves are listed after the stray registers are moved, and a net that
+       drives a tree buffer is never a leaf.
+     - the release build: clock-arrivals step
+   * - C4
+     - Release 1.2 proposal: three comments of the floorplan script described
+       an earlier arrangement (labels below the ports facing north, labels
+       and pixel buffer never at one height, the clock below the
+       descriptors).
+     - low
+     - Comments rewritten to the script.
+     - reading of the floorplan script
 
 Checked and found sound: the band-major schedule back to back, the broadcast
 latency (4 of 5 cycles), S in 30 bits, the 64-bit record, the label SRAM ports

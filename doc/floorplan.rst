@@ -125,50 +125,79 @@ partition             row, pair    orientation  origin (um)
 Top region and its SRAMs
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-In the north strip the votes on the north edge and the descriptors at the
-strip's south edge face each other across a 350 um band of labeler logic, and
-the previous-line labels sit in the band at its west end, centred in height.
-Every labeler SRAM then faces the labeler, and only its results, records and
-registers cross an SRAM (the descriptors), on TopMetal1. The descriptors stand
-at the east end of the region and leave 57.6 um of rows (120 sites) at the
-west core edge, through which the labeler reaches the record and pixel ports.
-Flush with the west edge they closed the band off from those ports, and every
-net between the two crossed them on TopMetal1. Metal4 is blocked over every
-top SRAM, because signals in the gaps between its supply pins left violations
-that the detailed router could not clear. The pixel buffer and the class table
-stand on the south edge at the east end of the region, so that the APB logic
-keeps the south-west corner beside its ports.
+Release 1.2 arranges the region from its data flow so that no SRAM stands
+across its logic. Each SRAM lies on an edge of the region, with its pins
+facing the logic and nothing beyond it on the axis that its pins face.
 
-The crossing is the floorplan's weak point. Global routing counts less
-TopMetal1 over the descriptors than the labeler's nets need, so about half of
-them run round through the west gap, up to 1.2 mm for 0.2 mm between pins,
-clock nets of the register tree among them. That spreads the register
-tree's arrivals (2.06 to 2.65 ns at the slow corner) and left one net over the
-slew limit and one flop over the capacitance limit. The patch stage repairs
-those few misses on the routed database, and a fence of the labeler at
-placement did not reduce the crossing (run records, closure).
+* The votes lie on the north core edge and the descriptors on the south core
+  edge, both facing the labeler, which fills the region between them. The
+  descriptors stand flush with the region's east end, so that the APB and
+  scan ports keep the south edge's west end (x = 4 to 62 um, on Metal2 and
+  Metal4).
+* The previous-line labels, the pixel buffer and the class table stand at R90
+  or R270, 119 to 137 um wide. The labels stand on the west core edge above
+  the pixel and record ports, facing east. The pixel buffer stands at the
+  region's east end above the spine's mouth, and the class table at the east
+  end just above the descriptors, both facing west. The strip below the mouth
+  is left to the merge and the broadcast launch: with the class table
+  standing there (trial t19g), ten of their nets ran round it.
+* The pixel and record ports, ``clk`` and ``rst_n`` keep the west edge within
+  60 um of the spine's centre, below the labels.
 
-============  ===================================  ======  ==================  =====  =====================================
+Lying at R0 or MX, the three small SRAMs are 237 to 420 um wide, and each
+split the region's north-south flows wherever it stood: the labels and the
+pixel buffer at one height on opposite edges left a 7 um gap between them,
+and on the west edge the labels stood between the descriptors' logic and the
+record ports. Standing, they leave those flows free, and the kit's abstracts
+allow it (``SYMMETRY X Y R90``). Their signal pins are 0.26 um squares on
+Metal2, the same at any orientation. Their supply pins run across on Metal4
+there, so a grid of their own crosses them with TopMetal1 straps (section
+Power grid).
+
+Signals between the top's units and its SRAMs, counted from the netlist by
+``scripts/region_nets.py`` (a signal is a register, SRAM or port output that
+reaches an input of the other side through logic; scan paths left out):
+
+===========================================  ===================================
+between                                      signals
+===========================================  ===================================
+labeler and votes                            97 in (addresses, data, enables), 64 out
+labeler and descriptors                      92 in, 64 out
+labeler and labels                           29 input pins, 32 outputs used
+labeler and the pipeline                     197 to the pipeline, 69 from it
+labeler and the record ports                 65
+pipeline and pixel buffer                    34 input pins, 32 outputs used
+pipeline and class table (APB side too)      28 input pins, 16 outputs used
+pipeline and partitions                      20 to the partitions, 48 from them
+===========================================  ===================================
+
+The comparison of the arrangements at placement and global route is in the
+run records (Top region arrangement). On the chosen one the global route
+had no net, clock or signal, longer than twice its pins' half-perimeter
+(``scripts/net_detours.py``), against 41 in build r18, and only 19 nets have
+pins on both sides of an SRAM (17 across the class table), against 129 in
+r18 (120 across the descriptors).
+
+============  ===================================  ======  ==================  =====  ====================================
 SRAM          macro                                orient  origin (um)         pins   origin from the script
-============  ===================================  ======  ==================  =====  =====================================
+============  ===================================  ======  ==================  =====  ====================================
 votes         ``RM_IHPSG13_1P_256x64_c2_bm_bist``  R0      4.26, 1,173.98      south  y = core top - 118.78
-descriptors   ``RM_IHPSG13_1P_64x64_c2_bm_bist``   MX      66.66, 759.62       north  x = region east - 784.48 - 0.48,
-                                                                                      y = votes y - 350 - 64.36
-labels        ``RM_IHPSG13_2P_256x16_c2_bm_bist``  R0      3.92, 930.50        south  y = descriptors top + (350 - 136.97) / 2
-pixel buffer  ``RM_IHPSG13_2P_256x16_c2_bm_bist``  MX      184.40, 7.56        north  x = class table x - 2 x 5 - 419.95
-class table   ``RM_IHPSG13_1P_256x16_c2_bm_bist``  MX      614.82, 7.56        north  x = region east - 236.8
-============  ===================================  ======  ==================  =====  =====================================
+descriptors   ``RM_IHPSG13_1P_64x64_c2_bm_bist``   MX      66.66, 7.56         north  x = region east - 784.48 - 0.48
+labels        ``RM_IHPSG13_2P_256x16_c2_bm_bist``  R90     3.84, 718.20        east   y = spine centre + 70
+pixel buffer  ``RM_IHPSG13_2P_256x16_c2_bm_bist``  R270    713.76, 698.82      west   x = region east - 136.97 - 0.48,
+                                                                                      y = spine centre + 50
+class table   ``RM_IHPSG13_1P_256x16_c2_bm_bist``  R270    732.00, 90.72       west   x = region east - 118.78 - 0.48,
+                                                                                      y = descriptors top + 2 x 10
+============  ===================================  ======  ==================  =====  ====================================
 
 The top's ports use the partition's pin layers.
 
 * ``clk`` on the west edge within 10 um of the spine's centre (y = 648.82 um),
-  where its trunk starts below the descriptors. It is placed at
-  y = 658.56 um.
-* ``pix_*``, ``rec_*`` and ``rst_n`` on the west edge within 150 um of the
-  spine's centre (82 ports at y = 630.8 to 699.7 um).
+  where both its trunks start.
+* ``pix_*``, ``rec_*`` and ``rst_n`` on the west edge within 60 um of the
+  spine's centre.
 * APB, ``irq``, ``pclk``, ``presetn``, ``test_mode`` and scan on the south
-  edge from x = 20 um to 20 um short of the pixel buffer (102 ports at
-  x = 20.2 to 164.2 um).
+  edge west of the descriptors, on Metal2 and Metal4 (102 ports).
 
 .. image:: ../runs/pictures/tropea_sam_place.png
    :width: 100%
@@ -206,11 +235,15 @@ grid       layer      direction   width (um)  spacing (um)   pitch (um)  use
 core       Metal1     horizontal  0.44                                   cell rails, both levels
 core       TopMetal1  vertical    4.0         6.0            60          partition supply pins, top region straps
 core       TopMetal2  horizontal  5.0         10.0           60          top only, its supply pins
-SRAM       Metal5     horizontal  2.0         2.0            10          across the SRAMs' Metal4 supply pins
+SRAM       Metal5     horizontal  2.0         2.0            10          across the lying SRAMs' Metal4 supply pins
+SRAM       TopMetal1  vertical    2.0         2.0            10          across the standing SRAMs' Metal4 supply pins
 =========  =========  ==========  ==========  =============  ==========  ==========================================
 
 * The first straps lie 20 um from the core edge. The SRAM grid covers each
-  SRAM and its halo and joins Metal4, Metal5 and TopMetal1.
+  lying SRAM (R0, MX) and its halo and joins Metal4, Metal5 and TopMetal1. On
+  a standing SRAM (R90, R270) the supply pins run across on Metal4, so its grid
+  crosses them with TopMetal1 straps, joined to Metal4 by via stacks through
+  Metal5 (free over the SRAMs) and to the TopMetal2 straps above.
 * The partition's core grid joins Metal1 directly to TopMetal1. At the top a
   macro grid on each ``sam_partition`` only places TopMetal1 to TopMetal2 vias
   where the straps cross, one for each net in every 60 x 60 um.
@@ -239,37 +272,48 @@ sinks within 60 um, for the library's fanout limit of 8. The tree has
 midpoint of the slow view's clock tree paths (1.217 to 1.444 ns), 1.330 ns, as
 the partition's insertion delay.
 
-At the top the partitions and SRAMs are taken off ``clk`` first, and the tree
-builder makes the register tree alone, with the same leaf and root wire
-settings. Each SRAM clock pin then joins the nearest leaf that has room and
-is not behind a clock gate, so that it is clocked with its capture flops.
+At the top ``clk`` enters at the west edge at the spine's height and feeds two
+trunks. Every sink is taken off ``clk`` first: the partitions, the SRAMs and
+the region's registers and clock gates.
 
-* The trunk is four ``sg13g2_buf_16`` from 10 um east of the port to the
-  mouth, 10 um west of the region's east end at the spine's centre, spaced
-  (mouth x - port x) / 3, about 277 um.
-* One ``sg13g2_buf_16`` at the mouth drives each partition branch, which
-  runs the spine without cells at double width and spacing, because a far
-  branch at single width on Metal3 had too much slew. Both far branches are
-  routed on Metal3 for about 1.5 mm.
+* The partition trunk is four ``sg13g2_buf_16`` from 10 um east of the port
+  to the mouth, 10 um west of the region's east end at the spine's centre,
+  about 277 um apart. One ``sg13g2_buf_16`` at the mouth drives each partition
+  branch, which runs the spine without cells at double width and spacing,
+  because a far branch at single width on Metal3 had too much slew.
+* The region trunk is a ``sg13g2_buf_16`` at the port driving a junction
+  buffer at the centre of the region's registers. The registers split at
+  their median height, and each half at its median x, into four parts of about
+  520 sinks. The junction drives each part through a ``sg13g2_buf_16`` midway
+  and a tap ``sg13g2_buf_16`` at the part's centre, so each branch leaves the
+  trunk before it meets an SRAM. The tree builder then builds only the nets
+  that it is given: the four taps, the six nets behind the clock gates and
+  ``pclk``, with leaves of at most eight sinks within 60 um, for the
+  library's fanout limit of 8.
+* Each SRAM clock pin joins the nearest leaf of a part that has room and is not
+  behind a clock gate, so that it is clocked with its capture flops.
 * At the slow corner, with clock wires estimated at Metal5's values, the near
-  pair gets ``sg13g2_buf_2`` buffers ahead of its branch buffers, one at a
-  time and up to six, until it is less than 0.05 ns earlier than the far pair.
-  The Release 1.0 build took three (1.170 ns against 1.141 ns).
+  pair gets ``sg13g2_buf_2`` buffers ahead of its branch buffers until it is
+  less than 0.05 ns earlier than the far pair. Each part earlier than the
+  latest by 0.05 ns or more gets a ``sg13g2_buf_2`` ahead of its tap, one at a
+  time, each ahead of the last.
 * The partitions' registers are clocked at the mean branch arrival plus the
-  partition's insertion delay, and the top's registers are balanced to that.
-  The early side gets up to 24 buffers at its start until the two are within
-  0.05 ns. The first is a ``sg13g2_buf_16``, and each later ``sg13g2_buf_2``
-  goes ahead of it, so the strong buffer still drives the long wire. In the
-  Release 1.0 build the register tree was early and took 11 cells (2.361 ns
-  against 0.999 + 1.330 ns).
+  partition's insertion delay, and the region's registers are balanced to that
+  by a chain at the head of the region trunk, up to 24 buffers until the two
+  are within 0.05 ns. The first is a ``sg13g2_buf_16``, and each later
+  ``sg13g2_buf_2`` goes ahead of it.
+* No register gets useful skew. The squarer's registers (``in_data`` to
+  ``square``) were a candidate, but the paths that they launch into the
+  30-bit sum had -0.021 ns at the clock stage of build r19a.
 
 The routed wires do not follow the estimate, so the ECO stage balances again
 at slow on the extracted wires before it repairs timing. It takes out or puts
 in one ``sg13g2_buf_2`` at a time, first ahead of the near pair's branch
-buffers and then at the head of the register chain, until each side is within
-0.05 ns. The chain's ``sg13g2_buf_16`` always stays. In the Release 1.0 build it
-made six changes. Two buffers came out ahead of each near branch buffer and
-four out of the chain, which leaves one and seven cells.
+buffers, then ahead of the latest or earliest part's tap until the parts are
+within 0.1 ns, and then at the head of the region trunk's chain, until each
+side is within 0.05 ns. The patch stage adds no clock cells.
+
+The Release 1.0 figures below show the balance on the earlier tree.
 
 ===============  ==========  =============  =================
 slow corner      routed      after balance  target

@@ -57,11 +57,13 @@ if {$level eq "tropea_sam" && $round == 1} {
   report_corners clock_balance
 }
 
-# A level that meets both checks on its routed wires and is balanced is passed on unchanged.
+# A level that meets both checks on its routed wires and is balanced is passed on unchanged. The
+# top's hold must keep 0.04 ns, for its target of 0.03 ns at the fast corner.
 # Extraction has dropped the router's patches from this session, so the routed files are copied.
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
-if {$balance_changes == 0 && $setup_slack >= 0.0 && $hold_slack >= 0.0} {
+set hold_floor [dict get {sam_partition 0.0 tropea_sam 0.04} $level]
+if {$balance_changes == 0 && $setup_slack >= 0.0 && $hold_slack >= $hold_floor} {
   puts "ECO round $round: setup and hold met, nothing to repair"
   if {$input_stage ne "eco"} {
     file copy -force $level_dir/$input_stage.odb $level_dir/eco.odb
@@ -89,7 +91,9 @@ if {[catch {
   if {$level eq "tropea_sam"} {
     set_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
   }
-  repair_timing -hold -hold_margin 0.04 -setup_margin 0.0
+  # The top repairs to 0.07 ns, for its hold target of 0.03 ns at the fast corner.
+  set hold_margin [dict get {sam_partition 0.04 tropea_sam 0.07} $level]
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
   report_corners hold_repair
 
   # Hold buffers at the top went onto long scan nets and broke the slew and capacitance limits.
@@ -99,7 +103,7 @@ if {[catch {
   if {$round == 1} {
     repair_design
     report_corners last_design_repair
-    repair_timing -hold -hold_margin 0.04 -setup_margin 0.0
+    repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
     report_corners last_hold_repair
   }
 } message]} {

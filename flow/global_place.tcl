@@ -19,8 +19,14 @@ foreach inst [$block getInsts] {
 set density [expr {min(0.85, $cell_area / $row_area + 0.12)}]
 puts "PLACE cells [format %.0f $cell_area] um2 rows [format %.0f $row_area] um2 density [format %.3f $density]"
 
-# Placement is not timing driven, the setting with which scan insertion on IHP is known to run.
-global_placement -density $density
+# The partition's placement is not timing driven, the setting with which scan insertion on IHP is
+# known to run. The top's is: wirelength alone spread the pixel input's squarer and the broadcast's
+# rounding over 450 um of the region (run records, Top region arrangement).
+if {$level eq "tropea_sam"} {
+  global_placement -density $density -timing_driven
+} else {
+  global_placement -density $density
+}
 
 # SCAN CHAINS
 # The chains use the RTL's own scan ports, which synthesis tied off, and are stitched by location.

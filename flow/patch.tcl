@@ -98,80 +98,23 @@ foreach pin_name [electrical_violators] {
 }
 
 # SETUP
-# The last setup misses at the top lie on registers clocked early on the register tree, while the
-# paths that they launch have slack. Their clock pins move behind a buffer on their own leaf, which
-# delays the capture edge by about 0.1 ns at the slow corner. A register takes it only where hold at
-# its inputs and setup on the paths that it launches have 0.15 ns before the delay, and only once.
-# Endpoints within 0.05 ns of a miss are taken too, for the difference to sign-off's extraction.
-set endpoints {}
-foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max 0.05 -scenes slow] {
-  lappend endpoints [get_full_name [get_property $path endpoint]]
-}
-set groups {}
-foreach endpoint [lsort -unique $endpoints] {
-  set pin [sta::find_pin $endpoint]
-  set cell [get_cells -of_objects $pin]
-  set inst [sta::sta_to_db_inst $cell]
-  if {![[$inst getMaster] isSequential]} {
-    puts "PATCH setup miss at $endpoint: not a register, left as it is"
-    continue
-  }
-  set hold [get_property $pin slack_min]
-  set launched 1e9
-  foreach output [get_pins -of_objects $cell -filter "direction == output"] {
-    set slack [get_property $output slack_max]
-    if {$slack ne "INF" && $slack < $launched} {
-      set launched $slack
-    }
-  }
-  if {$hold < 0.15 || $launched < 0.15} {
-    puts [format "PATCH setup miss at %s: hold %.3f ns, launched paths %.3f ns, left as it is" $endpoint $hold $launched]
-    continue
-  }
-  set clock_pin ""
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" && [$iterm isInputSignal]} {
-      set clock_pin $iterm
-    }
-  }
-  set leaf [$clock_pin getNet]
-  if {[string match patch_* [[[driver_iterm $leaf] getInst] getName]]} {
-    continue
-  }
-  dict lappend groups [$leaf getName] [list $clock_pin "[get_full_name $cell]/[[$clock_pin getMTerm] getName]"]
-}
-dict for {leaf pins} $groups {
-  set x 0
-  set y 0
-  set names {}
-  set load_pins {}
-  foreach entry $pins {
-    lassign $entry iterm pin_name
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    set x [expr {$x + $pin_x / [llength $pins]}]
-    set y [expr {$y + $pin_y / [llength $pins]}]
-    lappend names $pin_name
-    lappend load_pins [sta::find_pin $pin_name]
-  }
-  set name patch_clock_$edits
-  set buffer [sta::sta_to_db_inst [insert_buffer -net [get_nets -of_objects [lindex $load_pins 0]] \
-    -load_pins $load_pins -buffer_cell sg13g2_buf_2 -buffer_name $name -net_name patch_clock_net_$edits \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]]
-  set output [[$buffer findITerm X] getNet]
-  $output setSigType CLOCK
-  lappend new_nets $leaf [$output getName]
-  puts "PATCH [$buffer getName] on $leaf delays [llength $names] clock pins: [join $names]"
-  incr edits
+# Setup misses left after the ECO stage are listed and left to the next run. Useful skew, where a
+# path needs it, comes from the clock stage (Tropea-SAM floorplan note, Clock).
+foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max 0.0 -scenes slow] {
+  puts [format "PATCH setup miss at %s: %.3f ns, left as it is" [get_full_name [get_property $path endpoint]] \
+    [get_property $path slack]]
 }
 
 # HOLD
 # A buf_8 on a long net can take away the hold that the weak driver's slow edge gave. In build r12
 # the buffers on the label SRAM's address nets left -0.091 ns of hold there at the slow corner. Each
 # endpoint that misses hold at either corner gets a delay cell right in front of it, where setup at
-# the endpoint has 0.6 ns to give.
+# the endpoint has 0.6 ns to give. The top keeps 0.04 ns, for its hold target of 0.03 ns at the
+# fast corner.
 set hold_endpoints {}
+set hold_floor [dict get {sam_partition 0.0 tropea_sam 0.04} $level]
 foreach scene {slow fast} {
-  foreach path [find_timing_paths -path_delay min -group_path_count 100 -slack_max 0.0 -scenes $scene] {
+  foreach path [find_timing_paths -path_delay min -group_path_count 100 -slack_max $hold_floor -scenes $scene] {
     lappend hold_endpoints [get_full_name [get_property $path endpoint]]
   }
 }

@@ -92,15 +92,18 @@ set annotation [sta::redirect_string_end]
 note "parasitics: [join [lmap line [regexp -all -inline -line {^Found.*$} $annotation] {string trimright $line .}] {, }]"
 
 # FLAT SLACK
+# Release targets: setup at least +0.088 ns at both corners, hold at least +0.030 ns at the fast one.
 set failed 0
+set targets [dict create setup 0.088 hold [expr {$corner eq "fast" ? 0.030 : 0.0}]]
 foreach {check side} {setup max hold min} {
   set worst [worst_slack -$side]
   set total [total_negative_slack -$side]
-  set status [expr {$worst < 0 ? "FAIL" : "PASS"}]
-  if {$worst < 0} {
+  set target [dict get $targets $check]
+  set status [expr {$worst < $target ? "FAIL" : "PASS"}]
+  if {$worst < $target} {
     set failed 1
   }
-  note [format "FLAT %s %s %s: WNS %.3f ns, TNS %.3f ns" $status $check $corner $worst $total]
+  note [format "FLAT %s %s %s: WNS %.3f ns, TNS %.3f ns, target at least %.3f ns" $status $check $corner $worst $total $target]
   foreach path [lrange [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack] 0 0] {
     note "  worst $check path: [get_full_name [get_property $path startpoint]] -> [get_full_name [get_property $path endpoint]]"
   }

@@ -134,30 +134,41 @@ def check_partition_srams(block):
 
 
 def check_top_srams(block):
+    # Each SRAM lies on an edge of the top region with its pins facing the logic, so that none
+    # stands across it: the votes on the north core edge and the descriptors on the south core edge,
+    # lying; the previous-line labels standing (R90) on the west core edge above the west ports, and
+    # the pixel buffer and class table standing (R270) at the region's east end, the pixel buffer
+    # above the spine's mouth and the class table below it.
+    core = block.getCoreArea()
+    parts = [i for i in block.getInsts() if i.getMaster().getName() == "sam_partition"]
+    region_east = min((i.getBBox().xMin() for i in parts), default=core.xMax())
+    spine = min((i.getBBox().yMax() for i in parts), default=core.yMin())
+    channel = int(25.0 * block.getDbUnitsPerMicron())
     expected = []
     for inst in block.getInsts():
         if not is_sram(inst):
             continue
         name = inst.getName()
         master = inst.getMaster().getName()
+        box = inst.getBBox()
         if "64x64" in master:
-            expected.append((inst, "MX", "north", "descriptors facing the votes"))
+            expected.append((inst, "MX", "north", "descriptors on the south edge", box.yMin() == core.yMin()))
         elif "256x64" in master:
-            expected.append((inst, "R0", "south", "votes at the north edge"))
+            expected.append((inst, "R0", "south", "votes on the north edge", box.yMax() == core.yMax()))
         elif "label" in name:
-            expected.append((inst, "R0", "south", "previous-line labels inside the labeler"))
+            expected.append((inst, "R90", "east", "labels standing on the west edge", box.xMin() == core.xMin()))
+        elif "pixel" in name:
+            expected.append((inst, "R270", "west", "pixel buffer standing east, above the mouth",
+                             region_east - channel <= box.xMax() <= region_east and box.yMin() > spine))
         else:
-            expected.append((inst, "MX", "north", "south strip"))
+            expected.append((inst, "R270", "west", "class table standing east, below the mouth",
+                             region_east - channel <= box.xMax() <= region_east and box.yMax() < spine))
     report("top SRAM count", len(expected) == 5, f"{len(expected)} SRAMs")
-    for inst, orient, side, role in expected:
-        report(f"SRAM {inst.getName()}", inst.getOrient() == orient and pin_side(inst) == side,
-               f"{inst.getOrient()}, pins face {pin_side(inst)} ({role}: {orient}, {side})")
-    north = [i for i, _, _, role in expected if role.startswith("votes")]
-    south = [i for i, _, _, role in expected if role == "south strip"]
-    edge = block.getCoreArea()
-    report("top SRAM strips",
-           all(i.getBBox().yMax() == edge.yMax() for i in north) and all(i.getBBox().yMin() == edge.yMin() for i in south),
-           "votes on the north core edge, pixel buffer and class table on the south core edge")
+    for inst, orient, side, role, placed in expected:
+        box = inst.getBBox()
+        report(f"SRAM {inst.getName()}", placed and inst.getOrient() == orient and pin_side(inst) == side,
+               f"{inst.getOrient()}, pins face {pin_side(inst)}, at ({um(block, box.xMin()):.2f}, "
+               f"{um(block, box.yMin()):.2f}) ({role}: {orient}, {side})")
 
 
 def check_halos(block):

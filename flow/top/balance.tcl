@@ -86,6 +86,44 @@ for {set step 0} {$step < 6} {incr step} {
   incr balance_changes
 }
 
+# REGION PARTS
+# The latest part gives up a buffer ahead of its tap if it has one, or else the earliest part gets
+# one, until every part is within 0.1 ns of every other.
+source $::env(FLOW_DIR)/top/clock_parts.tcl
+for {set step 0} {$step < 12} {incr step} {
+  set means [part_arrivals]
+  set latest ""
+  set earliest ""
+  dict for {part figures} $means {
+    set mean [lindex $figures 0]
+    if {$latest eq "" || $mean > [lindex [dict get $means $latest] 0]} {
+      set latest $part
+    }
+    if {$earliest eq "" || $mean < [lindex [dict get $means $earliest] 0]} {
+      set earliest $part
+    }
+  }
+  set late [lindex [dict get $means $latest] 0]
+  set early [lindex [dict get $means $earliest] 0]
+  puts [format "BALANCE parts: part %d latest at %.3f ns, part %d earliest at %.3f ns" $latest $late $earliest $early]
+  if {$late - $early < 0.1} {
+    break
+  }
+  set buffers [chain clk_tap_${latest}_delay]
+  if {[llength $buffers] > 0} {
+    take_out [lindex $buffers 0]
+  } else {
+    set buffers [chain clk_tap_${earliest}_delay]
+    set head [expr {[llength $buffers] > 0 ? [lindex $buffers 0] : "clk_tap_$earliest"}]
+    set head_inst [$block findInst $head]
+    lassign [$head_inst getLocation] x y
+    set index [llength $buffers]
+    put_in clk_tap_${earliest}_delay_$index clk_tap_${earliest}_delayed_$index [[$head_inst findITerm A] getNet] \
+      [list [$head_inst findITerm A]] $x $y
+  }
+  incr balance_changes
+}
+
 # REGISTER TREE
 for {set step 0} {$step < 12} {incr step} {
   set pins [expr {([arrival u_part0/clk] + [arrival u_part1/clk] + [arrival u_part2/clk] + [arrival u_part3/clk]) / 4}]

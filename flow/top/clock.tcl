@@ -1,41 +1,31 @@
 # CLOCK TREE
-# clk enters at the west edge. The tree builder makes the register tree, and a trunk of our own runs
-# from the port to the spine's mouth, where the four partition branches start. The partitions and
-# SRAMs are taken off the clock net first, because the tree builder would put them on a macro tree of
-# their own and clock the SRAMs apart from their capture flops.
+# clk enters at the west edge, at the spine's height. Two trunks leave the port: one of our own
+# runs along the spine's line to its mouth, where the four partition branches start, and the other
+# feeds the top region's registers through a junction at their centre, which branches to four
+# parts of the region, each from a tap buffer at its registers' centre. The tree builder builds each
+# part's tree below its tap, and the APB clock's tree. The partitions and SRAMs are taken off the
+# clock net first, because the tree builder would put them on a macro tree of their own and clock
+# the SRAMs apart from their capture flops; each SRAM joins a leaf of its part afterwards.
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk] getNet]
+source $::env(FLOW_DIR)/top/clock_parts.tcl
 set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [find_insts sam_partition]]
 set sram_pins {}
+set sinks {}
 foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
   set inst [$iterm getInst]
   if {[[$inst getMaster] isBlock]} {
     if {[[$inst getMaster] getName] ne "sam_partition"} {
       lappend sram_pins $iterm
     }
-    $iterm disconnect
+  } else {
+    lappend sinks $iterm
   }
+  $iterm disconnect
 }
-
-# REGISTER TREE
-# Leaves of at most eight sinks, for the library's fanout limit of 8 that binds clock nets too. The
-# root wire from the port to the registers' centre is buffered every 100 um.
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -repair_clock_nets
-
-# Mouth: the east end of the top region's rows, midway between the partition rows.
-set region_east 0
-foreach row [$block getRows] {
-  set region_east [expr {max($region_east, [[$row getBBox] xMax])}]
-}
-set lower [[lindex $partitions 0] getBBox]
-set upper [[lindex $partitions 1] getBBox]
-set mouth_x [ord::dbu_to_microns [expr {$region_east - [ord::microns_to_dbu 10.0]}]]
-set mouth_y [ord::dbu_to_microns [expr {([$lower yMax] + [$upper yMin]) / 2}]]
-set port [[$block findBTerm clk] getBBox]
-set port_x [expr {[ord::dbu_to_microns [$port xMax]] + 10.0}]
-set port_y [ord::dbu_to_microns [expr {([$port yMin] + [$port yMax]) / 2}]]
 
 # Buffers are placed by hand; the detailed placer then puts them on the nearest free site.
 proc add_buffer {name master x y input output} {
@@ -58,6 +48,92 @@ proc add_net {name} {
 proc output_net {inst} {
   return [[$inst findITerm X] getNet]
 }
+
+proc centre {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found px py
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+  }
+  set count [llength $iterms]
+  return [list [ord::dbu_to_microns [expr {round($x / $count)}]] [ord::dbu_to_microns [expr {round($y / $count)}]]]
+}
+
+proc y_of {iterm} {
+  return [lindex [$iterm getAvgXY] 2]
+}
+proc x_of {iterm} {
+  return [lindex [$iterm getAvgXY] 1]
+}
+
+# Mouth: the east end of the top region's rows, midway between the partition rows.
+set region_east 0
+foreach row [$block getRows] {
+  set region_east [expr {max($region_east, [[$row getBBox] xMax])}]
+}
+set lower [[lindex $partitions 0] getBBox]
+set upper [[lindex $partitions 1] getBBox]
+set mouth_x [ord::dbu_to_microns [expr {$region_east - [ord::microns_to_dbu 10.0]}]]
+set mouth_y [ord::dbu_to_microns [expr {([$lower yMax] + [$upper yMin]) / 2}]]
+set port [[$block findBTerm clk] getBBox]
+set port_x [expr {[ord::dbu_to_microns [$port xMax]] + 10.0}]
+set port_y [ord::dbu_to_microns [expr {([$port yMin] + [$port yMax]) / 2}]]
+
+# REGION PARTS
+# The registers split at their median height into a north and a south half, and each half at its
+# median x, so that each part holds a quarter of them and lies on one side of every SRAM that the
+# region's edges hold.
+set sorted [lsort -integer -command {apply {{a b} {expr {[y_of $a] - [y_of $b]}}}} $sinks]
+set half [expr {[llength $sorted] / 2}]
+set parts {}
+foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+  set by_x [lsort -command {apply {{a b} {expr {[x_of $a] - [x_of $b]}}}} $group]
+  set middle [expr {[llength $by_x] / 2}]
+  lappend parts [lrange $by_x 0 [expr {$middle - 1}]] [lrange $by_x $middle end]
+}
+
+# REGION TRUNK
+# A buf_16 at the port drives the wire to the junction at the registers' centre; another there
+# drives the four branches. Each branch has a buf_16 midway and its tap at its part's centre.
+lassign [centre $sinks] junction_x junction_y
+set region_root_net [add_net clk_region_root_net]
+add_buffer clk_region_root sg13g2_buf_16 $port_x $port_y $clock_net $region_root_net
+set junction_net [add_net clk_junction_net]
+add_buffer clk_junction sg13g2_buf_16 $junction_x $junction_y $region_root_net $junction_net
+set tap_nets {}
+set index 0
+foreach members $parts {
+  lassign [centre $members] tap_x tap_y
+  set feed_net [add_net clk_feed_net_$index]
+  add_buffer clk_feed_$index sg13g2_buf_16 [expr {($junction_x + $tap_x) / 2}] [expr {($junction_y + $tap_y) / 2}] \
+    $junction_net $feed_net
+  set tap_net [add_net clk_tap_net_$index]
+  add_buffer clk_tap_$index sg13g2_buf_16 $tap_x $tap_y $feed_net $tap_net
+  foreach iterm $members {
+    $iterm connect $tap_net
+  }
+  puts [format "CLOCK part %d: %d sinks, tap at %.1f, %.1f um" $index [llength $members] $tap_x $tap_y]
+  lappend tap_nets $tap_net
+  incr index
+}
+
+# PART TREES
+# Leaves of at most eight sinks, for the library's fanout limit of 8 that binds clock nets too. The
+# tree builder builds only the nets that it is given: the taps, the nets behind the clock gates and
+# the APB clock.
+set tree_nets [lmap net $tap_nets {$net getName}]
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+lappend tree_nets [[[$block findBTerm pclk] getNet] getName]
+puts "CLOCK tree nets: [join $tree_nets]"
+clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -distance_between_buffers 100 -repair_clock_nets
 
 # TRUNK
 # Four buf_16 from the port to the mouth, about 250 um apart.
@@ -118,26 +194,6 @@ proc behind_gate {inst} {
   return 1
 }
 
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]] || [behind_gate $inst]} {
-    continue
-  }
-  set net [output_net $inst]
-  set sinks 0
-  set flops 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr sinks
-      if {[[[$iterm getInst] getMaster] isSequential]} {
-        incr flops
-      }
-    }
-  }
-  if {$flops > 0 && $sinks < 8} {
-    lappend leaves [list $inst $net]
-  }
-}
 # Registers that the tree builder left on a net between tree levels, where the slew is that of a
 # long branch (255 ps at one of them), join a leaf in the same way.
 set stray {}
@@ -158,12 +214,39 @@ foreach net [$block getNets] {
       lappend flop_pins $iterm
     }
   }
-  if {$driver ne "" && $leaf_loads > 0 && [string match clkbuf* [$driver getName]] && ![behind_gate $driver]} {
+  if {$driver ne "" && $leaf_loads > 0 && [string match clkbuf* [$driver getName]] && ![behind_gate $driver]
+      && [clock_part [$driver findITerm A]] >= 0} {
     lappend stray {*}$flop_pins
   }
 }
 foreach iterm $stray {
   $iterm disconnect
+}
+
+# Leaves are taken once the stray registers are off, so that a net between tree levels, left with
+# only buffers, is never taken for one.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]] || [behind_gate $inst] || [clock_part [$inst findITerm A]] < 0} {
+    continue
+  }
+  set net [output_net $inst]
+  set sinks 0
+  set flops 0
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr sinks
+      if {[[[$iterm getInst] getMaster] isSequential]} {
+        incr flops
+      } elseif {[string match clkbuf* [[$iterm getInst] getName]]} {
+        incr buffers
+      }
+    }
+  }
+  if {$flops > 0 && $buffers == 0 && $sinks < 8} {
+    lappend leaves [list $inst $net]
+  }
 }
 
 foreach iterm [concat $sram_pins $stray] {
@@ -220,21 +303,14 @@ foreach net [$block getNets] {
   set loads [lsort -command {apply {{a b} {expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}}}} $loads]
   for {set group 0} {$group < $groups} {incr group} {
     set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-    set x 0
-    set y 0
-    foreach iterm $members {
-      lassign [$iterm getAvgXY] found px py
-      set x [expr {$x + $px}]
-      set y [expr {$y + $py}]
-    }
+    lassign [centre $members] x y
     set name [$net getName]_split_$group
     set branch [add_net $name]
     foreach iterm $members {
       $iterm disconnect
       $iterm connect $branch
     }
-    add_buffer ${name}_buffer sg13g2_buf_16 [ord::dbu_to_microns [expr {$x / [llength $members]}]] \
-      [ord::dbu_to_microns [expr {$y / [llength $members]}]] $net $branch
+    add_buffer ${name}_buffer sg13g2_buf_16 $x $y $net $branch
   }
   puts "CLOCK [$net getName]: [llength $loads] loads split under $groups buffers"
 }
@@ -282,6 +358,44 @@ while {$near_buffers < 6} {
   }
   estimate_parasitics -placement
   incr near_buffers
+}
+
+# PART BALANCE
+# Each part that is early against the latest part by more than half a buffer's delay gets a buf_2
+# ahead of its tap, one at a time, each new one ahead of the last, so that the tap's buf_16 still
+# drives the part's tree.
+for {set step 0} {$step < 24} {incr step} {
+  set means [part_arrivals]
+  set latest 0.0
+  dict for {part figures} $means {
+    set latest [expr {max($latest, [lindex $figures 0])}]
+  }
+  set changed 0
+  dict for {part figures} $means {
+    lassign $figures mean pins
+    puts [format "CLOCK part %d: %d pins, mean %.3f ns against the latest part's %.3f ns" $part $pins $mean $latest]
+    if {$latest - $mean < 0.05} {
+      continue
+    }
+    set tap [$block findInst clk_tap_$part]
+    set head $tap
+    set count 0
+    while {[set ahead [$block findInst clk_tap_${part}_delay_$count]] ne "NULL"} {
+      set head $ahead
+      incr count
+    }
+    lassign [$tap getLocation] x y
+    set input [[$head findITerm A] getNet]
+    set delayed [add_net clk_tap_${part}_delayed_$count]
+    [$head findITerm A] disconnect
+    [$head findITerm A] connect $delayed
+    add_buffer clk_tap_${part}_delay_$count sg13g2_buf_2 [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $input $delayed
+    set changed 1
+  }
+  if {!$changed} {
+    break
+  }
+  estimate_parasitics -placement
 }
 
 # Whichever side is early gets a chain of buffers at its start, one at a time. Each new buffer goes

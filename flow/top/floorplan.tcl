@@ -106,30 +106,33 @@ foreach inst $partitions x [list $near_x $near_x $far_x $far_x] y [list $lower_y
 source $::env(FLOW_DIR)/top/channels.tcl
 
 # TOP SRAMS
-# North strip: the votes on the north edge and the descriptors at the strip's south edge face each
-# other across the labeler, with the previous-line labels inside it at the west end, facing south.
-# Every labeler SRAM then faces the labeler, and only its results, records and registers cross
-# an SRAM (the descriptors). Nothing routes over an SRAM but TopMetal1. South strip: pixel buffer
-# and class table at the east end, facing north, so that the APB logic keeps the corner at the
-# south-west pins.
+# No SRAM stands across the region's logic: each lies on an edge with its pins facing the logic.
+# The votes take the north edge and the descriptors the south edge, both facing the labeler, which
+# lies between them. The descriptors stand flush with the region's east end, so that the APB and
+# scan ports keep the south edge's west end. The labels, pixel buffer and class table stand (R90,
+# R270), 119 to 137 um wide: lying, the labels and pixel buffer are half the region's width, and
+# wherever they lay they stood between the labeler and the record ports or the mouth. The labels
+# stand on the west edge above the pixel and record ports, facing east. The pixel buffer stands at
+# the region's east end above the spine's mouth, and the class table at the east end just above the
+# descriptors, both facing west, so that the merge and broadcast stages keep the strip below the
+# mouth. Standing below the mouth, the class table split their nets.
 set halo_x 5.0
 set halo_y 10.0
 set top_y [expr {$die_height - $margin_y}]
-set labeler_band 350.0
+set spine_y [expr {$margin_y + $partition_height + $channel / 2}]
 set votes_y [expr {$top_y - 118.78}]
-set descriptors_y [expr {$votes_y - $labeler_band - 64.36}]
-set labels_y [expr {$descriptors_y + 64.36 + ($labeler_band - 136.97) / 2}]
 place_macro -macro_name [$votes getName] -location [list $margin_x $votes_y] -orientation R0
-# The descriptors take the east end of the strip, so that the labeler reaches the record and pixel
-# ports through the gap at the west end. Flush with the west edge they closed the band off from the
-# middle, and every net between the two crossed them on TopMetal1, the only layer over an SRAM.
 set descriptors_x [snap [expr {$region_east - 784.48 - $site_width}] $site_width]
-place_macro -macro_name [$descriptors getName] -location [list $descriptors_x $descriptors_y] -orientation MX
-place_macro -macro_name [[lindex $labels 0] getName] -location [list $margin_x $labels_y] -orientation R0
-set class_x [snap [expr {$region_east - 236.8}] $site_width]
-set pixel_x [snap [expr {$class_x - 2 * $halo_x - 419.95}] $site_width]
-place_macro -macro_name [[lindex $pixel_buffer 0] getName] -location [list $pixel_x $margin_y] -orientation MX
-place_macro -macro_name [$class_table getName] -location [list $class_x $margin_y] -orientation MX
+place_macro -macro_name [$descriptors getName] -location [list $descriptors_x $margin_y] -orientation MX
+set mouth_clearance 50.0
+set labels_y [snap [expr {$spine_y + 70.0}] $row_height]
+place_macro -macro_name [[lindex $labels 0] getName] -location [list $margin_x $labels_y] -orientation R90
+set pixel_x [snap [expr {$region_east - 136.97 - $site_width}] $site_width]
+set pixel_y [expr {$spine_y + $mouth_clearance}]
+set class_x [snap [expr {$region_east - 118.78 - $site_width}] $site_width]
+set class_y [snap [expr {$margin_y + 64.36 + 2 * $halo_y}] $row_height]
+place_macro -macro_name [[lindex $pixel_buffer 0] getName] -location [list $pixel_x $pixel_y] -orientation R270
+place_macro -macro_name [$class_table getName] -location [list $class_x $class_y] -orientation R270
 foreach inst [list $descriptors $votes [lindex $labels 0] [lindex $pixel_buffer 0] $class_table] {
   $inst setPlacementStatus FIRM
 }
@@ -159,14 +162,14 @@ foreach row [$block getRows] {
 # PINS
 # Pixel, record, clock and core reset at the middle of the west edge, beside the spine's mouth.
 # APB, its clock and reset, and scan at the west end of the south edge.
-set spine_y [expr {$margin_y + $partition_height + $channel / 2}]
 set south_ports [get_ports {apb_* irq pclk presetn scan_*  test_mode}]
-# The clock enters at the spine's height, below the descriptors, where its trunk can start.
+# The clock enters at the spine's height, where both its trunks start.
 set_io_pin_constraint -region left:[expr {$spine_y - 10}]-[expr {$spine_y + 10}] -pin_names [get_ports clk]
-set_io_pin_constraint -region left:[expr {$spine_y - 150}]-[expr {$spine_y + 150}] \
+set_io_pin_constraint -region left:[expr {$spine_y - 60}]-[expr {$spine_y + 60}] \
   -pin_names [get_ports {pix_* rec_* rst_n}]
-set_io_pin_constraint -region bottom:20-[expr {$pixel_x - 20}] -pin_names $south_ports
-place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
+# The south ports take the edge west of the descriptors, on Metal2 and Metal4.
+set_io_pin_constraint -region bottom:[expr {$margin_x + 2}]-[expr {$descriptors_x - $halo_x - 2}] -pin_names $south_ports
+place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks
 
 # CHECKS
 check_macros

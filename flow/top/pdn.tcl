@@ -31,15 +31,33 @@ define_pdn_grid -name partition -macro -cells sam_partition -voltage_domains COR
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
 # SRAM GRID
-# The SRAM supply pins run upright on Metal4 along the pin edge, so Metal5 straps cross them.
-set srams {}
-foreach macro $::env(MACROS) {
-  lappend srams $macro
+# The SRAM supply pins run along the pin edge on Metal4: upright on an SRAM at R0 or MX, so Metal5
+# straps cross them, and across on a standing one (R90 or R270), so TopMetal1 straps cross them.
+set upright {}
+set standing {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq "sam_partition"} {
+    continue
+  }
+  if {[$inst getOrient] in {R90 R270 MXR90 MYR90}} {
+    lappend standing [$inst getName]
+  } else {
+    lappend upright [$inst getName]
+  }
 }
-define_pdn_grid -name sram -macro -cells $srams -voltage_domains CORE -halo {5.0 10.0 5.0 10.0}
-add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -spacing 2.0 -pitch 10.0 -offset 2.0
-add_pdn_connect -grid sram -layers {Metal4 Metal5}
-add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+if {[llength $upright] > 0} {
+  define_pdn_grid -name sram -macro -instances $upright -voltage_domains CORE -halo {5.0 10.0 5.0 10.0}
+  add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -spacing 2.0 -pitch 10.0 -offset 2.0
+  add_pdn_connect -grid sram -layers {Metal4 Metal5}
+  add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+}
+if {[llength $standing] > 0} {
+  define_pdn_grid -name sram_standing -macro -instances $standing -voltage_domains CORE -halo {10.0 5.0 10.0 5.0}
+  add_pdn_stripe -grid sram_standing -layer TopMetal1 -width 2.0 -spacing 2.0 -pitch 10.0 -offset 2.0
+  add_pdn_connect -grid sram_standing -layers {Metal4 TopMetal1}
+  add_pdn_connect -grid sram_standing -layers {TopMetal1 TopMetal2}
+}
 
 pdngen
 

@@ -1,0 +1,66 @@
+"""Release targets of the top that the sign-off command does not set as its own limits.
+
+    python3 scripts/release_targets.py --report SIGNOFF_DIR/report.json --netlist TOP_FINAL_V
+
+Reads the top's setup and hold slack from its sign-off report, and counts the clock delay buffers
+of the patch stage (cells named patch_clock_N) in the top's final netlist. Targets (Tropea-SAM
+Release 1.2): setup slack at least +0.088 ns in every mode and corner, hold slack at the fast
+corner at least +0.030 ns in every mode, and no clock delay buffer from the patch stage.
+
+Each target prints one line; a missing report, figure or netlist fails. Exits 1 when any fails.
+"""
+import argparse
+import json
+import re
+import sys
+
+SETUP_TARGET = 0.088
+FAST_HOLD_TARGET = 0.030
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--netlist", required=True)
+    args = parser.parse_args()
+    failed = False
+
+    def report(name, ok, detail):
+        nonlocal failed
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+        failed |= not ok
+
+    try:
+        with open(args.report) as handle:
+            figures = json.load(handle)["figures"]
+    except (OSError, ValueError, KeyError) as error:
+        report("sign-off report", False, f"cannot read figures from {args.report}: {error}")
+        figures = {}
+    setup = {k: v for k, v in figures.items() if re.fullmatch(r"setup_slack_(func|shift)_\w+_ns", k)}
+    fast_hold = {k: v for k, v in figures.items() if re.fullmatch(r"hold_slack_(func|shift)_fast\w*_ns", k)}
+    for name, found, target in (("setup slack", setup, SETUP_TARGET),
+                                ("fast-corner hold slack", fast_hold, FAST_HOLD_TARGET)):
+        if not found:
+            report(name, False, "no figure by mode and corner in the report")
+            continue
+        worst = min(found, key=found.get)
+        report(name, found[worst] >= target,
+               f"worst {found[worst]:+.3f} ns ({worst}), target at least {target:+.3f} ns")
+
+    try:
+        with open(args.netlist) as handle:
+            text = handle.read()
+    except OSError as error:
+        report("patch clock buffers", False, f"cannot read {args.netlist}: {error}")
+    else:
+        if not re.search(r"^\s*module\s", text, re.M):
+            report("patch clock buffers", False, f"{args.netlist} holds no module")
+        else:
+            names = sorted(set(re.findall(r"\bpatch_clock_\d+\b", text)))
+            report("patch clock buffers", not names,
+                   f"{len(names)} clock delay buffers from the patch stage" + (f": {', '.join(names[:5])}" if names else ""))
+    print(f"RELEASE TARGETS {'FAIL' if failed else 'PASS'}")
+    sys.exit(1 if failed else 0)
+
+
+main()
