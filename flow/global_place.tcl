@@ -22,8 +22,10 @@ puts "PLACE cells [format %.0f $cell_area] um2 rows [format %.0f $row_area] um2 
 # The partition's placement is not timing driven, the setting with which scan insertion on IHP is
 # known to run. The top's is: wirelength alone spread the pixel input's squarer and the broadcast's
 # rounding over 450 um of the region (run records, Top region arrangement).
+# The timing-driven passes keep none of their own repairs (-keep_resize_below_overflow 0), since
+# buffers on the scan nets stop the stitching that follows.
 if {$level eq "tropea_sam"} {
-  global_placement -density $density -timing_driven
+  global_placement -density $density -timing_driven -keep_resize_below_overflow 0
 } else {
   global_placement -density $density
 }
