@@ -239,9 +239,14 @@ Its findings are B1 to B7. B8 came from the mutant runs of builds ``r12`` to
        would spread the top's registers to about 0.38 ns against the 0.25 ns
        target.
      - high
-     - Useful skew left out. The clock stage of build r19a measured the paths
-       that the squarer launches at -0.021 ns.
-     - build r19a (clock stage log); the release build's clock-arrivals step
+     - Useful skew on the squarer alone left out: the clock stage of build
+       r19a measured the paths that it launches at -0.021 ns. After r19a's
+       ECO stage the squarer's top four bits still missed by up to 0.22 ns, so
+       the squarer and the sum that it feeds are skewed together (three
+       ``sg13g2_buf_2``), which leaves the add into the sum its time. The
+       clock spread target then counts these 54 registers too.
+     - build r19a (clock and ECO stage logs); the release build's sign-off
+       slack and clock-arrivals step
    * - C2
      - Release 1.2 proposal: the class table standing below the mouth
        (y = 362 to 599 um) split the merge and broadcast stages. Ten of the

@@ -391,38 +391,40 @@ top region                  west, full height                          (3.84, 7.
 ``u_part3``                 upper row, far                MX           (2153.76, 658.82)
 ==========================  ============================  ===========  ===============
 
+The region is arranged from its data flow so that no SRAM stands across its
+logic (Release 1.2; the earlier arrangement put the descriptors across the
+north strip, and about half of the labeler's nets ran round them). Each SRAM
+lies on an edge of the region with its pins facing the logic.
+
 .. list-table::
    :header-rows: 1
 
-   * - strip
-     - y (um)
+   * - place
      - logic
      - SRAMs
-   * - north
-     - 760 to 1,293
-     - labeler
-     - votes on the north edge with pins south and descriptors at the
-       strip's south edge with pins north, facing each other across a
-       350 um band of labeler logic, with the previous-line labels inside
-       the band at its west end, pins south. Only the labeler's results,
-       records and registers cross an SRAM (the descriptors), on TopMetal1,
-       since Metal4 is blocked over the top's SRAMs.
-   * - middle
-     - 155 to 760
-     - pixel input, root, broadcast launch, merge, class, result FIFO and
-       configuration engine, with the mouth at the spine (639 to 659)
-     - none
-   * - south
-     - 7.56 to 155
-     - APB slave and registers and the request side of the crossing, in the
-       south-west corner
-     - pixel buffer and class table on the south edge at the east end of the
-       region, pins north
+   * - north edge
+     - the labeler's vote side below it
+     - votes (R0, pins south)
+   * - south edge
+     - the labeler's descriptor side above it; the APB slave, its registers
+       and the request side of the crossing at the west end, beside their
+       ports
+     - descriptors (MX, pins north), flush with the region's east end
+   * - west edge, above the west ports
+     - the labeler's window and label logic
+     - previous-line labels standing (R90, pins east)
+   * - east end
+     - pixel input, root, broadcast launch, merge, class and result FIFO
+       between the mouth (spine, 639 to 659) and the west ports, the merge
+       and broadcast in the strip below the mouth
+     - pixel buffer standing above the mouth, class table standing just above
+       the descriptors (both R270, pins west)
 
 ``pix_*``, ``rec_*``, ``clk`` and ``rst_n`` enter on the west edge within
-150 um of the spine's height. ``apb_*``, ``irq``, ``pclk``, ``presetn`` and
-the scan ports enter on the south edge west of the pixel buffer. Top signals
-use Metal1 to TopMetal1.
+60 um of the spine's height, below the labels. ``apb_*``, ``irq``, ``pclk``,
+``presetn`` and the scan ports enter on the south edge west of the
+descriptors, on Metal2 and Metal4. Top signals use Metal1 to TopMetal1. The
+floorplan note gives the places and the nets between the units.
 
 Spine
 ~~~~~
@@ -498,7 +500,9 @@ Clock tree
 ----------
 
 ``clk`` enters at the west edge. The top's tree has a trunk to the mouth, four
-partition branches, and branches for the top's registers and SRAMs. The
+partition branches, and a region trunk that branches, before it meets an SRAM,
+to four parts of the region, each with its registers and SRAM clock pins below
+a tap of its own and balanced against the others (Release 1.2). The
 branches to the near pair are delayed to match the far pair's extra 1,283 um
 of spine wire and each partition's insertion delay from its timing view. The
 four clock nets run in the spine with double spacing and no cells. In the
