@@ -74,3 +74,44 @@ Findings
   pass of global placement at the top. Useful skew on the squarer's registers
   was tried at the clock stage of build r19a and left out: the paths that
   they launch into the 30-bit sum had -0.021 ns there.
+
+Build r19a
+----------
+
+Build r19a is t19g with the class table moved to the east end just above the
+descriptors (review finding C2), the leaf fix of the SRAM clocks (C3) and the
+timing-driven global placement, taken from the floorplan to GDS at 8 threads
+at commit ``c02bf09`` in the working build folder, on the partition of build
+``r18``.
+
+==============================  ====================  ====================
+figure                          r19a                  r18
+==============================  ====================  ====================
+placed slack (place stage)      -0.260 ns             not recorded
+global route, after repair      -0.557 ns, TNS -2.32  -0.292 ns, TNS -1.01
+detailed route                  -0.368 ns, 0 markers  -0.968 ns, 0 markers
+ECO stage (round 1 stands)      -0.222 ns             -0.053 ns
+final setup, slow (sign-off)    -0.194 ns             +0.088 ns
+final hold, fast (sign-off)     +0.044 ns             +0.007 ns
+top registers on clk, spread    0.156 ns slow,        0.588 ns slow,
+                                0.082 ns fast         0.320 ns fast
+partition clock pins, spread    0.018 ns slow,        0.040 ns slow,
+                                0.042 ns fast         0.042 ns fast
+crossing nets, routed           1 (pixel buffer)      129 (descriptors 120)
+nets over the detour limit      0                     25
+patch stage                     2 buffers on slow     5 clock delay buffers,
+                                nets, 4 hold delay    11 buffers, 4 hold
+                                cells, no clock cell  delay cells
+==============================  ====================  ====================
+
+``signoff run`` on r19a's top (with ``r18``'s partition report): 29 checks
+passed, among them drc, lvs, antenna, grid, electrical, clocks, power and ir
+on the standing SRAMs; it failed slack (-0.194 ns) and record (the recorded
+setup figure). Every path under 0.13 ns of setup after the ECO stage was one of
+the squarer's top four bits (``square[20]`` to ``square[23]``, -0.19 to
+-0.22 ns): ``in_data`` bits drive a series of five fanout buffers (0.64 ns)
+before the partial products, and repair added six rebuffers (0.9 ns) along
+the path. The release build therefore skews the squarer and the sum that it
+feeds together by three ``sg13g2_buf_2`` at the clock stage (Tropea-SAM
+floorplan note, Clock), which moved the squarer's global-route slack from
+-0.557 to -0.207 ns.
