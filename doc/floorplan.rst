@@ -172,11 +172,11 @@ pipeline and partitions                      20 to the partitions, 48 from them
 ===========================================  ===================================
 
 The comparison of the arrangements at placement and global route is in the
-run records (Top region arrangement). On the chosen one the global route
-had no net, clock or signal, longer than twice its pins' half-perimeter
-(``scripts/net_detours.py``), against 41 in build r18, and only 19 nets have
-pins on both sides of an SRAM (17 across the class table), against 129 in
-r18 (120 across the descriptors).
+run records (Top region arrangement). On the routed top of build r19
+(Release 1.2), ``scripts/net_detours.py`` finds one net with pins on both
+sides of an SRAM (the pixel buffer), against 129 in build r18 (120 across
+the descriptors), and no clock net or crossing net longer than twice its
+pins' half-perimeter plus 100 um, against 25 in r18.
 
 ============  ===================================  ======  ==================  =====  ====================================
 SRAM          macro                                orient  origin (um)         pins   origin from the script
@@ -330,17 +330,23 @@ near pair        1.077 ns    0.854 ns       0.841 ns
 top registers    2.591 ns    2.182 ns       0.842 + 1.330 ns
 ===============  ==========  =============  =================
 
-The final arrivals of build r14, from ``scripts/clock_arrivals.tcl`` on the
-final database and its extracted wires, are below. The patch stage's reroute
-moved the partition pins by up to 23 ps from the Release 1.0 build's. The chip's
-arrivals are in the Tropea-SAM integration notes, section Clocks.
+The final arrivals of build r19 (Release 1.2), from
+``scripts/clock_arrivals.tcl`` on the final database and its extracted wires,
+are below. The chip's arrivals are in the Tropea-SAM integration notes,
+section Clocks.
 
 ====================================  ===============================  ===============================
 clock pins                            slow                             fast
 ====================================  ===============================  ===============================
-``u_part0``, ``u_part1``              0.869, 0.864 ns                  0.388, 0.386 ns
-``u_part2``, ``u_part3``              0.828, 0.851 ns                  0.416, 0.428 ns
-slew at the partition pins            0.099 to 0.356 ns                0.049 to 0.252 ns
-top registers on ``clk`` (2,233)      mean 2.296 ns, 2.058 to 2.647    mean 1.039 ns, 0.904 to 1.225
-top registers on ``pclk`` (97)        mean 0.481 ns                    mean 0.211 ns
+``u_part0``, ``u_part1``              0.863, 0.856 ns                  0.389, 0.383 ns
+``u_part2``, ``u_part3``              0.836, 0.835 ns                  0.421, 0.421 ns
+slew at the partition pins            0.098 to 0.344 ns                0.049 to 0.245 ns
+top registers on ``clk`` (2,233)      mean 2.268 ns, 2.140 to 2.640    mean 0.999 ns, 0.935 to 1.151
+top registers on ``pclk`` (97)        mean 0.512 ns                    mean 0.229 ns
 ====================================  ===============================  ===============================
+
+The latest of the top's registers are the squarer's and the sum's, clocked
+three ``sg13g2_buf_2`` late on purpose. They take the spread to 0.500 ns at
+the slow corner, against the release target of 0.25 ns (run records, Top
+region arrangement). Without them, in build r19a, the spread was 0.156 ns
+slow and 0.082 ns fast.

@@ -8,9 +8,9 @@ the floorplan note). The pixel and record ports, ``clk`` and
 ``pclk``, ``presetn`` and the scan ports sit on the south edge at its west
 end. The block uses Metal1 to TopMetal1 for signals and TopMetal2 for power,
 and leaves no layer for chip routing over it. Ports and protocols are given in
-the interface specification. Figures here come from Release 1.1, build r18
-(commit ``ea866c7``, see the README), whose layouts are those of builds r14
-to r16, where no other run is named. The pins by side and layer are listed in Pins of
+the interface specification. Figures here come from Release 1.2, build r19
+(commit ``a32fb9a``, see the README), where no other run is named. Its
+partition layout is that of builds r14 to r18. The pins by side and layer are listed in Pins of
 tropea_sam below.
 
 Clocks
@@ -19,10 +19,11 @@ Clocks
 The port budgets below count from the mean clock arrival at the block's
 registers. The chip's registers that talk to the block must therefore be
 clocked at the block's insertion delay, and the chip's tree balances to the
-figures below. They were measured on the final layouts of build r14 with
-their extracted wires, by ``scripts/clock_arrivals.tcl``, from the clock pin
-with no source latency. The partition's own figures come from the release
-build, whose partition layout r14 repeats. A partition's registers are clocked at its pin's
+figures below. They were measured on the final layouts of build r19 with
+their extracted wires, by ``scripts/clock_arrivals.tcl`` (the clock-arrivals
+step of ``make signoff``), from the clock pin with no source latency. The
+partition's own figures come from the Release 1.0 build, whose partition
+layout r19 repeats. A partition's registers are clocked at its pin's
 arrival plus its own insertion.
 
 .. list-table::
@@ -38,14 +39,15 @@ arrival plus its own insertion.
      - 7.299 ns (137 MHz)
      - 40 ns
      - 3.0 ns
-     - mean 2.296 ns, 2.058 to 2.647 ns over 2,233 pins
-     - mean 1.039 ns, 0.904 to 1.225 ns
+     - mean 2.268 ns, 2.140 to 2.640 ns over 2,233 pins; the latest are
+       the squarer and sum, clocked about 0.3 ns late on purpose
+     - mean 0.999 ns, 0.935 to 1.151 ns
    * - ``clk``, partition pins
      -
      -
      -
-     - 0.828 to 0.869 ns (0.041 ns apart), slew 0.099 to 0.356 ns
-     - 0.386 to 0.428 ns (0.042 ns apart)
+     - 0.835 to 0.863 ns (0.028 ns apart), slew 0.098 to 0.344 ns
+     - 0.383 to 0.421 ns (0.038 ns apart)
    * - ``clk``, inside a partition
      -
      -
@@ -57,8 +59,8 @@ arrival plus its own insertion.
      - 20 ns (50 MHz), asynchronous to ``clk``
      - 40 ns
      - none set
-     - mean 0.481 ns, 0.474 to 0.486 ns over 97 pins
-     - mean 0.211 ns, 0.204 to 0.215 ns
+     - mean 0.512 ns, 0.493 to 0.524 ns over 97 pins
+     - mean 0.229 ns, 0.208 to 0.241 ns
 
 The partition's figures come from its own layout with the driver that its
 constraints put on ``clk``. In the top a ``sg13g2_buf_16`` branch drives the
@@ -141,7 +143,7 @@ ends is outside this share. Chip metal that meets the straps keeps the kit's
 TopMetal2 spacing rule (TM2.bR), which asks for 5 um between lines where one
 is wider than 5 um and they run side by side for over 50 um.
 
-Build r18's sign-off measured, at the typical corner:
+Build r19's sign-off measured, at the typical corner (build r18 in brackets):
 
 .. list-table::
    :header-rows: 1
@@ -150,8 +152,8 @@ Build r18's sign-off measured, at the typical corner:
      - power
      - static IR drop, VDD and VSS (share 1.5%)
    * - ``tropea_sam``, the whole block, on the top's workload run
-     - 167.8 mW, each partition counted with its own 34.7 mW
-     - 0.403% and 0.386%, worst over a partition
+     - 167.1 mW (167.8 mW), each partition counted with its own 34.7 mW
+     - 0.402% and 0.392% (0.403% and 0.386%), worst over a partition
    * - ``sam_partition``, each, on its own workload run
      - 34.7 mW
      - 0.050% and 0.042%
@@ -220,7 +222,7 @@ and is not timed as a mode of its own.
      - ``pclk``
      - 97
 
-The lengths are those that the scan flush of build r18's final
+The lengths are those that the scan flush of build r19's final
 netlists measured (``make scan-flush``): each pattern left its chain after
 exactly that many shift cycles. The longest chain takes 89 us at 25 MHz.
 
@@ -230,7 +232,7 @@ Hand-off views
 ``make views`` writes the views of both levels into build/views/ from the
 final routed databases, with a generated manifest (``MANIFEST.rst``) that
 names the source, stage, commit, corner and mode of each file. They are built
-and not kept in the repository. Release 1.1's views are those of build r18.
+and not kept in the repository. Release 1.2's views are those of build r19.
 
 .. list-table::
    :header-rows: 1

@@ -343,6 +343,96 @@ guide. Area is the placed standard-cell area without macros.
      - 0 router violations, DRC PASS
      - 317,054 / 369,065
      - ``ea866c7``
+   * - top arrangement trial t19a (lying labels and pixel buffer at one height)
+     - ``tropea_sam``
+     - global route, first pass
+     - not run
+     - not run
+     - not run
+     - 360
+     - not run
+     - not recorded
+     - before ``3e46e97``
+   * - top arrangement trial t19b (t19a with votes and descriptors swapped)
+     - ``tropea_sam``
+     - global route, first pass
+     - not run
+     - not run
+     - not run
+     - 1,047
+     - not run
+     - not recorded
+     - before ``3e46e97``
+   * - top arrangement trial t19c (labels lying, west edge below the ports)
+     - ``tropea_sam``
+     - global route
+     - -0.745
+     - -5.66
+     - +0.053 (fast)
+     - 0
+     - not run
+     - not recorded
+     - before ``3e46e97``
+   * - top arrangement trial t19d (class table above the mouth)
+     - ``tropea_sam``
+     - global route
+     - -0.749
+     - -7.35
+     - +0.015 (fast)
+     - 0
+     - not run
+     - not recorded
+     - before ``3e46e97``
+   * - top arrangement trial t19e (labels east, above the pixel buffer)
+     - ``tropea_sam``
+     - global route
+     - -0.773
+     - -5.29
+     - +0.016 (fast)
+     - 0
+     - not run
+     - not recorded
+     - before ``3e46e97``
+   * - top arrangement trial t19f (labels east, below the class table)
+     - ``tropea_sam``
+     - global route
+     - -1.160
+     - -4.56
+     - +0.045 (fast)
+     - 0
+     - not run
+     - not recorded
+     - before ``3e46e97``
+   * - top arrangement trial t19g (labels, pixel buffer and class table standing)
+     - ``tropea_sam``
+     - global route
+     - -0.886
+     - -4.90
+     - +0.052 (fast)
+     - 0
+     - not run
+     - not recorded
+     - before ``3e46e97``
+   * - build r19a, Release 1.2 arrangement without useful skew
+     - ``tropea_sam``
+     - final; ``signoff run`` failed slack and record only
+     - -0.194
+     - -0.75 (flow's final report)
+     - +0.044 (fast)
+     - 0
+     - 0 router violations, DRC PASS
+     - not recorded
+     - ``c02bf09``
+   * - Release 1.2, one clean ``make signoff`` (``r19``), both levels
+     - both
+     - final, partition DEF as ``r18``; SIGNOFF PASS at both levels, 14 of 15 steps (clock-arrivals failed on the slow-corner spread)
+     - +0.090 / +0.090
+     - 0.00
+     - +0.024 / +0.182 (slow), +0.042 (fast)
+     - 0
+     - 0 router violations, DRC PASS
+     - 317,054 / 368,550
+     - ``a32fb9a``
 
 Records
 -------
@@ -362,6 +452,8 @@ Records
   `TopMetal2 spacing <tm2_spacing.rst>`_
 * `Labeler lookup <labeler_lookup.rst>`_ and `latency checks <latency_checks.rst>`_
 * `Closure after the sizing change <closure.rst>`_ and `cell growth <cell_growth.rst>`_
-* `Releases and builds <releases.rst>`_, with Releases 1.0 and 1.1 and builds ``r16`` to ``r18``
+* `Releases and builds <releases.rst>`_, with Releases 1.0 to 1.2 and builds ``r16`` to ``r19``
+* `Top region arrangement <top_arrangement.rst>`_, with trials t19a to t19g,
+  builds r19a and r19, and `the worst paths of Release 1.2 <release_1_2_paths.rst>`_
 
 Pictures of the placed and routed levels are in ``pictures/``.

@@ -10,6 +10,102 @@ the partition bench at the partition's ports. Every build below is also a row of
 (runs/README.rst), and the causes and fixes between builds are in
 runs/closure.rst.
 
+Release 1.2
+-----------
+
+Release 1.2 is build ``r19``, one ``make signoff NUM_THREADS=8`` at commit
+``a32fb9a`` in a fresh clone with an empty build folder, placed so that
+``signoff lock`` finds the locked files (LOCK PASS before the run, and the
+``lock`` check judged and passing at both levels). The clone was not moved
+and was clean after the run. It took 7,944 s (132 minutes, two other builds
+sharing the machine for part of it) and printed::
+
+   PASS partition, PASS top, PASS latency-rtl, PASS latency-final,
+   PASS scan-flush, PASS reset-xcheck, PASS flat-timing, PASS port-budgets,
+   PASS tm2-spacing, FAIL clock-arrivals, PASS net-detours,
+   PASS release-targets, PASS partition-floorplan, PASS top-floorplan,
+   PASS views
+   14 passed, 1 failed
+
+``a32fb9a`` differs from Release 1.1 (``ea866c7``) in the top's floorplan,
+power grid, global placement, clock stage and ECO balance, the patch stage
+(no clock buffers) and hold floors at the top, and three new steps of
+``make signoff`` (clock-arrivals, net-detours, release-targets). RTL,
+constraints and the partition's flow are the same, and the partition's final
+DEF equals ``r18``'s byte for byte. clock-arrivals failed on one target: the
+top's registers on ``clk`` spread 0.500 ns at the slow corner against 0.25 ns,
+from the squarer's useful skew (runs/top_arrangement.rst, The clock spread
+target). Everything else, and the sign-off of both levels, passed.
+
+After ``make signoff`` we saved its two sign-off folders and ran
+``signoff run --release`` on the partition with ``--out
+build/signoff/sam_partition``, then on the top with ``--out
+build/signoff/tropea_sam``, so that the top's ``levels`` check read the
+partition's release report::
+
+   SIGNOFF PASS sam_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tropea_sam: 31 passed; not applicable: frozen, rebuilt, faults
+
+The release runs took 276 s and 621 s. ``scripts/path_excerpts.py`` and the
+documents were added after ``a32fb9a``; the script only reads the build's
+timing reports (runs/release_1_2_paths.rst). Commit ``514813c``, after the
+release commit, raises the top's setup repair margin in the ECO stage to
+0.3 ns; its build (``r20``) was stopped at the top's detailed route and is
+not a result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``r19``
+     - ``r18`` (Release 1.1)
+   * - ``make signoff`` verdict, partition and top
+     - SIGNOFF PASS (30), SIGNOFF PASS (31)
+     - SIGNOFF PASS (30), SIGNOFF PASS (31)
+   * - ``--release`` verdict, partition and top
+     - SIGNOFF PASS (30), SIGNOFF PASS (31)
+     - SIGNOFF PASS (30), SIGNOFF PASS (31)
+   * - setup, slow corner, top (flat)
+     - +0.090 ns (+0.090 ns)
+     - +0.088 ns (+0.088 ns)
+   * - hold, fast corner, top (flat)
+     - +0.042 ns (+0.042 ns)
+     - +0.007 ns (+0.007 ns)
+   * - partition setup and hold
+     - +0.090 ns, +0.024 ns (same layout)
+     - +0.090 ns, +0.024 ns
+   * - top registers on ``clk``, spread
+     - 0.500 ns slow, 0.215 ns fast
+     - 0.588 ns slow, 0.320 ns fast
+   * - partition clock pins, spread
+     - 0.028 ns slow, 0.038 ns fast
+     - 0.040 ns slow, 0.042 ns fast
+   * - nets over twice their half-perimeter plus 100 um
+     - 0
+     - 25
+   * - clock delay buffers of the patch stage
+     - 0
+     - 5
+   * - port budgets, four instances
+     - 148 of 148
+     - 148 of 148
+   * - power, typical (block)
+     - 167.1 mW
+     - 167.8 mW
+   * - static IR drop, top
+     - 0.402%
+     - 0.403%
+   * - top wire
+     - 1.209 m
+     - 1.220 m
+   * - hand-off views
+     - 24, with their manifest
+     - 24, with their manifest
+
+Power and IR drop moved by less than 1%: the macros (the four partitions at
+34.7 mW each and the SRAMs) are 139.2 mW of the 167.1 mW and did not change,
+and the top's own cells are 27.9 mW.
+
 Release 1.1
 -----------
 

@@ -115,3 +115,87 @@ the path. The release build therefore skews the squarer and the sum that it
 feeds together by three ``sg13g2_buf_2`` at the clock stage (Tropea-SAM
 floorplan note, Clock), which moved the squarer's global-route slack from
 -0.557 to -0.207 ns.
+
+Release build r19
+-----------------
+
+Build ``r19`` is the release build of Release 1.2 (runs/releases.rst): one
+``make signoff NUM_THREADS=8`` at commit ``a32fb9a`` in a fresh clone, with
+the squarer and the sum skewed together by three ``sg13g2_buf_2``.
+
+==============================  ====================  ====================  ====================
+figure                          r19                   r19a (no skew)        r18
+==============================  ====================  ====================  ====================
+global route, after repair      -0.207 ns, TNS -0.89  -0.557 ns, TNS -2.32  -0.292 ns, TNS -1.01
+ECO, repaired before reroute    +0.153 ns             -0.059 ns             +0.034 ns
+ECO, routed (round stands)      +0.014 ns (round 2)   -0.222 ns (round 1)   -0.053 ns
+final setup, slow (sign-off)    +0.090 ns             -0.194 ns             +0.088 ns
+final hold, fast (sign-off)     +0.042 ns             +0.044 ns             +0.007 ns
+top registers on clk, spread    0.500 ns slow,        0.156 ns slow,        0.588 ns slow,
+                                0.215 ns fast         0.082 ns fast         0.320 ns fast
+partition clock pins, spread    0.028 ns slow,        0.018 ns slow,        0.040 ns slow,
+                                0.038 ns fast         0.042 ns fast         0.042 ns fast
+crossing nets, routed           1 (pixel buffer)      1 (pixel buffer)      129
+nets over the detour limit      0                     0                     25
+patch stage                     5 buffers on the      2 buffers, 4 hold     5 clock delay
+                                pixel buffer's read   delay cells           buffers, 11 buffers,
+                                data, no clock cell                         4 hold delay cells
+==============================  ====================  ====================  ====================
+
+The worst setup path of r19 is in the labeler (``desc_acc[16]`` to
+``desc_acc[30]``, +0.090 ns); the squarer has more. Its worst hold at the fast
+corner is the pixel buffer's write data (``buf_write_data[4]``, +0.042 ns).
+Excerpts of both corners' worst paths are in runs/release_1_2_paths.rst.
+
+The patch stage's five ``sg13g2_buf_8`` each take over the loads of a read
+data bit of the pixel buffer (``B_DOUT``), whose nets run from its pins at the
+east end to the multipliers of the broadcast and were over the slew limit on
+the routed wires.
+
+The clock spread target
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's own registers on ``clk`` are to be clocked within 0.25 ns of each
+other at both corners. r19 meets it at the fast corner (0.215 ns) and misses
+it at the slow corner: 0.500 ns, from 2.140 ns to 2.640 ns, where the latest
+are the 54 registers of the squarer and the sum, clocked three
+``sg13g2_buf_2`` late on purpose. The other registers spread as in r19a.
+
+* Attempt 1, build r19a: no useful skew. Spread 0.156 ns slow and 0.082 ns
+  fast, but the squarer missed setup by 0.194 ns, so the top failed
+  sign-off.
+* Attempt 2, build r19: the squarer and the sum skewed together. Setup
+  +0.090 ns and sign-off passed; spread 0.500 ns slow.
+* A third build, ``r20`` at ``514813c``, repairs the top's setup to 0.3 ns
+  in the ECO stage instead of 0.15 ns. It was stopped at the top's detailed
+  route to leave the machine to r19's sign-off, and is not a result. It keeps
+  the skew, so it would not meet the spread either.
+
+Meeting both needs the squarer itself shortened: its 12 ``in_data`` bits
+each drive a series of five fanout buffers (0.64 ns) before the partial
+products, and the repair adds about 0.9 ns of rebuffers along the path. A
+balanced fanout tree on those 12 nets, or a second pipeline stage in the
+squarer (an RTL change), would let the skew go.
+
+Checks of the release targets, seen to fail
+-------------------------------------------
+
+Each of the three new steps of ``make signoff``, and the flat-timing step
+with its new targets, was run on build ``r18``'s final layout, which misses
+the targets.
+
+* ``scripts/net_detours.py`` (net-detours): ``DETOURS FAIL: 25 nets over
+  twice the half-perimeter plus 100 um``, 4 of them clock nets, the longest
+  ``_11918_`` at 1,319.9 um against a limit of 1,249.0 um, across the
+  descriptors.
+* ``scripts/clock_arrivals.tcl`` (clock-arrivals): ``SPREAD FAIL slow top
+  registers on clk: 0.588 ns`` and ``SPREAD FAIL fast ...: 0.320 ns``;
+  ``CLOCK ARRIVALS FAIL`` at both corners, the partition pins passing
+  (0.040 and 0.042 ns).
+* ``scripts/release_targets.py`` (release-targets): setup +0.088 ns passed,
+  ``FAIL fast-corner hold slack: worst +0.007 ns`` and ``FAIL patch clock
+  buffers: 5 clock delay buffers``. With a missing report and an empty
+  netlist it failed every line.
+* ``scripts/flat_timing.tcl`` (flat-timing), with the release targets:
+  ``FLAT FAIL hold fast: WNS 0.007 ns, TNS 0.000 ns, target at least
+  0.030 ns`` on ``r18``, setup passing at +0.088 ns.
