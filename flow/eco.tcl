@@ -81,13 +81,10 @@ set masters_before [inst_masters]
 if {[catch {
   # REPAIR
   # The reroute that follows moves wires by up to about 0.1 ns of setup on the labeler's long paths
-  # (build r9: +0.057 ns repaired, -0.049 ns routed), so setup is repaired to 0.15 ns. At the top
-  # it cost up to 0.14 ns (build r19: +0.154 ns repaired, +0.014 ns routed), so the top is
-  # repaired to 0.3 ns.
+  # (build r9: +0.057 ns repaired, -0.049 ns routed), so setup is repaired to 0.15 ns.
   repair_design
   report_corners design_repair
-  set setup_margin [dict get {sam_partition 0.15 tropea_sam 0.3} $level]
-  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns 100
+  repair_timing -setup -setup_margin 0.15 -skip_buffer_removal -repair_tns 100
   report_corners setup_repair
   # At the top, hold is short on long scan nets to the far pair, and a delay cell there drove up to
   # 670 fF against its limit of 300 to 600. Plain buffers drive such nets.

@@ -49,9 +49,10 @@ partition's release report::
 The release runs took 276 s and 621 s. ``scripts/path_excerpts.py`` and the
 documents were added after ``a32fb9a``; the script only reads the build's
 timing reports (runs/release_1_2_paths.rst). Commit ``514813c``, after the
-release commit, raises the top's setup repair margin in the ECO stage to
+release commit, raised the top's setup repair margin in the ECO stage to
 0.3 ns; its build (``r20``) was stopped at the top's detailed route and is
-not a result.
+not a result, and the change is reverted, so that ``main`` builds Release
+1.2's flow.
 
 .. list-table::
    :header-rows: 1

@@ -169,7 +169,8 @@ are the 54 registers of the squarer and the sum, clocked three
 * A third build, ``r20`` at ``514813c``, repairs the top's setup to 0.3 ns
   in the ECO stage instead of 0.15 ns. It was stopped at the top's detailed
   route to leave the machine to r19's sign-off, and is not a result. It keeps
-  the skew, so it would not meet the spread either.
+  the skew, so it would not meet the spread either. The change is reverted on
+  ``main``.
 
 Meeting both needs the squarer itself shortened: its 12 ``in_data`` bits
 each drive a series of five fanout buffers (0.64 ns) before the partial

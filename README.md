@@ -75,8 +75,8 @@ run column names an earlier build or record.
   the Release 1.2 target of 0.25 ns. The 54 registers of the pixel input's
   squarer and the sum that it feeds are clocked about 0.3 ns late on purpose,
   because without it the squarer missed setup by 0.194 ns (build `r19a`,
-  spread 0.156 ns). Two attempts were run; a third (`r20`, a higher setup
-  margin in the ECO stage) was stopped for time. Meeting both needs a
+  spread 0.156 ns). Two attempts were run to the end; a third (`r20`, a
+  higher setup margin in the ECO stage) was stopped for time. Meeting both needs a
   balanced fanout tree on the squarer's 12 `in_data` nets or a second
   pipeline stage in the squarer (`runs/top_arrangement.rst`).
 - Setup at the top is +0.090 ns, on the labeler's descriptor accumulate, and
@@ -92,10 +92,10 @@ run column names an earlier build or record.
   sign-off bench may not bind into the design.
 - `runs/signoff.csv` still holds build `r18`'s figures; `r19`'s are within
   the record check's tolerances of them.
-- `main` after the release commit holds `514813c`, which raises the top's
-  setup repair margin in the ECO stage from 0.15 to 0.3 ns. Its build (`r20`)
-  was stopped at the top's detailed route, so `make` on `main` builds a flow
-  that no run has taken to the end.
+- A third attempt at the spread and setup together, commit `514813c` (the
+  top's setup repaired to 0.3 ns in the ECO stage), was built as `r20` only up
+  to the top's detailed route and then stopped; it is reverted on `main`, whose
+  flow is Release 1.2's (`a32fb9a`).
 
 ## Releases
 
