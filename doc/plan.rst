@@ -53,8 +53,12 @@ Pixel input and root
 ~~~~~~~~~~~~~~~~~~~~
 
 The input writes each accepted sample into the pixel buffer and adds its
-square into S, with the 24-bit square in one stage and the 30-bit sum in the
-next. The buffer holds four pixels of 64 words, which lets the input run three
+square into S. The square is split on the sample's 6-bit halves
+(x = 64h + l, so x^2 = 4096h^2 + 128hl + l^2): the three 6 x 6 products are
+registered in one stage and added into the 30-bit sum in the next, the same
+two cycles as a whole 12 x 12 square and its sum. A whole square in one cycle
+was the top's longest path, and Release 1.2 closed it only with useful clock
+skew. The buffer holds four pixels of 64 words, which lets the input run three
 pixels ahead of the broadcast. Framing and hunting follow the interface
 specification, section Pixel input.
 
@@ -178,7 +182,11 @@ label above-right from the previous-line SRAM into a three-entry window
 (above-left, above, above-right), applies the rules of the interface
 specification, section Objects and records, writes the pixel's label, and
 read-modify-writes one vote counter and the descriptor. A merge adds four vote
-words and joins two descriptors. A new ID clears its vote words and
+words and joins two descriptors. The join keeps the earlier first line, which
+is the one with the greater age (line minus first line, modulo 2^16). It is
+found with three compares side by side: each first line against the current
+line (a first line above it began before the wrap), and the two first lines
+against each other. A new ID clears its vote words and
 descriptor. This takes tens of cycles against the 256 of a pixel. The alias
 table, the free list and the open and touched sets are flip-flops. A register
 holds how many labels the previous line wrote, and labels at or beyond that

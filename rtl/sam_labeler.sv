@@ -466,8 +466,9 @@ module sam_labeler (
   logic [7:0]  capture_x_max;
   logic [15:0] acc_first;
   logic [15:0] capture_first;
-  logic [15:0] acc_age;
-  logic [15:0] capture_age;
+  logic        acc_wrapped;
+  logic        capture_wrapped;
+  logic        capture_older;
   logic [63:0] desc_join;
   logic [63:0] desc_new;
 
@@ -481,15 +482,20 @@ module sam_labeler (
   assign acc_first = desc_acc[DESC_FIRST +: 16];
   assign capture_first = desc_capture[DESC_FIRST +: 16];
 
-  // Line numbers wrap, so the earlier first line is the one with the greater age.
-  assign acc_age = line - acc_first;
-  assign capture_age = line - capture_first;
+  // Line numbers wrap, so the earlier first line is the one with the greater
+  // age, line - first modulo 2^16. A first line above the current one began
+  // before the wrap. The three compares stand side by side, in place of two
+  // subtractions and a compare in series.
+  assign acc_wrapped = acc_first > line;
+  assign capture_wrapped = capture_first > line;
+  assign capture_older = (capture_wrapped && !acc_wrapped)
+                      || (capture_wrapped == acc_wrapped && capture_first < acc_first);
 
   always_comb begin
     desc_join[DESC_PIXELS +: 16] = pixel_sum[16] ? 16'hffff : pixel_sum[15:0];
     desc_join[DESC_X_MIN +: 8] = capture_x_min < acc_x_min ? capture_x_min : acc_x_min;
     desc_join[DESC_X_MAX +: 8] = capture_x_max > acc_x_max ? capture_x_max : acc_x_max;
-    desc_join[DESC_FIRST +: 16] = capture_age > acc_age ? capture_first : acc_first;
+    desc_join[DESC_FIRST +: 16] = capture_older ? capture_first : acc_first;
     desc_join[DESC_LAST +: 16] = line;
   end
 

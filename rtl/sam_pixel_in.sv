@@ -76,7 +76,8 @@ module sam_pixel_in (
   logic        square_valid;
   logic        square_first;
   logic        square_last;
-  logic [23:0] square;
+  logic [23:0] square_outer;       // high half squared, low half squared
+  logic [11:0] square_cross;       // high half times low half
 
   // INPUT REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -286,12 +287,17 @@ module sam_pixel_in (
     end
   end
 
+  // The square is split on the halves of the sample, x = 64h + l, so that
+  // x^2 = 4096h^2 + 128hl + l^2. The three 6 x 6 products are registered and
+  // added into the sum in the next cycle, where the full 12 x 12 product used
+  // to be registered.
   always_ff @(posedge clk) begin
     if (store) begin
-      square <= in_data * in_data;
+      square_outer <= {12'(in_data[11:6] * in_data[11:6]), 12'(in_data[5:0] * in_data[5:0])};
+      square_cross <= 12'(in_data[11:6] * in_data[5:0]);
     end
     if (square_valid) begin
-      sum <= square_first ? {6'd0, square} : sum + {6'd0, square};
+      sum <= (square_first ? 30'd0 : sum) + {6'd0, square_outer} + {11'd0, square_cross, 7'd0};
     end
   end
 
