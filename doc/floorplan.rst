@@ -302,17 +302,10 @@ the region's registers and clock gates.
   by a chain at the head of the region trunk, up to 24 buffers until the two
   are within 0.05 ns. The first is a ``sg13g2_buf_16``, and each later
   ``sg13g2_buf_2`` goes ahead of it.
-* Useful skew, path by path: the pixel input's squarer (``in_data`` to
-  ``square``, 12 x 12 partial products in one cycle) is the top's longest
-  logic between two registers. After the ECO stage of build r19a its top four
-  bits alone missed setup, by up to 0.22 ns, and every other path had 0.13 ns
-  or more. The 23 ``square`` registers and the 31 of the sum that they feed
-  (30 bits and its valid flag) are clocked together three ``sg13g2_buf_2``
-  after their leaves, about 0.3 ns at the slow corner. The squarer gains it,
-  the add into the sum keeps its time, and the paths that the sum launches
-  elsewhere, with 1.49 ns or more at global route, give it up. Skewing the
-  squarer alone does not serve: the paths from ``square`` into the sum had
-  -0.021 ns at the clock stage of build r19a.
+* No register is clocked late on purpose. Release 1.2 clocked the pixel
+  input's squarer and sum three ``sg13g2_buf_2`` late, because a whole 12 x 12
+  square in one cycle missed setup without it. The squarer is now split on the
+  sample's halves (plan, Pixel input and root), and the skew is gone.
 
 The routed wires do not follow the estimate, so the ECO stage balances again
 at slow on the extracted wires before it repairs timing. It takes out or puts

@@ -152,6 +152,29 @@ proc set_routing {top_signal_layer} {
   }
 }
 
+# HOLD REPAIR AT THE TOP
+# In build r19 the descriptor accumulate's hold cell sat on the register's output net ahead of the
+# logic, since the net's fanout buffer also fed the SRAM, and the routed path ended at +0.090 ns.
+# Hold repair skips a load whose setup slack would fall below its setup margin, and goes on to the
+# next driver, here the SRAM's own branch. At the top, setup read 0.8 ns worse at global route than
+# after the tree (trial t22: +0.223 ns, then -0.577 ns before repair) and lost up to 0.14 ns in the
+# ECO reroute of build r19, so a margin of 0.5 ns keeps hold cells off the paths that end near the
+# target of 0.2 ns. The partition keeps its margin of zero.
+proc hold_setup_margin {} {
+  global level
+  return [dict get {sam_partition 0.0 tropea_sam 0.5} $level]
+}
+
+# SRAM OUTPUT LOADS
+# At the top the routed wires from the pixel buffer's read data to its loads came out longer than
+# the global route's estimate and past the SRAM's 64 fF limit (0.07 pF on B_DOUT[5] in build r19),
+# and the patch stage buffered them. The top repairs capacitance against 80% of each limit before
+# detailed routing. The partition keeps no margin.
+proc cap_margin {} {
+  global level
+  return [dict get {sam_partition {} tropea_sam {-cap_margin 20}} $level]
+}
+
 proc top_signal_layer {} {
   global level
   return [dict get {sam_partition Metal5 tropea_sam TopMetal1} $level]

@@ -19,7 +19,7 @@ report_corners tree
 # TIMING REPAIR
 # Both corners are loaded, so hold is repaired where sign-off checks it, at the fast corner.
 repair_design
-set setup_margin 0.1
+set setup_margin [dict get {sam_partition 0.1 tropea_sam 0.25} $level]
 repair_timing -setup -setup_margin $setup_margin
 report_corners setup_repair
 # One round of chain removal only: a second one, without new buffers, left the best tree's compare
@@ -33,7 +33,7 @@ set hold_margin [dict get {sam_partition 0.10 tropea_sam 0.05} $level]
 if {$level eq "tropea_sam"} {
   set_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 }
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
+repair_timing -hold -hold_margin $hold_margin -setup_margin [hold_setup_margin]
 report_corners hold_repair
 
 # DETAILED PLACEMENT

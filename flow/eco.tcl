@@ -58,12 +58,13 @@ if {$level eq "tropea_sam" && $round == 1} {
 }
 
 # A level that meets both checks on its routed wires and is balanced is passed on unchanged. The
-# top's hold must keep 0.04 ns, for its target of 0.03 ns at the fast corner.
+# top's setup must keep 0.2 ns and its hold 0.04 ns, for its targets at the slow and fast corners.
 # Extraction has dropped the router's patches from this session, so the routed files are copied.
 set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
+set setup_floor [dict get {sam_partition 0.0 tropea_sam 0.2} $level]
 set hold_floor [dict get {sam_partition 0.0 tropea_sam 0.04} $level]
-if {$balance_changes == 0 && $setup_slack >= 0.0 && $hold_slack >= $hold_floor} {
+if {$balance_changes == 0 && $setup_slack >= $setup_floor && $hold_slack >= $hold_floor} {
   puts "ECO round $round: setup and hold met, nothing to repair"
   if {$input_stage ne "eco"} {
     file copy -force $level_dir/$input_stage.odb $level_dir/eco.odb
@@ -81,10 +82,12 @@ set masters_before [inst_masters]
 if {[catch {
   # REPAIR
   # The reroute that follows moves wires by up to about 0.1 ns of setup on the labeler's long paths
-  # (build r9: +0.057 ns repaired, -0.049 ns routed), so setup is repaired to 0.15 ns.
-  repair_design
+  # (build r9: +0.057 ns repaired, -0.049 ns routed), so setup is repaired to 0.15 ns. At the top
+  # it cost up to 0.14 ns (build r19: +0.154 ns repaired, +0.014 ns routed), and the top's target is
+  # 0.2 ns, so the top repairs to 0.35 ns. Hold cells keep the setup margin of hold_setup_margin.
+  repair_design {*}[cap_margin]
   report_corners design_repair
-  repair_timing -setup -setup_margin 0.15 -skip_buffer_removal -repair_tns 100
+  repair_timing -setup -setup_margin [dict get {sam_partition 0.15 tropea_sam 0.35} $level] -skip_buffer_removal -repair_tns 100
   report_corners setup_repair
   # At the top, hold is short on long scan nets to the far pair, and a delay cell there drove up to
   # 670 fF against its limit of 300 to 600. Plain buffers drive such nets.
@@ -93,7 +96,7 @@ if {[catch {
   }
   # The top repairs to 0.07 ns, for its hold target of 0.03 ns at the fast corner.
   set hold_margin [dict get {sam_partition 0.04 tropea_sam 0.07} $level]
-  repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
+  repair_timing -hold -hold_margin $hold_margin -setup_margin [hold_setup_margin]
   report_corners hold_repair
 
   # Hold buffers at the top went onto long scan nets and broke the slew and capacitance limits.
@@ -101,9 +104,9 @@ if {[catch {
   # second round this pass stopped on a net whose guide misses a pin of the first round's (RSZ-0074),
   # so it runs in the first round only.
   if {$round == 1} {
-    repair_design
+    repair_design {*}[cap_margin]
     report_corners last_design_repair
-    repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
+    repair_timing -hold -hold_margin $hold_margin -setup_margin [hold_setup_margin]
     report_corners last_hold_repair
   }
 } message]} {

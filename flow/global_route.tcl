@@ -16,21 +16,22 @@ estimate_parasitics -global_routing
 report_corners global_route
 
 # TIMING REPAIR
-# The setup margin covers what detailed routing lost on the first routes, about 0.15 ns.
+# The setup margin covers what detailed routing lost on the first routes, about 0.15 ns, and at the
+# top also its setup target of 0.2 ns.
 # Wires now follow their routes. New and resized cells are legalized and everything is routed
 # again, since the incremental router gave up on congestion that a full run resolves.
 # Buffer removal is left out: on routed estimates it took the buffers off the partitions' long
 # report nets at the top and left them at 7 ns of slew.
-repair_design
-repair_timing -setup -setup_margin 0.15 -skip_buffer_removal
+repair_design {*}[cap_margin]
+repair_timing -setup -setup_margin [dict get {sam_partition 0.15 tropea_sam 0.35} $level] -skip_buffer_removal
 set hold_margin [dict get {sam_partition 0.10 tropea_sam 0.05} $level]
 # At the top the hold misses lie on long scan nets to the far pair, which cross the spine where no
 # cell can stand. A delay cell there drove up to 482 fF against its limit, so plain buffers serve.
 if {$level eq "tropea_sam"} {
   set_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 }
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0.0
-repair_design
+repair_timing -hold -hold_margin $hold_margin -setup_margin [hold_setup_margin]
+repair_design {*}[cap_margin]
 detailed_placement
 route_globally timing_repair -allow_congestion -congestion_iterations 50 -congestion_report_file $level_dir/congestion_repair.rpt -verbose
 estimate_parasitics -global_routing

@@ -98,8 +98,7 @@ foreach pin_name [electrical_violators] {
 }
 
 # SETUP
-# Setup misses left after the ECO stage are listed and left to the next run. Useful skew, where a
-# path needs it, comes from the clock stage (Tropea-SAM floorplan note, Clock).
+# Setup misses left after the ECO stage are listed and left to the next run.
 foreach path [find_timing_paths -path_delay max -group_path_count 100 -slack_max 0.0 -scenes slow] {
   puts [format "PATCH setup miss at %s: %.3f ns, left as it is" [get_full_name [get_property $path endpoint]] \
     [get_property $path slack]]

@@ -14,8 +14,9 @@ repair_design
 report_setup repair_design
 
 # SETUP REPAIR
-# Hold is repaired after the clock tree, against the built tree.
-set setup_margin 0.1
+# Hold is repaired after the clock tree, against the built tree. The top repairs to more margin,
+# for its setup target of 0.2 ns after routing.
+set setup_margin [dict get {sam_partition 0.1 tropea_sam 0.25} $level]
 repair_timing -setup -setup_margin $setup_margin -verbose
 report_setup repair_timing
 

@@ -29,7 +29,7 @@ PHYSICAL = ("fill", "decap", "tap", "macros")
 # The top's own trunk, branch, delay and split buffers come from its clock script, the rest from OpenROAD.
 PREFIXES = (
     ("clock tree", r"clkbuf_|clkload\d+$|delaybuf_|clk_trunk_\d+$|clk_branch_|clk_delay_\d+$|clk_region_root$"
-                   r"|clk_junction$|clk_feed_\d+$|clk_tap_\d+(_delay_\d+)?$|clk_skew_\d+_\d+$|.*_split_\d+_buffer$"),
+                   r"|clk_junction$|clk_feed_\d+$|clk_tap_\d+(_delay_\d+)?$|.*_split_\d+_buffer$"),
     ("hold repair", r"hold\d+$"),
     ("setup repair", r"(rebuffer|split|clone)\d+$"),
     ("design repair", r"(fanout|wire|load_slew|max_cap|max_length)\d+$"),

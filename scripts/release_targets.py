@@ -4,7 +4,7 @@
 
 Reads the top's setup and hold slack from its sign-off report, and counts the clock delay buffers
 of the patch stage (cells named patch_clock_N) in the top's final netlist. Targets (Tropea-SAM
-Release 1.2): setup slack at least +0.088 ns in every mode and corner, hold slack at the fast
+Release 1.3): setup slack at least +0.20 ns in every mode and corner, hold slack at the fast
 corner at least +0.030 ns in every mode, and no clock delay buffer from the patch stage.
 
 Each target prints one line; a missing report, figure or netlist fails. Exits 1 when any fails.
@@ -14,7 +14,7 @@ import json
 import re
 import sys
 
-SETUP_TARGET = 0.088
+SETUP_TARGET = 0.20
 FAST_HOLD_TARGET = 0.030
 
 

@@ -433,39 +433,5 @@ while {$delays < 24} {
   estimate_parasitics -placement
   incr delays
 }
-# USEFUL SKEW
-# The pixel input's squarer (in_data to square, 12 x 12 partial products in one cycle) is the
-# longest logic between two of the top's registers: after the ECO stage of build r19a its top four
-# bits alone missed setup, by up to 0.22 ns, and every other path had 0.13 ns or more. The square
-# and the 30-bit sum that it feeds are clocked together three sg13g2_buf_2 after their leaves,
-# about 0.3 ns at the slow corner: the squarer gains it, the sum's add keeps its time, and the
-# paths that the sum launches elsewhere, with 1.49 ns or more, give it up.
-set skew_groups {}
-foreach cell [concat [get_cells {u_core.u_pixel_in.square*}] [get_cells {u_core.u_pixel_in.sum*}]] {
-  set inst [sta::sta_to_db_inst $cell]
-  if {$inst eq "NULL" || ![[$inst getMaster] isSequential] || [string match *square_* [$inst getName]]} {
-    continue
-  }
-  set clock_pin [$inst findITerm CLK]
-  dict lappend skew_groups [[$clock_pin getNet] getName] $clock_pin
-}
-set group_pins [concat {*}[dict values $skew_groups]]
-set index 0
-dict for {leaf pins} $skew_groups {
-  set input [$block findNet $leaf]
-  lassign [centre $pins] x y
-  for {set stage 0} {$stage < 3} {incr stage} {
-    set output [add_net clk_skew_net_${index}_$stage]
-    add_buffer clk_skew_${index}_$stage sg13g2_buf_2 $x $y $input $output
-    set input $output
-  }
-  foreach iterm $pins {
-    $iterm disconnect
-    $iterm connect $input
-  }
-  incr index
-}
-estimate_parasitics -placement
-puts "CLOCK useful skew: [llength $group_pins] squarer and sum registers on $index leaves, three sg13g2_buf_2 later"
 
 source $platform/setRC.tcl
