@@ -8,7 +8,9 @@ the plan, section Changes to the architecture plan. A test marked planned
 does not exist yet. C1 to C4 come from a review of the Release 1.2 top
 arrangement and clock structure (the floorplan note, Top region and its SRAMs,
 and Clock) against the requirements, with a placed and globally routed trial
-of it, before the release build.
+of it, before the release build. D1 to D3 come from a review of the Release
+1.3 changes (the split squarer, the descriptor join's compare and the top's
+repair margins) against the requirements, before the release build.
 
 .. list-table::
    :header-rows: 1
@@ -277,10 +279,51 @@ Its findings are B1 to B7. B8 came from the mutant runs of builds ``r12`` to
      - low
      - Comments rewritten to the script.
      - reading of the floorplan script
+   * - D1
+     - Release 1.3 proposal: hold repair at the top with a setup margin of
+       0.25 ns. In a small OpenROAD case (a register driving a fanout buffer
+       that feeds a flop with -0.09 ns of hold and a 16-buffer chain), the
+       hold cell went behind the fanout buffer while the chain had +0.32 ns,
+       but on the register's own net, ahead of the chain, once the chain had
+       +0.47 ns. Setup at the tree stage reads far better than after routing,
+       so a descriptor accumulate path at +0.47 ns there could end near
+       +0.08 ns, as in build r19.
+     - medium
+     - The top's hold repair keeps 0.5 ns of setup at every stage. Setup read
+       0.8 ns worse at global route than after the tree in trial t22.
+     - trial t22 after detailed routing: none of its 1,247 hold cells lies on
+       a path under +0.72 ns; the release build's worst-path excerpts
+   * - D2
+     - Release 1.3 proposal: setup repaired to 0.3 ns at global route and in
+       the ECO stage, where build r19's reroute lost up to 0.14 ns, which ends
+       near +0.16 ns against the 0.2 ns target.
+     - medium
+     - The top repairs to 0.35 ns at global route and in the ECO stage.
+     - trial t22 (ECO repair to +0.350 ns); the release build's sign-off slack
+       and release-targets step
+   * - D3
+     - Release 1.3 proposal: the floorplan note, the integration notes, the
+       README and a comment of the patch stage still described the squarer's
+       useful skew, and the plan named the wrong release for it.
+     - low
+     - Rewritten for the split squarer without skew.
+     - reading of the documents and the patch stage
 
 Checked and found sound: the band-major schedule back to back, the broadcast
 latency (4 of 5 cycles), S in 30 bits, the 64-bit record, the label SRAM ports
 never meeting on one address, the spine at 87 of 141 tracks, SRAM capture with
 about 1.1 ns left, the 30-bit accumulate, the far pair's data paths, the top
 region width, static IR at 1.5% per level with feeds at the die edges, and
-scan shift at 25 MHz.
+scan shift at 25 MHz. In the review of the Release 1.3 changes: the split
+square equals the whole one for every 12-bit sample, and the new choice of
+first line equals the old one for every line and pair of first lines (SAT
+proofs in Yosys); the old and the new pixel input gave the same outputs in
+every cycle of a four-state Icarus run with random gaps, framing errors,
+enable changes and 139 core resets asserted in each cycle of the squarer's
+stages; no state survives a reset, a partial pixel's sum is never used, and
+the input's idle condition still covers the products; the broadcast (4 of 5
+cycles), the merge (6) and the line (65,536 cycles) do not move; the
+partition's settings are unchanged. With ideal wires at the slow corner,
+``in_data`` to the products took 3.93 ns (the whole square 5.82 ns), the
+products into the sum 3.01 ns (4.69 ns) and the first-line choice 3.86 ns
+(5.08 ns).

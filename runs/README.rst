@@ -433,6 +433,16 @@ guide. Area is the placed standard-cell area without macros.
      - 0 router violations, DRC PASS
      - 317,054 / 368,550
      - ``a32fb9a``
+   * - trial t22, top without useful skew, split squarer, new repair margins
+     - ``tropea_sam``
+     - final; sign-off timing groups only
+     - +0.349
+     - 0.00
+     - +0.206 (slow), +0.069 (fast)
+     - 0
+     - 0 router violations; DRC not run
+     - not recorded
+     - ``eabcca0``
 
 Records
 -------
@@ -455,5 +465,6 @@ Records
 * `Releases and builds <releases.rst>`_, with Releases 1.0 to 1.2 and builds ``r16`` to ``r19``
 * `Top region arrangement <top_arrangement.rst>`_, with trials t19a to t19g,
   builds r19a and r19, and `the worst paths of Release 1.2 <release_1_2_paths.rst>`_
+* `Top closure without useful skew <top_closure.rst>`_, with trial t22
 
 Pictures of the placed and routed levels are in ``pictures/``.

@@ -1,0 +1,110 @@
+Top closure without useful skew
+===============================
+
+Release 1.2 (build ``r19``) met setup at the top only by clocking the pixel
+input's squarer and sum about 0.3 ns late, which spread the top's registers
+over 0.500 ns at the slow corner against the 0.25 ns target. Release 1.3
+removes the long paths at their cause instead, with the partition, the
+arrangement and the constraint set unchanged.
+
+Causes in ``r19``
+-----------------
+
+We read the top's sign-off reports of ``r19`` and of ``r19a`` (the same
+arrangement without the skew) and timed ``r19``'s final top at the slow
+corner with its extracted wires.
+
+* ``in_data`` to ``square`` (12 x 12 partial products in one cycle) missed
+  by 0.194 ns in ``r19a``. Each ``in_data`` bit drove five fanout buffers in
+  series before the partial products.
+* ``desc_acc[16]`` to ``desc_acc[30]`` (+0.090 ns) is the descriptor join's
+  choice of the earlier first line: two 16-bit subtractions (the ages) and a
+  16-bit compare in series, 23 cells of 0.15 ns or more. Its first cell was
+  ``hold16071``, a hold buffer that the ECO stage put on the register's
+  output net ahead of a fanout buffer that fed both the logic and the
+  descriptor SRAM, since hold was repaired with no setup margin.
+* The patch stage added five ``sg13g2_buf_8`` on the pixel buffer's read
+  data. The ``sample`` registers stood 180 to 240 um from the pins, several
+  behind wire buffers up to 280 um away, and the routed nets came to
+  0.07 pF against the SRAM's 64 fF limit.
+* The ECO stage repaired setup to 0.15 ns and the reroute took up to
+  0.14 ns of it back (``+0.154`` repaired, ``+0.014`` routed).
+
+Changes
+-------
+
+* RTL (``3abaf0e``): the squarer is split on the sample's 6-bit halves,
+  ``x^2 = 4096h^2 + 128hl + l^2``. The three 6 x 6 products are registered
+  where the square was, and added into the sum in the next cycle, so every
+  cycle at the ports stays as it was. The first-line choice is three
+  compares side by side (each first line against the current line, and the
+  two first lines against each other). Both were proven equal to the old
+  expressions for every input by SAT in Yosys, and a bad copy of the compare
+  was seen to fail the proof.
+* Flow (``eabcca0``), top only: no useful skew; setup repaired to 0.25 ns at
+  placement and the tree and 0.35 ns at global route and in the ECO stage;
+  hold repaired with a setup margin of 0.5 ns, so that a hold cell goes on
+  an SRAM's own branch; ``repair_design -cap_margin 20`` at global route and
+  in the ECO stage; the ECO stage passes the top on unchanged only at
+  0.2 ns. The partition's settings are the same values as before, and its
+  final DEF is unchanged.
+* ``scripts/release_targets.py`` asks for +0.20 ns of top setup. On
+  ``r19``'s report it printed ``FAIL setup slack: worst +0.090 ns
+  (setup_slack_func_slow_1p08V_125C_ns), target at least +0.200 ns``.
+
+A review of these changes before layout found three faults (design review,
+D1 to D3): the first hold margin of 0.25 ns and the first setup margins of
+0.3 ns were too small, and the documents still described the skew. Both
+margins were raised before the trial's clock stage.
+
+Trial t22
+---------
+
+Trial ``t22`` ran the top at ``eabcca0`` from synthesis to GDS at 8 threads
+on ``r19``'s partition, then ``clock-arrivals``, ``net-detours`` and the
+command's timing groups (``corners``, ``parasitics``, ``slack``, ``clocks``,
+``electrical``). The release build ``r21`` repeated it: its top synthesis,
+placement and global-route DEF are equal to ``t22``'s byte for byte.
+
+Setup at the slow corner, from the stage logs (estimated wires up to global
+route, extracted after):
+
+=========================================  ===========  ===========
+stage                                      ``r19``      ``t22``
+=========================================  ===========  ===========
+clock tree, after repair                   -0.398 ns    +0.223 ns
+global route, before and after repair      -0.954 ns,   -0.577 ns,
+                                           -0.207 ns    +0.167 ns
+detailed route                             -0.437 ns    +0.327 ns
+ECO round 1, repaired                      +0.153 ns    +0.350 ns
+ECO round 2, input and repaired            +0.068 ns,   +0.287 ns,
+                                           +0.154 ns    +0.360 ns
+patch stage, input                         +0.014 ns    +0.348 ns
+final (flow)                               +0.090 ns    +0.349 ns
+sign-off, top                              +0.090 ns    +0.349 ns
+sign-off hold, fast corner                 +0.042 ns    +0.069 ns
+=========================================  ===========  ===========
+
+* The squarer and the descriptor join left the worst paths. At global
+  route the worst were the broadcast's products (``shift_use`` to
+  ``product[3]``, +0.17 ns) and the argmax stage (+0.26 ns).
+* Hold cells: 1,355 in all (``r19`` 1,426). After detailed routing none of
+  the 1,247 then placed lay on a path with less than +0.72 ns of setup
+  (worst setup slack at each hold cell's output, on the routed wires).
+* Clock arrivals (``scripts/clock_arrivals.tcl``): top registers on ``clk``
+  within 0.159 ns at the slow corner and 0.080 ns at the fast one
+  (``r19``: 0.500 ns and 0.215 ns); partition pins 0.036 ns apart at the
+  fast corner.
+* Net detours: none over the limit; no net with pins on both sides of an
+  SRAM (``r19``: 1).
+* The patch stage added no clock cell and four ``sg13g2_buf_8``, all on SRAM
+  pins inside its own guard band of 15%, none over a limit: descriptor
+  read data ``A_DOUT[60]`` (54.5 fF) and, after that round's reroute,
+  ``A_DOUT[62]``; pixel buffer read data ``B_DOUT[9]`` (54.8 fF); the label
+  SRAM's ``B_MEN`` (0.514 ns of slew against 0.506 ns). The capacitance
+  margin before routing is 20% of the Liberty limit, and the guard band
+  counts from 64 fF, so routing that lengthens a net by a few percent still
+  reaches it. Placing the capture flops at the SRAM pins was not tried.
+
+Not run on ``t22``: the command's other groups (bench, layout, decks, power),
+flat timing and the port budgets; the release build ran them.
