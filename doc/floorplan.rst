@@ -172,9 +172,9 @@ pipeline and partitions                      20 to the partitions, 48 from them
 ===========================================  ===================================
 
 The comparison of the arrangements at placement and global route is in the
-run records (Top region arrangement). On the routed top of build r19
-(Release 1.2), ``scripts/net_detours.py`` finds one net with pins on both
-sides of an SRAM (the pixel buffer), against 129 in build r18 (120 across
+run records (Top region arrangement). On the routed top of build r21
+(Release 1.3), ``scripts/net_detours.py`` finds no net with pins on both
+sides of an SRAM (one in build r19, 129 in build r18, 120 of them across
 the descriptors), and no clock net or crossing net longer than twice its
 pins' half-perimeter plus 100 um, against 25 in r18.
 
@@ -314,7 +314,8 @@ buffers, then ahead of the latest or earliest part's tap until the parts are
 within 0.1 ns, and then at the head of the region trunk's chain, until each
 side is within 0.05 ns. The patch stage adds no clock cells.
 
-The Release 1.0 figures below show the balance on the earlier tree.
+The figures below are from the Release 1.0 build, on the tree before the
+region's four parts, and show how far one balance pass moves the arrivals.
 
 ===============  ==========  =============  =================
 slow corner      routed      after balance  target
@@ -323,7 +324,7 @@ near pair        1.077 ns    0.854 ns       0.841 ns
 top registers    2.591 ns    2.182 ns       0.842 + 1.330 ns
 ===============  ==========  =============  =================
 
-The final arrivals of build r19 (Release 1.2), from
+The final arrivals of build r21 (Release 1.3), from
 ``scripts/clock_arrivals.tcl`` on the final database and its extracted wires,
 are below. The chip's arrivals are in the Tropea-SAM integration notes,
 section Clocks.
@@ -331,15 +332,14 @@ section Clocks.
 ====================================  ===============================  ===============================
 clock pins                            slow                             fast
 ====================================  ===============================  ===============================
-``u_part0``, ``u_part1``              0.863, 0.856 ns                  0.389, 0.383 ns
-``u_part2``, ``u_part3``              0.836, 0.835 ns                  0.421, 0.421 ns
-slew at the partition pins            0.098 to 0.344 ns                0.049 to 0.245 ns
-top registers on ``clk`` (2,233)      mean 2.268 ns, 2.140 to 2.640    mean 0.999 ns, 0.935 to 1.151
-top registers on ``pclk`` (97)        mean 0.512 ns                    mean 0.229 ns
+``u_part0``, ``u_part1``              0.877, 0.874 ns                  0.388, 0.393 ns
+``u_part2``, ``u_part3``              0.848, 0.855 ns                  0.422, 0.424 ns
+slew at the partition pins            0.098 to 0.331 ns                0.049 to 0.237 ns
+top registers on ``clk`` (2,244)      mean 2.289 ns, 2.168 to 2.327    mean 1.005 ns, 0.947 to 1.027
+top registers on ``pclk`` (97)        mean 0.506 ns                    mean 0.218 ns
 ====================================  ===============================  ===============================
 
-The latest of the top's registers are the squarer's and the sum's, clocked
-three ``sg13g2_buf_2`` late on purpose. They take the spread to 0.500 ns at
-the slow corner, against the release target of 0.25 ns (run records, Top
-region arrangement). Without them, in build r19a, the spread was 0.156 ns
-slow and 0.082 ns fast.
+The top's registers on ``clk`` spread 0.159 ns at the slow corner and
+0.080 ns at the fast one, within the target of 0.25 ns. Release 1.2 spread
+them over 0.500 ns with the squarer's skew (run records, Top closure without
+useful skew).

@@ -19,11 +19,11 @@ Clocks
 The port budgets below count from the mean clock arrival at the block's
 registers. The chip's registers that talk to the block must therefore be
 clocked at the block's insertion delay, and the chip's tree balances to the
-figures below. They were measured on the final layouts of build r19 with
-their extracted wires, by ``scripts/clock_arrivals.tcl`` (the clock-arrivals
+figures below. They were measured on the final layouts of build r21
+(Release 1.3) with their extracted wires, by ``scripts/clock_arrivals.tcl`` (the clock-arrivals
 step of ``make signoff``), from the clock pin with no source latency. The
 partition's own figures come from the Release 1.0 build, whose partition
-layout r19 repeats. A partition's registers are clocked at its pin's
+layout r21 repeats. A partition's registers are clocked at its pin's
 arrival plus its own insertion.
 
 .. list-table::
@@ -39,15 +39,14 @@ arrival plus its own insertion.
      - 7.299 ns (137 MHz)
      - 40 ns
      - 3.0 ns
-     - mean 2.268 ns, 2.140 to 2.640 ns over 2,233 pins; the latest are
-       the squarer and sum, clocked about 0.3 ns late on purpose
-     - mean 0.999 ns, 0.935 to 1.151 ns
+     - mean 2.289 ns, 2.168 to 2.327 ns over 2,244 pins
+     - mean 1.005 ns, 0.947 to 1.027 ns
    * - ``clk``, partition pins
      -
      -
      -
-     - 0.835 to 0.863 ns (0.028 ns apart), slew 0.098 to 0.344 ns
-     - 0.383 to 0.421 ns (0.038 ns apart)
+     - 0.848 to 0.877 ns (0.029 ns apart), slew 0.098 to 0.331 ns
+     - 0.388 to 0.424 ns (0.036 ns apart)
    * - ``clk``, inside a partition
      -
      -
@@ -59,8 +58,8 @@ arrival plus its own insertion.
      - 20 ns (50 MHz), asynchronous to ``clk``
      - 40 ns
      - none set
-     - mean 0.512 ns, 0.493 to 0.524 ns over 97 pins
-     - mean 0.229 ns, 0.208 to 0.241 ns
+     - mean 0.506 ns, 0.500 to 0.510 ns over 97 pins
+     - mean 0.218 ns, 0.213 to 0.222 ns
 
 The partition's figures come from its own layout with the driver that its
 constraints put on ``clk``. In the top a ``sg13g2_buf_16`` branch drives the
