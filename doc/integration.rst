@@ -2,15 +2,15 @@ Tropea-SAM integration notes
 ============================
 
 Tropea-SAM is delivered as one hard block, ``tropea_sam``, which contains its
-four ``sam_partition`` instances. The outline is 3,421.44 x 1,300.32 um (see
+four ``sam_partition`` instances. The outline is 3,418.08 x 1,300.32 um (see
 the floorplan note). The pixel and record ports, ``clk`` and
 ``rst_n`` sit on the west edge at the height of the spine. APB, ``irq``,
 ``pclk``, ``presetn`` and the scan ports sit on the south edge at its west
 end. The block uses Metal1 to TopMetal1 for signals and TopMetal2 for power,
 and leaves no layer for chip routing over it. Ports and protocols are given in
-the interface specification. Figures here come from Release 1.2, build r19
-(commit ``a32fb9a``, see the README), where no other run is named. Its
-partition layout is that of builds r14 to r18. The pins by side and layer are listed in Pins of
+the interface specification. Figures here come from build r21 (commit
+``eabcca0``), the layout of the Release 1.3 candidate (see the README), where
+no other run is named. Its partition layout is that of builds r14 to r19. The pins by side and layer are listed in Pins of
 tropea_sam below.
 
 Clocks
@@ -142,7 +142,8 @@ ends is outside this share. Chip metal that meets the straps keeps the kit's
 TopMetal2 spacing rule (TM2.bR), which asks for 5 um between lines where one
 is wider than 5 um and they run side by side for over 50 um.
 
-Build r19's sign-off measured, at the typical corner (build r18 in brackets):
+Build r21's sign-off measured, at the typical corner (build r19, Release
+1.2, in brackets):
 
 .. list-table::
    :header-rows: 1
@@ -151,8 +152,8 @@ Build r19's sign-off measured, at the typical corner (build r18 in brackets):
      - power
      - static IR drop, VDD and VSS (share 1.5%)
    * - ``tropea_sam``, the whole block, on the top's workload run
-     - 167.1 mW (167.8 mW), each partition counted with its own 34.7 mW
-     - 0.402% and 0.392% (0.403% and 0.386%), worst over a partition
+     - 166.9 mW (167.1 mW), each partition counted with its own 34.7 mW
+     - 0.399% and 0.389% (0.402% and 0.392%), worst over a partition
    * - ``sam_partition``, each, on its own workload run
      - 34.7 mW
      - 0.050% and 0.042%
@@ -215,15 +216,15 @@ and is not timed as a mode of its own.
    * - 4
      - top core
      - ``clk``
-     - 2,226
+     - 2,237
    * - 5
      - APB side
      - ``pclk``
      - 97
 
-The lengths are those that the scan flush of build r19's final
+The lengths are those that the scan flush of build r21's final
 netlists measured (``make scan-flush``): each pattern left its chain after
-exactly that many shift cycles. The longest chain takes 89 us at 25 MHz.
+exactly that many shift cycles. The longest chain takes 89.5 us at 25 MHz.
 
 Hand-off views
 --------------
@@ -231,7 +232,8 @@ Hand-off views
 ``make views`` writes the views of both levels into build/views/ from the
 final routed databases, with a generated manifest (``MANIFEST.rst``) that
 names the source, stage, commit, corner and mode of each file. They are built
-and not kept in the repository. Release 1.2's views are those of build r19.
+and not kept in the repository. Release 1.2's views are those of build r19;
+build r21's views were written by its ``make signoff``.
 
 .. list-table::
    :header-rows: 1

@@ -516,7 +516,9 @@ of spine wire and each partition's insertion delay from its timing view. The
 four clock nets run in the spine with double spacing and no cells. In the
 partition the tree starts with a trunk from the port field to the centre, so
 that the mean arrival is the same for all registers. ``pclk`` has a small tree
-of its own from the south edge.
+of its own from the south edge. No register is clocked late on purpose
+(Release 1.3), so the top's registers on ``clk`` must arrive within 0.25 ns
+of each other at both corners.
 
 Targets at the slow corner are 2.0 ns of insertion delay in the partition and
 3.0 ns in the top. The partition's constraint set therefore assumes 1.0 ns of
@@ -677,3 +679,16 @@ Changes to the architecture plan
    * - core-side registers in the ``clk`` domain behind the crossing, irq
        status bits as synchronized levels
      - counters sit with their events, and a level cannot be lost or doubled
+   * - squarer split on the sample's 6-bit halves, three 6 x 6 products
+       registered and added into the sum in the next cycle; the descriptor
+       join's first-line choice as three parallel compares (Release 1.3)
+     - the whole square closed only with 0.3 ns of useful skew, which spread
+       the top's registers over 0.500 ns; the join's subtractions and compare
+       in series were the top's worst path (build r19)
+   * - the top's repair margins: setup 0.25 ns at placement and the tree,
+       0.35 ns at global route and in the ECO stage; hold repair keeping
+       0.5 ns of setup; capacitance repaired to 80% of the limit before
+       detailed routing (Release 1.3)
+     - a setup target of 0.2 ns at the top after the ECO reroute's loss of up
+       to 0.14 ns; hold cells kept on SRAM branches (review cases D1, D2);
+       SRAM read data nets over 64 fF after routing

@@ -443,6 +443,16 @@ guide. Area is the placed standard-cell area without macros.
      - 0 router violations; DRC not run
      - not recorded
      - ``eabcca0``
+   * - build r21, Release 1.3 candidate, one clean ``make signoff``, both levels
+     - both
+     - final, partition DEF as ``r19``; 14 of 15 steps; top sign-off failed ir (power sources beyond the narrower die) and record, fixed in ``51f3f49``
+     - +0.090 / +0.349
+     - 0.00
+     - +0.024 / +0.206 (slow), +0.069 (fast)
+     - 0
+     - 0 router violations, DRC PASS
+     - 317,054 / 364,524
+     - ``eabcca0``
 
 Records
 -------
@@ -462,9 +472,10 @@ Records
   `TopMetal2 spacing <tm2_spacing.rst>`_
 * `Labeler lookup <labeler_lookup.rst>`_ and `latency checks <latency_checks.rst>`_
 * `Closure after the sizing change <closure.rst>`_ and `cell growth <cell_growth.rst>`_
-* `Releases and builds <releases.rst>`_, with Releases 1.0 to 1.2 and builds ``r16`` to ``r19``
+* `Releases and builds <releases.rst>`_, with Releases 1.0 to 1.2 and builds ``r16`` to ``r21``
 * `Top region arrangement <top_arrangement.rst>`_, with trials t19a to t19g,
   builds r19a and r19, and `the worst paths of Release 1.2 <release_1_2_paths.rst>`_
-* `Top closure without useful skew <top_closure.rst>`_, with trial t22
+* `Top closure without useful skew <top_closure.rst>`_, with trial t22 and
+  build r21, and `the worst paths of build r21 <top_closure_paths.rst>`_
 
 Pictures of the placed and routed levels are in ``pictures/``.

@@ -10,6 +10,93 @@ the partition bench at the partition's ports. Every build below is also a row of
 (runs/README.rst), and the causes and fixes between builds are in
 runs/closure.rst.
 
+Build ``r21``, the Release 1.3 candidate
+----------------------------------------
+
+Build ``r21`` is one ``make signoff NUM_THREADS=8`` at commit ``eabcca0`` in
+a fresh clone with an empty build folder, placed so that ``signoff lock``
+finds the locked files (LOCK PASS). It took 8,814 s (147 minutes, trial
+``t22`` and a partial sign-off run sharing the machine for the first hour)
+and printed::
+
+   PASS partition, FAIL top, PASS latency-rtl, PASS latency-final,
+   PASS scan-flush, PASS reset-xcheck, PASS flat-timing, PASS port-budgets,
+   PASS tm2-spacing, PASS clock-arrivals, PASS net-detours,
+   PASS release-targets, PASS partition-floorplan, PASS top-floorplan,
+   PASS views
+   14 passed, 1 failed
+
+The top's sign-off failed two checks, neither of them on the layout::
+
+   ERROR ir           0 of 2 items passed, 304 s
+           error drop/VDD: power.sources: ['TopMetal2', 3415.1, 42.56] lies on no wire of VDD
+   FAIL  record       16 of 17 items passed, 0 s
+           fail setup_slack_ns: 0.3488, recorded as 0.088048 (within 0.146)
+   SIGNOFF FAIL tropea_sam (not signed off): 29 passed; failed: ir, record
+
+The split squarer took 252 cells off the top (15,069 synthesized), the
+floorplan sized the region from them, and the die came out 3.36 um narrower
+(3,418.08 um). The power sources in the top's sign-off configuration, written
+by ``scripts/power_sources.py`` from ``r19``'s grid, then named strap ends
+beyond the die. The record held ``r18``'s setup of +0.088 ns, and ``r21``'s
++0.349 ns is outside its tolerance. Commit ``51f3f49`` regenerated the sources
+from ``r21``'s grid stage and renewed the top's rows of the record with
+``signoff run --record --only`` on ``r21`` (lock, design, bench, size,
+placement, routing, power, ir, slack, constrained, exceptions, clocks,
+electrical: all passed, IR 0.399% and 0.389%). The partition passed its
+sign-off, and its final DEF equals ``r19``'s byte for byte. The top's final
+DEF equals trial ``t22``'s.
+
+With the configuration of ``51f3f49`` (sources and record), ``signoff run``
+on ``r21``'s top, from the same build folder and with its partition, gave::
+
+   SIGNOFF PASS tropea_sam: 31 passed; not applicable: frozen, rebuilt, faults
+
+Release 1.3 is therefore not built yet: it needs one ``make signoff`` and
+the two ``--release`` runs at a commit that holds ``51f3f49``. ``r21``'s
+layout is what that build will repeat, since the flow gave equal DEFs at 8
+threads in ``t22`` and ``r21``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``r21``
+     - ``r19`` (Release 1.2)
+   * - setup, slow corner, top (flat)
+     - +0.349 ns (+0.178 ns)
+     - +0.090 ns (+0.090 ns)
+   * - hold, fast corner, top (flat)
+     - +0.069 ns (+0.065 ns)
+     - +0.042 ns (+0.042 ns)
+   * - partition setup and hold
+     - +0.090 ns, +0.024 ns (same layout)
+     - +0.090 ns, +0.024 ns
+   * - top registers on ``clk``, spread slow and fast
+     - 0.159 ns, 0.080 ns
+     - 0.500 ns, 0.215 ns
+   * - partition clock pins, apart slow and fast
+     - 0.029 ns, 0.036 ns
+     - 0.028 ns, 0.038 ns
+   * - nets over the detour limit; nets across an SRAM
+     - 0; 0
+     - 0; 1
+   * - patch stage: clock cells; other buffers
+     - 0; 4 ``sg13g2_buf_8`` on SRAM pins inside its 15% guard band
+     - 0; 5 on the pixel buffer's read data
+   * - ports within budget
+     - 148 of 148
+     - 148 of 148
+   * - top cells synthesized; cell area; wire
+     - 15,069; 364,524 um2; 1.203 m
+     - 15,321; 368,550 um2; 1.209 m
+   * - power, typical; IR drop VDD and VSS
+     - 166.9 mW; 0.399%, 0.389% (corrected sources)
+     - 167.1 mW; 0.402%, 0.392%
+   * - mutants, top; coverage, top
+     - 28 of 30, 17 of 20; 99.8% lines, 98.4% branches
+     - 28 of 30, 17 of 20; 99.8%, 98.4%
+
 Release 1.2
 -----------
 

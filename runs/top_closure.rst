@@ -107,4 +107,25 @@ sign-off hold, fast corner                 +0.042 ns    +0.069 ns
   reaches it. Placing the capture flops at the SRAM pins was not tried.
 
 Not run on ``t22``: the command's other groups (bench, layout, decks, power),
-flat timing and the port budgets; the release build ran them.
+flat timing and the port budgets. Build ``r21`` ran them on the same layout.
+
+Build r21
+---------
+
+``r21`` is the clean ``make signoff`` at ``eabcca0`` (runs/releases.rst). Its
+partition DEF equals ``r19``'s and its top DEF equals ``t22``'s. The
+release-targets step passed on the top's own sign-off report::
+
+   PASS setup slack: worst +0.349 ns (setup_slack_func_slow_1p08V_125C_ns), target at least +0.200 ns
+   PASS fast-corner hold slack: worst +0.069 ns (hold_slack_func_fast_1p32V_m40C_ns), target at least +0.030 ns
+   PASS patch clock buffers: 0 clock delay buffers from the patch stage
+
+Flat timing gave +0.178 ns of setup and +0.065 ns of hold at the fast corner,
+and the 148 partition ports all met their budgets. The worst setup path is
+now the broadcast's product stage (``recip_use[14]`` to ``product[2][16]``,
++0.349 ns), and the worst slow-corner hold path runs from ``desc_acc[46]``
+through its hold cell straight into the descriptor SRAM
+(runs/top_closure_paths.rst). The top's sign-off failed only on its
+configuration: the power sources named the strap ends of ``r19``'s wider die,
+and the record held ``r18``'s slack. Both were renewed from ``r21`` in
+``51f3f49``, and ``ir`` then passed at 0.399% and 0.389%.
