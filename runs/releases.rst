@@ -52,6 +52,13 @@ on ``r21``'s top, from the same build folder and with its partition, gave::
 
    SIGNOFF PASS tropea_sam: 31 passed; not applicable: frozen, rebuilt, faults
 
+We then saved the two sign-off folders of ``make signoff`` and ran ``signoff
+run --release`` on ``r21``, the partition into ``build/signoff/sam_partition``
+and then the top, with the same configuration::
+
+   SIGNOFF PASS sam_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tropea_sam: 31 passed; not applicable: frozen, rebuilt, faults
+
 Release 1.3 is therefore not built yet: it needs one ``make signoff`` and
 the two ``--release`` runs at a commit that holds ``51f3f49``. ``r21``'s
 layout is what that build will repeat, since the flow gave equal DEFs at 8

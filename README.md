@@ -29,8 +29,8 @@ Release 1.3 target below, and the partition's sign-off (**SIGNOFF PASS**). The
 top's sign-off failed on its configuration only: the power sources named strap
 ends of `r19`'s die, 3.36 um wider, and the sign-off record held `r18`'s
 slack. Commit `51f3f49` regenerated the sources and renewed the record from
-`r21`, and the top's sign-off on `r21`'s layout then gave **SIGNOFF PASS**
-(31 checks, `runs/releases.rst`). The release itself needs one more `make signoff` and the
+`r21`, and with them `signoff run` on `r21` gave **SIGNOFF PASS** for the
+top, and `--release` gave **SIGNOFF PASS** at both levels (`runs/releases.rst`). The release itself needs one more `make signoff` and the
 two `--release` runs at a commit that holds `51f3f49`. `signoff/pending` is
 empty.
 
@@ -77,7 +77,7 @@ where the run column names another build or record.
 | coverage | 90% of lines and branches | top 99.8% of lines, 98.4% of branches; partition 100% and 97.4% | `r21`, sign-off coverage |
 | scan | full scan, chains within a clock domain | 6 chains of 97 to 2,237 flops flushed on the final netlists | `r21`, scan-flush step (`make scan-flush`) |
 | four-state reset simulation | no unknown control output after reset | PASS on the final netlists | `r21`, reset-xcheck step (`make reset-xcheck`) |
-| sign-off (`signoff run`, both levels) | SIGNOFF PASS, also under the release bars | Release 1.2 (`r19`): SIGNOFF PASS at both levels, also with `--release`. `r21`: partition SIGNOFF PASS; top SIGNOFF FAIL on ir and record under `make signoff`, SIGNOFF PASS with the configuration of `51f3f49` | `r19`, `r21` (`runs/releases.rst`) |
+| sign-off (`signoff run`, both levels) | SIGNOFF PASS, also under the release bars | Release 1.2 (`r19`): SIGNOFF PASS at both levels, also with `--release`. `r21`: partition SIGNOFF PASS; top SIGNOFF FAIL on ir and record under `make signoff`; with the configuration of `51f3f49`, top SIGNOFF PASS and both levels SIGNOFF PASS with `--release` | `r19`, `r21` (`runs/releases.rst`) |
 
 ## Open
 
