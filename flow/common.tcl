@@ -165,14 +165,16 @@ proc hold_setup_margin {} {
   return [dict get {sam_partition 0.0 tropea_sam 0.5} $level]
 }
 
-# SRAM OUTPUT LOADS
-# At the top the routed wires from the pixel buffer's read data to its loads came out longer than
-# the global route's estimate and past the SRAM's 64 fF limit (0.07 pF on B_DOUT[5] in build r19),
-# and the patch stage buffered them. The top repairs capacitance against 80% of each limit before
-# detailed routing. The partition keeps no margin.
-proc cap_margin {} {
+# SRAM PIN MARGINS
+# The patch stage buffers an SRAM pin within 15% of its limit (64 fF on an output, 0.5952 ns of slew
+# on an input), and routed wires come out longer than the global route's estimate. In build r19 the
+# pixel buffer's read data reached 0.07 pF. With a margin of 20% on capacitance alone, build r21 still
+# had three read data nets at 51 to 55 fF and a label SRAM enable at 0.514 ns after routing. The top
+# repairs capacitance to 70% and slew to 75% of each limit before detailed routing and in the ECO
+# stage. The partition keeps no margin.
+proc electrical_margins {} {
   global level
-  return [dict get {sam_partition {} tropea_sam {-cap_margin 20}} $level]
+  return [dict get {sam_partition {} tropea_sam {-cap_margin 30 -slew_margin 25}} $level]
 }
 
 proc top_signal_layer {} {

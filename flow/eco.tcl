@@ -85,7 +85,7 @@ if {[catch {
   # (build r9: +0.057 ns repaired, -0.049 ns routed), so setup is repaired to 0.15 ns. At the top
   # it cost up to 0.14 ns (build r19: +0.154 ns repaired, +0.014 ns routed), and the top's target is
   # 0.2 ns, so the top repairs to 0.35 ns. Hold cells keep the setup margin of hold_setup_margin.
-  repair_design {*}[cap_margin]
+  repair_design {*}[electrical_margins]
   report_corners design_repair
   repair_timing -setup -setup_margin [dict get {sam_partition 0.15 tropea_sam 0.35} $level] -skip_buffer_removal -repair_tns 100
   report_corners setup_repair
@@ -104,7 +104,7 @@ if {[catch {
   # second round this pass stopped on a net whose guide misses a pin of the first round's (RSZ-0074),
   # so it runs in the first round only.
   if {$round == 1} {
-    repair_design {*}[cap_margin]
+    repair_design {*}[electrical_margins]
     report_corners last_design_repair
     repair_timing -hold -hold_margin $hold_margin -setup_margin [hold_setup_margin]
     report_corners last_hold_repair

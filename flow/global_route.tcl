@@ -22,7 +22,7 @@ report_corners global_route
 # again, since the incremental router gave up on congestion that a full run resolves.
 # Buffer removal is left out: on routed estimates it took the buffers off the partitions' long
 # report nets at the top and left them at 7 ns of slew.
-repair_design {*}[cap_margin]
+repair_design {*}[electrical_margins]
 repair_timing -setup -setup_margin [dict get {sam_partition 0.15 tropea_sam 0.35} $level] -skip_buffer_removal
 set hold_margin [dict get {sam_partition 0.10 tropea_sam 0.05} $level]
 # At the top the hold misses lie on long scan nets to the far pair, which cross the spine where no
@@ -31,7 +31,7 @@ if {$level eq "tropea_sam"} {
   set_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin [hold_setup_margin]
-repair_design {*}[cap_margin]
+repair_design {*}[electrical_margins]
 detailed_placement
 route_globally timing_repair -allow_congestion -congestion_iterations 50 -congestion_report_file $level_dir/congestion_repair.rpt -verbose
 estimate_parasitics -global_routing

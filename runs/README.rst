@@ -453,6 +453,16 @@ guide. Area is the placed standard-cell area without macros.
      - 0 router violations, DRC PASS
      - 317,054 / 364,524
      - ``eabcca0``
+   * - trial t23, top SRAM pin margins of 30% capacitance and 25% slew before routing
+     - ``tropea_sam``
+     - final, no patch repair; sign-off timing and routing groups only
+     - +0.380
+     - 0.00
+     - +0.188 (slow), +0.064 (fast)
+     - 0
+     - 0 router violations; DRC not run
+     - not recorded
+     - after ``60da90c``
 
 Records
 -------
@@ -475,7 +485,7 @@ Records
 * `Releases and builds <releases.rst>`_, with Releases 1.0 to 1.2 and builds ``r16`` to ``r21``
 * `Top region arrangement <top_arrangement.rst>`_, with trials t19a to t19g,
   builds r19a and r19, and `the worst paths of Release 1.2 <release_1_2_paths.rst>`_
-* `Top closure without useful skew <top_closure.rst>`_, with trial t22 and
-  build r21, and `the worst paths of build r21 <top_closure_paths.rst>`_
+* `Top closure without useful skew <top_closure.rst>`_, with trials t22 and
+  t23 and build r21, and `the worst paths of build r21 <top_closure_paths.rst>`_
 
 Pictures of the placed and routed levels are in ``pictures/``.

@@ -129,3 +129,40 @@ through its hold cell straight into the descriptor SRAM
 configuration: the power sources named the strap ends of ``r19``'s wider die,
 and the record held ``r18``'s slack. Both were renewed from ``r21`` in
 ``51f3f49``, and ``ir`` then passed at 0.399% and 0.389%.
+
+Trial t23: SRAM pin margins
+---------------------------
+
+``r21``'s patch stage buffered four SRAM pins that were inside its own guard
+band (15% below a limit) but over nothing. The cause is the margin before
+routing: 20% on capacitance alone, against routed wires a few percent longer
+than the global route's estimate, and no margin on slew, where the label
+SRAM's ``B_MEN`` came to 0.514 ns against the band's 0.506 ns. The top now
+repairs capacitance to 70% and slew to 75% of each limit at global route and
+in the ECO stage (``repair_design -cap_margin 30 -slew_margin 25``).
+
+Trial ``t23`` ran the top from ``t22``'s clock stage (the change starts at
+global route) to GDS at 8 threads, then ``clock-arrivals``, ``net-detours``
+and the command's ``corners``, ``parasitics``, ``slack``, ``clocks``,
+``electrical`` and ``routing`` groups, all of which passed.
+
+=========================================  ===========  ===========
+figure                                     ``r21``      ``t23``
+=========================================  ===========  ===========
+buffers of the global route's repair_design  14         21
+detailed route, setup                      +0.327 ns    +0.343 ns
+ECO round 2, input                         +0.287 ns    +0.319 ns
+patch stage repairs (three rounds)         4            none
+sign-off setup, top                        +0.349 ns    +0.380 ns
+sign-off hold, fast corner                 +0.069 ns    +0.064 ns
+register spread, slow and fast             0.159,       0.154,
+                                           0.080 ns     0.080 ns
+partition pins apart, slow and fast        0.029,       0.040,
+                                           0.036 ns     0.038 ns
+nets over the detour limit; across an SRAM 0; 0         0; 0
+hold cells                                 1,355        1,362
+=========================================  ===========  ===========
+
+The patch stage printed ``PATCH round 1: nothing to repair`` in each of its
+three rounds. Not run on ``t23``: the command's bench, layout and deck
+groups, power and IR, flat timing and the port budgets.
