@@ -687,8 +687,9 @@ Changes to the architecture plan
        in series were the top's worst path (build r19)
    * - the top's repair margins: setup 0.25 ns at placement and the tree,
        0.35 ns at global route and in the ECO stage; hold repair keeping
-       0.5 ns of setup; capacitance repaired to 80% of the limit before
-       detailed routing (Release 1.3)
+       0.5 ns of setup; capacitance repaired to 70% and slew to 75% of the
+       limits before detailed routing (Release 1.3)
      - a setup target of 0.2 ns at the top after the ECO reroute's loss of up
        to 0.14 ns; hold cells kept on SRAM branches (review cases D1, D2);
-       SRAM read data nets over 64 fF after routing
+       SRAM pins near or over their limits after routing, which the patch
+       stage then buffered (builds r19 and r21)
