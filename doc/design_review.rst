@@ -292,16 +292,18 @@ Its findings are B1 to B7. B8 came from the mutant runs of builds ``r12`` to
      - The top's hold repair keeps 0.5 ns of setup at every stage. Setup read
        0.8 ns worse at global route than after the tree in trial t22.
      - trial t22 after detailed routing: none of its 1,247 hold cells lies on
-       a path under +0.72 ns; build r21's worst-path excerpts, where no hold
-       cell is on the worst setup path (runs/top_closure_paths.rst)
+       a path under +0.72 ns; builds r21 and r22 (Release 1.3), where no hold
+       cell is on the worst setup path (runs/top_closure_paths.rst,
+       runs/release_1_3_paths.rst)
    * - D2
      - Release 1.3 proposal: setup repaired to 0.3 ns at global route and in
        the ECO stage, where build r19's reroute lost up to 0.14 ns, which ends
        near +0.16 ns against the 0.2 ns target.
      - medium
      - The top repairs to 0.35 ns at global route and in the ECO stage.
-     - trial t22 (ECO repair to +0.350 ns); build r21's sign-off slack
-       (+0.349 ns) and release-targets step
+     - trial t22 (ECO repair to +0.350 ns); the sign-off slack and
+       release-targets step of builds r21 (+0.349 ns) and r22 (+0.380 ns,
+       Release 1.3)
    * - D3
      - Release 1.3 proposal: the floorplan note, the integration notes, the
        README and a comment of the patch stage still described the squarer's

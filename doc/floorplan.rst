@@ -172,7 +172,7 @@ pipeline and partitions                      20 to the partitions, 48 from them
 ===========================================  ===================================
 
 The comparison of the arrangements at placement and global route is in the
-run records (Top region arrangement). On the routed top of build r21
+run records (Top region arrangement). On the routed top of build r22
 (Release 1.3), ``scripts/net_detours.py`` finds no net with pins on both
 sides of an SRAM (one in build r19, 129 in build r18, 120 of them across
 the descriptors), and no clock net or crossing net longer than twice its
@@ -324,7 +324,7 @@ near pair        1.077 ns    0.854 ns       0.841 ns
 top registers    2.591 ns    2.182 ns       0.842 + 1.330 ns
 ===============  ==========  =============  =================
 
-The final arrivals of build r21 (Release 1.3), from
+The final arrivals of build r22 (Release 1.3), from
 ``scripts/clock_arrivals.tcl`` on the final database and its extracted wires,
 are below. The chip's arrivals are in the Tropea-SAM integration notes,
 section Clocks.
@@ -332,14 +332,14 @@ section Clocks.
 ====================================  ===============================  ===============================
 clock pins                            slow                             fast
 ====================================  ===============================  ===============================
-``u_part0``, ``u_part1``              0.877, 0.874 ns                  0.388, 0.393 ns
-``u_part2``, ``u_part3``              0.848, 0.855 ns                  0.422, 0.424 ns
-slew at the partition pins            0.098 to 0.331 ns                0.049 to 0.237 ns
-top registers on ``clk`` (2,244)      mean 2.289 ns, 2.168 to 2.327    mean 1.005 ns, 0.947 to 1.027
+``u_part0``, ``u_part1``              0.877, 0.877 ns                  0.390, 0.398 ns
+``u_part2``, ``u_part3``              0.838, 0.857 ns                  0.420, 0.428 ns
+slew at the partition pins            0.098 to 0.330 ns                0.049 to 0.233 ns
+top registers on ``clk`` (2,244)      mean 2.289 ns, 2.168 to 2.322    mean 1.005 ns, 0.947 to 1.027
 top registers on ``pclk`` (97)        mean 0.506 ns                    mean 0.218 ns
 ====================================  ===============================  ===============================
 
-The top's registers on ``clk`` spread 0.159 ns at the slow corner and
+The top's registers on ``clk`` spread 0.154 ns at the slow corner and
 0.080 ns at the fast one, within the target of 0.25 ns. Release 1.2 spread
 them over 0.500 ns with the squarer's skew (run records, Top closure without
 useful skew).

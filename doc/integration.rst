@@ -8,9 +8,9 @@ the floorplan note). The pixel and record ports, ``clk`` and
 ``pclk``, ``presetn`` and the scan ports sit on the south edge at its west
 end. The block uses Metal1 to TopMetal1 for signals and TopMetal2 for power,
 and leaves no layer for chip routing over it. Ports and protocols are given in
-the interface specification. Figures here come from build r21 (commit
-``eabcca0``), the layout of the Release 1.3 candidate (see the README), where
-no other run is named. Its partition layout is that of builds r14 to r19. The pins by side and layer are listed in Pins of
+the interface specification. Figures here come from build r22 (commit
+``54e4288``), the layout of Release 1.3, where
+no other run is named. Its partition layout is that of builds r14 to r22. The pins by side and layer are listed in Pins of
 tropea_sam below.
 
 Clocks
@@ -19,11 +19,11 @@ Clocks
 The port budgets below count from the mean clock arrival at the block's
 registers. The chip's registers that talk to the block must therefore be
 clocked at the block's insertion delay, and the chip's tree balances to the
-figures below. They were measured on the final layouts of build r21
+figures below. They were measured on the final layouts of build r22
 (Release 1.3) with their extracted wires, by ``scripts/clock_arrivals.tcl`` (the clock-arrivals
 step of ``make signoff``), from the clock pin with no source latency. The
 partition's own figures come from the Release 1.0 build, whose partition
-layout r21 repeats. A partition's registers are clocked at its pin's
+layout r22 repeats. A partition's registers are clocked at its pin's
 arrival plus its own insertion.
 
 .. list-table::
@@ -39,14 +39,14 @@ arrival plus its own insertion.
      - 7.299 ns (137 MHz)
      - 40 ns
      - 3.0 ns
-     - mean 2.289 ns, 2.168 to 2.327 ns over 2,244 pins
+     - mean 2.289 ns, 2.168 to 2.322 ns over 2,244 pins
      - mean 1.005 ns, 0.947 to 1.027 ns
    * - ``clk``, partition pins
      -
      -
      -
-     - 0.848 to 0.877 ns (0.029 ns apart), slew 0.098 to 0.331 ns
-     - 0.388 to 0.424 ns (0.036 ns apart)
+     - 0.838 to 0.877 ns (0.040 ns apart), slew 0.098 to 0.330 ns
+     - 0.390 to 0.428 ns (0.038 ns apart)
    * - ``clk``, inside a partition
      -
      -
@@ -58,7 +58,7 @@ arrival plus its own insertion.
      - 20 ns (50 MHz), asynchronous to ``clk``
      - 40 ns
      - none set
-     - mean 0.506 ns, 0.500 to 0.510 ns over 97 pins
+     - mean 0.506 ns, 0.501 to 0.511 ns over 97 pins
      - mean 0.218 ns, 0.213 to 0.222 ns
 
 The partition's figures come from its own layout with the driver that its
@@ -142,7 +142,7 @@ ends is outside this share. Chip metal that meets the straps keeps the kit's
 TopMetal2 spacing rule (TM2.bR), which asks for 5 um between lines where one
 is wider than 5 um and they run side by side for over 50 um.
 
-Build r21's sign-off measured, at the typical corner (build r19, Release
+Build r22's sign-off measured, at the typical corner (build r19, Release
 1.2, in brackets):
 
 .. list-table::
@@ -222,7 +222,7 @@ and is not timed as a mode of its own.
      - ``pclk``
      - 97
 
-The lengths are those that the scan flush of build r21's final
+The lengths are those that the scan flush of build r22's final
 netlists measured (``make scan-flush``): each pattern left its chain after
 exactly that many shift cycles. The longest chain takes 89.5 us at 25 MHz.
 
@@ -232,8 +232,8 @@ Hand-off views
 ``make views`` writes the views of both levels into build/views/ from the
 final routed databases, with a generated manifest (``MANIFEST.rst``) that
 names the source, stage, commit, corner and mode of each file. They are built
-and not kept in the repository. Release 1.2's views are those of build r19;
-build r21's views were written by its ``make signoff``.
+and not kept in the repository. Release 1.3's views are those of build r22, written by its
+``make signoff``. Release 1.2's views are those of build r19.
 
 .. list-table::
    :header-rows: 1

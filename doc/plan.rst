@@ -692,4 +692,4 @@ Changes to the architecture plan
      - a setup target of 0.2 ns at the top after the ECO reroute's loss of up
        to 0.14 ns; hold cells kept on SRAM branches (review cases D1, D2);
        SRAM pins near or over their limits after routing, which the patch
-       stage then buffered (builds r19 and r21)
+       stage then buffered (builds r19 and r21; none in trial t23 and build r22)

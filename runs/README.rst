@@ -463,6 +463,16 @@ guide. Area is the placed standard-cell area without macros.
      - 0 router violations; DRC not run
      - not recorded
      - after ``60da90c``
+   * - build r22, Release 1.3, one clean ``make signoff``, both levels
+     - both
+     - final, partition DEF as ``r19``, top DEF as ``t23``; 15 of 15 steps; SIGNOFF PASS at both levels, also with ``--release``
+     - +0.090 / +0.380
+     - 0.00
+     - +0.024 / +0.188 (slow), +0.064 (fast)
+     - 0
+     - 0 router violations, DRC PASS
+     - 317,054 / 364,731
+     - ``54e4288``
 
 Records
 -------
@@ -482,10 +492,11 @@ Records
   `TopMetal2 spacing <tm2_spacing.rst>`_
 * `Labeler lookup <labeler_lookup.rst>`_ and `latency checks <latency_checks.rst>`_
 * `Closure after the sizing change <closure.rst>`_ and `cell growth <cell_growth.rst>`_
-* `Releases and builds <releases.rst>`_, with Releases 1.0 to 1.2 and builds ``r16`` to ``r21``
+* `Releases and builds <releases.rst>`_, with Releases 1.0 to 1.3 and builds ``r16`` to ``r22``
 * `Top region arrangement <top_arrangement.rst>`_, with trials t19a to t19g,
   builds r19a and r19, and `the worst paths of Release 1.2 <release_1_2_paths.rst>`_
 * `Top closure without useful skew <top_closure.rst>`_, with trials t22 and
-  t23 and build r21, and `the worst paths of build r21 <top_closure_paths.rst>`_
+  t23 and builds r21 and r22, `the worst paths of build r21 <top_closure_paths.rst>`_
+  and `of Release 1.3 <release_1_3_paths.rst>`_
 
 Pictures of the placed and routed levels are in ``pictures/``.

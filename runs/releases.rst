@@ -10,6 +10,106 @@ the partition bench at the partition's ports. Every build below is also a row of
 (runs/README.rst), and the causes and fixes between builds are in
 runs/closure.rst.
 
+Release 1.3
+-----------
+
+Release 1.3 is build ``r22``, one ``make signoff NUM_THREADS=8`` at commit
+``54e4288`` in a fresh clone with an empty build folder, placed so that
+``signoff lock`` finds the locked files (LOCK PASS before the run, and the
+``lock`` check judged and passing at both levels). No other build shared
+the machine, and the clone was clean after the run. It took 7,016 s
+(117 minutes) and printed::
+
+   PASS partition, PASS top, PASS latency-rtl, PASS latency-final,
+   PASS scan-flush, PASS reset-xcheck, PASS flat-timing, PASS port-budgets,
+   PASS tm2-spacing, PASS clock-arrivals, PASS net-detours,
+   PASS release-targets, PASS partition-floorplan, PASS top-floorplan,
+   PASS views
+   15 passed, 0 failed
+
+with, from the two sign-off logs::
+
+   SIGNOFF PASS sam_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tropea_sam: 31 passed; not applicable: frozen, rebuilt, faults
+
+``54e4288`` differs from ``r21``'s commit (``eabcca0``) in the top's SRAM pin
+margins before routing (trial ``t23``), the power sources and sign-off record
+renewed from ``r21``, and documents. The partition's final DEF equals
+``r19``'s and ``r21``'s byte for byte, and the top's final DEF equals
+``t23``'s (runs/top_closure.rst, Build r22).
+
+After ``make signoff`` we saved its two sign-off folders and ran
+``signoff run --release`` on the partition with ``--out
+build/signoff/sam_partition``, then on the top with ``--out
+build/signoff/tropea_sam``, so that the top's ``levels`` check read the
+partition's release report::
+
+   SIGNOFF PASS sam_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tropea_sam: 31 passed; not applicable: frozen, rebuilt, faults
+
+The release runs took 266 s and 658 s. We then renewed the sign-off record
+(runs/signoff.csv) from ``r22`` with ``signoff run --record --only`` on the
+checks that write its figures (lock, design, bench, size, placement,
+routing, power, ir, slack, constrained, exceptions, clocks, electrical), top
+first and then the partition, each into its own folder. The top's slack,
+hold, cell area, wire and power rows changed. The partition's came out as
+before, since its layout is ``r18``'s. The top's ``lines_per_second`` row is
+not written by those checks and keeps 2,090.45, which equals ``r22``'s. The views of both levels
+(24 files and their manifest) were written by the views step of the same
+``make signoff``. The top's abstract equals ``r21``'s, so the pin table is
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``r22`` (Release 1.3)
+     - ``r19`` (Release 1.2)
+   * - ``make signoff`` steps; verdict, partition and top
+     - 15 of 15; SIGNOFF PASS (30), SIGNOFF PASS (31)
+     - 14 of 15; SIGNOFF PASS (30), SIGNOFF PASS (31)
+   * - ``--release`` verdict, partition and top
+     - SIGNOFF PASS (30), SIGNOFF PASS (31)
+     - SIGNOFF PASS (30), SIGNOFF PASS (31)
+   * - setup, slow corner, top (flat)
+     - +0.380 ns (+0.179 ns)
+     - +0.090 ns (+0.090 ns)
+   * - hold, fast corner, top (flat)
+     - +0.064 ns (+0.064 ns)
+     - +0.042 ns (+0.042 ns)
+   * - partition setup and hold
+     - +0.090 ns, +0.024 ns (same layout)
+     - +0.090 ns, +0.024 ns
+   * - top registers on ``clk``, spread slow and fast
+     - 0.154 ns, 0.080 ns
+     - 0.500 ns, 0.215 ns
+   * - partition clock pins, apart slow and fast
+     - 0.040 ns, 0.038 ns
+     - 0.028 ns, 0.038 ns
+   * - nets over the detour limit; nets across an SRAM
+     - 0; 0
+     - 0; 1
+   * - patch stage: clock cells; other buffers
+     - 0; 0
+     - 0; 5 on the pixel buffer's read data
+   * - ports within budget
+     - 148 of 148
+     - 148 of 148
+   * - top cells synthesized; cell area; wire
+     - 15,069; 364,731 um2; 1.202 m
+     - 15,321; 368,550 um2; 1.209 m
+   * - power, typical; IR drop VDD and VSS
+     - 166.9 mW; 0.399%, 0.389%
+     - 167.1 mW; 0.402%, 0.392%
+   * - mutants, top; coverage, top
+     - 28 of 30, 17 of 20; 99.8% lines, 98.4% branches
+     - 28 of 30, 17 of 20; 99.8%, 98.4%
+
+The top lost 252 synthesized cells to the squarer's split, which builds the
+square from three 6 x 6 products instead of one 12 x 12 (runs/top_closure.rst).
+Power and IR drop moved by less than 1%, since the four partitions and the
+SRAMs draw 139.2 mW of the 166.9 mW and did not change.
+
 Build ``r21``, the Release 1.3 candidate
 ----------------------------------------
 
@@ -59,10 +159,10 @@ and then the top, with the same configuration::
    SIGNOFF PASS sam_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
    SIGNOFF PASS tropea_sam: 31 passed; not applicable: frozen, rebuilt, faults
 
-Release 1.3 is therefore not built yet: it needs one ``make signoff`` and
-the two ``--release`` runs at a commit that holds ``51f3f49``. ``r21``'s
-layout is what that build will repeat, since the flow gave equal DEFs at 8
-threads in ``t22`` and ``r21``.
+``r21`` was therefore not released. Release 1.3 came from one more
+``make signoff`` and the two ``--release`` runs at a commit that holds
+``51f3f49`` (build ``r22`` above), which also holds the SRAM pin margins of
+trial ``t23``.
 
 .. list-table::
    :header-rows: 1

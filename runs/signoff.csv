@@ -15,17 +15,17 @@ sam_partition,synth_cells,16196
 sam_partition,timed_endpoints,7610
 sam_partition,wire_length_um,860893
 tropea_sam,bench_cycles_per_line,65536
-tropea_sam,cell_area_um2,364524
+tropea_sam,cell_area_um2,364731
 tropea_sam,core_area_um2,4.38305e+06
 tropea_sam,die_area_um2,4.4446e+06
 tropea_sam,excepted_endpoints,356
 tropea_sam,exceptions,11
-tropea_sam,hold_slack_ns,0.068553
+tropea_sam,hold_slack_ns,0.06364
 tropea_sam,lines_per_second,2090.45
 tropea_sam,max_delays_ns,7.299
 tropea_sam,period_ns,7.299
-tropea_sam,power_mw,166.935
-tropea_sam,setup_slack_ns,0.348801
+tropea_sam,power_mw,166.929
+tropea_sam,setup_slack_ns,0.379803
 tropea_sam,synth_cells,15069
 tropea_sam,timed_endpoints,11027
-tropea_sam,wire_length_um,1.20265e+06
+tropea_sam,wire_length_um,1.20232e+06

@@ -166,3 +166,32 @@ hold cells                                 1,355        1,362
 The patch stage printed ``PATCH round 1: nothing to repair`` in each of its
 three rounds. Not run on ``t23``: the command's bench, layout and deck
 groups, power and IR, flat timing and the port budgets.
+
+Build r22: Release 1.3
+----------------------
+
+``r22`` is the clean ``make signoff`` at ``54e4288``, which holds the SRAM
+pin margins of ``t23`` (runs/releases.rst). Its clock stage left four cells
+mirrored against ``r21``'s (the last detailed placement ended at 1,055,462.7 um
+of estimated wire against 1,055,466.1 um), and its global route and every later stage
+gave DEFs equal to ``t23``'s byte for byte. The patch stage printed
+``PATCH round 1: nothing to repair`` in each of its three rounds. The
+release-targets step read the top's own sign-off report::
+
+   PASS setup slack: worst +0.380 ns (setup_slack_func_slow_1p08V_125C_ns), target at least +0.200 ns
+   PASS fast-corner hold slack: worst +0.064 ns (hold_slack_shift_fast_1p32V_m40C_ns), target at least +0.030 ns
+   PASS patch clock buffers: 0 clock delay buffers from the patch stage
+
+and the clock-arrivals step::
+
+   SPREAD PASS slow top registers on clk: 0.154 ns, target at most 0.250 ns
+   SPREAD PASS fast top registers on clk: 0.080 ns, target at most 0.250 ns
+   SPREAD PASS slow partition clock pins: 0.040 ns, target at most 0.100 ns
+   SPREAD PASS fast partition clock pins: 0.038 ns, target at most 0.100 ns
+
+Flat timing gave +0.179 ns of setup and +0.064 ns of hold at the fast corner.
+The worst setup path is still the broadcast's product stage, now from
+``shift_use[0]`` to ``product[3][15]`` (+0.380 ns), and the worst fast-corner
+hold path is ``creg_wdata[13]`` into the class table's SRAM (+0.064 ns), with
+no hold cell on any of the 20 worst setup paths
+(runs/release_1_3_paths.rst).
