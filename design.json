@@ -25,6 +25,7 @@
     "rtl/sam_reset_flag.sv",
     "rtl/sam_reset_sync.sv",
     "rtl/sam_result_fifo.sv",
+    "rtl/sam_revision.sv",
     "rtl/sam_rsqrt.sv",
     "rtl/sam_sram_1p_256x16.sv",
     "rtl/sam_sram_1p_256x48.sv",

@@ -277,7 +277,7 @@ accessible while ``presetn`` is high. Core-side registers and windows cross to
      - APB
      - RO
      - 0x5341_4D01
-     - identification
+     - [31:8] product (0x53_414D), [7:0] metal revision (0x01)
    * - 0x0004
      - ``CONFIG``
      - APB
@@ -362,6 +362,12 @@ accessible while ``presetn`` is high. Core-side registers and windows cross to
      - RW
      -
      - entry of template ``t`` at 0x0400 + 4t: [11:0] threshold, [15:12] class
+
+``ID[7:0]`` is the metal revision. Each bit is held by a tie cell in the
+layout, so a revision made in metal and vias alone changes the field, and
+each such revision raises it by one. Release 1.4 is revision 0x01. ``ID`` has
+no flip-flops behind it, so it reads the same in the first access after
+``presetn`` rises as at any other time.
 
 Bits not listed read 0 and ignore writes. ``LAST_SCORE`` and ``LAST_RESULT``
 follow every classified pixel, dark ones included. For a dark pixel the

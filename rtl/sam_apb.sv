@@ -27,7 +27,7 @@ module sam_apb (
 
   import sam_pkg::*;
 
-  localparam logic [31:0] ID_VALUE = 32'h5341_4D01;
+  localparam logic [23:0] ID_PRODUCT = 24'h5341_4D;
   localparam logic [31:0] CONFIG_VALUE = {16'd0, 8'(TEMPLATES), 4'd0, 4'(COLUMNS)};
 
   // APB-SIDE WORDS
@@ -55,6 +55,14 @@ module sam_apb (
   logic        start;
   logic        finish;
   logic        reject;
+  logic [7:0]  revision;
+
+  // METAL REVISION
+  sam_revision #(
+    .VALUE (8'h01)
+  ) u_revision (
+    .revision (revision)
+  );
 
   // SYNCHRONIZERS
   // The core-in-reset flag rises asynchronously to pclk, so it passes a
@@ -113,7 +121,7 @@ module sam_apb (
     local_rdata = 32'd0;
     if (local_word) begin
       case (apb_addr[4:2])
-        WORD_ID: local_rdata = ID_VALUE;
+        WORD_ID: local_rdata = {ID_PRODUCT, revision};
         WORD_CONFIG: local_rdata = CONFIG_VALUE;
         WORD_CTRL: local_rdata = {31'd0, ctrl_enable};
         WORD_STATUS: local_rdata = {30'd0, core_reset_seen, idle_seen & ~core_reset_seen};
