@@ -77,8 +77,9 @@ $(P)/pdn.odb: $(P)/floorplan.odb flow/partition/pdn.tcl $(COMMON)
 $(P)/global_place.odb: $(P)/pdn.odb flow/global_place.tcl flow/partition/scan.tcl $(COMMON)
 	$(P_ENV) $(OPENROAD) -exit -no_init flow/global_place.tcl > $(@D)/global_place.log 2>&1 || (tail -20 $(@D)/global_place.log; exit 1)
 
-$(P)/place.odb: $(P)/global_place.odb flow/place.tcl scripts/placement_report.py $(COMMON)
+$(P)/place.odb: $(P)/global_place.odb flow/place.tcl flow/spares.tcl flow/legalize.tcl scripts/placement_report.py $(COMMON)
 	$(P_ENV) $(OPENROAD) -exit -no_init flow/place.tcl > $(@D)/place.log 2>&1 || (tail -20 $(@D)/place.log; exit 1)
+	$(P_ENV) STAGE=place $(OPENROAD) -exit -no_init flow/legalize.tcl > $(@D)/place_legalize.log 2>&1 || (tail -20 $(@D)/place_legalize.log; exit 1)
 	$(P_ENV) $(KLAYOUT) -zz -r flow/picture.py -rd level_dir=$(@D) -rd stage=place > /dev/null 2>&1
 	$(P_ENV) $(OPENROAD) -exit -no_init -python scripts/placement_report.py $@ > $(@D)/place_measure.rpt 2>&1 || (cat $(@D)/place_measure.rpt; exit 1)
 
@@ -119,13 +120,22 @@ $(1)/patch.odb: $(1)/eco.odb flow/patch.tcl $(COMMON)
 	$$($(2)) $$(KLAYOUT) -zz -r flow/picture.py -rd level_dir=$$(@D) -rd stage=patch > /dev/null 2>&1
 endef
 
-$(eval $(call routing_stage,$(P),cts,place,flow/partition/clock.tcl,P_ENV))
+# The tree stage's last legalization runs in a session of its own.
+define cts_stage
+$(1)/cts.odb: $(1)/place.odb flow/cts.tcl flow/legalize.tcl $(COMMON) $(2)
+	$$($(3)) $$(STAGE_ENV) $$(OPENROAD) -exit -no_init flow/cts.tcl > $$(@D)/cts.log 2>&1 || (tail -20 $$(@D)/cts.log; exit 1)
+	$$($(3)) $$(STAGE_ENV) STAGE=cts $$(OPENROAD) -exit -no_init flow/legalize.tcl > $$(@D)/cts_legalize.log 2>&1 \
+	  || (tail -20 $$(@D)/cts_legalize.log; exit 1)
+	$$($(3)) $$(KLAYOUT) -zz -r flow/picture.py -rd level_dir=$$(@D) -rd stage=cts > /dev/null 2>&1
+endef
+
+$(eval $(call cts_stage,$(P),flow/partition/clock.tcl,P_ENV))
 $(eval $(call routing_stage,$(P),global_route,cts,,P_ENV))
 $(eval $(call routing_stage,$(P),detail_route,global_route,,P_ENV))
 $(eval $(call eco_stage,$(P),,P_ENV))
 $(eval $(call patch_stage,$(P),P_ENV))
 $(eval $(call routing_stage,$(P),fill,patch,,P_ENV))
-$(eval $(call routing_stage,$(T),cts,place,flow/top/clock.tcl,T_ENV))
+$(eval $(call cts_stage,$(T),flow/top/clock.tcl flow/top/clock_parts.tcl,T_ENV))
 $(eval $(call routing_stage,$(T),global_route,cts,flow/top/antenna.tcl flow/top/spine.tcl,T_ENV))
 $(eval $(call routing_stage,$(T),detail_route,global_route,,T_ENV))
 $(eval $(call eco_stage,$(T),flow/top/balance.tcl,T_ENV))
@@ -177,8 +187,9 @@ $(T)/pdn.odb: $(T)/floorplan.odb flow/top/pdn.tcl $(COMMON)
 $(T)/global_place.odb: $(T)/pdn.odb flow/global_place.tcl flow/top/scan.tcl $(COMMON)
 	$(T_ENV) $(OPENROAD) -exit -no_init flow/global_place.tcl > $(@D)/global_place.log 2>&1 || (tail -20 $(@D)/global_place.log; exit 1)
 
-$(T)/place.odb: $(T)/global_place.odb flow/place.tcl scripts/placement_report.py $(COMMON)
+$(T)/place.odb: $(T)/global_place.odb flow/place.tcl flow/spares.tcl flow/legalize.tcl scripts/placement_report.py $(COMMON)
 	$(T_ENV) $(OPENROAD) -exit -no_init flow/place.tcl > $(@D)/place.log 2>&1 || (tail -20 $(@D)/place.log; exit 1)
+	$(T_ENV) STAGE=place $(OPENROAD) -exit -no_init flow/legalize.tcl > $(@D)/place_legalize.log 2>&1 || (tail -20 $(@D)/place_legalize.log; exit 1)
 	$(T_ENV) $(KLAYOUT) -zz -r flow/picture.py -rd level_dir=$(@D) -rd stage=place > /dev/null 2>&1
 	$(T_ENV) $(OPENROAD) -exit -no_init -python scripts/placement_report.py $@ > $(@D)/place_measure.rpt 2>&1 || (cat $(@D)/place_measure.rpt; exit 1)
 
@@ -278,6 +289,17 @@ net-detours:
 release-targets:
 	python3 scripts/release_targets.py --report $(SIGNOFF_OUT)/$(TOP)/report.json --netlist $(T)/final.v
 
+# SPARE CELLS
+# Count, mix, ties, placement and reach of the spare clusters, and the ID revision ties, on both final
+# layouts.
+.PHONY: spare-cells
+spare-cells:
+	@failed=0; for level_dir in $(P) $(T); do \
+	  $(OPENROAD) -exit -no_init -python scripts/spare_cells.py $$level_dir final > $$level_dir/spare_cells.rpt 2>&1 || failed=1; \
+	  grep -E '^(PASS|FAIL|SPARE CELLS)' $$level_dir/spare_cells.rpt || tail -3 $$level_dir/spare_cells.rpt; \
+	done; \
+	test $$failed -eq 0
+
 # SIGN-OFF
 # Every level from synthesis to GDS and the partition's views, then the command on each level, our
 # own scripts, the floorplan and scan targets on the final layouts and the hand-off views. Each step
@@ -296,6 +318,7 @@ SIGNOFF_STEPS = \
 	"clock-arrivals $(MAKE) clock-arrivals" \
 	"net-detours $(MAKE) net-detours" \
 	"release-targets $(MAKE) release-targets" \
+	"spare-cells $(MAKE) spare-cells" \
 	"partition-floorplan $(OPENROAD) -exit -no_init -python scripts/floorplan_check.py $(P) final" \
 	"top-floorplan $(OPENROAD) -exit -no_init -python scripts/floorplan_check.py $(T) final" \
 	"views $(MAKE) views"
@@ -359,3 +382,51 @@ views:
 	python3 scripts/view_manifest.py --views $(VIEWS) --build $(BUILD) --output $(VIEWS)/MANIFEST.rst \
 	  --partition $(PARTITION) --partition-dir $(P) --partition-blocks "$(PARTITION_MACROS)" --partition-timing-mode $(P_VIEW_MODE) \
 	  --top $(TOP) --top-dir $(T) --top-blocks "$(PARTITION) $(TOP_MACROS)" --top-timing-mode $(T_VIEW_MODE)
+
+# METAL-ONLY ECO
+# A patch from eco/ on the released database of a level, routed in a folder of its own, and that
+# folder judged by the level's rehearsal configuration against the released DEF. The stage stops
+# unless the released DEF and GDS equal the checksums that the release recorded.
+RELEASE_CHECKSUMS = runs/release_checksums.sha256
+METAL_ECO = $(BUILD)/metal_eco
+MP = $(METAL_ECO)/$(PARTITION)
+MT = $(METAL_ECO)/$(TOP)
+MP_ENV = LEVEL=$(PARTITION) LEVEL_DIR=$(MP) MACROS="$(PARTITION_MACROS)" BLACK_BOXES="" RELEASED_DIR=$(P)
+# The top's patch sees the released partition; a change in both levels names the partition's patched
+# folder, once its views are written there.
+METAL_ECO_PARTITION ?= $(P)
+MT_ENV = LEVEL=$(TOP) LEVEL_DIR=$(MT) MACROS="$(TOP_MACROS)" BLACK_BOXES="$(PARTITION)" VIEWS_DIR=$(METAL_ECO_PARTITION) \
+	RELEASED_DIR=$(T)
+METAL_ECO_TOP_GDS = $(filter-out $(PARTITION_VIEWS)/final.gds,$(TOP_GDS)) $(METAL_ECO_PARTITION)/final.gds
+ECO_PATCH_PARTITION ?= eco/$(PARTITION)_rehearsal.tcl
+ECO_PATCH_TOP ?= eco/$(TOP)_rehearsal.tcl
+
+define metal_eco_stage
+$(1)/final.odb: $(2)/final.odb $(2)/final.gds flow/metal_eco.tcl $(4) $(RELEASE_CHECKSUMS) $(COMMON)
+	mkdir -p $$(@D)
+	cp $(2)/synth.v $(2)/cells.rpt $$(@D)/
+	$$($(3)) $$(STAGE_ENV) ECO_PATCH=$(4) RELEASE_CHECKSUMS=$(RELEASE_CHECKSUMS) $$(OPENROAD) -exit -no_init flow/metal_eco.tcl \
+	  > $$(@D)/metal_eco.log 2>&1 || (tail -20 $$(@D)/metal_eco.log; exit 1)
+	$$($(3)) $$(KLAYOUT) -zz -r flow/picture.py -rd level_dir=$$(@D) -rd stage=final > /dev/null 2>&1
+
+$(1)/final.gds: $(1)/final.odb flow/stream.py
+	$$($(3)) $$(KLAYOUT) -zz -r flow/stream.py -rd level_dir=$$(@D) -rd gds_files="$(5)" > $$(@D)/stream.log 2>&1 \
+	  || (tail -20 $$(@D)/stream.log; exit 1)
+endef
+
+$(eval $(call metal_eco_stage,$(MP),$(P),MP_ENV,$(ECO_PATCH_PARTITION),$(PARTITION_GDS)))
+$(eval $(call metal_eco_stage,$(MT),$(T),MT_ENV,$(ECO_PATCH_TOP),$(METAL_ECO_TOP_GDS)))
+
+# The rehearsal's checks: the frozen base, the routing and decks, timing and the bench on its netlist.
+METAL_ECO_CHECKS = lock,bench,gatesim,equiv,frozen,routing,antenna,drc,lvs,timing
+.PHONY: metal-eco
+metal-eco: $(MP)/final.gds $(MT)/final.gds
+	signoff run signoff/$(PARTITION)_rehearsal.toml --only $(METAL_ECO_CHECKS) --out $(SIGNOFF_OUT)/$(PARTITION)_rehearsal \
+	  -D build=$(METAL_ECO) -D released=$(BUILD) -j $(NUM_THREADS)
+	signoff run signoff/$(TOP)_rehearsal.toml --only $(METAL_ECO_CHECKS) --out $(SIGNOFF_OUT)/$(TOP)_rehearsal \
+	  -D build=$(METAL_ECO) -D released=$(BUILD) -D partition=$(METAL_ECO_PARTITION) -j $(NUM_THREADS)
+
+# Checksums of the released layouts, written once from the release build and committed.
+.PHONY: release-checksums
+release-checksums:
+	cd $(BUILD) && sha256sum $(PARTITION)/final.def $(PARTITION)/final.gds $(TOP)/final.def $(TOP)/final.gds

@@ -36,23 +36,5 @@ if {$level eq "tropea_sam"} {
 repair_timing -hold -hold_margin $hold_margin -setup_margin [hold_setup_margin]
 report_corners hold_repair
 
-# DETAILED PLACEMENT
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
-
-# CHECKS
-check_macros
-check_supplies
-check_endpoints
-
-# REPORTS
-estimate_parasitics -placement
-report_corners cts
-report_design_area
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -scenes slow
-report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {fanout cap slew} -scenes fast
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_clock_tree cts
-save_stage cts
+# The final legalization runs in a session of its own (flow/legalize.tcl).
+write_db $level_dir/cts_repaired.odb

@@ -2,6 +2,11 @@ source $::env(FLOW_DIR)/common.tcl
 load_stage global_place
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
 
+# SPARE CELLS
+# Clusters of spare cells and the ID register's revision ties, placed after global placement and
+# ahead of every repair.
+source $::env(FLOW_DIR)/spares.tcl
+
 # TIE CELLS
 # Synthesis leaves one tie cell of each kind for the whole level, which then holds every unused
 # flop reset and SRAM test pin far beyond the slew and fanout limits. Each load gets its own.
@@ -28,24 +33,5 @@ repair_without_chains last_repair -sequence unbuffer,sizeup,swap,clone,split
 set lengths [lsort -integer -decreasing [lmap chain [buffer_chains] {llength $chain}]]
 puts "CHAINS left: [llength $lengths] chains, longest [lrange $lengths 0 9]"
 
-# DETAILED PLACEMENT
-detailed_placement
-optimize_mirroring
-check_placement -verbose
-global_connect
-
-# CHECKS
-check_macros
-check_supplies
-check_endpoints
-
-# REPORTS
-estimate_parasitics -placement
-report_setup place
-report_design_area
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew}
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-save_stage place
+# The final legalization runs in a session of its own (flow/legalize.tcl).
+write_db $level_dir/place_repaired.odb

@@ -52,6 +52,9 @@ for cell in output.each_cell():
         print(f"ERROR cell {cell.name} is not placed")
         errors += 1
 
-output.write(os.path.join(level_dir, "final.gds"))
+# No time stamps, so that a rebuild from the same DEF gives the same file.
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+output.write(os.path.join(level_dir, "final.gds"), save)
 print(f"STREAM {level}: {output.cells()} cells, {errors} errors")
 sys.exit(1 if errors else 0)

@@ -90,8 +90,11 @@ def check_partition_outline(block, sizing):
            f"{100 * planned:.1f}% (scan cells x {GROWTH} and SRAMs over core), target "
            f"{100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.1f}%")
     core = block.getCoreArea()
-    placed = (cell_area(block) + macro_area(block)) / (um(block, core.dx()) * um(block, core.dy()))
-    print(f"INFO utilization placed: {100 * placed:.1f}%")
+    core_area = um(block, core.dx()) * um(block, core.dy())
+    placed = (cell_area(block) + macro_area(block)) / core_area
+    spare_area = sum(area_um2(block, i.getMaster()) for i in block.getInsts() if i.getName().startswith("spare_"))
+    print(f"INFO utilization placed: {100 * placed:.1f}%, {100 * (placed - spare_area / core_area):.1f}% without "
+          f"the spare cells and their ties ({spare_area:.0f} um2)")
     die = block.getDieArea()
     aspect = die.dx() / die.dy()
     report("outline", abs(aspect - ASPECT) <= ASPECT_TOLERANCE,
@@ -348,8 +351,14 @@ def trace_chain(block, index):
     return elements, "chain does not end"
 
 
+def is_spare(inst):
+    return inst.getName().startswith("spare_")
+
+
 def check_chains(block, level):
-    flops = [i for i in block.getInsts() if is_scan_flop(i)]
+    # Spare flops are held in reset with their scan inputs tied, so no chain passes them.
+    spares = [i for i in block.getInsts() if is_scan_flop(i) and is_spare(i)]
+    flops = [i for i in block.getInsts() if is_scan_flop(i) and not is_spare(i)]
     plain = [i for i in block.getInsts() if i.getMaster().isSequential() and not i.getMaster().isBlock()
              and not is_scan_flop(i)
              and i.getMaster().getName() not in CLOCK_THROUGH]
@@ -384,7 +393,8 @@ def check_chains(block, level):
             detail += ", last flop is a synchronizer's first stage"
         report(f"chain {index}", ok, detail)
     missing = len(flops) - len(covered)
-    report("flops on chains", missing == 0, f"{len(covered)} of {len(flops)} scan flops on a chain")
+    report("flops on chains", missing == 0, f"{len(covered)} of {len(flops)} scan flops on a chain, "
+           f"{len(spares)} spare flops off the chains")
     if level == "sam_partition" and len(lengths) == 2:
         spread = abs(lengths[0] - lengths[1])
         report("chain balance", spread <= 1, f"lengths {lengths[0]} and {lengths[1]}")

@@ -1,0 +1,163 @@
+source $::env(FLOW_DIR)/common.tcl
+set ::clock_tree_built 1
+set released_dir $::env(RELEASED_DIR)
+
+# START DATABASE
+# A metal-only change is only valid on the released layout, so the stage stops unless the released
+# DEF and GDS equal the checksums recorded at the release.
+set handle [open $::env(RELEASE_CHECKSUMS)]
+set recorded [read $handle]
+close $handle
+foreach file {final.def final.gds} {
+  if {![regexp -line "^(\[0-9a-f\]{64})  $level/$file\$" $recorded -> expected]} {
+    error "METAL ECO: no released checksum for $level/$file in $::env(RELEASE_CHECKSUMS)"
+  }
+  set found [lindex [exec sha256sum $released_dir/$file] 0]
+  if {$found ne $expected} {
+    error "METAL ECO: $released_dir/$file is not the released one (sha256 $found, released $expected)"
+  }
+  puts "METAL ECO start $level/$file equals the release, sha256 $expected"
+}
+read_db $released_dir/final.odb
+read_constraints
+source $platform/setRC.tcl
+set_routing [top_signal_layer]
+set block [ord::get_db_block]
+
+# PATCH COMMANDS
+# A dont_touch spare or tie is released only while its pins move.
+set touched_nets {}
+set added_cells {}
+
+proc find_pin {name} {
+  set block [ord::get_db_block]
+  set iterm [$block findITerm $name]
+  if {$iterm eq "NULL"} {
+    error "METAL ECO: pin $name not found"
+  }
+  return $iterm
+}
+
+proc move_pin {iterm net} {
+  global touched_nets
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  set net_held [$net isDoNotTouch]
+  $inst setDoNotTouch 0
+  $net setDoNotTouch 0
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    set old_held [$old isDoNotTouch]
+    $old setDoNotTouch 0
+    lappend touched_nets $old
+    $iterm disconnect
+    $old setDoNotTouch $old_held
+  }
+  $iterm connect $net
+  lappend touched_nets $net
+  $net setDoNotTouch $net_held
+  $inst setDoNotTouch $held
+}
+
+# insert_spare SPARE LOAD: the spare's input joins the load pin's net, and its output drives the
+# load pin alone, on a new net.
+proc insert_spare {spare_name load_name} {
+  global added_cells
+  set block [ord::get_db_block]
+  set spare [$block findInst $spare_name]
+  if {$spare eq "NULL" || ![string match spare_* $spare_name]} {
+    error "METAL ECO: $spare_name is not a spare cell"
+  }
+  set load [find_pin $load_name]
+  # A partition input at the top has an antenna diode beside it on the old net, which the patch
+  # would have to move as well.
+  if {[[[$load getInst] getMaster] getName] eq "sam_partition"} {
+    error "METAL ECO: $load_name is a partition pin; move its antenna diode with connect_pin in the patch"
+  }
+  set net [$load getNet]
+  set inputs {}
+  foreach iterm [$spare getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  set output [$spare getFirstOutput]
+  if {[llength $inputs] != 1 || $output eq "NULL"} {
+    error "METAL ECO: $spare_name is not a buffer or delay cell"
+  }
+  move_pin [lindex $inputs 0] $net
+  set new_net [odb::dbNet_create $block ${spare_name}_out]
+  move_pin $output $new_net
+  move_pin $load $new_net
+  lappend added_cells $spare_name
+  puts "METAL ECO $spare_name ([[$spare getMaster] getName]) now drives $load_name from [$net getName]"
+}
+
+# connect_pin PIN NET: moves a pin onto another net, such as a revision bit onto the other tie.
+proc connect_pin {pin_name net_name} {
+  set net [[ord::get_db_block] findNet $net_name]
+  if {$net eq "NULL"} {
+    error "METAL ECO: net $net_name not found"
+  }
+  move_pin [find_pin $pin_name] $net
+  puts "METAL ECO $pin_name now on $net_name"
+}
+
+# PATCH
+global_route -start_incremental
+set placement_before {}
+foreach inst [$block getInsts] {
+  lappend placement_before [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+source $::env(ECO_PATCH)
+set touched_nets [lsort -unique $touched_nets]
+puts "METAL ECO patch [file tail $::env(ECO_PATCH)]: [llength $added_cells] spare cells connected, [llength $touched_nets] nets touched"
+
+# No cell may have moved, changed or come or gone.
+set placement_after {}
+foreach inst [$block getInsts] {
+  lappend placement_after [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+if {$placement_after ne $placement_before} {
+  error "METAL ECO: the patch changed the base layers"
+}
+
+# REROUTE
+# Only the touched nets lose their wires and are routed again.
+foreach net $touched_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+set route_args [list -output_drc $level_dir/metal_eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+
+# ANTENNAS
+# Diodes would change the base layers, so a violation stops the stage for a patch that routes the net
+# another way.
+set antennas [check_antennas -report_file $level_dir/metal_eco_antenna.rpt]
+puts "ANTENNA metal_eco: $antennas nets"
+
+# CHECKS
+global_connect
+check_placement -verbose
+check_supplies
+check_routed
+flow_check antennas [expr {$antennas > 0 ? [list "$antennas nets over the antenna ratio"] : {}}]
+
+# HAND-OFF FILES
+save_stage final
+write_verilog $level_dir/final.v
+file copy -force $::env(FLOW_DIR)/sdc/$level.sdc $level_dir/final.sdc
+report_markers metal_eco $level_dir/metal_eco_drc.rpt
+
+# REPORTS
+extract_corners final
+report_corners metal_eco
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -scenes slow
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -scenes fast
+# After extraction this report can stop the session (as in the patch stage), so its error is printed.
+if {[catch {report_check_types -max_slew -max_capacitance -max_fanout -violators} message]} {
+  puts "METAL ECO report_check_types stopped: $message"
+}

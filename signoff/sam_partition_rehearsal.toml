@@ -1,0 +1,12 @@
+include = "signoff/sam_partition.toml"
+name = "sam_partition-rehearsal"
+
+# The released build folder; the rehearsal's own folder is named with -D build.
+[vars]
+released = "build"
+
+# A metal-only change keeps every cell where it stood and the clock tree as it was.
+[frozen]
+start = "$released/sam_partition/final.def"
+keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
+reason = "the rehearsal connects one spare cell in metal and vias only, on the released layout"
