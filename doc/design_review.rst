@@ -10,7 +10,11 @@ arrangement and clock structure (the floorplan note, Top region and its SRAMs,
 and Clock) against the requirements, with a placed and globally routed trial
 of it, before the release build. D1 to D3 come from a review of the Release
 1.3 changes (the split squarer, the descriptor join's compare and the top's
-repair margins) against the requirements, before the release build.
+repair margins) against the requirements, before the release build. E1 to E8
+come from a review of the Release 1.4 provisions for metal-only changes (spare
+cells, the ``ID`` revision field, the metal-only ECO stage and its sign-off
+configurations) against the requirements, with the trial layouts of the
+spare cells, before the release build.
 
 .. list-table::
    :header-rows: 1
@@ -311,6 +315,80 @@ Its findings are B1 to B7. B8 came from the mutant runs of builds ``r12`` to
      - low
      - Rewritten for the split squarer without skew.
      - reading of the documents and the patch stage
+   * - E1
+     - Release 1.4 proposal: the top's metal-only ECO streamed and timed the
+       top with the released partition, so a change in both levels would
+       have left the partition's patch out of the top's GDS and timing.
+     - high
+     - Each rehearsal changes one level, and the top's keeps the released
+       partition. The partition that the top's ECO reads is now one setting
+       (``METAL_ECO_PARTITION``, the released one by default) for its views,
+       its GDS and its sign-off run. A change in both levels must write the
+       partition's views in its patched folder first, which the flow does not
+       do yet (README, Open).
+     - ``make metal-eco`` (top rehearsal, released partition)
+   * - E2
+     - Release 1.4 proposal: a register counted as reached by a cluster whose
+       flops are on another clock. In the trial, 56 of 2,237 top registers on
+       ``clk`` had no ``clk`` spare flop within 250 um (``desc_acc[6]`` at
+       366.5 um), because the APB cluster also took the core port's ``clk``
+       registers.
+     - medium
+     - Registers are grouped by unit and clock, the core port is a unit of
+       its own, and placement and the check count only clusters of the
+       register's clock.
+     - spare-cells step of ``make signoff``; the check fails on the trial
+       layout (2,278 of 2,334 registers reached)
+   * - E3
+     - Release 1.4 proposal: a revision patch could not move a bit to its
+       other tie cell, whose net was ``dont_touch`` (ODB-0373), and a raised
+       field would fail the testbench, the revision check and ``equiv``
+       against the old netlist.
+     - medium
+     - The stage releases and restores ``dont_touch`` on both nets of a
+       moved pin, and tie nets are no longer ``dont_touch``. The revision
+       check reads the expected value from the RTL. A revision patch also
+       carries the RTL's new ``VALUE`` and the testbench's expected ``ID`` as
+       patches in ``eco/``, and its netlist is synthesized again for
+       ``equiv``.
+     - not run: no revision patch exists yet (README, Open)
+   * - E4
+     - Release 1.4 proposal: the rehearsal is not a step of ``make signoff``
+       and runs with ``--only``, so it can never give SIGNOFF PASS.
+     - medium
+     - None for the rehearsal: it changes no function and is not released,
+       and its checks are the frozen base, routing, antennas, DRC, LVS,
+       timing, equivalence and the bench. A released metal revision gets a
+       whole run of its configuration and a step of ``make signoff``.
+     - ``make metal-eco``
+   * - E5
+     - Release 1.4 proposal: a spare inserted in front of a partition input
+       at the top would leave that pin's antenna diode on the old net, and no
+       check sees the partition's gate area.
+     - medium
+     - ``insert_spare`` refuses a partition pin, and the patch must move the
+       diode with ``connect_pin`` as well.
+     - the stage's own check; the top rehearsal ends on an SRAM pin
+   * - E6
+     - Release 1.4 proposal: the spares and their ties add 2.4% of cell area
+       to the partition and 3.0% to the top, against the record's 2%.
+     - low
+     - The record is renewed from the release build.
+     - ``signoff run --record`` on the release build
+   * - E7
+     - Release 1.4 proposal: clusters legalized 15.6 um from the vote SRAM's
+       pins, because the pin clearance counted only the level's ports.
+     - low
+     - Sites keep 35 um from every port and macro signal pin, and the check
+       allows no spare within 20 um of a port or 15 um of a macro pin.
+     - spare-cells step of ``make signoff``
+   * - E8
+     - Release 1.4 proposal: the six columns were named one by one, so
+       another ``COLUMNS`` value would put the extra columns in the unit
+       other, or stop the stage.
+     - low
+     - Column units are taken from the ``g_column[N]`` names.
+     - reading of ``flow/spares.tcl``
 
 Checked and found sound: the band-major schedule back to back, the broadcast
 latency (4 of 5 cycles), S in 30 bits, the 64-bit record, the label SRAM ports
@@ -330,3 +408,17 @@ partition's settings are unchanged. With ideal wires at the slow corner,
 ``in_data`` to the products took 3.93 ns (the whole square 5.82 ns), the
 products into the sum 3.01 ns (4.69 ns) and the first-line choice 3.86 ns
 (5.08 ns).
+
+In the review of the Release 1.4 provisions: a spare flop has its scan
+input, scan enable and D tied low and is held in reset, so ``scan_en`` does
+nothing to it and the scan flush never meets it; in the four-state reset
+simulation its output is 0 and drives nothing; no spare tie drives more than
+four pins; the tie repair kept every spare and revision tie; the repair
+stages and the buffer-chain removal pass by spares, whose outputs are open;
+no spare lies within 40 um of a port; ``ID`` comes from tie cells through the
+registered response, so it is right in the first access after ``presetn``
+rises; the checksum gate keeps the frozen start and the judged layout one
+pair; the GDS writer without time stamps wrote the same file twice; the
+equivalence checks list an extra flop without a partner and do not fail on
+it; spare flops land on leaves of the tree as ordinary sinks; 32 clocked
+spare flops in a partition cost about 0.1 to 0.2% of its power.

@@ -548,7 +548,8 @@ notes. Each timing exception carries its reason in the constraint file.
 Scan
 ----
 
-All flops are on scan chains, with two chains in each partition. The upper and
+Every functional flop is on a scan chain, with two chains in each partition.
+Spare flops are not (Spare cells and metal revisions). The upper and
 lower partition of a pair are chained across the spine, where the hop is short
 and needs no cell in the channel. Each partition meets hold on its scan input
 by itself, against the shift-mode skew between the two branches.
@@ -565,6 +566,104 @@ top chain  contents                                                             
 A load of a pair's chain takes 1,723 x 40 ns = 69 us in shift. The top core's
 chain is longer than its estimate (2,169 flops in the run record of the scan
 shift simulation), and its load of 87 us is the longest.
+
+Spare cells and metal revisions
+-------------------------------
+
+From Release 1.4 both levels carry spare cells, so that a small change of
+function can be made in metal and vias alone, in all four partition instances
+and in the top. Spares come in clusters of one mix, large enough to build a
+small change from one cluster.
+
+=========================  =====  ==================================================
+cell                       count  use
+=========================  =====  ==================================================
+``sg13g2_sdfrbpq_1``       2      a register, the design's own scan flop
+``sg13g2_inv_2``           2      inversion, a polarity fix
+``sg13g2_buf_2``           1      a buffer
+``sg13g2_buf_4``           1      a buffer for a longer wire
+``sg13g2_nand2_1``         2      logic
+``sg13g2_nor2_1``          2      logic
+``sg13g2_a21oi_1``         2      AND-OR with inversion
+``sg13g2_o21ai_1``         2      OR-AND with inversion
+``sg13g2_mux2_1``          2      a select, an enable
+``sg13g2_xor2_1``          1      a compare, a parity
+``sg13g2_xnor2_1``         1      a compare
+``sg13g2_dlygate4sd3_1``   2      a hold fix
+=========================  =====  ==================================================
+
+A cluster is 20 spare cells and 20 ``sg13g2_tielo`` cells.
+
+* Every spare has a tie-low cell of its own that holds all of its inputs, so
+  no tie cell drives more than four pins, and a change that uses a spare
+  takes only that spare's tie off. Outputs are left open.
+* A spare flop's clock pin is on the clock of the unit it stands in (``clk``,
+  or ``pclk`` in the APB cluster), so the tree builder puts it on a leaf of the
+  tree and a change that uses it adds no clock cell. Its D, scan input, scan
+  enable and reset are tied low, so it is held in reset and reads 0 from power
+  up, also in the four-state reset simulation. A flop held in reset cannot
+  shift, so spare flops are on no chain. A change that uses one ties its reset
+  to the unit's reset net and, to keep full scan, links it into the nearest
+  chain (scan input from a chain flop, its output to the next, scan enable on
+  ``scan_en``); its record states the chain's new length.
+* Spares are placed after global placement and scan stitching, ahead of every
+  repair. The gates and their ties are ``dont_touch``, so no repair stage
+  resizes or removes one and the tie repair leaves their ties alone. The tie
+  nets stay free, because antenna repair may need a diode on one. The clusters
+  are fixed once the placement stage has legalized them, so the tree and the
+  later repairs place their cells round them and a cluster stays in one
+  piece. The flops stay free, because the tree builder stops on a
+  ``dont_touch`` sink, and no repair stage touches them, since their outputs
+  are open.
+* Clusters are placed by query from the registers' hierarchy names: in the
+  partition over each MAC column, the compare tree and the port registers, at
+  the top over the pixel input and reciprocal square root, the broadcast, the
+  merge and class table, the record output, the labeler, the APB registers
+  and the core port. Registers are grouped by unit and clock, and a cluster
+  serves only the registers of its own clock, whose flops it can take without
+  a new clock connection. Each group gets a cluster at the register of its
+  own that reaches most of the group. Further clusters go into the group with
+  the most registers out of reach until every register has a cluster site of
+  its clock within 200 um, which leaves 50 um of the 250 um target for the
+  cluster's size and legalization. A site is at least 35 um from every port
+  and macro signal pin, and its 60 um square holds at most 70% cells in its
+  row area after global placement, so that the cluster legalizes in one piece.
+  Where no register of the group offers such a site, rows on a 10 um grid are
+  tried. Rows stop at the SRAMs' halos and the top's channels have none, so no
+  spare lies over an SRAM, inside its keep-out or in a channel.
+
+The targets on each final layout are at least 1% of the level's synthesized
+cells as spares, and every standard-cell register within 250 um (Manhattan)
+of every cell of one cluster on its clock. ``scripts/spare_cells.py``
+measures count, mix, ties, placement (no spare within 20 um of a port or
+15 um of a macro pin), compactness (every cell within 60 um of its cluster's
+middle and 40 um of its tie) and reach, and ``make signoff`` fails where one
+is missed.
+
+``ID[7:0]`` is the metal revision (interface specification, APB registers).
+Each bit is driven by a pair of the kit's tie cells, a tie-high and a
+tie-low, kept through synthesis by the wrapper ``sam_revision`` and wired to
+one by a parameter. The pair stands beside the read logic that the bit feeds
+and is ``dont_touch``. A metal revision moves a bit's wire to the other cell
+of its pair and raises the field by one.
+
+A metal-only change is a patch file in ``eco/`` (spares to connect, pins to
+move) that ``flow/metal_eco.tcl`` applies to the released database of a level.
+The stage first compares the released DEF and GDS with the checksums that the
+release recorded in ``runs/`` and stops if they differ. It removes the wires
+of the touched nets only, routes them again and streams the GDS. A change that
+needs a diode or a moved cell is not metal-only, so an antenna violation stops
+the stage. Each level has a sign-off configuration for it
+(``signoff/NAME_rehearsal.toml``) whose ``[frozen]`` table keeps the base
+layers, placement, pins, pin order, outline, ports and clock tree of the
+released DEF. ``make metal-eco`` builds both levels' patches and judges them.
+
+The released database must rebuild exactly from its commit, so the flow is
+repeatable at a fixed thread count. The final legalization and mirroring of
+the placement and clock tree stages run in a session of their own, because in
+the session that had built and repaired the top's tree the mirroring pass
+left other cells mirrored from run to run. The GDS is written without time
+stamps.
 
 Verification and sign-off
 -------------------------
@@ -693,3 +792,9 @@ Changes to the architecture plan
        to 0.14 ns; hold cells kept on SRAM branches (review cases D1, D2);
        SRAM pins near or over their limits after routing, which the patch
        stage then buffered (builds r19 and r21; none in trial t23 and build r22)
+   * - spare cell clusters at both levels, the ID register's metal revision in
+       tie cells, and a metal-only ECO stage with its own sign-off
+       configurations (Release 1.4)
+     - a change of function otherwise needs new base layers in all four
+       partition instances and the top, and software could not tell metal
+       revisions apart

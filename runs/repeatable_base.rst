@@ -1,0 +1,72 @@
+Repeatable base
+===============
+
+A metal-only change starts from the released database, which ``build/`` does
+not keep, so the release must rebuild byte for byte from its commit. Build
+``r22``'s clock stage left four cells mirrored against ``r21``'s, from equal
+placed databases (``place.def`` of both levels equal), and its global route
+then came out equal to trial ``t23``'s rather than ``r21``'s. The partition's
+stages were equal in both builds.
+
+Runs
+----
+
+We ran the top's clock stage (``flow/cts.tcl`` of commit ``9e3fac5``) again
+from ``r22``'s ``tropea_sam/place.odb`` at 8 threads, first twice as it
+stands and then three times with a DEF written after each step. The column
+gives a checksum of the DEF's component section, so it compares cells,
+places and orientations.
+
+=====================  ==========================  ==========================
+run                    how                         components after the stage
+=====================  ==========================  ==========================
+``r21``                build                       ``538ca9c6f1``
+``r22``                build                       ``6f66e4130a``
+``t23``                trial from ``r21``'s place  ``7477d46d11``
+repeat 1               stage as it stands          ``a299234d04``
+repeat 2               stage as it stands          ``6f66e4130a``
+repeat 3               DEF after every step        ``7477d46d11``
+repeat 4               DEF after every step        ``6f66e4130a``
+repeat 5               DEF after every step        ``6f66e4130a``
+=====================  ==========================  ==========================
+
+Four outcomes in eight runs. Repeats 3 to 5 wrote equal DEFs after the tree,
+after electrical repair, after setup repair, after chain removal, after hold
+repair and after the last ``detailed_placement``. They differ only after the
+last step, ``optimize_mirroring``, by two cells (repeat 1 against repeat 2:
+the pair ``u_core.u_broadcast.g_table[1].entry_recip[10]`` and
+``g_table[2].entry_recip[10]``, and the hold buffers ``hold13756`` and
+``hold14496``, each pair mirrored the other way round).
+
+We then saved the database of one run ahead of its last
+``detailed_placement`` and ran ``detailed_placement`` and
+``optimize_mirroring`` on it in six fresh sessions, four at 8 threads and two
+at 1 thread. All six wrote the same DEF after each command.
+
+Cause
+-----
+
+``optimize_mirroring`` is OpenROAD's, and its choice between two equal
+mirrorings depends on the state of the session that calls it, not on the
+database alone: in the session that had built and repaired the tree it came
+out differently from run to run, and on a database read afresh it came out
+the same every time. The place stage runs the same pass after its repairs,
+and its output was equal in ``r21`` and ``r22`` at both levels, but it rests
+on the same behaviour.
+
+Fix
+---
+
+- The last legalization and mirroring of the place and clock stages run in
+  a session of their own (``flow/legalize.tcl``), from the repaired database
+  written by the stage.
+- The GDS is written without time stamps. ``r21``'s and ``r22``'s partition
+  GDS differed (sha256 ``42c0dd1e...`` and ``565eeb0c...``) although their
+  DEFs were equal.
+- The metal-only ECO stage compares the released DEF and GDS with the
+  checksums that the release recorded and stops if they differ.
+
+Not run: the tree stage with its last step in a session of its own, repeated
+from one placed database, and two full builds from one commit compared
+stage by stage. Release 1.4's build and the rehearsal's checksum gate
+compare one rebuild with the release.
