@@ -77,7 +77,7 @@ $(P)/pdn.odb: $(P)/floorplan.odb flow/partition/pdn.tcl $(COMMON)
 $(P)/global_place.odb: $(P)/pdn.odb flow/global_place.tcl flow/partition/scan.tcl $(COMMON)
 	$(P_ENV) $(OPENROAD) -exit -no_init flow/global_place.tcl > $(@D)/global_place.log 2>&1 || (tail -20 $(@D)/global_place.log; exit 1)
 
-$(P)/place.odb: $(P)/global_place.odb flow/place.tcl flow/spares.tcl flow/legalize.tcl scripts/placement_report.py $(COMMON)
+$(P)/place.odb: $(P)/global_place.odb flow/place.tcl flow/spares.tcl flow/partition/ports.tcl flow/legalize.tcl scripts/placement_report.py $(COMMON)
 	$(P_ENV) $(OPENROAD) -exit -no_init flow/place.tcl > $(@D)/place.log 2>&1 || (tail -20 $(@D)/place.log; exit 1)
 	$(P_ENV) STAGE=place $(OPENROAD) -exit -no_init flow/legalize.tcl > $(@D)/place_legalize.log 2>&1 || (tail -20 $(@D)/place_legalize.log; exit 1)
 	$(P_ENV) $(KLAYOUT) -zz -r flow/picture.py -rd level_dir=$(@D) -rd stage=place > /dev/null 2>&1
@@ -187,7 +187,7 @@ $(T)/pdn.odb: $(T)/floorplan.odb flow/top/pdn.tcl $(COMMON)
 $(T)/global_place.odb: $(T)/pdn.odb flow/global_place.tcl flow/top/scan.tcl $(COMMON)
 	$(T_ENV) $(OPENROAD) -exit -no_init flow/global_place.tcl > $(@D)/global_place.log 2>&1 || (tail -20 $(@D)/global_place.log; exit 1)
 
-$(T)/place.odb: $(T)/global_place.odb flow/place.tcl flow/spares.tcl flow/legalize.tcl scripts/placement_report.py $(COMMON)
+$(T)/place.odb: $(T)/global_place.odb flow/place.tcl flow/spares.tcl flow/partition/ports.tcl flow/legalize.tcl scripts/placement_report.py $(COMMON)
 	$(T_ENV) $(OPENROAD) -exit -no_init flow/place.tcl > $(@D)/place.log 2>&1 || (tail -20 $(@D)/place.log; exit 1)
 	$(T_ENV) STAGE=place $(OPENROAD) -exit -no_init flow/legalize.tcl > $(@D)/place_legalize.log 2>&1 || (tail -20 $(@D)/place_legalize.log; exit 1)
 	$(T_ENV) $(KLAYOUT) -zz -r flow/picture.py -rd level_dir=$(@D) -rd stage=place > /dev/null 2>&1
@@ -228,6 +228,15 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# NORMALIZATION
+# Every sample, reciprocal and shift within the pixel input's invariants, through the Release 1.3 and
+# the Release 1.4 form of the broadcast's normalization.
+.PHONY: normalize-check
+normalize-check:
+	mkdir -p $(BUILD)/normalize
+	gcc -O2 -o $(BUILD)/normalize/normalize_check tests/normalize/normalize_check.c
+	$(BUILD)/normalize/normalize_check
 
 # SCAN AND RESET SIMULATION
 # Both run on the final netlists and fail when one is missing. Neither target builds them.

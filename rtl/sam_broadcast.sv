@@ -68,9 +68,10 @@ module sam_broadcast
   logic [11:0] sample;
   logic [19:0] recip_use;
   logic [1:0]  shift_use;
-  logic [14:0] sample_scaled;
-  logic [19:0] product [4];
-  logic [31:0] rounded;
+  logic [1:0]  shift_round;
+  logic [16:0] product [4];
+  logic [31:0] sum;
+  logic [32:0] rounded;
   logic [11:0] normalized;
 
   // RECIPROCAL TABLE
@@ -190,10 +191,11 @@ module sam_broadcast
   end
 
   // NORMALIZE
-  // n = (x * R + 2^(17-j)) >> (18-j) is computed as ((x << j) * R + 2^17) >> 18.
-  // Because x^2 <= S, x << j stays below 2^15. The shift is split as
-  // j = 4k + m, and R << m is formed once per pixel, so the sample itself
-  // only passes a four-way mux before the multiplier.
+  // n = (x * R + 2^(17-j)) >> (18-j) with j = 4k + m. R << m is formed once
+  // per pixel, and the sample goes straight into the multiplier. The shift by
+  // 4k is applied to the sum in the next stage, as a choice of its bits and of
+  // the rounding constant, so the product stage has no mux. Because x^2 <= S,
+  // x << j stays below 2^15 and the sum below 2^32.
   always_ff @(posedge clk) begin
     sample <= buf_read_data[11:0];
     if (busy && (phase == 8'd1)) begin
@@ -202,17 +204,30 @@ module sam_broadcast
     end
   end
 
-  assign sample_scaled = 15'({3'd0, sample} << {shift_use, 2'b00});
-
   always_ff @(posedge clk) begin
+    shift_round <= shift_use;
     for (int i = 0; i < 4; i++) begin
-      product[i] <= sample_scaled * recip_use[5*i+:5];
+      product[i] <= sample * recip_use[5*i+:5];
     end
   end
 
-  assign rounded = {12'd0, product[0]} + {7'd0, product[1], 5'd0} + {2'd0, product[2], 10'd0}
-                   + {product[3][16:0], 15'd0} + 32'd131072;
-  assign normalized = (rounded[31:30] != 2'd0) ? 12'd4095 : rounded[29:18];
+  assign sum = {15'd0, product[0]} + {10'd0, product[1], 5'd0} + {5'd0, product[2], 10'd0}
+               + {product[3], 15'd0};
+
+  always_comb begin
+    case (shift_round)
+      2'd0: rounded = {1'b0, sum} + 33'd131072;
+      2'd1: rounded = {1'b0, sum} + 33'd8192;
+      2'd2: rounded = {1'b0, sum} + 33'd512;
+      default: rounded = {1'b0, sum} + 33'd32;
+    endcase
+    case (shift_round)
+      2'd0: normalized = (rounded[32:30] != 3'd0) ? 12'd4095 : rounded[29:18];
+      2'd1: normalized = (rounded[32:26] != 7'd0) ? 12'd4095 : rounded[25:14];
+      2'd2: normalized = (rounded[32:22] != 11'd0) ? 12'd4095 : rounded[21:10];
+      default: normalized = (rounded[32:18] != 15'd0) ? 12'd4095 : rounded[17:6];
+    endcase
+  end
 
   // PARTITION BUS
   always_ff @(posedge clk or negedge rst_n) begin
