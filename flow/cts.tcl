@@ -19,7 +19,10 @@ report_corners tree
 # TIMING REPAIR
 # Both corners are loaded, so hold is repaired where sign-off checks it, at the fast corner.
 repair_design
-set setup_margin [dict get {sam_partition 0.1 tropea_sam 0.25} $level]
+# The top reaches the global route with 0.5 ns, because the broadcast's product stage read 0.6 ns
+# worse there than after the tree, and repair at the global route stopped at -0.3 ns (trials t28
+# and t29 of the Release 1.4 netlist).
+set setup_margin [dict get {sam_partition 0.1 tropea_sam 0.5} $level]
 repair_timing -setup -setup_margin $setup_margin
 report_corners setup_repair
 # One round of chain removal only: a second one, without new buffers, left the best tree's compare

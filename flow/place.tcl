@@ -2,6 +2,11 @@ source $::env(FLOW_DIR)/common.tcl
 load_stage global_place
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
 
+# OUTPUT REGISTERS
+if {$level eq "sam_partition"} {
+  source $::env(FLOW_DIR)/partition/ports.tcl
+}
+
 # SPARE CELLS
 # Clusters of spare cells and the ID register's revision ties, placed after global placement and
 # ahead of every repair.

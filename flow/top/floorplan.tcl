@@ -78,11 +78,20 @@ set array_height [expr {2 * $partition_height + $channel}]
 set region_area [expr {(($cell_area + $flops * $scan_extra) * $growth + $macro_area) / $utilization}]
 set region_width [expr {max($region_area / $array_height, 784.48 + 2 * $channel)}]
 set region_width [expr {ceil($region_width / $site_width) * $site_width}]
+
+# The outline is frozen with Release 1.3, so that a change of the RTL keeps the die, the pin table,
+# the port budgets and the power sources. The sizing above may only come out narrower.
+set frozen_region_width 844.32
+if {$region_width > $frozen_region_width + 1e-6} {
+  error "FLOORPLAN the top region needs [format %.2f $region_width] um, more than the frozen [format %.2f $frozen_region_width] um"
+}
+puts "FLOORPLAN top region sized at [format %.2f $region_width] um, frozen at [format %.2f $frozen_region_width] um"
+set region_width $frozen_region_width
 set die_width [expr {2 * $margin_x + $region_width + 2 * $channel + 2 * $partition_width}]
 set die_width [expr {ceil($die_width / $site_width) * $site_width}]
 set die_height [expr {2 * $margin_y + $array_height}]
 set die_height [expr {ceil($die_height / $row_height) * $row_height}]
-puts "FLOORPLAN top cells [format %.0f $cell_area] um2 flops $flops srams [format %.0f $macro_area] um2 region [format %.2f $region_width] um wide"
+puts "FLOORPLAN top cells [format %.0f $cell_area] um2 flops $flops srams [format %.0f $macro_area] um2 region [format %.2f $region_width] um wide, frozen"
 puts "FLOORPLAN die [format %.2f $die_width] x [format %.2f $die_height]"
 
 initialize_floorplan -site CoreSite \
