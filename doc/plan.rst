@@ -96,10 +96,11 @@ edge    step
 ======  ===================================================================
 E       pixel buffer takes the read of band b
 E + 1   sample captured at the buffer pins
-E + 2   x[b] shifted left by j (below 2^15, because x[b]^2 <= S), and its
-        two partial products with the low 9 and high 8 bits of R
-E + 3   sum with the rounding term 2^17, bits 29:18 saturated to 4095 into
-        the ``bc_data`` register at the spine mouth
+E + 2   four partial products of x[b] with 5-bit slices of R << m, where
+        j = 4k + m (Release 1.4: the shift by 4k moved to the next stage)
+E + 3   sum with the rounding term 2^(17-4k), bits 29-4k:18-4k saturated to
+        4095 into the ``bc_data`` register at the spine mouth (x[b] << j
+        stays below 2^15, because x[b]^2 <= S)
 E + 4   partition port registers take the sample
 ======  ===================================================================
 
@@ -625,11 +626,16 @@ A cluster is 20 spare cells and 20 ``sg13g2_tielo`` cells.
   own that reaches most of the group. Further clusters go into the group with
   the most registers out of reach until every register has a cluster site of
   its clock within 200 um, which leaves 50 um of the 250 um target for the
-  cluster's size and legalization. A site is at least 35 um from every port
-  and macro signal pin, and its 60 um square holds at most 70% cells in its
-  row area after global placement, so that the cluster legalizes in one piece.
-  Where no register of the group offers such a site, rows on a 10 um grid are
-  tried. Rows stop at the SRAMs' halos and the top's channels have none, so no
+  cluster's size and legalization. A site is at least 50 um from every port
+  and macro signal pin (40 um from a macro pin where a register between two
+  SRAMs leaves nothing else in reach) and outside a 50 um band along each die
+  edge that holds ports, where the port paths run. It reaches at least 90% of
+  the most registers that any such site reaches, and of those it is the least
+  crowded. Its 60 um square may hold no more cells in its row area, after
+  global placement, than three quarters of the level's 20 um bins do (nine
+  tenths, or any, where nothing else is in reach), so that clusters keep out
+  of the densest logic and legalize in one piece. Where no register of the
+  group offers a site, rows on a 10 um grid are tried. Rows stop at the SRAMs' halos and the top's channels have none, so no
   spare lies over an SRAM, inside its keep-out or in a channel.
 
 The targets on each final layout are at least 1% of the level's synthesized
@@ -798,3 +804,9 @@ Changes to the architecture plan
      - a change of function otherwise needs new base layers in all four
        partition instances and the top, and software could not tell metal
        revisions apart
+   * - the broadcast's shift by 4k applied as a choice of the sum's bits and
+       of the rounding constant, after the multiplier (Release 1.4)
+     - the product stage's four-way mux and its fan-out were the top's worst
+       path, and the Release 1.4 netlist could not close it (trials t28 to
+       t32); both forms agree on every input within the pixel input's
+       invariants (``make normalize-check``)

@@ -92,7 +92,7 @@ set spare_units [dict get {
 # legalizer and the cluster's own size take up to 50 um of it.
 set spare_reach 200.0
 set port_clearance 50.0
-set macro_pin_clearance 50.0
+set macro_pin_clearances {50.0 40.0}
 
 proc unit_of {name} {
   global spare_units
@@ -160,7 +160,7 @@ foreach bterm [$block getBTerms] {
     continue
   }
   foreach bpin [$bterm getBPins] {
-    lappend pins [list $port_clearance {*}[box_in_microns [$bpin getBBox]]]
+    lappend pins [list port {*}[box_in_microns [$bpin getBBox]]]
   }
 }
 foreach inst [$block getInsts] {
@@ -169,7 +169,7 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] ni {POWER GROUND}} {
-      lappend pins [list $macro_pin_clearance {*}[box_in_microns [$iterm getBBox]]]
+      lappend pins [list macro {*}[box_in_microns [$iterm getBBox]]]
     }
   }
 }
@@ -194,8 +194,8 @@ foreach bterm [$block getBTerms] {
 set edge_band 50.0
 puts "SPARES no cluster within [format %.0f $edge_band] um of the port edges: $port_edges"
 
-proc clear_of_pins {x y} {
-  global pins port_edges edge_band die_box
+proc clear_of_pins {x y macro_clearance} {
+  global pins port_edges edge_band die_box port_clearance
   lassign $die_box dx0 dy0 dx1 dy1
   foreach {edge distance} [list west [expr {$x - $dx0}] east [expr {$dx1 - $x}] south [expr {$y - $dy0}] north [expr {$dy1 - $y}]] {
     if {$edge in $port_edges && $distance < $edge_band} {
@@ -203,7 +203,8 @@ proc clear_of_pins {x y} {
     }
   }
   foreach pin $pins {
-    lassign $pin clearance x0 y0 x1 y1
+    lassign $pin kind x0 y0 x1 y1
+    set clearance [expr {$kind eq "port" ? $port_clearance : $macro_clearance}]
     set dx [expr {max(0.0, max($x0 - $x, $x - $x1))}]
     set dy [expr {max(0.0, max($y0 - $y, $y - $y1))}]
     if {$dx + $dy < $clearance} {
@@ -248,7 +249,7 @@ foreach inst [$block getInsts] {
 
 # A site may be no more crowded than three quarters of the level's 20 um bins with rows, so that
 # clusters go to the sparser parts of their units and keep out of the densest logic. Where no site
-# meets that, nine tenths is allowed.
+# meets that, nine tenths is allowed, and then any.
 set shares {}
 dict for {key rows} $row_area_bins {
   if {$rows >= 0.5 * $bin * $bin} {
@@ -256,8 +257,8 @@ dict for {key rows} $row_area_bins {
   }
 }
 set shares [lsort -real $shares]
-set crowded_limits [list [lindex $shares [expr {[llength $shares] * 3 / 4}]] [lindex $shares [expr {[llength $shares] * 9 / 10}]]]
-puts "SPARES sites at most [format %.2f [lindex $crowded_limits 0]] crowded, or [format %.2f [lindex $crowded_limits 1]]"
+set crowded_limits [list [lindex $shares [expr {[llength $shares] * 3 / 4}]] [lindex $shares [expr {[llength $shares] * 9 / 10}]] 1.0]
+puts "SPARES sites at most [format %.2f [lindex $crowded_limits 0]] crowded, or [format %.2f [lindex $crowded_limits 1]], or any"
 
 proc crowding {x y} {
   global bin row_area_bins cell_area_bins
@@ -299,9 +300,10 @@ proc in_rows {x y} {
 # A cluster stands on the site of one of the group's registers, clear of the pins and with room,
 # that reaches at least 90% of the most target registers that any such site reaches, and of those
 # on the least crowded. About 200 of the group's sites are tried, and where none of them reaches a
-# target, row sites on a 10 um grid round the first target.
+# target, row sites on a 10 um grid round the first target. Macro pins are kept 50 um away, or 40 um
+# where a register between two SRAMs leaves no other site in reach.
 proc best_site {members targets} {
-  global spare_reach crowded_limits
+  global spare_reach crowded_limits macro_pin_clearances
   set step [expr {max(1, [llength $members] / 200)}]
   set sites {}
   for {set index 0} {$index < [llength $members]} {incr index $step} {
@@ -317,36 +319,38 @@ proc best_site {members targets} {
       }
     }
   }
-  foreach crowded_limit $crowded_limits {
-    foreach candidates [list $sites $grid] {
-      set scored {}
-      set most 0
-      foreach site $candidates {
-        lassign $site cx cy
-        set crowd [crowding $cx $cy]
-        if {![clear_of_pins $cx $cy] || $crowd > $crowded_limit} {
+  foreach macro_clearance $macro_pin_clearances {
+    foreach crowded_limit $crowded_limits {
+      foreach candidates [list $sites $grid] {
+        set scored {}
+        set most 0
+        foreach site $candidates {
+          lassign $site cx cy
+          set crowd [crowding $cx $cy]
+          if {![clear_of_pins $cx $cy $macro_clearance] || $crowd > $crowded_limit} {
+            continue
+          }
+          set count 0
+          foreach target $targets {
+            if {abs([lindex $target 2] - $cx) + abs([lindex $target 3] - $cy) <= $spare_reach} {
+              incr count
+            }
+          }
+          lappend scored [list $cx $cy $count $crowd]
+          set most [expr {max($most, $count)}]
+        }
+        if {$most == 0} {
           continue
         }
-        set count 0
-        foreach target $targets {
-          if {abs([lindex $target 2] - $cx) + abs([lindex $target 3] - $cy) <= $spare_reach} {
-            incr count
+        set best {}
+        foreach entry $scored {
+          lassign $entry cx cy count crowd
+          if {$count >= 0.9 * $most && ($best eq "" || $crowd < [lindex $best 3])} {
+            set best $entry
           }
         }
-        lappend scored [list $cx $cy $count $crowd]
-        set most [expr {max($most, $count)}]
+        return [lrange $best 0 1]
       }
-      if {$most == 0} {
-        continue
-      }
-      set best {}
-      foreach entry $scored {
-        lassign $entry cx cy count crowd
-        if {$count >= 0.9 * $most && ($best eq "" || $crowd < [lindex $best 3])} {
-          set best $entry
-        }
-      }
-      return [lrange $best 0 1]
     }
   }
   error "SPARES no site clear of the pins and with room reaches [lindex $targets 0 0]"

@@ -66,7 +66,11 @@ Fix
 - The metal-only ECO stage compares the released DEF and GDS with the
   checksums that the release recorded and stops if they differ.
 
-Not run: the tree stage with its last step in a session of its own, repeated
-from one placed database, and two full builds from one commit compared
-stage by stage. Release 1.4's build and the rehearsal's checksum gate
-compare one rebuild with the release.
+Trial ``t30`` ran the changed flow (last legalizations in sessions of their
+own, no spare cells) on ``r22``'s top netlist and global placement at 8
+threads. Its ``place.def``, ``cts.def`` and ``global_route.def`` equal
+``r22``'s byte for byte, so the fresh session gives the outcome that ``r22``
+had. Not run: the changed clock stage repeated several times from one placed
+database, and two full builds from one commit compared stage by stage.
+Release 1.4's build and the rehearsal's checksum gate compare one rebuild
+with the release.
