@@ -296,7 +296,8 @@ net-detours:
 	grep -E '^(CROSSING|DETOURS)' $(T)/net_detours.rpt
 
 release-targets:
-	python3 scripts/release_targets.py --report $(SIGNOFF_OUT)/$(TOP)/report.json --netlist $(T)/final.v
+	python3 scripts/release_targets.py --report $(SIGNOFF_OUT)/$(TOP)/report.json --netlist $(T)/final.v \
+	  --partition-report $(SIGNOFF_OUT)/$(PARTITION)/report.json
 
 # SPARE CELLS
 # Count, mix, ties, placement and reach of the spare clusters, and the ID revision ties, on both final

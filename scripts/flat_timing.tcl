@@ -92,9 +92,10 @@ set annotation [sta::redirect_string_end]
 note "parasitics: [join [lmap line [regexp -all -inline -line {^Found.*$} $annotation] {string trimright $line .}] {, }]"
 
 # FLAT SLACK
-# Release targets: setup at least +0.088 ns at both corners, hold at least +0.030 ns at the fast one.
+# Release targets (Release 1.4): setup at least +0.060 ns at both corners, hold at least +0.030 ns at
+# the fast one.
 set failed 0
-set targets [dict create setup 0.088 hold [expr {$corner eq "fast" ? 0.030 : 0.0}]]
+set targets [dict create setup 0.060 hold [expr {$corner eq "fast" ? 0.030 : 0.0}]]
 foreach {check side} {setup max hold min} {
   set worst [worst_slack -$side]
   set total [total_negative_slack -$side]

@@ -1,11 +1,13 @@
-"""Release targets of the top that the sign-off command does not set as its own limits.
+"""Release targets of both levels that the sign-off command does not set as its own limits.
 
-    python3 scripts/release_targets.py --report SIGNOFF_DIR/report.json --netlist TOP_FINAL_V
+    python3 scripts/release_targets.py --report TOP_SIGNOFF_DIR/report.json --netlist TOP_FINAL_V \
+        --partition-report PARTITION_SIGNOFF_DIR/report.json
 
-Reads the top's setup and hold slack from its sign-off report, and counts the clock delay buffers
-of the patch stage (cells named patch_clock_N) in the top's final netlist. Targets (Tropea-SAM
-Release 1.3): setup slack at least +0.20 ns in every mode and corner, hold slack at the fast
-corner at least +0.030 ns in every mode, and no clock delay buffer from the patch stage.
+Reads the setup and hold slack from each level's sign-off report, and counts the clock delay
+buffers of the patch stage (cells named patch_clock_N) in the top's final netlist. Targets
+(Tropea-SAM Release 1.4): at the top setup slack at least +0.20 ns in every mode and corner and
+hold slack at the fast corner at least +0.030 ns in every mode; in the partition at least +0.060 ns
+and +0.020 ns; no clock delay buffer from the patch stage.
 
 Each target prints one line; a missing report, figure or netlist fails. Exits 1 when any fails.
 """
@@ -14,14 +16,14 @@ import json
 import re
 import sys
 
-SETUP_TARGET = 0.20
-FAST_HOLD_TARGET = 0.030
+TARGETS = {"top": (0.20, 0.030), "partition": (0.060, 0.020)}  # setup, fast-corner hold (ns)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--report", required=True)
     parser.add_argument("--netlist", required=True)
+    parser.add_argument("--partition-report", required=True)
     args = parser.parse_args()
     failed = False
 
@@ -30,22 +32,24 @@ def main():
         print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
         failed |= not ok
 
-    try:
-        with open(args.report) as handle:
-            figures = json.load(handle)["figures"]
-    except (OSError, ValueError, KeyError) as error:
-        report("sign-off report", False, f"cannot read figures from {args.report}: {error}")
-        figures = {}
-    setup = {k: v for k, v in figures.items() if re.fullmatch(r"setup_slack_(func|shift)_\w+_ns", k)}
-    fast_hold = {k: v for k, v in figures.items() if re.fullmatch(r"hold_slack_(func|shift)_fast\w*_ns", k)}
-    for name, found, target in (("setup slack", setup, SETUP_TARGET),
-                                ("fast-corner hold slack", fast_hold, FAST_HOLD_TARGET)):
-        if not found:
-            report(name, False, "no figure by mode and corner in the report")
-            continue
-        worst = min(found, key=found.get)
-        report(name, found[worst] >= target,
-               f"worst {found[worst]:+.3f} ns ({worst}), target at least {target:+.3f} ns")
+    for level, path in (("top", args.report), ("partition", args.partition_report)):
+        try:
+            with open(path) as handle:
+                figures = json.load(handle)["figures"]
+        except (OSError, ValueError, KeyError) as error:
+            report(f"{level} sign-off report", False, f"cannot read figures from {path}: {error}")
+            figures = {}
+        setup = {k: v for k, v in figures.items() if re.fullmatch(r"setup_slack_(func|shift)_\w+_ns", k)}
+        fast_hold = {k: v for k, v in figures.items() if re.fullmatch(r"hold_slack_(func|shift)_fast\w*_ns", k)}
+        setup_target, hold_target = TARGETS[level]
+        for name, found, target in (("setup slack", setup, setup_target),
+                                    ("fast-corner hold slack", fast_hold, hold_target)):
+            if not found:
+                report(f"{level} {name}", False, "no figure by mode and corner in the report")
+                continue
+            worst = min(found, key=found.get)
+            report(f"{level} {name}", found[worst] >= target,
+                   f"worst {found[worst]:+.3f} ns ({worst}), target at least {target:+.3f} ns")
 
     try:
         with open(args.netlist) as handle:
