@@ -473,6 +473,96 @@ guide. Area is the placed standard-cell area without macros.
      - 0 router violations, DRC PASS
      - 317,054 / 364,731
      - ``54e4288``
+   * - trial t24, partition spare clusters at the units' centres, not fixed
+     - ``sam_partition``
+     - final
+     - +0.027 (flow); +0.025 sign-off on its metal-ECO test copy
+     - 0.00
+     - +0.038 (fast, flow)
+     - 0
+     - 0 router violations; DRC not run
+     - not recorded
+     - before ``e213f75``
+   * - trial t25, top spare clusters with ``dont_touch`` tie nets
+     - ``tropea_sam``
+     - detailed route stopped (ODB-0373 in antenna repair on a spare tie net)
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - not reached
+     - not recorded
+     - before ``e213f75``
+   * - trial t26, partition clusters fixed, clear of pins, with room
+     - ``sam_partition``
+     - final; sign-off slack only
+     - +0.018 (sign-off)
+     - 0.00
+     - +0.029 (sign-off, fast)
+     - 0
+     - 0 router violations; DRC not run
+     - not recorded
+     - before ``e213f75``
+   * - trial t27, partition clusters out of the port-edge band
+     - ``sam_partition``
+     - final
+     - +0.042 (flow)
+     - 0.00
+     - +0.057 (fast, flow)
+     - 0
+     - 0 router violations; DRC not run
+     - not recorded
+     - ``e213f75``
+   * - trial t28, top with clusters as t27
+     - ``tropea_sam``
+     - detailed route
+     - -0.258 (flow)
+     - -0.87
+     - -0.043 (fast, before the ECO stage)
+     - 0
+     - 0 router violations
+     - not recorded
+     - ``e213f75``
+   * - trial t29, top without spare cells, Release 1.4 netlist
+     - ``tropea_sam``
+     - global route
+     - -0.317 (flow)
+     - -1.19
+     - +0.051 (fast)
+     - 0
+     - not run
+     - not recorded
+     - ``e213f75``
+   * - trial t30, top without spare cells, ``r22``'s netlist
+     - ``tropea_sam``
+     - global route, DEFs equal to ``r22``'s
+     - +0.172 (flow)
+     - 0.00
+     - +0.054 (fast)
+     - 0
+     - not run
+     - not recorded
+     - ``e213f75``
+   * - trial t31, partition output registers beside their port buffers
+     - ``sam_partition``
+     - final; sign-off slack only
+     - +0.163 (sign-off)
+     - 0.00
+     - +0.039 (sign-off, fast)
+     - 0
+     - 0 router violations; DRC not run
+     - not recorded
+     - ``365f653``
+   * - trial t32, top tree stage repaired to 0.5 ns
+     - ``tropea_sam``
+     - global route
+     - -0.256 (flow)
+     - -2.39
+     - +0.051 (fast)
+     - 0
+     - not run
+     - not recorded
+     - ``365f653``
 
 Records
 -------
@@ -493,6 +583,8 @@ Records
 * `Labeler lookup <labeler_lookup.rst>`_ and `latency checks <latency_checks.rst>`_
 * `Closure after the sizing change <closure.rst>`_ and `cell growth <cell_growth.rst>`_
 * `Releases and builds <releases.rst>`_, with Releases 1.0 to 1.3 and builds ``r16`` to ``r22``
+* `Spare cells and the Release 1.4 closure <release_1_4_closure.rst>`_, with
+  trials t24 to t32, and `the repeatable base <repeatable_base.rst>`_
 * `Top region arrangement <top_arrangement.rst>`_, with trials t19a to t19g,
   builds r19a and r19, and `the worst paths of Release 1.2 <release_1_2_paths.rst>`_
 * `Top closure without useful skew <top_closure.rst>`_, with trials t22 and

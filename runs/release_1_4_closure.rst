@@ -1,0 +1,107 @@
+Spare cells and the Release 1.4 closure
+=======================================
+
+Release 1.4 adds spare cell clusters to both levels and a metal revision in
+``ID`` (plan, Spare cells and metal revisions). The trials below placed and
+routed them from the Release 1.3 flow, each level on its own: the top
+against ``r22``'s partition views, the partition in a build folder of its
+own. Slack is the flow's own extraction unless a line says sign-off.
+
+Spare placement
+---------------
+
+``t24`` (partition) put one cluster at each unit's centre and more until
+every register was within 200 um, with no rule for room and no fixed cells.
+It routed, but its flow slack fell from ``r22``'s +0.157 to +0.027 ns.
+
+``t25`` (top) stopped in detailed routing::
+
+    [INFO GRT-0012] Found 9 antenna violations.
+    [ERROR ODB-0373] Attempt to connect iterm to dont_touch net spare_labeler_11_dlygate4sd3_1_0_low
+
+The legalizer had put that spare's tie 133 um away, in the crowded corner
+between the vote and label SRAMs, and the later stages moved the cluster
+further apart (cells up to 204 um from each other). We took ``dont_touch``
+off the tie nets, fixed the clusters after the placement stage's
+legalization, and chose sites with room and clear of pins. The review (E2,
+E7) then asked for reach by clock and for macro pins in the clearance.
+
+``t26`` (partition) with those rules signed off at +0.018 ns of setup
+(``r22``: +0.090 ns) and +0.029 ns of hold. Its worst path was a report
+output::
+
+    rpt_data[6]$_DFF_PN0_/Q (sg13g2_sdfrbpq_2)   102.02 fF   3.3455
+    output30/X (sg13g2_buf_16)                               3.7051
+    0.0179   slack (MET)
+
+The register stands at (491.5, 608.6) um in both builds, 282 um from its
+buffer at the port field, and its wire there carried 70 fF in ``r22`` and
+102 fF in ``t26``. A cluster stood on that wire's way at (336.9, 613.4) um.
+``t27`` kept clusters out of a 50 um band along each die edge with ports,
+put them in the sparser part of their units and 50 um from every pin, and
+still ended at +0.042 ns (``rpt_data[4]``).
+
+Report outputs
+--------------
+
+The report outputs were the partition's worst paths in every build (``r22``:
+``rpt_data[4]`` +0.090 ns, the next three +0.129 to +0.154 ns), because the
+global placer leaves each output register beside the logic that feeds it.
+``t31`` moves each output register beside its port buffer after global
+placement (``flow/partition/ports.tcl``, 14 registers), so the long wire
+falls into the register's own cycle. Sign-off slack of ``t31``: setup
++0.163 ns, hold +0.039 ns at the fast corner.
+
+Top product stage
+-----------------
+
+The top lost about 0.6 ns in ``t28`` (clusters as in ``t27``): global route
+after repair -0.384 ns, detailed route -0.258 ns, on
+``u_core.u_broadcast.product[0][19]``. Two trials without spare cells found
+the cause.
+
+====================  ================================  ==================
+trial                 netlist                           global route
+====================  ================================  ==================
+``t29``               Release 1.4 RTL (revision field)  -0.317 ns
+``t30``               ``r22``'s                         +0.172 ns, DEFs of
+                                                        place, tree and
+                                                        global route equal
+                                                        to ``r22``'s
+====================  ================================  ==================
+
+The spare cells are not the cause. The revision field changed the top's
+synthesized netlist, and with it ABC's mapping of the product stage (the
+shift's four-way mux behind a four-deep fan-out tree, then 15 x 5
+multipliers), which repair at the global route could no longer bring above
+-0.3 ns. ``t32`` repaired the tree stage to 0.5 ns instead of 0.25 ns and
+reached only -0.256 ns at the global route, since legalization took the
+tree stage's result from +0.259 to +0.084 ns.
+
+The RTL now applies the shift by 4k to the sum, as a choice of its bits and
+of the rounding constant, so the product stage is the sample straight into
+12 x 5 multipliers. ``make normalize-check`` compares the old and the new
+form for every sample, reciprocal and shift within the pixel input's
+invariants::
+
+    NORMALIZE PASS: 2957482487 inputs compared, 5632452105 outside the invariants, 0 mismatches
+
+With one bit of the field wrong it fails (364,402,251 mismatches). The
+sequence of cycles at the ports is unchanged, and the locked testbench
+passes. A Yosys SAT proof of the same comparison did not finish in 15
+minutes and was not used.
+
+Outline
+-------
+
+The Release 1.4 netlist sized the top region at 843.84 um, one site less
+than Release 1.3, which would have moved the die, the pin table, the port
+budgets and the power sources. The floorplan now keeps the frozen 844.32 um
+and stops if the logic ever needs more.
+
+Not run
+-------
+
+``t33``, the top with the new product stage before the release build, and
+any trial of both levels together before it. The release build is the first
+run of the final commit at both levels.
