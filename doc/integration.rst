@@ -226,6 +226,34 @@ The lengths are those that the scan flush of build r22's final
 netlists measured (``make scan-flush``): each pattern left its chain after
 exactly that many shift cycles. The longest chain takes 89.5 us at 25 MHz.
 
+Spare cells and the metal revision
+----------------------------------
+
+Both levels carry spare cells from Release 1.4, so that a small change of
+function can be made in metal and vias alone. A cluster holds two scan flops
+(``sg13g2_sdfrbpq_1``), two inverters, two buffers, two each of NAND2, NOR2,
+AOI21, OAI21 and MUX2, one XOR2, one XNOR2 and two delay cells, each with a
+tie-low cell of its own. Every standard-cell register lies within 250 um of
+a whole cluster whose flops are on its own clock. The plan (Spare cells and
+metal revisions) gives the rules, and the floorplan note the clusters of the
+release build.
+
+* Spare flops are clocked, held in reset and on no scan chain, so they take
+  no part in a scan pattern. A change that uses one links it into a chain or
+  states the loss of coverage.
+* Spare gates and ties are ``dont_touch`` in the databases. Their outputs are
+  open, so the netlist lists them as cells with unused outputs.
+* ``ID[7:0]`` is the metal revision (interface specification, APB registers)
+  and reads 0x01 in Release 1.4. Each later metal revision raises it, so
+  software can tell the revisions apart.
+
+A metal-only change runs as ``make metal-eco`` on the released databases,
+which ``make signoff`` rebuilds from the release commit. The stage refuses a
+start database whose DEF or GDS differs from the checksums that the release
+recorded in ``runs/``, and the rehearsal configurations keep the base
+layers, placement, pins, outline, ports and clock tree against the released
+DEF.
+
 Hand-off views
 --------------
 
