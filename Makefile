@@ -300,6 +300,12 @@ release-targets:
 	  --partition-report $(SIGNOFF_OUT)/$(PARTITION)/report.json
 
 # SPARE CELLS
+# Pictures of both final layouts with the spare cells drawn over them (final_spares.png).
+.PHONY: spare-pictures
+spare-pictures:
+	$(P_ENV) $(KLAYOUT) -zz -r flow/picture.py -rd level_dir=$(P) -rd stage=final -rd highlight=spare_
+	$(T_ENV) $(KLAYOUT) -zz -r flow/picture.py -rd level_dir=$(T) -rd stage=final -rd highlight=spare_
+
 # Count, mix, ties, placement and reach of the spare clusters, and the ID revision ties, on both final
 # layouts.
 .PHONY: spare-cells

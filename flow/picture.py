@@ -20,11 +20,25 @@ config.produce_cell_outlines = True
 config.cell_outline_layer = "OUTLINE"
 config.produce_placement_blockages = True
 config.placement_blockage_layer = "PLACEMENT_BLK"
+config.instance_property_name = "name"
 
 # VIEW
 view = pya.LayoutView()
 view.load_layout(os.path.join(level_dir, stage + ".def"), options, True)
 view.max_hier()
+
+# SPARE CELLS
+# With highlight set, the cells whose names start with it are drawn as red boxes over the layout.
+prefix = globals().get("highlight", "")
+if prefix:
+    layout = view.cellview(0).layout()
+    top = view.cellview(0).cell
+    marks = layout.layer(pya.LayerInfo(999, 0, "SPARES"))
+    for instance in top.each_inst():
+        name = instance.property("name")
+        if name is not None and str(name).startswith(prefix):
+            top.shapes(marks).insert(instance.bbox().enlarged(2000, 2000))
+    view.add_missing_layers()
 colors = {
     "OUTLINE": 0x808080,
     "PLACEMENT_BLK": 0xff8080,
@@ -35,6 +49,7 @@ colors = {
     "Metal5": 0x40c0c0,
     "TopMetal1": 0xff8000,
     "TopMetal2": 0xff2020,
+    "SPARES": 0xff0000,
 }
 iterator = view.begin_layers()
 while not iterator.at_end():
@@ -46,7 +61,7 @@ while not iterator.at_end():
         color = 0xb0b0b0
     props.fill_color = color
     props.frame_color = color
-    props.dither_pattern = 1 if base in ("OUTLINE",) else 5
+    props.dither_pattern = 0 if base == "SPARES" else 1 if base in ("OUTLINE",) else 5
     props.visible = not name.endswith("LABEL")
     view.set_layer_properties(iterator, props)
     iterator.next()
@@ -54,4 +69,4 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.zoom_fit()
-view.save_image(os.path.join(level_dir, stage + ".png"), 1600, 1000)
+view.save_image(os.path.join(level_dir, stage + ("_spares" if prefix else "") + ".png"), 1600, 1000)
