@@ -202,6 +202,39 @@ The top's ports use the partition's pin layers.
 .. image:: ../runs/pictures/tropea_sam_place.png
    :width: 100%
 
+Spare cells and port registers
+------------------------------
+
+From Release 1.4 each level carries spare cell clusters, placed by the rules
+of the plan (Spare cells and metal revisions). In the partition of build
+``r23`` they are 21 clusters of 20 spares, 420 spare cells or 2.6% of its
+16,198 synthesized cells. One cluster stands over each MAC column, the compare
+tree, the port registers and the remaining registers, and 12 more fill the
+reach, six of them along the SRAM row, three at the west and east edges and
+three south of the port edge's band. The farthest register
+(``g_column[3].u_column.g_slot[3].acc[19]``) is 224.0 um from a whole cluster
+on its clock.
+
+=====================================  ===================  ==========
+partition utilization                  build                value
+=====================================  ===================  ==========
+at sizing (cells x 1.15 and SRAMs)     ``r22``, ``r23``     56.1%
+placed, final                          ``r23``              60.7%
+placed, final, without spares and ties ``r23``              59.5%
+=====================================  ===================  ==========
+
+The spares and their ties take 9,945 um2 of the partition. The partition's
+output registers stand beside their port buffers at the port field, from
+Release 1.4, so that every output path inside the partition is a flop and a
+buffer.
+
+.. image:: ../runs/pictures/sam_partition_spares.png
+   :width: 100%
+
+The top's region width is frozen at Release 1.3's 844.32 um. The Release 1.4
+netlist would have sized it at 843.84 um, and the floorplan stage stops if a
+netlist ever needs more than the frozen width.
+
 Routing layers
 --------------
 

@@ -130,12 +130,13 @@ foreach net $touched_nets {
   }
 }
 global_route -end_incremental
+
 set route_args [list -output_drc $level_dir/metal_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
 # ANTENNAS
-# Diodes would change the base layers, so a violation stops the stage for a patch that routes the net
-# another way.
+# Diodes would change the base layers, and jumpers from repair_antennas left the rerouted nets open,
+# so a violation stops the stage for a patch that splits the long wire at a spare.
 set antennas [check_antennas -report_file $level_dir/metal_eco_antenna.rpt]
 puts "ANTENNA metal_eco: $antennas nets"
 

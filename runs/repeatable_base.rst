@@ -70,7 +70,8 @@ Trial ``t30`` ran the changed flow (last legalizations in sessions of their
 own, no spare cells) on ``r22``'s top netlist and global placement at 8
 threads. Its ``place.def``, ``cts.def`` and ``global_route.def`` equal
 ``r22``'s byte for byte, so the fresh session gives the outcome that ``r22``
-had. Not run: the changed clock stage repeated several times from one placed
-database, and two full builds from one commit compared stage by stage.
-Release 1.4's build and the rehearsal's checksum gate compare one rebuild
-with the release.
+had. The partition of build ``r23`` (``357adb3``) came out equal to trial
+``t31``'s (built in another folder at ``365f653``, with the same partition
+sources and flow) at every stage, its ``final.def`` and ``final.gds``
+included. Not run: the changed clock stage repeated several times from one
+placed database.
