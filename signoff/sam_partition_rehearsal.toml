@@ -5,8 +5,10 @@ name = "sam_partition-rehearsal"
 [vars]
 released = "build"
 
-# A metal-only change keeps every cell where it stood and the clock tree as it was.
+# A metal-only change keeps every cell where it stood and the clock tree as it was. The start is the
+# released database: read from the DEF, the top's core came out as its rows' extent (848.16 um wide)
+# against the database's 3,414.24 um.
 [frozen]
-start = "$released/sam_partition/final.def"
+start = "$released/sam_partition/final.odb"
 keep = ["base_layers", "placement", "pins", "pin_order", "outline", "ports", "clock_tree"]
 reason = "the rehearsal connects one spare cell in metal and vias only, on the released layout"
