@@ -2,30 +2,30 @@ name,figure,value
 sam_partition,bench_cycles_per_pixel,256
 sam_partition,bench_stream_end_ns,500938
 sam_partition,bench_stream_start_ns,22525
-sam_partition,cell_area_um2,317054
+sam_partition,cell_area_um2,328107
 sam_partition,core_area_um2,773379
 sam_partition,die_area_um2,797206
 sam_partition,excepted_endpoints,0
 sam_partition,exceptions,4
-sam_partition,hold_slack_ns,0.024155
+sam_partition,hold_slack_ns,0.038876
 sam_partition,period_ns,7.299
-sam_partition,power_mw,34.7281
-sam_partition,setup_slack_ns,0.090126
+sam_partition,power_mw,35.2262
+sam_partition,setup_slack_ns,0.162639
 sam_partition,synth_cells,16196
 sam_partition,timed_endpoints,7610
-sam_partition,wire_length_um,860893
+sam_partition,wire_length_um,874030
 tropea_sam,bench_cycles_per_line,65536
-tropea_sam,cell_area_um2,364731
+tropea_sam,cell_area_um2,378475
 tropea_sam,core_area_um2,4.38305e+06
 tropea_sam,die_area_um2,4.4446e+06
 tropea_sam,excepted_endpoints,356
 tropea_sam,exceptions,11
-tropea_sam,hold_slack_ns,0.06364
+tropea_sam,hold_slack_ns,0.055055
 tropea_sam,lines_per_second,2090.45
 tropea_sam,max_delays_ns,7.299
 tropea_sam,period_ns,7.299
-tropea_sam,power_mw,166.929
-tropea_sam,setup_slack_ns,0.379803
-tropea_sam,synth_cells,15069
-tropea_sam,timed_endpoints,11027
-tropea_sam,wire_length_um,1.20232e+06
+tropea_sam,power_mw,169.48
+tropea_sam,setup_slack_ns,0.122832
+tropea_sam,synth_cells,15073
+tropea_sam,timed_endpoints,10999
+tropea_sam,wire_length_um,1.19456e+06
