@@ -563,6 +563,26 @@ guide. Area is the placed standard-cell area without macros.
      - not run
      - not recorded
      - ``365f653``
+   * - trial t33, top with the broadcast's shift after the multiplier
+     - ``tropea_sam``
+     - detailed route, before the ECO stage
+     - -0.050 (flow)
+     - -0.05
+     - -0.025 (fast, before the ECO stage)
+     - 0
+     - 0 router violations
+     - not recorded
+     - ``c52f5b6``
+   * - build r23, Release 1.4 candidate, one clean ``make signoff``, both levels
+     - both
+     - final, partition DEF as ``t31``; 13 of 16 steps; SIGNOFF FAIL at both levels on the stale record only (and the top's levels), release-targets failed on top setup
+     - +0.163 / +0.123
+     - 0.00
+     - +0.039 / +0.198 (slow), +0.055 (fast)
+     - 0
+     - 0 router violations, DRC PASS
+     - 328,107 / 378,475
+     - ``357adb3``
 
 Records
 -------
@@ -582,9 +602,9 @@ Records
   `TopMetal2 spacing <tm2_spacing.rst>`_
 * `Labeler lookup <labeler_lookup.rst>`_ and `latency checks <latency_checks.rst>`_
 * `Closure after the sizing change <closure.rst>`_ and `cell growth <cell_growth.rst>`_
-* `Releases and builds <releases.rst>`_, with Releases 1.0 to 1.3 and builds ``r16`` to ``r22``
+* `Releases and builds <releases.rst>`_, with Releases 1.0 to 1.3, the Release 1.4 candidate and builds ``r16`` to ``r23``
 * `Spare cells and the Release 1.4 closure <release_1_4_closure.rst>`_, with
-  trials t24 to t32, and `the repeatable base <repeatable_base.rst>`_
+  trials t24 to t33, and `the repeatable base <repeatable_base.rst>`_
 * `Top region arrangement <top_arrangement.rst>`_, with trials t19a to t19g,
   builds r19a and r19, and `the worst paths of Release 1.2 <release_1_2_paths.rst>`_
 * `Top closure without useful skew <top_closure.rst>`_, with trials t22 and

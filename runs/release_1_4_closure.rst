@@ -99,9 +99,17 @@ than Release 1.3, which would have moved the die, the pin table, the port
 budgets and the power sources. The floorplan now keeps the frozen 844.32 um
 and stops if the logic ever needs more.
 
+Trial ``t33`` ran the top with the new product stage against ``r22``'s
+partition views up to the detailed route: tree stage +0.447 ns, global
+route +0.028 ns after repair, detailed route -0.050 ns, on
+``u_core.u_labeler.vote_capture[0]`` into the class argmax, with the
+broadcast's rounding stage (``product[0][10]`` to ``bc_data[10]``) at
++0.01 ns. It was stopped there for the candidate build ``r23``, whose top
+ended at +0.123 ns after the ECO stage (runs/releases.rst, Release 1.4
+candidate).
+
 Not run
 -------
 
-``t33``, the top with the new product stage before the release build, and
-any trial of both levels together before it. The release build is the first
-run of the final commit at both levels.
+A trial of both levels together before ``r23``. ``r23`` is the first run of
+its commit at both levels.

@@ -10,6 +10,113 @@ the partition bench at the partition's ports. Every build below is also a row of
 (runs/README.rst), and the causes and fixes between builds are in
 runs/closure.rst.
 
+Release 1.4 candidate
+---------------------
+
+Build ``r23`` is one ``make signoff NUM_THREADS=8`` at commit ``357adb3`` in a
+fresh clone with an empty build folder, LOCK PASS before the run. A top trial
+(``t33``), a local CI run and the rehearsals' first runs shared the machine
+for part of it. It took 6,175 s (103 minutes) and printed::
+
+   FAIL partition, FAIL top, PASS latency-rtl, PASS latency-final,
+   PASS scan-flush, PASS reset-xcheck, PASS flat-timing, PASS port-budgets,
+   PASS tm2-spacing, PASS clock-arrivals, PASS net-detours,
+   FAIL release-targets, PASS spare-cells, PASS partition-floorplan,
+   PASS top-floorplan, PASS views
+   13 passed, 3 failed
+
+with, from the two sign-off logs::
+
+   SIGNOFF FAIL sam_partition (not signed off): 29 passed; failed: record
+   SIGNOFF FAIL tropea_sam (not signed off): 29 passed; failed: levels, record
+
+The record (runs/signoff.csv) was ``r22``'s: the spare cells raised the
+partition's cell area to 328,107 um2 (recorded 317,054, 2% allowed) and the
+top's to 378,475 um2 (364,731), and the top's setup came out +0.123 ns
+(recorded +0.380 ns). The top's ``levels`` failed because the partition's
+report said FAIL. We renewed the record from ``r23`` afterwards
+(``--record --only`` on the checks that write it, top first), saved the two
+sign-off folders, and ran ``signoff run --release`` on ``r23``'s folder, the
+partition and then the top::
+
+   SIGNOFF PASS sam_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tropea_sam: 31 passed; not applicable: frozen, rebuilt, faults
+
+in 176 s and 451 s. So ``r23`` passes every sign-off check once the record
+is its own, but its ``make signoff`` did not pass, and it is not released.
+Release 1.4 needs a clean ``make signoff`` from a commit that holds the
+renewed record, and the top's missed targets below. The release-targets
+step printed::
+
+   FAIL top setup slack: worst +0.123 ns (setup_slack_func_slow_1p08V_125C_ns), target at least +0.200 ns
+   PASS top fast-corner hold slack: worst +0.055 ns (hold_slack_shift_fast_1p32V_m40C_ns), target at least +0.030 ns
+   PASS partition setup slack: worst +0.163 ns (setup_slack_func_slow_1p08V_125C_ns), target at least +0.060 ns
+   PASS partition fast-corner hold slack: worst +0.039 ns (hold_slack_func_fast_1p32V_m40C_ns), target at least +0.020 ns
+   PASS patch clock buffers: 0 clock delay buffers from the patch stage
+
+The partition's DEF and GDS equal trial ``t31``'s byte for byte. The top's
+worst setup path is the labeler's vote capture into the class argmax and the
+broadcast's rounding stage, which now holds the shift's choice. The patch
+stage buffered one pixel buffer read data net
+(``u_core.u_pixel_buffer.u_macro/B_DOUT[4]``, ``patch_buffer_014282``), so the
+target of no other repair is missed too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``r23`` (Release 1.4 candidate)
+     - ``r22`` (Release 1.3)
+   * - ``make signoff`` steps; verdict, partition and top
+     - 13 of 16; SIGNOFF FAIL (record), SIGNOFF FAIL (levels, record)
+     - 15 of 15; SIGNOFF PASS (30), SIGNOFF PASS (31)
+   * - setup, slow corner, partition / top (flat)
+     - +0.163 / +0.123 ns (+0.123 ns)
+     - +0.090 / +0.380 ns (+0.179 ns)
+   * - hold, fast corner, partition / top (flat)
+     - +0.039 / +0.055 ns (+0.055 ns)
+     - +0.024 / +0.064 ns (+0.064 ns)
+   * - top registers on ``clk``, spread slow / fast
+     - 0.167 / 0.082 ns
+     - 0.154 / 0.080 ns
+   * - partition clock pins, spread slow / fast
+     - 0.042 / 0.043 ns
+     - 0.040 / 0.038 ns
+   * - net detours; nets across an SRAM
+     - 0; 1 (label SRAM)
+     - 0; 0
+   * - port budgets
+     - 148 of 148
+     - 148 of 148
+   * - patch stage
+     - 1 buffer on an SRAM read data net, no clock cell
+     - nothing to repair
+   * - synthesized cells, partition / top
+     - 16,196 / 15,073
+     - 16,196 / 15,069
+   * - spare cells, partition / top
+     - 420 in 21 clusters / 540 in 27 clusters
+     - none
+   * - cell area, partition / top
+     - 328,107 / 378,475 um2
+     - 317,054 / 364,731 um2
+   * - power, typical, partition / block
+     - 35.2 / 169.5 mW (each partition at 35.2 mW)
+     - 34.7 / 166.9 mW
+   * - static IR, partition / top
+     - 0.057% / 0.405%
+     - 0.050% / 0.399%
+   * - top mutants, coverage
+     - 28 of 30, 17 of 20; 99.80% lines, 98.26% branches
+     - 28 of 30, 17 of 20; 99.80% lines, 98.41% branches
+
+No figure moved by more than 5% but the cell area, which grew 3.5% in the
+partition and 3.8% at the top, by the spare cells and their ties (9,945 um2
+in the partition). Power grew 1.5%, from the clocked spare flops and the
+larger cell count. Top branch coverage lost one branch: the saturation of
+the rounding stage's choice for a shift of k = 1 is never reached by the
+locked testbench (``rtl/sam_broadcast.sv:226``).
+
 Release 1.3
 -----------
 

@@ -18,27 +18,30 @@ and east edges, and the four partitions in a 2x2 array around the spine.
 
 ## Status
 
-Release 1.3 (build `r22`, commit `54e4288`) is the released design: **SIGNOFF
-PASS** at both levels under `make signoff`, also under `signoff run
---release`, with every step of `make signoff` passing (15 of 15) and every
-Release 1.3 target below met. It was built by one `make signoff` in a fresh
-clone with an empty build folder, and the lock check was judged and passed at
-both levels. `signoff/pending` is empty.
+Release 1.3 (build `r22`, commit `54e4288`) is still the released design:
+**SIGNOFF PASS** at both levels under `make signoff` and `signoff run
+--release`, every Release 1.3 target met. Check out `54e4288` to rebuild it.
 
-Release 1.3 removes Release 1.2's one missed target, the top's register
-spread (0.500 ns at the slow corner in `r19`, now 0.154 ns), at its cause:
-the squarer is split on the sample's halves, the descriptor join compares in
-parallel, the top's tree has no useful skew, and the top's repair margins and
-SRAM pin margins were raised (`runs/top_closure.rst`).
+`main` holds the Release 1.4 work: spare cell clusters at both levels, the
+`ID` register's metal revision in tie cells, a metal-only ECO stage with its
+own sign-off configurations and a rehearsal at each level, a repeatable place
+and clock stage, and two closure fixes (the broadcast's shift after the
+multiplier, the partition's output registers at its port buffers). Its
+candidate build `r23` (one `make signoff` at `357adb3` in a fresh clone) is
+not released. Both levels failed only the sign-off record in `make signoff`
+(cell area 3.5% and 3.8% over `r22`'s record from the spares, and the top's
+setup), and with it the top's `levels` check. With the record renewed from
+`r23`, `signoff run --release` gives SIGNOFF PASS at both levels. Three
+Release 1.4 targets are missed on `r23`: top setup +0.123 ns against
++0.20 ns, one patch-stage buffer on a pixel buffer read data net, and top
+branch coverage 98.26% against `r22`'s 98.41%. The top's metal-only
+rehearsal fails sign-off (Open).
 
-The figures below come from build `r22` at commit `54e4288` unless the run
-column names another run. The partition's final DEF equals `r19`'s byte for
-byte, and the top's equals trial `t23`'s.
-
-The RTL is frozen at `3abaf0e` (the squarer split on the sample's halves and
-the descriptor join's parallel compares, from build `r19`'s reports; six
-columns from `5485625`, the labeler's lookup from `16fd6b7`). A later RTL
-change needs a reason from a report, a review or a failing test.
+The figures below come from build `r22` at commit `54e4288` (Release 1.3)
+unless a row names `r23` or another run. The RTL is frozen at `02a2938` for
+Release 1.4 (the revision field `8a74ef3`, the broadcast's product stage
+`02a2938`); Release 1.3's freeze was `3abaf0e`. A later RTL change needs a
+reason from a report, a review or a failing test.
 
 ## Targets
 
@@ -76,18 +79,66 @@ run column names another build or record.
 | four-state reset simulation | no unknown control output after reset | PASS on the final netlists | `r22`, reset-xcheck step (`make reset-xcheck`) |
 | sign-off (`signoff run`, both levels) | SIGNOFF PASS, also under the release bars | Release 1.3 (`r22`): SIGNOFF PASS at both levels under `make signoff` and with `--release` | `r22` (`runs/releases.rst`) |
 
+### Release 1.4 targets on candidate `r23`
+
+Measured on build `r23` at commit `357adb3`, except where the run column
+names another run.
+
+| target | required | measured | run |
+|---|---|---|---|
+| sign-off at both levels | SIGNOFF PASS under `make signoff` and `--release` | `make signoff`: SIGNOFF FAIL at both levels on the record only (the top also on `levels`); `--release` with the record renewed from `r23`: SIGNOFF PASS at both levels | `r23` (`runs/releases.rst`) |
+| spare cells | at least 1% of synthesized cells; every register within 250 um of a whole cluster on its clock | partition 420 (2.6%), farthest register 224.0 um; top 540 (3.6%), farthest 227.1 um; ID revision 0x01 from its ties | `r23`, spare-cells step (`scripts/spare_cells.py`) |
+| partition setup, fast hold | at least +0.060 and +0.020 ns | +0.163 ns and +0.039 ns | `r23`, release-targets step |
+| top setup | at least +0.20 ns | **+0.123 ns, missed** (vote capture into the class argmax, and the broadcast's rounding stage) | `r23`, release-targets step |
+| top and flat hold, fast | at least +0.030 ns | +0.055 ns and +0.055 ns | `r23`, release-targets and flat-timing steps |
+| flat setup | at least +0.060 ns | +0.123 ns | `r23`, flat-timing step |
+| register spread, partition clock pins | 0.25 ns, 0.1 ns | 0.167 / 0.082 ns; 0.042 / 0.043 ns | `r23`, clock-arrivals step |
+| patch stage | no clock cells, no other repair | no clock cell; **one buffer on a pixel buffer read data net, missed** | `r23`, patch log |
+| net detours, crossing nets | none; at most 1 | 0; 1 (label SRAM) | `r23`, net-detours step |
+| port budgets | 148 of 148 at both corners | 148 of 148 | `r23`, port-budgets step |
+| outlines | die and core equal `r22`'s | partition 1,262.88 x 631.26 um, top 3,418.08 x 1,300.32 um, as `r22` | `r23`, floorplan steps |
+| top mutants, coverage | no lower than `r22` | 28 of 30, 17 of 20; 99.80% lines, **98.26% branches against 98.41%, missed** | `r23`, sign-off |
+| cells, power, IR against `r22` | change over 5% explained | cells 16,196 and 15,073; cell area +3.5% and +3.8% (spares); 169.5 mW (+1.5%); IR 0.405% | `r23` (`runs/releases.rst`) |
+| rehearsal at both levels | frozen, routing, antenna, drc, lvs, timing passing | partition: 17 of 17 checks pass; top: see Open | rehearsal runs on `r23` (`runs/metal_eco_rehearsal.rst`) |
+
 ## Open
 
-- The thinnest margins are inside the partition: +0.090 ns of setup and
-  +0.024 ns of hold at the fast corner. At the top the worst setup is the
-  broadcast's product stage (+0.380 ns) and the worst fast-corner hold is
-  the class table's write data (+0.064 ns) (`runs/release_1_3_paths.rst`).
+- Release 1.4 is not released. Its candidate `r23` failed the sign-off
+  record at both levels in `make signoff` (the record was `r22`'s, before the
+  spare cells), and passes both levels under `--release` with the record
+  renewed from it. A clean `make signoff` from the commit with the renewed
+  record is the next build.
+- Top setup +0.123 ns against the Release 1.4 target of +0.20 ns (`r23`,
+  listed in `signoff/pending`). The worst paths are the labeler's vote
+  capture into the class argmax and the broadcast's rounding stage, which now
+  holds the shift's choice. The top's netlist changed with the revision
+  field, which cost the old product stage 0.5 ns (trials t28 to t32,
+  `runs/release_1_4_closure.rst`).
+- The patch stage of `r23` buffered one pixel buffer read data net, against
+  the target of no repair.
+- Top branch coverage 98.26% against `r22`'s 98.41%: the rounding stage's
+  saturation for a shift of k = 1 is never reached by the locked testbench.
+- The top's metal-only rehearsal fails sign-off: the stage's detailed route
+  rewired the partition clock branch `clk_u_part1` at the spine's mouth and
+  left a minimum-area violation there, and lvs and parasitics failed too
+  (`runs/metal_eco_rehearsal.rst`). The partition's rehearsal passes. The
+  stage does not yet hold the wires of untouched nets.
+- A metal revision patch (raising `ID[7:0]`) has not been run; it needs the
+  RTL's new value and the testbench's expected `ID` as patches in `eco/`.
+  A change in both levels also needs the partition's views written in its
+  patched folder (design review, E1 and E3).
+- `make metal-eco` itself was not run; the rehearsals ran its stage and
+  sign-off commands by hand in a scratch folder.
+- The thinnest margins of Release 1.3 were inside the partition (+0.090 ns of
+  setup, +0.024 ns of fast hold); in `r23` they are +0.163 ns and +0.039 ns,
+  with the output registers at the port buffers.
 - The top's power sources are fixed points at the strap ends, generated by
-  `scripts/power_sources.py` from one build's grid. A change that moves the
-  die size needs them generated again, and the sign-off record renewed.
-- The flow repeated `r21`'s and `t23`'s layouts at 8 threads, but not byte
-  for byte at every stage: `r22`'s clock stage left four cells mirrored
-  against `r21`'s, and its global route then came out equal to `t23`'s.
+  `scripts/power_sources.py` from one build's grid. The top's region width is
+  now frozen, so the die stays; a change of it needs the sources generated
+  again.
+- The clock stage's repeatability rests on its last legalization running in
+  a session of its own (`runs/repeatable_base.rst`); the changed stage was
+  not repeated several times from one placed database.
 - The standing SRAMs are checked by the command's drc, lvs, antenna and grid
   checks on the top; no other run of a rotated SRAM exists here.
 - Six partition mutants survive its own bench (5, 8, 18, 20, 95 and 102).
@@ -101,6 +152,10 @@ run column names another build or record.
 
 ## Releases
 
+- Release 1.4 candidate, commit `357adb3`, build `r23`: not released; 13 of
+  16 steps of `make signoff` (the stale record at both levels, top setup),
+  SIGNOFF PASS at both levels under `--release` after the record was renewed
+  (`runs/releases.rst`).
 - Release 1.3, commit `54e4288`, build `r22`: SIGNOFF PASS at both levels,
   also under the release bars, every target met, 15 of 15 steps of `make
   signoff` (`runs/releases.rst`). Build `r21` at `eabcca0` was its
@@ -141,13 +196,16 @@ missing and stops with a tool's name when a flow tool is not there.
     make signoff        # every level to GDS, then signoff run and our own scripts
     make views          # hand-off views of both levels into build/views/
     make ci             # the checks that CI runs (.ci/run)
+    make metal-eco      # the patches in eco/ on the released databases, and their sign-off
+    make normalize-check   # the broadcast's two forms of normalization, every input
     python3 tests/gen_cases.py   # regenerate tests/cases from the model
 
 `make signoff` runs, after both levels are built: `signoff run` on the
 partition and then the top, the latency checks on the RTL and the final
 netlist, the scan flush, the four-state reset simulation, flat timing at both
 corners, the port budget table, the TopMetal2 spacing check, the top's clock
-arrivals, net detours and release slack against the Release 1.3 targets, the
-floorplan and scan targets on both final layouts, and `make views`. Each step prints one
+arrivals, net detours, release slack of both levels against the Release 1.4
+targets, the spare cells of both levels, the floorplan and scan targets on
+both final layouts, and `make views`. Each step prints one
 line, and the target fails if any step failed. `build/` is the build folder;
 everything in it is rebuilt from the committed files.
