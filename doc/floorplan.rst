@@ -231,6 +231,18 @@ buffer.
 .. image:: ../runs/pictures/sam_partition_spares.png
    :width: 100%
 
+At the top of ``r23`` there are 27 clusters, 540 spare cells or 3.6% of the
+top's 15,082 synthesized cells, all in the top region. Seventeen are named
+for the labeler, whose registers spread over the region's whole height, two
+each for the broadcast, the pixel input and the unit other (one on ``clk``
+and one on ``pclk``), and one each for the classification, the record
+output, the APB registers and the core port. The farthest
+register (``u_core.u_broadcast.product[1][16]``) is 227.1 um from a whole
+cluster on its clock.
+
+.. image:: ../runs/pictures/tropea_sam_spares.png
+   :width: 100%
+
 The top's region width is frozen at Release 1.3's 844.32 um. The Release 1.4
 netlist would have sized it at 843.84 um, and the floorplan stage stops if a
 netlist ever needs more than the frozen width.
