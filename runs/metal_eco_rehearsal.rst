@@ -52,15 +52,35 @@ Top
 address branch of the descriptor SRAM's ``A_ADDR[4]`` (flow hold +0.06 ns at
 the fast corner), between the wire buffer that drives it and the pin. The
 stage passed its own checks (no antenna violation, no router marker, every
-net routed) in 3 minutes 59 seconds, and frozen passed 7 of 7 against the
-released database. The sign-off run failed::
+net with wires) in 3 minutes 59 seconds, and frozen passed 7 of 7 against
+the released database (``cells_added`` 0, ``nets_rerouted`` 50). Setup
+stayed at +0.123 ns and fast hold went from +0.055 to +0.062 ns. The
+sign-off run took 3,085 s and failed::
 
-   FAIL  routing      4 of 6 items passed
-   FAIL  lvs          13 of 15 items passed
-   FAIL  parasitics   0 of 3 items passed
+   SIGNOFF FAIL tropea_sam-rehearsal (not signed off): 12 passed; failed: frozen, routing, drc, lvs, parasitics
 
-The routing check found one minimum-area violation on the partition clock
-branch ``clk_u_part1`` at (840.000, 654.360) um, the spine's mouth, which
-the stage's detailed route rewired although the patch did not touch it. The
-first run also failed frozen on the outline, because it read the start from
-the DEF (fixed in the rehearsal configurations).
+=============  ==================================================================
+check          item
+=============  ==================================================================
+routing        clk_u_part1 open: clk_branch_u_part1/X on Metal1 at (837.060,
+               655.835) um does not reach u_part1/clk; Min_Area on Metal2 at
+               (840.000, 654.360) um
+lvs            clk_u_part1 in 3 pieces; inside/sam_partition: no sign-off of
+               the partition found for this run
+parasitics     clk_u_part1 without parasitics at each corner
+drc            M2.d once at (840.00, 654.36) um; metal1_pin_Offgrid 6,144 times,
+               first at (3368.42, 1197.94) um
+frozen         outline, in this run only (start read from the DEF)
+=============  ==================================================================
+
+The stage's detailed route rewired the partition clock branch of
+``u_part1`` at the spine's mouth, which the patch did not touch, and left it
+open at the partition's pin. The router's own check saw no marker there.
+That is the behaviour that the flow's patch stage notes at the partitions'
+pins. The stage must hold the wires of the untouched nets (as special nets,
+routing only the changed ones) before the top's rehearsal can pass. The
+``inside/sam_partition`` item wants the partition's sign-off in the run's
+own build folder, which the scratch run did not have. The metal1 pin grid
+items come from the kit's extra rules, which this run ran and ``r23``'s
+release run left out for its size, so ``r23``'s own GDS was not checked for
+them. Frozen passed 7 of 7 when the start was read from the database.

@@ -120,9 +120,13 @@ names another run.
   saturation for a shift of k = 1 is never reached by the locked testbench.
 - The top's metal-only rehearsal fails sign-off: the stage's detailed route
   rewired the partition clock branch `clk_u_part1` at the spine's mouth and
-  left a minimum-area violation there, and lvs and parasitics failed too
-  (`runs/metal_eco_rehearsal.rst`). The partition's rehearsal passes. The
-  stage does not yet hold the wires of untouched nets.
+  left it open at `u_part1/clk`, with a minimum-area violation, so routing,
+  lvs, drc and parasitics failed (`runs/metal_eco_rehearsal.rst`). The
+  partition's rehearsal passes. The stage does not yet hold the wires of
+  untouched nets.
+- The kit's extra DRC rules, which the top's release run leaves out for its
+  size, found 6,144 `metal1_pin_Offgrid` shapes in the top's rehearsal GDS;
+  the released top GDS was not checked for them.
 - A metal revision patch (raising `ID[7:0]`) has not been run; it needs the
   RTL's new value and the testbench's expected `ID` as patches in `eco/`.
   A change in both levels also needs the partition's views written in its
