@@ -70,7 +70,7 @@ module sam_broadcast
   logic [1:0]  shift_use;
   logic [1:0]  shift_round;
   logic [16:0] product [4];
-  logic [31:0] sum;
+  logic [32:0] round_bit;
   logic [32:0] rounded;
   logic [11:0] normalized;
 
@@ -211,16 +211,23 @@ module sam_broadcast
     end
   end
 
-  assign sum = {15'd0, product[0]} + {10'd0, product[1], 5'd0} + {5'd0, product[2], 10'd0}
-               + {product[3], 15'd0};
-
+  // ROUNDING
+  // The rounding constant is a fifth term of the sum, so the stage has one
+  // carry chain. The sum cannot overflow, since a 12-bit sample times a 20-bit
+  // reciprocal stays below 2^32.
   always_comb begin
     case (shift_round)
-      2'd0: rounded = {1'b0, sum} + 33'd131072;
-      2'd1: rounded = {1'b0, sum} + 33'd8192;
-      2'd2: rounded = {1'b0, sum} + 33'd512;
-      default: rounded = {1'b0, sum} + 33'd32;
+      2'd0: round_bit = 33'd131072;
+      2'd1: round_bit = 33'd8192;
+      2'd2: round_bit = 33'd512;
+      default: round_bit = 33'd32;
     endcase
+  end
+
+  assign rounded = {16'd0, product[0]} + {11'd0, product[1], 5'd0} + {6'd0, product[2], 10'd0}
+                   + {1'b0, product[3], 15'd0} + round_bit;
+
+  always_comb begin
     case (shift_round)
       2'd0: normalized = (rounded[32:30] != 3'd0) ? 12'd4095 : rounded[29:18];
       2'd1: normalized = (rounded[32:26] != 7'd0) ? 12'd4095 : rounded[25:14];

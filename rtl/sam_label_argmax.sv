@@ -13,8 +13,6 @@ module sam_label_argmax (
   logic [15:0] count [4];
   logic        pair_low_upper;
   logic        pair_high_upper;
-  logic [15:0] pair_low_votes;
-  logic [15:0] pair_high_votes;
   logic        word_high;
   logic [1:0]  word_lane;
   logic [15:0] word_votes;
@@ -29,17 +27,23 @@ module sam_label_argmax (
 
   // BEST LANE OF THE WORD
   // A lane wins only when strictly greater, so ties keep the lower counter.
+  // The two pair winners are compared by choosing one of the four compares
+  // of an upper lane against a lower one, all made at once, so the lane is
+  // known one compare deep.
   always_comb begin
     for (int c = 0; c < 4; c++) begin
       count[c] = word[16*c +: 16];
     end
     pair_low_upper = count[1] > count[0];
     pair_high_upper = count[3] > count[2];
-    pair_low_votes = pair_low_upper ? count[1] : count[0];
-    pair_high_votes = pair_high_upper ? count[3] : count[2];
-    word_high = pair_high_votes > pair_low_votes;
+    case ({pair_high_upper, pair_low_upper})
+      2'b00: word_high = count[2] > count[0];
+      2'b01: word_high = count[2] > count[1];
+      2'b10: word_high = count[3] > count[0];
+      default: word_high = count[3] > count[1];
+    endcase
     word_lane = word_high ? {1'b1, pair_high_upper} : {1'b0, pair_low_upper};
-    word_votes = word_high ? pair_high_votes : pair_low_votes;
+    word_votes = count[word_lane];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

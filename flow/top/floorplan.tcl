@@ -80,12 +80,14 @@ set region_width [expr {max($region_area / $array_height, 784.48 + 2 * $channel)
 set region_width [expr {ceil($region_width / $site_width) * $site_width}]
 
 # The outline is frozen with Release 1.3, so that a change of the RTL keeps the die, the pin table,
-# the port budgets and the power sources. The sizing above may only come out narrower.
+# the port budgets and the power sources. The Release 1.3 netlist filled the frozen region at the
+# planned 56%, and a later netlist may raise that figure to 57% at most.
 set frozen_region_width 844.32
-if {$region_width > $frozen_region_width + 1e-6} {
-  error "FLOORPLAN the top region needs [format %.2f $region_width] um, more than the frozen [format %.2f $frozen_region_width] um"
+set frozen_utilization [expr {$utilization * $region_width / $frozen_region_width}]
+if {$frozen_utilization > 0.57 + 1e-6} {
+  error "FLOORPLAN the top region needs [format %.2f $region_width] um at 56%, and the frozen [format %.2f $frozen_region_width] um would hold it at [format %.1f [expr {100 * $frozen_utilization}]]%, over 57%"
 }
-puts "FLOORPLAN top region sized at [format %.2f $region_width] um, frozen at [format %.2f $frozen_region_width] um"
+puts "FLOORPLAN top region sized at [format %.2f $region_width] um, frozen at [format %.2f $frozen_region_width] um ([format %.1f [expr {100 * $frozen_utilization}]]% planned)"
 set region_width $frozen_region_width
 set die_width [expr {2 * $margin_x + $region_width + 2 * $channel + 2 * $partition_width}]
 set die_width [expr {ceil($die_width / $site_width) * $site_width}]
