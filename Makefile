@@ -213,7 +213,8 @@ CI_STEPS = \
 	"top-gpl $(MAKE) top-gpl PARTITION_VIEWS=$(P)/trial" \
 	"top-early signoff run signoff/$(TOP).toml --early $(T)/global_place.odb -D build=$(BUILD) -D partition=$(P)/trial" \
 	"top-floorplan $(OPENROAD) -exit -no_init -python scripts/floorplan_check.py $(T) global_place" \
-	"model python3 tests/test_model.py"
+	"model python3 tests/test_model.py" \
+	"restructure $(MAKE) restructure-check"
 
 ci:
 	@mkdir -p $(CI_LOGS); passed=0; failed=0; \
@@ -237,6 +238,12 @@ normalize-check:
 	mkdir -p $(BUILD)/normalize
 	gcc -O2 -o $(BUILD)/normalize/normalize_check tests/normalize/normalize_check.c
 	$(BUILD)/normalize/normalize_check
+
+# RESTRUCTURED UNITS
+# The vote argmax and the broadcast against their build r23 form, register by register.
+.PHONY: restructure-check
+restructure-check:
+	RTL_DIR=$(RTL_DIR) $(YOSYS) -q -c tests/restructure/restructure.tcl
 
 # SCAN AND RESET SIMULATION
 # Both run on the final netlists and fail when one is missing. Neither target builds them.
@@ -335,6 +342,7 @@ SIGNOFF_STEPS = \
 	"net-detours $(MAKE) net-detours" \
 	"release-targets $(MAKE) release-targets" \
 	"spare-cells $(MAKE) spare-cells" \
+	"restructure $(MAKE) restructure-check" \
 	"partition-floorplan $(OPENROAD) -exit -no_init -python scripts/floorplan_check.py $(P) final" \
 	"top-floorplan $(OPENROAD) -exit -no_init -python scripts/floorplan_check.py $(T) final" \
 	"views $(MAKE) views"
