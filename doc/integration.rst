@@ -250,9 +250,9 @@ release build.
 A metal-only change runs as ``make metal-eco`` on the released databases,
 which ``make signoff`` rebuilds from the release commit. The stage refuses a
 start database whose DEF or GDS differs from the checksums that the release
-recorded in ``runs/``, and the rehearsal configurations keep the base
-layers, placement, pins, outline, ports and clock tree against the released
-DEF.
+recorded in ``runs/``. Only the nets that the patch touches get new wires,
+and the rehearsal configurations keep the base layers, placement, pins,
+outline, ports and clock tree against the released database.
 
 Hand-off views
 --------------

@@ -131,8 +131,51 @@ foreach net $touched_nets {
 }
 global_route -end_incremental
 
+# RELEASED WIRES
+# The router also takes up nets that the patch did not touch, wherever it reads their released
+# routes as breaking a rule, such as the clock branches' double spacing at the top's spine mouth,
+# which sign-off holds to the LEF's spacing. In the top's first rehearsal one branch came back open
+# at its partition pin. Each untouched net keeps a copy of its released wire as its global wire,
+# which the router does not read, and gets it back after the route, so that only the touched nets
+# differ from the release.
+set touched_names [lmap net $touched_nets {$net getName}]
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [lsearch -exact $touched_names [$net getName]] >= 0} {
+    continue
+  }
+  [odb::dbWire_create $net 1] append [$net getWire]
+  lappend held_nets $net
+}
+
 set route_args [list -output_drc $level_dir/metal_eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
+
+proc same_wire {wire other} {
+  if {$wire eq "NULL" || [$wire length] != [$other length]} {
+    return 0
+  }
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    if {[$wire getOpcode $index] != [$other getOpcode $index] || [$wire getData $index] != [$other getData $index]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set restored 0
+foreach net $held_nets {
+  set held [$net getGlobalWire]
+  if {![same_wire [$net getWire] $held]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    [odb::dbWire_create $net] append $held
+    incr restored
+  }
+  odb::dbWire_destroy $held
+}
+puts "METAL ECO released wires put back on $restored of [llength $held_nets] untouched nets"
 
 # ANTENNAS
 # Diodes would change the base layers, and jumpers from repair_antennas left the rerouted nets open,
