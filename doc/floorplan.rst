@@ -243,9 +243,11 @@ cluster on its clock.
 .. image:: ../runs/pictures/tropea_sam_spares.png
    :width: 100%
 
-The top's region width is frozen at Release 1.3's 844.32 um. The Release 1.4
-netlist would have sized it at 843.84 um, and the floorplan stage stops if a
-netlist ever needs more than the frozen width.
+The top's region width is frozen at Release 1.3's 844.32 um, which that
+netlist filled at the planned 56%. The Release 1.4 netlist, with the
+restructured argmax and rounding stage, would have sized it at 848.16 um, so
+it fills the frozen width at 56.3% (trial t34). The floorplan stage stops if a
+netlist ever needs more than 57% there.
 
 Routing layers
 --------------

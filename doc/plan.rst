@@ -657,12 +657,18 @@ A metal-only change is a patch file in ``eco/`` (spares to connect, pins to
 move) that ``flow/metal_eco.tcl`` applies to the released database of a level.
 The stage first compares the released DEF and GDS with the checksums that the
 release recorded in ``runs/`` and stops if they differ. It removes the wires
-of the touched nets only, routes them again and streams the GDS. A change that
+of the touched nets only, routes them again and streams the GDS. The detailed
+router also takes up untouched nets wherever it reads their released wires as
+breaking a rule (the clock branches' double spacing at the top's spine mouth,
+and their neighbours), and on the top's first rehearsal one branch came back
+open at its partition pin. Each untouched net therefore keeps a copy of its
+released wire while the router runs and gets it back afterwards, so that only
+the touched nets differ from the release. A change that
 needs a diode or a moved cell is not metal-only, so an antenna violation stops
 the stage. Each level has a sign-off configuration for it
 (``signoff/NAME_rehearsal.toml``) whose ``[frozen]`` table keeps the base
 layers, placement, pins, pin order, outline, ports and clock tree of the
-released DEF. ``make metal-eco`` builds both levels' patches and judges them.
+released database. ``make metal-eco`` builds both levels' patches and judges them.
 
 The released database must rebuild exactly from its commit, so the flow is
 repeatable at a fixed thread count. The final legalization and mirroring of
@@ -810,3 +816,9 @@ Changes to the architecture plan
        path, and the Release 1.4 netlist could not close it (trials t28 to
        t32); both forms agree on every input within the pixel input's
        invariants (``make normalize-check``)
+   * - the vote argmax compares the two pair winners by picking one of four
+       upper-against-lower lane compares made at once, and the broadcast's
+       rounding constant is a fifth term of the sum (Release 1.4)
+     - two compares in series and a second 33-bit adder after the sum were
+       the top's worst paths in build r23 (+0.142 and +0.123 ns); both units
+       equal build r23's register by register (``make restructure-check``)
