@@ -304,7 +304,7 @@ net-detours:
 
 release-targets:
 	python3 scripts/release_targets.py --report $(SIGNOFF_OUT)/$(TOP)/report.json --netlist $(T)/final.v \
-	  --partition-report $(SIGNOFF_OUT)/$(PARTITION)/report.json
+	  --partition-report $(SIGNOFF_OUT)/$(PARTITION)/report.json --partition-netlist $(P)/final.v
 
 # SPARE CELLS
 # Pictures of both final layouts with the spare cells drawn over them (final_spares.png).

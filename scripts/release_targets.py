@@ -1,13 +1,13 @@
 """Release targets of both levels that the sign-off command does not set as its own limits.
 
     python3 scripts/release_targets.py --report TOP_SIGNOFF_DIR/report.json --netlist TOP_FINAL_V \
-        --partition-report PARTITION_SIGNOFF_DIR/report.json
+        --partition-report PARTITION_SIGNOFF_DIR/report.json --partition-netlist PARTITION_FINAL_V
 
-Reads the setup and hold slack from each level's sign-off report, and counts the clock delay
-buffers of the patch stage (cells named patch_clock_N) in the top's final netlist. Targets
-(Tropea-SAM Release 1.4): at the top setup slack at least +0.20 ns in every mode and corner and
-hold slack at the fast corner at least +0.030 ns in every mode; in the partition at least +0.060 ns
-and +0.020 ns; no clock delay buffer from the patch stage.
+Reads the setup and hold slack from each level's sign-off report, and counts the cells of the
+patch stage (patch_clock_N, patch_buffer_N and patch_hold_N) in each level's final netlist.
+Targets (Tropea-SAM Release 1.4): at the top setup slack at least +0.20 ns in every mode and corner
+and hold slack at the fast corner at least +0.030 ns in every mode; in the partition at least
++0.060 ns and +0.020 ns; no cell from the patch stage at either level.
 
 Each target prints one line; a missing report, figure or netlist fails. Exits 1 when any fails.
 """
@@ -24,6 +24,7 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--partition-report", required=True)
+    parser.add_argument("--partition-netlist", required=True)
     args = parser.parse_args()
     failed = False
 
@@ -51,18 +52,19 @@ def main():
             report(f"{level} {name}", found[worst] >= target,
                    f"worst {found[worst]:+.3f} ns ({worst}), target at least {target:+.3f} ns")
 
-    try:
-        with open(args.netlist) as handle:
-            text = handle.read()
-    except OSError as error:
-        report("patch clock buffers", False, f"cannot read {args.netlist}: {error}")
-    else:
+    for level, path in (("top", args.netlist), ("partition", args.partition_netlist)):
+        try:
+            with open(path) as handle:
+                text = handle.read()
+        except OSError as error:
+            report(f"{level} patch cells", False, f"cannot read {path}: {error}")
+            continue
         if not re.search(r"^\s*module\s", text, re.M):
-            report("patch clock buffers", False, f"{args.netlist} holds no module")
-        else:
-            names = sorted(set(re.findall(r"\bpatch_clock_\d+\b", text)))
-            report("patch clock buffers", not names,
-                   f"{len(names)} clock delay buffers from the patch stage" + (f": {', '.join(names[:5])}" if names else ""))
+            report(f"{level} patch cells", False, f"{path} holds no module")
+            continue
+        names = sorted(set(re.findall(r"\bpatch_(?:clock|buffer|hold)_\d+\b", text)))
+        report(f"{level} patch cells", not names,
+               f"{len(names)} cells from the patch stage" + (f": {', '.join(names[:5])}" if names else ""))
     print(f"RELEASE TARGETS {'FAIL' if failed else 'PASS'}")
     sys.exit(1 if failed else 0)
 
