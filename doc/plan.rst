@@ -822,3 +822,11 @@ Changes to the architecture plan
      - two compares in series and a second 33-bit adder after the sum were
        the top's worst paths in build r23 (+0.142 and +0.123 ns); both units
        equal build r23's register by register (``make restructure-check``)
+   * - the top's ECO stage repairs setup to 0.5 ns and hold to 0.10 ns,
+       capacitance to 60% of each limit, and the top's data nets to 1.0 ns
+       of slew at the global route and in the ECO stage; its second round
+       routes the level globally first (Release 1.4)
+     - each full reroute moved a path of the merge by up to 0.27 ns (a 290 um
+       net from an ``a221oi_1``, 1.09 to 1.41 ns of slew) and fast hold at SRAM
+       inputs by up to 0.07 ns, and the second round stopped on guides that
+       missed an antenna diode's pin (trials t34 and t35)

@@ -169,12 +169,25 @@ proc hold_setup_margin {} {
 # The patch stage buffers an SRAM pin within 15% of its limit (64 fF on an output, 0.5952 ns of slew
 # on an input), and routed wires come out longer than the global route's estimate. In build r19 the
 # pixel buffer's read data reached 0.07 pF. With a margin of 20% on capacitance alone, build r21 still
-# had three read data nets at 51 to 55 fF and a label SRAM enable at 0.514 ns after routing. The top
-# repairs capacitance to 70% and slew to 75% of each limit before detailed routing and in the ECO
-# stage. The partition keeps no margin.
+# had three read data nets at 51 to 55 fF and a label SRAM enable at 0.514 ns after routing. Repaired
+# to 70%, the pixel buffer's B_DOUT[4] (build r23) and the descriptor's A_DOUT[63] (trial t34) still
+# came out over 85% after the ECO stage's reroute. The top repairs capacitance to 60% and slew to 75%
+# of each limit before detailed routing and in the ECO stage. The partition keeps no margin.
 proc electrical_margins {} {
   global level
-  return [dict get {sam_partition {} tropea_sam {-cap_margin 30 -slew_margin 25}} $level]
+  return [dict get {sam_partition {} tropea_sam {-cap_margin 40 -slew_margin 25}} $level]
+}
+
+# DATA SLEW AT THE TOP
+# An X1 gate drove the 290 um net into the merge's best_template[5] at 1.09 to 1.41 ns of slew, and
+# its path moved by up to 0.27 ns of setup from one reroute to the next (trials t34 and t35). Data
+# nets at the top are therefore repaired to 1.0 ns, in the flow only: with repair_design's slew
+# margin of 25%, that is a limit of 1.33 ns. Tighter pin limits, such as the SRAM inputs', stand.
+proc limit_data_slew {} {
+  global level
+  if {$level eq "tropea_sam"} {
+    set_max_transition 1.33 [current_design]
+  }
 }
 
 proc top_signal_layer {} {

@@ -43,7 +43,12 @@ proc inst_masters {} {
 # EXTRACTED TIMING
 # Repair estimates the nets that it changes from their placement, and the rest keep the extracted
 # parasitics read over the estimates. Estimates from the global routes read back from the database
-# stop on nets whose guides miss a pin (RSZ-0074).
+# stop on nets whose guides miss a pin (RSZ-0074). In the second round the guides miss the pins of
+# the first round's antenna diodes, and repair stopped there in trial t34, so that round routes the
+# level globally first.
+if {$round == 2} {
+  route_globally eco_guides -allow_congestion -congestion_iterations 50 -verbose
+}
 global_route -start_incremental
 estimate_parasitics -placement
 extract_corners eco_input
@@ -83,19 +88,23 @@ if {[catch {
   # REPAIR
   # The reroute that follows moves wires by up to about 0.1 ns of setup on the labeler's long paths
   # (build r9: +0.057 ns repaired, -0.049 ns routed), so setup is repaired to 0.15 ns. At the top
-  # it cost up to 0.14 ns (build r19: +0.154 ns repaired, +0.014 ns routed), and the top's target is
-  # 0.2 ns, so the top repairs to 0.35 ns. Hold cells keep the setup margin of hold_setup_margin.
+  # it cost up to 0.14 ns (build r19: +0.154 ns repaired, +0.014 ns routed), and in trial t34 a
+  # path at +0.45 ns, left alone, came back at +0.21 ns on a 290 um wire from an a221oi_1. The top's
+  # target is 0.2 ns, so the top repairs every path to 0.5 ns. Hold cells keep the setup margin of
+  # hold_setup_margin.
+  limit_data_slew
   repair_design {*}[electrical_margins]
   report_corners design_repair
-  repair_timing -setup -setup_margin [dict get {sam_partition 0.15 tropea_sam 0.35} $level] -skip_buffer_removal -repair_tns 100
+  repair_timing -setup -setup_margin [dict get {sam_partition 0.15 tropea_sam 0.5} $level] -skip_buffer_removal -repair_tns 100
   report_corners setup_repair
   # At the top, hold is short on long scan nets to the far pair, and a delay cell there drove up to
   # 670 fF against its limit of 300 to 600. Plain buffers drive such nets.
   if {$level eq "tropea_sam"} {
     set_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
   }
-  # The top repairs to 0.07 ns, for its hold target of 0.03 ns at the fast corner.
-  set hold_margin [dict get {sam_partition 0.04 tropea_sam 0.07} $level]
+  # The reroute took up to 0.056 ns of hold at the fast corner (build r23, round 1: +0.070 ns
+  # repaired, +0.014 ns routed), so the top repairs to 0.1 ns, for its target of 0.03 ns.
+  set hold_margin [dict get {sam_partition 0.04 tropea_sam 0.10} $level]
   repair_timing -hold -hold_margin $hold_margin -setup_margin [hold_setup_margin]
   report_corners hold_repair
 

@@ -22,6 +22,7 @@ report_corners global_route
 # again, since the incremental router gave up on congestion that a full run resolves.
 # Buffer removal is left out: on routed estimates it took the buffers off the partitions' long
 # report nets at the top and left them at 7 ns of slew.
+limit_data_slew
 repair_design {*}[electrical_margins]
 repair_timing -setup -setup_margin [dict get {sam_partition 0.15 tropea_sam 0.35} $level] -skip_buffer_removal
 set hold_margin [dict get {sam_partition 0.10 tropea_sam 0.05} $level]
