@@ -84,3 +84,44 @@ own build folder, which the scratch run did not have. The metal1 pin grid
 items come from the kit's extra rules, which this run ran and ``r23``'s
 release run left out for its size, so ``r23``'s own GDS was not checked for
 them. Frozen passed 7 of 7 when the start was read from the database.
+
+Released wires kept
+-------------------
+
+The router had taken up nets that no patch touched: 98 in the partition and
+53 at the top, mostly the top's clock branches and their neighbours at the
+spine mouth, which it reads against the branches' double spacing on a
+reloaded database. Removing the clock tree's own rules for the route (32
+nets) or all of them (36) still left a branch open at the mouth, and marking
+those nets special stopped the router's write-back with a crash in
+``drt::io::Writer::updateDbAccessPoints``. The stage now keeps a copy of
+each untouched net's released wire as that net's global wire, which the
+router does not read, and puts the copy back wherever the router changed
+the wire (commit ``7eb43ae``)::
+
+   METAL ECO released wires put back on 98 of 21256 untouched nets
+   METAL ECO released wires put back on 53 of 22996 untouched nets
+
+A copy through ``dbWireGraph`` was tried first and lost the router's patches
+and the non-default widths (103 Metal2 and 70 Metal3 minimum-area markers in
+the routing check), so the copy is the wire's own encoding.
+
+We then ran ``make metal-eco`` on ``r23``'s build folder (the released
+layouts made older with ``make -o``, 4 threads). Both levels passed all 17
+checks of the rehearsal configurations:
+
+=====================  ==============  ==============
+figure                 partition       top
+=====================  ==============  ==============
+``cells_added``        0               0
+``nets_rerouted``      3               3
+setup, slow            +0.163 ns       +0.123 ns
+hold, fast             +0.052 ns       +0.064 ns
+router violations      0               0
+DRC violations         0               0
+=====================  ==============  ==============
+
+The whole target took 27 minutes: 4 and 4 minutes for the stages, 9 minutes
+for the partition's sign-off run and 10 for the top's. The top's drc found
+no pin off the grid, so the 6,144 items of the first top run came from that
+run's hand-made stream, not from the stage.

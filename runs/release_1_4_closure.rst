@@ -108,6 +108,78 @@ broadcast's rounding stage (``product[0][10]`` to ``bc_data[10]``) at
 ended at +0.123 ns after the ECO stage (runs/releases.rst, Release 1.4
 candidate).
 
+Top re-closure
+--------------
+
+``r23``'s top missed its setup target at +0.123 ns on two logic cones, each
+about twenty cells deep: the argmax's two 16-bit compares in series
+(``vote_capture[42]`` to ``u_argmax.stage_votes[1]``, +0.142 ns) and the
+rounding stage, where Yosys built the sum of the four products and then a
+second 33-bit adder for the rounding constant (``product[0][11]`` to
+``bc_data[10]``, +0.123 ns). No other endpoint was below +0.38 ns. The
+argmax now compares the pair winners by choosing one of four upper-against-
+lower compares, all made at once, and the rounding constant is a fifth term
+of the sum, so the stage has one carry chain. ``make restructure-check``
+proves both units equal to ``r23``'s, register by register::
+
+   RESTRUCTURE PASS: sam_label_argmax equals build r23 (148 points)
+   RESTRUCTURE PASS: sam_broadcast equals build r23 (423 points)
+
+With a compare turned into ``>=`` and one rounding constant changed it
+fails (1 of 148 and 20 of 423 points unproven). The netlist grew by 279
+cells and 1.1% of cell area, which the frozen region holds at 56.3% of its
+planned utilization (the floorplan stage now stops above 57%).
+
+Each top trial below ran against ``r23``'s partition views at 8 threads.
+
+=========================  ==========  ==========  ==========
+flow slack, slow / fast    ``r23``     ``t34``     ``t35``
+=========================  ==========  ==========  ==========
+tree stage                 +0.444      +0.535      +0.535
+global route, repaired     -0.004      +0.269      +0.316
+detailed route             -0.098      +0.120      +0.369
+ECO round 1, routed        +0.043      +0.206      +0.344
+ECO round 2, routed        +0.043      stopped     +0.173
+final                      +0.123      +0.351      +0.173
+final hold, fast           +0.055      +0.044      +0.060
+patch stage cells          1           2           0
+=========================  ==========  ==========  ==========
+
+``t34`` is the new RTL with the flow of ``r23``. Its ECO round 1 repaired to
++0.291 ns and came back at +0.206 ns. The worst path was then
+``u_merge.third`` to ``u_merge.best_template[5]``, whose last gate, an
+``a221oi_1``, drives the 290 um net to a flop that stands beside the class
+table it addresses::
+
+   1   0.06   1.22   1.07   8.38 ^ _17297_/Y (sg13g2_a221oi_1)
+                                   0.21   slack (MET)
+
+Hold at the fast corner came back at +0.029 ns from +0.070 ns. Round 2
+stopped on a net whose guides missed the pin of round 1's antenna diode::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'fanout9622/X' and net 'net9618' at grid (666000, 586800): found route to 1 pins, expected 2
+
+The patch stage then buffered the descriptor SRAM's ``A_DOUT[63]`` (over 85%
+of 64 fF) and put a delay cell on the class table's ``A_ADDR[7]``, and its
+reroute left +0.351 ns and +0.044 ns, which sign-off confirmed (setup
++0.351 ns, hold +0.044 ns). The two patch cells miss the target of no
+patch-stage repair.
+
+``t35`` kept the repairs of the ECO stage through its reroutes: setup to
+0.5 ns instead of 0.35 ns, hold at the top to 0.10 ns instead of 0.07 ns
+(``r23``'s round 1 had lost 0.056 ns of hold to the reroute), capacitance to
+60% of each limit instead of 70%, and a full global route at the start of
+round 2 against the missing guides. Round 2 then ran, and the patch stage
+had nothing to repair, but round 2's reroute put the same net back at
+1.41 ns of slew and +0.173 ns of setup. Its slew was 1.09 to 1.10 ns in the
+routes where the path passed, so no setup margin reaches it: the path has
+slack to spare until the wire lands on a slower layer.
+
+``t36`` runs from ``t35``'s tree stage and also repairs the top's data nets
+to 1.0 ns of slew at the global route and in the ECO stage, with a limit of
+1.33 ns set in the flow only (repair_design's margin of 25% makes that
+1.0 ns). In ``t35``'s final layout 52 output pins were above 1.0 ns.
+
 Not run
 -------
 
