@@ -583,6 +583,36 @@ guide. Area is the placed standard-cell area without macros.
      - 0 router violations, DRC PASS
      - 328,107 / 378,475
      - ``357adb3``
+   * - trial t34, top with the restructured argmax and rounding term
+     - ``tropea_sam``
+     - final; patch stage 2 cells
+     - +0.351 (sign-off)
+     - 0.00
+     - +0.044 (sign-off, fast)
+     - 0
+     - 0 router violations; DRC not run
+     - not recorded
+     - ``486ae57`` with the RTL and floorplan of ``98b131c``
+   * - trial t35, t34 with the ECO stage's margins raised
+     - ``tropea_sam``
+     - final; patch stage nothing to repair
+     - +0.173 (flow)
+     - 0.00
+     - +0.060 (flow, fast)
+     - 0
+     - 0 router violations; DRC not run
+     - not recorded
+     - ``98b131c`` with the ECO margins of ``494faf2``
+   * - trial t36, t35 with the top's data nets repaired to 1.0 ns of slew
+     - ``tropea_sam``
+     - final; patch stage nothing to repair
+     - +0.369 (sign-off)
+     - 0.00
+     - +0.072 (sign-off, fast)
+     - 0
+     - 0 router violations; DRC not run
+     - 380,403
+     - ``26ddff0`` with the flow of ``494faf2``
 
 Records
 -------
@@ -604,7 +634,7 @@ Records
 * `Closure after the sizing change <closure.rst>`_ and `cell growth <cell_growth.rst>`_
 * `Releases and builds <releases.rst>`_, with Releases 1.0 to 1.3, the Release 1.4 candidate and builds ``r16`` to ``r23``
 * `Spare cells and the Release 1.4 closure <release_1_4_closure.rst>`_, with
-  trials t24 to t33, and `the repeatable base <repeatable_base.rst>`_
+  trials t24 to t36, and `the repeatable base <repeatable_base.rst>`_
 * `Top region arrangement <top_arrangement.rst>`_, with trials t19a to t19g,
   builds r19a and r19, and `the worst paths of Release 1.2 <release_1_2_paths.rst>`_
 * `Top closure without useful skew <top_closure.rst>`_, with trials t22 and

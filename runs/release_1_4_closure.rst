@@ -175,10 +175,32 @@ had nothing to repair, but round 2's reroute put the same net back at
 routes where the path passed, so no setup margin reaches it: the path has
 slack to spare until the wire lands on a slower layer.
 
-``t36`` runs from ``t35``'s tree stage and also repairs the top's data nets
+``t36`` ran from ``t35``'s tree stage and also repairs the top's data nets
 to 1.0 ns of slew at the global route and in the ECO stage, with a limit of
 1.33 ns set in the flow only (repair_design's margin of 25% makes that
 1.0 ns). In ``t35``'s final layout 52 output pins were above 1.0 ns.
+
+=========================  ==========
+flow slack, slow / fast    ``t36``
+=========================  ==========
+global route, repaired     +0.232
+detailed route             +0.382
+ECO round 1, repaired      +0.507
+ECO round 1, routed        +0.412
+ECO round 2, routed        +0.369
+final                      +0.369
+final hold, fast           +0.072
+patch stage cells          0
+=========================  ==========
+
+Both ECO rounds ran, hold at the fast corner came back at +0.036 ns from
+round 1's reroute and at +0.072 ns from round 2's, and the patch stage had
+nothing to repair in its three rounds. A sign-off run with ``--record
+--only`` on ``t36``'s layout gave setup +0.369 ns, hold +0.072 ns, cell
+area 380,403 um2 and 169.7 mW (with ``r23``'s partition sign-off for the
+partitions' power), and renewed the top's rows of runs/signoff.csv. Since
+the flow did not change after ``t36`` and the partition is ``r23``'s, the
+release build repeats ``t36``'s top at 8 threads.
 
 Not run
 -------
