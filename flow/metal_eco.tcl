@@ -136,8 +136,10 @@ global_route -end_incremental
 # routes as breaking a rule, such as the clock branches' double spacing at the top's spine mouth,
 # which sign-off holds to the LEF's spacing. In the top's first rehearsal one branch came back open
 # at its partition pin. Each untouched net keeps a copy of its released wire as its global wire,
-# which the router does not read, and gets it back after the route, so that only the touched nets
-# differ from the release.
+# which the router does not read. After the route, a net that the router changed away from the
+# patch gets its copy back. A net whose pins lie within 20 um of the touched nets' pins keeps its
+# new wire, since the router may have moved it to make room for them: in the top's rehearsal on
+# trial t36 the released wire of such a neighbour shorted the spare's new input wire.
 set touched_names [lmap net $touched_nets {$net getName}]
 set held_nets {}
 foreach net [$block getNets] {
@@ -163,19 +165,78 @@ proc same_wire {wire other} {
   return 1
 }
 
+# The box of a net's pins, as {x_min y_min x_max y_max} in database units, or empty.
+proc pin_box {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      lappend points $x $y
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        lappend points [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+  if {$points eq ""} {
+    return {}
+  }
+  set xs {}
+  set ys {}
+  foreach {x y} $points {
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+
+set reach [ord::microns_to_dbu 20.0]
+set touched_boxes {}
+foreach net $touched_nets {
+  set box [pin_box $net]
+  if {$box ne ""} {
+    lassign $box x0 y0 x1 y1
+    lappend touched_boxes [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]
+  }
+}
+
+proc near_patch {net} {
+  global touched_boxes
+  set box [pin_box $net]
+  if {$box eq ""} {
+    return 0
+  }
+  lassign $box x0 y0 x1 y1
+  foreach touched $touched_boxes {
+    lassign $touched u0 v0 u1 v1
+    if {$x0 <= $u1 && $x1 >= $u0 && $y0 <= $v1 && $y1 >= $v0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set restored 0
+set neighbours 0
 foreach net $held_nets {
   set held [$net getGlobalWire]
   if {![same_wire [$net getWire] $held]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    if {[near_patch $net]} {
+      incr neighbours
+    } else {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      [odb::dbWire_create $net] append $held
+      incr restored
     }
-    [odb::dbWire_create $net] append $held
-    incr restored
   }
   odb::dbWire_destroy $held
 }
-puts "METAL ECO released wires put back on $restored of [llength $held_nets] untouched nets"
+puts "METAL ECO released wires put back on $restored of [llength $held_nets] untouched nets; $neighbours neighbours of the patch keep their new wires"
 
 # ANTENNAS
 # Diodes would change the base layers, and jumpers from repair_antennas left the rerouted nets open,
