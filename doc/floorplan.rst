@@ -172,11 +172,12 @@ pipeline and partitions                      20 to the partitions, 48 from them
 ===========================================  ===================================
 
 The comparison of the arrangements at placement and global route is in the
-run records (Top region arrangement). On the routed top of build r22
-(Release 1.3), ``scripts/net_detours.py`` finds no net with pins on both
-sides of an SRAM (one in build r19, 129 in build r18, 120 of them across
-the descriptors), and no clock net or crossing net longer than twice its
-pins' half-perimeter plus 100 um, against 25 in r18.
+run records (Top region arrangement). On the routed top of build r24
+(Release 1.4), ``scripts/net_detours.py`` finds one net with pins on both
+sides of an SRAM, across the label SRAM (none in build r22, one in r19, 129
+in r18, 120 of them across the descriptors), and no clock net or crossing
+net longer than twice its pins' half-perimeter plus 100 um, against 25 in
+r18.
 
 ============  ===================================  ======  ==================  =====  ====================================
 SRAM          macro                                orient  origin (um)         pins   origin from the script
@@ -231,14 +232,15 @@ buffer.
 .. image:: ../runs/pictures/sam_partition_spares.png
    :width: 100%
 
-At the top of ``r23`` there are 27 clusters, 540 spare cells or 3.6% of the
-top's 15,082 synthesized cells, all in the top region. Seventeen are named
-for the labeler, whose registers spread over the region's whole height, two
-each for the broadcast, the pixel input and the unit other (one on ``clk``
-and one on ``pclk``), and one each for the classification, the record
-output, the APB registers and the core port. The farthest
-register (``u_core.u_broadcast.product[1][16]``) is 227.1 um from a whole
-cluster on its clock.
+At the top of build ``r24`` there are 28 clusters, 560 spare cells or 3.65%
+of the top's 15,361 synthesized cells, all in the top region. Seventeen are
+named for the labeler, whose registers spread over the region's whole
+height, three for the APB registers, two each for the broadcast and the unit
+other (one on ``clk`` and one on ``pclk``), and one each for the pixel
+input, the classification, the record output and the core port. The
+farthest register (``u_apb.req_wdata[11]``) is 227.8 um from a whole
+cluster on its clock. The partition's clusters are those of ``r23``, since
+``r24``'s partition layout is ``r23``'s byte for byte.
 
 .. image:: ../runs/pictures/tropea_sam_spares.png
    :width: 100%
@@ -371,7 +373,7 @@ near pair        1.077 ns    0.854 ns       0.841 ns
 top registers    2.591 ns    2.182 ns       0.842 + 1.330 ns
 ===============  ==========  =============  =================
 
-The final arrivals of build r22 (Release 1.3), from
+The final arrivals of build r24 (Release 1.4), from
 ``scripts/clock_arrivals.tcl`` on the final database and its extracted wires,
 are below. The chip's arrivals are in the Tropea-SAM integration notes,
 section Clocks.
@@ -379,14 +381,17 @@ section Clocks.
 ====================================  ===============================  ===============================
 clock pins                            slow                             fast
 ====================================  ===============================  ===============================
-``u_part0``, ``u_part1``              0.877, 0.877 ns                  0.390, 0.398 ns
-``u_part2``, ``u_part3``              0.838, 0.857 ns                  0.420, 0.428 ns
-slew at the partition pins            0.098 to 0.330 ns                0.049 to 0.233 ns
-top registers on ``clk`` (2,244)      mean 2.289 ns, 2.168 to 2.322    mean 1.005 ns, 0.947 to 1.027
-top registers on ``pclk`` (97)        mean 0.506 ns                    mean 0.218 ns
+``u_part0``, ``u_part1``              0.881, 0.881 ns                  0.397, 0.394 ns
+``u_part2``, ``u_part3``              0.874, 0.863 ns                  0.443, 0.435 ns
+slew at the partition pins            0.100 to 0.364 ns                0.050 to 0.265 ns
+top registers on ``clk`` (2,285)      mean 2.263 ns, 1.663 to 2.312    mean 0.998 ns, 0.729 to 1.023
+top registers on ``pclk`` (105)       mean 0.548 ns                    mean 0.241 ns
 ====================================  ===============================  ===============================
 
-The top's registers on ``clk`` spread 0.154 ns at the slow corner and
-0.080 ns at the fast one, within the target of 0.25 ns. Release 1.2 spread
-them over 0.500 ns with the squarer's skew (run records, Top closure without
+The top's registers on ``clk`` spread 0.649 ns at the slow corner and
+0.295 ns at the fast one, against the target of 0.25 ns, because the tree
+builder hung ``u_core.u_broadcast.recip_use[15]`` on a first-level buffer
+(``clkbuf_1_0__f_clk_tap_net_1``) at 1.663 ns. Without it they spread
+0.152 ns at the slow corner (``r22``: 0.154 ns). Release 1.2 spread them
+over 0.500 ns with the squarer's skew (run records, Top closure without
 useful skew).

@@ -8,10 +8,10 @@ the floorplan note). The pixel and record ports, ``clk`` and
 ``pclk``, ``presetn`` and the scan ports sit on the south edge at its west
 end. The block uses Metal1 to TopMetal1 for signals and TopMetal2 for power,
 and leaves no layer for chip routing over it. Ports and protocols are given in
-the interface specification. Figures here come from build r22 (commit
-``54e4288``), the layout of Release 1.3, where
-no other run is named. Its partition layout is that of builds r14 to r22. The pins by side and layer are listed in Pins of
-tropea_sam below.
+the interface specification. Figures here come from build r24 (commit
+``bd13a96``), the layout of Release 1.4, where no other run is named. Its
+partition layout is that of builds r23 and r24. The pins by side and layer
+are listed in Pins of tropea_sam below.
 
 Clocks
 ------
@@ -19,12 +19,13 @@ Clocks
 The port budgets below count from the mean clock arrival at the block's
 registers. The chip's registers that talk to the block must therefore be
 clocked at the block's insertion delay, and the chip's tree balances to the
-figures below. They were measured on the final layouts of build r22
-(Release 1.3) with their extracted wires, by ``scripts/clock_arrivals.tcl`` (the clock-arrivals
-step of ``make signoff``), from the clock pin with no source latency. The
-partition's own figures come from the Release 1.0 build, whose partition
-layout r22 repeats. A partition's registers are clocked at its pin's
-arrival plus its own insertion.
+figures below. They were measured on the final layouts of build r24
+(Release 1.4) with their extracted wires, by ``scripts/clock_arrivals.tcl``
+(the clock-arrivals step of ``make signoff``), from the clock pin with no
+source latency. The partition's own figures come from the Release 1.0
+build and were not measured again on the Release 1.4 partition. A
+partition's registers are clocked at its pin's arrival plus its own
+insertion.
 
 .. list-table::
    :header-rows: 1
@@ -39,14 +40,15 @@ arrival plus its own insertion.
      - 7.299 ns (137 MHz)
      - 40 ns
      - 3.0 ns
-     - mean 2.289 ns, 2.168 to 2.322 ns over 2,244 pins
-     - mean 1.005 ns, 0.947 to 1.027 ns
+     - mean 2.263 ns, 1.663 to 2.312 ns over 2,285 pins; 2.160 to 2.312 ns
+       without ``u_core.u_broadcast.recip_use[15]``
+     - mean 0.998 ns, 0.729 to 1.023 ns
    * - ``clk``, partition pins
      -
      -
      -
-     - 0.838 to 0.877 ns (0.040 ns apart), slew 0.098 to 0.330 ns
-     - 0.390 to 0.428 ns (0.038 ns apart)
+     - 0.863 to 0.881 ns (0.018 ns apart), slew 0.100 to 0.364 ns
+     - 0.394 to 0.443 ns (0.049 ns apart)
    * - ``clk``, inside a partition
      -
      -
@@ -58,13 +60,20 @@ arrival plus its own insertion.
      - 20 ns (50 MHz), asynchronous to ``clk``
      - 40 ns
      - none set
-     - mean 0.506 ns, 0.501 to 0.511 ns over 97 pins
-     - mean 0.218 ns, 0.213 to 0.222 ns
+     - mean 0.548 ns, 0.535 to 0.570 ns over 105 pins
+     - mean 0.241 ns, 0.228 to 0.253 ns
 
 The partition's figures come from its own layout with the driver that its
 constraints put on ``clk``. In the top a ``sg13g2_buf_16`` branch drives the
-pin, and the partition's timing view, written without that driver, gives
-1.217 to 1.444 ns from the pin to its registers at the slow corner.
+pin, and the partition's timing view of build r22, written without that
+driver, gave 1.217 to 1.444 ns from the pin to its registers at the slow
+corner.
+
+One register of the top, ``u_core.u_broadcast.recip_use[15]`` (the
+reciprocal's slice, loaded once a pixel), is clocked from a first-level
+buffer of its tree, 0.5 ns before the others. Sign-off times it, and every
+path through it meets setup and hold, but it puts the top's registers
+0.649 ns apart at the slow corner against the plan's 0.25 ns.
 
 Both clocks must run whenever either reset is asserted.
 
@@ -142,8 +151,8 @@ ends is outside this share. Chip metal that meets the straps keeps the kit's
 TopMetal2 spacing rule (TM2.bR), which asks for 5 um between lines where one
 is wider than 5 um and they run side by side for over 50 um.
 
-Build r22's sign-off measured, at the typical corner (build r19, Release
-1.2, in brackets):
+Build r24's sign-off measured, at the typical corner (build r22, Release
+1.3, in brackets):
 
 .. list-table::
    :header-rows: 1
@@ -152,18 +161,18 @@ Build r22's sign-off measured, at the typical corner (build r19, Release
      - power
      - static IR drop, VDD and VSS (share 1.5%)
    * - ``tropea_sam``, the whole block, on the top's workload run
-     - 166.9 mW (167.1 mW), each partition counted with its own 34.7 mW
-     - 0.399% and 0.389% (0.402% and 0.392%), worst over a partition
+     - 169.7 mW (166.9 mW), each partition counted with its own 35.2 mW
+     - 0.406% and 0.405% (0.399% and 0.389%), worst over a partition
    * - ``sam_partition``, each, on its own workload run
-     - 34.7 mW
-     - 0.050% and 0.042%
+     - 35.2 mW (34.7 mW)
+     - 0.057% and 0.044% (0.050% and 0.042%)
 
 The partition's figure comes from its own bench, over the window of a line
 of pixels sent back to back at the full rate. On the top's workload run,
-whose activity is counted over the whole run (2.02 ms), the same layout drew
-27.9 mW (build r16). We did not split that run's activity by phase. The
-block total and the top's IR drop count the 34.7 mW figure for every
-partition, and these are the figures that we give for integration. Build
+whose activity is counted over the whole run (2.02 ms), the Release 1.0
+layout drew 27.9 mW (build r16). We did not split that run's activity by
+phase. The block total and the top's IR drop count each partition with the
+figure of its own run (35.2 mW in build r24), and these are the figures that we give for integration. Build
 r16, with 27.9 mW a partition, gave 140.4 mW for the block and 0.331% and
 0.318% of drop.
 
@@ -216,15 +225,15 @@ and is not timed as a mode of its own.
    * - 4
      - top core
      - ``clk``
-     - 2,237
+     - 2,230
    * - 5
      - APB side
      - ``pclk``
      - 97
 
-The lengths are those that the scan flush of build r22's final
+The lengths are those that the scan flush of build r24's final
 netlists measured (``make scan-flush``): each pattern left its chain after
-exactly that many shift cycles. The longest chain takes 89.5 us at 25 MHz.
+exactly that many shift cycles. The longest chain takes 89.2 us at 25 MHz.
 
 Spare cells and the metal revision
 ----------------------------------
@@ -250,8 +259,9 @@ release build.
 A metal-only change runs as ``make metal-eco`` on the released databases,
 which ``make signoff`` rebuilds from the release commit. The stage refuses a
 start database whose DEF or GDS differs from the checksums that the release
-recorded in ``runs/``. Only the nets that the patch touches get new wires,
-and the rehearsal configurations keep the base layers, placement, pins,
+recorded in ``runs/``. Only the nets that the patch touches, and nets whose
+pins lie within 20 um of theirs, get new wires, and the rehearsal
+configurations keep the base layers, placement, pins,
 outline, ports and clock tree against the released database.
 
 Hand-off views
@@ -260,8 +270,9 @@ Hand-off views
 ``make views`` writes the views of both levels into build/views/ from the
 final routed databases, with a generated manifest (``MANIFEST.rst``) that
 names the source, stage, commit, corner and mode of each file. They are built
-and not kept in the repository. Release 1.3's views are those of build r22, written by its
-``make signoff``. Release 1.2's views are those of build r19.
+and not kept in the repository. Release 1.4's views are those of build r24,
+written by its ``make signoff``. Release 1.3's views are those of build r22,
+Release 1.2's those of build r19.
 
 .. list-table::
    :header-rows: 1

@@ -125,3 +125,44 @@ The whole target took 27 minutes: 4 and 4 minutes for the stages, 9 minutes
 for the partition's sign-off run and 10 for the top's. The top's drc found
 no pin off the grid, so the 6,144 items of the first top run came from that
 run's hand-made stream, not from the stage.
+
+Neighbours of the patch
+-----------------------
+
+On trial ``t36``'s layouts, the top of the Release 1.4 build (``t36``'s
+checksums below; the release build's are compared in runs/releases.rst), the
+top's routing check failed once::
+
+   fail shorts: 1 shorts: net11590 to net9950 on Metal2 at 527.040 229.320 um
+
+``net9950`` is the net that now feeds the spare buffer, and the router had
+moved ``net11590`` beside the spare to make room for its new wire, so the
+released copy shorted it. A net whose pins lie within 20 um of the touched
+nets' pins now keeps the router's wire, and only nets changed away from the
+patch get their released wires back (commit ``175cdae``)::
+
+   METAL ECO released wires put back on 84 of 21256 untouched nets; 14 neighbours of the patch keep their new wires
+   METAL ECO released wires put back on 32 of 23224 untouched nets; 11 neighbours of the patch keep their new wires
+
+``make metal-eco`` on ``t36``'s build folder (the partition of ``r23``, both
+layouts made older with ``make -o``, 4 threads) then passed all 17 checks at
+both levels. The top's sign-off run was started again by hand into an empty
+folder, since the first run's folder had been removed under it.
+
+=====================  ==============  ==============
+figure                 partition       top
+=====================  ==============  ==============
+``cells_added``        0               0
+``nets_rerouted``      17              13
+setup, slow            +0.162 ns       +0.370 ns
+hold, fast             +0.051 ns       +0.072 ns
+router violations      0               0
+DRC violations         0               0
+=====================  ==============  ==============
+
+The start checksums of that run were::
+
+   fcb85f0705f5fff494e77330016d80615bc42847b93f42e73b69159fc0763842  sam_partition/final.def
+   9bb10275bf6adf607d70cc8f00234404847bab7b6104199798a465c9b7939859  sam_partition/final.gds
+   45e18cc1c6c833d024ac49d49cfff88e922350622a25d5283195768f2d065662  tropea_sam/final.def
+   903785e3fa10777dafaca484c068fd4d23b99052e052ca39303f07e3cd483af9  tropea_sam/final.gds

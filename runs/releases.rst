@@ -10,8 +10,139 @@ the partition bench at the partition's ports. Every build below is also a row of
 (runs/README.rst), and the causes and fixes between builds are in
 runs/closure.rst.
 
-Release 1.4 candidate
----------------------
+Release 1.4
+-----------
+
+Release 1.4 is build ``r24``, one ``make signoff NUM_THREADS=8`` at commit
+``bd13a96`` in a fresh clone with an empty build folder, placed so that
+``signoff lock`` finds the locked files (LOCK PASS before the run, and the
+``lock`` check judged and passing at both levels). A local CI run and the
+metal-only rehearsals on trial ``t36``'s layouts shared the machine for part
+of it. It took 5,479 s (91 minutes) and printed::
+
+   PASS partition, PASS top, PASS latency-rtl, PASS latency-final,
+   PASS scan-flush, PASS reset-xcheck, PASS flat-timing, PASS port-budgets,
+   PASS tm2-spacing, FAIL clock-arrivals, PASS net-detours,
+   PASS release-targets, PASS spare-cells, PASS restructure,
+   PASS partition-floorplan, PASS top-floorplan, PASS views
+   16 passed, 1 failed
+
+with, from the two sign-off logs::
+
+   SIGNOFF PASS sam_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tropea_sam: 31 passed; not applicable: frozen, rebuilt, faults
+
+We saved the two sign-off folders and ran ``signoff run --release`` on the
+same build folder, the partition and then the top, in 177 s and 458 s::
+
+   SIGNOFF PASS sam_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tropea_sam: 31 passed; not applicable: frozen, rebuilt, faults
+
+The failed step is the top's register spread::
+
+   REGISTERS slow clk: 2285 pins, mean 2.263 ns, earliest 1.663 ns, latest 2.312 ns, spread 0.649 ns
+   SPREAD FAIL slow top registers on clk: 0.649 ns, target at most 0.250 ns
+   REGISTERS fast clk: 2285 pins, mean 0.998 ns, earliest 0.729 ns, latest 1.023 ns, spread 0.295 ns
+   SPREAD FAIL fast top registers on clk: 0.295 ns, target at most 0.250 ns
+
+One register, ``u_core.u_broadcast.recip_use[15]``, hangs on the first-level
+buffer ``clkbuf_1_0__f_clk_tap_net_1`` of its tree at 1.663 ns; every other
+register lies within 2.160 to 2.312 ns (0.152 ns). The tree stage has put it
+there since trial ``t34``, the first run of the restructured netlist, and
+no trial ran the clock-arrivals step, so the miss was seen in this build
+only. Sign-off times the register's paths (setup +3.15 ns into it), so the
+miss is one of the clock's quality against the plan, not of timing. The
+release-targets step printed::
+
+   PASS top setup slack: worst +0.369 ns (setup_slack_func_slow_1p08V_125C_ns), target at least +0.200 ns
+   PASS top fast-corner hold slack: worst +0.072 ns (hold_slack_func_fast_1p32V_m40C_ns), target at least +0.030 ns
+   PASS partition setup slack: worst +0.163 ns (setup_slack_func_slow_1p08V_125C_ns), target at least +0.060 ns
+   PASS partition fast-corner hold slack: worst +0.039 ns (hold_slack_func_fast_1p32V_m40C_ns), target at least +0.020 ns
+   PASS top patch cells: 0 cells from the patch stage
+   PASS partition patch cells: 0 cells from the patch stage
+
+Every DEF of the partition's stages equals ``r23``'s, and the final DEF and
+GDS of both levels equal those of ``r23`` (partition) and trial ``t36``
+(top) byte for byte::
+
+   fcb85f0705f5fff494e77330016d80615bc42847b93f42e73b69159fc0763842  sam_partition/final.def
+   9bb10275bf6adf607d70cc8f00234404847bab7b6104199798a465c9b7939859  sam_partition/final.gds
+   45e18cc1c6c833d024ac49d49cfff88e922350622a25d5283195768f2d065662  tropea_sam/final.def
+   903785e3fa10777dafaca484c068fd4d23b99052e052ca39303f07e3cd483af9  tropea_sam/final.gds
+
+These are the checksums in runs/release_checksums.sha256 that the
+metal-only ECO stage checks. The views of both levels were written by the
+run's views step. The worst paths of both levels and modes are in `the
+Release 1.4 path excerpts <release_1_4_paths.rst>`_.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``r24`` (Release 1.4)
+     - ``r22`` (Release 1.3)
+   * - ``make signoff`` steps; verdict, partition and top
+     - 16 of 17; SIGNOFF PASS (30), SIGNOFF PASS (31)
+     - 15 of 15; SIGNOFF PASS (30), SIGNOFF PASS (31)
+   * - setup, slow corner, partition / top (flat)
+     - +0.163 / +0.369 ns (+0.171 ns)
+     - +0.090 / +0.380 ns (+0.179 ns)
+   * - hold, fast corner, partition / top (flat)
+     - +0.039 / +0.072 ns (+0.071 ns)
+     - +0.024 / +0.064 ns (+0.064 ns)
+   * - top registers on ``clk``, spread slow / fast
+     - 0.649 / 0.295 ns (0.152 ns slow without ``recip_use[15]``)
+     - 0.154 / 0.080 ns
+   * - partition clock pins, spread slow / fast
+     - 0.018 / 0.049 ns
+     - 0.040 / 0.038 ns
+   * - net detours; nets across an SRAM
+     - 0; 1 (label SRAM)
+     - 0; 0
+   * - port budgets
+     - 148 of 148
+     - 148 of 148
+   * - patch stage
+     - nothing to repair at either level
+     - nothing to repair
+   * - synthesized cells, partition / top
+     - 16,196 / 15,352
+     - 16,196 / 15,069
+   * - spare cells, partition / top
+     - 420 in 21 clusters / 560 in 28 clusters
+     - none
+   * - cell area, partition / top
+     - 328,107 / 380,403 um2
+     - 317,054 / 364,731 um2
+   * - power, typical, partition / block
+     - 35.2 / 169.7 mW (each partition at 35.2 mW)
+     - 34.7 / 166.9 mW
+   * - static IR, partition / top (VDD)
+     - 0.057% / 0.406%
+     - 0.050% / 0.399%
+   * - top mutants, coverage
+     - 28 of 30, 17 of 20; 99.81% lines, 98.25% branches
+     - 28 of 30, 17 of 20; 99.80% lines, 98.41% branches
+   * - scan chains
+     - 1,724, 1,722, 1,724, 1,722, 2,230 and 97 flops
+     - 1,724, 1,722, 1,724, 1,722, 2,237 and 97 flops
+
+No figure moved by more than 5% but the partition's cell area, which grew
+3.5% by its spare cells and their ties (9,945 um2), and the top's, which
+grew 4.3%: the spare cells, the ties of the revision field and the
+restructured argmax and rounding stage (1.1% of cell area at synthesis).
+Power grew 1.7%, from the clocked spare flops and the larger cell count. Top
+branch coverage lacks one branch that ``r22``'s bench reached: the
+saturation of the rounding stage for a shift of k = 1
+(``rtl/sam_broadcast.sv:233``), which the locked testbench never reaches.
+The flat setup of +0.171 ns lies inside a partition (its own +0.163 ns).
+
+The metal-only ECO stage changed after this commit (``7eb43ae``, ``175cdae``:
+the released wires of untouched nets are kept). The stage is not part of
+``make signoff``, so the build's databases do not depend on it.
+
+Build ``r23``, the Release 1.4 candidate
+----------------------------------------
 
 Build ``r23`` is one ``make signoff NUM_THREADS=8`` at commit ``357adb3`` in a
 fresh clone with an empty build folder, LOCK PASS before the run. A top trial
