@@ -613,6 +613,16 @@ guide. Area is the placed standard-cell area without macros.
      - 0 router violations; DRC not run
      - 380,403
      - ``26ddff0`` with the flow of ``494faf2``
+   * - build r24, Release 1.4, one clean ``make signoff``, both levels
+     - both
+     - final, partition as ``r23``, top as ``t36`` byte for byte; 16 of 17 steps (clock-arrivals failed on one register); SIGNOFF PASS at both levels, also under ``--release``
+     - +0.163 / +0.369
+     - 0.00
+     - +0.039 / +0.270 (slow), +0.072 (fast)
+     - 0
+     - 0 router violations, DRC PASS
+     - 328,107 / 380,403
+     - ``bd13a96``
 
 Records
 -------
@@ -632,9 +642,11 @@ Records
   `TopMetal2 spacing <tm2_spacing.rst>`_
 * `Labeler lookup <labeler_lookup.rst>`_ and `latency checks <latency_checks.rst>`_
 * `Closure after the sizing change <closure.rst>`_ and `cell growth <cell_growth.rst>`_
-* `Releases and builds <releases.rst>`_, with Releases 1.0 to 1.3, the Release 1.4 candidate and builds ``r16`` to ``r23``
+* `Releases and builds <releases.rst>`_, with Releases 1.0 to 1.4, the Release 1.4 candidate and builds ``r16`` to ``r24``
 * `Spare cells and the Release 1.4 closure <release_1_4_closure.rst>`_, with
-  trials t24 to t36, and `the repeatable base <repeatable_base.rst>`_
+  trials t24 to t36, `the repeatable base <repeatable_base.rst>`_, `the
+  metal-only ECO rehearsal <metal_eco_rehearsal.rst>`_ and `the worst paths
+  of Release 1.4 <release_1_4_paths.rst>`_
 * `Top region arrangement <top_arrangement.rst>`_, with trials t19a to t19g,
   builds r19a and r19, and `the worst paths of Release 1.2 <release_1_2_paths.rst>`_
 * `Top closure without useful skew <top_closure.rst>`_, with trials t22 and

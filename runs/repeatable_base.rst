@@ -75,3 +75,12 @@ had. The partition of build ``r23`` (``357adb3``) came out equal to trial
 sources and flow) at every stage, its ``final.def`` and ``final.gds``
 included. Not run: the changed clock stage repeated several times from one
 placed database.
+
+The release build ``r24`` (``bd13a96``) repeated both levels. Its partition
+equals ``r23``'s at every stage we compared (floorplan, global placement,
+placement, tree and global route DEFs) and in its final DEF and GDS. Its
+top equals trial ``t36``'s at floorplan, global placement, placement, tree,
+global route and detailed route and in its final DEF and GDS. ``t36`` had
+run from ``t35``'s tree stage, built in another folder with the same top
+sources, so the place and tree stages repeated across folders and sessions
+too.

@@ -88,7 +88,7 @@ run column names another build or record.
   first-level buffer `clkbuf_1_0__f_clk_tap_net_1`. The miss was seen in the
   release build only, since no trial ran the clock-arrivals step. A fix in
   the tree stage (moving such a sink to a leaf net, as the SRAM clocks are)
-  was not made.
+  was not made. The miss stands in `signoff/pending`.
 - Top branch coverage is 98.25% against Release 1.3's 98.41%: the rounding
   stage's saturation for a shift of k = 1 is never reached by the locked
   testbench.
