@@ -71,7 +71,10 @@ GDS of both levels equal those of ``r23`` (partition) and trial ``t36``
    903785e3fa10777dafaca484c068fd4d23b99052e052ca39303f07e3cd483af9  tropea_sam/final.gds
 
 These are the checksums in runs/release_checksums.sha256 that the
-metal-only ECO stage checks. The views of both levels were written by the
+metal-only ECO stage checks. The sign-off record (runs/signoff.csv) had been
+written from trial ``t36``'s top and ``r23``'s partition; renewed from
+``r24`` with ``--record --only`` on the checks that write it (top, then
+partition), it came out equal to the committed file. The views of both levels were written by the
 run's views step. The worst paths of both levels and modes are in `the
 Release 1.4 path excerpts <release_1_4_paths.rst>`_.
 
