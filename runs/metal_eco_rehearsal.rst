@@ -166,3 +166,17 @@ The start checksums of that run were::
    9bb10275bf6adf607d70cc8f00234404847bab7b6104199798a465c9b7939859  sam_partition/final.gds
    45e18cc1c6c833d024ac49d49cfff88e922350622a25d5283195768f2d065662  tropea_sam/final.def
    903785e3fa10777dafaca484c068fd4d23b99052e052ca39303f07e3cd483af9  tropea_sam/final.gds
+
+On the release build
+--------------------
+
+``make metal-eco NUM_THREADS=8`` then ran in the release build's own folder
+(``r24``, the clone moved on to ``7943d83`` for the stage of ``175cdae`` and
+the checksums of ``r24``, its layouts not rebuilt). Both starts passed the
+checksum gate against runs/release_checksums.sha256, and both levels passed
+all 17 checks of their rehearsal configurations with the figures of the
+``t36`` run: partition ``nets_rerouted`` 17, setup +0.162 ns, hold
++0.051 ns; top ``nets_rerouted`` 13, setup +0.370 ns, hold +0.072 ns;
+``cells_added`` 0, no router or DRC violation at either level. The target
+took 22 minutes, the drc checks 420 s and 549 s of it. The rehearsal is not
+released: Release 1.4 is the base.

@@ -29,8 +29,8 @@ buffer of its tree, so the top's registers on `clk` spread 0.649 ns at the
 slow corner against 0.25 ns (0.152 ns without it). Every other Release 1.4
 target is met except top branch coverage (98.25% against Release 1.3's
 98.41%). The metal-only rehearsal passes all 17 of its checks at both
-levels on the release layouts (on trial `t36`'s folder, whose final DEF and
-GDS equal `r24`'s byte for byte). Check out `bd13a96` to rebuild Release 1.4
+levels on the release layouts (`make metal-eco` in `r24`'s folder). Check
+out `bd13a96` to rebuild Release 1.4
 and `54e4288` for Release 1.3.
 
 The figures below come from build `r24` at commit `bd13a96` (Release 1.4)
@@ -72,7 +72,7 @@ run column names another build or record.
 | port budgets, all four instances | every port within its budget | 143 of 148 before the rebudget (eight columns), 148 of 148 after it | `r6` before the rebudget (`runs/port_budgets.rst`); `r24` after it (`runs/port_budgets_after.rst`); `doc/budgets.rst` |
 | cells | partition about 16,000, top about 13,000, chip about 77,000; Release 1.4: beside `r22`'s | 16,196 and 15,352 synthesized (`r22`: 16,196 and 15,069), 80,136 for the chip; cell area +3.5% and +4.3% from the spares, their ties and the restructured argmax and rounding stage | `r24`, sign-off size check (`runs/releases.rst`) |
 | spare cells | at least 1% of synthesized cells; every register within 250 um of a whole cluster on its clock | partition 420 in 21 clusters (2.6%), farthest register 224.0 um; top 560 in 28 clusters (3.65%), farthest 227.8 um; `ID` revision 0x01 from its ties | `r24`, spare-cells step (`scripts/spare_cells.py`) |
-| metal-only rehearsal, both levels | frozen, routing, antenna, drc, lvs and timing passing on the rehearsal configuration | 17 of 17 checks at both levels, `cells_added` 0, `nets_rerouted` 17 and 13 | `make metal-eco` on trial `t36`'s folder, equal to `r24` byte for byte (`runs/metal_eco_rehearsal.rst`) |
+| metal-only rehearsal, both levels | frozen, routing, antenna, drc, lvs and timing passing on the rehearsal configuration | 17 of 17 checks at both levels, `cells_added` 0, `nets_rerouted` 17 and 13 | `make metal-eco` on `r24`'s folder with the stage of `175cdae` (`runs/metal_eco_rehearsal.rst`) |
 | testbench | self-checking, runs under 40 s together | top and partition benches pass on the RTL and the final netlists | `r24`, sign-off bench and gatesim at both levels |
 | mutants | 85% of 30, 70% of 20 in control | partition 26 of 30, 18 of 20 by its own bench; top 28 of 30, 17 of 20 | `r24`, sign-off (`runs/mutants.rst`) |
 | coverage | 90% of lines and branches; Release 1.4: no lower than `r22` | top 99.81% of lines, **98.25% of branches against 98.41%, missed**; partition 100% and 97.4% | `r24`, sign-off coverage |
@@ -96,8 +96,8 @@ run column names another build or record.
   net that the router changed, except nets whose pins lie within 20 um of
   the touched nets' pins. That distance comes from one rehearsal; a patch
   elsewhere could meet a conflict that only the rehearsal's routing and drc
-  checks would show. The stage changed after the release commit and was run
-  on trial `t36`'s folder, whose layouts equal `r24`'s.
+  checks would show. The stage changed after the release commit; its
+  rehearsal ran on `r24`'s layouts.
 - A metal revision patch (raising `ID[7:0]`) has not been run; it needs the
   RTL's new value and the testbench's expected `ID` as patches in `eco/`.
   A change in both levels also needs the partition's views written in its
