@@ -140,11 +140,11 @@ saturation of the rounding stage for a shift of k = 1
 (``rtl/sam_broadcast.sv:233``), which the locked testbench never reaches.
 The flat setup of +0.171 ns lies inside a partition (its own +0.163 ns).
 
-The metal-only ECO stage changed after this commit (``7eb43ae``, ``175cdae``:
-the released wires of untouched nets are kept). The stage is not part of
-``make signoff``, so the build's databases do not depend on it. ``make
-metal-eco`` with that stage, run in ``r24``'s folder, passed all 17 checks of
-the rehearsal at both levels (runs/metal_eco_rehearsal.rst).
+The metal-only ECO stage changed after this commit (``175cdae``: untouched
+nets within 20 um of the patch keep the router's new wires). The stage is
+not part of ``make signoff``, so the build's databases do not depend on it.
+``make metal-eco`` with that stage, run in ``r24``'s folder, passed all 17
+checks of the rehearsal at both levels (runs/metal_eco_rehearsal.rst).
 
 Build ``r23``, the Release 1.4 candidate
 ----------------------------------------

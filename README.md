@@ -30,17 +30,16 @@ slow corner against 0.25 ns (0.152 ns without it). Every other Release 1.4
 target is met except top branch coverage (98.25% against Release 1.3's
 98.41%). The metal-only rehearsal passes all 17 of its checks at both
 levels on the release layouts (`make metal-eco` in `r24`'s folder). Check
-out `bd13a96` to rebuild Release 1.4
-and `54e4288` for Release 1.3.
+out `bd13a96` to rebuild Release 1.4 and `54e4288` for Release 1.3.
 
 The figures below come from build `r24` at commit `bd13a96` (Release 1.4)
 unless a row names another run. The RTL is frozen at `8b823a7` for Release
 1.4 (the revision field `8a74ef3`, the broadcast's product stage `02a2938`,
 the argmax and rounding stage `8b823a7`); Release 1.3's freeze was
 `3abaf0e`. A later RTL change needs a reason from a report, a review or a
-failing test. Commits after `bd13a96` hold records, documents and the
-metal-only ECO stage (`7eb43ae`, `175cdae`), which `make signoff` does not
-run.
+failing test. Commits after `bd13a96` hold records, documents and one
+change of the metal-only ECO stage (`175cdae`, the patch's neighbours keep
+their new wires), which `make signoff` does not run.
 
 ## Targets
 
