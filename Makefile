@@ -120,13 +120,15 @@ $(1)/patch.odb: $(1)/eco.odb flow/patch.tcl $(COMMON)
 	$$($(2)) $$(KLAYOUT) -zz -r flow/picture.py -rd level_dir=$$(@D) -rd stage=patch > /dev/null 2>&1
 endef
 
-# The tree stage's last legalization runs in a session of its own.
+# The tree stage's last legalization runs in a session of its own. At the top, the stage ends with
+# the clock arrivals of the legalized tree on the parasitic estimate, and fails where they miss.
 define cts_stage
 $(1)/cts.odb: $(1)/place.odb flow/cts.tcl flow/legalize.tcl $(COMMON) $(2)
 	$$($(3)) $$(STAGE_ENV) $$(OPENROAD) -exit -no_init flow/cts.tcl > $$(@D)/cts.log 2>&1 || (tail -20 $$(@D)/cts.log; exit 1)
 	$$($(3)) $$(STAGE_ENV) STAGE=cts $$(OPENROAD) -exit -no_init flow/legalize.tcl > $$(@D)/cts_legalize.log 2>&1 \
 	  || (tail -20 $$(@D)/cts_legalize.log; exit 1)
 	$$($(3)) $$(KLAYOUT) -zz -r flow/picture.py -rd level_dir=$$(@D) -rd stage=cts > /dev/null 2>&1
+	$(4)
 endef
 
 $(eval $(call cts_stage,$(P),flow/partition/clock.tcl,P_ENV))
@@ -135,7 +137,7 @@ $(eval $(call routing_stage,$(P),detail_route,global_route,,P_ENV))
 $(eval $(call eco_stage,$(P),,P_ENV))
 $(eval $(call patch_stage,$(P),P_ENV))
 $(eval $(call routing_stage,$(P),fill,patch,,P_ENV))
-$(eval $(call cts_stage,$(T),flow/top/clock.tcl flow/top/clock_parts.tcl,T_ENV))
+$(eval $(call cts_stage,$(T),flow/top/clock.tcl flow/top/clock_parts.tcl scripts/clock_arrivals.tcl,T_ENV,$$(MAKE) clock-arrivals ARRIVAL_STAGE=cts))
 $(eval $(call routing_stage,$(T),global_route,cts,flow/top/antenna.tcl flow/top/spine.tcl,T_ENV))
 $(eval $(call routing_stage,$(T),detail_route,global_route,,T_ENV))
 $(eval $(call eco_stage,$(T),flow/top/balance.tcl,T_ENV))
@@ -289,11 +291,13 @@ tm2-spacing:
 # Clock arrivals on the top's final layout at both corners, the nets that detour round a macro, and
 # the top's slack from its sign-off report with the patch stage's clock buffers. Each fails where a
 # target of the release is missed.
+ARRIVAL_STAGE ?= final
+ARRIVAL_LOG = $(T)/$(subst final_,,$(ARRIVAL_STAGE)_)clock_arrivals
 clock-arrivals:
 	@failed=0; for corner in slow fast; do \
-	  CORNER=$$corner $(T_ENV) $(OPENROAD) -exit -no_init scripts/clock_arrivals.tcl > $(T)/clock_arrivals_$$corner.log 2>&1 \
-	    || failed=1; \
-	  grep -E '^(ARRIVAL|REGISTERS|SPREAD|CLOCK ARRIVALS)' $(T)/clock_arrivals_$$corner.log || tail -3 $(T)/clock_arrivals_$$corner.log; \
+	  STAGE=$(ARRIVAL_STAGE) CORNER=$$corner $(T_ENV) $(OPENROAD) -exit -no_init scripts/clock_arrivals.tcl \
+	    > $(ARRIVAL_LOG)_$$corner.log 2>&1 || failed=1; \
+	  grep -E '^(ARRIVAL|REGISTERS|SPREAD|CLOCK ARRIVALS)' $(ARRIVAL_LOG)_$$corner.log || tail -3 $(ARRIVAL_LOG)_$$corner.log; \
 	done; \
 	test $$failed -eq 0
 

@@ -39,5 +39,9 @@ if {$level eq "tropea_sam"} {
 repair_timing -hold -hold_margin $hold_margin -setup_margin [hold_setup_margin]
 report_corners hold_repair
 
+if {$level eq "tropea_sam"} {
+  check_leaf_clock_pins repaired
+}
+
 # The final legalization runs in a session of its own (flow/legalize.tcl).
 write_db $level_dir/cts_repaired.odb

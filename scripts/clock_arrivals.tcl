@@ -1,7 +1,12 @@
 source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
-load_stage final
-read_spef $level_dir/final_$corner.spef
+set stage $::env(STAGE)
+load_stage $stage
+if {$stage eq "final"} {
+  read_spef $level_dir/final_$corner.spef
+} else {
+  estimate_parasitics -placement
+}
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
@@ -21,6 +26,12 @@ if {[llength $pin_arrivals] != 4} {
 } else {
   set pin_spread [expr {[tcl::mathfunc::max {*}$pin_arrivals] - [tcl::mathfunc::min {*}$pin_arrivals]}]
   set status [expr {$pin_spread <= 0.1 ? "PASS" : "FAIL"}]
+  # Judged on the final layout only. The estimate gives the far pair's unbuffered branches in the
+  # spine 0.64 ns of slew against 0.36 ns routed, and at the fast corner a spread of 0.12 ns where
+  # the routed tree of Release 1.4 gave 0.049 ns.
+  if {$stage ne "final"} {
+    set status "ESTIMATE"
+  }
   puts [format "SPREAD %s %s partition clock pins: %.3f ns, target at most 0.100 ns" $status $corner $pin_spread]
   if {$status eq "FAIL"} {
     set failed 1
@@ -60,5 +71,5 @@ if {$clk_spread > 0.25} {
 }
 puts [format "SPREAD %s %s top registers on clk: %.3f ns, target at most 0.250 ns" \
   [expr {$clk_spread <= 0.25 ? "PASS" : "FAIL"}] $corner $clk_spread]
-puts "CLOCK ARRIVALS [expr {$failed ? "FAIL" : "PASS"}] $corner"
+puts "CLOCK ARRIVALS [expr {$failed ? "FAIL" : "PASS"}] $corner, $stage"
 exit $failed

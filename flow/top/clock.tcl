@@ -27,6 +27,13 @@ foreach iterm [$clock_net getITerms] {
   $iterm disconnect
 }
 
+# A DEF after each step, so that runs from one placed database can be compared step by step.
+file mkdir $level_dir/clock_steps
+proc write_step {name} {
+  global level_dir
+  write_def $level_dir/clock_steps/$name.def
+}
+
 # Buffers are placed by hand; the detailed placer then puts them on the nearest free site.
 proc add_buffer {name master x y input output} {
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
@@ -118,6 +125,7 @@ foreach members $parts {
   lappend tap_nets $tap_net
   incr index
 }
+write_step 1_taps
 
 # PART TREES
 # Leaves of at most eight sinks, for the library's fanout limit of 8 that binds clock nets too. The
@@ -134,6 +142,7 @@ puts "CLOCK tree nets: [join $tree_nets]"
 clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 100 -repair_clock_nets
+write_step 2_part_trees
 
 # TRUNK
 # Four buf_16 from the port to the mouth, about 250 um apart.
@@ -165,6 +174,7 @@ create_ndr -name clock_branch -spacing {*2} -width {*2}
 foreach partition $partitions {
   assign_ndr -ndr clock_branch -net clk_[$partition getName]
 }
+write_step 3_branches
 
 # SRAM CLOCKS
 # Each SRAM clock pin joins the nearest leaf net of the register tree that has room under the
@@ -195,28 +205,14 @@ proc behind_gate {inst} {
 }
 
 # Registers that the tree builder left on a net between tree levels, where the slew is that of a
-# long branch (255 ps at one of them), join a leaf in the same way.
+# long branch (255 ps at one of them), join a leaf in the same way. So do registers beside the clock
+# gates, which the tree builder clocks from a tree of their own, a level or more above the leaves
+# (recip_use[15] of Release 1.4 joined one and was clocked 0.5 ns early).
 set stray {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set leaf_loads 0
-  set flop_pins {}
-  set driver ""
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isOutputSignal]} {
-      set driver $inst
-    } elseif {[string match clkbuf* [$inst getName]]} {
-      incr leaf_loads
-    } elseif {[[$inst getMaster] isSequential]} {
-      lappend flop_pins $iterm
-    }
-  }
-  if {$driver ne "" && $leaf_loads > 0 && [string match clkbuf* [$driver getName]] && ![behind_gate $driver]
-      && [clock_part [$driver findITerm A]] >= 0} {
-    lappend stray {*}$flop_pins
+foreach entry [mixed_clock_pins] {
+  lassign $entry iterm net
+  if {![behind_gate [clock_driver $net]]} {
+    lappend stray $iterm
   }
 }
 foreach iterm $stray {
@@ -224,7 +220,7 @@ foreach iterm $stray {
 }
 
 # Leaves are taken once the stray registers are off, so that a net between tree levels, left with
-# only buffers, is never taken for one.
+# only buffers, is never taken for one. A leaf drives registers and no tree cell.
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]] || [behind_gate $inst] || [clock_part [$inst findITerm A]] < 0} {
@@ -232,19 +228,19 @@ foreach inst [$block getInsts] {
   }
   set net [output_net $inst]
   set sinks 0
-  set flops 0
-  set buffers 0
+  set registers 0
+  set tree_cells 0
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       incr sinks
-      if {[[[$iterm getInst] getMaster] isSequential]} {
-        incr flops
-      } elseif {[string match clkbuf* [[$iterm getInst] getName]]} {
-        incr buffers
+      if {[register_clock_pin $iterm]} {
+        incr registers
+      } elseif {[tree_cell_pin $iterm]} {
+        incr tree_cells
       }
     }
   }
-  if {$flops > 0 && $buffers == 0 && $sinks < 8} {
+  if {$registers > 0 && $tree_cells == 0 && $sinks < 8} {
     lappend leaves [list $inst $net]
   }
 }
@@ -277,6 +273,8 @@ foreach iterm [concat $sram_pins $stray] {
     lappend leaves $best
   }
 }
+
+write_step 4_leaves
 
 # FANOUT
 # The tree builder hung up to 16 leaf buffers on one root, over the library's fanout limit of 8.
@@ -314,6 +312,7 @@ foreach net [$block getNets] {
   }
   puts "CLOCK [$net getName]: [llength $loads] loads split under $groups buffers"
 }
+write_step 5_fanout
 
 # BALANCE
 # Slow corner. The near pair's branches get buffers ahead of their own to match the far pair's wire,
@@ -359,6 +358,7 @@ while {$near_buffers < 6} {
   estimate_parasitics -placement
   incr near_buffers
 }
+write_step 6_near_pair
 
 # PART BALANCE
 # Each part that is early against the latest part by more than half a buffer's delay gets a buf_2
@@ -397,6 +397,7 @@ for {set step 0} {$step < 24} {incr step} {
   }
   estimate_parasitics -placement
 }
+write_step 7_parts
 
 # Whichever side is early gets a chain of buffers at its start, one at a time. Each new buffer goes
 # ahead of the last, so the first one, a buf_16, ends the chain and drives the side's long wire. A
@@ -433,5 +434,7 @@ while {$delays < 24} {
   estimate_parasitics -placement
   incr delays
 }
+write_step 8_balance
+check_leaf_clock_pins tree
 
 source $platform/setRC.tcl

@@ -77,3 +77,71 @@ proc part_arrivals {} {
   }
   return $means
 }
+
+# A register or SRAM clock pin, as against a clock gate, a buffer or a partition pin.
+proc register_clock_pin {iterm} {
+  set master [[$iterm getInst] getMaster]
+  if {[$master isBlock]} {
+    return [expr {[$master getName] ne "sam_partition"}]
+  }
+  return [expr {[$master isSequential] && [$master findMTerm GCLK] eq "NULL"}]
+}
+
+# A load that drives a further level of the tree: a buffer, a delay cell or a clock gate. The
+# tree builder's dummy loads drive nothing and are no level.
+proc tree_cell_pin {iterm} {
+  if {[register_clock_pin $iterm] || [[[$iterm getInst] getMaster] isBlock]} {
+    return 0
+  }
+  foreach pin [[$iterm getInst] getITerms] {
+    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Register and SRAM clock pins of the parts that sit on a net which also drives a tree cell, so
+# that they are clocked a level or more ahead of the leaves. Returns a list of {pin net}.
+proc mixed_clock_pins {} {
+  set mixed {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set registers {}
+    set tree_cells 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[register_clock_pin $iterm]} {
+        lappend registers $iterm
+      } elseif {[tree_cell_pin $iterm]} {
+        incr tree_cells
+      }
+    }
+    if {$tree_cells == 0} {
+      continue
+    }
+    foreach iterm $registers {
+      if {[clock_part $iterm] >= 0} {
+        lappend mixed [list $iterm $net]
+      }
+    }
+  }
+  return $mixed
+}
+
+# Fails the stage on any register or SRAM clock pin of the parts that is not on a leaf.
+proc check_leaf_clock_pins {stage} {
+  set mixed [mixed_clock_pins]
+  foreach entry $mixed {
+    lassign $entry iterm net
+    puts "CLOCK LEAF FAIL $stage: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$net getName], which drives tree cells"
+  }
+  if {[llength $mixed] > 0} {
+    error "CLOCK LEAF FAIL $stage: [llength $mixed] register clock pins off the leaves"
+  }
+  puts "CLOCK LEAF PASS $stage: every register and SRAM clock pin of the top's parts is on a leaf"
+}
