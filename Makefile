@@ -301,6 +301,23 @@ clock-arrivals:
 	done; \
 	test $$failed -eq 0
 
+# The partition's own clock insertion on its final layout at both corners, from its clk pin with the
+# driver that its constraints put there, then the clock tree paths, rpt_data clock-to-output and input
+# checks of its three timing views. Fails when a run fails or the slow mean is over its target of 2.0 ns.
+PARTITION_CLOCK_LOGS ?= $(P)
+.PHONY: partition-clock
+partition-clock:
+	@mkdir -p $(PARTITION_CLOCK_LOGS); failed=0; for corner in slow fast; do \
+	  CORNER=$$corner $(P_ENV) $(OPENROAD) -exit -no_init scripts/partition_clock.tcl \
+	    > $(PARTITION_CLOCK_LOGS)/partition_clock_$$corner.log 2>&1 || failed=1; \
+	  grep -E '^(DRIVER|INSERTION|PARTITION CLOCK)' $(PARTITION_CLOCK_LOGS)/partition_clock_$$corner.log \
+	    || tail -3 $(PARTITION_CLOCK_LOGS)/partition_clock_$$corner.log; \
+	done; \
+	python3 scripts/partition_views.py $(P) $(PARTITION) > $(PARTITION_CLOCK_LOGS)/partition_clock_views.log 2>&1 || failed=1; \
+	grep -E '^(VIEW|PARTITION VIEWS)' $(PARTITION_CLOCK_LOGS)/partition_clock_views.log \
+	  || tail -3 $(PARTITION_CLOCK_LOGS)/partition_clock_views.log; \
+	test $$failed -eq 0
+
 net-detours:
 	$(OPENROAD) -exit -no_init -python scripts/net_detours.py $(T) final --judge > $(T)/net_detours.rpt 2>&1 \
 	  || { grep -E '^(CROSSING|DETOURS|OVER|UNMEASURED)' $(T)/net_detours.rpt || tail -3 $(T)/net_detours.rpt; exit 1; }
@@ -343,6 +360,7 @@ SIGNOFF_STEPS = \
 	"port-budgets $(MAKE) port-budgets" \
 	"tm2-spacing $(MAKE) tm2-spacing" \
 	"clock-arrivals $(MAKE) clock-arrivals" \
+	"partition-clock $(MAKE) partition-clock" \
 	"net-detours $(MAKE) net-detours" \
 	"release-targets $(MAKE) release-targets" \
 	"spare-cells $(MAKE) spare-cells" \

@@ -22,9 +22,11 @@ clocked at the block's insertion delay, and the chip's tree balances to the
 figures below. They were measured on the final layouts of build r24
 (Release 1.4) with their extracted wires, by ``scripts/clock_arrivals.tcl``
 (the clock-arrivals step of ``make signoff``), from the clock pin with no
-source latency. The partition's own figures come from the Release 1.0
-build and were not measured again on the Release 1.4 partition. A
-partition's registers are clocked at its pin's arrival plus its own
+source latency. The partition's own figures were measured in the same way on
+build r24's partition (commit ``bd13a96``, Release 1.4), by
+``scripts/partition_clock.tcl`` (``make partition-clock``, one corner a
+session), to its 1,765 register and two SRAM clock pins; it has no ``pclk``.
+A partition's registers are clocked at its pin's arrival plus its own
 insertion.
 
 .. list-table::
@@ -53,9 +55,9 @@ insertion.
      -
      -
      - 2.0 ns
-     - mean 1.680 ns, 1.522 to 1.760 ns, from its pin driven by a
-       ``sg13g2_buf_4``
-     - mean 0.727 ns, 0.661 to 0.766 ns
+     - mean 1.682 ns, 1.457 to 1.809 ns over 1,767 pins, from its pin driven
+       by a ``sg13g2_buf_4``
+     - mean 0.729 ns, 0.625 to 0.774 ns
    * - ``pclk``
      - 20 ns (50 MHz), asynchronous to ``clk``
      - 40 ns
@@ -64,10 +66,14 @@ insertion.
      - mean 0.241 ns, 0.228 to 0.253 ns
 
 The partition's figures come from its own layout with the driver that its
-constraints put on ``clk``. In the top a ``sg13g2_buf_16`` branch drives the
-pin, and the partition's timing view of build r22, written without that
-driver, gave 1.217 to 1.444 ns from the pin to its registers at the slow
-corner.
+constraints put on ``clk`` (0.225 ns of slew at the pin, slow). In the top a
+``sg13g2_buf_16`` branch drives the pin. The partition's timing views of build
+r24 (commit ``bd13a96``), written without that driver and without the
+constraints' derates, give 1.150 to 1.485 ns from the pin to its registers at
+the slow corner, 0.752 to 0.960 ns typical and 0.524 to 0.665 ns fast
+(``min_clock_tree_path`` and ``max_clock_tree_path``, rising, as
+``flow/top/clock.tcl`` reads them; read by ``scripts/partition_views.py`` in
+``make partition-clock``).
 
 One register of the top, ``u_core.u_broadcast.recip_use[15]`` (the
 reciprocal's slice, loaded once a pixel), is clocked from a first-level
@@ -361,8 +367,52 @@ corner alone, for the trial views of the placed partition, the views that the
 top is built against and ``make views``. With several corners loaded, the
 timing-model writer gives the fast view the slow corner's clock-to-output,
 which would hide hold misses at the top. In the partition's views of build
-r16, the ``rpt_data`` clock-to-output at the first point of each table is
-1.899 to 2.166 ns slow, 1.223 to 1.378 ns typical and 0.856 to 0.950 ns fast,
-so each view carries its own corner's delays.
+r24 (commit ``bd13a96``, Release 1.4), the ``rpt_data`` clock-to-output at the
+first point of each table (0.001 pF), rise and fall, is 1.911 to 2.049 ns
+slow, 1.235 to 1.320 ns typical and 0.864 to 0.922 ns fast, so each view
+carries its own corner's delays. Their checks on the inputs against ``clk``
+are below, at the first point, rise and fall (``scripts/partition_views.py``
+in ``make partition-clock``). The views are written with ``scan_en`` free, so
+it has checks too; it is static outside shift. ``test_mode`` has none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - inputs
+     - check
+     - slow (ns)
+     - typical (ns)
+     - fast (ns)
+   * - ``bc_data``, ``bc_valid``, ``bc_first``, ``cfg_op``, ``cfg_sel``,
+       ``rst_n``
+     - setup
+     - -0.368 to -0.157
+     - -0.280 to -0.150
+     - -0.225 to -0.158
+   * -
+     - hold
+     - 0.263 to 0.446
+     - 0.213 to 0.324
+     - 0.189 to 0.255
+   * - ``scan_in``
+     - setup
+     - -0.816 to -0.763
+     - -0.551 to -0.526
+     - -0.419 to -0.400
+   * -
+     - hold
+     - 0.841 to 0.927
+     - 0.576 to 0.616
+     - 0.429 to 0.458
+   * - ``scan_en``
+     - setup
+     - 2.167 to 2.348
+     - 1.220 to 1.355
+     - 0.720 to 0.787
+   * -
+     - hold
+     - -0.216 to -0.091
+     - -0.034 to 0.044
+     - 0.058 to 0.103
 
 .. include:: pins.rst
