@@ -80,7 +80,8 @@
       "+test=config",
       "+test=resets +seed=1",
       "+test=dark",
-      "+test=disable"
+      "+test=disable",
+      "+test=classify +case=saturation"
     ]
   },
   "spec": "doc/interface.rst",

@@ -592,3 +592,112 @@ scratch copy that count where the mutated signal differs.
 In the ``test_mode`` scratch runs, the mutant's resets run (seed 1) stopped
 with a crash of the simulator (exit -11) and printed nothing, twice. That run
 is outside the specification and was not looked into further.
+
+Saturation case
+---------------
+
+Release 1.4's top branch coverage was 98.25% (506 of 515, build ``r24``)
+against Release 1.3's 98.41%, because no run reached the saturation of the
+rounding stage for k = 1 (``rtl/sam_broadcast.sv:233``). The broadcast takes
+k = j >> 2 from the reciprocal's shift j = (30 - bitlen(S)) // 2, so k = 0
+serves S of 2^22 and above, k = 1 S from 2^14 to below 2^22, k = 2 S from 2^6
+and k = 3 S below 64. A band's normalized sample is about 4096 x / sqrt(S), so
+it reaches 4096, and saturates to 4095, when that band holds nearly all of
+the pixel's energy. In the model every single-band pixel saturates, at every
+j from 3 to 14. For j = 0 to 2 (S of 2^24 and above) no band can saturate,
+since x^2 <= 4095^2 = 16,769,025 < 2^24 <= S. So k = 0 saturates only at
+j = 3. The shared palette's single-band pixel (3000, j = 3) and the dark run's
+pixels (64 on one band, S = 4096, j = 8, and 1 on one band, j = 14)
+saturate at k = 0, 2 and 3. No pixel of any case was close enough to a
+single band for k = 1.
+
+``tests/gen_cases.py`` now writes a ``saturation`` case (function
+``saturation_case``). It has 47 pixels on one line, each one a single-pixel
+object between zero pixels. For each j from 3 to 14 it has single-band
+pixels at the lowest and the highest value with that shift, and for j = 3 to
+8 a middle one (1024, 1500 and 2047 for j = 4). For j = 3 to 8 it also has
+a dominant band with one side band: the largest side value that still
+saturates, and the smallest values that give an unclipped sample of 4095 and
+of 4094 (for 1500 at j = 4: 23, 24 and 42). Of these pixels, 4, 16, 10 and
+5 saturate at k = 0, 1, 2 and 3.
+The case's 96 templates are 47 spikes, 4095 on the dominant band of one pixel
+and 0 elsewhere, with class 1 to 15 and a threshold of 4094, and 49 low
+templates that never win. A spike therefore hits at a sample of 4095,
+saturated or not, and misses at 4094, so a fault in the saturation changes
+the class of that pixel's record. ``DARK_FLOOR`` is 0, so that pixels with
+S below 4096 count. The last pixel saturates at k = 1, which the case's final
+``LAST_SCORE`` check reads. The generator stops if some k has no saturating
+pixel, or if a pixel's hit does not follow its sample. ``python3
+tests/gen_cases.py`` writes it after the other cases. ``main()``, which
+``tests/test_model.py`` calls and which writes ``tests/cases/README.rst``
+(a locked file), leaves it out, so the regeneration test and the README's
+table still hold and do not list it. Rerunning the generator, into the
+checkout and twice into scratch folders, reproduced every committed case
+file and the README byte for byte.
+
+The new bench run, ``+test=classify +case=saturation`` in ``design.json``,
+runs the classify test on this case in place of the ``classify`` case. It
+checks all 47 records against ``expect.hex``, the counters and registers,
+and ``LAST_RESULT`` and ``LAST_SCORE`` at the end against the bench's model,
+and then runs the winners and bigscore cases as the classify run does. It
+passes: 17,526 checks, 434,955 ``clk`` cycles, 3.2 s. In a scratch build of
+the bench on a copy of the RTL where the k = 1 arm is ``rounded[25:14]`` with
+no saturation (in a scratch folder outside the repository), the new run
+fails 18 checks: 16 records have class 0 in place of the spike's class, and
+at the end ``LAST_SCORE`` is 0x3cfc3 against 0xffe001 and ``LAST_RESULT``
+0x188 against 0x1857 (another template wins, and misses). The ``classify``
+and ``dark`` runs pass on that copy.
+
+Commands, from the checkout, on a shared machine:
+
+- ``signoff run signoff/tropea_sam.toml --only lock,design,bench,coverage
+  --out /var/cache/tropea-s26/cov30/top -j 4``: PARTIAL, with all four checks
+  passing, 58 s wall (bench 57 s, coverage 58 s, run side by side).
+- ``signoff run signoff/sam_partition.toml --only lock,design,bench,coverage
+  --out /var/cache/tropea-s26/cov30/part -j 4``: PARTIAL, with all four checks
+  passing, 27 s wall.
+- ``signoff run signoff/tropea_sam.toml --only mutants --out
+  /var/cache/tropea-s26/cov30/mut -j 6``: PARTIAL with mutants passing, 284 s
+  wall. It drew the same mutants as ``r24`` and gave the same verdict for
+  each of them. No mutant of the draw lies in the rounding stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``r24`` (Release 1.4)
+     - with the saturation run
+   * - top lines
+     - 99.805% (1026 of 1028)
+     - 99.805% (1026 of 1028)
+   * - top branches
+     - 98.252% (506 of 515)
+     - 98.447% (507 of 515)
+   * - ``rtl/sam_broadcast.sv:233`` (k = 1 saturation)
+     - not reached
+     - reached
+   * - partition lines, branches
+     - 100%, 97.436% (38 of 39)
+     - 100%, 97.436% (38 of 39)
+   * - top mutants, all
+     - 28 of 30 (93.3%)
+     - 28 of 30 (93.3%)
+   * - top mutants, control
+     - 17 of 20 (85%)
+     - 17 of 20 (85%)
+   * - bench runs
+     - 10, PASS
+     - 11, PASS
+   * - bench simulation time
+     - 21.9 s
+     - 25.0 s
+
+The ``r24`` figures come from that build's sign-off report. The uncovered
+branches that are left are the seven of ``r24`` other than line 233 (vote
+and pixel sums that saturate at 16 bits, the ``test_mode`` arms and the
+pixel input's full queue). The two uncovered lines are still the pixel input's
+``default`` arm (``rtl/sam_pixel_in.sv:181`` and 182). Line coverage is
+99.805%, which rounds to the 99.81% recorded for Release 1.4, and is not
+raised by this case. Not run: the partition's mutants (its bench is its own,
+and this change does not touch it), gatesim, which would repeat the new run
+on both netlists, and a whole sign-off run.

@@ -701,6 +701,142 @@ def big_flips(templates, pixels):
     return flips
 
 
+# SATURATION CASE
+# A band's normalized sample is about 4096 x / sqrt(S), so it reaches 4096 and saturates at 4095
+# when the band holds nearly all of the pixel's energy. The rounding stage of the broadcast picks
+# k = j >> 2 (shift_use = table_shift[3:2]) from the reciprocal's shift j = (30 - bitlen(S)) // 2,
+# so k = 0 takes S of 2^22 and above, k = 1 S from 2^14, k = 2 S from 2^6 and k = 3 S below 64, and
+# each k has its own saturation branch. A band of a single-band pixel always saturates. For j = 0
+# to 2 (S of 2^24 and above) no band can: x^2 <= 4095^2 < 2^24 <= S, so the sample stays at or
+# below 4095, and k = 0 saturates at j = 3 only. The templates are spikes, 4095 on one band and 0
+# elsewhere, with a threshold of 4094. A spike wins its band's pixel with 4095 x 4095 when the
+# sample is 4095, saturated or rounded, and misses it at 4094, so a fault in the saturation shows
+# in the class of the pixel's record.
+SATURATION_CASE = "saturation"
+SATURATION_DESCRIPTION = ("Single-band and near single-band pixels whose normalized sample saturates "
+                          "at every shift j = 3 to 14 (k = 0 to 3), beside ones just below it, "
+                          "against spike templates, with DARK_FLOOR 0.")
+SATURATION_FLOOR = 0
+SATURATION_THRESHOLD = 4094
+
+
+# A middle sample for each shift where a side band fits beside it
+SAMPLE_MID = {3: 3000, 4: 1500, 5: 800, 6: 400, 7: 200, 8: 100}
+
+
+def unclipped_samples(pixel):
+    """The normalized samples before the clip at 4095, and the reciprocal's shift j."""
+    reciprocal, shift = sam.rsqrt(sam.sum_of_squares(pixel))
+    return [(sample * reciprocal + (1 << (17 - shift))) >> (18 - shift) for sample in pixel], shift
+
+
+def saturation_pixels(rng):
+    """Pixels as (samples, dominant band, unclipped sample there, name), for j = 3 to 14."""
+    bands = list(range(sam.BANDS))
+    rng.shuffle(bands)
+    chosen = []
+    for shift in range(3, 15):
+        # Single-band values with this shift: x^2 from 2^(28 - 2j) to below 2^(30 - 2j)
+        first = math.isqrt((1 << (28 - 2 * shift)) - 1) + 1
+        last = math.isqrt((1 << (30 - 2 * shift)) - 1)
+        values = [(value, None) for value in sorted({first, last, min(SAMPLE_MID.get(shift, last), last)})]
+        # Where a side band fits, the largest side value that still saturates and the
+        # smallest that gives 4095 and 4094
+        if shift <= 8:
+            middle = SAMPLE_MID[shift]
+            for wanted in (4096, 4095, 4094):
+                for side in range(1, 200):
+                    trial = [0] * sam.BANDS
+                    trial[0], trial[1] = middle, side
+                    samples, got = unclipped_samples(trial)
+                    if got != shift:
+                        break
+                    if (wanted == 4096 and samples[0] >= 4096 and unclipped_samples(
+                            [middle, side + 1] + [0] * (sam.BANDS - 2))[0][0] < 4096) or (
+                            wanted < 4096 and samples[0] == wanted):
+                        values.append((middle, side))
+                        break
+                else:
+                    raise RuntimeError(f"no side value for {wanted} at j = {shift}")
+        for value, side in values:
+            dominant = bands[len(chosen) % sam.BANDS]
+            pixel = [0] * sam.BANDS
+            pixel[dominant] = value
+            name = f"j = {shift}, {value} in band {dominant}"
+            if side is not None:
+                other = bands[(len(chosen) + 17) % sam.BANDS]
+                pixel[other] = side
+                name += f", {side} in band {other}"
+            samples, got = unclipped_samples(pixel)
+            assert got == shift, name
+            chosen.append((pixel, dominant, samples[dominant], name))
+    return chosen
+
+
+def saturation_case():
+    rng = random.Random(41)
+    pixels = saturation_pixels(rng)
+    numbers = list(NUMBERS)
+    rng.shuffle(numbers)
+    spikes = sorted({band for _, band, _, _ in pixels})
+    templates = {}
+    class_table = {}
+    for index, number in enumerate(numbers):
+        if index < len(spikes):
+            templates[number] = [4095 if band == spikes[index] else 0 for band in range(sam.BANDS)]
+            class_table[number] = ((index % 15) + 1) << 12 | SATURATION_THRESHOLD
+        else:
+            templates[number] = [rng.randint(0, 40) for _ in range(sam.BANDS)]
+            class_table[number] = 4095
+
+    # Every k has saturating pixels, and each pixel hits its spike exactly when its sample is 4095
+    classifier = sam.Classifier(templates, class_table, SATURATION_FLOOR, COLUMNS)
+    saturating = {shift: 0 for shift in range(4)}
+    for pixel, band, unclipped, name in pixels:
+        shift = sam.rsqrt(sam.sum_of_squares(pixel))[1]
+        result = classifier.classify(pixel)
+        if templates[result.template][band] != 4095 or result.dark:
+            raise AssertionError(f"{name}: the spike of band {band} does not win")
+        if result.hit != (unclipped >= 4095) or (result.score == 4095 * 4095) != (unclipped >= 4095):
+            raise AssertionError(f"{name}: hit {result.hit} with sample {unclipped}")
+        if unclipped > 4095:
+            saturating[shift >> 2] += 1
+    if not all(saturating.values()):
+        raise AssertionError(f"no saturating pixel for some k: {saturating}")
+
+    # The last pixel saturates at k = 1, so the case's last LAST_SCORE shows it
+    zero = [0] * sam.BANDS
+    palette = [("z", zero, "dark", "zero")]
+
+    def k_of(index):
+        return sam.rsqrt(sam.sum_of_squares(pixels[index][0]))[1] >> 2
+
+    order = sorted(range(len(pixels)), key=lambda index: ((3, 2, 0, 1).index(k_of(index)), index))
+    last = max(index for index in order if k_of(index) == 1 and pixels[index][2] > 4095)
+    order.remove(last)
+    order.append(last)
+    line = []
+    for index in order:
+        pixel, _, unclipped, name = pixels[index]
+        outcome = "saturated" if unclipped > 4095 else ("4095" if unclipped == 4095 else "miss")
+        palette.append(("s", pixel, outcome, name))
+        line += [0, len(palette) - 1]
+    assert len(palette) <= 64 and len(line) <= sam.PIXELS_PER_LINE
+    return SATURATION_CASE, [line[1:]], templates, class_table, palette, saturating
+
+
+def write_saturation_case(output=CASES):
+    """The saturation case, written after main(); tests/cases/README.rst does not list it."""
+    name, lines, templates, class_table, palette, saturating = saturation_case()
+    folder = output / name
+    if folder.exists():
+        shutil.rmtree(folder)
+    params = write_case(folder, lines, SATURATION_FLOOR, templates, class_table, palette)
+    counts = ", ".join(f"k = {shift}: {count}" for shift, count in saturating.items())
+    print(f"{name}: {params[0]} lines, {params[1]} records, saturating pixels {counts}. {SATURATION_DESCRIPTION}")
+    return params
+
+
 # CASES
 
 def resolve(rows, palette, rng):
@@ -927,4 +1063,8 @@ def main(output=CASES):
 
 
 if __name__ == "__main__":
-    main(Path(sys.argv[1]) if len(sys.argv) > 1 else CASES)
+    # main() writes the cases that tests/test_model.py and tests/cases/README.rst list, and the
+    # saturation case follows it in the same folder.
+    folder = Path(sys.argv[1]) if len(sys.argv) > 1 else CASES
+    main(folder)
+    write_saturation_case(folder)
