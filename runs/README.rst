@@ -623,6 +623,26 @@ guide. Area is the placed standard-cell area without macros.
      - 0 router violations, DRC PASS
      - 328,107 / 380,403
      - ``bd13a96``
+   * - trial t37, r24's placed top with every register on a leaf of the tree
+     - ``tropea_sam``
+     - final; patch stage nothing to repair; registers on ``clk`` 0.131 / 0.077 ns at the tree stage, 0.150 / 0.078 ns final
+     - +0.477 (flow)
+     - 0.00
+     - +0.269 (slow), +0.056 (fast, flow)
+     - 0
+     - 0 router violations; DRC not judged (its sign-off was stopped once ``r25`` repeated it)
+     - 380,369
+     - ``85a7baa``
+   * - build r25, Release 1.5, one clean ``make signoff``, both levels
+     - both
+     - final, partition as ``r24``, top as ``t37`` byte for byte; 18 of 18 steps; SIGNOFF PASS at both levels, also under ``--release``
+     - +0.163 / +0.477
+     - 0.00
+     - +0.039 / +0.269 (slow), +0.056 (fast)
+     - 0
+     - 0 router violations, DRC PASS
+     - 328,107 / 380,369
+     - ``7c47791``
 
 Records
 -------
@@ -642,7 +662,9 @@ Records
   `TopMetal2 spacing <tm2_spacing.rst>`_
 * `Labeler lookup <labeler_lookup.rst>`_ and `latency checks <latency_checks.rst>`_
 * `Closure after the sizing change <closure.rst>`_ and `cell growth <cell_growth.rst>`_
-* `Releases and builds <releases.rst>`_, with Releases 1.0 to 1.4, the Release 1.4 candidate and builds ``r16`` to ``r24``
+* `Releases and builds <releases.rst>`_, with Releases 1.0 to 1.5, the Release 1.4 candidate and builds ``r16`` to ``r25``
+* `The Release 1.5 clock tree <release_1_5_clock.rst>`_, with trial t37 and
+  the repeated tree stage, and `the worst paths of Release 1.5 <release_1_5_paths.rst>`_
 * `Spare cells and the Release 1.4 closure <release_1_4_closure.rst>`_, with
   trials t24 to t36, `the repeatable base <repeatable_base.rst>`_, `the
   metal-only ECO rehearsal <metal_eco_rehearsal.rst>`_ and `the worst paths

@@ -180,3 +180,31 @@ all 17 checks of their rehearsal configurations with the figures of the
 ``cells_added`` 0, no router or DRC violation at either level. The target
 took 22 minutes, the drc checks 420 s and 549 s of it. The rehearsal is not
 released: Release 1.4 is the base.
+
+On the Release 1.5 build
+------------------------
+
+``make metal-eco NUM_THREADS=8`` ran in ``r25``'s folder with the same
+patches and stage, and with runs/release_checksums.sha256 renewed from
+``r25``. The partition's start is ``r24``'s layout byte for byte; the top's
+start is the new one::
+
+   METAL ECO start tropea_sam/final.def equals the release, sha256 a233ba33db21c3d8a7fa99497c44fcf0471bcd735b2d094352b55edf4b3175ed
+   METAL ECO start tropea_sam/final.gds equals the release, sha256 ec219cc3a9d787de00fa63f7e3b1178f60cd4243d06efdef227024c53f122b7e
+
+Both levels passed all 17 checks of their rehearsal configurations in
+1,268 s:
+
+=====================  ==============  ==============
+figure                 partition       top
+=====================  ==============  ==============
+``cells_added``        0               0
+``nets_rerouted``      17              13
+setup, slow            +0.162 ns       +0.477 ns
+hold, fast             +0.051 ns       +0.056 ns
+router violations      0               0
+DRC violations         0               0
+=====================  ==============  ==============
+
+The top's figures follow Release 1.5's own slack (+0.477 and +0.056 ns).
+The rehearsal is not released: Release 1.5 is the base.

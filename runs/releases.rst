@@ -10,6 +10,164 @@ the partition bench at the partition's ports. Every build below is also a row of
 (runs/README.rst), and the causes and fixes between builds are in
 runs/closure.rst.
 
+Release 1.5
+-----------
+
+Release 1.5 is build ``r25``, one ``make signoff NUM_THREADS=8`` at commit
+``7c47791`` in a fresh clone with an empty build folder, placed so that
+``signoff lock`` finds the locked files (LOCK PASS before the run, and the
+``lock`` check judged and passing at both levels). Trial ``t37``'s sign-off
+and a local CI run shared the machine for part of it. It took 5,685 s (95
+minutes) and printed::
+
+   PASS partition, PASS top, PASS latency-rtl, PASS latency-final,
+   PASS scan-flush, PASS reset-xcheck, PASS flat-timing, PASS port-budgets,
+   PASS tm2-spacing, PASS clock-arrivals, PASS partition-clock,
+   PASS net-detours, PASS release-targets, PASS spare-cells, PASS restructure,
+   PASS partition-floorplan, PASS top-floorplan, PASS views
+   18 passed, 0 failed
+
+with, from the two sign-off logs::
+
+   SIGNOFF PASS sam_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tropea_sam: 31 passed; not applicable: frozen, rebuilt, faults
+
+We saved the two sign-off folders and ran ``signoff run --release`` on the
+same build folder, the partition and then the top, in 188 s and 464 s::
+
+   SIGNOFF PASS sam_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tropea_sam: 31 passed; not applicable: frozen, rebuilt, faults
+
+Release 1.5 changes the top's tree stage and the bench, not the RTL, the
+constraints or any stage before the tree (runs/release_1_5_clock.rst). The
+tree stage now puts every register and SRAM clock pin of the top's parts on
+a leaf and fails otherwise, and ends with the clock arrivals of its own
+tree. A new bench run reaches the rounding stage's saturation for every
+shift (runs/mutants.rst, Saturation case), and ``make partition-clock``
+measures the partition's own insertion and its views' figures for the
+integration notes. The clock-arrivals and release-targets steps printed::
+
+   REGISTERS slow clk: 2285 pins, mean 2.262 ns, earliest 2.158 ns, latest 2.308 ns, spread 0.150 ns
+   SPREAD PASS slow top registers on clk: 0.150 ns, target at most 0.250 ns
+   REGISTERS fast clk: 2285 pins, mean 0.998 ns, earliest 0.946 ns, latest 1.023 ns, spread 0.078 ns
+   SPREAD PASS fast top registers on clk: 0.078 ns, target at most 0.250 ns
+   PASS top setup slack: worst +0.477 ns (setup_slack_func_slow_1p08V_125C_ns), target at least +0.200 ns
+   PASS top fast-corner hold slack: worst +0.056 ns (hold_slack_shift_fast_1p32V_m40C_ns), target at least +0.030 ns
+   PASS partition setup slack: worst +0.163 ns (setup_slack_func_slow_1p08V_125C_ns), target at least +0.060 ns
+   PASS partition fast-corner hold slack: worst +0.039 ns (hold_slack_func_fast_1p32V_m40C_ns), target at least +0.020 ns
+   PASS top patch cells: 0 cells from the patch stage
+   PASS partition patch cells: 0 cells from the patch stage
+
+Every DEF of the partition's stages and its final DEF and GDS equal
+``r24``'s byte for byte, since none of its inputs changed. The top's final
+DEF and GDS equal trial ``t37``'s byte for byte::
+
+   fcb85f0705f5fff494e77330016d80615bc42847b93f42e73b69159fc0763842  sam_partition/final.def
+   9bb10275bf6adf607d70cc8f00234404847bab7b6104199798a465c9b7939859  sam_partition/final.gds
+   a233ba33db21c3d8a7fa99497c44fcf0471bcd735b2d094352b55edf4b3175ed  tropea_sam/final.def
+   ec219cc3a9d787de00fa63f7e3b1178f60cd4243d06efdef227024c53f122b7e  tropea_sam/final.gds
+
+These are the checksums in runs/release_checksums.sha256 that the
+metal-only ECO stage checks. The sign-off record (runs/signoff.csv) was
+``r24``'s, and both levels passed against it, because every figure lay
+within its tolerance (the top's setup +0.477 ns against +0.369 ns, with 2%
+of the period allowed). Renewed from ``r25`` with ``--record --only`` on the
+checks that write it (top, then partition), it took the top's setup and
+hold slack, cell area, power and wire length from ``r25``; the partition's
+rows came out equal. The views of both levels were written by the run's
+views step. The worst paths of both levels
+and modes are in `the Release 1.5 path excerpts <release_1_5_paths.rst>`_.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``r25`` (Release 1.5)
+     - ``r24`` (Release 1.4)
+   * - ``make signoff`` steps; verdict, partition and top
+     - 18 of 18; SIGNOFF PASS (30), SIGNOFF PASS (31)
+     - 16 of 17; SIGNOFF PASS (30), SIGNOFF PASS (31)
+   * - setup, slow corner, partition / top (flat)
+     - +0.163 / +0.477 ns (+0.171 ns)
+     - +0.163 / +0.369 ns (+0.171 ns)
+   * - hold, fast corner, partition / top (flat)
+     - +0.039 / +0.056 ns (+0.056 ns)
+     - +0.039 / +0.072 ns (+0.071 ns)
+   * - top registers on ``clk``, spread slow / fast
+     - 0.150 / 0.078 ns
+     - 0.649 / 0.295 ns
+   * - partition clock pins, spread slow / fast
+     - 0.015 / 0.049 ns
+     - 0.018 / 0.049 ns
+   * - partition insertion, slow mean (earliest to latest) / fast mean
+     - 1.682 ns (1.457 to 1.809) / 0.729 ns
+     - the same layout; Release 1.0 figures in the notes
+   * - net detours; nets across an SRAM
+     - 0; 1 (label SRAM)
+     - 0; 1 (label SRAM)
+   * - port budgets
+     - 148 of 148
+     - 148 of 148
+   * - patch stage
+     - nothing to repair at either level
+     - nothing to repair at either level
+   * - synthesized cells, partition / top
+     - 16,196 / 15,352
+     - 16,196 / 15,352
+   * - spare cells, partition / top
+     - 420 in 21 clusters / 560 in 28 clusters
+     - 420 in 21 clusters / 560 in 28 clusters
+   * - cell area, partition / top
+     - 328,107 / 380,369 um2
+     - 328,107 / 380,403 um2
+   * - power, typical, partition / block
+     - 35.2 / 169.7 mW
+     - 35.2 / 169.7 mW
+   * - static IR, partition / top (VDD and VSS)
+     - 0.057% and 0.044% / 0.406% and 0.410%
+     - 0.057% and 0.044% / 0.406% and 0.405%
+   * - top mutants, coverage
+     - 28 of 30, 17 of 20; 99.81% lines, 98.45% branches
+     - 28 of 30, 17 of 20; 99.81% lines, 98.25% branches
+   * - partition mutants, coverage
+     - 26 of 30, 18 of 20; 100% lines, 97.44% branches
+     - 26 of 30, 18 of 20; 100% lines, 97.44% branches
+   * - scan chains
+     - 1,724, 1,722, 1,724, 1,722, 2,230 and 97 flops
+     - 1,724, 1,722, 1,724, 1,722, 2,230 and 97 flops
+
+No figure moved by 5%. Three paths moved by more than 0.02 ns, all with the
+same cells as in ``r24``:
+
+* Top setup, ``u_core.u_merge.third`` to ``best_template[5]``, +0.369 to
+  +0.536 ns. The clock arrives at both ends within 2 ps of ``r24``; the
+  loads of ``_15405_`` to ``_15410_`` and ``_17297_`` and the long-wire
+  buffer in its tail are 0.02 to 0.06 ns faster each.
+* Top setup, ``u_core.u_labeler.u_ids.open[1]`` to ``line[15]``, +0.550 to
+  +0.477 ns, now the top's worst. The last gates of its compare
+  (``_19868_`` to ``_19871_``) drive longer wires, 0.02 to 0.05 ns each.
+* Top hold at the fast corner, ``u_core.u_merge.best_template[7]`` to the
+  class table's ``A_ADDR[7]``, +0.107 to +0.056 ns, now the top's worst
+  (the flat worst follows it). Both clock pins arrive within 1 ps of
+  ``r24``; the ECO stage's hold buffers on the path (``hold13439``,
+  ``hold12281``, ``hold12282``, ``hold13440``) came out shorter once
+  routed.
+
+The only input of the top that changed is the clock net of
+``recip_use[15]``. After the tree stage's repairs, ``r25``'s netlist has two
+hold buffers fewer than ``r24``'s (``hold13222`` and ``hold13223``, on two
+scan paths of the labeler), and placement and routing move with that. The
+reciprocal registers' own paths are in runs/release_1_5_clock.rst.
+
+``make metal-eco NUM_THREADS=8`` then ran in ``r25``'s folder, with
+runs/release_checksums.sha256 renewed from ``r25`` (the file above). Both
+starts passed the checksum gate, and both levels passed all 17 checks of
+their rehearsal configurations in 1,268 s: partition ``nets_rerouted`` 17,
+setup +0.162 ns, hold +0.051 ns; top ``nets_rerouted`` 13, setup +0.477 ns,
+hold +0.056 ns; ``cells_added`` 0 and no router or DRC violation at either
+level (runs/metal_eco_rehearsal.rst). The views of both levels are those
+of the run's views step (``VIEWS PASS: 24 views``).
+
 Release 1.4
 -----------
 
