@@ -172,8 +172,8 @@ pipeline and partitions                      20 to the partitions, 48 from them
 ===========================================  ===================================
 
 The comparison of the arrangements at placement and global route is in the
-run records (Top region arrangement). On the routed top of build r24
-(Release 1.4), ``scripts/net_detours.py`` finds one net with pins on both
+run records (Top region arrangement). On the routed top of build r25
+(Release 1.5), as in r24, ``scripts/net_detours.py`` finds one net with pins on both
 sides of an SRAM, across the label SRAM (none in build r22, one in r19, 129
 in r18, 120 of them across the descriptors), and no clock net or crossing
 net longer than twice its pins' half-perimeter plus 100 um, against 25 in
@@ -216,13 +216,13 @@ three south of the port edge's band. The farthest register
 (``g_column[3].u_column.g_slot[3].acc[19]``) is 224.0 um from a whole cluster
 on its clock.
 
-=====================================  ===================  ==========
-partition utilization                  build                value
-=====================================  ===================  ==========
-at sizing (cells x 1.15 and SRAMs)     ``r22``, ``r23``     56.1%
-placed, final                          ``r23``              60.7%
-placed, final, without spares and ties ``r23``              59.5%
-=====================================  ===================  ==========
+=======================================  ===================  ==========
+partition utilization                    build                value
+=======================================  ===================  ==========
+at sizing (cells x 1.15 and SRAMs)       ``r22``, ``r23``     56.1%
+placed, final                            ``r23`` to ``r25``   60.7%
+placed, final, without spares and ties   ``r23`` to ``r25``   59.5%
+=======================================  ===================  ==========
 
 The spares and their ties take 9,945 um2 of the partition. The partition's
 output registers stand beside their port buffers at the port field, from
@@ -232,7 +232,7 @@ buffer.
 .. image:: ../runs/pictures/sam_partition_spares.png
    :width: 100%
 
-At the top of build ``r24`` there are 28 clusters, 560 spare cells or 3.65%
+At the top of builds ``r24`` and ``r25`` there are 28 clusters, 560 spare cells or 3.65%
 of the top's 15,361 synthesized cells, all in the top region. Seventeen are
 named for the labeler, whose registers spread over the region's whole
 height, three for the APB registers, two each for the broadcast and the unit
@@ -240,7 +240,8 @@ other (one on ``clk`` and one on ``pclk``), and one each for the pixel
 input, the classification, the record output and the core port. The
 farthest register (``u_apb.req_wdata[11]``) is 227.8 um from a whole
 cluster on its clock. The partition's clusters are those of ``r23``, since
-``r24``'s partition layout is ``r23``'s byte for byte.
+the partition layouts of ``r24`` and ``r25`` are ``r23``'s byte for byte.
+The picture is the top of ``r25``.
 
 .. image:: ../runs/pictures/tropea_sam_spares.png
    :width: 100%
@@ -340,7 +341,13 @@ the region's registers and clock gates.
   ``pclk``, with leaves of at most eight sinks within 60 um, for the
   library's fanout limit of 8.
 * Each SRAM clock pin joins the nearest leaf of a part that has room and is not
-  behind a clock gate, so that it is clocked with its capture flops.
+  behind a clock gate, so that it is clocked with its capture flops. So does
+  every register that the tree builder left on a net that also drives a tree
+  cell (a buffer, delay cell or clock gate). A leaf drives registers and no
+  tree cell, so the first level of the clock gates' own tree is no leaf. The
+  stage fails on any register or SRAM clock pin of the parts off the leaves,
+  and ends with the clock arrivals of its legalized tree on the placement
+  estimate.
 * At the slow corner, with clock wires estimated at Metal5's values, the near
   pair gets ``sg13g2_buf_2`` buffers ahead of its branch buffers until it is
   less than 0.05 ns earlier than the far pair. Each part earlier than the
@@ -373,7 +380,7 @@ near pair        1.077 ns    0.854 ns       0.841 ns
 top registers    2.591 ns    2.182 ns       0.842 + 1.330 ns
 ===============  ==========  =============  =================
 
-The final arrivals of build r24 (Release 1.4), from
+The final arrivals of build r25 (Release 1.5, commit ``7c47791``), from
 ``scripts/clock_arrivals.tcl`` on the final database and its extracted wires,
 are below. The chip's arrivals are in the Tropea-SAM integration notes,
 section Clocks.
@@ -381,17 +388,17 @@ section Clocks.
 ====================================  ===============================  ===============================
 clock pins                            slow                             fast
 ====================================  ===============================  ===============================
-``u_part0``, ``u_part1``              0.881, 0.881 ns                  0.397, 0.394 ns
-``u_part2``, ``u_part3``              0.874, 0.863 ns                  0.443, 0.435 ns
-slew at the partition pins            0.100 to 0.364 ns                0.050 to 0.265 ns
-top registers on ``clk`` (2,285)      mean 2.263 ns, 1.663 to 2.312    mean 0.998 ns, 0.729 to 1.023
-top registers on ``pclk`` (105)       mean 0.548 ns                    mean 0.241 ns
+``u_part0``, ``u_part1``              0.883, 0.882 ns                  0.397, 0.394 ns
+``u_part2``, ``u_part3``              0.868, 0.873 ns                  0.436, 0.443 ns
+slew at the partition pins            0.099 to 0.361 ns                0.050 to 0.263 ns
+top registers on ``clk`` (2,285)      mean 2.262 ns, 2.158 to 2.308    mean 0.998 ns, 0.946 to 1.023
+top registers on ``pclk`` (105)       mean 0.548 ns                    mean 0.242 ns
 ====================================  ===============================  ===============================
 
-The top's registers on ``clk`` spread 0.649 ns at the slow corner and
-0.295 ns at the fast one, against the target of 0.25 ns, because the tree
-builder hung ``u_core.u_broadcast.recip_use[15]`` on a first-level buffer
-(``clkbuf_1_0__f_clk_tap_net_1``) at 1.663 ns. Without it they spread
-0.152 ns at the slow corner (``r22``: 0.154 ns). Release 1.2 spread them
-over 0.500 ns with the squarer's skew (run records, Top closure without
-useful skew).
+The top's registers on ``clk`` spread 0.150 ns at the slow corner and
+0.078 ns at the fast one, against the target of 0.25 ns (``r22``: 0.154 and
+0.080 ns). In Release 1.4 they spread 0.649 ns, because the tree stage had
+put ``u_core.u_broadcast.recip_use[15]`` on the first level of the clock
+gates' tree, and Release 1.2 spread them over 0.500 ns with the squarer's
+skew (run records, Release 1.5 clock tree and Top closure without useful
+skew).

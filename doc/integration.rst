@@ -8,9 +8,9 @@ the floorplan note). The pixel and record ports, ``clk`` and
 ``pclk``, ``presetn`` and the scan ports sit on the south edge at its west
 end. The block uses Metal1 to TopMetal1 for signals and TopMetal2 for power,
 and leaves no layer for chip routing over it. Ports and protocols are given in
-the interface specification. Figures here come from build r24 (commit
-``bd13a96``), the layout of Release 1.4, where no other run is named. Its
-partition layout is that of builds r23 and r24. The pins by side and layer
+the interface specification. Figures here come from build r25 (commit
+``7c47791``), the layout of Release 1.5, where no other run is named. Its
+partition layout is that of builds r23 to r25, byte for byte. The pins by side and layer
 are listed in Pins of tropea_sam below.
 
 Clocks
@@ -19,11 +19,11 @@ Clocks
 The port budgets below count from the mean clock arrival at the block's
 registers. The chip's registers that talk to the block must therefore be
 clocked at the block's insertion delay, and the chip's tree balances to the
-figures below. They were measured on the final layouts of build r24
-(Release 1.4) with their extracted wires, by ``scripts/clock_arrivals.tcl``
+figures below. They were measured on the final layouts of build r25
+(Release 1.5) with their extracted wires, by ``scripts/clock_arrivals.tcl``
 (the clock-arrivals step of ``make signoff``), from the clock pin with no
 source latency. The partition's own figures were measured in the same way on
-build r24's partition (commit ``bd13a96``, Release 1.4), by
+build r25's partition, by
 ``scripts/partition_clock.tcl`` (``make partition-clock``, one corner a
 session), to its 1,765 register and two SRAM clock pins; it has no ``pclk``.
 A partition's registers are clocked at its pin's arrival plus its own
@@ -42,14 +42,13 @@ insertion.
      - 7.299 ns (137 MHz)
      - 40 ns
      - 3.0 ns
-     - mean 2.263 ns, 1.663 to 2.312 ns over 2,285 pins; 2.160 to 2.312 ns
-       without ``u_core.u_broadcast.recip_use[15]``
-     - mean 0.998 ns, 0.729 to 1.023 ns
+     - mean 2.262 ns, 2.158 to 2.308 ns over 2,285 pins
+     - mean 0.998 ns, 0.946 to 1.023 ns
    * - ``clk``, partition pins
      -
      -
      -
-     - 0.863 to 0.881 ns (0.018 ns apart), slew 0.100 to 0.364 ns
+     - 0.868 to 0.883 ns (0.015 ns apart), slew 0.099 to 0.361 ns
      - 0.394 to 0.443 ns (0.049 ns apart)
    * - ``clk``, inside a partition
      -
@@ -62,24 +61,18 @@ insertion.
      - 20 ns (50 MHz), asynchronous to ``clk``
      - 40 ns
      - none set
-     - mean 0.548 ns, 0.535 to 0.570 ns over 105 pins
-     - mean 0.241 ns, 0.228 to 0.253 ns
+     - mean 0.548 ns, 0.532 to 0.570 ns over 105 pins
+     - mean 0.242 ns, 0.227 to 0.253 ns
 
 The partition's figures come from its own layout with the driver that its
 constraints put on ``clk`` (0.225 ns of slew at the pin, slow). In the top a
 ``sg13g2_buf_16`` branch drives the pin. The partition's timing views of build
-r24 (commit ``bd13a96``), written without that driver and without the
+r25, written without that driver and without the
 constraints' derates, give 1.150 to 1.485 ns from the pin to its registers at
 the slow corner, 0.752 to 0.960 ns typical and 0.524 to 0.665 ns fast
 (``min_clock_tree_path`` and ``max_clock_tree_path``, rising, as
 ``flow/top/clock.tcl`` reads them; read by ``scripts/partition_views.py`` in
 ``make partition-clock``).
-
-One register of the top, ``u_core.u_broadcast.recip_use[15]`` (the
-reciprocal's slice, loaded once a pixel), is clocked from a first-level
-buffer of its tree, 0.5 ns before the others. Sign-off times it, and every
-path through it meets setup and hold, but it puts the top's registers
-0.649 ns apart at the slow corner against the plan's 0.25 ns.
 
 Both clocks must run whenever either reset is asserted.
 
@@ -157,8 +150,8 @@ ends is outside this share. Chip metal that meets the straps keeps the kit's
 TopMetal2 spacing rule (TM2.bR), which asks for 5 um between lines where one
 is wider than 5 um and they run side by side for over 50 um.
 
-Build r24's sign-off measured, at the typical corner (build r22, Release
-1.3, in brackets):
+Build r25's sign-off measured, at the typical corner (build r24, Release
+1.4, in brackets):
 
 .. list-table::
    :header-rows: 1
@@ -167,18 +160,18 @@ Build r24's sign-off measured, at the typical corner (build r22, Release
      - power
      - static IR drop, VDD and VSS (share 1.5%)
    * - ``tropea_sam``, the whole block, on the top's workload run
-     - 169.7 mW (166.9 mW), each partition counted with its own 35.2 mW
-     - 0.406% and 0.405% (0.399% and 0.389%), worst over a partition
+     - 169.7 mW (169.7 mW), each partition counted with its own 35.2 mW
+     - 0.406% and 0.410% (0.406% and 0.405%), worst over a partition
    * - ``sam_partition``, each, on its own workload run
-     - 35.2 mW (34.7 mW)
-     - 0.057% and 0.044% (0.050% and 0.042%)
+     - 35.2 mW (35.2 mW)
+     - 0.057% and 0.044% (0.057% and 0.044%)
 
 The partition's figure comes from its own bench, over the window of a line
 of pixels sent back to back at the full rate. On the top's workload run,
 whose activity is counted over the whole run (2.02 ms), the Release 1.0
 layout drew 27.9 mW (build r16). We did not split that run's activity by
 phase. The block total and the top's IR drop count each partition with the
-figure of its own run (35.2 mW in build r24), and these are the figures that we give for integration. Build
+figure of its own run (35.2 mW in builds r24 and r25), and these are the figures that we give for integration. Build
 r16, with 27.9 mW a partition, gave 140.4 mW for the block and 0.331% and
 0.318% of drop.
 
@@ -237,7 +230,7 @@ and is not timed as a mode of its own.
      - ``pclk``
      - 97
 
-The lengths are those that the scan flush of build r24's final
+The lengths are those that the scan flush of build r25's final
 netlists measured (``make scan-flush``): each pattern left its chain after
 exactly that many shift cycles. The longest chain takes 89.2 us at 25 MHz.
 
@@ -259,7 +252,7 @@ release build.
 * Spare gates and ties are ``dont_touch`` in the databases. Their outputs are
   open, so the netlist lists them as cells with unused outputs.
 * ``ID[7:0]`` is the metal revision (interface specification, APB registers)
-  and reads 0x01 in Release 1.4. Each later metal revision raises it, so
+  and reads 0x01 in Releases 1.4 and 1.5. Each later metal revision raises it, so
   software can tell the revisions apart.
 
 A metal-only change runs as ``make metal-eco`` on the released databases,
@@ -276,9 +269,9 @@ Hand-off views
 ``make views`` writes the views of both levels into build/views/ from the
 final routed databases, with a generated manifest (``MANIFEST.rst``) that
 names the source, stage, commit, corner and mode of each file. They are built
-and not kept in the repository. Release 1.4's views are those of build r24,
-written by its ``make signoff``. Release 1.3's views are those of build r22,
-Release 1.2's those of build r19.
+and not kept in the repository. Release 1.5's views are those of build r25,
+written by its ``make signoff``. Release 1.4's views are those of build r24,
+Release 1.3's those of build r22 and Release 1.2's those of build r19.
 
 .. list-table::
    :header-rows: 1
@@ -367,7 +360,7 @@ corner alone, for the trial views of the placed partition, the views that the
 top is built against and ``make views``. With several corners loaded, the
 timing-model writer gives the fast view the slow corner's clock-to-output,
 which would hide hold misses at the top. In the partition's views of build
-r24 (commit ``bd13a96``, Release 1.4), the ``rpt_data`` clock-to-output at the
+r25 (Release 1.5), the ``rpt_data`` clock-to-output at the
 first point of each table (0.001 pF), rise and fall, is 1.911 to 2.049 ns
 slow, 1.235 to 1.320 ns typical and 0.864 to 0.922 ns fast, so each view
 carries its own corner's delays. Their checks on the inputs against ``clk``
