@@ -178,6 +178,7 @@ missing and stops with a tool's name when a flow tool is not there.
     make metal-eco      # the patches in eco/ on the released databases, and their sign-off
     make normalize-check   # the broadcast's two forms of normalization, every input
     make restructure-check # the restructured argmax and broadcast against build r23
+    make partition-clock   # the partition's own clock insertion and its views' figures
     python3 tests/gen_cases.py   # regenerate tests/cases from the model
 
 `make signoff` runs, after both levels are built: `signoff run` on the
