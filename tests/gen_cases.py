@@ -826,7 +826,7 @@ def saturation_case():
 
 
 def write_saturation_case(output=CASES):
-    """The saturation case, written after main(); tests/cases/README.rst does not list it."""
+    """The saturation case, which the table of tests/cases/README.rst does not list."""
     name, lines, templates, class_table, palette, saturating = saturation_case()
     folder = output / name
     if folder.exists():
@@ -1059,12 +1059,9 @@ def main(output=CASES):
         params = write_case(output / name, lines, sam.DARK_FLOOR_RESET, own_templates, own_class_table, own_palette)
         summary.append((name, params))
         print(f"{name}: {params[0]} lines, {params[1]} records")
+    write_saturation_case(output)
     write_readme(output, summary, palette)
 
 
 if __name__ == "__main__":
-    # main() writes the cases that tests/test_model.py and tests/cases/README.rst list, and the
-    # saturation case follows it in the same folder.
-    folder = Path(sys.argv[1]) if len(sys.argv) > 1 else CASES
-    main(folder)
-    write_saturation_case(folder)
+    main(Path(sys.argv[1]) if len(sys.argv) > 1 else CASES)

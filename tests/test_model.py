@@ -19,7 +19,7 @@ CASES = HERE / "cases"
 WINNER_NAMES = [f"winners{index}" for index in range(4)]
 BIG_NAMES = [f"bigscore{index}" for index in range(3)]
 CASE_NAMES = ["workload", "classify", "shapes", "tall", "height", "fill", "dark", "framing", "aliases"]
-CASE_NAMES += WINNER_NAMES + BIG_NAMES
+CASE_NAMES += WINNER_NAMES + BIG_NAMES + ["saturation"]
 
 
 # ARITHMETIC
