@@ -216,7 +216,8 @@ CI_STEPS = \
 	"top-early signoff run signoff/$(TOP).toml --early $(T)/global_place.odb -D build=$(BUILD) -D partition=$(P)/trial" \
 	"top-floorplan $(OPENROAD) -exit -no_init -python scripts/floorplan_check.py $(T) global_place" \
 	"model python3 tests/test_model.py" \
-	"restructure $(MAKE) restructure-check"
+	"restructure $(MAKE) restructure-check" \
+	"revision-02-bench $(MAKE) revision-02-bench"
 
 ci:
 	@mkdir -p $(CI_LOGS); passed=0; failed=0; \
@@ -252,6 +253,10 @@ restructure-check:
 .PHONY: scan-flush reset-xcheck
 scan-flush:
 	python3 scripts/scan_flush.py --jobs $(NUM_THREADS) --work $(P)/scan_flush $(P)/final.v
+	$(MAKE) scan-flush-top
+
+.PHONY: scan-flush-top
+scan-flush-top:
 	python3 scripts/scan_flush.py --jobs $(NUM_THREADS) --work $(T)/scan_flush $(T)/final.v $(P)/final.v
 
 reset-xcheck:
@@ -323,8 +328,9 @@ net-detours:
 	  || { grep -E '^(CROSSING|DETOURS|OVER|UNMEASURED)' $(T)/net_detours.rpt || tail -3 $(T)/net_detours.rpt; exit 1; }
 	grep -E '^(CROSSING|DETOURS)' $(T)/net_detours.rpt
 
+TOP_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/$(TOP)/report.json
 release-targets:
-	python3 scripts/release_targets.py --report $(SIGNOFF_OUT)/$(TOP)/report.json --netlist $(T)/final.v \
+	python3 scripts/release_targets.py --report $(TOP_SIGNOFF_REPORT) --netlist $(T)/final.v \
 	  --partition-report $(SIGNOFF_OUT)/$(PARTITION)/report.json --partition-netlist $(P)/final.v
 
 # SPARE CELLS
@@ -367,6 +373,20 @@ SIGNOFF_STEPS = \
 	"restructure $(MAKE) restructure-check" \
 	"partition-floorplan $(OPENROAD) -exit -no_init -python scripts/floorplan_check.py $(P) final" \
 	"top-floorplan $(OPENROAD) -exit -no_init -python scripts/floorplan_check.py $(T) final" \
+	"revision-02 $(MAKE) revision-02" \
+	"revision-02-top signoff run signoff/$(TOP)_revision_02.toml --out $(SIGNOFF_OUT)/$(TOP)_revision_02 -D build=$(BUILD) -D released=$(BUILD) -D partition=$(P) -j $(NUM_THREADS)" \
+	"revision-02-latency-rtl scripts/latency_runs.sh $(SIGNOFF_OUT)/$(TOP)_revision_02/bench $(SIGNOFF_OUT)/latency/revision_02_rtl" \
+	"revision-02-latency-final scripts/latency_runs.sh $(SIGNOFF_OUT)/$(TOP)_revision_02/gatesim/final $(SIGNOFF_OUT)/latency/revision_02_final" \
+	"revision-02-scan-flush $(MAKE) scan-flush-top T=$(R2_T)" \
+	"revision-02-reset-xcheck $(MAKE) reset-xcheck T=$(R2_T)" \
+	"revision-02-flat-timing $(MAKE) flat-timing T=$(R2_T) FLAT=$(R2)/flat" \
+	"revision-02-port-budgets $(MAKE) port-budgets T=$(R2_T) FLAT=$(R2)/flat" \
+	"revision-02-tm2-spacing $(MAKE) tm2-spacing TM2_GDS=$(R2_T)/final.gds" \
+	"revision-02-clock-arrivals $(MAKE) clock-arrivals T=$(R2_T)" \
+	"revision-02-net-detours $(MAKE) net-detours T=$(R2_T)" \
+	"revision-02-targets $(MAKE) release-targets T=$(R2_T) TOP_SIGNOFF_REPORT=$(SIGNOFF_OUT)/$(TOP)_revision_02/report.json" \
+	"revision-02-spare-cells $(OPENROAD) -exit -no_init -python scripts/spare_cells.py $(R2_T) final $(R2)/rtl/sam_apb.sv" \
+	"revision-02-floorplan $(OPENROAD) -exit -no_init -python scripts/floorplan_check.py $(R2_T) final" \
 	"views $(MAKE) views"
 
 .PHONY: signoff
@@ -396,7 +416,7 @@ VIEW_MODES = func shift
 VIEW_SDC_CORNERS = slow fast
 P_VIEW_MODE = flow
 T_VIEW_MODE = func
-VIEW_INPUTS = $(foreach level,$(P) $(T),$(foreach file,final.odb final.v final.gds final.sdc \
+VIEW_INPUTS = $(foreach level,$(P) $(T) $(R2_T),$(foreach file,final.odb final.v final.gds final.sdc \
 	$(foreach corner,$(VIEW_CORNERS),final_$(corner).spef),$(level)/$(file))) \
 	$(foreach corner,$(VIEW_CORNERS),$(PARTITION_VIEWS)/$(PARTITION)_$(corner).lib)
 
@@ -428,6 +448,29 @@ views:
 	python3 scripts/view_manifest.py --views $(VIEWS) --build $(BUILD) --output $(VIEWS)/MANIFEST.rst \
 	  --partition $(PARTITION) --partition-dir $(P) --partition-blocks "$(PARTITION_MACROS)" --partition-timing-mode $(P_VIEW_MODE) \
 	  --top $(TOP) --top-dir $(T) --top-blocks "$(PARTITION) $(TOP_MACROS)" --top-timing-mode $(T_VIEW_MODE)
+	$(MAKE) views-revision-02
+
+# Revision 0x02: the released partition's views beside the revised top's, in a folder of their own.
+R2_VIEWS = $(VIEWS)/revision_02
+.PHONY: views-revision-02
+views-revision-02:
+	mkdir -p $(R2_VIEWS)/logs
+	rm -f $(R2_VIEWS)/$(PARTITION)[._]* $(R2_VIEWS)/$(TOP)[._]* $(R2_VIEWS)/MANIFEST.rst
+	cp $(VIEWS)/$(PARTITION)[._]* $(R2_VIEWS)/
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW_DIR=$(R2_VIEWS) CORNER=$$corner SIGNOFF_MODE=$(T_VIEW_MODE) $(R2_ENV) $(OPENROAD) -exit -no_init flow/views.tcl \
+	    > $(R2_VIEWS)/logs/$(TOP)_$$corner.log 2>&1 || { tail -20 $(R2_VIEWS)/logs/$(TOP)_$$corner.log; exit 1; }; \
+	  cp $(R2_T)/final_$$corner.spef $(R2_VIEWS)/$(TOP)_$$corner.spef; \
+	done
+	cp $(R2_T)/final.gds $(R2_VIEWS)/$(TOP).gds
+	cp $(R2_T)/final.v $(R2_VIEWS)/$(TOP).v
+	for mode in $(VIEW_MODES); do \
+	  VIEW_DIR=$(R2_VIEWS) SIGNOFF_MODE=$$mode CORNERS="$(VIEW_SDC_CORNERS)" $(R2_ENV) $(OPENROAD) -exit -no_init flow/view_sdc.tcl \
+	    > $(R2_VIEWS)/logs/$(TOP)_$${mode}_sdc.log 2>&1 || { tail -20 $(R2_VIEWS)/logs/$(TOP)_$${mode}_sdc.log; exit 1; }; \
+	done
+	python3 scripts/view_manifest.py --views $(R2_VIEWS) --build $(BUILD) --output $(R2_VIEWS)/MANIFEST.rst \
+	  --partition $(PARTITION) --partition-dir $(P) --partition-blocks "$(PARTITION_MACROS)" --partition-timing-mode $(P_VIEW_MODE) \
+	  --top $(TOP) --top-dir $(R2_T) --top-blocks "$(PARTITION) $(TOP_MACROS)" --top-timing-mode $(T_VIEW_MODE)
 
 # METAL-ONLY ECO
 # A patch from eco/ on the released database of a level, routed in a folder of its own, and that
@@ -471,6 +514,55 @@ metal-eco: $(MP)/final.gds $(MT)/final.gds
 	  -D build=$(METAL_ECO) -D released=$(BUILD) -j $(NUM_THREADS)
 	signoff run signoff/$(TOP)_rehearsal.toml --only $(METAL_ECO_CHECKS) --out $(SIGNOFF_OUT)/$(TOP)_rehearsal \
 	  -D build=$(METAL_ECO) -D released=$(BUILD) -D partition=$(METAL_ECO_PARTITION) -j $(NUM_THREADS)
+
+# REVISION 0x02
+# A change of function in metal and vias alone on the released top. Its RTL and bench are the
+# released ones with the patches in eco/, applied to copies in the build folder. Its synthesis is
+# the equivalence proof's reference, and its layout is the metal-only stage's patch on the released
+# top, judged by a sign-off configuration of its own.
+R2 = $(BUILD)/revision_02
+R2_T = $(R2)/$(TOP)
+R2_RTL_FILES = $(patsubst $(RTL_DIR)/%,$(R2)/rtl/%,$(RTL_FILES))
+TB_FILES = $(sort $(wildcard tb/*.sv))
+REVISION_02_RTL_PATCH = eco/$(TOP)_revision_02_rtl.patch
+REVISION_02_TB_PATCH = eco/$(TOP)_revision_02_tb.patch
+REVISION_02_PATCH = eco/$(TOP)_revision_02.tcl
+REVISION_02_RUNS = "+test=idle_irq"
+R2_ENV = LEVEL=$(TOP) LEVEL_DIR=$(R2_T) MACROS="$(TOP_MACROS)" BLACK_BOXES="$(PARTITION)" VIEWS_DIR=$(PARTITION_VIEWS) \
+	RELEASED_DIR=$(T)
+
+$(R2)/design.json: $(RTL_FILES) $(TB_FILES) $(REVISION_02_RTL_PATCH) $(REVISION_02_TB_PATCH) design.json scripts/revision_design.py
+	rm -rf $(R2)/rtl $(R2)/tb
+	mkdir -p $(R2)/rtl $(R2)/tb
+	cp $(RTL_FILES) $(R2)/rtl/
+	cp $(TB_FILES) $(R2)/tb/
+	patch -s -p1 -d $(R2) < $(REVISION_02_RTL_PATCH)
+	patch -s -p1 -d $(R2) < $(REVISION_02_TB_PATCH)
+	python3 scripts/revision_design.py --rtl $(R2)/rtl --tb $(R2)/tb $(foreach run,$(REVISION_02_RUNS),--run $(run)) --output $@
+
+$(R2)/synth/synth.v: $(R2)/design.json flow/synth.tcl flow/abc_delay.script
+	mkdir -p $(@D)
+	LEVEL=$(TOP) LEVEL_DIR=$(@D) MACROS="$(TOP_MACROS)" BLACK_BOXES="$(PARTITION)" RTL_FILES="$(R2_RTL_FILES)" \
+	  $(YOSYS) -c flow/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+
+$(eval $(call metal_eco_stage,$(R2_T),$(T),R2_ENV,$(REVISION_02_PATCH),$(TOP_GDS)))
+
+# The patch site: the used spares in red and the touched nets, tie nets aside, in black.
+REVISION_02_SITE = 0 0 250 260
+$(R2_T)/patch_site.png: $(R2_T)/final.odb flow/picture.py
+	$(R2_ENV) $(KLAYOUT) -zz -r flow/picture.py -rd level_dir=$(R2_T) -rd stage=final -rd window="$(REVISION_02_SITE)" \
+	  -rd highlight="$$(awk '/^METAL ECO spare used/ {print $$5}' $(R2_T)/metal_eco.log | tr '\n' ' ')" \
+	  -rd nets="$$(awk '/^METAL ECO touched net/ && $$5 !~ /_low$$/ {print $$5}' $(R2_T)/metal_eco.log | tr '\n' ' ')" \
+	  -rd picture=patch_site > /dev/null 2>&1
+
+.PHONY: revision-02-sources revision-02 revision-02-bench
+revision-02-sources: $(R2)/design.json
+revision-02: $(R2)/synth/synth.v $(R2_T)/final.gds $(R2_T)/patch_site.png
+
+# The revision's bench on its RTL, as CI runs it.
+revision-02-bench: $(R2)/design.json
+	signoff run signoff/$(TOP)_revision_02.toml --only lock,design,bench --out $(CI_LOGS)/revision-02-signoff \
+	  -D build=$(BUILD) -j $(NUM_THREADS)
 
 # Checksums of the released layouts, written once from the release build and committed.
 .PHONY: release-checksums

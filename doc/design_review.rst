@@ -14,7 +14,11 @@ repair margins) against the requirements, before the release build. E1 to E8
 come from a review of the Release 1.4 provisions for metal-only changes (spare
 cells, the ``ID`` revision field, the metal-only ECO stage and its sign-off
 configurations) against the requirements, with the trial layouts of the
-spare cells, before the release build.
+spare cells, before the release build. F1 to F7 come from a review of the
+plan of revision 0x02 (Spare cells and metal revisions, Revision 0x02, with
+the interface specification's APB registers and Resets) against the
+requirements, before its layout was judged, and F8 and F9 from writing the
+revision's bench from the specification.
 
 .. list-table::
    :header-rows: 1
@@ -389,6 +393,88 @@ Its findings are B1 to B7. B8 came from the mutant runs of builds ``r12`` to
      - low
      - Column units are taken from the ``g_column[N]`` names.
      - reading of ``flow/spares.tcl``
+   * - F1
+     - Revision 0x02 layout: ``nor2_1_1`` keeps one input on its tie, cluster
+       ``apb_0`` no longer has the planned mix, nine ties drive nothing, a
+       spare flop is on chain 5 and ten spares leave the count, so the
+       released spare checks fail on it or skip it unsaid.
+     - medium
+     - The spare-cell measurement takes a revision's RTL and judges count,
+       mix, ties and placement on the spares left. It lists the used spares
+       and the registers left without a whole cluster in reach, which a
+       revision does not fail. The Scan section names the exception, and
+       the plan says that ``apb_0`` has no mux, inverter or NOR left.
+     - revision-02-spare-cells step of ``make signoff``
+   * - F2
+     - ``IRQ_ENABLE`` = 0x7 with ``OVERFLOWS`` = 1 and the core idle: after a
+       write of 0x3, ``irq`` stays high, though the specification said it
+       falls. After a write of ``CTRL.enable`` = 1 the specification gave no
+       bound for the end of bit 2's term.
+     - medium
+     - The specification states bit 2's term only, its bounds in ``pclk``
+       edges after ``CTRL.enable`` is written and after ``rst_n`` falls, and
+       that software reads ``IRQ_STATUS`` and clears ``IRQ_ENABLE[2]`` before
+       it sets ``CTRL.enable``.
+     - idle_irq run of the revision 0x02 bench
+   * - F3
+     - A core reset alone with ``CTRL.enable`` = 1 and ``IRQ_ENABLE[2]`` = 1:
+       the core sees ``enable`` = 0 for two ``clk`` cycles after reset, so
+       its idle flag pulses and could raise a false ``irq``.
+     - medium
+     - No change. The pulse ends in the ``pclk`` synchronizer by the third
+       ``pclk`` edge after ``rst_n`` rises, while the core-in-reset flag holds
+       bit 2 at 0 until the fourth, so with the specification's clocks no
+       read and no ``irq`` shows it. The specification states this.
+     - idle_irq run of the revision 0x02 bench
+   * - F4
+     - The plan's meaning of ``apb_rst_n`` did not say whether it is taken
+       before or after the reset's ``test_mode`` bypass, so in scan shift the
+       new register could be reset by the synchronizer's shifted data.
+     - low
+     - ``apb_rst_n`` is the bypass output (``test_mode ? presetn :
+       synchronized``), the root of the APB registers' reset tree, and the
+       plan says so. Its recovery and removal arcs are timed by sign-off.
+     - scan flush of the revised top, sign-off slack (recovery, removal)
+   * - F5
+     - If ``_09914_`` stayed high in the cycle with ``apb_ready``, bit 2 of
+       words 4 and 5 would stay in ``apb_rdata`` one cycle after the read.
+     - low
+     - ``_09914_`` is a local read while the access is pending, which ends
+       when ``apb_ready`` rises, and the plan says so. The patched netlist is
+       proved equal to the revision's RTL.
+     - equivalence of the revision 0x02 configuration
+   * - F6
+     - The Resets table said that ``presetn`` clears ``IRQ_ENABLE``, whose
+       reset value is 0x3.
+     - low
+     - The table says that it returns ``IRQ_ENABLE`` to its reset value.
+     - reading of the specification
+   * - F7
+     - ``rst_n`` falls just before a ``pclk`` edge while bit 2 holds ``irq``:
+       the core-in-reset flag is set asynchronously, so the edge after it
+       cannot be the bound.
+     - low
+     - The specification gives the bound as the third ``pclk`` edge after
+       ``rst_n`` falls, through the flag's synchronizer.
+     - idle_irq run of the revision 0x02 bench
+   * - F8
+     - A ``STATUS`` read that started as ``rst_n`` fell ended 55.5 ns later
+       and read 0x1 (``core_reset`` 0), in both revisions, though the
+       specification said the flag is set as soon as ``rst_n`` falls.
+     - low
+     - No change to the design. The flag is set at once, but ``STATUS``
+       reads it through a synchronizer, and the Resets section now gives
+       ``STATUS.core_reset`` from the second ``pclk`` edge after ``rst_n``
+       falls to the fourth after it rises.
+     - idle_irq run of the revision 0x02 bench (reads after the first edge)
+   * - F9
+     - The specification did not say on which ``pclk`` edge of an APB write
+       the register takes its value, so the ``irq`` bounds after a write of
+       ``CTRL.enable`` had no fixed start.
+     - low
+     - A write takes effect on the edge that ends its wait state, on which
+       ``apb_ready`` rises, and the bounds count from it.
+     - idle_irq run of the revision 0x02 bench
 
 Checked and found sound: the band-major schedule back to back, the broadcast
 latency (4 of 5 cycles), S in 30 bits, the 64-bit record, the label SRAM ports
@@ -422,3 +508,14 @@ pair; the GDS writer without time stamps wrote the same file twice; the
 equivalence checks list an extra flop without a partner and do not fail on
 it; spare flops land on leaves of the tree as ordinary sinks; 32 clocked
 spare flops in a partition cost about 0.1 to 0.2% of its power.
+
+In the review of revision 0x02: ``IRQ_ENABLE[2]``'s next state, ``irq``'s D
+and ``apb_rdata[2]``'s D, worked from the gate list for every APB word, for
+writes and for errors, equal the specification; a write of ``IRQ_ENABLE`` in
+the cycle that the idle state changes gives no pulse on ``irq`` in any of the
+four combinations; a core reset keeps the new bit and an APB reset clears it;
+the first accesses after each reset read and write as specified; the chain
+order and length (98) and both neighbours' clock are right, and the hop out
+of the new flop stays on one clock leaf; no tie drives more than four pins;
+the revision pins move the right way for 0x02; the released inverter left
+with an open output is harmless.

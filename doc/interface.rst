@@ -276,8 +276,8 @@ accessible while ``presetn`` is high. Core-side registers and windows cross to
      - ``ID``
      - APB
      - RO
-     - 0x5341_4D01
-     - [31:8] product (0x53_414D), [7:0] metal revision (0x01)
+     - 0x5341_4D02
+     - [31:8] product (0x53_414D), [7:0] metal revision (0x02; 0x01 in revision 0x01)
    * - 0x0004
      - ``CONFIG``
      - APB
@@ -301,13 +301,14 @@ accessible while ``presetn`` is high. Core-side registers and windows cross to
      - APB
      - RO
      -
-     - [0] ``overflow`` (``OVERFLOWS`` != 0), [1] ``framing`` (``FRAME_ERRORS`` != 0)
+     - [0] ``overflow`` (``OVERFLOWS`` != 0), [1] ``framing`` (``FRAME_ERRORS`` != 0),
+       [2] ``idle`` (``STATUS.idle``; revision 0x02)
    * - 0x0014
      - ``IRQ_ENABLE``
      - APB
      - RW
      - 0x3
-     - [1:0] enables of ``IRQ_STATUS`` bits
+     - [2:0] enables of ``IRQ_STATUS`` bits (bit 2 in revision 0x02, reset 0)
    * - 0x0100
      - ``DARK_FLOOR``
      - core
@@ -365,15 +366,49 @@ accessible while ``presetn`` is high. Core-side registers and windows cross to
 
 ``ID[7:0]`` is the metal revision. Each bit is held by a tie cell in the
 layout, so a revision made in metal and vias alone changes the field, and
-each such revision raises it by one. Release 1.4 is revision 0x01. ``ID`` has
-no flip-flops behind it, so it reads the same in the first access after
-``presetn`` rises as at any other time.
+each such revision raises it by one. ``ID`` has no flip-flops behind it, so it
+reads the same in the first access after ``presetn`` rises as at any other
+time. Software tells the revisions apart by ``ID[7:0]``.
+
+=========  ===========================  ==============================================
+revision   layouts                      APB registers
+=========  ===========================  ==============================================
+0x01       Releases 1.4 and 1.5         as the table, without ``IRQ_STATUS[2]`` and
+                                        ``IRQ_ENABLE[2]``, which read 0 and ignore
+                                        writes
+0x02       Release 1.5 with a change    as the table
+           in metal and vias
+=========  ===========================  ==============================================
+
+In revision 0x02 ``IRQ_STATUS[2]`` reads the same value as ``STATUS[0]`` at
+every read, so it is 0 while the core is in reset. An APB reset returns
+``IRQ_ENABLE`` to 0x3, so bit 2 is 0 and the idle core raises no interrupt
+after an APB reset, and a core reset keeps it. Software that clears
+``CTRL.enable`` sets ``IRQ_ENABLE[2]``, waits for ``irq`` and reads
+``IRQ_STATUS`` to see which bit raised it, before it loads templates. It
+clears ``IRQ_ENABLE[2]`` before it sets ``CTRL.enable`` again.
+
+``STATUS.idle`` and ``IRQ_STATUS[2]`` follow the core's idle state through a
+two-flop synchronizer on ``pclk``, and bit 2's term of ``irq`` follows them
+on the next ``pclk`` edge. With the clocks of this specification:
+
+* after the ``pclk`` edge that writes ``CTRL.enable`` = 1, both bits read 0
+  from the third ``pclk`` edge on, and bit 2's term of ``irq`` ends on the
+  fourth;
+* after ``rst_n`` falls, both bits read 0 from the second ``pclk`` edge on,
+  and bit 2's term of ``irq`` ends on the third;
+* after ``rst_n`` rises with ``CTRL.enable`` = 1, the core sees ``enable`` = 0
+  for its first two ``clk`` cycles out of reset, but the core-in-reset flag
+  is still set on ``pclk`` then, so neither bit reads 1 and ``irq`` does not
+  rise.
 
 Bits not listed read 0 and ignore writes. ``LAST_SCORE`` and ``LAST_RESULT``
 follow every classified pixel, dark ones included. For a dark pixel the
 template, class and hit fields are those of the winner as if it were not dark,
 and ``dark`` is 1. ``irq`` is high while any bit of
-``IRQ_STATUS & IRQ_ENABLE`` is set. Writing ``FRAME_ERRORS`` or ``OVERFLOWS``
+``IRQ_STATUS & IRQ_ENABLE`` is set, from the ``pclk`` edge after a bit and
+its enable are both set to the edge after either is cleared, where a bit that
+the core sets or clears is seen on ``pclk`` through its synchronizer. Writing ``FRAME_ERRORS`` or ``OVERFLOWS``
 (any value) clears it, which clears its ``IRQ_STATUS`` bit within a few
 ``pclk`` cycles. ``STATUS.idle`` is 1 while the core sees ``enable`` = 0 and
 holds no pixel, result, open object or untaken record. It is 0 while the core
@@ -409,7 +444,8 @@ written and band b + 1 unchanged. Such an access always ends with
 ``apb_slverr``, and software repeats it. A core reset that arrives after the
 core has carried out an access, but before the APB side has completed it, can
 still end the access with ``apb_slverr``.
-APB-side registers answer after one wait state, and ``apb_rdata`` is 0 on
+APB-side registers answer after one wait state, and a write takes effect on
+the ``pclk`` edge that ends it, on which ``apb_ready`` rises. ``apb_rdata`` is 0 on
 writes and on any access that ends with ``apb_slverr``. The pointer and
 the core-side registers keep their values over an APB reset, and are cleared
 by a core reset. Template and class-table contents are kept over both resets.
@@ -435,7 +471,8 @@ straight through for scan.
      - ``CTRL``, ``IRQ_ENABLE``, template and class-table contents
    * - ``presetn``
      - 4 ``pclk`` and 8 ``clk`` cycles (80 ns with nominal clocks)
-     - ``CTRL`` (so ``enable`` falls and the core flushes), ``IRQ_ENABLE``, the
+     - ``CTRL`` (so ``enable`` falls and the core flushes), ``IRQ_ENABLE`` (to
+       its reset value), the
        APB side of the crossing
      - everything in the core, template and class-table contents
 
@@ -447,7 +484,9 @@ During a core reset ``pix_ready`` and ``rec_valid`` are low from the
 moment ``rst_n`` falls, whatever the state before it, and
 ``STATUS.core_reset`` is 1. The core-in-reset flag is set in the ``pclk``
 domain as soon as ``rst_n`` falls and clears two ``pclk`` edges after it
-rises. While it is set, a new core-side access ends with ``apb_slverr`` and
+rises. ``STATUS`` reads it through a two-flop synchronizer, so
+``STATUS.core_reset`` is 1 from the second ``pclk`` edge after ``rst_n`` falls
+to the fourth after it rises. While it is set, a new core-side access ends with ``apb_slverr`` and
 is not carried out. A pending access also ends with ``apb_slverr``, and the
 section APB registers says when the core may have carried it out first. The
 core leaves reset waiting for the request of the crossing to fall before it

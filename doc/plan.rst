@@ -550,7 +550,8 @@ Scan
 ----
 
 Every functional flop is on a scan chain, with two chains in each partition.
-Spare flops are not (Spare cells and metal revisions). The upper and
+Spare flops are not, until a metal revision uses one (Spare cells and metal
+revisions). The upper and
 lower partition of a pair are chained across the spine, where the hop is short
 and needs no cell in the channel. Each partition meets hold on its scan input
 by itself, against the shift-mode skew between the two branches.
@@ -669,6 +670,97 @@ the stage. Each level has a sign-off configuration for it
 (``signoff/NAME_rehearsal.toml``) whose ``[frozen]`` table keeps the base
 layers, placement, pins, pin order, outline, ports and clock tree of the
 released database. ``make metal-eco`` builds both levels' patches and judges them.
+
+Revision 0x02
+~~~~~~~~~~~~~
+
+Revision 0x02 is the first change of function made with the spares. It adds
+``IRQ_STATUS[2]`` (``idle``, the value of ``STATUS.idle``) and its enable
+``IRQ_ENABLE[2]`` (interface specification, APB registers), so that software
+that clears ``CTRL.enable`` is interrupted when the flush has ended. Every
+register involved is on ``pclk`` in the APB unit, at the south edge, and the
+whole change is built from cluster ``apb_0`` (x 57 to 97 um, y 204 to 231 um
+in the Release 1.5 layout), which stands beside the APB registers. The RTL of
+the revision is the released RTL with ``eco/tropea_sam_revision_02_rtl.patch``
+applied to a copy, and the layout is ``eco/tropea_sam_revision_02.tcl``
+applied by the metal-only stage to the Release 1.5 top. The partition does
+not change.
+
+The patch taps these nets of the released netlist, named as in its
+``final.v``:
+
+=================================  ==========================================================
+net                                meaning
+=================================  ==========================================================
+``net7180``                        ``apb_wdata[2]`` after its input buffer
+``_05806_``                        write strobe of ``IRQ_ENABLE``, low in the cycle that
+                                   writes it (it also enables bits 1:0)
+``u_apb.idle_seen``                the core's idle flag after its synchronizer
+``u_apb.core_reset_seen``          the core-in-reset flag after its synchronizer
+``_00001_``                        released D of ``irq`` (bits 1:0 of the interrupt)
+``_09914_``                        local read strobe: a read of an APB-side word (0 to 5)
+                                   while the access is pending, which ends when
+                                   ``apb_ready`` rises
+``net11878``, ``net7148``          ``apb_addr[4]`` after the fan-out buffer with 4 loads, and
+                                   ``apb_addr[2]`` after its input buffer (3 loads), since
+                                   their other buffers already drive the fan-out limit of 8
+``_09924_``                        released D of ``apb_rdata[2]``, inverted
+``apb_rst_n``                      the APB reset after its synchronizer and ``test_mode``
+                                   bypass (``_17461_``), the root of the APB registers'
+                                   reset tree
+``net11469``                       ``scan_en`` after a fan-out buffer (4 loads)
+``u_apb.u_core_reset_sync.stage1`` scan predecessor of the new register
+=================================  ==========================================================
+
+Ten of the cluster's 20 spares are used:
+
+===========================  ===============  ================================================
+spare                        function         inputs
+===========================  ===============  ================================================
+``sdfrbpq_1_0``              ``IRQ_ENABLE[2]`` D from ``mux2_1_0``, reset ``apb_rst_n``, scan
+                                              input from the chain, scan enable ``net11469``
+``mux2_1_0``                 its next value   ``apb_wdata[2]`` when the strobe is low, else
+                                              the register
+``inv_2_0``, ``nor2_1_0``    ``idle``         ``idle_seen`` and not ``core_reset_seen``
+``a21oi_1_0``, ``nor2_1_1``  ``irq`` D        released D or (enable and ``idle``); the NOR
+                                              has one input left on its tie and inverts
+``mux2_1_1``, ``inv_2_1``    bit 2 of words   ``idle`` when ``apb_addr[2]`` is 0 (word 4),
+                             4 and 5          the enable when it is 1 (word 5), inverted
+``nand2_1_0``                read select      local read strobe and ``apb_addr[4]``
+``o21ai_1_0``                ``apb_rdata[2]`` released D, or the select and the bit
+                             D
+===========================  ===============  ================================================
+
+* The new register resets to 0 from the APB reset net, so an APB reset clears
+  it and a core reset keeps it, as bits 1:0. Its clock pin stays on the
+  ``pclk`` leaf that the tree gave it (``clknet_4_6_0_pclk``), so no clock
+  cell or sink changes.
+* It joins the APB chain (top chain 5) between the core-in-reset
+  synchronizer's first stage and ``req_wdata[2]``, both within 15 um and the
+  second on the same clock leaf, and the chain grows from 97 to 98 flops.
+* ``ID[7:0]`` goes from 0x01 to 0x02. Bit 0's load (``_15091_/A1``) moves
+  from its tie-high to its tie-low cell, and bit 1's (``_15080_/A``) from its
+  tie-low to its tie-high cell.
+* ``irq`` stays registered, so a write of ``IRQ_ENABLE[2]`` in the cycle that
+  ``idle`` changes takes effect on that edge and ``irq`` follows on the next,
+  as for bits 1:0.
+* The released inverter that drove ``apb_rdata[2]``'s D (``_15074_``) keeps
+  its input and is left with an open output. The tie cells of the used spares
+  are left in place with open outputs, except ``nor2_1_1``'s, which still
+  holds its second input. No cell is added, moved, resized or removed.
+* Cluster ``apb_0`` has no mux, inverter or NOR left, so the next change in the
+  APB unit takes its cells from ``apb_1`` or ``apb_2``. The spare-cell
+  measurement of a revision judges the spares left and lists the used ones
+  and any register left without a whole cluster in reach.
+
+The paths through the change are all on ``pclk`` or from its ports, with at
+least 5.0 ns of setup slack and 0.205 ns of hold slack at the fast corner on
+the global routes (trial ``t39``). The shortest is the scan hop into
+``req_wdata[2]``, so no delay spare is used. Its sign-off configuration
+(``signoff/tropea_sam_revision_02.toml``) includes the locked limits and the
+top's own settings, names the revision's RTL, bench and synthesis, and
+freezes the base layers, placement, pins, pin order, outline, ports and clock
+tree of the Release 1.5 top.
 
 The released database must rebuild exactly from its commit, so the flow is
 repeatable at a fixed thread count. The final legalization and mirroring of

@@ -27,7 +27,8 @@ set block [ord::get_db_block]
 # PATCH COMMANDS
 # A dont_touch spare or tie is released only while its pins move.
 set touched_nets {}
-set added_cells {}
+set used_spares {}
+set new_nets {}
 
 proc find_pin {name} {
   set block [ord::get_db_block]
@@ -39,8 +40,11 @@ proc find_pin {name} {
 }
 
 proc move_pin {iterm net} {
-  global touched_nets
+  global touched_nets used_spares
   set inst [$iterm getInst]
+  if {[string match spare_* [$inst getName]] && ![string match *_tie [$inst getName]]} {
+    lappend used_spares [$inst getName]
+  }
   set held [$inst isDoNotTouch]
   set net_held [$net isDoNotTouch]
   $inst setDoNotTouch 0
@@ -62,7 +66,6 @@ proc move_pin {iterm net} {
 # insert_spare SPARE LOAD: the spare's input joins the load pin's net, and its output drives the
 # load pin alone, on a new net.
 proc insert_spare {spare_name load_name} {
-  global added_cells
   set block [ord::get_db_block]
   set spare [$block findInst $spare_name]
   if {$spare eq "NULL" || ![string match spare_* $spare_name]} {
@@ -89,7 +92,6 @@ proc insert_spare {spare_name load_name} {
   set new_net [odb::dbNet_create $block ${spare_name}_out]
   move_pin $output $new_net
   move_pin $load $new_net
-  lappend added_cells $spare_name
   puts "METAL ECO $spare_name ([[$spare getMaster] getName]) now drives $load_name from [$net getName]"
 }
 
@@ -103,6 +105,41 @@ proc connect_pin {pin_name net_name} {
   puts "METAL ECO $pin_name now on $net_name"
 }
 
+# add_net NAME: a new net for a spare's output.
+proc add_net {name} {
+  global new_nets
+  set block [ord::get_db_block]
+  if {[$block findNet $name] ne "NULL"} {
+    error "METAL ECO: net $name exists already"
+  }
+  odb::dbNet_create $block $name
+  lappend new_nets $name
+  puts "METAL ECO new net $name"
+}
+
+# The worst setup path at the slow corner and hold path at the fast corner through each new net.
+proc report_patch_paths {stage} {
+  global new_nets corners
+  foreach name $new_nets {
+    set net [get_nets $name]
+    set line "PATCH PATH $stage $name:"
+    foreach {corner delay} {slow max fast min} {
+      set scene_args {}
+      if {[llength $corners] > 1} {
+        set scene_args [list -scenes $corner]
+      }
+      set path [lindex [find_timing_paths -through $net -path_delay $delay {*}$scene_args] 0]
+      if {$path eq ""} {
+        append line " $corner $delay unconstrained"
+      } else {
+        append line [format " %s %s %.3f ns to %s" $corner $delay [sta::time_sta_ui [$path slack]] \
+          [get_full_name [$path pin]]]
+      }
+    }
+    puts $line
+  }
+}
+
 # PATCH
 global_route -start_incremental
 set placement_before {}
@@ -111,7 +148,14 @@ foreach inst [$block getInsts] {
 }
 source $::env(ECO_PATCH)
 set touched_nets [lsort -unique $touched_nets]
-puts "METAL ECO patch [file tail $::env(ECO_PATCH)]: [llength $added_cells] spare cells connected, [llength $touched_nets] nets touched"
+set used_spares [lsort -unique $used_spares]
+puts "METAL ECO patch [file tail $::env(ECO_PATCH)]: [llength $used_spares] spare cells connected, [llength $touched_nets] nets touched"
+foreach spare $used_spares {
+  puts "METAL ECO spare used $spare ([[[$block findInst $spare] getMaster] getName])"
+}
+foreach net $touched_nets {
+  puts "METAL ECO touched net [$net getName] ([$net getITermCount] pins)"
+}
 
 # No cell may have moved, changed or come or gone.
 set placement_after {}
@@ -130,6 +174,17 @@ foreach net $touched_nets {
   }
 }
 global_route -end_incremental
+
+# GLOBAL ROUTE
+# A patch is judged on its global routes first: with METAL_ECO_STOP=global_route the stage ends
+# here with the slack through each new net on the global routes' estimate.
+if {[info exists ::env(METAL_ECO_STOP)] && $::env(METAL_ECO_STOP) eq "global_route"} {
+  estimate_parasitics -global_routing
+  report_corners metal_eco_global_route
+  report_patch_paths global_route
+  save_stage global_route
+  exit
+}
 
 # RELEASED WIRES
 # The router also takes up nets that the patch did not touch, wherever it reads their released
@@ -226,12 +281,14 @@ foreach net $held_nets {
   if {![same_wire [$net getWire] $held]} {
     if {[near_patch $net]} {
       incr neighbours
+      puts "METAL ECO neighbour keeps its new wire: [$net getName]"
     } else {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
       [odb::dbWire_create $net] append $held
       incr restored
+      puts "METAL ECO released wire put back: [$net getName]"
     }
   }
   odb::dbWire_destroy $held
@@ -260,6 +317,7 @@ report_markers metal_eco $level_dir/metal_eco_drc.rpt
 # REPORTS
 extract_corners final
 report_corners metal_eco
+report_patch_paths final
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -scenes slow
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {fanout cap slew} -scenes fast
 # After extraction this report can stop the session (as in the patch stage), so its error is printed.

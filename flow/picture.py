@@ -21,6 +21,7 @@ config.cell_outline_layer = "OUTLINE"
 config.produce_placement_blockages = True
 config.placement_blockage_layer = "PLACEMENT_BLK"
 config.instance_property_name = "name"
+config.net_property_name = "net"
 
 # VIEW
 view = pya.LayoutView()
@@ -29,16 +30,27 @@ view.max_hier()
 
 # SPARE CELLS
 # With highlight set, the cells whose names start with it are drawn as red boxes over the layout.
+# Each word of highlight is a name prefix, and with nets set, the wires of those nets (names
+# separated by spaces) are drawn in black over the layout.
 prefix = globals().get("highlight", "")
+layout = view.cellview(0).layout()
+top = view.cellview(0).cell
 if prefix:
-    layout = view.cellview(0).layout()
-    top = view.cellview(0).cell
     marks = layout.layer(pya.LayerInfo(999, 0, "SPARES"))
     for instance in top.each_inst():
         name = instance.property("name")
-        if name is not None and str(name).startswith(prefix):
+        if name is not None and any(str(name).startswith(word) for word in prefix.split()):
             top.shapes(marks).insert(instance.bbox().enlarged(2000, 2000))
-    view.add_missing_layers()
+nets = set(globals().get("nets", "").split())
+if nets:
+    wires = layout.layer(pya.LayerInfo(998, 0, "NETS"))
+    for layer in layout.layer_indexes():
+        if layer == wires:
+            continue
+        for shape in top.shapes(layer).each():
+            if shape.property("net") in nets:
+                top.shapes(wires).insert(shape.polygon if not shape.is_box() else shape.box)
+view.add_missing_layers()
 colors = {
     "OUTLINE": 0x808080,
     "PLACEMENT_BLK": 0xff8080,
@@ -50,6 +62,7 @@ colors = {
     "TopMetal1": 0xff8000,
     "TopMetal2": 0xff2020,
     "SPARES": 0xff0000,
+    "NETS": 0x000000,
 }
 iterator = view.begin_layers()
 while not iterator.at_end():
@@ -61,12 +74,19 @@ while not iterator.at_end():
         color = 0xb0b0b0
     props.fill_color = color
     props.frame_color = color
-    props.dither_pattern = 0 if base == "SPARES" else 1 if base in ("OUTLINE",) else 5
-    props.visible = not name.endswith("LABEL")
+    props.dither_pattern = 0 if base in ("SPARES", "NETS") else 1 if base in ("OUTLINE",) else 5
+    props.visible = not name.endswith("LABEL") and (not nets or base in ("OUTLINE", "SPARES", "NETS"))
     view.set_layer_properties(iterator, props)
     iterator.next()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.zoom_fit()
-view.save_image(os.path.join(level_dir, stage + ("_spares" if prefix else "") + ".png"), 1600, 1000)
+
+# With window set ("x0 y0 x1 y1" in um), the picture shows that part of the layout, under the name
+# that picture gives.
+window = globals().get("window", "")
+if window:
+    view.zoom_box(pya.DBox(*[float(value) for value in window.split()]))
+name = globals().get("picture", stage + ("_spares" if prefix else ""))
+view.save_image(os.path.join(level_dir, name + ".png"), 1600, 1000)

@@ -31,7 +31,7 @@ MIX = {
     "sg13g2_dlygate4sd3_1": 2,
 }
 TIES = ("sg13g2_tielo", "sg13g2_tiehi")
-REVISION_SOURCE = "rtl/sam_apb.sv"  # the revision wrapper's VALUE parameter
+REVISION_SOURCE = "rtl/sam_apb.sv"  # the revision wrapper's VALUE parameter, unless a revision names its own
 REVISION_NEIGHBOUR = 20.0  # um from a revision tie cell to the logic that its bit feeds
 
 results = []
@@ -86,11 +86,27 @@ def clusters_of(block):
     return found
 
 
-def check_count(block, clusters, synthesized):
+def is_used(inst):
+    """A spare that a metal revision has connected: an input off its tie, or a loaded output."""
+    for iterm in inst.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND") or iterm.getMTerm().getName() == "CLK":
+            continue
+        if iterm.isOutputSignal():
+            if loads(iterm.getNet()):
+                return True
+        elif not tie_driven(iterm.getNet()):
+            return True
+    return False
+
+
+def check_count(block, clusters, synthesized, used):
     count = sum(len(cells) for cells in clusters.values())
+    left = count - len(used)
     needed = SHARE * synthesized
-    report("count", count >= needed, f"{count} spare cells in {len(clusters)} clusters, "
-           f"{100 * count / synthesized:.2f}% of {synthesized} synthesized cells, target at least {100 * SHARE:.0f}%")
+    report("count", left >= needed, f"{left} spare cells left of {count} in {len(clusters)} clusters, "
+           f"{100 * left / synthesized:.2f}% of {synthesized} synthesized cells, target at least {100 * SHARE:.0f}%")
+    for inst in used:
+        print(f"USED {inst.getName()} {inst.getMaster().getName()}")
 
 
 def check_mix(clusters):
@@ -103,10 +119,12 @@ def check_mix(clusters):
            f"{sum(MIX.values())} cells as planned" + (f", first miss {wrong[0]}" if wrong else ""))
 
 
-def check_ties(block, clusters):
+def check_ties(block, clusters, used):
     problems = []
     for cells in clusters.values():
         for inst in cells:
+            if inst in used:
+                continue
             flop = inst.getMaster().isSequential()
             for iterm in inst.getITerms():
                 pin = iterm.getMTerm().getName()
@@ -128,8 +146,8 @@ def check_ties(block, clusters):
     if not clusters:
         problems.append("no spare cells")
     report("ties", not problems, f"{len(problems)} pins or cells off plan"
-           + (f", first {problems[0]}" if problems else ", every input tied or clocked, outputs open, "
-              "gates dont_touch"))
+           + (f", first {problems[0]}" if problems else ", every input of the spares left tied or clocked, "
+              "their outputs open, gates dont_touch"))
 
 
 def keep_outs(block):
@@ -210,10 +228,13 @@ def check_compact(block, clusters):
            f", every cell within {CLUSTER_RADIUS:.0f} um of its cluster's middle and {TIE_DISTANCE:.0f} um of its tie"))
 
 
-def check_reach(block, clusters):
-    """Every register against the clusters whose flops share its clock."""
+def check_reach(block, clusters, used, revision):
+    """Every register against the whole clusters whose flops share its clock. In a revision, a cluster
+    that lost a cell to it is no longer whole, and the registers left without one are listed."""
     spots = defaultdict(dict)
     for name, cells in clusters.items():
+        if any(inst in used for inst in cells):
+            continue
         clocks = {clock_port(inst.findITerm("CLK").getNet()) for inst in cells if inst.getMaster().isSequential()}
         for clock in clocks:
             spots[clock][name] = [centre(block, inst) for inst in cells]
@@ -233,18 +254,23 @@ def check_reach(block, clusters):
             missed.append(inst.getName())
     detail = (f"{len(registers) - len(missed)} of {len(registers)} registers within {REACH:.0f} um of a whole cluster "
               f"whose flops share their clock, farthest {plain(str(worst[1]))} at {worst[0]:.1f} um from {worst[2]}")
-    report("reach", registers and clusters and not missed, detail)
+    for name in missed:
+        print(f"NO WHOLE CLUSTER {plain(name)}")
+    if revision:
+        print(f"INFO reach (listed, not judged in a revision): {detail}")
+    else:
+        report("reach", registers and clusters and not missed, detail)
 
 
-def rtl_revision():
-    with open(REVISION_SOURCE) as handle:
+def rtl_revision(source):
+    with open(source) as handle:
         match = re.search(r"sam_revision\s*#\(\s*\.VALUE\s*\(8'h([0-9a-fA-F]{2})\)", handle.read())
     if match is None:
-        sys.exit(f"spare_cells: no sam_revision VALUE found in {REVISION_SOURCE}")
+        sys.exit(f"spare_cells: no sam_revision VALUE found in {source}")
     return int(match.group(1), 16)
 
 
-def check_revision(block):
+def check_revision(block, source):
     pairs = defaultdict(dict)
     for inst in block.getInsts():
         match = re.match(r"u_apb\.u_revision\.g_bit\\?\[(\d+)\\?\]\.u_(high|low)$", inst.getName())
@@ -272,7 +298,7 @@ def check_revision(block):
                     lx, ly = centre(block, load.getInst())
                     if abs(x - lx) + abs(y - ly) > REVISION_NEIGHBOUR:
                         problems.append(f"{plain(inst.getName())} is {abs(x - lx) + abs(y - ly):.1f} um from its load")
-    expected = rtl_revision()
+    expected = rtl_revision(source)
     report("revision", not problems and value == expected,
            f"ID revision field reads 0x{value:02x} from 8 tie cell pairs, the RTL's 0x{expected:02x}"
            + (f", {len(problems)} problems, first {problems[0]}" if problems else ""))
@@ -286,9 +312,11 @@ def output_net(inst):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: openroad -exit -no_init -python scripts/spare_cells.py LEVEL_DIR STAGE")
+    if len(sys.argv) not in (3, 4):
+        sys.exit("usage: openroad -exit -no_init -python scripts/spare_cells.py LEVEL_DIR STAGE [REVISION_SOURCE]")
     level_dir, stage = sys.argv[1], sys.argv[2]
+    revision = len(sys.argv) == 4
+    source = sys.argv[3] if revision else REVISION_SOURCE
     database = odb.dbDatabase.create()
     odb.read_db(database, os.path.join(level_dir, f"{stage}.odb"))
     block = database.getChip().getBlock()
@@ -297,14 +325,18 @@ def main():
     level = block.getName()
     print(f"INFO {level} {stage}")
     clusters = clusters_of(block)
-    check_count(block, clusters, synthesized)
+    used = [inst for cells in clusters.values() for inst in cells if is_used(inst)]
+    if used and not revision:
+        print(f"FAIL {len(used)} spare cells are connected on a released layout, first {used[0].getName()}")
+        results.append(False)
+    check_count(block, clusters, synthesized, used)
     check_mix(clusters)
-    check_ties(block, clusters)
+    check_ties(block, clusters, used)
     check_placement(block, clusters)
     check_compact(block, clusters)
-    check_reach(block, clusters)
+    check_reach(block, clusters, used, revision)
     if level == "tropea_sam":
-        check_revision(block)
+        check_revision(block, source)
     failed = results.count(False)
     print(f"SPARE CELLS {'PASS' if not failed else 'FAIL'}: {len(results) - failed} passed, {failed} failed")
     sys.exit(1 if failed else 0)

@@ -1,4 +1,4 @@
-include = "signoff/tropea_sam.limits.toml"
+include = ["signoff/tropea_sam.limits.toml", "signoff/tropea_sam_common.toml"]
 design = "design.json"
 
 # The build folder and the partition's views; CI and runs in another folder name them with -D.
@@ -10,103 +10,3 @@ build = "build"
 synth = "$build/tropea_sam/synth.v"
 odb = "$build/tropea_sam/final.odb"
 gds = "$build/tropea_sam/final.gds"
-
-[[mode]]
-name = "func"
-sdc = ["flow/sdc/tropea_sam.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/sdc/tropea_sam.sdc"]
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the top's own flops are stitched after global placement onto scan_in[4] and scan_out[4] (clk) and scan_in[5] and scan_out[5] (pclk), which the RTL ties off; the partitions' chains are wired in the RTL, through the lower and then the upper instance of each pair"
-
-# PORT BUDGETS
-# Scan ports carry no data in func and take the pixel budget of their clock domain.
-[[timing.port]]
-name = ["scan_in*"]
-modes = ["func"]
-input_ns = [0.0, 2.9]
-
-[[timing.port]]
-name = ["scan_out*"]
-modes = ["func"]
-output_ns = [0.0, 2.9]
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-[[macro]]
-name = "sam_partition"
-lef = "$partition/sam_partition.lef"
-gds = "$partition/final.gds"
-lib = { slow = "$partition/sam_partition_slow.lib", typical = "$partition/sam_partition_typ.lib", fast = "$partition/sam_partition_fast.lib" }
-
-# STRUCTURE
-[[allow]]
-what = "constant_output"
-names = ["apb_rdata[31]"]
-reason = "no register of the interface specification (APB registers) has a field in bit 31, and ID reads 0x5341_4D01, so bit 31 always reads 0"
-
-[[allow]]
-what = "unread_input"
-names = ["apb_addr[0]", "apb_addr[1]", "apb_wdata[30]", "apb_wdata[31]"]
-reason = "accesses are decoded from apb_addr[15:2], and no writable register has a field in bits 31 and 30 of apb_wdata (interface specification, APB registers)"
-
-[[retimed]]
-registers = ["u_core.u_labeler.left_label"]
-reason = "synthesis adds one register without a name (_25541_ in the netlists), fed from the labeler's state, which the left label's load enable uses; the gate-level runs from random and all-ones starts cover the labeler"
-
-# CROSSINGS
-# clk and pclk are asynchronous. The interface specification (APB registers, Resets) defines the
-# handshake and the flags.
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb.ctrl_enable", "u_apb.req", "u_core.u_core_regs.core_framing", "u_core.u_core_regs.core_idle", "u_core.u_core_regs.core_overflow", "u_core_port.ack"]
-reason = "single-bit request, acknowledge, enable and status levels, each held until the other side has seen it through two flip-flops"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["u_core_reset.stage1", "u_core_reset_flag.stage1", "u_core_reset_flag.stage2", "u_ports_reset_flag.stage1", "u_ports_reset_flag.stage2"]
-modes = ["func"]
-reason = "the core reset's synchronizer, the core-in-reset flag in the pclk domain and the flag that holds the handshake outputs low, each set by rst_n at once or on a clk edge and cleared two edges after it rises"
-
-[[crossing]]
-scheme = "reset"
-from = ["presetn"]
-to = ["u_apb_reset.stage1", "u_apb_reset_flag.stage1", "u_apb_reset_flag.stage2"]
-modes = ["func"]
-reason = "the APB reset's synchronizer and the APB-in-reset flag in the clk domain"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb.req_write", "u_apb.req_wdata", "u_apb.req_addr"]
-reason = "the request's write flag, data and address are held from before the request rises until the acknowledge returns, and the core takes them on its synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core_port.ack_error", "u_core_port.ack_rdata"]
-reason = "the acknowledge's error flag and read data are held from before the acknowledge rises until the request falls, and the APB side takes them on its synchronized acknowledge"
-
-# Written by scripts/power_sources.py from the top's power grid stage.
-# The chip's grid feeds the TopMetal2 straps at their west and east ends.
-[power]
-sources.VDD = [["TopMetal2", 6.34, 42.56], ["TopMetal2", 3411.74, 42.56], ["TopMetal2", 6.34, 102.56], ["TopMetal2", 3411.74, 102.56], ["TopMetal2", 6.34, 162.56], ["TopMetal2", 3411.74, 162.56], ["TopMetal2", 6.34, 222.56], ["TopMetal2", 3411.74, 222.56], ["TopMetal2", 6.34, 282.56], ["TopMetal2", 3411.74, 282.56], ["TopMetal2", 6.34, 342.56], ["TopMetal2", 3411.74, 342.56], ["TopMetal2", 6.34, 402.56], ["TopMetal2", 3411.74, 402.56], ["TopMetal2", 6.34, 462.56], ["TopMetal2", 3411.74, 462.56], ["TopMetal2", 6.34, 522.56], ["TopMetal2", 3411.74, 522.56], ["TopMetal2", 6.34, 582.56], ["TopMetal2", 3411.74, 582.56], ["TopMetal2", 6.34, 642.56], ["TopMetal2", 3411.74, 642.56], ["TopMetal2", 6.34, 702.56], ["TopMetal2", 3411.74, 702.56], ["TopMetal2", 6.34, 762.56], ["TopMetal2", 3411.74, 762.56], ["TopMetal2", 6.34, 822.56], ["TopMetal2", 3411.74, 822.56], ["TopMetal2", 6.34, 882.56], ["TopMetal2", 3411.74, 882.56], ["TopMetal2", 6.34, 942.56], ["TopMetal2", 3411.74, 942.56], ["TopMetal2", 6.34, 1002.56], ["TopMetal2", 3411.74, 1002.56], ["TopMetal2", 6.34, 1062.56], ["TopMetal2", 3411.74, 1062.56], ["TopMetal2", 6.34, 1122.56], ["TopMetal2", 3411.74, 1122.56], ["TopMetal2", 6.34, 1182.56], ["TopMetal2", 3411.74, 1182.56], ["TopMetal2", 6.34, 1242.56], ["TopMetal2", 3411.74, 1242.56]]
-sources.VSS = [["TopMetal2", 6.34, 27.56], ["TopMetal2", 3411.74, 27.56], ["TopMetal2", 6.34, 87.56], ["TopMetal2", 3411.74, 87.56], ["TopMetal2", 6.34, 147.56], ["TopMetal2", 3411.74, 147.56], ["TopMetal2", 6.34, 207.56], ["TopMetal2", 3411.74, 207.56], ["TopMetal2", 6.34, 267.56], ["TopMetal2", 3411.74, 267.56], ["TopMetal2", 6.34, 327.56], ["TopMetal2", 3411.74, 327.56], ["TopMetal2", 6.34, 387.56], ["TopMetal2", 3411.74, 387.56], ["TopMetal2", 6.34, 447.56], ["TopMetal2", 3411.74, 447.56], ["TopMetal2", 6.34, 507.56], ["TopMetal2", 3411.74, 507.56], ["TopMetal2", 6.34, 567.56], ["TopMetal2", 3411.74, 567.56], ["TopMetal2", 6.34, 627.56], ["TopMetal2", 3411.74, 627.56], ["TopMetal2", 6.34, 687.56], ["TopMetal2", 3411.74, 687.56], ["TopMetal2", 6.34, 747.56], ["TopMetal2", 3411.74, 747.56], ["TopMetal2", 6.34, 807.56], ["TopMetal2", 3411.74, 807.56], ["TopMetal2", 6.34, 867.56], ["TopMetal2", 3411.74, 867.56], ["TopMetal2", 6.34, 927.56], ["TopMetal2", 3411.74, 927.56], ["TopMetal2", 6.34, 987.56], ["TopMetal2", 3411.74, 987.56], ["TopMetal2", 6.34, 1047.56], ["TopMetal2", 3411.74, 1047.56], ["TopMetal2", 6.34, 1107.56], ["TopMetal2", 3411.74, 1107.56], ["TopMetal2", 6.34, 1167.56], ["TopMetal2", 3411.74, 1167.56], ["TopMetal2", 6.34, 1227.56], ["TopMetal2", 3411.74, 1227.56], ["TopMetal2", 6.34, 1287.56], ["TopMetal2", 3411.74, 1287.56]]

@@ -1,0 +1,34 @@
+#!/usr/bin/env python3
+import argparse
+import json
+from pathlib import PurePosixPath
+
+
+def moved(path, folder, into):
+    if PurePosixPath(path).parent == PurePosixPath(folder):
+        return str(PurePosixPath(into) / PurePosixPath(path).name)
+    return path
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Design description of a revision whose RTL and bench are patched copies.")
+    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--rtl", required=True, help="folder of the patched RTL")
+    parser.add_argument("--tb", required=True, help="folder of the patched bench")
+    parser.add_argument("--run", action="append", default=[], help="plusargs of a bench run that the revision adds")
+    parser.add_argument("--output", required=True)
+    args = parser.parse_args()
+
+    with open(args.design) as handle:
+        design = json.load(handle)
+    design["files"] = [moved(path, "rtl", args.rtl) for path in design["files"]]
+    design["bench"]["files"] = [moved(path, "tb", args.tb) for path in design["bench"]["files"]]
+    design["bench"]["plusargs"] += args.run
+
+    with open(args.output, "w") as handle:
+        json.dump(design, handle, indent=2)
+        handle.write("\n")
+
+
+if __name__ == "__main__":
+    main()
