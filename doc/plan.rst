@@ -766,8 +766,16 @@ The released database must rebuild exactly from its commit, so the flow is
 repeatable at a fixed thread count. The final legalization and mirroring of
 the placement and clock tree stages run in a session of their own, because in
 the session that had built and repaired the top's tree the mirroring pass
-left other cells mirrored from run to run. The GDS is written without time
-stamps.
+left other cells mirrored from run to run. The mirroring pass also follows
+the memory allocator's heap, which the length of the database's path changed:
+read from a build folder of 39 to 54 characters, the top's tree stage
+mirrored one hold buffer of Release 1.5 the other way. That session therefore
+reads its database by its bare name from the level's folder, and the result
+no longer depends on where the build folder lies, how long its name is or
+whether make or a script starts the stage. It still depends on the allocator
+(with glibc's small-block cache turned off another buffer was mirrored), so
+builds run with the allocator's default settings (no ``GLIBC_TUNABLES``), at
+8 threads. The GDS is written without time stamps.
 
 Verification and sign-off
 -------------------------

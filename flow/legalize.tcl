@@ -3,7 +3,16 @@ set stage $::env(STAGE)
 if {$stage eq "cts"} {
   set ::clock_tree_built 1
 }
-load_stage ${stage}_repaired
+
+# The database is read by its bare name from its own folder, because the mirroring pass below
+# depends on the heap's layout and the length of the path changes it. From a LEVEL_DIR of 39 to 54
+# characters the top's tree stage mirrored hold12982 the other way.
+set start [pwd]
+cd $level_dir
+read_db ${stage}_repaired.odb
+cd $start
+read_constraints
+source $platform/setRC.tcl
 if {$stage eq "cts"} {
   set_propagated_clock [all_clocks]
 }

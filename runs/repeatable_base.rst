@@ -84,3 +84,51 @@ global route and detailed route and in its final DEF and GDS. ``t36`` had
 run from ``t35``'s tree stage, built in another folder with the same top
 sources, so the place and tree stages repeated across folders and sessions
 too.
+
+Path length and the tree stage's mirroring
+------------------------------------------
+
+Release 1.5's tree stage, legalized again from ``r25``'s
+``tropea_sam/cts_repaired.odb``, gave ``r25``'s ``cts.def`` when started by
+make and a DEF with hold buffer ``hold12982`` mirrored (``FN`` for ``N``)
+when started from a script. We repeated the legalization session 363 times,
+at 1 to 4 threads, varying one input at a time: the paths and the length of
+``LEVEL_DIR``, ``VIEWS_DIR`` and ``FLOW_DIR``, the current folder, make's
+exports against a plain script, ``env -i``, the locale, ``HOME``, ``TMPDIR``
+and stdin.
+
+Only the length of ``LEVEL_DIR`` mattered. With the database in a folder of
+39 to 54 characters the stage mirrored ``hold12982`` (16 of 16 runs), and
+with every other length from 16 to 72 it gave ``r25``'s file (41 of 41). A
+relative path of 46 characters flipped it and an absolute one of 25 did not.
+The path of the database is then 56 to 71 characters long, which is one size
+class of glibc's allocator. A DEF written after ``detailed_placement`` was the
+same in every case, so the difference comes from ``optimize_mirroring``, and
+with glibc's small-block cache turned off (``GLIBC_TUNABLES``) a third result
+appeared, with ``hold12201`` mirrored instead. The pass follows the heap's
+layout. The sources of OpenROAD are not on the machine, so which of its
+containers does so was not found.
+
+``flow/legalize.tcl`` now reads the database by its bare name from the
+level's folder. With that change:
+
+=============================================  ====================================
+run                                            ``cts.def``
+=============================================  ====================================
+``r25`` (make signoff)                         ``1b33bbe4``
+as make runs it                                ``1b33bbe4``, ``cts.odb`` as ``r25``
+script, every path absolute                    ``1b33bbe4``
+``LEVEL_DIR`` of every length from 16 to 72    ``1b33bbe4`` (57 of 57)
+1 or 2 threads, stdin a terminal, ``env -i``   ``1b33bbe4``
+``r24``'s database, as make and absolute       ``r24``'s ``cts.def`` (``562f4f36``)
+glibc's small-block cache off                  ``1ee8b26b`` (still differs)
+=============================================  ====================================
+
+The placement stage's legalization gave ``r25``'s ``place.def`` at both
+levels with every length tried, before and after the change, and the change
+left both levels' ``place.odb`` as ``r25``'s. The earlier record of eight
+mirrored hold buffers for ``r24``'s stage counted diff lines: run from a
+46-character folder it mirrors four (``hold12201``, ``hold12467``,
+``hold12564``, ``hold13018``). Not run: 8 threads in these repeats (``r25``
+was built at 8 and its file equals the 4-thread runs), and the same scan of
+path lengths for the stages after the tree.
