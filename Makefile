@@ -386,7 +386,7 @@ SIGNOFF_STEPS = \
 	"revision-02-net-detours $(MAKE) net-detours T=$(R2_T)" \
 	"revision-02-targets $(MAKE) release-targets T=$(R2_T) TOP_SIGNOFF_REPORT=$(SIGNOFF_OUT)/$(TOP)_revision_02/report.json" \
 	"revision-02-spare-cells $(OPENROAD) -exit -no_init -python scripts/spare_cells.py $(R2_T) final $(R2)/rtl/sam_apb.sv" \
-	"revision-02-floorplan $(OPENROAD) -exit -no_init -python scripts/floorplan_check.py $(R2_T) final" \
+	"revision-02-floorplan $(OPENROAD) -exit -no_init -python scripts/floorplan_check.py $(R2_T) final $(T)" \
 	"views $(MAKE) views"
 
 .PHONY: signoff

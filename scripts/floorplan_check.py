@@ -355,10 +355,17 @@ def is_spare(inst):
     return inst.getName().startswith("spare_")
 
 
+def is_tied(iterm):
+    net = iterm.getNet()
+    drivers = [it for it in net.getITerms() if it.isOutputSignal()] if net else []
+    return len(drivers) == 1 and drivers[0].getInst().getMaster().getName() == "sg13g2_tielo"
+
+
 def check_chains(block, level):
-    # Spare flops are held in reset with their scan inputs tied, so no chain passes them.
-    spares = [i for i in block.getInsts() if is_scan_flop(i) and is_spare(i)]
-    flops = [i for i in block.getInsts() if is_scan_flop(i) and not is_spare(i)]
+    # Spare flops are held in reset with their scan inputs tied, so no chain passes them, until a
+    # metal revision connects one as a register of its own.
+    spares = [i for i in block.getInsts() if is_scan_flop(i) and is_spare(i) and is_tied(i.findITerm("D"))]
+    flops = [i for i in block.getInsts() if is_scan_flop(i) and i not in spares]
     plain = [i for i in block.getInsts() if i.getMaster().isSequential() and not i.getMaster().isBlock()
              and not is_scan_flop(i)
              and i.getMaster().getName() not in CLOCK_THROUGH]
@@ -409,12 +416,14 @@ def check_chains(block, level):
 
 
 def main():
-    if len(sys.argv) not in (2, 3):
-        sys.exit("usage: openroad -exit -no_init -python scripts/floorplan_check.py LEVEL_DIR [STAGE]")
+    if len(sys.argv) not in (2, 3, 4):
+        sys.exit("usage: openroad -exit -no_init -python scripts/floorplan_check.py LEVEL_DIR [STAGE [BASE_DIR]]")
     level_dir = sys.argv[1]
     stage = sys.argv[2] if len(sys.argv) > 2 else "global_place"
+    # A metal revision's folder has no power grid stage of its own: its sizing is the released level's.
+    base_dir = sys.argv[3] if len(sys.argv) > 3 else level_dir
     block = load(os.path.join(level_dir, f"{stage}.odb"))
-    sizing = load(os.path.join(level_dir, "pdn.odb"))
+    sizing = load(os.path.join(base_dir, "pdn.odb"))
     level = block.getName()
     print(f"INFO {level} {stage}")
     if level == "sam_partition":
