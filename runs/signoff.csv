@@ -29,3 +29,17 @@ tropea_sam,setup_slack_ns,0.476885
 tropea_sam,synth_cells,15352
 tropea_sam,timed_endpoints,10999
 tropea_sam,wire_length_um,1.22581e+06
+tropea_sam-revision_02,bench_cycles_per_line,65536
+tropea_sam-revision_02,cell_area_um2,380369
+tropea_sam-revision_02,core_area_um2,4.38305e+06
+tropea_sam-revision_02,die_area_um2,4.4446e+06
+tropea_sam-revision_02,excepted_endpoints,356
+tropea_sam-revision_02,exceptions,11
+tropea_sam-revision_02,hold_slack_ns,0.055627
+tropea_sam-revision_02,max_delays_ns,7.299
+tropea_sam-revision_02,period_ns,7.299
+tropea_sam-revision_02,power_mw,169.704
+tropea_sam-revision_02,setup_slack_ns,0.476885
+tropea_sam-revision_02,synth_cells,14819
+tropea_sam-revision_02,timed_endpoints,11004
+tropea_sam-revision_02,wire_length_um,1.2268e+06
