@@ -36,6 +36,7 @@ tropea_sam-revision_02,die_area_um2,4.4446e+06
 tropea_sam-revision_02,excepted_endpoints,356
 tropea_sam-revision_02,exceptions,11
 tropea_sam-revision_02,hold_slack_ns,0.055627
+tropea_sam-revision_02,lines_per_second,2090.45
 tropea_sam-revision_02,max_delays_ns,7.299
 tropea_sam-revision_02,period_ns,7.299
 tropea_sam-revision_02,power_mw,169.704
