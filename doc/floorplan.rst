@@ -246,6 +246,20 @@ The picture is the top of ``r25``.
 .. image:: ../runs/pictures/tropea_sam_spares.png
    :width: 100%
 
+Revision 0x02 of the top takes ten of the 20 cells of cluster ``apb_0``, which
+stands at x 57 to 97 um and y 204 to 231 um in the south strip, above the APB
+registers, and changes no placement. The patch's wires run from the cluster
+down to the APB registers, the input buffers of ``apb_wdata[2]`` and
+``apb_addr[2]`` near the south edge and the ``irq`` register at x 16 um. The
+top then has 550 spares left (3.58% of its synthesized cells), and one
+register, ``u_apb.req_wdata[14]``, is left 255.1 um from its nearest whole
+cluster on ``pclk`` (``other_1``), 5.1 um beyond the 250 um of a release.
+The picture shows the patch site: the used spares in red and the touched
+nets in black over the cell outlines.
+
+.. image:: ../runs/pictures/revision_02_patch_site.png
+   :width: 60%
+
 The top's region width is frozen at Release 1.3's 844.32 um, which that
 netlist filled at the planned 56%. The Release 1.4 netlist, with the
 restructured argmax and rounding stage, would have sized it at 848.16 um, so

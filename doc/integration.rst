@@ -252,8 +252,9 @@ release build.
 * Spare gates and ties are ``dont_touch`` in the databases. Their outputs are
   open, so the netlist lists them as cells with unused outputs.
 * ``ID[7:0]`` is the metal revision (interface specification, APB registers)
-  and reads 0x01 in Releases 1.4 and 1.5. Each later metal revision raises it, so
-  software can tell the revisions apart.
+  and reads 0x01 in Releases 1.4 and 1.5 and 0x02 in revision 0x02 of the
+  top. Each later metal revision raises it, so software can tell the
+  revisions apart.
 
 A metal-only change runs as ``make metal-eco`` on the released databases,
 which ``make signoff`` rebuilds from the release commit. The stage refuses a
@@ -263,14 +264,49 @@ pins lie within 20 um of theirs, get new wires, and the rehearsal
 configurations keep the base layers, placement, pins,
 outline, ports and clock tree against the released database.
 
+Revision 0x02
+-------------
+
+Revision 0x02 of the top is Release 1.5's layout with a change in metal and
+vias alone: ``IRQ_STATUS[2]`` (``idle``) and its enable ``IRQ_ENABLE[2]``
+(interface specification, APB registers), built from ten spare cells of
+cluster ``apb_0`` in the south strip, and ``ID[7:0]`` = 0x02. The partition
+is Release 1.5's. For the chip team:
+
+* Outline, pins, pin order, ports, placement, clock tree and every layer
+  below the metal are Release 1.5's (sign-off frozen check), so the
+  floorplan, the pin assignment, the power connection and the clock
+  balancing of the chip do not change. Only metal and via masks differ.
+* The abstract (LEF) keeps its pins. Its obstructions are written from the
+  revised routing.
+* Timing: the new logic lies between registers and behind the APB inputs.
+  In the Liberty views the setup times of the APB inputs that reach the new
+  read path grow by up to 0.56 ns at the slow corner and 0.17 ns at the
+  fast one (``apb_addr[4]``, ``apb_addr[3]``, ``apb_write``, the upper
+  address bits), and still leave at least 4.5 ns of the 9 ns input budget.
+  The APB outputs' arcs move by 0.02 ns at most and those of the ``clk``
+  ports not at all (views of trial ``t39b`` against build ``r25``). The
+  ports' budgets and the clocks' figures are Release 1.5's.
+* Scan: the new register is on the APB chain (``scan_in[5]`` to
+  ``scan_out[5]``), which grows from 97 to 98 flops. Patterns for chain 5
+  must be generated again. The other chains do not change.
+* Power and static IR drop are Release 1.5's to within 0.001 mW.
+* Software reads ``ID[7:0]`` to tell 0x01 from 0x02. In revision 0x01,
+  ``IRQ_STATUS[2]`` and ``IRQ_ENABLE[2]`` read 0 and ignore writes.
+
 Hand-off views
 --------------
 
 ``make views`` writes the views of both levels into build/views/ from the
 final routed databases, with a generated manifest (``MANIFEST.rst``) that
-names the source, stage, commit, corner and mode of each file. They are built
-and not kept in the repository. Release 1.5's views are those of build r25,
-written by its ``make signoff``. Release 1.4's views are those of build r24,
+names the source, stage, commit, corner and mode of each file. It writes the
+views of revision 0x02 into build/views/revision_02/: the same file names,
+with the revised top's GDS, LEF, Liberty, netlists, SPEF and SDC beside
+copies of the partition's views, and a manifest of their own. They are built
+and not kept in the repository. Release 1.6's views are those of build
+r27, written by its ``make signoff``, in build/views/revision_02/ for the
+revised top and in build/views/ for Release 1.5's layouts, which r27 rebuilt
+byte for byte. Release 1.5's views are those of build r25. Release 1.4's views are those of build r24,
 Release 1.3's those of build r22 and Release 1.2's those of build r19.
 
 .. list-table::

@@ -755,8 +755,10 @@ spare                        function         inputs
 
 The paths through the change are all on ``pclk`` or from its ports, with at
 least 5.0 ns of setup slack and 0.205 ns of hold slack at the fast corner on
-the global routes (trial ``t39``). The shortest is the scan hop into
-``req_wdata[2]``, so no delay spare is used. Its sign-off configuration
+the global routes (trial ``t39b``), and at least 4.55 ns and 0.191 ns once
+routed and extracted. The shortest hold paths are the register's own D and
+the scan hop into ``req_wdata[2]``, so no delay spare is used. The
+revision's sign-off configuration
 (``signoff/tropea_sam_revision_02.toml``) includes the locked limits and the
 top's own settings, names the revision's RTL, bench and synthesis, and
 freezes the base layers, placement, pins, pin order, outline, ports and clock

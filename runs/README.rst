@@ -643,6 +643,46 @@ guide. Area is the placed standard-cell area without macros.
      - 0 router violations, DRC PASS
      - 328,107 / 380,369
      - ``7c47791``
+   * - trial t39a, revision 0x02 patch on ``r25``'s top, ``apb_addr`` from two full fan-out buffers
+     - ``tropea_sam`` revision 0x02
+     - global route (patch nets +5.03 / +0.205 ns); final, routed clean; sign-off electrical failed (fanout 9 of 8 on two buffers)
+     - +0.477 (flow)
+     - 0.00
+     - +0.056 (fast, flow)
+     - not reported by the incremental router
+     - 0 router violations
+     - 380,369
+     - before ``62fcd86`` (its patch was not committed)
+   * - trial t39b, revision 0x02 patch as released
+     - ``tropea_sam`` revision 0x02
+     - global route (patch nets +5.03 / +0.205 ns); final, 2.8 minutes; every check of its sign-off configuration passed over four runs
+     - +0.477 (sign-off)
+     - 0.00
+     - +0.269 (slow), +0.056 (fast, sign-off)
+     - not reported by the incremental router
+     - 0 router violations, DRC PASS
+     - 380,369
+     - the patch of ``62fcd86``
+   * - build r26, Release 1.5 rebuilt and revision 0x02, one clean ``make signoff``
+     - all three
+     - final; 31 of 32 steps: the revision's sign-off failed one record item (``lines_per_second`` not recorded); every other check passed
+     - +0.163 / +0.477 / +0.477
+     - 0.00
+     - +0.039 / +0.056 / +0.056 (fast)
+     - 0
+     - 0 router violations, DRC PASS at all three
+     - 328,107 / 380,369 / 380,369
+     - ``e3dc6fd``
+   * - build r27, Release 1.6, one clean ``make signoff``
+     - all three
+     - final, all three levels as ``r26`` byte for byte; 32 of 32 steps; SIGNOFF PASS for all three, also under ``--release``
+     - +0.163 / +0.477 / +0.477
+     - 0.00
+     - +0.039 / +0.056 / +0.056 (fast)
+     - 0
+     - 0 router violations, DRC PASS at all three
+     - 328,107 / 380,369 / 380,369
+     - ``553e793``
 
 Records
 -------
@@ -662,7 +702,8 @@ Records
   `TopMetal2 spacing <tm2_spacing.rst>`_
 * `Labeler lookup <labeler_lookup.rst>`_ and `latency checks <latency_checks.rst>`_
 * `Closure after the sizing change <closure.rst>`_ and `cell growth <cell_growth.rst>`_
-* `Releases and builds <releases.rst>`_, with Releases 1.0 to 1.5, the Release 1.4 candidate and builds ``r16`` to ``r25``
+* `Releases and builds <releases.rst>`_, with Releases 1.0 to 1.6, the Release 1.4 candidate and builds ``r16`` to ``r27``
+* `Revision 0x02 of the top <revision_02.rst>`_, with trials t39a and t39b, and `its worst paths <revision_02_paths.rst>`_
 * `The Release 1.5 clock tree <release_1_5_clock.rst>`_, with trial t37 and
   the repeated tree stage, and `the worst paths of Release 1.5 <release_1_5_paths.rst>`_
 * `Spare cells and the Release 1.4 closure <release_1_4_closure.rst>`_, with

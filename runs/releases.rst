@@ -10,6 +10,143 @@ the partition bench at the partition's ports. Every build below is also a row of
 (runs/README.rst), and the causes and fixes between builds are in
 runs/closure.rst.
 
+Release 1.6
+-----------
+
+Release 1.6 is revision 0x02 of the top on Release 1.5's layouts, with the
+partition of Release 1.5 (runs/revision_02.rst). It is build ``r27``, one
+``make signoff NUM_THREADS=8`` at commit ``553e793`` in a fresh clone with an
+empty build folder, placed so that ``signoff lock`` finds the locked files
+(LOCK PASS before the run, and the ``lock`` check judged and passing in all
+three configurations). ``make signoff`` rebuilt Release 1.5 and judged it as
+before, then built revision 0x02 on that build's top and judged it with its
+own configuration and our scripts. It took 6,719 s (112 minutes) and printed::
+
+   PASS partition, PASS top, PASS latency-rtl, PASS latency-final,
+   PASS scan-flush, PASS reset-xcheck, PASS flat-timing, PASS port-budgets,
+   PASS tm2-spacing, PASS clock-arrivals, PASS partition-clock,
+   PASS net-detours, PASS release-targets, PASS spare-cells, PASS restructure,
+   PASS partition-floorplan, PASS top-floorplan, PASS revision-02,
+   PASS revision-02-top, PASS revision-02-latency-rtl,
+   PASS revision-02-latency-final, PASS revision-02-scan-flush,
+   PASS revision-02-reset-xcheck, PASS revision-02-flat-timing,
+   PASS revision-02-port-budgets, PASS revision-02-tm2-spacing,
+   PASS revision-02-clock-arrivals, PASS revision-02-net-detours,
+   PASS revision-02-targets, PASS revision-02-spare-cells,
+   PASS revision-02-floorplan, PASS views
+   32 passed, 0 failed
+
+with, from the three sign-off logs::
+
+   SIGNOFF PASS sam_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tropea_sam: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS tropea_sam-revision_02: 32 passed; not applicable: rebuilt, faults
+
+We saved the three sign-off folders and ran ``signoff run --release`` on the
+same build folder, each into a folder of its own under build/release/: the
+partition (179 s), the Release 1.5 top (528 s) and the revision 0x02 top
+(487 s)::
+
+   SIGNOFF PASS sam_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS tropea_sam: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS tropea_sam-revision_02: 32 passed; not applicable: rebuilt, faults
+
+Build ``r26``, the same run one commit earlier (``e3dc6fd``), failed one
+step: the revision's sign-off failed its record check on one item,
+``lines_per_second`` is not in runs/signoff.csv, because trial ``t39``'s
+``--record`` had left out the goals check that writes it. Every other step
+and check of ``r26`` passed. The row was recorded from ``r26``
+(``--record --only lock,design,bench,goals``), and ``r27`` was built from
+that commit. Its layouts, netlists and sign-off figures equal ``r26``'s.
+
+The rebuilt Release 1.5 equals ``r25`` byte for byte, the tree stage's DEF
+(``cts.def``) included, with the legalization session that now reads its
+database from the level's folder. The metal-only stage's checksum gate
+passed on the rebuilt top, and the revision's layout equals trial
+``t39b``'s byte for byte::
+
+   fcb85f0705f5fff494e77330016d80615bc42847b93f42e73b69159fc0763842  sam_partition/final.def
+   9bb10275bf6adf607d70cc8f00234404847bab7b6104199798a465c9b7939859  sam_partition/final.gds
+   a233ba33db21c3d8a7fa99497c44fcf0471bcd735b2d094352b55edf4b3175ed  tropea_sam/final.def
+   ec219cc3a9d787de00fa63f7e3b1178f60cd4243d06efdef227024c53f122b7e  tropea_sam/final.gds
+   7990646544766d3669f5c7105803b81fbe9117a4af31a94a11838279e6ca1da2  revision_02/tropea_sam/final.def
+   0147e5c419dd081f670889101d5912539e0b93a8cdeb7c3e8a58be8268492100  revision_02/tropea_sam/final.gds
+
+The revision's synthesis (the equivalence proof's reference) has 14,819
+cells against the released RTL's 15,352, since ABC maps the changed APB
+unit and its neighbours differently; the layout keeps the released
+netlist's cells. The sign-off record (runs/signoff.csv) has rows for the
+revision's configuration from ``t39`` and ``r26``, and the renewal with
+``--record`` from ``r27`` changed none of its figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - revision 0x02 (``r27``)
+     - Release 1.5 top (``r27``, as ``r25``)
+   * - verdict, ``make signoff`` and ``--release``
+     - SIGNOFF PASS (32), SIGNOFF PASS
+     - SIGNOFF PASS (31), SIGNOFF PASS
+   * - frozen
+     - 7 of 7; ``cells_added`` 0, removed 0, resized 0, moved 0; ``nets_rerouted`` 42
+     - not applicable
+   * - equivalence
+     - 101 of 101 outputs, 2,328 of 2,328 registers, no undecided point
+     - 2,327 registers
+   * - setup, slow, top / flat
+     - +0.477 / +0.171 ns
+     - +0.477 / +0.171 ns
+   * - hold, fast, top / flat
+     - +0.056 / +0.056 ns
+     - +0.056 / +0.056 ns
+   * - removal, flat, slow / fast
+     - +0.815 / +0.282 ns (the new register)
+     - +0.764 / +0.270 ns (``u_apb.u_framing_sync.stage1``)
+   * - registers on ``clk``, spread slow / fast
+     - 0.150 / 0.078 ns
+     - 0.150 / 0.078 ns
+   * - registers on ``pclk``, spread slow / fast (105 pins)
+     - 0.035 / 0.025 ns
+     - 0.038 / 0.026 ns
+   * - port budgets; net detours; crossing nets
+     - 148 of 148; 0; 1
+     - 148 of 148; 0; 1
+   * - DRC, LVS, antennas, routing
+     - PASS, PASS, PASS, 0 violations
+     - PASS, PASS, PASS, 0 violations
+   * - power, typical; static IR (VDD)
+     - 169.7 mW; 0.410%
+     - 169.7 mW; 0.410%
+   * - mutants; coverage
+     - 28 of 30, 17 of 20; 99.805% lines, 98.447% branches
+     - 28 of 30, 17 of 20; 99.805% lines, 98.447% branches
+   * - scan chain 5; spares left
+     - 98 flops; 550 of 560
+     - 97 flops; 560
+   * - bench runs (RTL and routed netlist)
+     - 12, with ``idle_irq``
+     - 11
+
+Two figures of the top moved by more than 0.02 ns against the Release 1.5
+top. In shift mode the worst setup path now ends at ``u_apb.apb_rdata[2]``
+through the revision's ``o21ai_1_0`` (from ``u_core_port.ack_error``,
++4.885 to +4.553 ns slow, +6.387 to +6.315 ns fast). The worst removal arc
+of the APB reset is now the new register's, fed straight from the reset
+root ``apb_rst_n`` (+0.815 ns slow, +0.282 ns fast), where Release 1.5's was
+``u_apb.u_framing_sync.stage1`` (+0.764 and +0.270 ns). In mode func the
+worst paths at both corners are Release 1.5's, with the same slack. The
+paths through the changed logic are in runs/revision_02.rst and the
+revision's worst paths in `its path excerpts <revision_02_paths.rst>`_.
+
+``make metal-eco NUM_THREADS=8`` then ran in ``r27``'s folder with the
+checksums of runs/release_checksums.sha256. Both starts passed the checksum
+gate, and both levels passed all 17 checks of their rehearsal
+configurations in 1,361 s: partition ``nets_rerouted`` 17, setup
++0.162 ns, hold +0.051 ns; top ``nets_rerouted`` 13, setup +0.477 ns, hold
++0.056 ns, as with ``r25``. The views of both levels and of revision 0x02
+are those of the run's views step.
+
 Release 1.5
 -----------
 

@@ -44,9 +44,20 @@ the input buffer of ``apb_addr[2]``.
 Trial ``t39b``
 --------------
 
-The stage connected 10 spares of cluster ``apb_0`` and touched 37 nets,
-the 6 spare tie nets that lost every pin included. The router took up the
-released wires of 42 nets in all. 36 untouched nets got their released wires
+The stage connected 10 spares of cluster ``apb_0`` and touched 37 nets:
+
+* 10 new nets (``revision_02_*``);
+* 13 released nets that gained or lost a pin: ``u_apb.idle_seen``,
+  ``u_apb.core_reset_seen``, ``u_apb.u_core_reset_sync.stage1``,
+  ``apb_rst_n``, ``net11469`` (``scan_en``), ``net11878`` (``apb_addr[4]``),
+  ``net7148`` (``apb_addr[2]``), ``net7180`` (``apb_wdata[2]``),
+  ``_05806_``, ``_09914_``, ``_09924_``, ``_00001_`` and ``_00081_``, which
+  the register ``apb_rdata[2]`` left;
+* the 4 tie nets of revision bits 0 and 1;
+* the 10 tie nets of the used spares, 9 of them left with no load and
+  ``nor2_1_1``'s still holding its B input.
+
+The router took up the released wires of 42 nets in all. 36 untouched nets got their released wires
 back: the 35 clock nets of the top's trunk, taps, gated branches and
 partition branches (``clk_u_part0`` to ``clk_u_part3``, ``clk_tap_net_*``,
 ``clknet_*``, ``clknet_0_pclk``) and ``rpt_data[14]``. Six neighbours within
@@ -88,6 +99,14 @@ new net                          setup   hold  hold endpoint
 ``revision_02_read_next``         4.553  0.307 ``u_apb.apb_rdata[2]``
 ===============================  ======  ====  ================================
 
+The revision's sign-off configuration passed every check on ``t39b`` over
+four runs of ``signoff run`` (the layout and logic checks, then the bench,
+coverage, mutants, gatesim, power and IR, then drc, lvs and levels once the
+partition's own sign-off of ``r25`` was in the build folder). The first drc
+run, without that sign-off, checked inside the partition and reported
+6,144 ``metal1_pin_Offgrid`` markers there, which the partition's own run
+had judged. drc passed 3 of 3 (546 s) and lvs 14 of 14 (231 s).
+
 The worst path of the whole top is unchanged: setup +0.477 ns and fast hold
 +0.056 ns, as ``r25``. Flat timing gave setup +0.171 ns and fast hold
 +0.056 ns, as ``r25``, with the new register's removal arc the worst removal
@@ -115,6 +134,29 @@ released RTL (revision 0x01) the bench failed 5 of its 16 items:
 * resets, 12 failures: ``ID read in the first cycle after reset fails``
 * idle_irq, 37 failures, such as ``IRQ_ENABLE write of 00000004: irq is 0x0,
   expected 0x1``
+
+Release build
+-------------
+
+Build ``r27`` (``make signoff`` at ``553e793``, Release 1.6) rebuilt Release
+1.5 byte for byte and made the revision's layout, which equals ``t39b``'s
+byte for byte, and its revision steps all passed (runs/releases.rst). Beside
+the Release 1.5 top of the same build, one worst path moved by more than
+0.02 ns: in shift mode the worst setup path at both corners now ends at
+``u_apb.apb_rdata[2]`` through the revision's ``o21ai_1_0`` (from
+``u_core_port.ack_error``, +4.885 to +4.553 ns slow and +6.387 to +6.315 ns
+fast), where Release 1.5's ended at ``apb_rdata[5]``. Its excerpts are in
+`the revision's worst paths <revision_02_paths.rst>`_. The worst removal
+arc of the APB reset is now the new register's, fed from the reset root
+(+0.815 ns slow, +0.282 ns fast, against Release 1.5's +0.764 and
++0.270 ns at ``u_apb.u_framing_sync.stage1``).
+
+The command's gate-level runs of the bench use no cell or wire delays, so
+the revision's bench on the routed netlist checks its function from four
+start states, and the timing at the slow and fast corners rests on the
+sign-off static timing. No simulation with delays from the layout was run.
+The model holds no APB register, so the revision changes neither the model
+nor the case generator.
 
 Picture
 -------

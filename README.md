@@ -11,41 +11,69 @@ partition, `sam_partition` (six MAC columns of four templates), and 13 SRAMs.
 
 <img src="runs/pictures/tropea_sam_routed.png" alt="Routed top: the top region with its five SRAMs on its edges at the west end, and the four partitions in a 2x2 array around the spine" width="480">
 
-The picture is the routed top of build `r25` (Release 1.5): the top region
+The picture is the routed top of build `r25` (Release 1.5), whose cells,
+placement and clock tree revision 0x02 keeps: the top region
 at the west end, with the votes on its north edge, the descriptors on its
 south edge and the labels, pixel buffer and class table standing on its west
 and east edges, and the four partitions in a 2x2 array around the spine.
 
 ## Status
 
-Release 1.5 (build `r25`, commit `7c47791`) is the released design:
-**SIGNOFF PASS** at both levels under `make signoff` and `signoff run
---release`, and every step of its `make signoff` passed (18 of 18). It
-keeps Release 1.4's RTL, constraints, outlines, pins, arrangement and spare
-cells, and its partition layout byte for byte. Its top's tree stage puts
-every register and SRAM clock pin on a leaf and fails otherwise, so the
-top's registers on `clk` now spread 0.150 ns at the slow corner and
-0.078 ns at the fast one (Release 1.4: 0.649 and 0.295 ns). A new bench run
-reaches the rounding stage's saturation at every shift, which brings top
-branch coverage back to 98.45%. Every Release 1.5 target is met, with one
-reading to note: top line coverage is 99.805% (1,026 of 1,028, as in
-Release 1.4, whose records give it as 99.81%), below the target's 99.81%
-only in the third decimal. The two lines left are the pixel input's
-`default` arm for the unused eighth state code, which no input reaches.
-The metal-only rehearsal passes all 17 of its checks at both levels on the
-Release 1.5 layouts (`make metal-eco` in `r25`'s folder, with the start
-checksums renewed from `r25`). Check out `7c47791` to rebuild
-Release 1.5, `bd13a96` for Release 1.4 and `54e4288` for Release 1.3.
+Release 1.6 (build `r27`, commit `553e793`) is the released design: revision
+0x02 of the top on Release 1.5's layouts, with Release 1.5's partition. The
+revision adds `IRQ_STATUS[2]` (`idle`) and its enable `IRQ_ENABLE[2]`, so
+that software is interrupted when a flush ends, and reads `ID` = 0x5341_4D02.
+It is made in metal and vias alone from ten spare cells of one cluster
+beside the APB registers, with no cell added, moved, resized or removed
+(`runs/revision_02.rst`). **SIGNOFF PASS** for the partition, the Release 1.5
+top and the revision 0x02 top, each under `make signoff` and `signoff run
+--release`, and every step of that `make signoff` passed (32 of 32). The
+run rebuilt Release 1.5 byte for byte (the DEF and GDS checksums of `r25`),
+judged it as before, then patched its top and judged the revision with a
+sign-off configuration of its own, whose frozen check holds the base
+layers, placement, pins, outline, ports and clock tree of Release 1.5. The
+patched netlist is proved equal to a synthesis of the revision's RTL, and
+the revision's bench passes on that RTL and on the routed netlist and fails
+on revision 0x01. Every Release 1.6 target is met, with two readings to
+note: top line coverage stays at 99.805% (as Release 1.5), and the
+revision's bench ran on the routed netlist without delays; its timing at
+both corners rests on static timing (Open).
 
-The figures below come from build `r25` at commit `7c47791` (Release 1.5)
-unless a row names another run. The RTL is frozen at `8b823a7` for Release
-1.4 and Release 1.5 (the revision field `8a74ef3`, the broadcast's product
-stage `02a2938`, the argmax and rounding stage `8b823a7`); Release 1.3's
-freeze was `3abaf0e`. A later RTL change needs a reason from a report, a
-review or a failing test. Commits after `7c47791` hold records and
-documents only.
+Release 1.5 (build `r25`, commit `7c47791`) stays signed off, and `make
+signoff` at `553e793` rebuilds it and its revision. Check out `7c47791` to
+rebuild Release 1.5 alone, `bd13a96` for Release 1.4 and `54e4288` for
+Release 1.3.
+
+The figures below come from build `r27` at commit `553e793` unless a row
+names another run; the figures of the Release 1.5 top are those of `r25`,
+which `r27` equals byte for byte. The RTL is frozen at `8b823a7` for
+Releases 1.4 to 1.6; revision 0x02's RTL is that RTL with
+`eco/tropea_sam_revision_02_rtl.patch`. Commits after `553e793` hold records
+and documents only.
 
 ## Targets
+
+### Release 1.6: revision 0x02 of the top
+
+Measured on build `r27` at commit `553e793`, the revision beside the
+Release 1.5 top of the same build, which equals `r25`.
+
+| target | required | measured | run |
+|---|---|---|---|
+| sign-off | SIGNOFF PASS for the partition, the Release 1.5 top and the revision 0x02 top under `make signoff` and `--release`; lock judged; every step passing | SIGNOFF PASS for all three under both; lock passing in all three; 32 of 32 steps | `r27` (`runs/releases.rst`) |
+| metal only | frozen check passing, `cells_added` 0, the partition's DEF and GDS as `r25` | frozen 7 of 7 (base layers, placement, pins, pin order, outline, ports, clock tree), `cells_added` 0, removed, resized and moved 0, `nets_rerouted` 42; partition and Release 1.5 top equal to `r25` byte for byte | `r27`, revision-02-top step |
+| setup, revision top | at least +0.20 ns; flat at least +0.060 ns | +0.477 ns (`r25`: +0.477 ns); flat +0.171 ns (+0.171 ns); shift mode +4.553 ns (+4.885 ns), now through the new read logic | `r27`, revision sign-off, flat-timing and targets steps (`runs/revision_02.rst`) |
+| hold, fast, revision top | at least +0.030 ns, flat too | +0.056 ns (`r25`: +0.056 ns); flat +0.056 ns; through the change at least +0.191 ns | `r27`, as above |
+| equivalence | the routed, patched netlist equal to a synthesis of the revision's RTL, no undecided point | 101 of 101 outputs, 2,328 of 2,328 registers, `points.txt` empty | `r27`, revision sign-off equiv |
+| bench | passing on the revision's RTL and routed netlist, failing on revision 0x01 | 12 of 12 runs pass on the RTL and on the synthesized and routed netlists from four starts; 5 of 16 items fail on revision 0x01 | `r27`; the failing run in `runs/revision_02.rst` |
+| scan, reset | chains flushed with the new register; four-state reset simulation passing | 6 chains, chain 5 with 98 flops; PASS | `r27`, revision-02-scan-flush and revision-02-reset-xcheck steps |
+| mutants, coverage | no lower than `r25`'s top, the new lines covered | 28 of 30, 17 of 20 (as `r25`); 99.805% lines, 98.447% branches (as `r25`), every changed line of `sam_apb.sv` covered | `r27`, revision sign-off |
+| layout | DRC, LVS, antennas clean; no net detour, at most 1 crossing net; 148 of 148 ports; registers on `clk` within 0.25 ns | PASS, PASS, PASS; 0 and 1; 148 of 148; 0.150 / 0.078 ns | `r27`, revision steps |
+| spare cells | used spares by name and cluster; spares left | 10 of cluster `apb_0` (`sdfrbpq_1_0`, `mux2_1_0`, `mux2_1_1`, `inv_2_0`, `inv_2_1`, `nor2_1_0`, `nor2_1_1`, `a21oi_1_0`, `nand2_1_0`, `o21ai_1_0`); 550 of 560 left (3.58%); `u_apb.req_wdata[14]` now 255.1 um from a whole cluster | `r27`, revision-02-spare-cells step |
+| power, IR | beside `r25`'s | 169.7 mW, 0.406% and 0.410% (as `r25`) | `r27`, revision sign-off |
+| metal-only rehearsal | `make metal-eco` passing at both levels on the release build | 17 of 17 checks at both levels | `r27` |
+
+### Release 1.5
 
 Measured on build `r25` at commit `7c47791` (Release 1.5), except where the
 run column names another build or record.
@@ -85,21 +113,27 @@ run column names another build or record.
 
 ## Open
 
+- The revision's bench ran on the routed netlist without cell or wire
+  delays (the command's gate-level runs). Its timing at the slow and fast
+  corners rests on the sign-off static timing; no simulation with delays
+  from the layout was run.
 - The metal-only ECO stage puts back the released wire of every untouched
   net that the router changed, except nets whose pins lie within 20 um of
-  the touched nets' pins. That distance comes from one rehearsal on
-  Release 1.4's layouts and one on Release 1.5's; a patch elsewhere could
-  meet a conflict that only the rehearsal's routing and drc checks would
-  show.
-- A metal revision patch (raising `ID[7:0]`) has not been run; it needs the
-  RTL's new value and the testbench's expected `ID` as patches in `eco/`.
-  A change in both levels also needs the partition's views written in its
-  patched folder (design review, E1 and E3).
-- The tree stage's legalization session mirrored one hold buffer the other
-  way when it was started from a shell script instead of make, from the
-  same repaired database (`runs/release_1_5_clock.rst`). Runs started the
-  same way were equal byte for byte; the cause in the mirroring pass was not
-  looked into.
+  the touched nets' pins. That distance comes from the rehearsals and from
+  revision 0x02, where six neighbours kept new wires, the `pclk` root among
+  them (its length unchanged, three more segments); a patch elsewhere could
+  meet a conflict that only the routing and drc checks would show.
+- Cluster `apb_0` has no mux, inverter or NOR left after revision 0x02, and
+  `u_apb.req_wdata[14]` is now 255.1 um from its nearest whole cluster on
+  `pclk`, 5.1 um beyond the release rule of 250 um. A next APB change takes
+  `apb_1` or `apb_2`. A change in both levels also needs the partition's
+  views written in its patched folder (design review, E1 and E3).
+- The tree stage's legalization depends on the memory allocator's heap: the
+  length of the build folder's name changed one hold buffer's orientation
+  until the session read its database by its bare name
+  (`runs/repeatable_base.rst`). It still depends on glibc's default
+  allocator settings, and the stages after the tree were not scanned for
+  the same sensitivity.
 - The tree stage judges only the top registers' spread on its placement
   estimate. The partition pins are judged on the final layout, because the
   estimate gives the far pair's branches about twice their routed slew.
@@ -113,20 +147,25 @@ run column names another build or record.
   Each shows only where the interface specification leaves the outcome
   undefined: configuration beats 2 or 3 edges after a read beat, or
   `bc_valid` falling inside a pixel (`runs/mutants.rst`). Five top mutants
-  survive the top's bench (4, 21, 99, 107, 110).
-- Top line coverage is 99.805% (1,026 of 1,028), below the Release 1.5
-  target of 99.81% in the third decimal: the pixel input's `default` arm
-  (`rtl/sam_pixel_in.sv:181` and 182), for the eighth code of a
-  seven-state register, is never reached. The
-  saturation case is written by the generator's command line after
-  `main()`, so `tests/test_model.py` and the locked case list do not cover
-  it.
+  survive the top's bench (4, 21, 99, 107, 110), in both revisions.
+- Top line coverage is 99.805% (1,026 of 1,028) in both revisions: the
+  pixel input's `default` arm (`rtl/sam_pixel_in.sv:181` and 182), for the
+  eighth code of a seven-state register, is never reached. The saturation
+  case is now written by the generator's `main()` and checked by
+  `tests/test_model.py`, but the table of `tests/cases/README.rst` does not
+  list it.
 - The partition rules checker of the top's testbench runs in the probe runs
   of CI and `make signoff`, not in the command's own bench runs, because the
   sign-off bench may not bind into the design.
 
 ## Releases
 
+- Release 1.6, commit `553e793`, build `r27`: revision 0x02 of the top on
+  Release 1.5's layouts, made in metal and vias; SIGNOFF PASS for the
+  partition, the Release 1.5 top and the revision, also under the release
+  bars, every target met, 32 of 32 steps of `make signoff`
+  (`runs/releases.rst`, `runs/revision_02.rst`). Build `r26` at `e3dc6fd`
+  failed one record item and was not released.
 - Release 1.5, commit `7c47791`, build `r25`: SIGNOFF PASS at both levels,
   also under the release bars, every target met, 18 of 18 steps of `make
   signoff` (`runs/releases.rst`).
@@ -156,7 +195,8 @@ run column names another build or record.
 | `tests/` | case generator and generated cases, model tests, scan and reset simulation harnesses |
 | `flow/` | Yosys and OpenROAD scripts, one a stage, and the SDC by level (`flow/sdc/`) |
 | `scripts/` | measurements and the project's own checks |
-| `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `signoff/` | sign-off configurations (partition, top, revision 0x02, rehearsals), the locked limits and the pending list |
+| `eco/` | metal-only patches: the rehearsals and revision 0x02 of the top, with its RTL and bench patches |
 | `doc/` | plan, interface specification, units, budgets, floorplan note, design review, integration notes |
 | `runs/` | run table, run records, the release record and layout pictures |
 
@@ -176,6 +216,7 @@ missing and stops with a tool's name when a flow tool is not there.
     make views          # hand-off views of both levels into build/views/
     make ci             # the checks that CI runs (.ci/run)
     make metal-eco      # the patches in eco/ on the released databases, and their sign-off
+    make revision-02    # revision 0x02 of the top: its RTL and bench from eco/, synthesis and patched layout
     make normalize-check   # the broadcast's two forms of normalization, every input
     make restructure-check # the restructured argmax and broadcast against build r23
     make partition-clock   # the partition's own clock insertion and its views' figures
@@ -188,6 +229,10 @@ corners, the port budget table, the TopMetal2 spacing check, the top's clock
 arrivals, the partition's own clock insertion and its views' figures, net
 detours, release slack of both levels against the release targets, the spare cells of both levels, the register proof of the
 restructured argmax and broadcast, the floorplan and scan targets on both
-final layouts, and `make views`. Each step prints one
+final layouts, then revision 0x02 of the top on that build's released top
+(`make revision-02`, its own `signoff run`, the latency checks, scan flush,
+reset simulation, flat timing, port budgets, TopMetal2 spacing, clock
+arrivals, net detours, release slack, spare cells and floorplan checks),
+and last `make views`, which also writes the revision's views. Each step prints one
 line, and the target fails if any step failed. `build/` is the build folder;
 everything in it is rebuilt from the committed files.
