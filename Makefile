@@ -29,7 +29,18 @@ P_ENV = LEVEL=$(PARTITION) LEVEL_DIR=$(P) MACROS="$(PARTITION_MACROS)" BLACK_BOX
 T_ENV = LEVEL=$(TOP) LEVEL_DIR=$(T) MACROS="$(TOP_MACROS)" BLACK_BOXES="$(PARTITION)" VIEWS_DIR=$(PARTITION_VIEWS)
 export RTL_FILES
 
-COMMON = flow/common.tcl flow/checks.tcl
+# The derivative of 128 templates (DERIVATIVE=128) is built by this Makefile in a folder of its own,
+# with its own port budgets and a top region sized by the rule instead of the frozen Release 1.3 one.
+PORT_BUDGETS ?=
+ifeq ($(DERIVATIVE),128)
+PORT_BUDGETS = flow/sdc/sam_partition_128_budgets.tcl
+export TOP_REGION = sized
+endif
+ifneq ($(PORT_BUDGETS),)
+export PORT_BUDGETS
+endif
+
+COMMON = flow/common.tcl flow/checks.tcl $(PORT_BUDGETS)
 
 .PHONY: synth floorplan pdn place cts global_route detail_route eco patch fill final partition-gpl partition-place \
 	partition-final partition-views partition-abstract top-gpl top-place top-final ci clean-partition clean-top
@@ -217,7 +228,8 @@ CI_STEPS = \
 	"top-floorplan $(OPENROAD) -exit -no_init -python scripts/floorplan_check.py $(T) global_place" \
 	"model python3 tests/test_model.py" \
 	"restructure $(MAKE) restructure-check" \
-	"revision-02-bench $(MAKE) revision-02-bench"
+	"revision-02-bench $(MAKE) revision-02-bench" \
+	"bench-128 $(MAKE) bench-128"
 
 ci:
 	@mkdir -p $(CI_LOGS); passed=0; failed=0; \
@@ -328,10 +340,10 @@ net-detours:
 	  || { grep -E '^(CROSSING|DETOURS|OVER|UNMEASURED)' $(T)/net_detours.rpt || tail -3 $(T)/net_detours.rpt; exit 1; }
 	grep -E '^(CROSSING|DETOURS)' $(T)/net_detours.rpt
 
-TOP_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/$(TOP)/report.json
+TOP_SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/$(TOP_CONFIG)/report.json
 release-targets:
 	python3 scripts/release_targets.py --report $(TOP_SIGNOFF_REPORT) --netlist $(T)/final.v \
-	  --partition-report $(SIGNOFF_OUT)/$(PARTITION)/report.json --partition-netlist $(P)/final.v
+	  --partition-report $(SIGNOFF_OUT)/$(PARTITION_CONFIG)/report.json --partition-netlist $(P)/final.v
 
 # SPARE CELLS
 # Pictures of both final layouts with the spare cells drawn over them (final_spares.png).
@@ -355,11 +367,13 @@ spare-cells:
 # own scripts, the floorplan and scan targets on the final layouts and the hand-off views. Each step
 # prints one line and every step runs; the target fails if one failed.
 SIGNOFF_OUT = $(BUILD)/signoff
-SIGNOFF_STEPS = \
-	"partition signoff run signoff/$(PARTITION).toml --out $(SIGNOFF_OUT)/$(PARTITION) -D build=$(BUILD) -j $(NUM_THREADS)" \
-	"top signoff run signoff/$(TOP).toml --out $(SIGNOFF_OUT)/$(TOP) -D build=$(BUILD) -D partition=$(P) -j $(NUM_THREADS)" \
-	"latency-rtl scripts/latency_runs.sh $(SIGNOFF_OUT)/$(TOP)/bench $(SIGNOFF_OUT)/latency/rtl" \
-	"latency-final scripts/latency_runs.sh $(SIGNOFF_OUT)/$(TOP)/gatesim/final $(SIGNOFF_OUT)/latency/final" \
+PARTITION_CONFIG ?= $(PARTITION)
+TOP_CONFIG ?= $(TOP)
+LEVEL_STEPS = \
+	"partition signoff run signoff/$(PARTITION_CONFIG).toml --out $(SIGNOFF_OUT)/$(PARTITION_CONFIG) -D build=$(BUILD) -j $(NUM_THREADS)" \
+	"top signoff run signoff/$(TOP_CONFIG).toml --out $(SIGNOFF_OUT)/$(TOP_CONFIG) -D build=$(BUILD) -D partition=$(P) -j $(NUM_THREADS)" \
+	"latency-rtl scripts/latency_runs.sh $(SIGNOFF_OUT)/$(TOP_CONFIG)/bench $(SIGNOFF_OUT)/latency/rtl" \
+	"latency-final scripts/latency_runs.sh $(SIGNOFF_OUT)/$(TOP_CONFIG)/gatesim/final $(SIGNOFF_OUT)/latency/final" \
 	"scan-flush $(MAKE) scan-flush" \
 	"reset-xcheck $(MAKE) reset-xcheck" \
 	"flat-timing $(MAKE) flat-timing" \
@@ -372,7 +386,8 @@ SIGNOFF_STEPS = \
 	"spare-cells $(MAKE) spare-cells" \
 	"restructure $(MAKE) restructure-check" \
 	"partition-floorplan $(OPENROAD) -exit -no_init -python scripts/floorplan_check.py $(P) final" \
-	"top-floorplan $(OPENROAD) -exit -no_init -python scripts/floorplan_check.py $(T) final" \
+	"top-floorplan $(OPENROAD) -exit -no_init -python scripts/floorplan_check.py $(T) final"
+REVISION_02_STEPS = \
 	"revision-02 $(MAKE) revision-02" \
 	"revision-02-top signoff run signoff/$(TOP)_revision_02.toml --out $(SIGNOFF_OUT)/$(TOP)_revision_02 -D build=$(BUILD) -D released=$(BUILD) -D partition=$(P) -j $(NUM_THREADS)" \
 	"revision-02-latency-rtl scripts/latency_runs.sh $(SIGNOFF_OUT)/$(TOP)_revision_02/bench $(SIGNOFF_OUT)/latency/revision_02_rtl" \
@@ -386,8 +401,12 @@ SIGNOFF_STEPS = \
 	"revision-02-net-detours $(MAKE) net-detours T=$(R2_T)" \
 	"revision-02-targets $(MAKE) release-targets T=$(R2_T) TOP_SIGNOFF_REPORT=$(SIGNOFF_OUT)/$(TOP)_revision_02/report.json" \
 	"revision-02-spare-cells $(OPENROAD) -exit -no_init -python scripts/spare_cells.py $(R2_T) final $(R2)/rtl/sam_apb.sv" \
-	"revision-02-floorplan $(OPENROAD) -exit -no_init -python scripts/floorplan_check.py $(R2_T) final $(T)" \
-	"views $(MAKE) views"
+	"revision-02-floorplan $(OPENROAD) -exit -no_init -python scripts/floorplan_check.py $(R2_T) final $(T)"
+ifeq ($(DERIVATIVE),128)
+SIGNOFF_STEPS = $(LEVEL_STEPS) "views $(MAKE) views"
+else
+SIGNOFF_STEPS = $(LEVEL_STEPS) $(REVISION_02_STEPS) "views $(MAKE) views"
+endif
 
 .PHONY: signoff
 signoff: final
@@ -416,7 +435,8 @@ VIEW_MODES = func shift
 VIEW_SDC_CORNERS = slow fast
 P_VIEW_MODE = flow
 T_VIEW_MODE = func
-VIEW_INPUTS = $(foreach level,$(P) $(T) $(R2_T),$(foreach file,final.odb final.v final.gds final.sdc \
+VIEW_LEVELS = $(P) $(T) $(if $(DERIVATIVE),,$(R2_T))
+VIEW_INPUTS = $(foreach level,$(VIEW_LEVELS),$(foreach file,final.odb final.v final.gds final.sdc \
 	$(foreach corner,$(VIEW_CORNERS),final_$(corner).spef),$(level)/$(file))) \
 	$(foreach corner,$(VIEW_CORNERS),$(PARTITION_VIEWS)/$(PARTITION)_$(corner).lib)
 
@@ -448,7 +468,7 @@ views:
 	python3 scripts/view_manifest.py --views $(VIEWS) --build $(BUILD) --output $(VIEWS)/MANIFEST.rst \
 	  --partition $(PARTITION) --partition-dir $(P) --partition-blocks "$(PARTITION_MACROS)" --partition-timing-mode $(P_VIEW_MODE) \
 	  --top $(TOP) --top-dir $(T) --top-blocks "$(PARTITION) $(TOP_MACROS)" --top-timing-mode $(T_VIEW_MODE)
-	$(MAKE) views-revision-02
+	$(if $(DERIVATIVE),,$(MAKE) views-revision-02)
 
 # Revision 0x02: the released partition's views beside the revised top's, in a folder of their own.
 R2_VIEWS = $(VIEWS)/revision_02
@@ -568,3 +588,52 @@ revision-02-bench: $(R2)/design.json
 .PHONY: release-checksums
 release-checksums:
 	cd $(BUILD) && sha256sum $(PARTITION)/final.def $(PARTITION)/final.gds $(TOP)/final.def $(TOP)/final.gds
+
+# DERIVATIVE OF 128 TEMPLATES
+# Eight MAC columns per partition: the released RTL and bench with revision 0x02's patches, and
+# COLUMNS set to 8 in the copy of the package. Both levels are built by this Makefile in a folder of
+# their own, judged as sam_partition_128 and tropea_sam_128, with the derivative's cases and budgets.
+D128 = $(BUILD)/templates_128
+D128_CASES = tests/cases/templates_128
+D128_RTL_FILES = $(patsubst $(RTL_DIR)/%,$(D128)/rtl/%,$(RTL_FILES))
+D128_MAKE = $(MAKE) BUILD=$(D128) RTL_DIR=$(D128)/rtl RTL_FILES="$(D128_RTL_FILES)" DERIVATIVE=128 \
+	PARTITION_CONFIG=$(PARTITION)_128 TOP_CONFIG=$(TOP)_128
+
+$(D128)/design.json: $(RTL_FILES) $(TB_FILES) $(REVISION_02_RTL_PATCH) $(REVISION_02_TB_PATCH) design.json \
+	designs/$(PARTITION).json scripts/revision_design.py
+	rm -rf $(D128)/rtl $(D128)/tb
+	mkdir -p $(D128)/rtl $(D128)/tb
+	cp $(RTL_FILES) $(D128)/rtl/
+	cp $(TB_FILES) $(D128)/tb/
+	patch -s -p1 -d $(D128) < $(REVISION_02_RTL_PATCH)
+	patch -s -p1 -d $(D128) < $(REVISION_02_TB_PATCH)
+	sed -i 's/^\(  localparam int COLUMNS = \)6;/\18;/' $(D128)/rtl/sam_pkg.sv
+	grep -q '^  localparam int COLUMNS = 8;' $(D128)/rtl/sam_pkg.sv
+	python3 scripts/revision_design.py --design designs/$(PARTITION).json --rtl $(D128)/rtl --tb $(D128)/tb \
+	  --output $(D128)/$(PARTITION).json
+	python3 scripts/revision_design.py --rtl $(D128)/rtl --tb $(D128)/tb $(foreach run,$(REVISION_02_RUNS),--run $(run)) \
+	  --cases $(D128_CASES) --output $@
+
+.PHONY: sources-128 synth-128 final-128 signoff-128 views-128 bench-128
+sources-128: $(D128)/design.json
+
+synth-128: sources-128
+	$(D128_MAKE) synth
+
+final-128: sources-128
+	$(D128_MAKE) final
+
+# Both levels from synthesis to GDS, the command on each, our own scripts and the views, as make
+# signoff does for the released block.
+signoff-128: sources-128
+	$(D128_MAKE) signoff
+
+views-128: sources-128
+	$(D128_MAKE) views
+
+# The derivative's benches on its RTL, as CI runs them.
+bench-128: sources-128
+	signoff run signoff/$(PARTITION)_128.toml --only lock,design,bench --out $(CI_LOGS)/partition-128-signoff \
+	  -D build=$(D128) -j $(NUM_THREADS)
+	signoff run signoff/$(TOP)_128.toml --only lock,design,bench --out $(CI_LOGS)/top-128-signoff \
+	  -D build=$(D128) -j $(NUM_THREADS)

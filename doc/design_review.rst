@@ -18,7 +18,11 @@ spare cells, before the release build. F1 to F7 come from a review of the
 plan of revision 0x02 (Spare cells and metal revisions, Revision 0x02, with
 the interface specification's APB registers and Resets) against the
 requirements, before its layout was judged, and F8 and F9 from writing the
-revision's bench from the specification.
+revision's bench from the specification. G1 to G4 come from a review of the
+plan of the derivative of 128 templates (Derivative of 128 templates)
+against the requirements. The first synthesis and trial t40, whose
+floorplan and placement figures the plan quotes, ran while the plan was
+written and reviewed, and the review's fixes change no input of its layout.
 
 .. list-table::
    :header-rows: 1
@@ -475,6 +479,48 @@ Its findings are B1 to B7. B8 came from the mutant runs of builds ``r12`` to
      - A write takes effect on the edge that ends its wait state, on which
        ``apb_ready`` rises, and the bounds count from it.
      - idle_irq run of the revision 0x02 bench
+   * - G1
+     - The derivative's plan had the top compare the report beats on arrival
+       with the merge at edge 5 and a cycle in reserve. The RTL registers the
+       beats at the mouth, so the merged best is at edge 267, 6 cycles after
+       the last accumulate, and a second input register would make it 7.
+     - high
+     - The plan states the mouth registers, the merge at 6 of 6 cycles and
+       no reserve. A miss from the far pair is closed by routing and the one
+       rebudget, never by a register. The margin of the report ports in
+       their budget is named as the partition side's unused part, not wire
+       slack. The released Port budgets section is corrected too.
+     - latency runs on the derivative's RTL and final netlist (merge at most
+       6 cycles), flat timing and the port table before and after the
+       rebudget
+   * - G2
+     - At 8 columns the out-of-range column beats of the partition bench,
+       the ``CONFIG`` value and the cases must follow ``COLUMNS``, and the
+       six-column cases never let templates of columns 6 and 7 win.
+     - medium
+     - The benches take ``COLUMNS`` from the package (unchanged, the
+       partition bench draws out-of-range columns from ``COLUMNS`` to 15),
+       the specification gives ``CONFIG`` 0x0000_8008 and the template
+       range, and the generator writes the derivative's own cases. The plan
+       gives the load of 4,096 writes (0.49 ms).
+     - the derivative's partition and top benches on RTL and netlists with
+       its own cases, mutants and coverage
+   * - G3
+     - The outline's sizing leaves out the spare clusters, at least 2,540 um2
+       in 25 clusters, which could lift the placed utilization above 56%.
+     - low
+     - None needed: the placement of trial t40 measured 56.1% with the
+       spares, within the floorplan check's tolerance, and the plan quotes it.
+     - floorplan check of the placed and final partition (utilization)
+   * - G4
+     - Figures of the derivative's section disagreed with their
+       derivations: the scan and tree rows, the density above the SRAM row
+       (50%, not 49%), the top region's density (50.6%, not 53.3%), the
+       channels (19.68 um on the site grid), the spine past the near pair
+       (53 tracks, 38%) and the growth of the far wire (9% of 1,283 um).
+     - low
+     - Corrected in the plan.
+     - floorplan check of both levels (channels, utilization)
 
 Checked and found sound: the band-major schedule back to back, the broadcast
 latency (4 of 5 cycles), S in 30 bits, the 64-bit record, the label SRAM ports
@@ -519,3 +565,16 @@ order and length (98) and both neighbours' clock are right, and the hop out
 of the new flop stays on one clock leaf; no tie drives more than four pins;
 the revision pins move the right way for 0x02; the released inverter left
 with an open output is harmless.
+
+In the review of the derivative of 128 templates: the outline's 179 rows are
+the fewest that hold the core at 56%, and the outline is 957,258 um2 at
+2.0005:1, 8% under its goal; the broadcast keeps 4 of 5 cycles and at least
+3.9 ns of its 5.5 ns budget at the far pair; the spine holds 83 nets in 87 of
+141 tracks; 1.0 ns at the port and the partition's 1.870 ns give 2.870 ns of
+insertion against 3.0 ns; IR scaled linearly in the strap length gives about
+0.51%, under the plan's 0.53%; the pair chains load in 90.7 us and the top
+core's in 89.2 us; the cell counts and template ranges agree. Not shown for
+want of a figure in the plan, and left to the runs: fast hold on the near
+pair's shared inputs against its delayed clock branch, the far pair's clock
+pin latency over the longer spine, and the 0.4 pF ``rpt_data`` load against
+the extracted far net.

@@ -165,7 +165,9 @@ arithmetic is on unsigned integers.
 Template numbers are 8 bits, ``{partition[1:0], column[3:0], slot[1:0]}``.
 Templates whose column is ``COLUMNS`` or more do not exist. With 6 columns
 the 96 templates are 0x00-0x17, 0x40-0x57, 0x80-0x97 and 0xC0-0xD7, and
-numbers 0x18 to 0x3F of each partition's window of 64 name no template.
+numbers 0x18 to 0x3F of each partition's window of 64 name no template. The
+derivative of 128 templates has 8 columns, and its templates are 0x00-0x1F,
+0x40-0x5F, 0x80-0x9F and 0xC0-0xDF.
 
 Objects and records
 -------------------
@@ -283,7 +285,8 @@ accessible while ``presetn`` is high. Core-side registers and windows cross to
      - APB
      - RO
      - 0x0000_6006
-     - [3:0] ``COLUMNS`` (6), [15:8] templates (96, ``COLUMNS`` x 16)
+     - [3:0] ``COLUMNS`` (6), [15:8] templates (96, ``COLUMNS`` x 16); 0x0000_8008
+       in the derivative of 128 templates (8 columns)
    * - 0x0008
      - ``CTRL``
      - APB

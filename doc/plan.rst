@@ -536,9 +536,11 @@ at the registers on both levels, and the port registers stay near that mean,
 so insertion delay does not consume them. Sign-off checks the skew at the port
 registers.
 
-The partition has one set of budgets for all four placements. The report path
-is the tightest outside part, because the top compares the beats on arrival at
-the far pair's distance, and the first budget gives it the most. After the
+The partition has one set of budgets for all four placements. The first plan
+had the top compare the report beats on arrival at the far pair's distance,
+so the first budget gives the report path the most. The top now registers
+the beats at the spine's mouth (Merge, class and results), and the budget was
+kept. After the
 first flat run with extracted parasitics of both levels, the budgets are set
 once more from the measured arrivals in all four instances, both levels
 re-close, and flat timing must then hold with no further change. The budget
@@ -689,47 +691,47 @@ not change.
 The patch taps these nets of the released netlist, named as in its
 ``final.v``:
 
-=================================  ==========================================================
-net                                meaning
-=================================  ==========================================================
-``net7180``                        ``apb_wdata[2]`` after its input buffer
-``_05806_``                        write strobe of ``IRQ_ENABLE``, low in the cycle that
-                                   writes it (it also enables bits 1:0)
-``u_apb.idle_seen``                the core's idle flag after its synchronizer
-``u_apb.core_reset_seen``          the core-in-reset flag after its synchronizer
-``_00001_``                        released D of ``irq`` (bits 1:0 of the interrupt)
-``_09914_``                        local read strobe: a read of an APB-side word (0 to 5)
-                                   while the access is pending, which ends when
-                                   ``apb_ready`` rises
-``net11878``, ``net7148``          ``apb_addr[4]`` after the fan-out buffer with 4 loads, and
-                                   ``apb_addr[2]`` after its input buffer (3 loads), since
-                                   their other buffers already drive the fan-out limit of 8
-``_09924_``                        released D of ``apb_rdata[2]``, inverted
-``apb_rst_n``                      the APB reset after its synchronizer and ``test_mode``
-                                   bypass (``_17461_``), the root of the APB registers'
-                                   reset tree
-``net11469``                       ``scan_en`` after a fan-out buffer (4 loads)
-``u_apb.u_core_reset_sync.stage1`` scan predecessor of the new register
-=================================  ==========================================================
+==================================  ==========================================================
+net                                 meaning
+==================================  ==========================================================
+``net7180``                         ``apb_wdata[2]`` after its input buffer
+``_05806_``                         write strobe of ``IRQ_ENABLE``, low in the cycle that
+                                    writes it (it also enables bits 1:0)
+``u_apb.idle_seen``                 the core's idle flag after its synchronizer
+``u_apb.core_reset_seen``           the core-in-reset flag after its synchronizer
+``_00001_``                         released D of ``irq`` (bits 1:0 of the interrupt)
+``_09914_``                         local read strobe: a read of an APB-side word (0 to 5)
+                                    while the access is pending, which ends when
+                                    ``apb_ready`` rises
+``net11878``, ``net7148``           ``apb_addr[4]`` after the fan-out buffer with 4 loads, and
+                                    ``apb_addr[2]`` after its input buffer (3 loads), since
+                                    their other buffers already drive the fan-out limit of 8
+``_09924_``                         released D of ``apb_rdata[2]``, inverted
+``apb_rst_n``                       the APB reset after its synchronizer and ``test_mode``
+                                    bypass (``_17461_``), the root of the APB registers'
+                                    reset tree
+``net11469``                        ``scan_en`` after a fan-out buffer (4 loads)
+``u_apb.u_core_reset_sync.stage1``  scan predecessor of the new register
+==================================  ==========================================================
 
 Ten of the cluster's 20 spares are used:
 
-===========================  ===============  ================================================
-spare                        function         inputs
-===========================  ===============  ================================================
-``sdfrbpq_1_0``              ``IRQ_ENABLE[2]`` D from ``mux2_1_0``, reset ``apb_rst_n``, scan
-                                              input from the chain, scan enable ``net11469``
-``mux2_1_0``                 its next value   ``apb_wdata[2]`` when the strobe is low, else
-                                              the register
-``inv_2_0``, ``nor2_1_0``    ``idle``         ``idle_seen`` and not ``core_reset_seen``
-``a21oi_1_0``, ``nor2_1_1``  ``irq`` D        released D or (enable and ``idle``); the NOR
-                                              has one input left on its tie and inverts
-``mux2_1_1``, ``inv_2_1``    bit 2 of words   ``idle`` when ``apb_addr[2]`` is 0 (word 4),
-                             4 and 5          the enable when it is 1 (word 5), inverted
-``nand2_1_0``                read select      local read strobe and ``apb_addr[4]``
-``o21ai_1_0``                ``apb_rdata[2]`` released D, or the select and the bit
+===========================  =================  ================================================
+spare                        function           inputs
+===========================  =================  ================================================
+``sdfrbpq_1_0``              ``IRQ_ENABLE[2]``  D from ``mux2_1_0``, reset ``apb_rst_n``, scan
+                                                input from the chain, scan enable ``net11469``
+``mux2_1_0``                 its next value     ``apb_wdata[2]`` when the strobe is low, else
+                                                the register
+``inv_2_0``, ``nor2_1_0``    ``idle``           ``idle_seen`` and not ``core_reset_seen``
+``a21oi_1_0``, ``nor2_1_1``  ``irq`` D          released D or (enable and ``idle``); the NOR
+                                                has one input left on its tie and inverts
+``mux2_1_1``, ``inv_2_1``    bit 2 of words     ``idle`` when ``apb_addr[2]`` is 0 (word 4),
+                             4 and 5            the enable when it is 1 (word 5), inverted
+``nand2_1_0``                read select        local read strobe and ``apb_addr[4]``
+``o21ai_1_0``                ``apb_rdata[2]``   released D, or the select and the bit
                              D
-===========================  ===============  ================================================
+===========================  =================  ================================================
 
 * The new register resets to 0 from the APB reset net, so an APB reset clears
   it and a core reset keeps it, as bits 1:0. Its clock pin stays on the
@@ -778,6 +780,212 @@ whether make or a script starts the stage. It still depends on the allocator
 (with glibc's small-block cache turned off another buffer was mirrored), so
 builds run with the allocator's default settings (no ``GLIBC_TUNABLES``), at
 8 threads. The GDS is written without time stamps.
+
+Derivative of 128 templates
+---------------------------
+
+The derivative fills the four lanes of every template SRAM word: eight columns
+a partition, 32 templates a partition and 128 on the chip, at the same clocks,
+pixel rate and targets as the six-column block. It is the same design at the
+planned value of ``COLUMNS``, built from the released RTL with revision 0x02's
+patch and ``COLUMNS`` = 8 in the build's copy of the package. The hardened
+block is instantiated with no parameter override. The modules, ports, clocks,
+modes and port prefixes keep their names, so the testbench and the constraint
+set apply as they are. Sign-off names the levels ``sam_partition_128`` and
+``tropea_sam_128``. ``make signoff-128`` builds both levels into
+``build/templates_128/``, and ``make signoff`` keeps rebuilding Release 1.6.
+
+``ID`` reads 0x5341_4D02 in both products. Software tells them apart by
+``CONFIG``, which reads 6 columns and 96 templates in the six-column block and
+8 columns and 128 templates in the derivative (interface specification,
+APB registers).
+
+Function
+~~~~~~~~
+
+* Columns 0 to 3 read the four lanes of SRAM A and columns 4 to 7 those of
+  SRAM B, so every lane is used. Template numbers keep their 8 bits,
+  ``{partition, column, slot}``, and the 128 templates are 0x00-0x1F,
+  0x40-0x5F, 0x80-0x9F and 0xC0-0xDF (interface specification, Classification).
+* The best tree pairs the eight column bests into four pair winners at edge
+  262, and the second level compares these four all against all in six
+  comparators, with no node tied to score 0. The report leaves at edge 263 as
+  in the six-column block, the top registers its beats at the spine's mouth,
+  and the merged best follows the last accumulate by 6 cycles, the limit.
+* The broadcast, its schedule and its latency of 4 of 5 cycles do not change.
+  The class table uses 128 of its 256 entries.
+
+Cells
+~~~~~
+
+The first synthesis at eight columns (trial t40, delay-mapped as the released
+block, buffers from ABC counted) gives:
+
+=================  ========  =========  ===================  =================
+level              estimate  trial t40  revision 0x02 (r27)  Release 1.5 (r25)
+=================  ========  =========  ===================  =================
+``sam_partition``  21,400    20,540     16,198               16,198
+top of its own     15,500    14,684     14,828               15,361
+chip               101,000   96,844     79,620               80,153
+=================  ========  =========  ===================  =================
+
+Each count is the ``cells_total`` of the level's synthesis report, SRAMs and,
+at the top, the four partition instances included, and the chip is four
+partitions and the top. The partition grows by 4,342 cells for its two more
+columns and their slots in the tree. The top's own logic does not change with
+``COLUMNS`` beyond the ``CONFIG`` value and the range checks on the column
+field, and its count lies 144 cells under that of revision 0x02's synthesis
+at six columns. We did not trace those cells. The mapping moves by several
+hundred cells between nearly equal netlists (revision 0x02 adds one register
+to Release 1.5 and maps 533 cells fewer). Nothing was padded or cut.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The outline follows the six-column block's sizing rule from the synthesized
+netlist of trial t40 (floorplan stage):
+
+==================================  =============================================  ============
+item                                derivation                                     area (um2)
+==================================  =============================================  ============
+synthesized cells                   buffers removed                                295,056
+scan replacement                    2,310 flops and clock gates, +14.515 um2 each  33,530
+clock tree and repair               15%                                            49,288
+cells                                                                              377,874
+SRAMs                               2 x 596.48 x 118.78                            141,700
+core at 56%                         (cells + SRAMs) / 0.56                         927,811
+core                                1,376.16 x 676.62 um, height in whole rows     931,136
+outline, 2:1                        1,383.84 x 691.74 um                           957,255
+==================================  =============================================  ============
+
+The outline is 8.0% under the goal of 1,040,000 um2 in the derivative's
+sign-off limits. The SRAM row is 1,193 um of 1,376 um of core, so the gap
+between the macros grows from 62 to 183 um. Columns 0 to 3 stand over SRAM A
+and 4 to 7 over SRAM B. Above the row and its keep-out the cells see about
+50% density (377,874 um2 in 1,376 x 548 um). The placement of trial t40,
+with its 25 spare clusters, measured 56.1% utilization of the core. The port field stays at 20 to
+200 um on the north edge with the same 37 ports.
+
+Top
+~~~
+
+The top region keeps its rule: 56% over the array's height, never narrower
+than the widest SRAM with 20 um on each side, and never narrower than the
+descriptors, their halo and the field of the 102 south ports (one every two
+tracks on Metal2 and Metal4, with 10% to spare). The six-column block keeps
+its region frozen at 844.32 um since Release 1.3.
+
+==========================  =====================================================  ==============
+item                        derivation                                             value
+==========================  =====================================================  ==============
+top cells                   240,646 um2 with buffers removed, 2,334 flops          315,716 um2
+                            scan-replaced, +15%
+top SRAMs                   five macros                                            286,838 um2
+array height                2 x 691.74 + 20                                        1,403.48 um
+top region at 56%           602,554 um2 / 0.56 / 1,403.48 um                       767 um
+widest SRAM and channels    784.48 + 2 x 20                                        824.48 um
+south port field            784.48 + 0.48 + 9 + 1.1 x 102 x 0.48                   848.16 um
+region                      the largest of the three, on the site grid             848.16 um
+outline                     3.84 + 848.16 + 20 + 1,383.84 + 20 + 1,383.84 + 3.84   3,663.84 x
+                            by 7.56 + 1,403.48 + 7.56, on the site and row grids   1,421.28 um
+==========================  =====================================================  ==============
+
+The port field sets the region, 24 um wider than the SRAM rule, and the top
+region's density is 50.6%. The partitions' origins are snapped to the site
+grid, which leaves channels of 19.68 um between the region and the near pair
+and between the pairs, and 4.80 um east of the far pair. The origins below are
+those of the floorplan stage of trial t40.
+
+==========================  ============================  ===========  ===============
+block                       place                         orientation  origin (um)
+==========================  ============================  ===========  ===============
+top region                  west, full height                          (3.84, 7.56)
+``u_part0``                 lower row, near               R0           (871.68, 7.56)
+``u_part1``                 upper row, near               MX           (871.68, 719.30)
+``u_part2``                 lower row, far                R0           (2275.20, 7.56)
+``u_part3``                 upper row, far                MX           (2275.20, 719.30)
+==========================  ============================  ===========  ===============
+
+The spine runs from the mouth at x = 852 um to the far pair's port field at
+2,295 to 2,475 um, between y = 699.30 and 719.30. The far pair's port fields
+are 1,403.52 um farther from the mouth than the near pair's, 121 um more than
+in the six-column block.
+
+Spine
+~~~~~
+
+The partition's ports do not change, so the spine carries the same nets: 83
+at the mouth (19 shared, 56 per partition, 8 scan), 87 tracks with double
+spacing on the four clock nets, against 141 tracks in 20 um on Metal1,
+Metal3 and Metal5, which is 62%. Past the near pair it carries 51 nets, 53
+tracks with the two clock nets spaced double (38%).
+
+Broadcast, configuration and report
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the six-column block's flat run (build r25) the broadcast and configuration
+inputs of the far pair arrive 0.82 to 1.34 ns after the instance's mean clock
+at the slow corner, against a budget of 5.5 ns. The far pair's wire grows by
+121 um, 9% of the six-column block's 1,283 um, so these arrivals stay near
+1.5 ns (1.6 ns if the delay grew with the square of the length), and the
+shared nets still reach all four instances on the same edge, four cycles
+after the buffer read. The report's beats leave the partition 0.80 ns after its mean clock and cross
+the spine to the top's input registers at the mouth (merge, class and
+results above), so their outside part is the spine wire alone, as the
+broadcast's is the other way. The merged best follows the last accumulate by
+6 cycles (edges 261 to 267), the limit, and no cycle is left in reserve. A
+setup miss from the far pair's reports is therefore closed by routing and by
+the one rebudget, never by another register. The 0.21 to 0.22 ns by which
+the report ports of build r25 stayed inside their 6.0 ns budget is the part
+of the cycle that the budget leaves unused on the partition's side
+(7.299 - 0.220 - 6.0 - 0.80), not slack on the wire. The partition's
+constraints load ``rpt_data`` with 0.4 pF for the wire, and the top's timing
+sees the load through the partition's timing view.
+
+A full template load is 128 x 64 values in 4,096 writes, about 0.49 ms at
+about 6 ``pclk`` a write, against 3,072 writes in the six-column block.
+
+Clock tree
+~~~~~~~~~~
+
+The top's tree keeps its trunk to the mouth and its four partition branches.
+The branches to the near pair are delayed to match the far pair's extra
+1,404 um of spine wire (1,283 um in the six-column block) and the partition's
+insertion delay from its timing view. The partition's own tree measured 1.870
+ns of insertion at the slow corner at the tree stage of trial t40, against its
+target of 2.0 ns, and the top's target of 3.0 ns is for the whole path to the
+partition's registers. The partition clock pins must meet within 0.1 ns and
+the top's registers within 0.25 ns at both corners, as in the six-column
+block.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The grid is the six-column block's as built (floorplan note, Power grid):
+Metal5 and TopMetal1 in the partition, TopMetal2 straps of 5 um at 60 um
+pitch over the top, fed at the west and east edges. The partition's power
+grows with its columns, by about 30% from the 35.2 mW of build r25 to about
+46 mW on its own workload. The top's own part stays near 28.9 mW (169.7 mW
+less four partitions of 35.2 mW), so the block draws about 213 mW. A strap of
+3,651 um between its fed ends is 7% longer than one of 3,405 um, and the
+derivative's grid stage (trial t40) has 23 VDD straps instead of 21. Scaling
+build r25's 0.406% at the top by current (x 1.26), by strap resistance and
+length together (x 1.15, since the drop at a strap's middle grows with the
+square of its length) and by strap count (x 0.91) gives about 0.53% against
+the top's 1.5%. The partition's 0.057% grows with its power and size to
+about 0.08% against its 1.5%. The power sources of the top's sign-off are the
+strap ends of the derivative's own grid, written by
+``scripts/power_sources.py`` from trial t40's grid stage.
+
+Scan and spare cells
+~~~~~~~~~~~~~~~~~~~~
+
+The partitions keep two chains each, chained across the spine by pairs. With
+2,268 flops a partition, a pair's chain holds about 2,268 flops and loads in
+2,268 x 40 ns = 91 us at 25 MHz. The top core's chain holds 2,230 flops (89
+us) and the APB side's 98. Spare clusters follow the released rule of at
+least 1% of the synthesized cells: the placement of trial t40 put 25 clusters
+of 500 cells in the partition (at least 206).
 
 Verification and sign-off
 -------------------------

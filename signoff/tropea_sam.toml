@@ -1,4 +1,4 @@
-include = ["signoff/tropea_sam.limits.toml", "signoff/tropea_sam_common.toml"]
+include = ["signoff/tropea_sam.limits.toml", "signoff/tropea_sam_common.toml", "signoff/tropea_sam_power.toml"]
 design = "design.json"
 
 # The build folder and the partition's views; CI and runs in another folder name them with -D.

@@ -1,4 +1,4 @@
-include = ["signoff/tropea_sam.limits.toml", "signoff/tropea_sam_common.toml"]
+include = ["signoff/tropea_sam.limits.toml", "signoff/tropea_sam_common.toml", "signoff/tropea_sam_power.toml"]
 name = "tropea_sam-revision_02"
 
 # The revision's RTL, bench and layout are made in the build folder by make revision-02 from the

@@ -56,6 +56,16 @@ set_load 0.400 [get_ports rpt_data*]
 set_load 0.400 [get_ports scan_out*]
 
 # PORT BUDGETS
+# Outside part of each port's cycle in func. A derivative of the block names its own table, from
+# its rebudget, in PORT_BUDGETS.
+set input_budget 5.5
+set scan_in_budget 6.0
+set report_budget 6.0
+set scan_out_budget 5.5
+if {[info exists ::env(PORT_BUDGETS)]} {
+  source $::env(PORT_BUDGETS)
+}
+
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set data_inputs [get_ports {rst_n bc_data* bc_valid bc_first cfg_op* cfg_sel}]
@@ -69,23 +79,23 @@ if {$mode eq "shift"} {
   set_output_delay {*}$outside -min 0.0 [all_outputs]
 } else {
   # broadcast and configuration from the top
-  set_input_delay {*}$outside -max 5.5 $data_inputs
+  set_input_delay {*}$outside -max $input_budget $data_inputs
   set_input_delay {*}$outside -min 0.0 $data_inputs
 
   # Scan chains hop between partitions and run from the top's south-west pins to the far pair. The
   # rebudget after the first flat run gives scan_in 0.5 ns more outside, since it arrived up to
   # 5.83 ns after the mean clock.
-  set_input_delay {*}$outside -max 6.0 $test_inputs
+  set_input_delay {*}$outside -max $scan_in_budget $test_inputs
   set_input_delay {*}$outside -min 0.0 $test_inputs
 
   # The scan controls are static outside shift, so their fan-out trees get the whole cycle.
   set_input_delay {*}$outside 0.0 $test_controls
 
   # report beats, compared in the top on arrival
-  set_output_delay {*}$outside -max 6.0 [get_ports rpt_data*]
+  set_output_delay {*}$outside -max $report_budget [get_ports rpt_data*]
   set_output_delay {*}$outside -min 0.0 [get_ports rpt_data*]
 
   # scan outputs
-  set_output_delay {*}$outside -max 5.5 [get_ports scan_out*]
+  set_output_delay {*}$outside -max $scan_out_budget [get_ports scan_out*]
   set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 }

@@ -77,23 +77,34 @@ set margin_y [expr {2 * $row_height}]
 set array_height [expr {2 * $partition_height + $channel}]
 set region_area [expr {(($cell_area + $flops * $scan_extra) * $growth + $macro_area) / $utilization}]
 set region_width [expr {max($region_area / $array_height, 784.48 + 2 * $channel)}]
+
+# The south ports stand west of the descriptors, one every two tracks on Metal2 and Metal4, so the
+# region is also never narrower than the descriptors, their halo and that field with 10% to spare.
+set south_ports [get_ports {apb_* irq pclk presetn scan_* test_mode}]
+set track_pitch [ord::dbu_to_microns [[[$db getTech] findLayer Metal2] getPitch]]
+set south_field [expr {1.1 * [llength $south_ports] * $track_pitch}]
+set region_width [expr {max($region_width, 784.48 + $site_width + 5.0 + 4.0 + $south_field)}]
 set region_width [expr {ceil($region_width / $site_width) * $site_width}]
 
 # The outline is frozen with Release 1.3, so that a change of the RTL keeps the die, the pin table,
 # the port budgets and the power sources. The Release 1.3 netlist filled the frozen region at the
-# planned 56%, and a later netlist may raise that figure to 57% at most.
+# planned 56%, and a later netlist may raise that figure to 57% at most. A derivative with
+# TOP_REGION=sized takes its own width at 56%.
 set frozen_region_width 844.32
+if {[info exists ::env(TOP_REGION)] && $::env(TOP_REGION) eq "sized"} {
+  set frozen_region_width $region_width
+}
 set frozen_utilization [expr {$utilization * $region_width / $frozen_region_width}]
 if {$frozen_utilization > 0.57 + 1e-6} {
   error "FLOORPLAN the top region needs [format %.2f $region_width] um at 56%, and the frozen [format %.2f $frozen_region_width] um would hold it at [format %.1f [expr {100 * $frozen_utilization}]]%, over 57%"
 }
-puts "FLOORPLAN top region sized at [format %.2f $region_width] um, frozen at [format %.2f $frozen_region_width] um ([format %.1f [expr {100 * $frozen_utilization}]]% planned)"
+puts "FLOORPLAN top region sized at [format %.2f $region_width] um, taken at [format %.2f $frozen_region_width] um ([format %.1f [expr {100 * $frozen_utilization}]]% planned)"
 set region_width $frozen_region_width
 set die_width [expr {2 * $margin_x + $region_width + 2 * $channel + 2 * $partition_width}]
 set die_width [expr {ceil($die_width / $site_width) * $site_width}]
 set die_height [expr {2 * $margin_y + $array_height}]
 set die_height [expr {ceil($die_height / $row_height) * $row_height}]
-puts "FLOORPLAN top cells [format %.0f $cell_area] um2 flops $flops srams [format %.0f $macro_area] um2 region [format %.2f $region_width] um wide, frozen"
+puts "FLOORPLAN top cells [format %.0f $cell_area] um2 flops $flops srams [format %.0f $macro_area] um2 region [format %.2f $region_width] um wide"
 puts "FLOORPLAN die [format %.2f $die_width] x [format %.2f $die_height]"
 
 initialize_floorplan -site CoreSite \
@@ -173,7 +184,6 @@ foreach row [$block getRows] {
 # PINS
 # Pixel, record, clock and core reset at the middle of the west edge, beside the spine's mouth.
 # APB, its clock and reset, and scan at the west end of the south edge.
-set south_ports [get_ports {apb_* irq pclk presetn scan_*  test_mode}]
 # The clock enters at the spine's height, where both its trunks start.
 set_io_pin_constraint -region left:[expr {$spine_y - 10}]-[expr {$spine_y + 10}] -pin_names [get_ports clk]
 set_io_pin_constraint -region left:[expr {$spine_y - 60}]-[expr {$spine_y + 60}] \
