@@ -1,7 +1,9 @@
+import argparse
 import math
 import random
 import shutil
 import sys
+import textwrap
 from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
@@ -10,8 +12,6 @@ sys.path.insert(0, str(HERE.parent / "model"))
 import sam_model as sam  # noqa: E402
 
 CASES = HERE / "cases"
-COLUMNS = sam.read_columns()
-NUMBERS = sam.template_numbers(COLUMNS)
 
 # SPECTRA
 # Bands run from 900 nm to 1687.5 nm in 12.5 nm steps (InGaAs line camera).
@@ -52,15 +52,51 @@ MATERIALS = {
     "pet": Material(0.50, 0.000, [(1130, 12, 0.45), (1420, 15, 0.35), (1660, 15, 0.70)]),
 }
 
-TIES = (
-    # material, lower template, higher template, class of each
-    ("paper", (0, 0, 1), (2, 5, 2), 6, 7),
-    ("nylon", (1, COLUMNS - 1, 3), (3, 0, 0), 8, 9),
-    ("rubber", (1, 1, 2), (1, 4, 0), 10, 11),
-    ("glass", (3, 3, 0), (3, 3, 3), 12, 13),
-)
+
+def tie_places(columns):
+    last = columns - 1
+
+    # Glass ties inside column 3 of six columns. A wider layout moves it to column 6, so that
+    # its new columns hold a tie inside a column as well as ones across columns and partitions.
+    inside = 6 if columns > 6 else 3
+    return (
+        # material, lower template, higher template, class of each
+        ("paper", (0, 0, 1), (2, last, 2), 6, 7),
+        ("nylon", (1, last, 3), (3, 0, 0), 8, 9),
+        ("rubber", (1, 1, 2), (1, last - 1, 0), 10, 11),
+        ("glass", (3, inside, 0), (3, inside, 3), 12, 13),
+    )
+
+
 TIE_THRESHOLD = 0.990
 CLASS_MATERIALS = ["belt", "almond", "hazelnut", "shell", "stone", "husk", "twig", "mould"]
+
+
+# LAYOUT
+RELEASED_COLUMNS = sam.read_columns()
+DERIVATIVE_COLUMNS = 8
+
+
+def layout_folder(columns):
+    if columns == RELEASED_COLUMNS:
+        return CASES
+    return CASES / f"templates_{sam.PARTITIONS * columns * sam.SLOTS}"
+
+
+def big_case_count(columns):
+    # Two pixels a template in palettes of 64 entries
+    return -(-2 * len(sam.template_numbers(columns)) // 64)
+
+
+def set_columns(columns):
+    global COLUMNS, NUMBERS, TIES, BIG_CASES
+    COLUMNS = columns
+    NUMBERS = sam.template_numbers(columns)
+    TIES = tie_places(columns)
+    BIG_CASES = big_case_count(columns)
+
+
+set_columns(RELEASED_COLUMNS)
 
 
 def quantize(values, scale):
@@ -575,14 +611,31 @@ def winner_cases():
 # eight bands near zero and wins the pixels that are dark in its notch. Every template is also
 # near zero on the eight dump bands, where a pixel's energy lowers all scores alike, which sets
 # the winning score without changing the winner.
-BIG_CASES = 3
+BIG_RUNS = 3                 # bigscore cases that the bench runs
 BIG_BITS = (24, 25, 26)
 BIG_PATTERNS = ((0b110, 0b001), (0b101, 0b010), (0b100, 0b011))  # bits 26 to 24 in each pass
 DUMP_BANDS = [band for band in range(sam.BANDS) if band % 8 == 7]
 ACTIVE_BANDS = [band for band in range(sam.BANDS) if band % 8 != 7]
 
 
+def quadratic_notches():
+    """Notches of band 8 g + f(g) for each quadratic f over GF(7) and group g = 0 to 6, with band
+    56 + a for the leading coefficient a of f. Two of them share at most two bands."""
+    found = []
+    for a in range(7):
+        for b in range(7):
+            for c in range(7):
+                notch = {8 * group + (a * group * group + b * group + c) % 7 for group in range(7)}
+                found.append(notch | {56 + a})
+    return found
+
+
 def notches(rng, count, size=8, overlap=2):
+    # A random search stalls near 108 notches, so more than 96 templates take theirs from the
+    # quadratics, which give 343.
+    if count > 96:
+        return rng.sample(quadratic_notches(), count)
+
     chosen = []
     while len(chosen) < count:
         notch = set(rng.sample(ACTIVE_BANDS, size))
@@ -633,6 +686,10 @@ def big_pixel(rng, references, pattern, fraction):
     return build(first)
 
 
+def big_single_bit(number, side):
+    return bin(BIG_PATTERNS[NUMBERS.index(number) % len(BIG_PATTERNS)][side]).count("1") == 1
+
+
 def big_bits(score):
     return score >> 24 & 0b111
 
@@ -646,6 +703,11 @@ def big_cases():
     for side in range(2):
         order = list(NUMBERS)
         rng.shuffle(order)
+
+        # Where the pixels spill past the cases that the bench runs, the second pixels with a
+        # single bit set go last, so that every template shows at least two of its bits there.
+        if side and BIG_CASES > BIG_RUNS:
+            order.sort(key=lambda number: big_single_bit(number, side))
         if pixels and order[0] == pixels[-1][1]:
             order.append(order.pop(0))
         for number in order:
@@ -826,7 +888,6 @@ def saturation_case():
 
 
 def write_saturation_case(output=CASES):
-    """The saturation case, which the table of tests/cases/README.rst does not list."""
     name, lines, templates, class_table, palette, saturating = saturation_case()
     folder = output / name
     if folder.exists():
@@ -888,7 +949,30 @@ DESCRIPTIONS = {
     "framing": "Six lines, five of them cut by an early pix_sol, with objects across the cuts.",
     "aliases": "Sixty-four objects merged one by one with each label read back through its alias, "
                "and a chain of two merges read back on the next line.",
+    SATURATION_CASE: SATURATION_DESCRIPTION,
 }
+
+# Values of +test for the bench runs that read each case
+RUNS = {
+    "workload": "workload",
+    "classify": "classify, backpressure, resets, disable, idle_irq (revision 0x02)",
+    "shapes": "objects",
+    "tall": "objects",
+    "height": "objects",
+    "fill": "fill",
+    "aliases": "fill",
+    "dark": "dark",
+    "framing": "framing",
+    SATURATION_CASE: "classify with ``+case=saturation``",
+}
+
+
+def runs(name):
+    if name in RUNS:
+        return RUNS[name]
+    if name.startswith("bigscore") and int(name.removeprefix("bigscore")) >= BIG_RUNS:
+        return "none"
+    return "classify"
 
 
 def describe(name):
@@ -907,37 +991,47 @@ def describe(name):
             "on one short line.")
 
 
+def paragraph(text):
+    # Literals are kept on one line
+    parts = text.split("``")
+    parts[1::2] = [part.replace(" ", "\0") for part in parts[1::2]]
+    lines = textwrap.wrap("``".join(parts), 80, break_on_hyphens=False)
+    return [line.replace("\0", " ") for line in lines] + [""]
+
+
+def list_table(header, rows):
+    text = [".. list-table::", "   :header-rows: 1", ""]
+    for row in [header] + rows:
+        text += [f"   * - {row[0]}"] + [f"     - {cell}" for cell in row[1:]]
+    return text
+
+
 def write_readme(output, summary, palette):
-    text = [
-        "Test cases",
-        "==========",
-        "",
-        "Every file in this folder is generated by ``tests/gen_cases.py`` with the",
-        "reference model ``model/sam_model.py``. Run ``python3 tests/gen_cases.py`` to",
-        "regenerate them instead of editing them. The file formats are given in the",
-        'specification (Units of the RTL, "Test cases"). Every case ends with a flush.',
-        "The winners and bigscore cases have templates, a class table and palettes of",
-        "their own, and the other cases share those described below.",
-        "",
-        ".. list-table::",
-        "   :header-rows: 1",
-        "",
-        "   * - case",
-        "     - lines",
-        "     - records",
-        "     - framing errors",
-        "     - overflows",
-        "     - content",
-    ]
-    for name, params in summary:
-        text += [
-            f"   * - ``{name}``",
-            f"     - {params[0]}",
-            f"     - {params[1]}",
-            f"     - {params[4]}",
-            f"     - {params[5]}",
-            f"     - {describe(name)}",
-        ]
+    released = COLUMNS == RELEASED_COLUMNS
+    common = ('The file formats are given in the specification (Units of the RTL, "Test cases"). '
+              "Every case ends with a flush. The winners, bigscore and saturation cases have templates, "
+              "a class table and palettes of their own, and the other cases share those described below. "
+              "The runs column gives the ``+test`` value of each bench run that reads the case.")
+    if released:
+        text = ["Test cases", "==========", ""] + paragraph(
+            "Every file in this folder is generated by ``tests/gen_cases.py`` with the reference model "
+            "``model/sam_model.py``. Run ``python3 tests/gen_cases.py`` to regenerate them instead of "
+            f"editing them. {common}")
+    else:
+        folder = f"tests/cases/{layout_folder(COLUMNS).name}"
+        title = f"Test cases for {len(NUMBERS)} templates"
+        text = [title, "=" * len(title), ""] + paragraph(
+            f"These are the cases of the released design, generated for a derivative with {COLUMNS} MAC "
+            f"columns per partition ({len(NUMBERS)} templates). Every file in this folder is generated by "
+            "``tests/gen_cases.py`` with the reference model ``model/sam_model.py``. Run "
+            f"``python3 tests/gen_cases.py --columns {COLUMNS} --output {folder}`` to regenerate them "
+            f"instead of editing them. The bench of the derivative reads them with ``+cases={folder}``. "
+            f"{common}")
+    text += list_table(
+        ["case", "lines", "records", "framing errors", "overflows", "runs", "content"],
+        [[f"``{name}``", params[0], params[1], params[4], params[5], runs(name), describe(name)]
+         for name, params in summary],
+    )
 
     text += [
         "",
@@ -947,12 +1041,6 @@ def write_readme(output, summary, palette):
         "The outcome is the one at the reset value of ``DARK_FLOOR``. The dim almond",
         "at the classify floor is dark in the ``classify`` case.",
         "",
-        ".. list-table::",
-        "   :header-rows: 1",
-        "",
-        "   * - entries",
-        "     - content",
-        "     - outcome",
     ]
     groups = []
     for index, (_, _, outcome, name) in enumerate(palette):
@@ -960,12 +1048,12 @@ def write_readme(output, summary, palette):
             groups[-1][1] = index
         else:
             groups.append([index, index, outcome, name])
-    for first, last, outcome, name in groups:
-        text += [
-            f"   * - {first}" + (f" to {last}" if last > first else ""),
-            f"     - {name}",
-            f"     - {outcome if isinstance(outcome, str) else f'class {outcome}'}",
-        ]
+    text += list_table(
+        ["entries", "content", "outcome"],
+        [[f"{first}" + (f" to {last}" if last > first else ""), name,
+          outcome if isinstance(outcome, str) else f"class {outcome}"]
+         for first, last, outcome, name in groups],
+    )
 
     text += [
         "",
@@ -975,19 +1063,13 @@ def write_readme(output, summary, palette):
         "Each pair of templates below holds one reference. The lower template number",
         "must win, so a pixel of that material takes the first class.",
         "",
-        ".. list-table::",
-        "   :header-rows: 1",
-        "",
-        "   * - material",
-        "     - templates",
-        "     - classes",
     ]
-    for name, lower, higher, lower_class, higher_class in TIES:
-        text += [
-            f"   * - {name}",
-            f"     - 0x{template_number(*lower):02X}, 0x{template_number(*higher):02X}",
-            f"     - {lower_class}, {higher_class}",
-        ]
+    text += list_table(
+        ["material", "templates", "columns", "classes"],
+        [[name, f"0x{template_number(*lower):02X}, 0x{template_number(*higher):02X}",
+          f"{lower[1]}, {higher[1]}", f"{lower_class}, {higher_class}"]
+         for name, lower, higher, lower_class, higher_class in TIES],
+    )
 
     text += [
         "",
@@ -1017,10 +1099,71 @@ def write_readme(output, summary, palette):
         "accumulator changes ``LAST_SCORE`` or the winner. The runner-up stays within",
         "2^24 of the winner. Every threshold is 4095, which every such score passes.",
     ]
+    text += [""]
+    if len(NUMBERS) > 96:
+        text += paragraph(
+            "A random choice of notches stalls near 108 templates, so these notches are taken from the "
+            "quadratics f over GF(7). A notch holds band 8g + f(g) of each group g = 0 to 6 and band "
+            "56 + a for the leading coefficient a of f.")
+    if BIG_CASES > BIG_RUNS:
+        unrun = ", ".join(f"``bigscore{index}``" for index in range(BIG_RUNS, BIG_CASES))
+        text += paragraph(
+            f"The {2 * len(NUMBERS)} pixels need {BIG_CASES} cases, and the bench runs the first {BIG_RUNS} "
+            "(``BIG_CASES`` of the testbench). The second pixels with a single bit set are placed last, "
+            "so in the cases that are run every template wins with at least two of the three bits set, "
+            "and a stuck-at-1 fault of any of the bits in any accumulator still takes the win from the "
+            f"winner of some pixel. A template whose second pixel is in {unrun} shows a stuck-at-0 fault "
+            "of the bit that its first pixel leaves clear only there.")
+
+    text += ["Saturation", "----------", ""]
+    text += paragraph(
+        "The ``saturation`` case reaches the saturation of the normalized sample at 4095 in every branch "
+        "of the rounding stage. Each of its pixels holds one dominant band, alone or beside a small side "
+        "band, for each reciprocal shift j = 3 to 14, so that k = j >> 2 takes every value from 0 to 3. "
+        "Below j = 3 no band can saturate. For each j the pixels take the smallest, a middle and the "
+        "largest single-band value. For j of 8 or less they also take the side values at which the "
+        "dominant sample just saturates, gives 4095 and gives 4094.")
+    text += paragraph(
+        "Each dominant band has a spike template, 4095 on that band and 0 elsewhere, with a class from "
+        "1 to 15 and a threshold of 4094. A spike wins its pixel with 4095 x 4095 when the sample is "
+        "4095, rounded or saturated, and misses at 4094, so a fault in the saturation shows in the class "
+        "of the pixel's record. The other templates hold low noise with a threshold of 4095. "
+        "``DARK_FLOOR`` is 0. The pixels lie on one line between zero pixels, so each gives a record of "
+        "its own. The last one saturates at k = 1, so the final ``LAST_SCORE`` shows it. The case is "
+        "read by the run ``+test=classify +case=saturation``.")
+
+    if released:
+        derivative = layout_folder(DERIVATIVE_COLUMNS).name
+        templates = len(sam.template_numbers(DERIVATIVE_COLUMNS))
+        big_names = [f"bigscore{index}" for index in range(big_case_count(DERIVATIVE_COLUMNS))]
+        names = [name for name, _ in summary if not name.startswith("bigscore")]
+        position = names.index(SATURATION_CASE)
+        names[position:position] = big_names
+        title = f"Derivative with {templates} templates"
+        text += [title, "-" * len(title), ""]
+        text += paragraph(
+            f"The folder ``{derivative}`` holds the cases of a derivative with {DERIVATIVE_COLUMNS} MAC "
+            "columns per partition. They are generated by "
+            f"``python3 tests/gen_cases.py --columns {DERIVATIVE_COLUMNS} --output tests/cases/{derivative}``, "
+            f"and the bench runs of the derivative read them with ``+cases=tests/cases/{derivative}``. "
+            f"The folder has a README of its own (Test cases for {templates} templates) with the tables of "
+            "that layout.")
+        text += paragraph(
+            "The cases that share templates keep the scenes, palette and lines above, and their records "
+            f"are the same. Their templates are spread over all {templates}, and the ties are moved so that "
+            "the new columns 6 and 7 hold ties across partitions, across columns and inside a column. The "
+            "winners cases settle near-ties inside every column, 6 and 7 included, between the columns of "
+            "each pair, between column pairs and between partitions. The bigscore cases are "
+            f"{len(big_names)}, of which the bench runs {BIG_RUNS}. The folders are the following.")
+        text += list_table(["case", "runs"], [
+            [f"``{name}``", "none" if name in big_names[BIG_RUNS:] else runs(name)] for name in names
+        ])
     (output / "README.rst").write_text("\n".join(text) + "\n")
 
 
-def main(output=CASES):
+def main(output=None, columns=None):
+    set_columns(RELEASED_COLUMNS if columns is None else columns)
+    output = layout_folder(COLUMNS) if output is None else output
     templates, class_table = build_templates()
     palette = build_palette()
     check_palette(palette, sam.Classifier(templates, class_table, sam.DARK_FLOOR_RESET, COLUMNS))
@@ -1059,9 +1202,15 @@ def main(output=CASES):
         params = write_case(output / name, lines, sam.DARK_FLOOR_RESET, own_templates, own_class_table, own_palette)
         summary.append((name, params))
         print(f"{name}: {params[0]} lines, {params[1]} records")
-    write_saturation_case(output)
+    summary.append((SATURATION_CASE, write_saturation_case(output)))
     write_readme(output, summary, palette)
 
 
 if __name__ == "__main__":
-    main(Path(sys.argv[1]) if len(sys.argv) > 1 else CASES)
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--columns", type=int, help="MAC columns per partition, by default those of the package")
+    parser.add_argument("--output", type=Path,
+                        help="folder of the case folders, by default tests/cases, or tests/cases/templates_N "
+                        "for another column count")
+    arguments = parser.parse_args()
+    main(arguments.output, arguments.columns)

@@ -18,8 +18,15 @@ import sam_model as sam  # noqa: E402
 CASES = HERE / "cases"
 WINNER_NAMES = [f"winners{index}" for index in range(4)]
 BIG_NAMES = [f"bigscore{index}" for index in range(3)]
-CASE_NAMES = ["workload", "classify", "shapes", "tall", "height", "fill", "dark", "framing", "aliases"]
-CASE_NAMES += WINNER_NAMES + BIG_NAMES + ["saturation"]
+SCENE_NAMES = ["workload", "classify", "shapes", "tall", "height", "fill", "dark", "framing", "aliases"]
+CASE_NAMES = SCENE_NAMES + WINNER_NAMES + BIG_NAMES + ["saturation"]
+
+# Derivative with eight columns
+DERIVATIVE = CASES / "templates_128"
+DERIVATIVE_COLUMNS = 8
+DERIVATIVE_BIG_NAMES = [f"bigscore{index}" for index in range(4)]
+DERIVATIVE_NAMES = SCENE_NAMES + WINNER_NAMES + DERIVATIVE_BIG_NAMES + ["saturation"]
+BENCH_BIG_CASES = 3                                # BIG_CASES of the testbench
 
 
 # ARITHMETIC
@@ -182,11 +189,15 @@ def test_saturation_and_wrap():
 
 # CHECKER AND CASES
 
-def case_folders():
-    folders = [CASES / name for name in CASE_NAMES]
+def case_folders(root=CASES, names=CASE_NAMES):
+    folders = [root / name for name in names]
     missing = [folder.name for folder in folders if not (folder / "params.hex").exists()]
-    assert not missing, f"cases not generated: {missing}, run python3 tests/gen_cases.py"
+    assert not missing, f"cases not generated in {root}: {missing}, run python3 tests/gen_cases.py"
     return folders
+
+
+def derivative_folders():
+    return case_folders(DERIVATIVE, DERIVATIVE_NAMES)
 
 
 def test_checker_rejects_extra_record():
@@ -198,17 +209,25 @@ def test_checker_rejects_extra_record():
     assert sam.compare_records(expected, [extra])
 
 
-def test_check_case_rejects_tampered_expect():
+def check_tampered_expect(source, columns):
     with tempfile.TemporaryDirectory() as scratch:
-        folder = Path(scratch) / "shapes"
-        shutil.copytree(CASES / "shapes", folder)
-        assert sam.check_case(folder) == []
+        folder = Path(scratch) / source.name
+        shutil.copytree(source, folder)
+        assert sam.check_case(folder, columns) == []
         records = sam.read_hex(folder / "expect.hex")
         params = sam.read_hex(folder / "params.hex")
         params[1] += 1
         sam.write_hex(folder / "expect.hex", records + [records[0]], 16)
         sam.write_hex(folder / "params.hex", params, 8)
-        assert sam.check_case(folder)
+        assert sam.check_case(folder, columns)
+
+
+def test_check_case_rejects_tampered_expect():
+    check_tampered_expect(CASES / "shapes", None)
+
+
+def test_derivative_check_case_rejects_tampered_expect():
+    check_tampered_expect(DERIVATIVE / "classify", DERIVATIVE_COLUMNS)
 
 
 def test_cases_match_model():
@@ -216,17 +235,31 @@ def test_cases_match_model():
         assert sam.check_case(folder) == [], folder.name
 
 
-def test_cases_regenerate_identically():
+def test_derivative_cases_match_model():
+    for folder in derivative_folders():
+        assert sam.check_case(folder, DERIVATIVE_COLUMNS) == [], folder.name
+
+
+def test_layouts_refuse_each_other():
+    for folder, columns in ((CASES / "workload", DERIVATIVE_COLUMNS), (DERIVATIVE / "workload", sam.read_columns())):
+        try:
+            sam.load_case(folder, columns)
+        except ValueError:
+            continue
+        raise AssertionError(f"{folder} loads with {columns} columns")
+
+
+def regenerate(root, names, columns):
     import gen_cases
 
-    reference = case_folders()
+    reference = case_folders(root, names)
     with tempfile.TemporaryDirectory() as scratch:
         for attempt in ("first", "second"):
             output = Path(scratch) / attempt
-            gen_cases.main(output)
-            names = sorted(path.name for path in output.iterdir())
-            assert names == sorted(CASE_NAMES + ["README.rst"])
-            assert filecmp.cmp(output / "README.rst", CASES / "README.rst", shallow=False)
+            gen_cases.main(output, columns)
+            names_found = sorted(path.name for path in output.iterdir())
+            assert names_found == sorted(names + ["README.rst"])
+            assert filecmp.cmp(output / "README.rst", root / "README.rst", shallow=False)
             for folder in reference:
                 files = sorted(path.name for path in folder.iterdir())
                 _, mismatch, errors = filecmp.cmpfiles(
@@ -235,13 +268,65 @@ def test_cases_regenerate_identically():
                 assert not mismatch and not errors, (attempt, folder.name, mismatch, errors)
 
 
-def test_winner_cases_settle_every_meeting():
+def test_cases_regenerate_identically():
+    regenerate(CASES, CASE_NAMES, None)
+
+
+def test_derivative_regenerates_identically():
+    regenerate(DERIVATIVE, DERIVATIVE_NAMES, DERIVATIVE_COLUMNS)
+
+
+def test_derivative_keeps_scenes():
+    # Every palette entry keeps its outcome, so the shared cases give the same records
+    for name in SCENE_NAMES:
+        for file in ("params.hex", "palette.hex", "lines.hex", "expect.hex"):
+            assert filecmp.cmp(CASES / name / file, DERIVATIVE / name / file, shallow=False), (name, file)
+
+
+def test_derivative_ties_in_new_columns():
+    case = sam.load_case(DERIVATIVE / "classify", DERIVATIVE_COLUMNS)
+    owners = {}
+    for number, references in case["templates"].items():
+        owners.setdefault(tuple(references), []).append(number)
+    ties = [sorted(numbers) for numbers in owners.values() if len(numbers) > 1]
+    assert len(ties) == 4 and all(len(numbers) == 2 for numbers in ties)
+
+    # Across partitions, across columns and inside a column, each reaching column 6 or 7
+    kinds = set()
+    for low, high in ties:
+        columns = {(low >> 2) & 15, (high >> 2) & 15}
+        if low >> 6 != high >> 6:
+            kind = "partitions"
+        elif len(columns) == 2:
+            kind = "columns"
+        else:
+            kind = "column"
+        if columns & {6, 7}:
+            kinds.add(kind)
+    assert kinds == {"partitions", "columns", "column"}, kinds
+
+    # The lower template wins every tie pixel
+    classifier = sam.Classifier(case["templates"], case["class_table"], case["params"][2], DERIVATIVE_COLUMNS)
+    settled = 0
+    for row in case["lines"]:
+        for index in row:
+            normalized = sam.normalize(case["palette"][index])
+            result = classifier.classify(case["palette"][index])
+            for low, high in ties:
+                if result.template in (low, high):
+                    assert result.template == low and sam.dot(normalized, case["templates"][high]) == result.score
+                    settled += 1
+    assert settled >= len(ties)
+
+
+def check_winners(root, columns):
     import gen_cases
 
+    gen_cases.set_columns(columns)
     wins = Counter()
     meetings = set()
     for name in WINNER_NAMES:
-        case = sam.load_case(CASES / name)
+        case = sam.load_case(root / name, columns)
         classifier = sam.Classifier(case["templates"], case["class_table"], case["params"][2], case["columns"])
         previous = 0                               # LAST_RESULT after the core reset before each case
         for row in case["lines"]:
@@ -257,8 +342,67 @@ def test_winner_cases_settle_every_meeting():
                 assert sam.last_result(result) != previous, (name, index)
                 previous = sam.last_result(result)
                 wins[winner] += 1
-    assert set(wins) == set(sam.template_numbers(sam.read_columns()))
+    assert set(wins) == set(sam.template_numbers(columns))
     assert not set(gen_cases.wanted_meetings()) - meetings
+    return meetings
+
+
+def test_winner_cases_settle_every_meeting():
+    check_winners(CASES, sam.read_columns())
+
+
+def test_derivative_winners_settle_every_meeting():
+    meetings = check_winners(DERIVATIVE, DERIVATIVE_COLUMNS)
+    for column in (6, 7):
+        assert ("slot 3", column) in meetings and ("slots 0 and 1", column) in meetings
+    assert ("columns", 3, True, True) in meetings and ("column pairs", 0, 3) in meetings
+
+
+# UPPER SCORE BITS
+
+def big_winners(root, names, columns):
+    pixels = []
+    for name in names:
+        case = sam.load_case(root / name, columns)
+        classifier = sam.Classifier(case["templates"], case["class_table"], case["params"][2], columns)
+        for row in case["lines"]:
+            for index in row:
+                pixel = case["palette"][index]
+                pixels.append((pixel, classifier.classify(pixel)))
+    return case["templates"], pixels
+
+
+def set_bits(pixels):
+    shown = {}
+    for _, result in pixels:
+        shown.setdefault(result.template, set()).update(
+            bit for bit in (24, 25, 26) if result.score >> bit & 1)
+    return shown
+
+
+def test_big_cases_drive_upper_bits():
+    import gen_cases
+
+    templates, pixels = big_winners(CASES, BIG_NAMES, sam.read_columns())
+    samples = [pixel for pixel, _ in pixels]
+    assert gen_cases.big_score_gaps(templates, samples) == []
+    assert set_bits(pixels) == {number: {24, 25, 26} for number in templates}
+
+
+def test_derivative_big_cases_drive_upper_bits():
+    import gen_cases
+
+    # Every case together drives every bit both ways
+    templates, pixels = big_winners(DERIVATIVE, DERIVATIVE_BIG_NAMES, DERIVATIVE_COLUMNS)
+    assert gen_cases.big_score_gaps(templates, [pixel for pixel, _ in pixels]) == []
+    assert all(result.hit for _, result in pixels)
+
+    # The cases that the bench runs show two bits or more of every template, and every stuck-at-1
+    _, run = big_winners(DERIVATIVE, DERIVATIVE_BIG_NAMES[:BENCH_BIG_CASES], DERIVATIVE_COLUMNS)
+    shown = set_bits(run)
+    assert set(shown) == set(templates) and all(len(bits) >= 2 for bits in shown.values())
+    flips = gen_cases.big_flips(templates, [pixel for pixel, _ in run])
+    assert flips == {(number, bit) for number in templates for bit in (24, 25, 26)}
 
 
 # KNOWN FAULTS
@@ -439,13 +583,21 @@ def faulty_outcome(case, labeler, classifier):
     return model.records, model.frame_errors, model.overflows
 
 
-def test_cases_detect_known_faults():
-    cases = {folder.name: sam.load_case(folder) for folder in case_folders()}
+def check_known_faults(folders, columns):
+    cases = {folder.name: sam.load_case(folder, columns) for folder in folders}
     for labeler, classifier, name in FAULTS:
         case = cases[name]
         good = (case["expect"], case["params"][4], case["params"][5])
         fault = (labeler or classifier).__name__
         assert faulty_outcome(case, labeler, classifier) != good, f"{name} misses {fault}"
+
+
+def test_cases_detect_known_faults():
+    check_known_faults(case_folders(), None)
+
+
+def test_derivative_detects_known_faults():
+    check_known_faults(derivative_folders(), DERIVATIVE_COLUMNS)
 
 
 def main():

@@ -82,7 +82,7 @@ targets of earlier releases.
 - The top's power sources are fixed points from one build's grid ([Power grid](doc/floorplan.rst)).
 - Standing SRAMs are checked only by the sign-off command ([Open at Release 1.6](runs/releases.rst)).
 - Six partition and five top mutants survive ([The partition's own bench at sign-off](runs/mutants.rst)).
-- Two top lines are never reached, and the cases' table omits the saturation case ([Saturation case](runs/mutants.rst)).
+- Two top lines are never reached ([Saturation case](runs/mutants.rst)).
 - The partition rules checker runs only in the probe runs ([Verification and sign-off](doc/plan.rst)).
 
 ## Releases
