@@ -35,6 +35,7 @@ PORT_BUDGETS ?=
 ifeq ($(DERIVATIVE),128)
 PORT_BUDGETS = flow/sdc/sam_partition_128_budgets.tcl
 export TOP_REGION = sized
+export PARTITION_DATA_SLEW = 1.0
 endif
 ifneq ($(PORT_BUDGETS),)
 export PORT_BUDGETS

@@ -183,10 +183,16 @@ proc electrical_margins {} {
 # its path moved by up to 0.27 ns of setup from one reroute to the next (trials t34 and t35). Data
 # nets at the top are therefore repaired to 1.0 ns, in the flow only: with repair_design's slew
 # margin of 25%, that is a limit of 1.33 ns. Tighter pin limits, such as the SRAM inputs', stand.
+#
+# The derivative's partition is 121 um wider, and its report and read-data muxes stood up to 570 um
+# from their port registers, where an X1 gate drove 1.9 ns of slew and missed setup by up to 0.41 ns
+# (trial t40). Its flow names a data slew limit for the partition in PARTITION_DATA_SLEW.
 proc limit_data_slew {} {
   global level
   if {$level eq "tropea_sam"} {
     set_max_transition 1.33 [current_design]
+  } elseif {[info exists ::env(PARTITION_DATA_SLEW)]} {
+    set_max_transition $::env(PARTITION_DATA_SLEW) [current_design]
   }
 }
 

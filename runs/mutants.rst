@@ -628,12 +628,12 @@ the class of that pixel's record. ``DARK_FLOOR`` is 0, so that pixels with
 S below 4096 count. The last pixel saturates at k = 1, which the case's final
 ``LAST_SCORE`` check reads. The generator stops if some k has no saturating
 pixel, or if a pixel's hit does not follow its sample. ``python3
-tests/gen_cases.py`` writes it after the other cases. ``main()``, which
-``tests/test_model.py`` calls and which writes ``tests/cases/README.rst``
-(a locked file), leaves it out, so the regeneration test and the README's
-table still hold and do not list it. Rerunning the generator, into the
-checkout and twice into scratch folders, reproduced every committed case
-file and the README byte for byte.
+tests/gen_cases.py`` writes it with the other cases, and the cases' table
+(``tests/cases/README.rst``, no longer a locked file) lists it. Rerunning
+the generator, into the checkout and twice into scratch folders, reproduced
+every committed case file and the README byte for byte. After the generator
+took its ``--columns`` option for the derivative of 128 templates, a run
+without arguments again left every six-column case file unchanged.
 
 The new bench run, ``+test=classify +case=saturation`` in ``design.json``,
 runs the classify test on this case in place of the ``classify`` case. It

@@ -92,7 +92,12 @@ set region_width [expr {ceil($region_width / $site_width) * $site_width}]
 # TOP_REGION=sized takes its own width at 56%.
 set frozen_region_width 844.32
 if {[info exists ::env(TOP_REGION)] && $::env(TOP_REGION) eq "sized"} {
-  set frozen_region_width $region_width
+  # The rows end on the global router's 7.2 um cell grid, so that the column of routing cells at the
+  # spine's mouth holds no row. Rows that ran 2.4 um into it left the mouth 4 tracks over after the
+  # timing repair's reroute (trial t40).
+  set routing_cell 7.2
+  set region_east [expr {ceil(($margin_x + $region_width) / $routing_cell - 1e-6) * $routing_cell}]
+  set frozen_region_width [expr {$region_east - $margin_x}]
 }
 set frozen_utilization [expr {$utilization * $region_width / $frozen_region_width}]
 if {$frozen_utilization > 0.57 + 1e-6} {
