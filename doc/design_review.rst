@@ -572,7 +572,7 @@ the fewest that hold the core at 56%, and the outline is 957,258 um2 at
 3.9 ns of its 5.5 ns budget at the far pair; the spine holds 83 nets in 87 of
 141 tracks; 1.0 ns at the port and the partition's 1.870 ns give 2.870 ns of
 insertion against 3.0 ns; IR scaled linearly in the strap length gives about
-0.51%, under the plan's 0.53%; the pair chains load in 90.7 us and the top
+0.51%, under the plan's 0.54%; the pair chains load in 90.7 us and the top
 core's in 89.2 us; the cell counts and template ranges agree. Not shown for
 want of a figure in the plan, and left to the runs: fast hold on the near
 pair's shared inputs against its delayed clock branch, the far pair's clock

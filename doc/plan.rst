@@ -872,8 +872,11 @@ Top
 The top region keeps its rule: 56% over the array's height, never narrower
 than the widest SRAM with 20 um on each side, and never narrower than the
 descriptors, their halo and the field of the 102 south ports (one every two
-tracks on Metal2 and Metal4, with 10% to spare). The six-column block keeps
-its region frozen at 844.32 um since Release 1.3.
+tracks on Metal2 and Metal4, with 10% to spare). Its rows then end on the
+global router's grid of 7.2 um, so that the routing cells at the spine's
+mouth hold no row. In trial t40 the rows ended 2.4 um into that column, and
+the mouth was 4 tracks over after the timing repair's reroute. The
+six-column block keeps its region frozen at 844.32 um since Release 1.3.
 
 ==========================  =====================================================  ==============
 item                        derivation                                             value
@@ -885,29 +888,30 @@ array height                2 x 691.74 + 20                                     
 top region at 56%           602,554 um2 / 0.56 / 1,403.48 um                       767 um
 widest SRAM and channels    784.48 + 2 x 20                                        824.48 um
 south port field            784.48 + 0.48 + 9 + 1.1 x 102 x 0.48                   848.16 um
-region                      the largest of the three, on the site grid             848.16 um
-outline                     3.84 + 848.16 + 20 + 1,383.84 + 20 + 1,383.84 + 3.84   3,663.84 x
+region                      the largest of the three, its east end 3.84 + 848.16   852.96 um
+                            raised to 856.8 um on the 7.2 um grid
+outline                     3.84 + 852.96 + 20 + 1,383.84 + 20 + 1,383.84 + 3.84   3,668.64 x
                             by 7.56 + 1,403.48 + 7.56, on the site and row grids   1,421.28 um
 ==========================  =====================================================  ==============
 
-The port field sets the region, 24 um wider than the SRAM rule, and the top
-region's density is 50.6%. The partitions' origins are snapped to the site
-grid, which leaves channels of 19.68 um between the region and the near pair
-and between the pairs, and 4.80 um east of the far pair. The origins below are
-those of the floorplan stage of trial t40.
+The port field and the grid set the region, 28 um wider than the SRAM rule,
+and the top region's density is 50.3%. The partitions' origins are snapped to
+the site grid, which leaves channels of 19.68 um between the region and the
+near pair and between the pairs, and 4.80 um east of the far pair. The
+origins below are those of the floorplan stage of trial t42.
 
 ==========================  ============================  ===========  ===============
 block                       place                         orientation  origin (um)
 ==========================  ============================  ===========  ===============
 top region                  west, full height                          (3.84, 7.56)
-``u_part0``                 lower row, near               R0           (871.68, 7.56)
-``u_part1``                 upper row, near               MX           (871.68, 719.30)
-``u_part2``                 lower row, far                R0           (2275.20, 7.56)
-``u_part3``                 upper row, far                MX           (2275.20, 719.30)
+``u_part0``                 lower row, near               R0           (876.48, 7.56)
+``u_part1``                 upper row, near               MX           (876.48, 719.30)
+``u_part2``                 lower row, far                R0           (2280.00, 7.56)
+``u_part3``                 upper row, far                MX           (2280.00, 719.30)
 ==========================  ============================  ===========  ===============
 
-The spine runs from the mouth at x = 852 um to the far pair's port field at
-2,295 to 2,475 um, between y = 699.30 and 719.30. The far pair's port fields
+The spine runs from the mouth at x = 857 um to the far pair's port field at
+2,300 to 2,480 um, between y = 699.30 and 719.30. The far pair's port fields
 are 1,403.52 um farther from the mouth than the near pair's, 121 um more than
 in the six-column block.
 
@@ -967,15 +971,15 @@ pitch over the top, fed at the west and east edges. The partition's power
 grows with its columns, by about 30% from the 35.2 mW of build r25 to about
 46 mW on its own workload. The top's own part stays near 28.9 mW (169.7 mW
 less four partitions of 35.2 mW), so the block draws about 213 mW. A strap of
-3,651 um between its fed ends is 7% longer than one of 3,405 um, and the
-derivative's grid stage (trial t40) has 23 VDD straps instead of 21. Scaling
+3,656 um between its fed ends is 7% longer than one of 3,405 um, and the
+derivative's grid stage (trial t42) has 23 VDD straps instead of 21. Scaling
 build r25's 0.406% at the top by current (x 1.26), by strap resistance and
 length together (x 1.15, since the drop at a strap's middle grows with the
-square of its length) and by strap count (x 0.91) gives about 0.53% against
+square of its length) and by strap count (x 0.91) gives about 0.54% against
 the top's 1.5%. The partition's 0.057% grows with its power and size to
 about 0.08% against its 1.5%. The power sources of the top's sign-off are the
 strap ends of the derivative's own grid, written by
-``scripts/power_sources.py`` from trial t40's grid stage.
+``scripts/power_sources.py`` from trial t42's grid stage.
 
 Scan and spare cells
 ~~~~~~~~~~~~~~~~~~~~

@@ -27,6 +27,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "two scan chains are stitched after global placement on the RTL's own scan ports"
 
+[[retimed]]
+registers = ["u_tree.node[39]", "u_tree.node[76]", "u_tree.node[111]", "u_tree.node[112]"]
+reason = "each tree pair holds one of two fixed columns (pair 1 column 2 or 3, pair 2 column 4 or 5, pair 3 column 6 or 7), so column bit 1 of pair 1, bit 2 of pair 2 and bits 1 and 2 of pair 3 are 1 after the first load, and synthesis replaces those registers by the constant"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
