@@ -14,6 +14,21 @@ sam_partition,setup_slack_ns,0.162639
 sam_partition,synth_cells,16196
 sam_partition,timed_endpoints,7610
 sam_partition,wire_length_um,874030
+sam_partition_128,bench_cycles_per_pixel,256
+sam_partition_128,bench_stream_end_ns,508413
+sam_partition_128,bench_stream_start_ns,30000
+sam_partition_128,cell_area_um2,425841
+sam_partition_128,core_area_um2,931137
+sam_partition_128,die_area_um2,957257
+sam_partition_128,excepted_endpoints,0
+sam_partition_128,exceptions,4
+sam_partition_128,hold_slack_ns,0.042009
+sam_partition_128,period_ns,7.299
+sam_partition_128,power_mw,43.1417
+sam_partition_128,setup_slack_ns,0.16083
+sam_partition_128,synth_cells,20538
+sam_partition_128,timed_endpoints,9890
+sam_partition_128,wire_length_um,1.14009e+06
 tropea_sam,bench_cycles_per_line,65536
 tropea_sam,cell_area_um2,380369
 tropea_sam,core_area_um2,4.38305e+06

@@ -72,6 +72,12 @@ revision 0x02 too, unless its own figure is given.
 [Releases and builds](runs/releases.rst) holds each row's detail and the
 targets of earlier releases.
 
+## Derivative of 128 templates (in work)
+
+Trials t41/t42 at `dab18c4` ([record](runs/templates_128.rst)): setup and
+fast hold +0.154 / +0.036 ns in the partition, +0.487 / +0.075 ns at the
+top, +0.173 / +0.059 ns flat; 148 of 148 ports in budget. Not signed off.
+
 ## Open
 
 - The revision's bench ran without delays, so its timing rests on static timing ([Release build](runs/revision_02.rst)).
@@ -83,6 +89,7 @@ targets of earlier releases.
 - Standing SRAMs are checked only by the sign-off command ([Open at Release 1.6](runs/releases.rst)).
 - Six partition and five top mutants survive ([The partition's own bench at sign-off](runs/mutants.rst)).
 - Two top lines are never reached ([Saturation case](runs/mutants.rst)).
+- Derivative: no release build or own checks yet; `bigscore` covers 64 of 128 templates ([Not run or open](runs/templates_128.rst)).
 - The partition rules checker runs only in the probe runs ([Verification and sign-off](doc/plan.rst)).
 
 ## Releases
@@ -111,8 +118,7 @@ and run records and pictures in `runs/`.
 The flow needs Yosys (with `read_slang`), OpenROAD, OpenSTA, Verilator,
 Icarus Verilog, KLayout, Python 3, the IHP SG13G2 PDK under `$PDK_ROOT`, the
 flow platform under `$FLOW_HOME` and the installed `signoff` command, which
-is the project's sign-off. `.ci/run` installs missing distribution packages
-and stops with a tool's name when a flow tool is missing.
+is the project's sign-off. `.ci/run` installs missing distribution packages.
 
 ## Use
 
@@ -123,7 +129,5 @@ and stops with a tool's name when a flow tool is missing.
     make ci           # the checks of CI
     make metal-eco    # rehearsal patches on the released databases
     make revision-02  # revision 0x02 on the released top
-    python3 tests/gen_cases.py  # regenerate tests/cases
+    make signoff-128  # the derivative of 128 templates
 
-`make signoff` prints one line a step and fails if any step failed.
-Everything in `build/` is rebuilt from the committed files.
