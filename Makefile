@@ -30,12 +30,14 @@ T_ENV = LEVEL=$(TOP) LEVEL_DIR=$(T) MACROS="$(TOP_MACROS)" BLACK_BOXES="$(PARTIT
 export RTL_FILES
 
 # The derivative of 128 templates (DERIVATIVE=128) is built by this Makefile in a folder of its own,
-# with its own port budgets and a top region sized by the rule instead of the frozen Release 1.3 one.
+# with its own port budgets, a top region sized by the rule instead of the frozen Release 1.3 one, a
+# data slew limit in the partition and a larger hold margin in the top's ECO stage.
 PORT_BUDGETS ?=
 ifeq ($(DERIVATIVE),128)
 PORT_BUDGETS = flow/sdc/sam_partition_128_budgets.tcl
 export TOP_REGION = sized
 export PARTITION_DATA_SLEW = 1.0
+export TOP_HOLD_MARGIN = 0.12
 endif
 ifneq ($(PORT_BUDGETS),)
 export PORT_BUDGETS
@@ -358,7 +360,8 @@ spare-pictures:
 .PHONY: spare-cells
 spare-cells:
 	@failed=0; for level_dir in $(P) $(T); do \
-	  $(OPENROAD) -exit -no_init -python scripts/spare_cells.py $$level_dir final > $$level_dir/spare_cells.rpt 2>&1 || failed=1; \
+	  REVISION_SOURCE=$(RTL_DIR)/sam_apb.sv $(OPENROAD) -exit -no_init -python scripts/spare_cells.py $$level_dir final \
+	    > $$level_dir/spare_cells.rpt 2>&1 || failed=1; \
 	  grep -E '^(PASS|FAIL|SPARE CELLS)' $$level_dir/spare_cells.rpt || tail -3 $$level_dir/spare_cells.rpt; \
 	done; \
 	test $$failed -eq 0

@@ -416,3 +416,77 @@ put ``u_core.u_broadcast.recip_use[15]`` on the first level of the clock
 gates' tree, and Release 1.2 spread them over 0.500 ns with the squarer's
 skew (run records, Release 1.5 clock tree and Top closure without useful
 skew).
+
+Derivative of 128 templates
+---------------------------
+
+The derivative (eight columns, 128 templates; plan, Derivative of 128
+templates) is laid out by the same scripts with three readable switches under
+``DERIVATIVE=128``: its own port budget table, the top region sized by the
+rule (``TOP_REGION=sized``) instead of the frozen Release 1.3 width, and a
+data slew limit of 1.0 ns in the partition. The sizing derivations are in the
+plan. The figures below are those of the release build of Release 1.7,
+``r29`` (runs/releases.rst, Release 1.7), whose partition equals trial
+``t41``'s byte for byte.
+
+Partition
+~~~~~~~~~
+
+=====================================  ====================================  ==================================
+item                                   six-column block (``r25``)            derivative (``r29``)
+=====================================  ====================================  ==================================
+synthesized cells (``cells_total``)    16,198                                20,540
+die                                    1,262.88 x 631.26 um                  1,383.84 x 691.74 um (957,255 um2)
+core                                   1,255.20 x 616.14 um                  1,376.16 x 676.62 um
+utilization after placement            55.3% (Release 1.0)                   56.1%
+SRAM A, SRAM B (x)                     4.26 to 600.74, 662.34 to 1,258.82    4.26 to 600.74, 783.30 to 1,379.78
+ports                                  37 on the north edge, x = 165.1       37 on the north edge, x = 165.1
+                                       to 199.7 um, Metal2                   to 199.7 um, Metal2
+spare clusters                         21 (420 cells)                        25 (500 cells)
+=====================================  ====================================  ==================================
+
+The SRAMs keep their corners, so the gap between them grows from 62 to
+183 um, and columns 0 to 3 read SRAM A and 4 to 7 SRAM B. The grid, the
+routing layers and the tree's rules are the six-column block's.
+
+Top
+~~~
+
+==========================  ====================================  ====================================
+item                        six-column block (``r25``)            derivative (``r29``)
+==========================  ====================================  ====================================
+die                         3,418.08 x 1,300.32 um                3,668.64 x 1,421.28 um
+top region                  844.32 um, frozen since Release 1.3   852.96 um, sized, east end on the
+                                                                  router's 7.2 um grid
+``u_part0``, ``u_part1``    (871.20, 7.56) R0, (871.20, 658.82)   (876.48, 7.56) R0, (876.48, 719.30)
+                            MX                                    MX
+``u_part2``, ``u_part3``    (2,153.76, 7.56) R0, (2,153.76,       (2,280.00, 7.56) R0, (2,280.00,
+                            658.82) MX                            719.30) MX
+channels                    19.68 um between the columns, 20 um   19.68 um between the columns, 20 um
+                            spine                                 spine (y = 699.30 to 719.30 um)
+ports                       83 west on Metal3, 102 south on       83 west on Metal3 (y = 676.2 to
+                            Metal2 and Metal4                     745.1 um), 102 south on Metal2 and
+                                                                  Metal4 (x = 6.7 to 64.3 um)
+TopMetal2 straps            21 VDD, 22 VSS                        23 VDD, 24 VSS, the same widths and
+                                                                  pitch
+==========================  ====================================  ====================================
+
+The top's SRAMs stand where the six-column block has them, against the
+region's edges, and the descriptor SRAM runs along the south edge from x =
+71.94 to 856.42 um. The power sources of the top's sign-off are the strap
+ends of the derivative's own grid (x = 6.34 and 3,662.30 um), written by
+``scripts/power_sources.py`` from trial ``t42``'s grid stage.
+
+In trial ``t42`` the global route had 108 nets at the mouth on 141 tracks
+(77%), 17 on Metal1, 45 on Metal3 and 38 on Metal5, against 89 nets (63%) in
+the six-column block: the far pair's wires take Metal1 at the mouth as well.
+
+The final clock arrivals of ``r29`` (``scripts/clock_arrivals.tcl``, the
+clock-arrivals step of ``make signoff-128``) are in the integration notes,
+section Derivative of 128 templates.
+
+.. image:: ../runs/pictures/sam_partition_128_place.png
+   :width: 100%
+
+.. image:: ../runs/pictures/tropea_sam_128_routed.png
+   :width: 100%

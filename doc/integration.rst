@@ -445,3 +445,78 @@ it has checks too; it is static outside shift. ``test_mode`` has none.
      - 0.058 to 0.103
 
 .. include:: pins.rst
+
+Derivative of 128 templates
+---------------------------
+
+The derivative carries eight MAC columns per partition, 32 templates a
+partition and 128 on the chip (plan, Derivative of 128 templates). It has the
+same modules, ports, clocks, modes, protocols and constraints as the
+six-column block, with its own port budget table, which holds the released
+values. ``ID`` reads 0x5341_4D02 and ``CONFIG`` 0x0000_8008 (8 columns, 128
+templates); software tells the two products apart by ``CONFIG`` (interface
+specification, APB registers). Everything in the sections above holds for it,
+except the items below. Its figures come from the release build of
+Release 1.7, ``r29`` (runs/releases.rst, Release 1.7), where no other run is
+named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - six-column block (Release 1.6, ``r25`` and ``r27``)
+     - derivative (Release 1.7, ``r29``)
+   * - outline of ``tropea_sam``
+     - 3,418.08 x 1,300.32 um
+     - 3,668.64 x 1,421.28 um
+   * - outline of ``sam_partition``
+     - 1,262.88 x 631.26 um
+     - 1,383.84 x 691.74 um
+   * - pins
+     - 187, west and south (Pins of tropea_sam)
+     - 187 with the same names, sides and layers; the west field at y = 676.1
+       to 745.1 um, at the spine's new height (Pins of tropea_sam, derivative
+       of 128 templates)
+   * - ``clk`` inside a partition, from its pin (slow / fast)
+     - mean 1.682 / 0.729 ns
+     - mean 1.871 / 0.813 ns, 1.682 to 2.021 ns over 2,320 pins at the slow
+       corner, against the target of 2.0 ns
+   * - partition views, clock tree path on ``clk``, slow
+     - 1.150 to 1.485 ns
+     - 1.349 to 1.717 ns
+   * - ``clk`` at the partition pins (slow / fast)
+     - 0.015 / 0.049 ns apart
+     - 0.038 / 0.069 ns apart
+   * - ``clk`` at the top registers (slow / fast)
+     - mean 2.262 / 0.998 ns, 0.150 / 0.078 ns spread
+     - mean 2.497 / 1.094 ns, 0.140 / 0.082 ns spread
+   * - power, typical, partition on its own workload / block
+     - 35.2 / 169.7 mW
+     - 43.1 / 201.3 mW
+   * - static IR, partition / top (worst rail)
+     - 0.057% / 0.410%
+     - 0.049% / 0.468%
+   * - TopMetal2 straps, fed at the west and east edges
+     - 21 VDD, 22 VSS
+     - 23 VDD, 24 VSS
+   * - scan chains 0 to 5
+     - 1,724, 1,722, 1,724, 1,722, 2,230 and 97 flops
+     - 2,268, 2,268, 2,268, 2,268, 2,230 and 98 flops; the longest takes
+       90.7 us at 25 MHz
+   * - template load
+     - 96 x 64 values, 3,072 writes
+     - 128 x 64 values, 4,096 writes
+
+The derivative's top is built on revision 0x02's RTL, so its APB side chain
+holds the revision register (98 flops). The partition's IR drop is lower than
+the six-column block's although it draws 22% more; we did not trace where
+its worst point moved. The block's figure counts each partition with the
+43.1 mW of its own workload run.
+
+``make views-128`` writes the derivative's views into
+build/templates_128/views/ with the same file names, kinds and manifest as
+``make views``. The partition's Liberty views are written one corner a
+session, as above. Release 1.7's views are those of build ``r29``, written by
+its ``make signoff-128``.
+
+.. include:: pins_128.rst

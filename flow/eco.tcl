@@ -103,8 +103,14 @@ if {[catch {
     set_dont_use {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
   }
   # The reroute took up to 0.056 ns of hold at the fast corner (build r23, round 1: +0.070 ns
-  # repaired, +0.014 ns routed), so the top repairs to 0.1 ns, for its target of 0.03 ns.
+  # repaired, +0.014 ns routed), so the top repairs to 0.1 ns, for its target of 0.03 ns. The
+  # derivative of 128 templates names its own (TOP_HOLD_MARGIN): in its trial t42 round 2's reroute
+  # took 0.060 ns from the label SRAM's A_ADDR[6] (+0.100 ns repaired, +0.040 ns routed), and the
+  # patch stage had to put a delay cell there.
   set hold_margin [dict get {sam_partition 0.04 tropea_sam 0.10} $level]
+  if {$level eq "tropea_sam" && [info exists ::env(TOP_HOLD_MARGIN)]} {
+    set hold_margin $::env(TOP_HOLD_MARGIN)
+  }
   repair_timing -hold -hold_margin $hold_margin -setup_margin [hold_setup_margin]
   report_corners hold_repair
 

@@ -1,12 +1,14 @@
-Derivative of 128 templates: trials t40 to t42
+Derivative of 128 templates: trials t40 to t43
 ==============================================
 
 The derivative (eight columns, 128 templates) was built with ``make
 final-128`` into ``build/templates_128`` from the released scripts, at
-``NUM_THREADS=8``. Three trials decided its flow settings; t41 and t42 ran the
-flow scripts of commit ``dab18c4``. None is a
-release build, and the rebudget's re-close and Release 1.7's release build
-were not run.
+``NUM_THREADS=8``, except t41's partition stages from the global route on,
+which ran at 6 threads (their logs say so). Three trials decided its flow
+settings; t41 and t42 ran the flow scripts of commit ``dab18c4``. The
+sign-off steps of ``make signoff-128`` then ran on t41's partition and t42's
+top, and t43 reran the top from its ECO stage for the one step that failed.
+None is a release build; Release 1.7's is ``r29`` (runs/releases.rst).
 
 First synthesis (t40)
 ---------------------
@@ -102,6 +104,56 @@ at 0.345 ns late. Every port is inside the released budget table, so the
 rebudget keeps it (``flow/sdc/sam_partition_128_budgets.tcl``), and both
 levels stand as closed. The flat run after the rebudget is the release
 build's.
+
+Sign-off steps on the trial (t41 and t42)
+-----------------------------------------
+
+Each step of ``make signoff-128`` ran by hand on the trial's folder, the
+command's runs at 6 threads, after t41's partition had its record row::
+
+   PASS partition (547 s), FAIL top (872 s), PASS latency-rtl,
+   PASS latency-final, FAIL release-targets, PASS scan-flush,
+   PASS reset-xcheck, PASS flat-timing, PASS port-budgets, PASS tm2-spacing,
+   PASS clock-arrivals, PASS partition-clock, PASS net-detours,
+   FAIL spare-cells, PASS restructure, PASS partition-floorplan,
+   PASS top-floorplan, PASS views
+
+* ``SIGNOFF PASS sam_partition_128`` (30 passed). The top passed 30 checks
+  and failed only ``record``, which has no row for ``tropea_sam_128`` yet;
+  its ``lvs``, ``drc`` and ``levels`` read the partition's passing report.
+* spare-cells compared the ``ID`` ties (0x02) with the released RTL's
+  revision (0x01). The step now reads the build's own copy of
+  ``sam_apb.sv`` (``REVISION_SOURCE``), and passed 7 of 7 on the trial.
+* release-targets found one patch-stage cell in the top,
+  ``patch_hold_013539`` on the label SRAM's ``A_ADDR[6]``. ECO round 2 had
+  repaired hold to +0.100 ns at the fast corner, and its reroute left
+  +0.040 ns there, at the top's floor of 0.04 ns, so the patch stage put a
+  delay cell in front of it (+0.075 ns). The release target allows no
+  patch-stage repair at either level. The derivative's ECO stage now repairs
+  the top's hold to 0.12 ns (``TOP_HOLD_MARGIN``), and t43 reran the top
+  from its ECO stage with it.
+* The routed partition clock pins meet within 0.038 ns (slow) and 0.069 ns
+  (fast), against 0.1 ns; the tree stage's estimate of 0.160 ns at the fast
+  corner did not hold on the routed wires. The partition's insertion is
+  1.871 ns at the slow corner (target 2.0 ns).
+
+Top with the larger hold margin (t43)
+-------------------------------------
+
+t43 reran t42's top from its ECO stage with ``TOP_HOLD_MARGIN`` = 0.12 ns,
+on t41's partition, at 8 threads. Hold at the fast corner:
+
+=========================  ===========  ===========
+ECO stage, fast hold       t42 (0.10)   t43 (0.12)
+=========================  ===========  ===========
+round 1, repaired          +0.100 ns    +0.120 ns
+round 1, routed            +0.034 ns    +0.048 ns
+round 2, repaired          +0.100 ns    +0.120 ns
+round 2, routed            +0.040 ns    +0.079 ns
+patch stage cells          1            0
+final setup, slow          +0.487 ns    +0.495 ns
+final hold, fast           +0.075 ns    +0.079 ns
+=========================  ===========  ===========
 
 Not run or open
 ---------------

@@ -31,7 +31,9 @@ MIX = {
     "sg13g2_dlygate4sd3_1": 2,
 }
 TIES = ("sg13g2_tielo", "sg13g2_tiehi")
-REVISION_SOURCE = "rtl/sam_apb.sv"  # the revision wrapper's VALUE parameter, unless a revision names its own
+# The revision wrapper's VALUE parameter: the build's own RTL (REVISION_SOURCE, the derivative's copy
+# under DERIVATIVE=128), unless a metal revision names its own.
+REVISION_SOURCE = os.environ.get("REVISION_SOURCE", "rtl/sam_apb.sv")
 REVISION_NEIGHBOUR = 20.0  # um from a revision tie cell to the logic that its bit feeds
 
 results = []
