@@ -483,7 +483,8 @@ the six-column block: the far pair's wires take Metal1 at the mouth as well.
 
 The final clock arrivals of ``r29`` (``scripts/clock_arrivals.tcl``, the
 clock-arrivals step of ``make signoff-128``) are in the integration notes,
-section Derivative of 128 templates.
+section Derivative of 128 templates. The pictures below are ``r29``'s placed
+partition and routed top.
 
 .. image:: ../runs/pictures/sam_partition_128_place.png
    :width: 100%

@@ -683,6 +683,76 @@ guide. Area is the placed standard-cell area without macros.
      - 0 router violations, DRC PASS at all three
      - 328,107 / 380,369 / 380,369
      - ``553e793``
+   * - trial t40, derivative of 128 templates, first run of both levels
+     - ``sam_partition`` / top
+     - final / stopped in the global route stage (4 overflows at the mouth)
+     - -0.412 / -0.187 (global route)
+     - -0.78 / -1.04
+     - +0.033 (fast) / +0.116
+     - 0 / 4
+     - not judged
+     - 380,400 / 328,787 placed
+     - not recorded (before ``dab18c4``)
+   * - trial t41, derivative partition with a 1.0 ns data slew limit, from the global route
+     - ``sam_partition``
+     - final; SIGNOFF PASS once its record row was in
+     - +0.154 (sign-off +0.161)
+     - 0.00
+     - +0.036 (fast; sign-off +0.042)
+     - 0
+     - 0 router violations, DRC PASS
+     - 425,841
+     - ``dab18c4``
+   * - trial t42, derivative top, region on the 7.2 um grid, on t41's partition
+     - top
+     - final; one patch-stage cell
+     - +0.487
+     - 0.00
+     - +0.075 (fast)
+     - 0
+     - 0 router violations, DRC PASS
+     - 376,405
+     - ``dab18c4``
+   * - trial t43, t42's top from its ECO stage with a hold margin of 0.12 ns
+     - top
+     - final; no patch-stage cell; SIGNOFF PASS
+     - +0.495
+     - 0.00
+     - +0.079 (fast)
+     - 0
+     - 0 router violations, DRC PASS
+     - 377,524
+     - ``3bc28a0``
+   * - build r28, the derivative's ``make signoff-128`` at ``522ca40``
+     - both
+     - stopped in the top's tree stage once t42's sign-off steps had failed release-targets; its partition equals t41's byte for byte at 8 threads
+     - +0.154 (partition)
+     - 0.00
+     - +0.036 (fast)
+     - 0
+     - not judged
+     - not judged
+     - ``522ca40``
+   * - build r29, Release 1.7, one clean ``make signoff-128``
+     - both
+     - final, partition as t41 and top as t43 byte for byte; 18 of 18 steps; SIGNOFF PASS at both levels, also under ``--release``
+     - +0.161 / +0.495
+     - 0.00
+     - +0.042 / +0.079 (fast)
+     - 0
+     - 0 router violations, DRC PASS at both
+     - 425,841 / 377,524
+     - ``3bc28a0``
+   * - build r30, Release 1.6 rebuilt beside r29, one clean ``make signoff``
+     - all three
+     - final, all three levels as ``r27`` byte for byte; 32 of 32 steps; SIGNOFF PASS for all three
+     - +0.163 / +0.477 / +0.477
+     - 0.00
+     - +0.039 / +0.056 / +0.056 (fast)
+     - 0
+     - 0 router violations, DRC PASS at all three
+     - 328,107 / 380,369 / 380,369
+     - ``3bc28a0``
 
 Records
 -------
@@ -702,7 +772,8 @@ Records
   `TopMetal2 spacing <tm2_spacing.rst>`_
 * `Labeler lookup <labeler_lookup.rst>`_ and `latency checks <latency_checks.rst>`_
 * `Closure after the sizing change <closure.rst>`_ and `cell growth <cell_growth.rst>`_
-* `Releases and builds <releases.rst>`_, with Releases 1.0 to 1.6, the Release 1.4 candidate and builds ``r16`` to ``r27``
+* `Releases and builds <releases.rst>`_, with Releases 1.0 to 1.7, the Release 1.4 candidate and builds ``r16`` to ``r30``
+* `Derivative of 128 templates <templates_128.rst>`_, with trials t40 to t43, `its port budgets before <port_budgets_128_before.rst>`_ and `after the rebudget <port_budgets_128_after.rst>`_, and `the worst paths of Release 1.7 <release_1_7_paths.rst>`_
 * `Revision 0x02 of the top <revision_02.rst>`_, with trials t39a and t39b, and `its worst paths <revision_02_paths.rst>`_
 * `The Release 1.5 clock tree <release_1_5_clock.rst>`_, with trial t37 and
   the repeated tree stage, and `the worst paths of Release 1.5 <release_1_5_paths.rst>`_

@@ -155,18 +155,34 @@ final setup, slow          +0.487 ns    +0.495 ns
 final hold, fast           +0.075 ns    +0.079 ns
 =========================  ===========  ===========
 
+Sign-off steps on t43
+---------------------
+
+The same steps on t41's partition and t43's top, the command's runs at 8
+threads::
+
+   PASS top (666 s, with --record), PASS latency-rtl, PASS latency-final,
+   PASS release-targets, PASS scan-flush, PASS reset-xcheck,
+   PASS flat-timing, PASS port-budgets, PASS tm2-spacing,
+   PASS clock-arrivals, PASS partition-clock, PASS net-detours,
+   PASS spare-cells, PASS restructure, PASS partition-floorplan,
+   PASS top-floorplan
+
+``SIGNOFF PASS tropea_sam_128: 30 passed`` (``record`` not applicable, since
+the run wrote the level's row into runs/signoff.csv). Flat timing gave
++0.173 ns of setup at the slow corner and +0.060 ns of hold at the fast one,
+every port inside its budget; the partition clock pins met within 0.017 ns
+and 0.064 ns, and the top's registers on ``clk`` within 0.140 ns and
+0.083 ns.
+
 Not run or open
 ---------------
 
-* The top's command run on t42 was started before the partition's had passed,
-  so its ``lvs`` and ``levels`` items found no signed-off partition; they were
-  not run again.
-* No release build, ``make signoff-128``, ``--release`` run, views, scan
-  flush, reset simulation, latency checks, clock arrivals, net detours or
-  spare-cell check was run on the derivative's final layouts.
-* ``make signoff`` of Release 1.6 was not rerun after the flow changes. The
-  Release 1.5 floorplan DEFs of both levels were rebuilt byte for byte from
-  ``r27``'s netlists with the changed floorplan scripts.
+* The partition's record row comes from t41, and the top's from t43. The
+  release build ``r29`` rebuilt both from a clean folder (runs/releases.rst,
+  Release 1.7).
 * The derivative's ``bigscore`` runs cover the stuck-at-0 faults of score bits
   24 to 26 for only 64 of the 128 templates, because the locked bench reads
   three of the four generated cases.
+* The t42 top's command run failed ``lvs`` and ``levels`` because it started
+  before the partition's had passed; the later runs read the passing report.
