@@ -486,13 +486,13 @@ named.
      - 1.349 to 1.717 ns
    * - ``clk`` at the partition pins (slow / fast)
      - 0.015 / 0.049 ns apart
-     - 0.038 / 0.069 ns apart
+     - 0.017 / 0.064 ns apart, slew 0.104 to 0.413 ns (slow)
    * - ``clk`` at the top registers (slow / fast)
      - mean 2.262 / 0.998 ns, 0.150 / 0.078 ns spread
-     - mean 2.497 / 1.094 ns, 0.140 / 0.082 ns spread
+     - mean 2.493 / 1.093 ns, 0.140 / 0.083 ns spread
    * - power, typical, partition on its own workload / block
      - 35.2 / 169.7 mW
-     - 43.1 / 201.3 mW
+     - 43.1 / 201.4 mW
    * - static IR, partition / top (worst rail)
      - 0.057% / 0.410%
      - 0.049% / 0.468%
