@@ -2,6 +2,7 @@ NUM_THREADS ?= 8
 BUILD ?= build
 RTL_DIR ?= rtl
 RTL_FILES ?= $(RTL_DIR)/sam_pkg.sv $(filter-out $(RTL_DIR)/sam_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+TB_FILES = $(sort $(wildcard tb/*.sv))
 
 PARTITION = sam_partition
 TOP = tropea_sam
@@ -231,7 +232,6 @@ CI_STEPS = \
 	"top-floorplan $(OPENROAD) -exit -no_init -python scripts/floorplan_check.py $(T) global_place" \
 	"model python3 tests/test_model.py" \
 	"restructure $(MAKE) restructure-check" \
-	"revision-02-bench $(MAKE) revision-02-bench" \
 	"bench-128 $(MAKE) bench-128"
 
 ci:
@@ -391,26 +391,7 @@ LEVEL_STEPS = \
 	"restructure $(MAKE) restructure-check" \
 	"partition-floorplan $(OPENROAD) -exit -no_init -python scripts/floorplan_check.py $(P) final" \
 	"top-floorplan $(OPENROAD) -exit -no_init -python scripts/floorplan_check.py $(T) final"
-REVISION_02_STEPS = \
-	"revision-02 $(MAKE) revision-02" \
-	"revision-02-top signoff run signoff/$(TOP)_revision_02.toml --out $(SIGNOFF_OUT)/$(TOP)_revision_02 -D build=$(BUILD) -D released=$(BUILD) -D partition=$(P) -j $(NUM_THREADS)" \
-	"revision-02-latency-rtl scripts/latency_runs.sh $(SIGNOFF_OUT)/$(TOP)_revision_02/bench $(SIGNOFF_OUT)/latency/revision_02_rtl" \
-	"revision-02-latency-final scripts/latency_runs.sh $(SIGNOFF_OUT)/$(TOP)_revision_02/gatesim/final $(SIGNOFF_OUT)/latency/revision_02_final" \
-	"revision-02-scan-flush $(MAKE) scan-flush-top T=$(R2_T)" \
-	"revision-02-reset-xcheck $(MAKE) reset-xcheck T=$(R2_T)" \
-	"revision-02-flat-timing $(MAKE) flat-timing T=$(R2_T) FLAT=$(R2)/flat" \
-	"revision-02-port-budgets $(MAKE) port-budgets T=$(R2_T) FLAT=$(R2)/flat" \
-	"revision-02-tm2-spacing $(MAKE) tm2-spacing TM2_GDS=$(R2_T)/final.gds" \
-	"revision-02-clock-arrivals $(MAKE) clock-arrivals T=$(R2_T)" \
-	"revision-02-net-detours $(MAKE) net-detours T=$(R2_T)" \
-	"revision-02-targets $(MAKE) release-targets T=$(R2_T) TOP_SIGNOFF_REPORT=$(SIGNOFF_OUT)/$(TOP)_revision_02/report.json" \
-	"revision-02-spare-cells $(OPENROAD) -exit -no_init -python scripts/spare_cells.py $(R2_T) final $(R2)/rtl/sam_apb.sv" \
-	"revision-02-floorplan $(OPENROAD) -exit -no_init -python scripts/floorplan_check.py $(R2_T) final $(T)"
-ifeq ($(DERIVATIVE),128)
 SIGNOFF_STEPS = $(LEVEL_STEPS) "views $(MAKE) views"
-else
-SIGNOFF_STEPS = $(LEVEL_STEPS) $(REVISION_02_STEPS) "views $(MAKE) views"
-endif
 
 .PHONY: signoff
 signoff: final
@@ -439,7 +420,7 @@ VIEW_MODES = func shift
 VIEW_SDC_CORNERS = slow fast
 P_VIEW_MODE = flow
 T_VIEW_MODE = func
-VIEW_LEVELS = $(P) $(T) $(if $(DERIVATIVE),,$(R2_T))
+VIEW_LEVELS = $(P) $(T)
 VIEW_INPUTS = $(foreach level,$(VIEW_LEVELS),$(foreach file,final.odb final.v final.gds final.sdc \
 	$(foreach corner,$(VIEW_CORNERS),final_$(corner).spef),$(level)/$(file))) \
 	$(foreach corner,$(VIEW_CORNERS),$(PARTITION_VIEWS)/$(PARTITION)_$(corner).lib)
@@ -472,29 +453,6 @@ views:
 	python3 scripts/view_manifest.py --views $(VIEWS) --build $(BUILD) --output $(VIEWS)/MANIFEST.rst \
 	  --partition $(PARTITION) --partition-dir $(P) --partition-blocks "$(PARTITION_MACROS)" --partition-timing-mode $(P_VIEW_MODE) \
 	  --top $(TOP) --top-dir $(T) --top-blocks "$(PARTITION) $(TOP_MACROS)" --top-timing-mode $(T_VIEW_MODE)
-	$(if $(DERIVATIVE),,$(MAKE) views-revision-02)
-
-# Revision 0x02: the released partition's views beside the revised top's, in a folder of their own.
-R2_VIEWS = $(VIEWS)/revision_02
-.PHONY: views-revision-02
-views-revision-02:
-	mkdir -p $(R2_VIEWS)/logs
-	rm -f $(R2_VIEWS)/$(PARTITION)[._]* $(R2_VIEWS)/$(TOP)[._]* $(R2_VIEWS)/MANIFEST.rst
-	cp $(VIEWS)/$(PARTITION)[._]* $(R2_VIEWS)/
-	for corner in $(VIEW_CORNERS); do \
-	  VIEW_DIR=$(R2_VIEWS) CORNER=$$corner SIGNOFF_MODE=$(T_VIEW_MODE) $(R2_ENV) $(OPENROAD) -exit -no_init flow/views.tcl \
-	    > $(R2_VIEWS)/logs/$(TOP)_$$corner.log 2>&1 || { tail -20 $(R2_VIEWS)/logs/$(TOP)_$$corner.log; exit 1; }; \
-	  cp $(R2_T)/final_$$corner.spef $(R2_VIEWS)/$(TOP)_$$corner.spef; \
-	done
-	cp $(R2_T)/final.gds $(R2_VIEWS)/$(TOP).gds
-	cp $(R2_T)/final.v $(R2_VIEWS)/$(TOP).v
-	for mode in $(VIEW_MODES); do \
-	  VIEW_DIR=$(R2_VIEWS) SIGNOFF_MODE=$$mode CORNERS="$(VIEW_SDC_CORNERS)" $(R2_ENV) $(OPENROAD) -exit -no_init flow/view_sdc.tcl \
-	    > $(R2_VIEWS)/logs/$(TOP)_$${mode}_sdc.log 2>&1 || { tail -20 $(R2_VIEWS)/logs/$(TOP)_$${mode}_sdc.log; exit 1; }; \
-	done
-	python3 scripts/view_manifest.py --views $(R2_VIEWS) --build $(BUILD) --output $(R2_VIEWS)/MANIFEST.rst \
-	  --partition $(PARTITION) --partition-dir $(P) --partition-blocks "$(PARTITION_MACROS)" --partition-timing-mode $(P_VIEW_MODE) \
-	  --top $(TOP) --top-dir $(R2_T) --top-blocks "$(PARTITION) $(TOP_MACROS)" --top-timing-mode $(T_VIEW_MODE)
 
 # METAL-ONLY ECO
 # A patch from eco/ on the released database of a level, routed in a folder of its own, and that
@@ -539,84 +497,31 @@ metal-eco: $(MP)/final.gds $(MT)/final.gds
 	signoff run signoff/$(TOP)_rehearsal.toml --only $(METAL_ECO_CHECKS) --out $(SIGNOFF_OUT)/$(TOP)_rehearsal \
 	  -D build=$(METAL_ECO) -D released=$(BUILD) -D partition=$(METAL_ECO_PARTITION) -j $(NUM_THREADS)
 
-# REVISION 0x02
-# A change of function in metal and vias alone on the released top. Its RTL and bench are the
-# released ones with the patches in eco/, applied to copies in the build folder. Its synthesis is
-# the equivalence proof's reference, and its layout is the metal-only stage's patch on the released
-# top, judged by a sign-off configuration of its own.
-R2 = $(BUILD)/revision_02
-R2_T = $(R2)/$(TOP)
-R2_RTL_FILES = $(patsubst $(RTL_DIR)/%,$(R2)/rtl/%,$(RTL_FILES))
-TB_FILES = $(sort $(wildcard tb/*.sv))
-REVISION_02_RTL_PATCH = eco/$(TOP)_revision_02_rtl.patch
-REVISION_02_TB_PATCH = eco/$(TOP)_revision_02_tb.patch
-REVISION_02_PATCH = eco/$(TOP)_revision_02.tcl
-REVISION_02_RUNS = "+test=idle_irq"
-R2_ENV = LEVEL=$(TOP) LEVEL_DIR=$(R2_T) MACROS="$(TOP_MACROS)" BLACK_BOXES="$(PARTITION)" VIEWS_DIR=$(PARTITION_VIEWS) \
-	RELEASED_DIR=$(T)
-
-$(R2)/design.json: $(RTL_FILES) $(TB_FILES) $(REVISION_02_RTL_PATCH) $(REVISION_02_TB_PATCH) design.json scripts/revision_design.py
-	rm -rf $(R2)/rtl $(R2)/tb
-	mkdir -p $(R2)/rtl $(R2)/tb
-	cp $(RTL_FILES) $(R2)/rtl/
-	cp $(TB_FILES) $(R2)/tb/
-	patch -s -p1 -d $(R2) < $(REVISION_02_RTL_PATCH)
-	patch -s -p1 -d $(R2) < $(REVISION_02_TB_PATCH)
-	python3 scripts/revision_design.py --rtl $(R2)/rtl --tb $(R2)/tb $(foreach run,$(REVISION_02_RUNS),--run $(run)) --output $@
-
-$(R2)/synth/synth.v: $(R2)/design.json flow/synth.tcl flow/abc_delay.script
-	mkdir -p $(@D)
-	LEVEL=$(TOP) LEVEL_DIR=$(@D) MACROS="$(TOP_MACROS)" BLACK_BOXES="$(PARTITION)" RTL_FILES="$(R2_RTL_FILES)" \
-	  $(YOSYS) -c flow/synth.tcl > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
-
-$(eval $(call metal_eco_stage,$(R2_T),$(T),R2_ENV,$(REVISION_02_PATCH),$(TOP_GDS)))
-
-# The patch site: the used spares in red and the touched nets, tie nets aside, in black.
-REVISION_02_SITE = 0 0 250 260
-$(R2_T)/patch_site.png: $(R2_T)/final.odb flow/picture.py
-	$(R2_ENV) $(KLAYOUT) -zz -r flow/picture.py -rd level_dir=$(R2_T) -rd stage=final -rd window="$(REVISION_02_SITE)" \
-	  -rd highlight="$$(awk '/^METAL ECO spare used/ {print $$5}' $(R2_T)/metal_eco.log | tr '\n' ' ')" \
-	  -rd nets="$$(awk '/^METAL ECO touched net/ && $$5 !~ /_low$$/ {print $$5}' $(R2_T)/metal_eco.log | tr '\n' ' ')" \
-	  -rd picture=patch_site > /dev/null 2>&1
-
-.PHONY: revision-02-sources revision-02 revision-02-bench
-revision-02-sources: $(R2)/design.json
-revision-02: $(R2)/synth/synth.v $(R2_T)/final.gds $(R2_T)/patch_site.png
-
-# The revision's bench on its RTL, as CI runs it.
-revision-02-bench: $(R2)/design.json
-	signoff run signoff/$(TOP)_revision_02.toml --only lock,design,bench --out $(CI_LOGS)/revision-02-signoff \
-	  -D build=$(BUILD) -j $(NUM_THREADS)
-
 # Checksums of the released layouts, written once from the release build and committed.
 .PHONY: release-checksums
 release-checksums:
 	cd $(BUILD) && sha256sum $(PARTITION)/final.def $(PARTITION)/final.gds $(TOP)/final.def $(TOP)/final.gds
 
 # DERIVATIVE OF 128 TEMPLATES
-# Eight MAC columns per partition: the released RTL and bench with revision 0x02's patches, and
-# COLUMNS set to 8 in the copy of the package. Both levels are built by this Makefile in a folder of
-# their own, judged as sam_partition_128 and tropea_sam_128, with the derivative's cases and budgets.
+# Eight MAC columns per partition: the RTL and bench of the head, with COLUMNS set to 8 in a copy of
+# the package. Both levels are built by this Makefile in a folder of their own, judged as
+# sam_partition_128 and tropea_sam_128, with the derivative's cases and budgets.
 D128 = $(BUILD)/templates_128
 D128_CASES = tests/cases/templates_128
 D128_RTL_FILES = $(patsubst $(RTL_DIR)/%,$(D128)/rtl/%,$(RTL_FILES))
 D128_MAKE = $(MAKE) BUILD=$(D128) RTL_DIR=$(D128)/rtl RTL_FILES="$(D128_RTL_FILES)" DERIVATIVE=128 \
 	PARTITION_CONFIG=$(PARTITION)_128 TOP_CONFIG=$(TOP)_128
 
-$(D128)/design.json: $(RTL_FILES) $(TB_FILES) $(REVISION_02_RTL_PATCH) $(REVISION_02_TB_PATCH) design.json \
-	designs/$(PARTITION).json scripts/revision_design.py
+$(D128)/design.json: $(RTL_FILES) $(TB_FILES) design.json designs/$(PARTITION).json scripts/derivative_design.py
 	rm -rf $(D128)/rtl $(D128)/tb
 	mkdir -p $(D128)/rtl $(D128)/tb
 	cp $(RTL_FILES) $(D128)/rtl/
 	cp $(TB_FILES) $(D128)/tb/
-	patch -s -p1 -d $(D128) < $(REVISION_02_RTL_PATCH)
-	patch -s -p1 -d $(D128) < $(REVISION_02_TB_PATCH)
 	sed -i 's/^\(  localparam int COLUMNS = \)6;/\18;/' $(D128)/rtl/sam_pkg.sv
 	grep -q '^  localparam int COLUMNS = 8;' $(D128)/rtl/sam_pkg.sv
-	python3 scripts/revision_design.py --design designs/$(PARTITION).json --rtl $(D128)/rtl --tb $(D128)/tb \
+	python3 scripts/derivative_design.py --design designs/$(PARTITION).json --rtl $(D128)/rtl --tb $(D128)/tb \
 	  --output $(D128)/$(PARTITION).json
-	python3 scripts/revision_design.py --rtl $(D128)/rtl --tb $(D128)/tb $(foreach run,$(REVISION_02_RUNS),--run $(run)) \
-	  --cases $(D128_CASES) --output $@
+	python3 scripts/derivative_design.py --rtl $(D128)/rtl --tb $(D128)/tb --cases $(D128_CASES) --output $@
 
 .PHONY: sources-128 synth-128 final-128 signoff-128 views-128 bench-128
 sources-128: $(D128)/design.json

@@ -81,7 +81,8 @@
       "+test=resets +seed=1",
       "+test=dark",
       "+test=disable",
-      "+test=classify +case=saturation"
+      "+test=classify +case=saturation",
+      "+test=idle_irq"
     ]
   },
   "spec": "doc/interface.rst",

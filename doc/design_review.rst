@@ -408,7 +408,8 @@ Its findings are B1 to B7. B8 came from the mutant runs of builds ``r12`` to
        and the registers left without a whole cluster in reach, which a
        revision does not fail. The Scan section names the exception, and
        the plan says that ``apb_0`` has no mux, inverter or NOR left.
-     - revision-02-spare-cells step of ``make signoff``
+     - revision-02-spare-cells step of ``make signoff`` at Release 1.6's
+       commit
    * - F2
      - ``IRQ_ENABLE`` = 0x7 with ``OVERFLOWS`` = 1 and the core idle: after a
        write of 0x3, ``irq`` stays high, though the specification said it

@@ -299,14 +299,11 @@ Hand-off views
 
 ``make views`` writes the views of both levels into build/views/ from the
 final routed databases, with a generated manifest (``MANIFEST.rst``) that
-names the source, stage, commit, corner and mode of each file. It writes the
-views of revision 0x02 into build/views/revision_02/: the same file names,
-with the revised top's GDS, LEF, Liberty, netlists, SPEF and SDC beside
-copies of the partition's views, and a manifest of their own. They are built
-and not kept in the repository. Release 1.6's views are those of build
-r27, written by its ``make signoff``, in build/views/revision_02/ for the
-revised top and in build/views/ for Release 1.5's layouts, which r27 rebuilt
-byte for byte. Release 1.5's views are those of build r25. Release 1.4's views are those of build r24,
+names the source, stage, commit, corner and mode of each file. They are
+built and not kept in the repository. Release 1.6's views are those of build
+r27, written by its ``make signoff`` at its own commit, in
+build/views/revision_02/ for the revised top and in build/views/ for Release
+1.5's layouts, which r27 rebuilt byte for byte. Release 1.5's views are those of build r25. Release 1.4's views are those of build r24,
 Release 1.3's those of build r22 and Release 1.2's those of build r19.
 
 .. list-table::

@@ -373,6 +373,13 @@ each such revision raises it by one. ``ID`` has no flip-flops behind it, so it
 reads the same in the first access after ``presetn`` rises as at any other
 time. Software tells the revisions apart by ``ID[7:0]``.
 
+The lower-power spin (Release 1.8) is a new base-layer layout with revision
+0x02's function in its RTL. It reads ``ID`` 0x5341_4D02 and behaves exactly
+as revision 0x02, so software sees no difference, and the spin is told apart
+from Release 1.6 only by its release record. Its revision ties stand where
+Release 1.4 put them, so a later metal revision of the spin can still raise
+``ID[7:0]``.
+
 =========  ===========================  ==============================================
 revision   layouts                      APB registers
 =========  ===========================  ==============================================
@@ -381,6 +388,8 @@ revision   layouts                      APB registers
                                         writes
 0x02       Release 1.5 with a change    as the table
            in metal and vias
+           (Release 1.6), and the
+           spin (Release 1.8)
 =========  ===========================  ==============================================
 
 In revision 0x02 ``IRQ_STATUS[2]`` reads the same value as ``STATUS[0]`` at

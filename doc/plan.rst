@@ -683,10 +683,12 @@ that clears ``CTRL.enable`` is interrupted when the flush has ended. Every
 register involved is on ``pclk`` in the APB unit, at the south edge, and the
 whole change is built from cluster ``apb_0`` (x 57 to 97 um, y 204 to 231 um
 in the Release 1.5 layout), which stands beside the APB registers. The RTL of
-the revision is the released RTL with ``eco/tropea_sam_revision_02_rtl.patch``
-applied to a copy, and the layout is ``eco/tropea_sam_revision_02.tcl``
-applied by the metal-only stage to the Release 1.5 top. The partition does
-not change.
+the revision was the released RTL with a patch in eco/ applied to a copy, and
+the layout a script in eco/ applied by the metal-only stage to the Release 1.5
+top. The partition did not change. This section describes Release 1.6, which
+rebuilds from its own commit. From the lower-power spin on, revision 0x02's
+function is part of the RTL and the testbench, and the patches, the script and
+the revision's make steps have left the head (section Lower-power spin).
 
 The patch taps these nets of the released netlist, named as in its
 ``final.v``:
@@ -760,11 +762,10 @@ least 5.0 ns of setup slack and 0.205 ns of hold slack at the fast corner on
 the global routes (trial ``t39b``), and at least 4.55 ns and 0.191 ns once
 routed and extracted. The shortest hold paths are the register's own D and
 the scan hop into ``req_wdata[2]``, so no delay spare is used. The
-revision's sign-off configuration
-(``signoff/tropea_sam_revision_02.toml``) includes the locked limits and the
-top's own settings, names the revision's RTL, bench and synthesis, and
-freezes the base layers, placement, pins, pin order, outline, ports and clock
-tree of the Release 1.5 top.
+revision's sign-off configuration included the locked limits and the top's
+own settings, named the revision's RTL, bench and synthesis, and froze the
+base layers, placement, pins, pin order, outline, ports and clock tree of the
+Release 1.5 top.
 
 The released database must rebuild exactly from its commit, so the flow is
 repeatable at a fixed thread count. The final legalization and mirroring of
@@ -787,13 +788,13 @@ Derivative of 128 templates
 The derivative fills the four lanes of every template SRAM word: eight columns
 a partition, 32 templates a partition and 128 on the chip, at the same clocks,
 pixel rate and targets as the six-column block. It is the same design at the
-planned value of ``COLUMNS``, built from the released RTL with revision 0x02's
-patch and ``COLUMNS`` = 8 in the build's copy of the package. The hardened
+planned value of ``COLUMNS``, built from the RTL of the head with
+``COLUMNS`` = 8 in the build's copy of the package. The hardened
 block is instantiated with no parameter override. The modules, ports, clocks,
 modes and port prefixes keep their names, so the testbench and the constraint
 set apply as they are. Sign-off names the levels ``sam_partition_128`` and
 ``tropea_sam_128``. ``make signoff-128`` builds both levels into
-``build/templates_128/``, and ``make signoff`` keeps rebuilding Release 1.6.
+``build/templates_128/``, and ``make signoff`` builds the six-column block.
 
 ``ID`` reads 0x5341_4D02 in both products. Software tells them apart by
 ``CONFIG``, which reads 6 columns and 96 templates in the six-column block and

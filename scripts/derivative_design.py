@@ -11,11 +11,10 @@ def moved(path, folder, into):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Design description of a revision whose RTL and bench are patched copies.")
+    parser = argparse.ArgumentParser(description="Design description of a derivative built from copies of the RTL and bench.")
     parser.add_argument("--design", default="design.json")
-    parser.add_argument("--rtl", required=True, help="folder of the patched RTL")
-    parser.add_argument("--tb", required=True, help="folder of the patched bench")
-    parser.add_argument("--run", action="append", default=[], help="plusargs of a bench run that the revision adds")
+    parser.add_argument("--rtl", required=True, help="folder of the copied RTL")
+    parser.add_argument("--tb", required=True, help="folder of the copied bench")
     parser.add_argument("--cases", help="folder of the cases that every bench run reads")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
@@ -24,7 +23,6 @@ def main():
         design = json.load(handle)
     design["files"] = [moved(path, "rtl", args.rtl) for path in design["files"]]
     design["bench"]["files"] = [moved(path, "tb", args.tb) for path in design["bench"]["files"]]
-    design["bench"]["plusargs"] += args.run
     if args.cases:
         design["bench"]["plusargs"] = [f"{run} +cases={args.cases}" for run in design["bench"]["plusargs"]]
         design["bench"]["data"] = [args.cases]

@@ -27,9 +27,11 @@ Release 1.7 is the derivative of 128 templates, beside Release 1.6. Build
 `sam_partition_128` and `tropea_sam_128`, also under `--release`, and
 `r30`, `make signoff` at the same commit, rebuilt Release 1.6 byte for byte.
 
-`make signoff` rebuilds Release 1.6 and its base, `make signoff-128` the
-derivative. Check out `7c47791` to rebuild Release 1.5 alone, `bd13a96` for
-Release 1.4 and `54e4288` for Release 1.3.
+The head is the lower-power spin (Release 1.8, in progress): revision 0x02's
+function is in its RTL and testbench, and `make signoff` and `make
+signoff-128` build the spin and its derivative. Check out `553e793` to
+rebuild Release 1.6, `3bc28a0` for Release 1.7, `7c47791` for Release 1.5
+alone, `bd13a96` for Release 1.4 and `54e4288` for Release 1.3.
 
 ## Targets
 
@@ -137,11 +139,10 @@ sign-off. `.ci/run` installs missing distribution packages.
 
     make place        # both levels through placement
     make final        # both levels to GDS
-    make signoff      # every level and revision 0x02, every check
+    make signoff      # both levels, every check
     make views        # hand-off views in build/views/
     make ci           # the checks of CI
     make metal-eco    # rehearsal patches on the released databases
-    make revision-02  # revision 0x02 on the released top
     make signoff-128  # the derivative of 128 templates, every check
     make views-128    # its views in build/templates_128/views/
 
