@@ -522,6 +522,47 @@ Its findings are B1 to B7. B8 came from the mutant runs of builds ``r12`` to
      - low
      - Corrected in the plan.
      - floorplan check of both levels (channels, utilization)
+   * - H1
+     - Lower-power spin: a clock gate hung on a leaf of its part's tree like
+       a register puts the gate and the gate's own tree behind the part's
+       other registers, 0.24 to 0.51 ns at the slow corner by the
+       library's tables, against the 0.25 ns limit on the top's registers.
+     - high
+     - The synthesis gates are left out of this spin. Trials t45a to t45e
+       measured 0.34 ns of lateness for the latest gate, and 0.299 ns of
+       spread at best with feed buffers from the taps and per-gate delays.
+     - clock stage's arrival check; clock-arrivals step of ``make signoff``
+   * - H2
+     - The synthesis pass ties or leaves open the gates' test enable, so a
+       group whose enable is 0 in shift would hold, and the gates stand
+       outside the RTL's clock-gate wrapper.
+     - high
+     - Left out with H1. The trial connected each test enable to
+       ``scan_en`` after the pass, but the wrapper rule stays, so a later
+       spin that gates these groups does it in the RTL through
+       ``sam_clock_gate``.
+     - scan flush of the final netlists; equivalence in sign-off
+   * - H3
+     - Gated port registers would move away from the registers' mean
+       arrival, which the port budgets count from, by about 0.22 ns at the
+       slow corner.
+     - medium
+     - Left out with H1; the spin's port registers keep the released tree.
+     - port-budgets step; sign-off port budgets and skew
+   * - H4
+     - Scan hops from an ungated into a gated register would miss hold at
+       the fast corner in shift by about 0.03 to 0.06 ns before repair.
+     - low
+     - Left out with H1. The flow repairs hold with ``scan_en`` free, so
+       shift paths are repaired as before.
+     - sign-off hold in ``shift`` at the fast corner
+   * - H5
+     - The plan's Power section gave the first plan's TopMetal2 straps
+       (10 um, a pair every 100 um) beside the grid as built (5 um, a pair
+       every 60 um), which the IR figures come from.
+     - low
+     - The Power section now gives the grid as built.
+     - TM2 spacing step; static IR drop in sign-off
 
 Checked and found sound: the band-major schedule back to back, the broadcast
 latency (4 of 5 cycles), S in 30 bits, the 64-bit record, the label SRAM ports
@@ -579,3 +620,17 @@ want of a figure in the plan, and left to the runs: fast hold on the near
 pair's shared inputs against its delayed clock branch, the far pair's clock
 pin latency over the longer spine, and the 0.4 pF ``rpt_data`` load against
 the extracted far net.
+
+In the review of the lower-power spin: hold at the fast corner moves by
+under 0.02 ns with the partition's smaller tree, since every buffer's delay
+falls to 0.52 to 0.54 of its slow value; the four partition clock pins keep
+their spread, because each pin's load falls by the same 8 fF; a ``buf_4``
+leaf with eight flops gives 0.07 to 0.12 ns of slew at the slow corner and a
+``buf_8`` over 200 um about 0.06 ns, against the library's 2.5 ns; the
+partition's insertion moves by 4 ps and the broadcast keeps 0.82 to 1.34 ns
+of its 5.5 ns budget; static IR drop falls to about 0.34% at the top and
+0.050% in the partition; the partition's savings leave 0.67 to 0.8 mW under
+its 31.7 mW, and with no saving in the top the block would come to 152.1 to
+152.9 mW, so the top's trees must save at least 0.2 mW of their 14.8 mW; the
+period, uncertainty, derates, budgets, workload, modes, the partition's
+netlist and both outlines are unchanged.

@@ -482,8 +482,8 @@ partition  TopMetal1   vertical     4 um straps, a VDD and VSS pair every 60 um,
 top        Metal1,     as above     the same grid over the top region's cells and
            Metal5,                  SRAMs
            TopMetal1
-top        TopMetal2   horizontal   10 um straps over the whole outline, one VDD and
-                                    VSS pair every 100 um, fed at the west and east
+top        TopMetal2   horizontal   5 um straps over the whole outline, one VDD and
+                                    VSS pair every 60 um, fed at the west and east
                                     edges
 =========  ==========  ===========  ===============================================
 
@@ -495,15 +495,15 @@ west and east edges, and those ends are the sources of the drop analysis.
 Static IR drop is 3% per rail, split 1.5% in the partition and 1.5% in the
 top, because the drops of the two levels add. Wherever a TopMetal2 line wider
 than 5 um runs beside another for over 50 um, the two keep 5 um of space
-(TM2.bR), straps and rings included. Our straps keep 40 um.
+(TM2.bR), straps and rings included. Our straps are 5 um wide, so the rule
+does not bind them, and they keep 10 um of space.
 
-For sizing we assume 20 mW per partition and 30 mW in the top until the
-workload run gives activity. A TopMetal2 strap of 10 um over 3,398 um is 5.0
-ohm, each of the 13 VDD straps then carries 7.1 mA, and with both ends fed the
-worst point drops 7.1 mA x 5.0 ohm / 8 = 4.4 mV, which is 0.4% of 1.2 V
-against the top's 1.5%. Inside the partition the TopMetal2 straps cross the
-TopMetal1 straps every 100 um, and the drop is set by the via stacks and
-rails, far below its share.
+The first plan had 10 um straps at a pitch of 100 um, sized for 20 mW per
+partition and 30 mW in the top. The grid as built has 5 um straps, 21 VDD
+and 22 VSS, at a pitch of 60 um (floorplan note, Power grid), and build r25
+measured 0.406% of static drop at the top and 0.057% in the partition against
+1.5% each. Inside the partition the drop is set by the via stacks and rails,
+far below its share.
 
 Clock tree
 ----------
@@ -991,6 +991,114 @@ The partitions keep two chains each, chained across the spine by pairs. With
 us) and the APB side's 98. Spare clusters follow the released rule of at
 least 1% of the synthesized cells: the placement of trial t40 put 25 clusters
 of 500 cells in the partition (at least 206).
+
+Lower-power spin
+----------------
+
+Release 1.8 is a new base-layer layout of the six-column block with revision
+0x02's function in its RTL. It keeps the clocks, the pixel rate, the workload
+and its window, the corners, the modes, the port budgets and I/O delays, full
+scan, every column and template, the outline rule (2:1 at 56% at sizing) and
+every Release 1.6 target, and it must draw at most 31.7 mW in each partition
+and 152.7 mW for the block, 10% under Release 1.6, by the sign-off power check
+at the typical corner in ``func`` on the same windows. The derivative follows
+the same sources and flow and must not rise above Release 1.7's 43.1 and
+201.4 mW.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The breakdown of Release 1.6 by kind and unit is in the run record of the
+lower-power spin, generated from the sign-off power check's instance table of
+build r30 (Release 1.6 rebuilt byte for byte at 3bc28a0). The block's 169.7 mW
+are four partitions of 35.23 mW and 28.8 mW of the top's own.
+
+================================  ========  ========================================
+part                              mW        cause
+================================  ========  ========================================
+partition SRAMs                   10.56     two reads a cycle, fixed by the schedule
+partition clock tree              8.10      buf_16 in every level and 263 buf_16
+                                            leaves
+partition registers               8.89      MAC pipeline loads every cycle (6.7 mW)
+partition logic and repair        7.52      multipliers, running best, 1,900 fanout
+                                            buffers for the fanout limit of 8
+top clock tree                    15.75     buf_16 part trees (14.8 mW), 167 leaves
+top registers                     12.22     1,264 labeler registers hold their value
+                                            for most cycles (7.2 mW)
+top logic, repair and SRAMs       0.83
+================================  ========  ========================================
+
+The tree builder takes the root buffer for the upper levels of every net's
+tree, including the trees behind the clock gates, whose first level drives
+the registers. A ``sg13g2_buf_16`` has 17 fF of input against 3.7 fF for a
+``sg13g2_buf_4``, so each level also loads the one above it more. The
+partition's 263 leaves drew 2.58 mW as ``buf_16`` (build r30) and 1.37 mW as
+``buf_8`` and ``buf_4`` (trial t44f). A register that holds its value still
+draws about 5 uW from its clock pin (5.8 uW for each spare flop of build
+r30's partition).
+
+Changes
+~~~~~~~
+
+===========================================  ================================  ===============
+change                                       answers                           estimate
+===========================================  ================================  ===============
+partition tree: buf_8 above the leaves,      partition clock tree, 8.10 mW     -4.2 mW
+buf_4 leaves, root wire buffered every
+200 um in place of 100 um
+top part trees: the same buffers and         top clock tree, 14.8 mW           about -7 mW
+spacing; the trunk, the branches to the
+partitions and the taps stay ``buf_16``
+===========================================  ================================  ===============
+
+The partition's estimate comes from trial t44f at the tree stage, with the
+activity of build r30's power run on the nets that keep their names; the
+same estimate of build r30's tree stage read 35.3 mW against its sign-off
+35.23 mW, and trial t44f read 30.9 mW. The partition then has 0.8 mW of
+margin to its 31.7 mW. The top's estimate scales the partition's result to
+the top's part trees, and the block then comes to about 146 mW against
+152.7 mW.
+
+The top's registers that hold their value for most cycles were the next line
+of the report (5.6 mW in 1,040 registers of groups that share a load enable).
+Clock gates from synthesis on those groups, with their test enable on
+``scan_en``, were tried at the tree stage (trials t45a to t45e). The gated
+registers followed their part's other registers by up to 0.34 ns, and with
+feed buffers from the taps and a delay ahead of each early gate the top's
+registers still spread over 0.299 ns at the slow corner against the 0.25 ns
+limit. The gates also stood outside the RTL's clock-gate wrapper. The targets
+hold without them, so this spin leaves them out (review findings H1 to H4).
+
+Left as they are, with the reason:
+
+* The partition's fanout buffers (2.8 mW) carry the switching of loads that
+  the fanout limit of 8 splits. Their own internal power is 0.8 mW, and
+  the limit is the library's.
+* Hold cells draw 0.05 mW in the partition and 0.03 mW in the top, so the
+  hold margins stay.
+* The MAC pipeline's registers and multipliers load and switch every cycle
+  of a pixel, and the SRAMs are read on every cycle.
+* Downsizing on paths with positive slack after closure would save leakage
+  and some internal power of cells that switch little. It is not needed for
+  the targets and stays out, so that closure is not repeated for it.
+
+Hazards of the changes
+~~~~~~~~~~~~~~~~~~~~~~
+
+* A tree of smaller buffers has a different delay spread at each corner.
+  Hold at the fast corner is repaired after the tree as before, and the
+  partition keeps its 0.10 ns hold margin for the flat run.
+* The partition's insertion must stay within 2.0 ns, and the views carry it
+  to the top's balance, which matches the near pair to the far pair's wire
+  and the top registers to the partitions' registers. The trial's tree stage
+  read 1.676 ns against build r30's 1.680 ns.
+* The top's registers must still arrive within 0.25 ns of each other at both
+  corners, with every register on a leaf, and the partition clock pins within
+  0.1 ns. The clock stage's arrival check judges them on the estimate, and
+  the sign-off steps on the routed top.
+* The clock's slew grows with smaller drivers. The library's limit binds
+  clock pins too, and sign-off's electrical check reads it at every pin.
+* The new currents are lower, so static IR drop can only fall.
 
 Verification and sign-off
 -------------------------

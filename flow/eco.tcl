@@ -119,7 +119,12 @@ if {[catch {
   # second round this pass stopped on a net whose guide misses a pin of the first round's (RSZ-0074),
   # so it runs in the first round only.
   if {$round == 1} {
-    repair_design {*}[electrical_margins]
+    # In trial t44f this pass stopped before its first change on a fan-out net whose guide reached
+    # one of its eight pins (RSZ-0074), also after the changed nets had been routed globally again.
+    # The round then goes on, and the second round and the patch stage repair what it left.
+    if {[catch {repair_design {*}[electrical_margins]} message]} {
+      puts "ECO round 1: the last design repair stopped: $message"
+    }
     report_corners last_design_repair
     repair_timing -hold -hold_margin $hold_margin -setup_margin [hold_setup_margin]
     report_corners last_hold_repair

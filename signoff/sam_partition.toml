@@ -37,6 +37,11 @@ workload = "test=workload"
 from_ns = "stream_start_ns"
 to_ns = "stream_end_ns"
 
+# Release 1.8 goal: 10% under Release 1.6's 35.23 mW (build r30)
+[[goal]]
+figure = "power_mw"
+max = 31.7
+
 # PORT BUDGETS
 # The first budgets of the partition, one set for all four placements. scan_en and test_mode are
 # static in func and have no budget there.

@@ -40,6 +40,11 @@ workload = "test=workload"
 from_ns = "stream_start_ns"
 to_ns = "stream_end_ns"
 
+# The derivative's power may not rise above Release 1.7's 43.1 mW (build r29)
+[[goal]]
+figure = "power_mw"
+max = 43.1
+
 # PORT BUDGETS
 # The derivative's budgets, one set for all four placements, as in its constraints' budget table.
 # scan_en and test_mode are static in func and have no budget there.

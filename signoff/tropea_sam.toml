@@ -10,3 +10,8 @@ build = "build"
 synth = "$build/tropea_sam/synth.v"
 odb = "$build/tropea_sam/final.odb"
 gds = "$build/tropea_sam/final.gds"
+
+# Release 1.8 goal: 10% under Release 1.6's 169.70 mW for the block (build r30)
+[[goal]]
+figure = "power_mw"
+max = 152.7

@@ -11,3 +11,8 @@ build = "build/templates_128"
 synth = "$build/tropea_sam/synth.v"
 odb = "$build/tropea_sam/final.odb"
 gds = "$build/tropea_sam/final.gds"
+
+# The derivative's power may not rise above Release 1.7's 201.4 mW (build r29)
+[[goal]]
+figure = "power_mw"
+max = 201.4

@@ -139,9 +139,11 @@ foreach inst [$block getInsts] {
 }
 lappend tree_nets [[[$block findBTerm pclk] getNet] getName]
 puts "CLOCK tree nets: [join $tree_nets]"
-clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 100 -repair_clock_nets
+# The part trees take buf_8 above the leaves and buf_4 leaves, as the partition's. With buf_16 they
+# drew 14.8 mW of the top's 15.8 mW of clock (build r30).
+clock_tree_synthesis -clk_nets [join $tree_nets] -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+  -tree_buf sg13g2_buf_8 -sink_clustering_buffer sg13g2_buf_4 -sink_clustering_enable -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 -distance_between_buffers 200 -repair_clock_nets
 write_step 2_part_trees
 
 # TRUNK
