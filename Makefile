@@ -285,6 +285,8 @@ reset-xcheck:
 FLAT = $(BUILD)/flat
 PORT_BUDGET_TITLE ?= Port budgets after the rebudget
 PORT_BUDGET_NOTE ?=
+# The build's name in the run table (make signoff BUILD_ID=r31), which the record gives.
+BUILD_ID ?= unnamed
 PORT_BUDGET_OUTPUT ?= $(FLAT)/port_budgets_after.rst
 TM2_GDS ?= $(T)/final.gds
 
@@ -301,7 +303,7 @@ flat-timing:
 
 port-budgets:
 	python3 scripts/port_budget_table.py --flat-dir $(FLAT) --netlist $(P)/final.v \
-	  --title "$(PORT_BUDGET_TITLE)" --build "$(realpath $(BUILD))" --note "$(PORT_BUDGET_NOTE)" \
+	  --title "$(PORT_BUDGET_TITLE)" --build "$(BUILD)" --build-id "$(BUILD_ID)" --note "$(PORT_BUDGET_NOTE)" \
 	  --output $(PORT_BUDGET_OUTPUT)
 
 tm2-spacing:

@@ -290,3 +290,53 @@ proc extract_corners {name} {
 }
 
 source $::env(FLOW_DIR)/checks.tcl
+
+# A clock net with more than eight loads, over the library's fanout limit, gets a level of buffers of
+# the given master, each for a group of at most eight loads sorted by x, so that every load keeps
+# the same number of levels.
+proc split_clock_fanout {master} {
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads {}
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      } elseif {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {[llength $loads] <= 8 || $driver eq ""} {
+      continue
+    }
+    set groups [expr {int(ceil([llength $loads] / 8.0))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    set loads [lsort -command {apply {{a b} {expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}}}} $loads]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set x 0.0
+      set y 0.0
+      foreach iterm $members {
+        lassign [$iterm getAvgXY] found px py
+        set x [expr {$x + $px}]
+        set y [expr {$y + $py}]
+      }
+      set name [$net getName]_split_$group
+      set branch [odb::dbNet_create $block $name]
+      $branch setSigType CLOCK
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $branch
+      }
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
+      $inst setLocation [expr {round($x / [llength $members])}] [expr {round($y / [llength $members])}]
+      $inst setPlacementStatus PLACED
+      [$inst findITerm A] connect $net
+      [$inst findITerm X] connect $branch
+    }
+    puts "CLOCK [$net getName]: [llength $loads] loads split under $groups buffers"
+  }
+}

@@ -4,7 +4,7 @@
 
 For each corner of the mode, the path with the least slack in setup.rpt and in hold.rpt, with its
 start and end points, its path group, the clock arrival at both ends and the cells of its data
-path whose delay is 0.15 ns or more. A report that is missing, or holds no path with a slack,
+path (from the launching clock pin or input port to the endpoint) whose delay is 0.15 ns or more. A report that is missing, or holds no path with a slack,
 fails the script.
 """
 import os
@@ -21,18 +21,30 @@ def paths(text):
             yield float(slack.group(1)), block
 
 
+ROW = re.compile(r"^\s+(?:\d+\s+)?(?:[\d.]+\s+)?(?:[\d.]+\s+)?(-?[\d.]+)\s+(-?[\d.]+) ([\^v]) (\S+) \((\S+)\)", re.M)
+
+
 def excerpt(block):
     start = re.search(r"^Startpoint: (\S+)", block, re.M).group(1)
     end = re.search(r"^Endpoint: (\S+)", block, re.M).group(1)
     group = re.search(r"^Path Group: (\S+)", block, re.M).group(1)
-    rows = re.findall(r"^\s+(?:\d+\s+)?(?:[\d.]+\s+)?(?:[\d.]+\s+)?(-?[\d.]+)\s+(-?[\d.]+) ([\^v]) (\S+) \((\S+)\)",
-                      block, re.M)
-    clock_pins = [(time, pin) for delay, time, edge, pin, cell in rows if pin.endswith("/CLK") or "_CLK" in pin]
-    data = [(delay, pin, cell) for delay, time, edge, pin, cell in rows
-            if float(delay) >= 0.15 and not re.match(r"(clk|clkbuf|clkload)", pin)]
+    arrival, required = block.split("data arrival time", 1)
+
+    # The data path begins at the launching register's clock pin, or at the input port, and ends at
+    # the endpoint. The rows above it are the launch clock's path.
+    rows = ROW.findall(arrival)
+    first = next((index for index, row in enumerate(rows) if row[3] == start or row[3].startswith(start + "/")), None)
+    if first is None:
+        sys.exit(f"path excerpts: no row of the start point {start} in its path")
+    launch = rows[first][1] if rows[first][3] != start else None
+    data = [(delay, pin, cell) for delay, time, edge, pin, cell in rows[first + 1 if launch else first:]
+            if float(delay) >= 0.15]
+    capture = [time for delay, time, edge, pin, cell in ROW.findall(required) if pin.startswith(end + "/")]
+
     lines = [f"   {start} -> {end} (group {group})"]
-    if len(clock_pins) >= 2:
-        lines.append(f"   clock at launch {clock_pins[0][0]} ns, at capture {clock_pins[-1][0]} ns")
+    clocks = ([f"at launch {launch} ns"] if launch else []) + ([f"at capture {capture[-1]} ns"] if capture else [])
+    if clocks:
+        lines.append(f"   clock {', '.join(clocks)}")
     for delay, pin, cell in data[:12]:
         lines.append(f"   {delay:>7} ns  {pin} ({cell})")
     if len(data) > 12:

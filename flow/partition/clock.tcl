@@ -10,3 +10,8 @@
 clock_tree_synthesis -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8} -tree_buf sg13g2_buf_8 \
   -sink_clustering_buffer sg13g2_buf_4 -sink_clustering_enable -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 -distance_between_buffers 200 -balance_levels -repair_clock_nets
+
+# FANOUT
+# With buffers every 200 um the tree builder hung 16 leaf buffers on the root of the tree pairs'
+# gated clock (trial t44f).
+split_clock_fanout sg13g2_buf_8

@@ -280,40 +280,7 @@ write_step 4_leaves
 
 # FANOUT
 # The tree builder hung up to 16 leaf buffers on one root, over the library's fanout limit of 8.
-# Such a net gets a level of buffers, each for a group of at most 8 loads sorted by x, so that
-# every load keeps the same number of levels.
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set loads {}
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    } elseif {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  if {[llength $loads] <= 8 || $driver eq ""} {
-    continue
-  }
-  set groups [expr {int(ceil([llength $loads] / 8.0))}]
-  set size [expr {int(ceil([llength $loads] / double($groups)))}]
-  set loads [lsort -command {apply {{a b} {expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}}}} $loads]
-  for {set group 0} {$group < $groups} {incr group} {
-    set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-    lassign [centre $members] x y
-    set name [$net getName]_split_$group
-    set branch [add_net $name]
-    foreach iterm $members {
-      $iterm disconnect
-      $iterm connect $branch
-    }
-    add_buffer ${name}_buffer sg13g2_buf_16 $x $y $net $branch
-  }
-  puts "CLOCK [$net getName]: [llength $loads] loads split under $groups buffers"
-}
+split_clock_fanout sg13g2_buf_16
 write_step 5_fanout
 
 # BALANCE
