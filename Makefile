@@ -232,6 +232,7 @@ CI_STEPS = \
 	"top-floorplan $(OPENROAD) -exit -no_init -python scripts/floorplan_check.py $(T) global_place" \
 	"model python3 tests/test_model.py" \
 	"restructure $(MAKE) restructure-check" \
+	"idle-reset $(MAKE) idle-reset" \
 	"bench-128 $(MAKE) bench-128"
 
 ci:
@@ -262,6 +263,30 @@ normalize-check:
 .PHONY: restructure-check
 restructure-check:
 	RTL_DIR=$(RTL_DIR) $(YOSYS) -q -c tests/restructure/restructure.tcl
+
+# IDLE AFTER A CORE RESET
+# Core resets taken with CTRL.enable = 1 on the RTL, at the specification's pclk and at two faster
+# ones that bring the crossing's race into view, three seeds each: the core's idle flop and irq must
+# stay 0 (interface specification, APB registers). Fails on a FAIL line or a run without a PASS line.
+IDLE_WORK = $(BUILD)/idle
+SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+IDLE_MODELS = tests/idle/sg13g2_ties.v tests/scan/sg13g2_slgcp_1.v \
+	$(foreach macro,$(sort $(PARTITION_MACROS) $(TOP_MACROS)),$(SRAM_MODELS)/$(macro).v) \
+	$(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+.PHONY: idle-reset
+idle-reset:
+	rm -rf $(IDLE_WORK)
+	mkdir -p $(IDLE_WORK)
+	verilator --binary --timing -j $(NUM_THREADS) -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --top-module idle_reset_tb \
+	  -Mdir $(IDLE_WORK)/obj $(RTL_FILES) $(IDLE_MODELS) tests/idle/idle_reset_tb.sv > $(IDLE_WORK)/build.log 2>&1 \
+	  || { tail -20 $(IDLE_WORK)/build.log; exit 1; }
+	@failed=0; for pclk in 20 15 10; do for seed in 1 2 3; do \
+	  log=$(IDLE_WORK)/pclk$${pclk}_seed$$seed.log; \
+	  $(IDLE_WORK)/obj/Vidle_reset_tb +pclk_ns=$$pclk +resets=40 +seed=$$seed > $$log 2>&1 || failed=1; \
+	  grep -q '^IDLE FAIL' $$log && failed=1; \
+	  grep -q '^IDLE PASS' $$log || failed=1; \
+	  grep -E '^IDLE (PASS|FAIL)' $$log | tail -1 || echo "IDLE FAIL: no verdict in $$log"; \
+	done; done; test $$failed -eq 0
 
 # SCAN AND RESET SIMULATION
 # Both run on the final netlists and fail when one is missing. Neither target builds them.

@@ -426,11 +426,14 @@ Its findings are B1 to B7. B8 came from the mutant runs of builds ``r12`` to
        the core sees ``enable`` = 0 for two ``clk`` cycles after reset, so
        its idle flag pulses and could raise a false ``irq``.
      - medium
-     - No change. The pulse ends in the ``pclk`` synchronizer by the third
-       ``pclk`` edge after ``rst_n`` rises, while the core-in-reset flag holds
-       bit 2 at 0 until the fourth, so with the specification's clocks no
-       read and no ``irq`` shows it. The specification states this.
-     - idle_irq run of the revision 0x02 bench
+     - The idle flop stays 0 out of a core reset until a pair of flops on
+       the same reset as the enable synchronizer shows that ``CTRL.enable``
+       has been sampled (``u_enable_known``), so the level does not pulse and
+       the crossing carries a level whatever the clocks' phase. The
+       specification states this.
+     - idle-reset bench (``make idle-reset``, in CI): 40 core resets at each
+       of three seeds with ``pclk`` at 20, 15 and 10 ns; idle_irq run of the
+       bench
    * - F4
      - The plan's meaning of ``apb_rst_n`` did not say whether it is taken
        before or after the reset's ``test_mode`` bypass, so in scan shift the

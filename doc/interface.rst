@@ -410,9 +410,10 @@ on the next ``pclk`` edge. With the clocks of this specification:
 * after ``rst_n`` falls, both bits read 0 from the second ``pclk`` edge on,
   and bit 2's term of ``irq`` ends on the third;
 * after ``rst_n`` rises with ``CTRL.enable`` = 1, the core sees ``enable`` = 0
-  for its first two ``clk`` cycles out of reset, but the core-in-reset flag
-  is still set on ``pclk`` then, so neither bit reads 1 and ``irq`` does not
-  rise.
+  for its first two ``clk`` cycles out of reset, but it reports no idle state
+  until it has sampled ``CTRL.enable`` after the reset, so neither bit reads 1
+  and ``irq`` does not rise; after a core reset taken with ``CTRL.enable`` = 0
+  the idle state is reported from the third ``clk`` edge out of reset.
 
 Bits not listed read 0 and ignore writes. ``LAST_SCORE`` and ``LAST_RESULT``
 follow every classified pixel, dark ones included. For a dark pixel the
@@ -422,8 +423,9 @@ and ``dark`` is 1. ``irq`` is high while any bit of
 its enable are both set to the edge after either is cleared, where a bit that
 the core sets or clears is seen on ``pclk`` through its synchronizer. Writing ``FRAME_ERRORS`` or ``OVERFLOWS``
 (any value) clears it, which clears its ``IRQ_STATUS`` bit within a few
-``pclk`` cycles. ``STATUS.idle`` is 1 while the core sees ``enable`` = 0 and
-holds no pixel, result, open object or untaken record. It is 0 while the core
+``pclk`` cycles. ``STATUS.idle`` is 1 while the core sees ``enable`` = 0, has sampled
+``CTRL.enable`` since its reset and holds no pixel, result, open object or
+untaken record. It is 0 while the core
 is in reset.
 
 The access ends with ``apb_slverr`` and has no effect when:

@@ -6,6 +6,7 @@ module sam_core
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        core_enable,
+  input  logic        core_enable_known,
 
   input  logic        creg_valid,
   input  logic        creg_write,
@@ -310,6 +311,7 @@ module sam_core
     .creg_rdata       (creg_rdata),
     .creg_error       (creg_error),
     .core_enable      (core_enable),
+    .core_enable_known (core_enable_known),
     .pipe_empty       (pipe_empty),
     .lab_idle         (lab_idle),
     .frame_error      (frame_error),

@@ -14,6 +14,7 @@ module sam_core_regs
   output logic        creg_error,
 
   input  logic        core_enable,
+  input  logic        core_enable_known,   // core_enable holds a sample taken after the reset
   input  logic        pipe_empty,
   input  logic        lab_idle,
   input  logic        frame_error,
@@ -215,7 +216,7 @@ module sam_core_regs
       end
       core_framing <= (frame_errors_next != 16'd0);
       core_overflow <= (overflows_next != 16'd0);
-      core_idle <= !core_enable && pipe_empty && lab_idle;
+      core_idle <= core_enable_known && !core_enable && pipe_empty && lab_idle;
     end
   end
 

@@ -36,6 +36,7 @@ module tropea_sam (
   logic apb_reset_seen;
   logic ctrl_enable;
   logic enable_seen;
+  logic enable_known;
   logic core_enable;
 
   logic        req;
@@ -127,6 +128,18 @@ module tropea_sam (
 
   assign core_enable = enable_seen & ~apb_reset_seen;
 
+  // The enable synchronizer clears with the core reset, so on its first two
+  // clk edges out of reset it gives 0 whatever CTRL.enable holds. This pair,
+  // on the same reset, rises with the first sample of CTRL.enable taken after
+  // the reset; until then the core does not report idle, so the idle level
+  // that crosses to pclk does not pulse after a reset taken with enable 1.
+  sam_sync u_enable_known (
+    .clk   (clk),
+    .rst_n (core_rst_n),
+    .in    (1'b1),
+    .out   (enable_known)
+  );
+
   // APB AND CROSSING
   sam_apb u_apb (
     .pclk          (pclk),
@@ -180,6 +193,7 @@ module tropea_sam (
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
     .core_enable   (core_enable),
+    .core_enable_known (enable_known),
     .creg_valid    (creg_valid),
     .creg_write    (creg_write),
     .creg_addr     (creg_addr),

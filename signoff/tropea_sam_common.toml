@@ -66,7 +66,7 @@ reason = "synthesis adds one register without a name (_25541_ in the netlists), 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.ctrl_enable", "u_apb.req", "u_core.u_core_regs.core_framing", "u_core.u_core_regs.core_idle", "u_core.u_core_regs.core_overflow", "u_core_port.ack"]
-reason = "single-bit request, acknowledge, enable and status levels, each held until the other side has seen it through two flip-flops"
+reason = "single-bit request, acknowledge, enable and status levels, each held until the other side has seen it through two flip-flops; the idle level stays 0 out of a core reset until the enable synchronizer has sampled CTRL.enable, so it rises only for an idle state that lasts (interface specification, APB registers)"
 
 [[crossing]]
 scheme = "reset"
