@@ -375,6 +375,23 @@ release-targets:
 	python3 scripts/release_targets.py --report $(TOP_SIGNOFF_REPORT) --netlist $(T)/final.v \
 	  --partition-report $(SIGNOFF_OUT)/$(PARTITION_CONFIG)/report.json --partition-netlist $(P)/final.v
 
+# RESET ASSERTION INTO THE KEPT SRAMS
+# The core reset's clear, from its clocked reset flop through the RESET_B-to-Q arcs to every input of
+# the SRAMs whose contents a core reset keeps (both template SRAMs of the partition, the top's class
+# table), for setup and hold on the final layouts with extracted parasitics and propagated clocks, at
+# the slow and the fast corner in func. Fails on a negative slack, a missing path or a failed run.
+.PHONY: reset-sram
+reset-sram:
+	@failed=0; for corner in slow fast; do \
+	  STAGE=final CORNER=$$corner SIGNOFF_MODE=func $(P_ENV) $(OPENROAD) -exit -no_init scripts/reset_sram_timing.tcl \
+	    > $(P)/reset_sram_$$corner.log 2>&1 || failed=1; \
+	  grep -E '^RESET_SRAM (PASS|FAIL)' $(P)/reset_sram_$$corner.log || { tail -3 $(P)/reset_sram_$$corner.log; failed=1; }; \
+	  STAGE=final CORNER=$$corner SIGNOFF_MODE=func $(T_ENV) $(OPENROAD) -exit -no_init scripts/reset_sram_timing.tcl \
+	    > $(T)/reset_sram_$$corner.log 2>&1 || failed=1; \
+	  grep -E '^RESET_SRAM (PASS|FAIL)' $(T)/reset_sram_$$corner.log || { tail -3 $(T)/reset_sram_$$corner.log; failed=1; }; \
+	done; \
+	test $$failed -eq 0
+
 # SPARE CELLS
 # Pictures of both final layouts with the spare cells drawn over them (final_spares.png).
 .PHONY: spare-pictures
@@ -408,6 +425,7 @@ LEVEL_STEPS = \
 	"scan-flush $(MAKE) scan-flush" \
 	"reset-xcheck $(MAKE) reset-xcheck" \
 	"flat-timing $(MAKE) flat-timing" \
+	"reset-sram $(MAKE) reset-sram" \
 	"port-budgets $(MAKE) port-budgets" \
 	"tm2-spacing $(MAKE) tm2-spacing" \
 	"clock-arrivals $(MAKE) clock-arrivals" \

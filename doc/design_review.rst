@@ -123,7 +123,7 @@ written and reviewed, and the review's fixes change no input of its layout.
        change only just after a clock edge.
      - resets, with templates read back and classification checked after
        the reset sweeps; the reset-assertion timing check into the kept SRAMs
-       (placed, final planned)
+       (step reset-sram of ``make signoff``, final layouts, slow and fast)
    * - A2
      - ``enable`` fell with an object open at x = 40 on line 10. After
        re-enable, a pixel at x = 41 on the next line joined it through the

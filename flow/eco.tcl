@@ -128,6 +128,52 @@ if {[catch {
     report_corners last_design_repair
     repair_timing -hold -hold_margin $hold_margin -setup_margin [hold_setup_margin]
     report_corners last_hold_repair
+
+    # Repair can stop short of the margin (RSZ-0064). In build r32 the derivative's partition kept
+    # +0.019 ns here and +0.014 ns at sign-off's fast corner, against its target of 0.02 ns, at a
+    # lane register's scan input from scan_in[1]. Each endpoint still under the floor at either
+    # corner gets a delay cell right in front of it, where its setup has 0.6 ns to give, as the
+    # patch stage does, so that no patch cell is needed. The top's delay cells are dont_use here.
+    # A failure of this pass is printed and leaves the round's repairs standing.
+    if {[catch {
+      set eco_hold_floor [dict get {sam_partition 0.03 tropea_sam 0.04} $level]
+      set eco_hold_cell [dict get {sam_partition sg13g2_dlygate4sd1_1 tropea_sam sg13g2_buf_2} $level]
+      set hold_endpoints {}
+      foreach scene {slow fast} {
+        foreach path [find_timing_paths -path_delay min -group_path_count 100 -slack_max $eco_hold_floor -scenes $scene] {
+          lappend hold_endpoints [get_full_name [get_property $path endpoint]]
+        }
+      }
+      set eco_hold_cells 0
+      foreach endpoint [lsort -unique $hold_endpoints] {
+        set pin [sta::find_pin $endpoint]
+        if {$pin eq "" || $pin eq "NULL"} {
+          puts "ECO hold miss at $endpoint: a port, left as it is"
+          continue
+        }
+        if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] getName] eq "sam_partition"} {
+          puts "ECO hold miss at $endpoint: a partition pin in the channel, left as it is"
+          continue
+        }
+        set setup [get_property $pin slack_max]
+        if {$setup < 0.6} {
+          puts [format "ECO hold miss at %s: setup %.3f ns, left as it is" $endpoint $setup]
+          continue
+        }
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        set buffer [sta::sta_to_db_inst [insert_buffer -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+          -buffer_cell $eco_hold_cell -buffer_name eco_hold_$eco_hold_cells -net_name eco_hold_net_$eco_hold_cells \
+          -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]]
+        puts "ECO [$buffer getName] delays $endpoint, whose setup has [format %.3f $setup] ns"
+        incr eco_hold_cells
+      }
+      puts "ECO round 1: $eco_hold_cells delay cells on endpoints under $eco_hold_floor ns of hold"
+      if {$eco_hold_cells > 0} {
+        report_corners eco_hold_cells
+      }
+    } message]} {
+      puts "ECO round 1: the delay cell pass FAILED: $message"
+    }
   }
 } message]} {
   if {$round == 1} {

@@ -1,13 +1,27 @@
 # Times the assertion of the core reset into the SRAMs whose contents a core reset keeps.
 # The reset asserts on a clk edge and clears flops through their RESET_B pins, so those
 # clear arcs are timed like data: every kept SRAM input must settle inside the cycle.
+# One corner a run (CORNER), in the mode that SIGNOFF_MODE names. The final layout is timed
+# with its extracted parasitics and propagated clocks, and the run fails without them; an
+# earlier stage gets placement estimates and ideal clocks.
 source $::env(FLOW_DIR)/common.tcl
 set stage $::env(STAGE)
+if {$stage eq "final"} {
+  set ::clock_tree_built 1
+}
 load_stage $stage
-if {[file exists $level_dir/${stage}_$corner.spef]} {
-  read_spef $level_dir/${stage}_$corner.spef
+if {$stage eq "final"} {
+  set spef $level_dir/final_$corner.spef
+  if {![file exists $spef]} {
+    puts "RESET_SRAM FAIL: $spef is missing"
+    exit 1
+  }
+  read_spef $spef
+  set_propagated_clock [all_clocks]
+  puts "RESET_SRAM $level stage final, corner $corner, extracted parasitics, propagated clocks"
 } else {
   estimate_parasitics -placement
+  puts "RESET_SRAM $level stage $stage, corner $corner, placement estimates, ideal clocks"
 }
 set sta_preset_clear_arcs_enabled 1
 
@@ -45,7 +59,7 @@ foreach side {max min} {
   if {$slack < 0} {
     set failed 1
   }
-  puts [format "RESET_SRAM %s %s corner %s slack %.3f ns" $status $side $corner $slack]
+  puts [format "RESET_SRAM %s %s %s corner %s slack %.3f ns" $status $level $side $corner $slack]
   report_checks -from $clock_pin -to $pins -path_delay $side
 }
 exit $failed
