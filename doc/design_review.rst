@@ -506,7 +506,7 @@ Its findings are B1 to B7. B8 came from the mutant runs of builds ``r12`` to
        partition bench draws out-of-range columns from ``COLUMNS`` to 15),
        the specification gives ``CONFIG`` 0x0000_8008 and the template
        range, and the generator writes the derivative's own cases. The plan
-       gives the load of 4,096 writes (0.49 ms).
+       gives the load of 4,096 writes (0.744 ms).
      - the derivative's partition and top benches on RTL and netlists with
        its own cases, mutants and coverage
    * - G3

@@ -12,6 +12,9 @@ in the registers of the top ``tropea_sam`` and of its partition
 Clocks and ports of the top
 ---------------------------
 
+The block is specified with ``clk`` at 137 MHz and ``pclk`` at 50 MHz,
+asynchronous. Other frequencies are outside this specification.
+
 .. list-table::
    :header-rows: 1
 
@@ -113,8 +116,12 @@ beats. ``pix_sol`` is high on the first beat of a line and low on every other
 beat. The input accepts at most one beat per cycle and keeps a buffer of four
 pixels, so it can run up to three pixels ahead of the classifier. ``pix_ready``
 is low while the core is in reset, while ``CTRL.enable`` as seen by the core
-is 0, while the buffer is full and while a flush is in progress, and high
-otherwise.
+is 0, while the buffer is full and while a flush is in progress until the
+labeler has taken the flush, and high otherwise. If ``enable`` rises again
+before the flush's records have been taken, the new pixels are labelled after
+them. ``pix_ready`` follows a write of ``CTRL.enable`` by the fourth ``clk``
+edge after the ``pclk`` edge that writes it, and with ``CTRL.enable`` = 1 it
+rises by the sixth ``clk`` edge after ``rst_n`` rises.
 
 After a core reset and after ``enable`` rises, the input hunts: beats without
 ``pix_sol`` are taken and dropped without an error count, and the first beat
@@ -149,7 +156,8 @@ arithmetic is on unsigned integers.
    ``2^14 <= q < 2^15``) and ``R = floor(2^30 / q)`` (17 bits,
    ``2^15 < R <= 2^16``). For ``S = 0``, ``R = 0`` and ``j = 0``.
 4. Normalized samples. ``n[b] = min(4095, (x[b] * R + 2^(17-j)) >> (18-j))``.
-   This is ``x[b] / sqrt(S)`` in unsigned Q0.12, rounded to nearest.
+   This is within one LSB of ``x[b] / sqrt(S)`` in unsigned Q0.12, and the
+   formula is exact.
 5. Scores. For each template ``t`` with references ``ref[t][0..63]`` (12-bit
    unsigned Q0.12), ``score[t] = sum(n[b] * ref[t][b])``, 30 bits, no
    overflow. A score is the cosine of the spectral angle times 2^24.
@@ -210,7 +218,8 @@ APB reset). The input stops, the partial pixel in the input is dropped, the
 complete pixels already taken are classified and labelled, the line in
 progress ends (a short line, with its line end processed), and then the
 flush closes every object. ``STATUS.idle`` becomes 1 when the last record of
-the flush has been taken.
+the flush has been taken, and reads 1 by the sixth ``pclk`` edge after the
+``clk`` edge that takes it.
 
 Record format, most significant bit first:
 
@@ -252,8 +261,9 @@ Records leave in the order in which objects close. A record whose
 broadcast and finally ``pix_ready``. No record or pixel is dropped.
 
 Throughput is one pixel per 256 ``clk`` cycles, so one line per 65,536
-cycles, while the camera delivers a pixel at least every 256 cycles and
-records are taken on average as fast as they are made.
+cycles, while the camera delivers a pixel at least every 256 cycles and the
+records of each line end are all taken within 950 ``clk`` cycles of its first
+``rec_valid``.
 
 APB registers
 -------------
@@ -406,7 +416,7 @@ on the next ``pclk`` edge. With the clocks of this specification:
 
 * after the ``pclk`` edge that writes ``CTRL.enable`` = 1, both bits read 0
   from the third ``pclk`` edge on, and bit 2's term of ``irq`` ends on the
-  fourth;
+  third or fourth;
 * after ``rst_n`` falls, both bits read 0 from the second ``pclk`` edge on,
   and bit 2's term of ``irq`` ends on the third;
 * after ``rst_n`` rises with ``CTRL.enable`` = 1, the core sees ``enable`` = 0
@@ -418,7 +428,10 @@ on the next ``pclk`` edge. With the clocks of this specification:
 Bits not listed read 0 and ignore writes. ``LAST_SCORE`` and ``LAST_RESULT``
 follow every classified pixel, dark ones included. For a dark pixel the
 template, class and hit fields are those of the winner as if it were not dark,
-and ``dark`` is 1. ``irq`` is high while any bit of
+and ``dark`` is 1. A write of ``DARK_FLOOR`` during traffic takes effect from
+one pixel on, for each pixel's dark bit and vote alike, and at the latest for
+every pixel whose last beat is taken after the write completes.
+``irq`` is high while any bit of
 ``IRQ_STATUS & IRQ_ENABLE`` is set, from the ``pclk`` edge after a bit and
 its enable are both set to the edge after either is cleared, where a bit that
 the core sets or clears is seen on ``pclk`` through its synchronizer. Writing ``FRAME_ERRORS`` or ``OVERFLOWS``
@@ -433,8 +446,9 @@ The access ends with ``apb_slverr`` and has no effect when:
 * the address is not in the table above;
 * it writes ``ID``, ``CONFIG``, ``STATUS``, ``IRQ_STATUS``, ``LAST_SCORE``,
   ``LAST_RESULT`` or ``LINES``;
-* it is a core-side access while the core is in reset, or the core enters
-  reset before it has carried the access out;
+* it is a core-side access whose access phase begins while
+  ``STATUS.core_reset`` is 1, or the core enters reset before it has carried
+  the access out;
 * it writes ``TEMPLATE_ADDR`` with a template that does not exist (column
   field ``apb_wdata[11:8]`` of 6 or more);
 * it reads or writes ``TEMPLATE_DATA`` or ``CLASS[t]`` while the core sees
@@ -458,8 +472,10 @@ written and band b + 1 unchanged. Such an access always ends with
 ``apb_slverr``, and software repeats it. A core reset that arrives after the
 core has carried out an access, but before the APB side has completed it, can
 still end the access with ``apb_slverr``.
-APB-side registers answer after one wait state, and a write takes effect on
-the ``pclk`` edge that ends it, on which ``apb_ready`` rises. ``apb_rdata`` is 0 on
+APB-side registers answer after one wait state. On the ``pclk`` edge on which
+``apb_ready`` rises, one edge before the access completes, a write to them
+takes effect and a read of them takes the values held before that edge.
+``apb_rdata`` is 0 on
 writes and on any access that ends with ``apb_slverr``. The pointer and
 the core-side registers keep their values over an APB reset, and are cleared
 by a core reset. Template and class-table contents are kept over both resets.
@@ -490,9 +506,11 @@ straight through for scan.
        APB side of the crossing
      - everything in the core, template and class-table contents
 
-Both clocks must run during either reset. Template and class-table contents
-survive a reset because the reset asserts on a ``clk`` edge: the flops that
-drive the SRAMs clear together, and no SRAM is enabled while they change.
+Both clocks must run during either reset. Outside a reset either clock may
+stop, and a core-side access completes only while both run. Template and
+class-table contents survive a reset because the reset asserts on a ``clk``
+edge: the flops that drive the SRAMs clear together, and no SRAM is enabled
+while they change.
 
 During a core reset ``pix_ready`` and ``rec_valid`` are low from the
 moment ``rst_n`` falls, whatever the state before it, and
@@ -500,14 +518,16 @@ moment ``rst_n`` falls, whatever the state before it, and
 domain as soon as ``rst_n`` falls and clears two ``pclk`` edges after it
 rises. ``STATUS`` reads it through a two-flop synchronizer, so
 ``STATUS.core_reset`` is 1 from the second ``pclk`` edge after ``rst_n`` falls
-to the fourth after it rises. While it is set, a new core-side access ends with ``apb_slverr`` and
-is not carried out. A pending access also ends with ``apb_slverr``, and the
+to the fourth after it rises. A core-side access whose access phase begins
+while ``STATUS.core_reset`` is 1 ends with ``apb_slverr`` and is not carried
+out. A pending access also ends with ``apb_slverr``, and the
 section APB registers says when the core may have carried it out first. The
 core leaves reset waiting for the request of the crossing to fall before it
 accepts another.
 
-During an APB reset ``apb_ready`` is low, and ``pix_ready`` is low from the
-fourth rising edge of ``clk`` after ``presetn`` falls. The APB side leaves reset two
+``apb_ready`` is low from the second ``pclk`` edge after ``presetn`` falls
+until the APB side leaves reset, and ``pix_ready`` is low from the fourth
+rising edge of ``clk`` after ``presetn`` falls. The APB side leaves reset two
 ``pclk`` edges after ``presetn`` rises, and an access that starts in the first
 cycle after it rises is held with wait states until then and completes
 normally. A core-side access that is cut by an APB reset is either carried
@@ -517,7 +537,7 @@ which it treats as ``enable`` = 0.
 The core's ports need up to 4 ``clk`` cycles after ``rst_n`` rises to leave
 reset. A pixel beat offered in the first cycle after ``rst_n`` rises waits for
 ``pix_ready``. An APB access in the first cycle after ``rst_n`` rises ends
-with ``apb_slverr`` if it is core-side, while the flag is still set, and
+with ``apb_slverr`` if it is core-side, while ``STATUS.core_reset`` is 1, and
 otherwise completes normally.
 
 Partition ``sam_partition``

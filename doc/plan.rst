@@ -215,9 +215,11 @@ Configuration
 
 While ``enable`` is 0 and the core is idle, the configuration engine uses the
 broadcast bus (``cfg_op``, ``cfg_sel``, read data on ``rpt_data``). Each APB
-access crosses to ``clk`` by the request/acknowledge handshake in about 6
-``pclk`` cycles, and the 3,072 writes of a full template set (96 x 64
-references, two a write) take about 0.4 ms.
+access crosses to ``clk`` by the request/acknowledge handshake. Back-to-back
+``TEMPLATE_DATA`` writes get 6 to 8 wait states, because a new request waits
+for the acknowledge of the last to fall, and take 9.08 ``pclk`` cycles a write.
+The 3,072 writes of a full template set (96 x 64 references, two a write) take
+0.558 ms.
 
 Clocks, modes and resets
 ------------------------
@@ -947,8 +949,8 @@ of the cycle that the budget leaves unused on the partition's side
 constraints load ``rpt_data`` with 0.4 pF for the wire, and the top's timing
 sees the load through the partition's timing view.
 
-A full template load is 128 x 64 values in 4,096 writes, about 0.49 ms at
-about 6 ``pclk`` a write, against 3,072 writes in the six-column block.
+A full template load is 128 x 64 values in 4,096 writes, 0.744 ms at 9.08
+``pclk`` a write, against 3,072 writes (0.558 ms) in the six-column block.
 
 Clock tree
 ~~~~~~~~~~
