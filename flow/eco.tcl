@@ -131,9 +131,10 @@ if {[catch {
 
     # Repair can stop short of the margin (RSZ-0064). In build r32 the derivative's partition kept
     # +0.019 ns here and +0.014 ns at sign-off's fast corner, against its target of 0.02 ns, at a
-    # lane register's scan input from scan_in[1]. Each endpoint still under the floor at either
-    # corner gets a delay cell right in front of it, where its setup has 0.6 ns to give, as the
-    # patch stage does, so that no patch cell is needed. The top's delay cells are dont_use here.
+    # lane register's scan input from scan_in[1], whose setup had 0.351 ns. Each endpoint still
+    # under the floor at either corner gets a cell right in front of it, so that no patch cell is
+    # needed: a delay cell where its setup has 0.6 ns to give, as the patch stage does, and a
+    # buf_2 (about 0.1 ns at slow) where it has 0.25 ns. The top's delay cells are dont_use here.
     # A failure of this pass is printed and leaves the round's repairs standing.
     if {[catch {
       set eco_hold_floor [dict get {sam_partition 0.03 tropea_sam 0.04} $level]
@@ -156,15 +157,19 @@ if {[catch {
           continue
         }
         set setup [get_property $pin slack_max]
-        if {$setup < 0.6} {
+        if {$setup >= 0.6} {
+          set cell $eco_hold_cell
+        } elseif {$setup >= 0.25} {
+          set cell sg13g2_buf_2
+        } else {
           puts [format "ECO hold miss at %s: setup %.3f ns, left as it is" $endpoint $setup]
           continue
         }
         lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
         set buffer [sta::sta_to_db_inst [insert_buffer -net [get_nets -of_objects $pin] -load_pins [list $pin] \
-          -buffer_cell $eco_hold_cell -buffer_name eco_hold_$eco_hold_cells -net_name eco_hold_net_$eco_hold_cells \
+          -buffer_cell $cell -buffer_name eco_hold_$eco_hold_cells -net_name eco_hold_net_$eco_hold_cells \
           -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]]
-        puts "ECO [$buffer getName] delays $endpoint, whose setup has [format %.3f $setup] ns"
+        puts "ECO [$buffer getName] ($cell) delays $endpoint, whose setup has [format %.3f $setup] ns"
         incr eco_hold_cells
       }
       puts "ECO round 1: $eco_hold_cells delay cells on endpoints under $eco_hold_floor ns of hold"
