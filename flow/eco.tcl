@@ -55,6 +55,12 @@ extract_corners eco_input
 report_corners eco_input
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
+# The cells that the balance and the repairs add or resize are the ones legalization may move. In
+# build r33 a balance buffer put in beside the head of the register tree's chain was taken as an old
+# cell, locked on top of it, and legalization failed (DPL-0033).
+set terminals_before [net_terminals]
+set masters_before [inst_masters]
+
 # CLOCK BALANCE
 set balance_changes 0
 if {$level eq "tropea_sam" && $round == 1} {
@@ -79,8 +85,6 @@ if {$balance_changes == 0 && $setup_slack >= $setup_floor && $hold_slack >= $hol
   file mtime $level_dir/eco.def [clock seconds]
   exit
 }
-set terminals_before [net_terminals]
-set masters_before [inst_masters]
 
 # The second round can stop on a net whose guide misses a pin that the first round's antenna repair
 # added (RSZ-0074). The first round's routed database then stands as the stage's result.
