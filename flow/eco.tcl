@@ -35,7 +35,7 @@ proc net_terminals {} {
 proc inst_masters {} {
   set masters {}
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set masters [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
   return $masters
 }
@@ -55,9 +55,10 @@ extract_corners eco_input
 report_corners eco_input
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# The cells that the balance and the repairs add or resize are the ones legalization may move. In
-# build r33 a balance buffer put in beside the head of the register tree's chain was taken as an old
-# cell, locked on top of it, and legalization failed (DPL-0033).
+# The cells that the balance and the repairs add, resize or move are the ones legalization may move.
+# In build r33 the balance took clk_delay_7 out and put a new clk_delay_7 in at the chain head's
+# location. Known by its name and master alone, it was locked on top of the head, and legalization
+# failed (DPL-0033), so a cell also counts as new when it stands somewhere else.
 set terminals_before [net_terminals]
 set masters_before [inst_masters]
 
@@ -202,7 +203,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} {
     continue
   }
-  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+  if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
