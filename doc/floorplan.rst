@@ -328,13 +328,17 @@ same points as the sign-off configuration holds.
 Clock
 -----
 
-The partition's tree starts at the centre of its registers with a
-``sg13g2_buf_16`` root, and its trunk, the root wire from the ``clk`` port in
-the north-west field, is buffered every 100 um. Leaves take at most eight
-sinks within 60 um, for the library's fanout limit of 8. The tree has
-720 cells and 1.648 ns of mean register arrival at slow, and the top takes the
-midpoint of the slow view's clock tree paths (1.217 to 1.444 ns), 1.330 ns, as
-the partition's insertion delay.
+The partition's tree starts at the centre of its registers, and its trunk,
+the root wire from the ``clk`` port in the north-west field, is buffered
+every 200 um. Leaves take at most eight sinks within 60 um, for the library's
+fanout limit of 8, and a net that the tree builder leaves with more than
+eight loads gets a level of buffers. From the lower-power spin on, the tree
+is built of ``sg13g2_buf_8`` above ``sg13g2_buf_4`` leaves. Release 1.6's
+tree was ``sg13g2_buf_16`` throughout, buffered every 100 um, with 720 cells
+and 1.648 ns of mean register arrival at slow, and drew 8.1 of the
+partition's 35.2 mW (run record of the lower-power spin). The top takes the
+midpoint of the slow view's clock tree paths as the partition's insertion
+delay (1.330 ns in Release 1.6).
 
 At the top ``clk`` enters at the west edge at the spine's height and feeds two
 trunks. Every sink is taken off ``clk`` first: the partitions, the SRAMs and
@@ -353,7 +357,9 @@ the region's registers and clock gates.
   trunk before it meets an SRAM. The tree builder then builds only the nets
   that it is given: the four taps, the six nets behind the clock gates and
   ``pclk``, with leaves of at most eight sinks within 60 um, for the
-  library's fanout limit of 8.
+  library's fanout limit of 8. From the lower-power spin on these part trees
+  are ``sg13g2_buf_8`` above ``sg13g2_buf_4`` leaves, as in the partition,
+  while the trunks, taps and branches stay ``sg13g2_buf_16``.
 * Each SRAM clock pin joins the nearest leaf of a part that has room and is not
   behind a clock gate, so that it is clocked with its capture flops. So does
   every register that the tree builder left on a net that also drives a tree

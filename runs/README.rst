@@ -753,6 +753,46 @@ guide. Area is the placed standard-cell area without macros.
      - 0 router violations, DRC PASS at all three
      - 328,107 / 380,369 / 380,369
      - ``3bc28a0``
+   * - build r31, ``make signoff`` of the lower-power spin
+     - both
+     - final; every step passed but ``partition`` and ``top``, which failed only ``record`` (runs/signoff.csv held Release 1.6's figures) and, at the top, ``levels``; 30.89 mW a partition, 143.90 mW for the block
+     - +0.096 / +0.477
+     - 0.00
+     - +0.047 / +0.065 (fast)
+     - 0
+     - DRC PASS at both
+     - not recorded
+     - ``1c613fb``
+   * - build r32, ``make signoff-128`` beside r31
+     - both
+     - final; the derivative partition's fast hold +0.0144 ns at sign-off, under its 0.02 ns target, on a lane register's scan input from ``scan_in[1]`` (ECO repair stopped at +0.019 ns, RSZ-0064); 37.14 mW a partition, 168.78 mW for the block
+     - +0.072 (partition)
+     - 0.00
+     - +0.014 (fast)
+     - 0
+     - not judged
+     - not recorded
+     - ``1c613fb``
+   * - build r33, ``make signoff`` with the idle fix and the reset-sram step
+     - both
+     - stopped in the top's ECO round 1 (DPL-0033): a clock balance buffer re-created under an old name was locked on top of the chain's head; the partition's round 1 placed no hold cell
+     - not judged
+     - not judged
+     - +0.100 (top, fast, repaired)
+     - 0
+     - not judged
+     - not recorded
+     - ``43d98d6``
+   * - build r34, ``make signoff-128`` beside r33
+     - both
+     - stopped by hand after the partition's ECO round 1: the scan-input endpoint stayed at +0.019 ns with 0.351 ns of setup, under the delay cell's 0.6 ns
+     - +0.151 (partition, repaired)
+     - 0.00
+     - +0.019 (fast, repaired)
+     - 0
+     - not judged
+     - not recorded
+     - ``43d98d6``
 
 Records
 -------
