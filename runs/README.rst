@@ -793,6 +793,26 @@ guide. Area is the placed standard-cell area without macros.
      - not judged
      - not recorded
      - ``43d98d6``
+   * - build r38, ``make signoff`` at the head, with the idle fix, the reset-sram step and the ECO stage's mends
+     - both
+     - final; 17 of 19 steps; the partition fails only ``record``; the top fails ``parasitics`` on one net extracted in two parts (``_10909_``), ``levels`` and ``record``; reset-sram slack +0.926 / +0.685 ns (partition, setup slow / hold fast), +2.720 / +0.690 ns (top); 30.89 / 143.91 mW
+     - +0.096 / +0.464
+     - 0.00
+     - +0.047 / +0.077 (fast)
+     - 0
+     - 0 router violations, DRC PASS at both
+     - 310,707 / 363,058
+     - ``4a3a7e3``
+   * - build r39, ``make signoff-128`` beside r38
+     - both
+     - final; 15 of 19 steps; partition and top fail ``record`` (and ``levels``); flat hold +0.019 ns fast misses its 0.030 ns target inside a partition; release-targets failed on a report folder emptied by a hand-run record; reset-sram +1.431 / +0.708 ns (partition), +2.101 / +0.977 ns (top); 37.14 / 168.94 mW
+     - +0.086 / +0.473
+     - 0.00
+     - +0.027 / +0.058 (fast)
+     - 0
+     - DRC PASS at both
+     - 402,960 / not recorded
+     - ``4a3a7e3``
 
 Records
 -------
@@ -805,14 +825,14 @@ Records
 * `Routing the top <top_routing.rst>`_
 * `Sign-off of the third partition route <signoff_partition.rst>`_ and
   `of the routed top <signoff_top.rst>`_
-* `Reset assertion into the kept SRAMs <reset_sram_timing.rst>`_
+* `Reset assertion into the kept SRAMs <reset_sram_timing.rst>`_ and `the idle level after a core reset <idle_reset.rst>`_
 * `Mutants <mutants.rst>`_
 * `Scan flush <scan_flush.rst>`_ and `reset simulation <reset_xcheck.rst>`_
 * `Flat timing <flat_timing.rst>`_, `port budgets <port_budgets.rst>`_ and
   `TopMetal2 spacing <tm2_spacing.rst>`_
 * `Labeler lookup <labeler_lookup.rst>`_ and `latency checks <latency_checks.rst>`_
 * `Closure after the sizing change <closure.rst>`_ and `cell growth <cell_growth.rst>`_
-* `Releases and builds <releases.rst>`_, with Releases 1.0 to 1.7, the Release 1.4 candidate and builds ``r16`` to ``r30``
+* `Releases and builds <releases.rst>`_, with Releases 1.0 to 1.7, the Release 1.4 candidate, builds ``r16`` to ``r30`` and the head's builds ``r38`` and ``r39``
 * `Derivative of 128 templates <templates_128.rst>`_, with trials t40 to t43, `its port budgets before <port_budgets_128_before.rst>`_ and `after the rebudget <port_budgets_128_after.rst>`_, and `the worst paths of Release 1.7 <release_1_7_paths.rst>`_
 * `Revision 0x02 of the top <revision_02.rst>`_, with trials t39a and t39b, and `its worst paths <revision_02_paths.rst>`_
 * `The Release 1.5 clock tree <release_1_5_clock.rst>`_, with trial t37 and

@@ -2,18 +2,18 @@ name,figure,value
 sam_partition,bench_cycles_per_pixel,256
 sam_partition,bench_stream_end_ns,500938
 sam_partition,bench_stream_start_ns,22525
-sam_partition,cell_area_um2,328107
+sam_partition,cell_area_um2,310707
 sam_partition,core_area_um2,773379
 sam_partition,die_area_um2,797206
 sam_partition,excepted_endpoints,0
 sam_partition,exceptions,4
-sam_partition,hold_slack_ns,0.038876
+sam_partition,hold_slack_ns,0.047036
 sam_partition,period_ns,7.299
-sam_partition,power_mw,35.2262
-sam_partition,setup_slack_ns,0.162639
+sam_partition,power_mw,30.893
+sam_partition,setup_slack_ns,0.095596
 sam_partition,synth_cells,16196
 sam_partition,timed_endpoints,7610
-sam_partition,wire_length_um,874030
+sam_partition,wire_length_um,865332
 sam_partition_128,bench_cycles_per_pixel,256
 sam_partition_128,bench_stream_end_ns,508413
 sam_partition_128,bench_stream_start_ns,30000
