@@ -17,18 +17,18 @@ sam_partition,wire_length_um,865332
 sam_partition_128,bench_cycles_per_pixel,256
 sam_partition_128,bench_stream_end_ns,508413
 sam_partition_128,bench_stream_start_ns,30000
-sam_partition_128,cell_area_um2,425841
+sam_partition_128,cell_area_um2,402958
 sam_partition_128,core_area_um2,931137
 sam_partition_128,die_area_um2,957257
 sam_partition_128,excepted_endpoints,0
 sam_partition_128,exceptions,4
-sam_partition_128,hold_slack_ns,0.042009
+sam_partition_128,hold_slack_ns,0.027329
 sam_partition_128,period_ns,7.299
-sam_partition_128,power_mw,43.1417
-sam_partition_128,setup_slack_ns,0.16083
+sam_partition_128,power_mw,37.1439
+sam_partition_128,setup_slack_ns,0.086079
 sam_partition_128,synth_cells,20538
 sam_partition_128,timed_endpoints,9890
-sam_partition_128,wire_length_um,1.14009e+06
+sam_partition_128,wire_length_um,1.12841e+06
 tropea_sam,bench_cycles_per_line,65536
 tropea_sam,cell_area_um2,380369
 tropea_sam,core_area_um2,4.38305e+06
@@ -60,17 +60,17 @@ tropea_sam-revision_02,synth_cells,14819
 tropea_sam-revision_02,timed_endpoints,11004
 tropea_sam-revision_02,wire_length_um,1.2268e+06
 tropea_sam_128,bench_cycles_per_line,65536
-tropea_sam_128,cell_area_um2,377524
+tropea_sam_128,cell_area_um2,362869
 tropea_sam_128,core_area_um2,5.1479e+06
 tropea_sam_128,die_area_um2,5.21416e+06
-tropea_sam_128,excepted_endpoints,370
+tropea_sam_128,excepted_endpoints,356
 tropea_sam_128,exceptions,11
-tropea_sam_128,hold_slack_ns,0.079292
+tropea_sam_128,hold_slack_ns,0.058097
 tropea_sam_128,lines_per_second,2090.45
 tropea_sam_128,max_delays_ns,7.299
 tropea_sam_128,period_ns,7.299
-tropea_sam_128,power_mw,201.363
-tropea_sam_128,setup_slack_ns,0.494878
-tropea_sam_128,synth_cells,14675
-tropea_sam_128,timed_endpoints,11011
-tropea_sam_128,wire_length_um,1.2458e+06
+tropea_sam_128,power_mw,168.939
+tropea_sam_128,setup_slack_ns,0.473451
+tropea_sam_128,synth_cells,14981
+tropea_sam_128,timed_endpoints,11012
+tropea_sam_128,wire_length_um,1.25019e+06
