@@ -80,7 +80,7 @@ Build `r39`, `make signoff-128` at `4a3a7e3`, beside `r38`; detail in
 ## Open
 
 - The top of `r38` fails sign-off's `parasitics` on one net that extracts in two parts ([Head at 4a3a7e3](runs/releases.rst)).
-- runs/signoff.csv holds Release 1.6's row for `tropea_sam`, so its `record` check fails on the head.
+- runs/signoff.csv holds Release 1.6's row for `tropea_sam`, so its `record` check fails on the head, and `signoff run --release` was not run on the head.
 - The top kills 27 of 30 mutants on the head against 28 in Release 1.6, and its synthesis is 15,128 cells against 14,819 in the spin's `r31`; neither was traced.
 - The lower-power spin (Release 1.8) has no release build or records yet ([Lower-power spin](runs/lower_power_spin.rst)).
 - Untouched nets within 20 um of a metal patch keep new wires ([Trial t39b](runs/revision_02.rst)).
