@@ -168,3 +168,142 @@ proc check_routed {} {
   }
   flow_check routed $failures
 }
+
+# WIRES THAT EXTRACT OPEN
+# The extractor can read a routed net as two unconnected parts, depending on the order in which the
+# router wrote the net's wire paths. In build r38 the top's _10909_ (an o21ai_1 into seven gates)
+# extracted so in the flow's and in sign-off's parasitics, while routing, antenna and LVS passed.
+# Written again with its paths in reverse order, the same shapes extracted as one tree with the same
+# thirteen resistors. These procedures find such nets from the timer's annotation of the extracted
+# parasitics, and write their wires again in that order.
+
+# The extractor rewrites the wires that it reads into an ordered form, in memory, so a stage saves its
+# database before it extracts, and the wires are written again from a database read afresh: the fill
+# stage lists the nets once it has saved, and the final stage writes them again before it saves.
+proc list_open_wires {file} {
+  global platform level_dir corners
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+  write_spef $level_dir/open_wires.spef
+  foreach corner $corners {
+    if {[llength $corners] > 1} {
+      read_spef -corner $corner $level_dir/open_wires.spef
+    } else {
+      read_spef $level_dir/open_wires.spef
+    }
+  }
+  file delete $level_dir/open_wires.spef
+  set nets [partial_parasitic_nets]
+  set handle [open $file w]
+  foreach name $nets {
+    puts $handle $name
+  }
+  close $handle
+  puts "OPEN WIRES: [llength $nets] nets extract open: $nets"
+}
+
+proc mend_open_wires {file} {
+  set handle [open $file]
+  set names [split [string trim [read $handle]] "\n"]
+  close $handle
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      error "FLOW CHECK parasitics FAIL: listed net $name is not in the database"
+    }
+    puts "OPEN WIRES $name: [write_wire_reversed $net] paths written again in reverse order"
+  }
+}
+
+# Nets whose driver has parasitics that reach only some of its loads.
+proc partial_parasitic_nets {} {
+  utl::redirectStringBegin
+  report_parasitic_annotation -report_unannotated
+  set text [utl::redirectStringEnd]
+  set lines [split $text "\n"]
+  set start -1
+  set count -1
+  for {set i 0} {$i < [llength $lines]} {incr i} {
+    if {[regexp {^Found (\d+) partially unannotated drivers\.$} [lindex $lines $i] -> count]} {
+      set start $i
+      break
+    }
+  }
+  if {$start < 0} {
+    error "FLOW CHECK parasitics FAIL: no count of partially annotated drivers in the timer's report"
+  }
+  set block [ord::get_db_block]
+  set nets {}
+  foreach line [lrange $lines [expr {$start + 1}] end] {
+    if {![regexp {^ (\S+)$} $line -> name]} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin ne "" && $pin ne "NULL"} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+    } else {
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} {
+        error "FLOW CHECK parasitics FAIL: driver $name is neither a pin nor a port"
+      }
+      set net [$bterm getNet]
+    }
+    lappend nets [$net getName]
+  }
+  if {[llength $nets] != $count} {
+    error "FLOW CHECK parasitics FAIL: $count partially annotated drivers counted, [llength $nets] read"
+  }
+  return $nets
+}
+
+# Writes a net's wire again with the same paths, points, vias and patches in reverse order. Any other
+# element of the wire stops the stage, since it would be lost.
+proc write_wire_reversed {net} {
+  set tech [ord::get_db_tech]
+  set wire [$net getWire]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set paths {}
+  set path {}
+  while {1} {
+    set opcode [$decoder next]
+    switch $opcode {
+      0 {
+        if {$path ne ""} {
+          lappend paths $path
+        }
+        set path [list [[$decoder getLayer] getName] [$decoder getWireType] {}]
+      }
+      4 { lset path 2 end+1 [list point {*}[$decoder getPoint]] }
+      7 { lset path 2 end+1 [list via [[$decoder getTechVia] getName]] }
+      8 {
+        set id [$decoder getJunctionId]
+        set deltas {}
+        for {set k 0} {$k < 4} {incr k} {
+          lappend deltas [$wire getData [expr {$id + $k}]]
+        }
+        lset path 2 end+1 [list rect {*}$deltas]
+      }
+      12 { break }
+      default { error "FLOW CHECK parasitics FAIL: [$net getName] has wire element $opcode, which is not written again" }
+    }
+  }
+  lappend paths $path
+  odb::dbWire_destroy $wire
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  foreach path [lreverse $paths] {
+    lassign $path layer type items
+    $encoder newPath [$tech findLayer $layer] $type
+    foreach item $items {
+      switch [lindex $item 0] {
+        point { $encoder addPoint [lindex $item 1] [lindex $item 2] }
+        via { $encoder addTechVia [$tech findVia [lindex $item 1]] }
+        rect { $encoder addRect {*}[lrange $item 1 end] }
+      }
+    }
+  }
+  $encoder end
+  return [llength $paths]
+}

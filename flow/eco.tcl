@@ -141,8 +141,13 @@ if {[catch {
     # needed: a delay cell where its setup has 0.6 ns to give, as the patch stage does, and a
     # buf_2 (about 0.1 ns at slow) where it has 0.25 ns. The top's delay cells are dont_use here.
     # A failure of this pass is printed and leaves the round's repairs standing.
+    # The partition's floor is 0.06 ns, for the flat target of 0.03 ns: in build r39 the derivative's
+    # g_column[4].u_column.ref_lane_q[3] scan input read +0.04 ns in the flow's final timing and
+    # +0.019 ns in flat timing, where its capture clock came 0.26 ns after the launch clock (net of
+    # reconvergence), against 0.24 ns in the partition's own timing. Three endpoints of each
+    # partition (builds r38 and r39) stood under 0.06 ns in the flow's final timing.
     if {[catch {
-      set eco_hold_floor [dict get {sam_partition 0.03 tropea_sam 0.04} $level]
+      set eco_hold_floor [dict get {sam_partition 0.06 tropea_sam 0.04} $level]
       set eco_hold_cell [dict get {sam_partition sg13g2_dlygate4sd1_1 tropea_sam sg13g2_buf_2} $level]
       set hold_endpoints {}
       foreach scene {slow fast} {

@@ -13,3 +13,7 @@ check_macros
 check_supplies
 report_design_area
 save_stage fill
+
+# OPEN WIRES
+# Nets that the extractor reads as unconnected parts, for the final stage to write again.
+list_open_wires $level_dir/fill_open_wires.txt
