@@ -237,7 +237,14 @@ foreach net [[ord::get_db_block] getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental
+
+# The incremental router stops on congestion that it cannot resolve (GRT-0232 in round 1 of the
+# derivative's top, build r41). The level is then routed globally in full, as in the global route
+# stage, and the few overflows left go to the detailed router.
+if {[catch {global_route -end_incremental} message]} {
+  puts "ECO round $round: the incremental global route stopped: $message"
+  route_globally eco_reroute -allow_congestion -congestion_iterations 50 -verbose
+}
 
 set route_args [list -output_drc $level_dir/eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
