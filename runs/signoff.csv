@@ -30,20 +30,20 @@ sam_partition_128,synth_cells,20538
 sam_partition_128,timed_endpoints,9890
 sam_partition_128,wire_length_um,1.12841e+06
 tropea_sam,bench_cycles_per_line,65536
-tropea_sam,cell_area_um2,380369
+tropea_sam,cell_area_um2,363003
 tropea_sam,core_area_um2,4.38305e+06
 tropea_sam,die_area_um2,4.4446e+06
 tropea_sam,excepted_endpoints,356
 tropea_sam,exceptions,11
-tropea_sam,hold_slack_ns,0.055627
+tropea_sam,hold_slack_ns,0.088108
 tropea_sam,lines_per_second,2090.45
 tropea_sam,max_delays_ns,7.299
 tropea_sam,period_ns,7.299
-tropea_sam,power_mw,169.703
-tropea_sam,setup_slack_ns,0.476885
-tropea_sam,synth_cells,15352
-tropea_sam,timed_endpoints,10999
-tropea_sam,wire_length_um,1.22581e+06
+tropea_sam,power_mw,143.905
+tropea_sam,setup_slack_ns,0.467852
+tropea_sam,synth_cells,15128
+tropea_sam,timed_endpoints,11012
+tropea_sam,wire_length_um,1.20885e+06
 tropea_sam-revision_02,bench_cycles_per_line,65536
 tropea_sam-revision_02,cell_area_um2,380369
 tropea_sam-revision_02,core_area_um2,4.38305e+06

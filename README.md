@@ -10,21 +10,21 @@ IHP SG13G2 at 137 MHz as the top `tropea_sam` with four copies of one hardened
 partition, `sam_partition` (six MAC columns of four templates), and 13 SRAMs.
 Its derivative of 128 templates has eight columns a partition.
 
-<img src="runs/pictures/tropea_sam_r38_routed.png" alt="Routed top: the top region and its SRAMs at the west end, the four partitions around the spine" width="480">
+<img src="runs/pictures/tropea_sam_r40_routed.png" alt="Routed top: the top region and its SRAMs at the west end, the four partitions around the spine" width="480">
 
-The routed top of build `r38` at `4a3a7e3`.
+The routed top of build `r40` at `3f023cd`.
 
 ## Status
 
-The head is not signed off. Build `r38`, one `make signoff` at `4a3a7e3`,
-passed every check of `sam_partition` but `record`, since runs/signoff.csv
-held Release 1.6's figures; its `--record` run then gave SIGNOFF PASS. The
-command failed `tropea_sam` on `parasitics`:
-one routed net (`_10909_`, from an `o21ai_1` into seven gates) extracts as
-two unconnected parts, in the flow's own extraction as in sign-off's, while LVS
-and the routing check pass. `levels` and `record` fail with it. Every other
-step of `r38` passed. Build `r39`, `make signoff-128` beside it, misses the derivative's flat hold
-target at the fast corner (+0.019 ns against +0.030 ns).
+Build `r40`, one `make signoff` at `3f023cd` (its only later flow change,
+`68678af`, acts where `r40` did not go), passed every step and check but the
+top's `record`, since runs/signoff.csv held Release 1.6's row. The top's
+`--record` run then gave SIGNOFF PASS, and `signoff run --release` gave
+SIGNOFF PASS at both levels.
+The derivative of 128 templates is not signed off on the head: its build
+`r41` stopped in the top's ECO stage on a global-route congestion error,
+which the ECO stage now handles, and its next build `r42` was still running
+at this commit.
 
 The head carries revision 0x02's function in its RTL (`ID` 0x5341_4D02), the
 lower-power spin's clock trees (Release 1.8, in progress), an idle level that
