@@ -813,6 +813,26 @@ guide. Area is the placed standard-cell area without macros.
      - DRC PASS at both
      - 402,960 / not recorded
      - ``4a3a7e3``
+   * - build r40, ``make signoff`` with the wire-order mend in the final stage and the partition's ECO hold floor at 0.06 ns
+     - both
+     - final; 18 of 19 steps, the top failing only ``record`` (Release 1.6's row); its ``--record`` run and ``signoff run --release`` at both levels SIGNOFF PASS; no net extracted open; reset-sram +0.719 / +0.718 ns (partition), +2.928 / +0.673 ns (top); flat +0.205 / +0.040 ns; 30.89 / 143.91 mW
+     - +0.092 / +0.468
+     - 0.00
+     - +0.050 / +0.088 (fast)
+     - 0
+     - DRC PASS at both
+     - 310,730 / 363,003
+     - ``3f023cd``
+   * - build r41, ``make signoff-128`` beside r40
+     - both
+     - stopped in round 1 of the top's ECO stage: the incremental global route of 464 new and 953 changed nets stopped on congestion (GRT-0232); the derivative's partition had reached final with fast hold +0.067 ns in the flow (r39: +0.035 ns)
+     - +0.115 (partition, flow)
+     - 0.00
+     - +0.067 (partition, flow, fast)
+     - GRT-0232 at the top
+     - not judged
+     - not recorded
+     - ``3f023cd``
 
 Records
 -------

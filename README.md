@@ -36,19 +36,19 @@ Release 1.5 alone, `bd13a96` for Release 1.4 and `54e4288` for Release 1.3.
 
 ## Targets
 
-Measured on `r38` at `4a3a7e3`; Release 1.6's figures (`r25`, `r27`) are
+Measured on `r40` at `3f023cd`; Release 1.6's figures (`r25`, `r27`) are
 in [Targets of Release 1.6](runs/releases.rst).
 
-| target | required | `r38` |
+| target | required | `r40` |
 |---|---|---|
-| sign-off | SIGNOFF PASS at both levels, every `make signoff` step passing | partition SIGNOFF PASS (record run); top not met: `parasitics` (one net), `levels`, `record`; the other 17 steps pass |
-| setup, slow, 5% OCV, 220 ps | partition and flat at least +0.060 ns, top at least +0.20 ns | partition +0.096 ns, top +0.464 ns, flat +0.210 ns |
-| hold, fast | partition at least +0.020 ns, top and flat at least +0.030 ns | partition +0.047 ns, top +0.077 ns, flat +0.038 ns |
-| recovery and removal, flat | not negative | +3.108 / +0.773 ns slow, +5.505 / +0.276 ns fast |
-| reset into the kept SRAMs | not negative, slow and fast | partition +0.926 / +0.685 ns, top +2.720 / +0.690 ns (worst setup slow / hold fast) |
+| sign-off | SIGNOFF PASS at both levels, every `make signoff` step passing | SIGNOFF PASS at both levels (the top after its `--record` run), also under `--release`; 18 of 19 steps, the top's `record` failing first |
+| setup, slow, 5% OCV, 220 ps | partition and flat at least +0.060 ns, top at least +0.20 ns | partition +0.092 ns, top +0.468 ns, flat +0.205 ns |
+| hold, fast | partition at least +0.020 ns, top and flat at least +0.030 ns | partition +0.050 ns, top +0.088 ns, flat +0.040 ns |
+| recovery and removal, flat | not negative | +3.119 / +0.768 ns slow, +5.520 / +0.274 ns fast |
+| reset into the kept SRAMs | not negative, slow and fast | partition +0.719 / +0.718 ns, top +2.928 / +0.673 ns (worst setup slow / hold fast) |
 | idle after a core reset | no pulse of the idle level or `irq` | `make idle-reset`: 9 of 9 runs, 360 resets, none |
 | throughput | 65,536 cycles a line or fewer | 65,536, 2,090.45 lines/s |
-| clock | top registers within 0.25 ns, partition pins within 0.1 ns, partition insertion at most 2.0 ns | 0.112 / 0.050 ns, 0.034 / 0.036 ns (slow / fast), 1.698 ns |
+| clock | top registers within 0.25 ns, partition pins within 0.1 ns, partition insertion at most 2.0 ns | 0.104 / 0.045 ns, 0.051 / 0.036 ns (slow / fast), 1.697 ns |
 | port budgets | 148 ports in budget, both corners | 148 of 148 |
 | latency | broadcast 5, merge 6 cycles | 4 and 6, RTL and final netlist |
 | power, typical | partition 31.7 mW, block 152.7 mW (the spin's goals) | 30.89 mW, 143.91 mW |
