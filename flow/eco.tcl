@@ -232,18 +232,23 @@ dict for {name pins} $terminals_after {
   }
 }
 puts "ECO round $round: [expr {[dict size $terminals_after] - [dict size $terminals_before]}] nets added, $changed nets changed"
-foreach net [[ord::get_db_block] getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+proc remove_signal_wires {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
+remove_signal_wires
 
 # The incremental router stops on congestion that it cannot resolve (GRT-0232 in round 1 of the
 # derivative's top, build r41). The level is then routed globally in full, as in the global route
 # stage, and the few overflows left go to the detailed router.
+set rerouted 0
 if {[catch {global_route -end_incremental} message]} {
   puts "ECO round $round: the incremental global route stopped: $message"
   route_globally eco_reroute -allow_congestion -congestion_iterations 50 -verbose
+  set rerouted 1
 }
 
 set route_args [list -output_drc $level_dir/eco_drc.rpt -verbose 1]
@@ -253,6 +258,14 @@ detailed_route {*}$route_args
 set rounds 0
 while {[check_antennas -report_file $level_dir/eco_antenna.rpt] > 0 && $rounds < 3} {
   repair_antennas sg13g2_antennanp -iterations 3
+  # After a full global route in this run, the detailed router routes every net again on top of
+  # its wires in the antenna round (build r42: 40,000 to 70,000 violations in its iterations), so
+  # the wires are removed and the level is routed from its guides, diodes included, as in the first
+  # pass.
+  if {$rerouted} {
+    puts "ECO round $round: antenna round [expr {$rounds + 1}] routes the level again from its guides"
+    remove_signal_wires
+  }
   detailed_route {*}$route_args
   incr rounds
 }
