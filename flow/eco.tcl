@@ -255,19 +255,19 @@ set route_args [list -output_drc $level_dir/eco_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
 # ANTENNAS
+# After the fallback to a full global route, the guides that repair_antennas leaves in this run lie
+# almost all on the lowest layers (build r43's derivative top: 3,496 Metal3 guide regions against
+# 27,083 in the first pass), and the antenna round's detailed route starts from 70,772 violations.
+# Such a run leaves its antennas to the antenna rounds of the next run, ECO round 2 or the patch stage.
 set rounds 0
-while {[check_antennas -report_file $level_dir/eco_antenna.rpt] > 0 && $rounds < 3} {
-  repair_antennas sg13g2_antennanp -iterations 3
-  # After a full global route in this run, the detailed router routes every net again on top of
-  # its wires in the antenna round (build r42: 40,000 to 70,000 violations in its iterations), so
-  # the wires are removed and the level is routed from its guides, diodes included, as in the first
-  # pass.
-  if {$rerouted} {
-    puts "ECO round $round: antenna round [expr {$rounds + 1}] routes the level again from its guides"
-    remove_signal_wires
+if {$rerouted} {
+  puts "ECO round $round: antennas are left to the next stage after the full global route"
+} else {
+  while {[check_antennas -report_file $level_dir/eco_antenna.rpt] > 0 && $rounds < 3} {
+    repair_antennas sg13g2_antennanp -iterations 3
+    detailed_route {*}$route_args
+    incr rounds
   }
-  detailed_route {*}$route_args
-  incr rounds
 }
 puts "ANTENNA eco: [check_antennas -report_file $level_dir/eco_antenna.rpt] nets after $rounds rounds of repair"
 
