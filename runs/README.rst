@@ -833,6 +833,36 @@ guide. Area is the placed standard-cell area without macros.
      - not judged
      - not recorded
      - ``3f023cd``
+   * - build r42, ``make signoff-128`` with the full global route after a stopped incremental one
+     - both
+     - the top's ECO round 1 took the full global route (no overflow) and its first detailed route ended clean; the antenna round's detailed route ran at 40,000 to 70,000 violations and was ended by the session's stop
+     - not recorded
+     - not recorded
+     - not recorded
+     - 40,000 to 70,000 in the antenna round
+     - not judged
+     - not recorded
+     - ``68678af``
+   * - build r44, ``make signoff`` beside r43
+     - both
+     - final DEF and GDS of both levels byte for byte r40's; 19 of 19 steps in the sign-off steps' second pass (the first ended by r43's stop after the partition's step); SIGNOFF PASS at both levels, the top's ``record`` against r40's row
+     - +0.092 / +0.468
+     - 0.00
+     - +0.050 / +0.088 (fast)
+     - 0
+     - DRC PASS at both
+     - 310,730 / 363,003
+     - ``56f92e5``
+   * - build r43, ``make signoff-128``; from the top's ECO stage with ``df5f066``'s ECO script
+     - both
+     - at ``56f92e5`` the top's antenna round started from 70,772 violations (guides on the lowest layers) and was stopped; with ``df5f066`` round 1 routed clean and left 31 antenna nets, round 2 repaired them (0 after 2 rounds, 0 markers); final with no open wire and no antenna; the partition's sign-off step passed, the top's was running at this commit
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0 after ECO round 2
+     - not judged
+     - not recorded
+     - ``56f92e5``, ``df5f066``
 
 Records
 -------

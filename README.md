@@ -16,15 +16,17 @@ The routed top of build `r40` at `3f023cd`.
 
 ## Status
 
-Build `r40`, one `make signoff` at `3f023cd` (its only later flow change,
-`68678af`, acts where `r40` did not go), passed every step and check but the
-top's `record`, since runs/signoff.csv held Release 1.6's row. The top's
-`--record` run then gave SIGNOFF PASS, and `signoff run --release` gave
-SIGNOFF PASS at both levels.
-The derivative of 128 templates is not signed off on the head: its build
-`r41` stopped in the top's ECO stage on a global-route congestion error,
-which the ECO stage now handles, and its next build `r42` was still running
-at this commit.
+Build `r44`, `make signoff` at `56f92e5`, wrote final layouts of both levels
+that are byte for byte those of build `r40` at `3f023cd`; the flow changes
+after `3f023cd` act only where neither build went. `make signoff` passed all 19 steps on
+`r44`, with SIGNOFF PASS at both levels; on `r40`, `signoff run --release`
+gave SIGNOFF PASS at both levels.
+The derivative of 128 templates is not signed off on the head. Its build `r43`
+took the ECO stage's full global route in the top (round 1), left that run's
+antennas to round 2 as the head does, and reached the final stage with no open
+wire, no antenna and no router marker; its partition's sign-off step passed,
+and its top's was running at this commit. `r43` ran its partition and the
+top up to the ECO stage at `56f92e5` and the rest at `df5f066`.
 
 The head carries revision 0x02's function in its RTL (`ID` 0x5341_4D02), the
 lower-power spin's clock trees (Release 1.8, in progress), an idle level that
@@ -36,12 +38,12 @@ Release 1.5 alone, `bd13a96` for Release 1.4 and `54e4288` for Release 1.3.
 
 ## Targets
 
-Measured on `r40` at `3f023cd`; Release 1.6's figures (`r25`, `r27`) are
+Measured on `r40` at `3f023cd` (`r44` at `56f92e5` wrote the same layouts); Release 1.6's figures (`r25`, `r27`) are
 in [Targets of Release 1.6](runs/releases.rst).
 
 | target | required | `r40` |
 |---|---|---|
-| sign-off | SIGNOFF PASS at both levels, every `make signoff` step passing | SIGNOFF PASS at both levels (the top after its `--record` run), also under `--release`; 18 of 19 steps, the top's `record` failing first |
+| sign-off | SIGNOFF PASS at both levels, every `make signoff` step passing | SIGNOFF PASS at both levels, also under `--release` (`r40`); 19 of 19 steps (`r44`, and `r40` run again after its top's `--record` run) |
 | setup, slow, 5% OCV, 220 ps | partition and flat at least +0.060 ns, top at least +0.20 ns | partition +0.092 ns, top +0.468 ns, flat +0.205 ns |
 | hold, fast | partition at least +0.020 ns, top and flat at least +0.030 ns | partition +0.050 ns, top +0.088 ns, flat +0.040 ns |
 | recovery and removal, flat | not negative | +3.119 / +0.768 ns slow, +5.520 / +0.274 ns fast |
@@ -79,8 +81,8 @@ Build `r39`, `make signoff-128` at `4a3a7e3`, beside `r38`; detail in
 
 ## Open
 
-- The top of `r38` fails sign-off's `parasitics` on one net that extracts in two parts ([Head at 4a3a7e3](runs/releases.rst)).
-- runs/signoff.csv holds Release 1.6's row for `tropea_sam`, so its `record` check fails on the head, and `signoff run --release` was not run on the head.
+- The derivative is not signed off on the head: build `r43` had not ended, and it mixes two commits; a fresh `make signoff-128` is needed ([Head at df5f066](runs/releases.rst)).
+- The derivative's top stops its incremental global route in ECO round 1 on congestion (GRT-0232) and takes a full global route instead; the congestion was not traced.
 - The top kills 27 of 30 mutants on the head against 28 in Release 1.6, and its synthesis is 15,128 cells against 14,819 in the spin's `r31`; neither was traced.
 - The lower-power spin (Release 1.8) has no release build or records yet ([Lower-power spin](runs/lower_power_spin.rst)).
 - Untouched nets within 20 um of a metal patch keep new wires ([Trial t39b](runs/revision_02.rst)).
@@ -97,6 +99,7 @@ Build `r39`, `make signoff-128` at `4a3a7e3`, beside `r38`; detail in
 
 Every release from 1.1 passed sign-off, also under `--release`.
 
+- head at `df5f066`, builds `r40` and `r44` (not a release); `r43` (derivative) (running)
 - head at `4a3a7e3`, builds `r38` and `r39` (not a release)
 - 1.7 (derivative of 128 templates) at `3bc28a0`, build `r29`, 18 of 18 steps
 - 1.6 at `553e793`, build `r27`, 32 of 32 steps
