@@ -855,7 +855,7 @@ guide. Area is the placed standard-cell area without macros.
      - ``56f92e5``
    * - build r43, ``make signoff-128``; from the top's ECO stage with ``df5f066``'s ECO script
      - both
-     - at ``56f92e5`` the top's antenna round started from 70,772 violations (guides on the lowest layers) and was stopped; with ``df5f066`` round 1 routed clean and left 31 antenna nets, round 2 repaired them (0 after 2 rounds, 0 markers); final with no open wire and no antenna; the partition's sign-off step passed, the top's was running at this commit
+     - at ``56f92e5`` the top's antenna round started from 70,772 violations (guides on the lowest layers) and was stopped; with ``df5f066`` round 1 routed clean and left 31 antenna nets, round 2 repaired them (0 after 2 rounds, 0 markers); final with no open wire and no antenna; partition SIGNOFF PASS; top 30 passed, ``record`` failed against r39's row (setup +0.324 against +0.473 ns, 370 excepted endpoints against 356); the other steps were running at this commit
      - not recorded
      - not recorded
      - not recorded

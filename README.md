@@ -24,8 +24,10 @@ gave SIGNOFF PASS at both levels.
 The derivative of 128 templates is not signed off on the head. Its build `r43`
 took the ECO stage's full global route in the top (round 1), left that run's
 antennas to round 2 as the head does, and reached the final stage with no open
-wire, no antenna and no router marker; its partition's sign-off step passed,
-and its top's was running at this commit. `r43` ran its partition and the
+wire, no antenna and no router marker. Sign-off gave SIGNOFF PASS for its
+partition (30 passed), and for its top 30 passed with `record` failing
+against `r39`'s row (setup +0.324 ns against +0.473 ns, 370 excepted
+endpoints against 356); its other sign-off steps were running at this commit. `r43` ran its partition and the
 top up to the ECO stage at `56f92e5` and the rest at `df5f066`.
 
 The head carries revision 0x02's function in its RTL (`ID` 0x5341_4D02), the
