@@ -60,17 +60,17 @@ tropea_sam-revision_02,synth_cells,14819
 tropea_sam-revision_02,timed_endpoints,11004
 tropea_sam-revision_02,wire_length_um,1.2268e+06
 tropea_sam_128,bench_cycles_per_line,65536
-tropea_sam_128,cell_area_um2,362869
+tropea_sam_128,cell_area_um2,361817
 tropea_sam_128,core_area_um2,5.1479e+06
 tropea_sam_128,die_area_um2,5.21416e+06
-tropea_sam_128,excepted_endpoints,356
+tropea_sam_128,excepted_endpoints,370
 tropea_sam_128,exceptions,11
-tropea_sam_128,hold_slack_ns,0.058097
+tropea_sam_128,hold_slack_ns,0.071635
 tropea_sam_128,lines_per_second,2090.45
 tropea_sam_128,max_delays_ns,7.299
 tropea_sam_128,period_ns,7.299
-tropea_sam_128,power_mw,168.939
-tropea_sam_128,setup_slack_ns,0.473451
+tropea_sam_128,power_mw,168.803
+tropea_sam_128,setup_slack_ns,0.323966
 tropea_sam_128,synth_cells,14981
-tropea_sam_128,timed_endpoints,11012
-tropea_sam_128,wire_length_um,1.25019e+06
+tropea_sam_128,timed_endpoints,11019
+tropea_sam_128,wire_length_um,1.2509e+06
