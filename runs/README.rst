@@ -855,14 +855,24 @@ guide. Area is the placed standard-cell area without macros.
      - ``56f92e5``
    * - build r43, ``make signoff-128``; from the top's ECO stage with ``df5f066``'s ECO script
      - both
-     - at ``56f92e5`` the top's antenna round started from 70,772 violations (guides on the lowest layers) and was stopped; with ``df5f066`` round 1 routed clean and left 31 antenna nets, round 2 repaired them (0 after 2 rounds, 0 markers); final with no open wire and no antenna; partition SIGNOFF PASS; top 30 passed, ``record`` failed against r39's row (setup +0.324 against +0.473 ns, 370 excepted endpoints against 356); the other steps were running at this commit
-     - not recorded
-     - not recorded
-     - not recorded
+     - at ``56f92e5`` the top's antenna round started from 70,772 violations (guides on the lowest layers) and was stopped; with ``df5f066`` round 1 routed clean and left 31 antenna nets, round 2 repaired them (0 after 2 rounds, 0 markers); final with no open wire and no antenna; partition SIGNOFF PASS; top 30 passed, ``record`` failed against r39's row (setup +0.324 against +0.473 ns, 370 excepted endpoints against 356); the top's ``--record`` run at ``c447f20`` SIGNOFF PASS, and its row is the derivative top's; the remaining steps, run by hand at ``c447f20``, passed (flat +0.151 / +0.052 ns)
+     - +0.078 / +0.324
+     - 0.00
+     - +0.064 / +0.072 (fast)
      - 0 after ECO round 2
-     - not judged
-     - not recorded
+     - DRC PASS at both
+     - 403,000 (rounded) / 361,817
      - ``56f92e5``, ``df5f066``
+   * - build r45, ``make signoff-128`` in a fresh clone
+     - both
+     - final DEF and GDS of both levels byte for byte r43's; 19 of 19 steps; SIGNOFF PASS at both levels, the top's ``record`` against r43's row; flat +0.151 / +0.052 ns; reset-sram +1.394 / +0.704 ns (partition), +1.795 / +0.968 ns (top); 37.13 / 168.80 mW
+     - +0.078 / +0.324
+     - 0.00
+     - +0.064 / +0.072 (fast)
+     - 0
+     - DRC PASS at both
+     - 403,000 (rounded) / 361,817
+     - ``f31c387``
 
 Records
 -------

@@ -65,6 +65,34 @@ templates, step ``reset-sram``, PASS:
   RESET_SRAM PASS tropea_sam max corner fast slack 5.248 ns
   RESET_SRAM PASS tropea_sam min corner fast slack 0.977 ns
 
+Build ``r44`` (``make signoff`` at ``56f92e5``, final layouts byte for byte
+those of ``r40`` at ``3f023cd``), step ``reset-sram``, PASS:
+
+::
+
+  RESET_SRAM PASS sam_partition max corner slow slack 0.719 ns
+  RESET_SRAM PASS sam_partition min corner slow slack 2.262 ns
+  RESET_SRAM PASS tropea_sam max corner slow slack 2.928 ns
+  RESET_SRAM PASS tropea_sam min corner slow slack 1.744 ns
+  RESET_SRAM PASS sam_partition max corner fast slack 4.637 ns
+  RESET_SRAM PASS sam_partition min corner fast slack 0.718 ns
+  RESET_SRAM PASS tropea_sam max corner fast slack 5.475 ns
+  RESET_SRAM PASS tropea_sam min corner fast slack 0.673 ns
+
+Build ``r45`` (``make signoff-128`` at ``f31c387``), the derivative, step
+``reset-sram``, PASS in 46 s:
+
+::
+
+  RESET_SRAM PASS sam_partition max corner slow slack 1.394 ns
+  RESET_SRAM PASS sam_partition min corner slow slack 2.083 ns
+  RESET_SRAM PASS tropea_sam max corner slow slack 1.795 ns
+  RESET_SRAM PASS tropea_sam min corner slow slack 2.636 ns
+  RESET_SRAM PASS sam_partition max corner fast slack 4.858 ns
+  RESET_SRAM PASS sam_partition min corner fast slack 0.704 ns
+  RESET_SRAM PASS tropea_sam max corner fast slack 5.044 ns
+  RESET_SRAM PASS tropea_sam min corner fast slack 0.968 ns
+
 
 Earlier runs
 ------------

@@ -21,14 +21,12 @@ that are byte for byte those of build `r40` at `3f023cd`; the flow changes
 after `3f023cd` act only where neither build went. `make signoff` passed all 19 steps on
 `r44`, with SIGNOFF PASS at both levels; on `r40`, `signoff run --release`
 gave SIGNOFF PASS at both levels.
-The derivative of 128 templates is not signed off on the head. Its build `r43`
-took the ECO stage's full global route in the top (round 1), left that run's
-antennas to round 2 as the head does, and reached the final stage with no open
-wire, no antenna and no router marker. Sign-off gave SIGNOFF PASS for its
-partition (30 passed), and for its top 30 passed with `record` failing
-against `r39`'s row (setup +0.324 ns against +0.473 ns, 370 excepted
-endpoints against 356); its other sign-off steps were running at this commit. `r43` ran its partition and the
-top up to the ECO stage at `56f92e5` and the rest at `df5f066`.
+Build `r45`, `make signoff-128` at `f31c387` (the flow of `df5f066`), signed
+off the derivative of 128 templates: all 19 steps passed, with SIGNOFF PASS
+at both levels, the top's `record` against the row that the `--record` run
+on build `r43`'s layouts wrote. `r45`'s final layouts are byte for byte
+`r43`'s. In the top's ECO round 1 the incremental global route stops on
+congestion, and the stage routes the level globally in full instead.
 
 The head carries revision 0x02's function in its RTL (`ID` 0x5341_4D02), the
 lower-power spin's clock trees (Release 1.8, in progress), an idle level that
@@ -69,21 +67,21 @@ targets of the releases.
 
 ## Derivative of 128 templates
 
-Build `r39`, `make signoff-128` at `4a3a7e3`, beside `r38`; detail in
-[Head at 4a3a7e3](runs/releases.rst). Release 1.7 is `r29` at `3bc28a0`.
+Build `r45`, `make signoff-128` at `f31c387`; detail in
+[Head at df5f066](runs/releases.rst). Release 1.7 is `r29` at `3bc28a0`.
 
-| target | required | `r39` |
+| target | required | `r45` |
 |---|---|---|
-| sign-off | SIGNOFF PASS at both levels, every step passing | partition and top SIGNOFF PASS in their record runs; flat-timing misses its hold target |
-| setup slow, hold fast | partition +0.060 / +0.020 ns, top +0.20 / +0.030 ns, flat +0.060 / +0.030 ns | partition +0.086 / +0.027 ns, top +0.473 / +0.058 ns, flat +0.121 / **+0.019 ns (missed)** |
-| reset into the kept SRAMs | not negative | partition +1.431 / +0.708 ns, top +2.101 / +0.977 ns |
-| power, typical | not above Release 1.7's 43.1 and 201.4 mW | 37.14 mW a partition, 168.94 mW for the block |
-| clock | as the six-column block | partition 1.942 ns, pins 0.013 / 0.057 ns, top 0.123 / 0.052 ns |
+| sign-off | SIGNOFF PASS at both levels, every step passing | SIGNOFF PASS at both levels; 19 of 19 steps |
+| setup slow, hold fast | partition +0.060 / +0.020 ns, top +0.20 / +0.030 ns, flat +0.060 / +0.030 ns | partition +0.078 / +0.064 ns, top +0.324 / +0.072 ns, flat +0.151 / +0.052 ns |
+| reset into the kept SRAMs | not negative | partition +1.394 / +0.704 ns, top +1.795 / +0.968 ns (worst setup slow / hold fast) |
+| power, typical | not above Release 1.7's 43.1 and 201.4 mW | 37.13 mW a partition, 168.80 mW for the block |
+| clock | as the six-column block | partition 1.943 ns, pins 0.029 / 0.046 ns, top 0.145 / 0.049 ns |
 | IR, ports, latency | 1.5%; 148 in budget; 5 and 6 cycles | 0.042% and 0.397%; 148 of 148; 4 and 6 |
+| mutants, coverage | as the six-column block | partition 27 of 30, 18 of 20, 100% / 97.44%; top 27 of 30, 17 of 20, 99.805% / 98.447% |
 
 ## Open
 
-- The derivative is not signed off on the head: build `r43` had not ended, and it mixes two commits; a fresh `make signoff-128` is needed ([Head at df5f066](runs/releases.rst)).
 - The derivative's top stops its incremental global route in ECO round 1 on congestion (GRT-0232) and takes a full global route instead; the congestion was not traced.
 - The top kills 27 of 30 mutants on the head against 28 in Release 1.6, and its synthesis is 15,128 cells against 14,819 in the spin's `r31`; neither was traced.
 - The lower-power spin (Release 1.8) has no release build or records yet ([Lower-power spin](runs/lower_power_spin.rst)).
@@ -94,14 +92,13 @@ Build `r39`, `make signoff-128` at `4a3a7e3`, beside `r38`; detail in
 - Two top lines are never reached ([Saturation case](runs/mutants.rst)).
 - Derivative: `bigscore` covers 64 of 128 templates ([Not run or open](runs/templates_128.rst)).
 - The partition rules checker runs only in the probe runs ([Verification and sign-off](doc/plan.rst)).
-- Derivative: flat hold +0.019 ns at the fast corner inside a partition, under its +0.030 ns target ([Head at 4a3a7e3](runs/releases.rst)).
 - The idle-reset bench runs on the RTL only ([Idle level after a core reset](runs/idle_reset.rst)).
 
 ## Releases
 
 Every release from 1.1 passed sign-off, also under `--release`.
 
-- head at `df5f066`, builds `r40` and `r44` (not a release); `r43` (derivative) (running)
+- head at `df5f066` (`f31c387`), builds `r40`, `r44` and `r45` (derivative, 19 of 19 steps) (not a release)
 - head at `4a3a7e3`, builds `r38` and `r39` (not a release)
 - 1.7 (derivative of 128 templates) at `3bc28a0`, build `r29`, 18 of 18 steps
 - 1.6 at `553e793`, build `r27`, 32 of 32 steps
