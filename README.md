@@ -27,6 +27,8 @@ at both levels, the top's `record` against the row that the `--record` run
 on build `r43`'s layouts wrote. `r45`'s final layouts are byte for byte
 `r43`'s. In the top's ECO round 1 the incremental global route stops on
 congestion, and the stage routes the level globally in full instead.
+Under `--release` the derivative's partition gave SIGNOFF PASS; the top's
+release run had not ended at this commit.
 
 The head carries revision 0x02's function in its RTL (`ID` 0x5341_4D02), the
 lower-power spin's clock trees (Release 1.8, in progress), an idle level that
