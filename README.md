@@ -84,6 +84,7 @@ Build `r45`, `make signoff-128` at `f31c387`; detail in
 
 ## Open
 
+- The derivative's top has no finished `--release` run on `r45`; a first one, without the partition's release report, read 6,144 off-grid Metal1 pin shapes inside a partition, not traced ([Head at df5f066](runs/releases.rst)).
 - The derivative's top stops its incremental global route in ECO round 1 on congestion (GRT-0232) and takes a full global route instead; the congestion was not traced.
 - The top kills 27 of 30 mutants on the head against 28 in Release 1.6, and its synthesis is 15,128 cells against 14,819 in the spin's `r31`; neither was traced.
 - The lower-power spin (Release 1.8) has no release build or records yet ([Lower-power spin](runs/lower_power_spin.rst)).
