@@ -27,8 +27,7 @@ at both levels, the top's `record` against the row that the `--record` run
 on build `r43`'s layouts wrote. `r45`'s final layouts are byte for byte
 `r43`'s. In the top's ECO round 1 the incremental global route stops on
 congestion, and the stage routes the level globally in full instead.
-Under `--release` the derivative's partition gave SIGNOFF PASS; the top's
-release run had not ended at this commit.
+Under `--release` on `r45` both derivative levels gave SIGNOFF PASS.
 
 The head carries revision 0x02's function in its RTL (`ID` 0x5341_4D02), the
 lower-power spin's clock trees (Release 1.8, in progress), an idle level that
@@ -74,7 +73,7 @@ Build `r45`, `make signoff-128` at `f31c387`; detail in
 
 | target | required | `r45` |
 |---|---|---|
-| sign-off | SIGNOFF PASS at both levels, every step passing | SIGNOFF PASS at both levels; 19 of 19 steps |
+| sign-off | SIGNOFF PASS at both levels, every step passing | SIGNOFF PASS at both levels, also under `--release`; 19 of 19 steps |
 | setup slow, hold fast | partition +0.060 / +0.020 ns, top +0.20 / +0.030 ns, flat +0.060 / +0.030 ns | partition +0.078 / +0.064 ns, top +0.324 / +0.072 ns, flat +0.151 / +0.052 ns |
 | reset into the kept SRAMs | not negative | partition +1.394 / +0.704 ns, top +1.795 / +0.968 ns (worst setup slow / hold fast) |
 | power, typical | not above Release 1.7's 43.1 and 201.4 mW | 37.13 mW a partition, 168.80 mW for the block |
@@ -84,7 +83,6 @@ Build `r45`, `make signoff-128` at `f31c387`; detail in
 
 ## Open
 
-- The derivative's top has no finished `--release` run on `r45`; a first one, without the partition's release report, read 6,144 off-grid Metal1 pin shapes inside a partition, not traced ([Head at df5f066](runs/releases.rst)).
 - The derivative's top stops its incremental global route in ECO round 1 on congestion (GRT-0232) and takes a full global route instead; the congestion was not traced.
 - The top kills 27 of 30 mutants on the head against 28 in Release 1.6, and its synthesis is 15,128 cells against 14,819 in the spin's `r31`; neither was traced.
 - The lower-power spin (Release 1.8) has no release build or records yet ([Lower-power spin](runs/lower_power_spin.rst)).
