@@ -865,7 +865,7 @@ guide. Area is the placed standard-cell area without macros.
      - ``56f92e5``, ``df5f066``
    * - build r45, ``make signoff-128`` in a fresh clone
      - both
-     - final DEF and GDS of both levels byte for byte r43's; 19 of 19 steps; SIGNOFF PASS at both levels, the top's ``record`` against r43's row; flat +0.151 / +0.052 ns; reset-sram +1.394 / +0.704 ns (partition), +1.795 / +0.968 ns (top); 37.13 / 168.80 mW
+     - final DEF and GDS of both levels byte for byte r43's; 19 of 19 steps; SIGNOFF PASS at both levels, the top's ``record`` against r43's row, and under ``--release`` (partition first); flat +0.151 / +0.052 ns; reset-sram +1.394 / +0.704 ns (partition), +1.795 / +0.968 ns (top); 37.13 / 168.80 mW
      - +0.078 / +0.324
      - 0.00
      - +0.064 / +0.072 (fast)
