@@ -147,13 +147,13 @@ $(1)/cts.odb: $(1)/place.odb flow/cts.tcl flow/legalize.tcl $(COMMON) $(2)
 endef
 
 $(eval $(call cts_stage,$(P),flow/partition/clock.tcl,P_ENV))
-$(eval $(call routing_stage,$(P),global_route,cts,,P_ENV))
+$(eval $(call routing_stage,$(P),global_route,cts,flow/antenna.tcl,P_ENV))
 $(eval $(call routing_stage,$(P),detail_route,global_route,,P_ENV))
 $(eval $(call eco_stage,$(P),,P_ENV))
 $(eval $(call patch_stage,$(P),P_ENV))
 $(eval $(call routing_stage,$(P),fill,patch,,P_ENV))
 $(eval $(call cts_stage,$(T),flow/top/clock.tcl flow/top/clock_parts.tcl scripts/clock_arrivals.tcl,T_ENV,$$(MAKE) clock-arrivals ARRIVAL_STAGE=cts))
-$(eval $(call routing_stage,$(T),global_route,cts,flow/top/antenna.tcl flow/top/spine.tcl,T_ENV))
+$(eval $(call routing_stage,$(T),global_route,cts,flow/antenna.tcl flow/top/spine.tcl,T_ENV))
 $(eval $(call routing_stage,$(T),detail_route,global_route,,T_ENV))
 $(eval $(call eco_stage,$(T),flow/top/balance.tcl,T_ENV))
 $(eval $(call patch_stage,$(T),T_ENV))
@@ -233,7 +233,8 @@ CI_STEPS = \
 	"model python3 tests/test_model.py" \
 	"restructure $(MAKE) restructure-check" \
 	"idle-reset $(MAKE) idle-reset" \
-	"bench-128 $(MAKE) bench-128"
+	"bench-128 $(MAKE) bench-128" \
+	"antenna-probe $(MAKE) antenna-probe"
 
 ci:
 	@mkdir -p $(CI_LOGS); passed=0; failed=0; \
@@ -392,6 +393,52 @@ reset-sram:
 	done; \
 	test $$failed -eq 0
 
+# STRICT ANTENNA CHECK
+# The kit's antenna deck, made strict in a run-time copy: a diode or a driver counts for the metal
+# and via layers from the one that joins it to a gate on, not for the layers below, and the cumulative
+# metal ratio is judged against the limit of 200 for every net. It sees the gates and wires inside the
+# partitions and SRAMs, which check_antennas doesn't. scripts/antenna_strict.py judges each level's
+# report; a run can take over half an hour at the top. antenna-probe runs the same deck and judge on
+# two small layouts, one of which must fail.
+ANTENNA_DIR = $(BUILD)/antenna
+ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+STDCELL_GDS = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds
+.PHONY: antenna-strict antenna-deck antenna-probe
+antenna-deck:
+	mkdir -p $(ANTENNA_DIR)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
+	test $$(diff $(ANTENNA_DECKS)/antenna.drc $(ANTENNA_DIR)/strict.drc | grep -c '^>') -eq 4 \
+	  || { echo "antenna-deck: the kit's deck did not take the four edits"; exit 1; }
+
+antenna-strict: antenna-deck
+	@failed=0; for level_dir in $(P) $(T); do \
+	  level=$$(basename $$level_dir); \
+	  test -s $$level_dir/final.gds || { echo "ANTENNA STRICT FAIL $$level: $$level_dir/final.gds is missing"; failed=1; continue; }; \
+	  rm -f $(ANTENNA_DIR)/$$level.lyrdb; \
+	  $(KLAYOUT) -b -r $(ANTENNA_DIR)/strict.drc -rd input=$$level_dir/final.gds -rd topcell=$$level \
+	    -rd report=$(ANTENNA_DIR)/$$level.lyrdb -rd threads=$(NUM_THREADS) > $(ANTENNA_DIR)/$$level.log 2>&1 \
+	    || { echo "ANTENNA STRICT FAIL $$level: the deck failed ($(ANTENNA_DIR)/$$level.log)"; failed=1; continue; }; \
+	  $(OPENROAD) -exit -no_init -python scripts/antenna_strict.py $(ANTENNA_DIR)/$$level.lyrdb --level $$level \
+	    --odb $$level_dir/final.odb --partition-odb $(P)/final.odb > $(ANTENNA_DIR)/$$level.rpt 2>&1 || failed=1; \
+	  grep -E '^ANTENNA (MISS|STANDS|STRICT)' $(ANTENNA_DIR)/$$level.rpt | tail -40; \
+	  grep -q "^ANTENNA STRICT PASS $$level" $(ANTENNA_DIR)/$$level.rpt || failed=1; \
+	done; \
+	test $$failed -eq 0
+
+antenna-probe: antenna-deck
+	rm -rf $(ANTENNA_DIR)/probe
+	$(KLAYOUT) -b -r tests/antenna/probe.py -rd stdcell_gds=$(STDCELL_GDS) -rd out_dir=$(ANTENNA_DIR)/probe
+	@failed=0; for name in bad good; do \
+	  $(KLAYOUT) -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(ANTENNA_DIR)/probe/antenna_$$name.gds -rd topcell=antenna_$$name \
+	    -rd report=$(ANTENNA_DIR)/probe/$$name.lyrdb -rd threads=2 > $(ANTENNA_DIR)/probe/$$name.log 2>&1 || failed=1; \
+	  python3 scripts/antenna_strict.py $(ANTENNA_DIR)/probe/$$name.lyrdb --level antenna_$$name > $(ANTENNA_DIR)/probe/$$name.rpt 2>&1; \
+	  echo "$$name: exit $$?"; cat $(ANTENNA_DIR)/probe/$$name.rpt; \
+	done; \
+	grep -q '^ANTENNA STRICT FAIL antenna_bad: 1 nets' $(ANTENNA_DIR)/probe/bad.rpt || { echo "antenna-probe: the bad layout did not fail"; failed=1; }; \
+	grep -q '^ANTENNA STRICT PASS antenna_good' $(ANTENNA_DIR)/probe/good.rpt || { echo "antenna-probe: the good layout did not pass"; failed=1; }; \
+	test $$failed -eq 0
+
 # SPARE CELLS
 # Pictures of both final layouts with the spare cells drawn over them (final_spares.png).
 .PHONY: spare-pictures
@@ -435,7 +482,8 @@ LEVEL_STEPS = \
 	"spare-cells $(MAKE) spare-cells" \
 	"restructure $(MAKE) restructure-check" \
 	"partition-floorplan $(OPENROAD) -exit -no_init -python scripts/floorplan_check.py $(P) final" \
-	"top-floorplan $(OPENROAD) -exit -no_init -python scripts/floorplan_check.py $(T) final"
+	"top-floorplan $(OPENROAD) -exit -no_init -python scripts/floorplan_check.py $(T) final" \
+	"antenna-strict $(MAKE) antenna-strict"
 SIGNOFF_STEPS = $(LEVEL_STEPS) "views $(MAKE) views"
 
 .PHONY: signoff

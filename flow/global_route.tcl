@@ -5,9 +5,7 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 set_routing [top_signal_layer]
 
 # BLOCK ANTENNAS
-if {$level eq "tropea_sam"} {
-  source $::env(FLOW_DIR)/top/antenna.tcl
-}
+source $::env(FLOW_DIR)/antenna.tcl
 
 # GLOBAL ROUTE
 # A few overflows are left to the detailed router, which the stage log counts.
