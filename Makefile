@@ -398,7 +398,8 @@ reset-sram:
 # and via layers from the one that joins it to a gate on, not for the layers below, and the cumulative
 # metal ratio is judged against the limit of 200 for every net. It sees the gates and wires inside the
 # partitions and SRAMs, which check_antennas doesn't. scripts/antenna_strict.py judges each level's
-# report; a run can take over half an hour at the top. antenna-probe runs the same deck and judge on
+# report; a run can take over half an hour at the top. The deck takes a report path as relative to
+# its input's folder, so both are given whole. antenna-probe runs the same deck and judge on
 # two small layouts, one of which must fail.
 ANTENNA_DIR = $(BUILD)/antenna
 ANTENNA_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
@@ -411,13 +412,14 @@ antenna-deck:
 	test $$(diff $(ANTENNA_DECKS)/antenna.drc $(ANTENNA_DIR)/strict.drc | grep -c '^>') -eq 4 \
 	  || { echo "antenna-deck: the kit's deck did not take the four edits"; exit 1; }
 
+ANTENNA_LEVELS ?= $(P) $(T)
 antenna-strict: antenna-deck
-	@failed=0; for level_dir in $(P) $(T); do \
+	@failed=0; for level_dir in $(ANTENNA_LEVELS); do \
 	  level=$$(basename $$level_dir); \
 	  test -s $$level_dir/final.gds || { echo "ANTENNA STRICT FAIL $$level: $$level_dir/final.gds is missing"; failed=1; continue; }; \
 	  rm -f $(ANTENNA_DIR)/$$level.lyrdb; \
-	  $(KLAYOUT) -b -r $(ANTENNA_DIR)/strict.drc -rd input=$$level_dir/final.gds -rd topcell=$$level \
-	    -rd report=$(ANTENNA_DIR)/$$level.lyrdb -rd threads=$(NUM_THREADS) > $(ANTENNA_DIR)/$$level.log 2>&1 \
+	  $(KLAYOUT) -b -r $(ANTENNA_DIR)/strict.drc -rd input=$$(realpath $$level_dir/final.gds) -rd topcell=$$level \
+	    -rd report=$(abspath $(ANTENNA_DIR))/$$level.lyrdb -rd threads=$(NUM_THREADS) > $(ANTENNA_DIR)/$$level.log 2>&1 \
 	    || { echo "ANTENNA STRICT FAIL $$level: the deck failed ($(ANTENNA_DIR)/$$level.log)"; failed=1; continue; }; \
 	  $(OPENROAD) -exit -no_init -python scripts/antenna_strict.py $(ANTENNA_DIR)/$$level.lyrdb --level $$level \
 	    --odb $$level_dir/final.odb --partition-odb $(P)/final.odb > $(ANTENNA_DIR)/$$level.rpt 2>&1 || failed=1; \
@@ -430,8 +432,8 @@ antenna-probe: antenna-deck
 	rm -rf $(ANTENNA_DIR)/probe
 	$(KLAYOUT) -b -r tests/antenna/probe.py -rd stdcell_gds=$(STDCELL_GDS) -rd out_dir=$(ANTENNA_DIR)/probe
 	@failed=0; for name in bad good; do \
-	  $(KLAYOUT) -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(ANTENNA_DIR)/probe/antenna_$$name.gds -rd topcell=antenna_$$name \
-	    -rd report=$(ANTENNA_DIR)/probe/$$name.lyrdb -rd threads=2 > $(ANTENNA_DIR)/probe/$$name.log 2>&1 || failed=1; \
+	  $(KLAYOUT) -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(ANTENNA_DIR))/probe/antenna_$$name.gds -rd topcell=antenna_$$name \
+	    -rd report=$(abspath $(ANTENNA_DIR))/probe/$$name.lyrdb -rd threads=2 > $(ANTENNA_DIR)/probe/$$name.log 2>&1 || failed=1; \
 	  python3 scripts/antenna_strict.py $(ANTENNA_DIR)/probe/$$name.lyrdb --level antenna_$$name > $(ANTENNA_DIR)/probe/$$name.rpt 2>&1; \
 	  echo "$$name: exit $$?"; cat $(ANTENNA_DIR)/probe/$$name.rpt; \
 	done; \
