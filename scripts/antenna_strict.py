@@ -103,8 +103,7 @@ class Namer:
         if hard and block is self.block and self.partition is not None \
                 and hard[0].getMaster().getName() == self.partition.getName():
             top_inst = hard[0]
-            transform = top_inst.getTransform()
-            inverse = self.odb.dbTransform(transform.getOrient(), transform.getOffset())
+            inverse = top_inst.getTransform()
             inverse.invert()
             local = self.odb.Point(x, y)
             inverse.apply(local)
