@@ -886,7 +886,7 @@ Records
 * `Sign-off of the third partition route <signoff_partition.rst>`_ and
   `of the routed top <signoff_top.rst>`_
 * `Reset assertion into the kept SRAMs <reset_sram_timing.rst>`_ and `the idle level after a core reset <idle_reset.rst>`_
-* `Wires that extract open <open_wires.rst>`_
+* `Wires that extract open <open_wires.rst>`_ and `antennas behind block edges <antenna_strict.rst>`_
 * `Mutants <mutants.rst>`_
 * `Scan flush <scan_flush.rst>`_ and `reset simulation <reset_xcheck.rst>`_
 * `Flat timing <flat_timing.rst>`_, `port budgets <port_budgets.rst>`_ and

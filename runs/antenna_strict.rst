@@ -1,0 +1,64 @@
+Antennas behind block edges
+===========================
+
+The sign-off command's ``antenna`` check is check_antennas on the routed
+wires, which sees only what a macro's LEF states. The partitions' abstract has
+no antenna areas, so at the top it sees neither the gates behind a partition
+input nor the partition's own wire to them. The kit's antenna deck counts a
+diode or a driver on every layer once any layer joins it to the gate.
+``make antenna-strict`` runs that deck in a run-time copy that counts a diode
+or a driver only from the layer that joins it on, on both final GDS files,
+and ``scripts/antenna_strict.py`` judges the reports: a cumulative metal
+ratio over 220 is a miss, one from the limit of 200 up to 220 stands and is
+listed (the allowance given with this deck in 'signoff help closing'), and
+every other marker is a miss. ``make antenna-probe`` (a CI step) runs deck and
+judge on two small layouts: an inverter with 400 um of Metal2 on its input
+fails at a ratio of 331, the same with a diode joined by that Metal2 passes.
+
+Build r46: before the diodes
+----------------------------
+
+``make final`` at ``38bfdf9`` in a fresh clone (8 threads), then
+``make antenna-strict`` at ``c4fa9bf`` with the judge of ``ecc2e5c``. Its
+final DEF and GDS files of both levels are byte for byte those of ``r40``
+(checksums in `Releases and builds <releases.rst>`_), the signed-off layouts
+of the head before the mend. The
+partition's GDS had no marker. The top's had 442 markers on 14 nets, 13 of
+them missed::
+
+  ANTENNA MISS Ant.b_Metal4 ratio 2771 against 200: u_part3/hold3823 (sg13g2_dlygate4sd3_1) on u_part3/cfg_sel (net net11101)
+  ANTENNA MISS Ant.b_Metal4 ratio 1285 against 200: u_part0/hold3871 (sg13g2_dlygate4sd3_1) on u_part0/bc_data[5] (net net11385)
+  ANTENNA MISS Ant.b_Metal4 ratio 1275 against 200: u_part0/hold3820 (sg13g2_dlygate4sd3_1) on u_part0/cfg_op[0] (net net11104)
+  ANTENNA MISS Ant.b_Metal4 ratio 1266 against 200: u_part3/hold3847 (sg13g2_dlygate4sd3_1) on u_part3/bc_data[6] (net net11384)
+  ANTENNA MISS Ant.b_Metal4 ratio 1253 against 200: u_part2/hold3921 (sg13g2_dlygate4sd3_1) on u_part2/bc_data[1] (net net11389)
+  ANTENNA MISS Ant.b_Metal4 ratio 1235 against 200: u_part3/hold3928 (sg13g2_dlygate4sd3_1) on u_part3/bc_data[4] (net net11386)
+  ANTENNA MISS Ant.b_Metal3 ratio 768 against 200: u_part2/hold3816 (sg13g2_dlygate4sd3_1) on u_part2/bc_data[11] (net net11390)
+  ANTENNA MISS Ant.b_Metal3 ratio 746 against 200: u_part2/hold3815 (sg13g2_dlygate4sd3_1) on u_part2/bc_data[10] (net net11391)
+  ANTENNA MISS Ant.b_Metal4 ratio 710 against 200: u_part2/hold3817 (sg13g2_dlygate4sd3_1) on u_part2/bc_valid (net net11379)
+  ANTENNA MISS Ant.b_Metal4 ratio 706 against 200: u_part2/hold3818 (sg13g2_dlygate4sd3_1) on u_part2/cfg_op[1] (net net11103)
+  ANTENNA MISS Ant.b_Metal4 ratio 694 against 200: u_part3/hold3865 (sg13g2_dlygate4sd3_1) on u_part3/bc_data[0] (net net11393)
+  ANTENNA MISS Ant.b_Metal4 ratio 673 against 200: u_part3/hold3845 (sg13g2_dlygate4sd3_1) on u_part3/bc_data[9] (net net11381)
+  ANTENNA MISS Ant.b_Metal2 ratio 235 against 200: u_core.u_labeler.u_label_ram.u_macro (RM_IHPSG13_2P_256x16_c2_bm_bist), gate inside the macro
+  ANTENNA STANDS Ant.b_Metal3 ratio 207 against 200: u_part2/_28397_ (sg13g2_mux2_1) on u_part2/rst_n_q, u_part2/net18, u_part2/test_mode (net test_mode)
+  ANTENNA STRICT FAIL tropea_sam: 14 nets over a ratio limit, 13 of them missed (metal over 220 or a via ratio), 1 standing from 200 up to 220; 0 markers of other rules; 442 markers in all
+
+The first gate behind each missed partition input is a hold delay cell that
+the partition's ECO put between the pin and its port buffer. The top's diode
+beside the pin and its driver reach the pin over the top's Metal4 and above,
+so the partition's wire up to that layer counts with no diode.
+
+The judge names a net by the cell under its first gate polygon; where that
+cell has several inputs (the ``sg13g2_mux2_1`` above), all its input nets are
+named, and only one of them is the net. Nets whose per-layer ratios are all
+equal in one cell would be counted as one.
+
+The mend
+--------
+
+``flow/antenna.tcl``, before global routing at both levels: in the partition a
+diode beside each input pin and beside each gate that the pin drives; at the
+top a diode beside each partition input pin and beside each gate of the top
+that a partition drives; at both levels a diode beside each SRAM input pin.
+A gate that a later stage puts on an input net (the ECO's hold cells) has no
+diode of its own beside it; the diode beside the pin, which the partition
+joins on its own wires, stands for it.

@@ -57,7 +57,8 @@ in [Targets of Release 1.6](runs/releases.rst).
 | power, typical | partition 31.7 mW, block 152.7 mW (the spin's goals) | 30.89 mW, 143.91 mW |
 | static IR, worst rail | 1.5% a level | 0.052%, 0.349% |
 | outline | partition 2:1 at 56% at sizing | 1,262.88 x 631.26 um; top 3,418.08 x 1,300.32 um |
-| DRC, LVS, antennas, TopMetal2 | clean | PASS at both levels |
+| DRC, LVS, TopMetal2 | clean | PASS at both levels |
+| antennas | no net over the kit's ratio, with the gates and wires inside partitions and SRAMs | sign-off's check_antennas PASS at both levels; `make antenna-strict` on the same layouts (build `r46`): partition clean, top 13 nets missed, the worst 2771 on Metal4 against 200 ([Antennas behind block edges](runs/antenna_strict.rst)) |
 | scan, reset simulation | chains flushed, no unknown control output | 862/861 and 1,722 to 2,232 and 98 flops flushed; PASS |
 | spare cells | at least 1%, every register within 250 um | partition 420 (2.59%), 224.0 um; top 560 (3.70%) |
 | mutants | 85% of 30, 70% of 20 | partition 26 of 30, 18 of 20; top 27 of 30, 17 of 20 (Release 1.6: 28 of 30) |
@@ -83,6 +84,7 @@ Build `r45`, `make signoff-128` at `f31c387`; detail in
 
 ## Open
 
+- Antennas: the signed-off layouts (`r40`, `r44`) break the kit's cumulative ratio on 12 partition input nets and one SRAM input at the top, which sign-off's check_antennas does not see; the flow now puts diodes at every block edge and SRAM input (`flow/antenna.tcl`), and `make antenna-strict` is a step of `make signoff` ([Antennas behind block edges](runs/antenna_strict.rst)). The derivative has not been built with the diodes, and `antenna-strict` has not run on it.
 - The derivative's top stops its incremental global route in ECO round 1 on congestion (GRT-0232) and takes a full global route instead; the congestion was not traced.
 - The top kills 27 of 30 mutants on the head against 28 in Release 1.6, and its synthesis is 15,128 cells against 14,819 in the spin's `r31`; neither was traced.
 - The lower-power spin (Release 1.8) has no release build or records yet ([Lower-power spin](runs/lower_power_spin.rst)).
