@@ -874,6 +874,27 @@ guide. Area is the placed standard-cell area without macros.
      - 403,000 (rounded) / 361,817
      - ``f31c387``
 
+   * - build r46, ``make final`` at ``38bfdf9`` in a fresh clone
+     - both
+     - final DEF and GDS byte for byte r40's; ``make antenna-strict``: partition clean, top 13 nets missed (worst 2771 on Metal4)
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - not recorded
+     - ``38bfdf9``
+   * - build r47, ``make final`` with the diodes of ``flow/antenna.tcl``, beside r46
+     - both
+     - final; partition SIGNOFF PASS, top SIGNOFF FAIL on ``record`` alone (30 passed); ``antenna-strict`` partition clean, top 1 net missed (1424 on Metal3); the other own steps passed; views, latency and release-targets not run
+     - +0.089 / +0.297
+     - 0.00
+     - +0.079 / +0.080 (fast)
+     - 0
+     - DRC PASS at both
+     - 313,730 (rounded) / 367,920 (rounded)
+     - ``f4ccc9b`` flow
+
 Records
 -------
 

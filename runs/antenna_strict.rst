@@ -62,3 +62,52 @@ that a partition drives; at both levels a diode beside each SRAM input pin.
 A gate that a later stage puts on an input net (the ECO's hold cells) has no
 diode of its own beside it; the diode beside the pin, which the partition
 joins on its own wires, stands for it.
+
+Build r47: with the diodes
+--------------------------
+
+``make final`` (8 threads) in a clone of ``38bfdf9`` with the flow files of
+``f4ccc9b``, beside ``r46``; the sign-off steps by hand at ``c4fa9bf`` to
+``ecc2e5c`` (``make antenna-strict`` one level a run, the other steps in turn,
+the partition's and the top's ``signoff run`` with the ``make signoff`` command
+lines). ``flow/antenna.tcl`` placed 23 pin diodes, 24 beside gates and 436 at
+SRAM pins in the partition, and 92 at partition pins, 52 beside gates and
+1,010 at SRAM pins at the top.
+
+* Partition: ``make antenna-strict`` found no marker; ``signoff run`` SIGNOFF
+  PASS, 30 passed (setup +0.089 ns, hold +0.079 ns, 30.93 mW).
+* Top: ``make antenna-strict`` found 20 markers on one net, missed::
+
+    ANTENNA MISS Ant.b_Metal3 ratio 1424 against 200: u_part2/hold3945 (sg13g2_dlygate4sd3_1) on u_part2/bc_data[1] (net net11403)
+    ANTENNA STRICT FAIL tropea_sam: 1 nets over a ratio limit, 1 of them missed (metal over 220 or a via ratio), 0 standing from 200 up to 220; 0 markers of other rules; 20 markers in all
+
+  The label RAM's net and the other twelve partition inputs of ``r46`` are
+  gone.
+* The other steps of ``make signoff`` passed: scan-flush, reset-xcheck,
+  flat-timing (setup +0.158 ns slow, hold +0.075 ns fast), reset-sram
+  (partition +0.420 / +0.739 ns, top +3.028 / +0.671 ns, worst setup slow /
+  hold fast), port-budgets (148 of 148), tm2-spacing, clock-arrivals (top
+  registers 0.111 / 0.043 ns, partition pins 0.023 / 0.049 ns, slow / fast),
+  partition-clock (1.718 ns slow), net-detours, spare-cells, restructure and
+  both floorplan checks.
+
+The missed net, read in the partition's final database: ``bc_data[1]`` joins
+its pin (at the partition's north edge, y 630.5 um), the hold cell
+``hold3945`` that the ECO put on it, the diode ``antenna_gate_3`` (beside the
+port buffer, which now lies behind the hold cell) and the pin diode
+``antenna_pin_3``, which the detailed placer put 60 um south of the pin. The
+net's wire has 10 Metal4 segments beside its Metal1 to Metal3 ones. Up to
+Metal3 the hold cell's gate is joined to the pin, and through it to the
+top's Metal3, with neither diode: the router joined them over Metal4. Only
+``u_part2`` breaks the ratio, as the top's wire to that pin is the longest of
+the four. Not yet mended: a diode beside the pin is no protection unless the
+partition joins it below the top's lowest layer at the pin; a bound on the
+layers of the input nets inside the partition, or a diode abutting the pin's
+row, would have to be built and judged in a new build.
+
+The top's ``signoff run`` on ``r47`` (1,442 s): SIGNOFF FAIL, 30 passed,
+``antenna`` and ``drc`` among them; ``record`` failed on the setup slack,
++0.297 ns against the recorded +0.468 ns of ``r40`` (hold +0.080 ns,
+144.05 mW). The top's setup target of +0.20 ns is met; no ``--record`` run
+was made, so the recorded row is still ``r40``'s. The views, latency and
+release-targets steps were not run on ``r47``.

@@ -29,6 +29,11 @@ on build `r43`'s layouts wrote. `r45`'s final layouts are byte for byte
 congestion, and the stage routes the level globally in full instead.
 Under `--release` on `r45` both derivative levels gave SIGNOFF PASS.
 
+The head's flow (from `f4ccc9b`) adds antenna diodes at block edges and SRAM
+inputs, and its layouts differ from `r40`'s: build `r47` with that flow
+misses one antenna net and the top's `record` (see Open). The figures below
+are `r40`'s, from the flow before the diodes.
+
 The head carries revision 0x02's function in its RTL (`ID` 0x5341_4D02), the
 lower-power spin's clock trees (Release 1.8, in progress), an idle level that
 no longer pulses after a core reset, and the reset-assertion timing into the
@@ -58,7 +63,7 @@ in [Targets of Release 1.6](runs/releases.rst).
 | static IR, worst rail | 1.5% a level | 0.052%, 0.349% |
 | outline | partition 2:1 at 56% at sizing | 1,262.88 x 631.26 um; top 3,418.08 x 1,300.32 um |
 | DRC, LVS, TopMetal2 | clean | PASS at both levels |
-| antennas | no net over the kit's ratio, with the gates and wires inside partitions and SRAMs | sign-off's check_antennas PASS at both levels; `make antenna-strict` on the same layouts (build `r46`): partition clean, top 13 nets missed, the worst 2771 on Metal4 against 200 ([Antennas behind block edges](runs/antenna_strict.rst)) |
+| antennas | no net over the kit's ratio, with the gates and wires inside partitions and SRAMs | sign-off's check_antennas PASS at both levels; `make antenna-strict` on the same layouts (build `r46`): partition clean, top 13 nets missed, the worst 2771 on Metal4 against 200. With the diodes (build `r47`, flow of `f4ccc9b`): partition clean, top 1 net missed, `u_part2/bc_data[1]` at 1424 on Metal3 ([Antennas behind block edges](runs/antenna_strict.rst)) |
 | scan, reset simulation | chains flushed, no unknown control output | 862/861 and 1,722 to 2,232 and 98 flops flushed; PASS |
 | spare cells | at least 1%, every register within 250 um | partition 420 (2.59%), 224.0 um; top 560 (3.70%) |
 | mutants | 85% of 30, 70% of 20 | partition 26 of 30, 18 of 20; top 27 of 30, 17 of 20 (Release 1.6: 28 of 30) |
@@ -84,7 +89,7 @@ Build `r45`, `make signoff-128` at `f31c387`; detail in
 
 ## Open
 
-- Antennas: the signed-off layouts (`r40`, `r44`) break the kit's cumulative ratio on 12 partition input nets and one SRAM input at the top, which sign-off's check_antennas does not see; the flow now puts diodes at every block edge and SRAM input (`flow/antenna.tcl`), and `make antenna-strict` is a step of `make signoff` ([Antennas behind block edges](runs/antenna_strict.rst)). The derivative has not been built with the diodes, and `antenna-strict` has not run on it.
+- Antennas: the signed-off layouts (`r40`, `r44`) break the kit's cumulative ratio on 12 partition input nets and one SRAM input at the top, which sign-off's check_antennas does not see. The flow now puts diodes at every block edge and SRAM input (`flow/antenna.tcl`), and `make antenna-strict` is a step of `make signoff` ([Antennas behind block edges](runs/antenna_strict.rst)). Build `r47` with the diodes still misses one net at the top, `u_part2/bc_data[1]`, 1424 on Metal3 against 200: the partition's router joined its diodes over Metal4. On `r47` the partition gave SIGNOFF PASS and the top SIGNOFF FAIL on `record` alone (setup +0.297 ns against the recorded +0.468 ns; its target of +0.20 ns is met); no `--record` run, views, latency or release-targets steps were made on it, so the head's layouts are not signed off. The derivative has not been built with the diodes, and `antenna-strict` has not run on it.
 - The derivative's top stops its incremental global route in ECO round 1 on congestion (GRT-0232) and takes a full global route instead; the congestion was not traced.
 - The top kills 27 of 30 mutants on the head against 28 in Release 1.6, and its synthesis is 15,128 cells against 14,819 in the spin's `r31`; neither was traced.
 - The lower-power spin (Release 1.8) has no release build or records yet ([Lower-power spin](runs/lower_power_spin.rst)).
