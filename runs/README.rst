@@ -893,7 +893,7 @@ guide. Area is the placed standard-cell area without macros.
      - 0
      - DRC PASS at both
      - 313,730 (rounded) / 367,920 (rounded)
-     - ``f4ccc9b`` flow
+     - ``885d245`` flow
 
 Records
 -------

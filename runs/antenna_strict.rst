@@ -67,7 +67,10 @@ Build r47: with the diodes
 --------------------------
 
 ``make final`` (8 threads) in a clone of ``38bfdf9`` with the flow files of
-``f4ccc9b``, beside ``r46``; the sign-off steps by hand at ``c4fa9bf`` to
+``885d245``, beside ``r46``. The layout flow of ``885d245`` differs from
+``38bfdf9``'s in ``flow/antenna.tcl`` and ``flow/global_route.tcl`` alone, and
+its global route stage, run again on ``r47``'s tree databases, wrote
+databases and DEF files byte for byte ``r47``'s at both levels; the sign-off steps by hand at ``c4fa9bf`` to
 ``ecc2e5c`` (``make antenna-strict`` one level a run, the other steps in turn,
 the partition's and the top's ``signoff run`` with the ``make signoff`` command
 lines). ``flow/antenna.tcl`` placed 23 pin diodes, 24 beside gates and 436 at

@@ -29,7 +29,7 @@ on build `r43`'s layouts wrote. `r45`'s final layouts are byte for byte
 congestion, and the stage routes the level globally in full instead.
 Under `--release` on `r45` both derivative levels gave SIGNOFF PASS.
 
-The head's flow (from `f4ccc9b`) adds antenna diodes at block edges and SRAM
+The flow of `885d245` adds antenna diodes at block edges and SRAM
 inputs, and its layouts differ from `r40`'s: build `r47` with that flow
 misses one antenna net and the top's `record` (see Open). The figures below
 are `r40`'s, from the flow before the diodes.
@@ -63,7 +63,7 @@ in [Targets of Release 1.6](runs/releases.rst).
 | static IR, worst rail | 1.5% a level | 0.052%, 0.349% |
 | outline | partition 2:1 at 56% at sizing | 1,262.88 x 631.26 um; top 3,418.08 x 1,300.32 um |
 | DRC, LVS, TopMetal2 | clean | PASS at both levels |
-| antennas | no net over the kit's ratio, with the gates and wires inside partitions and SRAMs | sign-off's check_antennas PASS at both levels; `make antenna-strict` on the same layouts (build `r46`): partition clean, top 13 nets missed, the worst 2771 on Metal4 against 200. With the diodes (build `r47`, flow of `f4ccc9b`): partition clean, top 1 net missed, `u_part2/bc_data[1]` at 1424 on Metal3 ([Antennas behind block edges](runs/antenna_strict.rst)) |
+| antennas | no net over the kit's ratio, with the gates and wires inside partitions and SRAMs | sign-off's check_antennas PASS at both levels; `make antenna-strict` on the same layouts (build `r46`): partition clean, top 13 nets missed, the worst 2771 on Metal4 against 200. With the diodes (build `r47`, flow of `885d245`): partition clean, top 1 net missed, `u_part2/bc_data[1]` at 1424 on Metal3 ([Antennas behind block edges](runs/antenna_strict.rst)) |
 | scan, reset simulation | chains flushed, no unknown control output | 862/861 and 1,722 to 2,232 and 98 flops flushed; PASS |
 | spare cells | at least 1%, every register within 250 um | partition 420 (2.59%), 224.0 um; top 560 (3.70%) |
 | mutants | 85% of 30, 70% of 20 | partition 26 of 30, 18 of 20; top 27 of 30, 17 of 20 (Release 1.6: 28 of 30) |
