@@ -46,7 +46,7 @@ endif
 
 COMMON = flow/common.tcl flow/checks.tcl $(PORT_BUDGETS)
 
-.PHONY: synth floorplan pdn place cts global_route detail_route eco patch fill final partition-gpl partition-place \
+.PHONY: synth floorplan pdn place cts global_route detail_route eco patch diodes fill final partition-gpl partition-place \
 	partition-final partition-views partition-abstract top-gpl top-place top-final ci clean-partition clean-top
 synth: $(P)/synth.v $(T)/synth.v
 floorplan: $(P)/floorplan.odb $(T)/floorplan.odb
@@ -65,6 +65,7 @@ global_route: $(P)/global_route.odb $(T)/global_route.odb
 detail_route: $(P)/detail_route.odb $(T)/detail_route.odb
 eco: $(P)/eco.odb $(T)/eco.odb
 patch: $(P)/patch.odb $(T)/patch.odb
+diodes: $(P)/diodes.odb $(T)/diodes.odb
 fill: $(P)/fill.odb $(T)/fill.odb
 final: $(P)/final.gds $(P)/$(PARTITION).lef $(T)/final.gds
 
@@ -151,13 +152,15 @@ $(eval $(call routing_stage,$(P),global_route,cts,flow/antenna.tcl,P_ENV))
 $(eval $(call routing_stage,$(P),detail_route,global_route,,P_ENV))
 $(eval $(call eco_stage,$(P),,P_ENV))
 $(eval $(call patch_stage,$(P),P_ENV))
-$(eval $(call routing_stage,$(P),fill,patch,,P_ENV))
+$(eval $(call routing_stage,$(P),diodes,patch,,P_ENV))
+$(eval $(call routing_stage,$(P),fill,diodes,,P_ENV))
 $(eval $(call cts_stage,$(T),flow/top/clock.tcl flow/top/clock_parts.tcl scripts/clock_arrivals.tcl,T_ENV,$$(MAKE) clock-arrivals ARRIVAL_STAGE=cts))
 $(eval $(call routing_stage,$(T),global_route,cts,flow/antenna.tcl flow/top/spine.tcl,T_ENV))
 $(eval $(call routing_stage,$(T),detail_route,global_route,,T_ENV))
 $(eval $(call eco_stage,$(T),flow/top/balance.tcl,T_ENV))
 $(eval $(call patch_stage,$(T),T_ENV))
-$(eval $(call routing_stage,$(T),fill,patch,,T_ENV))
+$(eval $(call routing_stage,$(T),diodes,patch,,T_ENV))
+$(eval $(call routing_stage,$(T),fill,diodes,,T_ENV))
 
 # FINAL
 # The database, DEF, netlist, constraints and parasitics, then the GDS streamed by KLayout with
