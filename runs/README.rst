@@ -894,6 +894,16 @@ guide. Area is the placed standard-cell area without macros.
      - DRC PASS at both
      - 313,730 (rounded) / 367,920 (rounded)
      - ``885d245`` flow
+   * - build r48, the diodes stage on r47's partition databases from patch on; top from its floorplan
+     - partition
+     - final; SIGNOFF PASS (30 passed); ``antenna-strict`` clean; top not finished at ``c13a9be``
+     - +0.074
+     - 0.00
+     - +0.079 (fast)
+     - 0
+     - DRC PASS
+     - 313,840 (rounded)
+     - ``c13a9be``
 
 Records
 -------

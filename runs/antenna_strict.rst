@@ -59,9 +59,12 @@ The mend
 diode beside each input pin and beside each gate that the pin drives; at the
 top a diode beside each partition input pin and beside each gate of the top
 that a partition drives; at both levels a diode beside each SRAM input pin.
-A gate that a later stage puts on an input net (the ECO's hold cells) has no
-diode of its own beside it; the diode beside the pin, which the partition
-joins on its own wires, stands for it.
+The diodes stage (``flow/diodes.tcl``, between the patch and fill stages at
+both levels) then covers the cells that the ECO and patch stages put on those
+nets: each gate behind a block edge with no diode on its net within 10 um
+gets one beside it, and each SRAM or partition input pin whose net has none
+gets one at the pin. Only the new diodes are legalized, and the level is
+routed again from its guides.
 
 Build r47: with the diodes
 --------------------------
@@ -114,3 +117,33 @@ The top's ``signoff run`` on ``r47`` (1,442 s): SIGNOFF FAIL, 30 passed,
 144.05 mW). The top's setup target of +0.20 ns is met; no ``--record`` run
 was made, so the recorded row is still ``r40``'s. The views, latency and
 release-targets steps were not run on ``r47``.
+
+Build r48: diodes after repair
+------------------------------
+
+``r47`` showed that a diode beside the pin protects the ECO's hold cell only
+if the partition joins them below the top's layer at the pin, which the
+router does not promise. ``r48`` runs the diodes stage of ``c13a9be``. Its
+partition starts from ``r47``'s patch-stage database (the flow files up to
+that stage are the head's, and the global route stage, run again, wrote
+``r47``'s databases byte for byte); the stage, fill, final and views ran at
+``c13a9be`` (8 threads). The partition got 20 diodes: 16 beside the ECO's
+hold cells on input nets (``hold3945`` on ``bc_data[1]`` among them), 2
+beside other gates more than 10 um from a diode, and 2 at SRAM data pins that
+an ECO delay cell had moved to a new net::
+
+  DIODES antenna_edge_5 on bc_data[1]: gate hold3945/A
+  DIODES: 20 diodes added on 23 nets behind block edges and at macro pins
+  ANTENNA diodes: 0 nets after 0 rounds of repair
+  DRC diodes: 0 markers
+  TIMING diodes slow: setup wns 0.155 tns 0.00 hold wns 0.260 tns 0.00
+  TIMING diodes fast: setup wns 0.720 tns 0.00 hold wns 0.079 tns 0.00
+
+* Partition: ``make antenna-strict`` found no marker; ``signoff run``
+  SIGNOFF PASS, 30 passed (setup +0.074 ns, hold +0.079 ns, 30.93 mW).
+* The partition's LEF is byte for byte ``r47``'s and its timing views are
+  not (input capacitances and arcs of the rerouted input nets), so the top
+  was built again from its floorplan at ``c13a9be``. On ``r47``'s top the
+  same stage would add 33 diodes, at SRAM and partition input pins moved
+  behind the top's repair cells and beside top registers on ``rpt_data``.
+
