@@ -896,14 +896,14 @@ guide. Area is the placed standard-cell area without macros.
      - ``885d245`` flow
    * - build r48, the diodes stage on r47's partition databases from patch on; top from its floorplan
      - partition
-     - final; SIGNOFF PASS (30 passed); ``antenna-strict`` clean; top not finished at ``c13a9be``
+     - final; SIGNOFF PASS (30 passed); ``antenna-strict`` clean; top not finished at ``53f824c``
      - +0.074
      - 0.00
      - +0.079 (fast)
      - 0
      - DRC PASS
      - 313,840 (rounded)
-     - ``c13a9be``
+     - ``53f824c``
 
 Records
 -------

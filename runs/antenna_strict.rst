@@ -123,11 +123,11 @@ Build r48: diodes after repair
 
 ``r47`` showed that a diode beside the pin protects the ECO's hold cell only
 if the partition joins them below the top's layer at the pin, which the
-router does not promise. ``r48`` runs the diodes stage of ``c13a9be``. Its
+router does not promise. ``r48`` runs the diodes stage of ``53f824c``. Its
 partition starts from ``r47``'s patch-stage database (the flow files up to
 that stage are the head's, and the global route stage, run again, wrote
 ``r47``'s databases byte for byte); the stage, fill, final and views ran at
-``c13a9be`` (8 threads). The partition got 20 diodes: 16 beside the ECO's
+``53f824c`` (8 threads). The partition got 20 diodes: 16 beside the ECO's
 hold cells on input nets (``hold3945`` on ``bc_data[1]`` among them), 2
 beside other gates more than 10 um from a diode, and 2 at SRAM data pins that
 an ECO delay cell had moved to a new net::
@@ -143,7 +143,7 @@ an ECO delay cell had moved to a new net::
   SIGNOFF PASS, 30 passed (setup +0.074 ns, hold +0.079 ns, 30.93 mW).
 * The partition's LEF is byte for byte ``r47``'s and its timing views are
   not (input capacitances and arcs of the rerouted input nets), so the top
-  was built again from its floorplan at ``c13a9be``. On ``r47``'s top the
+  was built again from its floorplan at ``53f824c``. On ``r47``'s top the
   same stage would add 33 diodes, at SRAM and partition input pins moved
   behind the top's repair cells and beside top registers on ``rpt_data``.
 

@@ -31,8 +31,8 @@ Under `--release` on `r45` both derivative levels gave SIGNOFF PASS.
 
 The head's flow adds antenna diodes at block edges and SRAM inputs, before
 global routing (from `885d245`) and after the ECO and patch stages (the
-diodes stage, from `c13a9be`), so its layouts differ from `r40`'s. Build
-`r48` at `c13a9be`: the partition gave SIGNOFF PASS and passes
+diodes stage, from `53f824c`), so its layouts differ from `r40`'s. Build
+`r48` at `53f824c`: the partition gave SIGNOFF PASS and passes
 `make antenna-strict`; the top's build was not finished at this commit (see
 Open). The figures below are `r40`'s, from the flow before the diodes.
 
