@@ -134,7 +134,12 @@ foreach net [$block getNets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental
+# In build r48 the top's incremental global route stopped on congestion (GRT-0232), as the ECO
+# stage's can. The level is then routed globally in full.
+if {[catch {global_route -end_incremental} message]} {
+  puts "DIODES: the incremental global route stopped: $message"
+  route_globally diodes_reroute -allow_congestion -congestion_iterations 50 -verbose
+}
 set route_args [list -output_drc $level_dir/diodes_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
