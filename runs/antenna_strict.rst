@@ -146,4 +146,18 @@ an ECO delay cell had moved to a new net::
   was built again from its floorplan at ``53f824c``. On ``r47``'s top the
   same stage would add 33 diodes, at SRAM and partition input pins moved
   behind the top's repair cells and beside top registers on ``rpt_data``.
+* Top of ``r48``: through the patch stage as before (after the patch stage
+  setup +0.347 ns at slow, hold +0.076 ns at fast, on the flow's own
+  extraction). The diodes stage added 38 diodes, and its incremental global
+  route then stopped on congestion::
+
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+  As in the ECO stage, the stage now routes the level globally in full where
+  that happens (``d78b881``). Run again: overflow 0, detailed route 0
+  violations after 29 minutes, then 43 nets over the antenna ratio on the
+  flow's own check (45 pins), which the stage's repair round took up. The
+  detailed route of that round had not ended when this record was written,
+  so the top of ``r48`` has no final layout, sign-off run or strict antenna
+  check here.
 
