@@ -896,7 +896,7 @@ guide. Area is the placed standard-cell area without macros.
      - ``885d245`` flow
    * - build r48, the diodes stage on r47's partition databases from patch on; top from its floorplan
      - partition
-     - final; SIGNOFF PASS (30 passed); ``antenna-strict`` clean; top through its patch stage, then its diodes stage stopped (GRT-0232) and, run again at ``d78b881``, had not ended
+     - final; SIGNOFF PASS (30 passed); ``antenna-strict`` clean; top through its patch stage, then its diodes stage stopped (GRT-0232) and, run again at ``d78b881``, was stopped in its antenna round's detailed route (18,016 violations)
      - +0.074
      - 0.00
      - +0.079 (fast)

@@ -156,8 +156,13 @@ an ECO delay cell had moved to a new net::
   As in the ECO stage, the stage now routes the level globally in full where
   that happens (``d78b881``). Run again: overflow 0, detailed route 0
   violations after 29 minutes, then 43 nets over the antenna ratio on the
-  flow's own check (45 pins), which the stage's repair round took up. The
-  detailed route of that round had not ended when this record was written,
-  so the top of ``r48`` has no final layout, sign-off run or strict antenna
-  check here.
+  flow's own check (45 pins), which the stage's repair round took up. That
+  round's detailed route stood at 18,016 violations halfway through its
+  first iteration after 21 minutes, as the ECO stage's antenna round did
+  after its own fallback to a full global route, and the run was stopped
+  there. The top of ``r48`` has no final layout, sign-off run or strict
+  antenna check.
+
+Not yet built: the diode pass inside the ECO and patch stages, ahead of the
+reroute that each of them makes anyway, would need no route of its own.
 

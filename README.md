@@ -33,7 +33,7 @@ The head's flow adds antenna diodes at block edges and SRAM inputs, before
 global routing (from `885d245`) and after the ECO and patch stages (the
 diodes stage, from `53f824c`), so its layouts differ from `r40`'s. Build
 `r48` at `53f824c`: the partition gave SIGNOFF PASS and passes
-`make antenna-strict`; the top's build was not finished at this commit (see
+`make antenna-strict`; the top's diodes stage did not finish (see
 Open). The figures below are `r40`'s, from the flow before the diodes.
 
 The head carries revision 0x02's function in its RTL (`ID` 0x5341_4D02), the
@@ -91,7 +91,7 @@ Build `r45`, `make signoff-128` at `f31c387`; detail in
 
 ## Open
 
-- Antennas: the signed-off layouts (`r40`, `r44`) break the kit's cumulative ratio on 12 partition input nets and one SRAM input at the top, which sign-off's check_antennas does not see ([Antennas behind block edges](runs/antenna_strict.rst)). The head's flow puts diodes at every block edge and SRAM input, also beside the cells that the ECO and patch stages add there, and `make antenna-strict` is a step of `make signoff`. Build `r47` (diodes before global routing only) missed one net at the top, `u_part2/bc_data[1]` at 1424 on Metal3, behind an ECO hold cell. In build `r48` the partition passes sign-off and the strict check; the top of `r48` has no results at this commit, so the head's layouts are not signed off. The derivative has not been built with the diodes, and `antenna-strict` has not run on it.
+- Antennas: the signed-off layouts (`r40`, `r44`) break the kit's cumulative ratio on 12 partition input nets and one SRAM input at the top, which sign-off's check_antennas does not see ([Antennas behind block edges](runs/antenna_strict.rst)). The head's flow puts diodes at every block edge and SRAM input, also beside the cells that the ECO and patch stages add there, and `make antenna-strict` is a step of `make signoff`. Build `r47` (diodes before global routing only) missed one net at the top, `u_part2/bc_data[1]` at 1424 on Metal3, behind an ECO hold cell. In build `r48` the partition passes sign-off and the strict check; the top of `r48` went through its patch stage, and its diodes stage, after a full global route, did not finish its antenna round, so the top has no final layout and the head's layouts are not signed off. The derivative has not been built with the diodes, and `antenna-strict` has not run on it.
 - The derivative's top stops its incremental global route in ECO round 1 on congestion (GRT-0232) and takes a full global route instead; the congestion was not traced.
 - The top kills 27 of 30 mutants on the head against 28 in Release 1.6, and its synthesis is 15,128 cells against 14,819 in the spin's `r31`; neither was traced.
 - The lower-power spin (Release 1.8) has no release build or records yet ([Lower-power spin](runs/lower_power_spin.rst)).
