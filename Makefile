@@ -46,7 +46,7 @@ endif
 
 COMMON = flow/common.tcl flow/checks.tcl $(PORT_BUDGETS)
 
-.PHONY: synth floorplan pdn place cts global_route detail_route eco patch diodes fill final partition-gpl partition-place \
+.PHONY: synth floorplan pdn place cts global_route detail_route eco patch fill final partition-gpl partition-place \
 	partition-final partition-views partition-abstract top-gpl top-place top-final ci clean-partition clean-top
 synth: $(P)/synth.v $(T)/synth.v
 floorplan: $(P)/floorplan.odb $(T)/floorplan.odb
@@ -65,7 +65,6 @@ global_route: $(P)/global_route.odb $(T)/global_route.odb
 detail_route: $(P)/detail_route.odb $(T)/detail_route.odb
 eco: $(P)/eco.odb $(T)/eco.odb
 patch: $(P)/patch.odb $(T)/patch.odb
-diodes: $(P)/diodes.odb $(T)/diodes.odb
 fill: $(P)/fill.odb $(T)/fill.odb
 final: $(P)/final.gds $(P)/$(PARTITION).lef $(T)/final.gds
 
@@ -120,7 +119,7 @@ endef
 
 # The ECO stage runs in two rounds, each in a session of its own.
 define eco_stage
-$(1)/eco.odb: $(1)/detail_route.odb flow/eco.tcl $(COMMON) $(2)
+$(1)/eco.odb: $(1)/detail_route.odb flow/eco.tcl flow/edge_diodes.tcl $(COMMON) $(2)
 	$$($(3)) $$(STAGE_ENV) ECO_ROUND=1 $$(OPENROAD) -exit -no_init flow/eco.tcl > $$(@D)/eco.log 2>&1 || (tail -20 $$(@D)/eco.log; exit 1)
 	$$($(3)) $$(STAGE_ENV) ECO_ROUND=2 $$(OPENROAD) -exit -no_init flow/eco.tcl > $$(@D)/eco_round2.log 2>&1 || (tail -20 $$(@D)/eco_round2.log; exit 1)
 	$$($(3)) $$(KLAYOUT) -zz -r flow/picture.py -rd level_dir=$$(@D) -rd stage=eco > /dev/null 2>&1
@@ -129,7 +128,7 @@ endef
 # The patch stage takes what the ECO's full reroute left, on the routed wires: up to three rounds,
 # each routing only the nets that it changed.
 define patch_stage
-$(1)/patch.odb: $(1)/eco.odb flow/patch.tcl $(COMMON)
+$(1)/patch.odb: $(1)/eco.odb flow/patch.tcl flow/edge_diodes.tcl $(COMMON)
 	$$($(2)) $$(STAGE_ENV) PATCH_ROUND=1 $$(OPENROAD) -exit -no_init flow/patch.tcl > $$(@D)/patch.log 2>&1 || (tail -20 $$(@D)/patch.log; exit 1)
 	$$($(2)) $$(STAGE_ENV) PATCH_ROUND=2 $$(OPENROAD) -exit -no_init flow/patch.tcl > $$(@D)/patch_round2.log 2>&1 || (tail -20 $$(@D)/patch_round2.log; exit 1)
 	$$($(2)) $$(STAGE_ENV) PATCH_ROUND=3 $$(OPENROAD) -exit -no_init flow/patch.tcl > $$(@D)/patch_round3.log 2>&1 || (tail -20 $$(@D)/patch_round3.log; exit 1)
@@ -152,15 +151,13 @@ $(eval $(call routing_stage,$(P),global_route,cts,flow/antenna.tcl,P_ENV))
 $(eval $(call routing_stage,$(P),detail_route,global_route,,P_ENV))
 $(eval $(call eco_stage,$(P),,P_ENV))
 $(eval $(call patch_stage,$(P),P_ENV))
-$(eval $(call routing_stage,$(P),diodes,patch,,P_ENV))
-$(eval $(call routing_stage,$(P),fill,diodes,,P_ENV))
+$(eval $(call routing_stage,$(P),fill,patch,,P_ENV))
 $(eval $(call cts_stage,$(T),flow/top/clock.tcl flow/top/clock_parts.tcl scripts/clock_arrivals.tcl,T_ENV,$$(MAKE) clock-arrivals ARRIVAL_STAGE=cts))
 $(eval $(call routing_stage,$(T),global_route,cts,flow/antenna.tcl flow/top/spine.tcl,T_ENV))
 $(eval $(call routing_stage,$(T),detail_route,global_route,,T_ENV))
 $(eval $(call eco_stage,$(T),flow/top/balance.tcl,T_ENV))
 $(eval $(call patch_stage,$(T),T_ENV))
-$(eval $(call routing_stage,$(T),diodes,patch,,T_ENV))
-$(eval $(call routing_stage,$(T),fill,diodes,,T_ENV))
+$(eval $(call routing_stage,$(T),fill,patch,,T_ENV))
 
 # FINAL
 # The database, DEF, netlist, constraints and parasitics, then the GDS streamed by KLayout with

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/edge_diodes.tcl
 set ::clock_tree_built 1
 
 # ROUNDS
@@ -199,6 +200,9 @@ if {[catch {
   file mtime $level_dir/eco.def [clock seconds]
   exit
 }
+
+# EDGE DIODES
+add_edge_diodes eco_diode_${round}_
 
 # LEGALIZATION
 # Only new and resized cells may move, so that the routing of the rest stays valid.

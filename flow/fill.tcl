@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 set ::clock_tree_built 1
-load_stage diodes
+load_stage patch
 
 # FILL
 # Plain fill only, since the kit's decap cells break M1.b beside some cells.

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/edge_diodes.tcl
 set ::clock_tree_built 1
 
 # ROUNDS
@@ -136,6 +137,9 @@ foreach endpoint [lsort -unique $hold_endpoints] {
   incr edits
 }
 
+# EDGE DIODES
+incr edits [llength [add_edge_diodes patch_diode_${round}_]]
+
 # A round without repairs passes its input on. Only the first round copies it.
 if {$edits == 0} {
   puts "PATCH round $round: nothing to repair"
@@ -151,7 +155,7 @@ if {$edits == 0} {
 }
 
 # LEGALIZATION
-# Only the new buffers move.
+# Only the new buffers and diodes move.
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && ![string match patch_* [$inst getName]]} {
