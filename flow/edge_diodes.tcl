@@ -2,8 +2,8 @@
 # The global route stage gives each gate behind a block edge a diode, but the ECO and patch stages
 # then put hold and fan-out cells on those nets, and a diode protects a gate only from the metal
 # layer that joins them. Each stage therefore gives a diode to each gate behind a block edge that
-# has none on its net within 10 um, and to each input pin of an SRAM or a partition whose net has
-# none, ahead of its own legalization and reroute.
+# has none on its net within 10 um and none placed for it, and to each input pin of an SRAM or a
+# partition whose net has none, ahead of its own legalization and reroute.
 
 proc edge_signal_net {term} {
   set net [$term getNet]
@@ -23,22 +23,32 @@ proc net_diodes {net} {
   return $diodes
 }
 
-proc near_diode {net x y} {
+# The detailed placer can move a diode well beyond that reach in a crowded row, so a diode also
+# serves the gate that it was placed for, which its property edge_gate names.
+proc served {net inst} {
   set reach [ord::microns_to_dbu 10.0]
+  lassign [$inst getLocation] x y
   foreach diode [net_diodes $net] {
     lassign [$diode getLocation] dx dy
     if {abs($dx - $x) + abs($dy - $y) <= $reach} {
+      return 1
+    }
+    set gate [odb::dbStringProperty_find $diode edge_gate]
+    if {$gate ne "NULL" && [$gate getValue] eq [$inst getName]} {
       return 1
     }
   }
   return 0
 }
 
-proc place_diode {name net x y reason} {
+proc place_diode {name net x y reason {gate ""}} {
   set diode [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_antennanp] $name]
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
   [$diode findITerm A] connect $net
+  if {$gate ne ""} {
+    odb::dbStringProperty_create $diode edge_gate $gate
+  }
   puts "DIODES $name on [$net getName]: $reason"
   return $diode
 }
@@ -90,10 +100,10 @@ proc add_edge_diodes {prefix} {
       if {![$load isInputSignal] || [$cell isBlock] || [$cell getName] eq "sg13g2_antennanp"} {
         continue
       }
-      lassign [$inst getLocation] x y
-      if {![near_diode $net $x $y]} {
+      if {![served $net $inst]} {
+        lassign [$inst getLocation] x y
         set reason "gate [$inst getName]/[[$load getMTerm] getName]"
-        lappend added [place_diode $prefix[llength $added] $net $x $y $reason]
+        lappend added [place_diode $prefix[llength $added] $net $x $y $reason [$inst getName]]
       }
     }
   }
