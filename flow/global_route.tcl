@@ -32,13 +32,20 @@ if {$level eq "tropea_sam"} {
 repair_timing -hold -hold_margin $hold_margin -setup_margin [hold_setup_margin]
 repair_design {*}[electrical_margins]
 detailed_placement
+file delete -force $level_dir/congestion_repair.rpt
 route_globally timing_repair -allow_congestion -congestion_iterations 50 -congestion_report_file $level_dir/congestion_repair.rpt -verbose
 estimate_parasitics -global_routing
 report_corners timing_repair
 
 # ANTENNAS
-# Diodes now cost a reroute of their nets only. Detailed routing repairs what is left.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+# Diodes now cost a reroute of their nets only. Detailed routing repairs what is left. Where the
+# route kept overflows, repair_antennas drops the global routes (EST-0005 on the next estimate, in
+# the derivative's top), so the antennas are left to the detailed route stage.
+if {[file exists $level_dir/congestion_repair.rpt]} {
+  puts "ANTENNA global_route: the route kept overflows, antennas are left to detailed routing"
+} else {
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+}
 check_placement -verbose
 global_connect
 
