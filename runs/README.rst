@@ -904,6 +904,26 @@ guide. Area is the placed standard-cell area without macros.
      - DRC PASS
      - 313,840 (rounded)
      - ``53f824c``
+   * - build r49 (first try), ``make final`` at ``9ece8c6`` in a fresh clone, edge diodes inside the ECO and patch stages
+     - partition
+     - stopped in the patch stage: each round added the same 18 diodes again (the detailed placer had put the ECO's 12 to 30 um from their gates) and routed the level again
+     - +0.154 (patch round 1)
+     - 0.00
+     - +0.064 (fast)
+     - 0
+     - 0 markers
+     - not recorded
+     - ``9ece8c6``
+   * - build r49, ``make final`` in a fresh clone (partition to detailed route at ``3fa77b2``, the rest at ``4aa09fc``), then ``signoff run --record`` and ``make signoff`` at ``19c5c25``
+     - both
+     - final; SIGNOFF PASS at both levels; ``make antenna-strict`` no marker at either level; ``make signoff`` 19 of 20 steps, ``release-targets`` failed on 8 patch cells in the partition and 1 at the top; flat +0.145 / +0.058 ns
+     - +0.092 / +0.438
+     - 0.00
+     - +0.068 / +0.064 (fast)
+     - 0 (top ECO round 1 fell back to a full global route)
+     - DRC PASS at both
+     - 313,815 / 368,936
+     - ``19c5c25`` flow
 
 Records
 -------

@@ -59,12 +59,14 @@ The mend
 diode beside each input pin and beside each gate that the pin drives; at the
 top a diode beside each partition input pin and beside each gate of the top
 that a partition drives; at both levels a diode beside each SRAM input pin.
-The diodes stage (``flow/diodes.tcl``, between the patch and fill stages at
-both levels) then covers the cells that the ECO and patch stages put on those
-nets: each gate behind a block edge with no diode on its net within 10 um
-gets one beside it, and each SRAM or partition input pin whose net has none
-gets one at the pin. Only the new diodes are legalized, and the level is
-routed again from its guides.
+The ECO and patch stages then cover the cells that they put on those nets
+(``flow/edge_diodes.tcl``, ``9ece8c6`` and ``4aa09fc``): after each round's
+repairs, each gate behind a block edge with no diode on its net within 10 um
+and none placed for it gets one beside it, and each SRAM or partition input
+pin whose net has none gets one at the pin. The new diodes are legalized and routed with the round's own
+cells, and the patch stage's antenna rounds follow. Builds ``r48`` and ``r49``
+below tell how the pass got there: ``r48`` ran it as a stage of its own after
+the patch stage (``53f824c``), with a reroute of its own.
 
 Build r47: with the diodes
 --------------------------
@@ -163,6 +165,62 @@ an ECO delay cell had moved to a new net::
   there. The top of ``r48`` has no final layout, sign-off run or strict
   antenna check.
 
-Not yet built: the diode pass inside the ECO and patch stages, ahead of the
-reroute that each of them makes anyway, would need no route of its own.
+Build r49: diodes inside the ECO and patch stages
+-------------------------------------------------
+
+The pass now runs in each ECO round after its repairs and in each patch round
+after its edits (``9ece8c6``), so its diodes are legalized and routed with
+the stage's own cells. ``r49`` is ``make final`` from synthesis in a fresh
+clone on an empty build folder (8 threads): the partition's stages up to
+detailed routing ran at ``3fa77b2``, whose files for those stages are the
+head's, and the rest at ``4aa09fc``.
+
+The first try at ``9ece8c6`` was stopped in the partition's patch stage. The
+ECO's 20 diodes were in, but the detailed placer had moved them 12 to 30 um
+from their gates in the crowded port rows (``hold3945`` on ``bc_data[1]`` at
+23.4 um from its diode), so every patch round found the same 18 gates
+without a diode in reach, added 18 more and routed the level again. A diode
+now names the gate that it was placed for (property ``edge_gate``), and the
+pass counts it for that gate at any distance (``4aa09fc``)::
+
+  DIODES: 20 diodes added on 23 nets behind block edges and at block pins    (partition, ECO round 1)
+  DIODES: 0 diodes added on 23 nets behind block edges and at block pins     (partition, patch rounds 1 to 3)
+  DIODES: 38 diodes added on 56 nets behind block edges and at block pins    (top, ECO round 1: 30 at pins, 8 beside gates)
+  DIODES: 1 diodes added on 56 nets behind block edges and at block pins     (top, patch round 1: a hold cell at a vote SRAM pin)
+
+The top's ECO round 1 stopped its incremental global route on congestion
+(GRT-0232) and routed in full, leaving 47 antenna nets; round 2 repaired
+them (0 after 2 rounds) and the patch stage's single round of edits left 0.
+Both final layouts have no router marker and no antenna net on the flow's
+own check.
+
+* ``make antenna-strict``, run first one level a run (2 and 3 threads) and
+  then as a step of ``make signoff``: both levels PASS with no marker::
+
+    ANTENNA STRICT PASS sam_partition: 0 nets over a ratio limit, 0 of them missed (metal over 220 or a via ratio), 0 standing from 200 up to 220; 0 markers of other rules; 0 markers in all
+    ANTENNA STRICT PASS tropea_sam: 0 nets over a ratio limit, 0 of them missed (metal over 220 or a via ratio), 0 standing from 200 up to 220; 0 markers of other rules; 0 markers in all
+
+* ``signoff run --record`` at ``19c5c25`` on both levels: SIGNOFF PASS,
+  partition 29 passed (setup +0.092 ns, hold +0.068 ns, 30.93 mW), top 30
+  passed (setup +0.438 ns, hold +0.064 ns, 144.10 mW). Their rows replace
+  ``r40``'s in ``runs/signoff.csv``.
+* ``make signoff`` at ``19c5c25`` on the same build (2,941 s, nothing
+  rebuilt): 19 of 20 steps passed, SIGNOFF PASS at both levels with the
+  ``record`` check against the new rows. ``release-targets`` failed::
+
+    FAIL top patch cells: 1 cells from the patch stage: patch_hold_013601
+    FAIL partition patch cells: 8 cells from the patch stage: patch_buffer_03959, patch_buffer_13960, patch_buffer_23961, patch_buffer_33962, patch_buffer_43963
+    RELEASE TARGETS FAIL
+
+  The partition's patch stage buffered SRAM data inputs whose slew after
+  the ECO's reroute was over 85% of the SRAMs' 0.5952 ns (up to 0.619 ns,
+  and 0.653 ns already after detailed routing); the top's put a delay cell
+  at the vote SRAM's ``A_DIN[48]`` (fast hold +0.035 ns after ECO round 2).
+  The miss stands in ``signoff/pending``.
+
+The top's pin diodes at the partitions' inputs (92 from the global route
+stage) stand 200 to 1,560 um from their pins, at the east edge of the top
+region, since the channels have no rows. They add nothing there to the
+drivers beside them, and the partitions' own pin and gate diodes carry the
+protection; they were left in.
 

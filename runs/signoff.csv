@@ -2,18 +2,18 @@ name,figure,value
 sam_partition,bench_cycles_per_pixel,256
 sam_partition,bench_stream_end_ns,500938
 sam_partition,bench_stream_start_ns,22525
-sam_partition,cell_area_um2,310707
+sam_partition,cell_area_um2,313815
 sam_partition,core_area_um2,773379
 sam_partition,die_area_um2,797206
 sam_partition,excepted_endpoints,0
 sam_partition,exceptions,4
-sam_partition,hold_slack_ns,0.047036
+sam_partition,hold_slack_ns,0.068255
 sam_partition,period_ns,7.299
-sam_partition,power_mw,30.893
-sam_partition,setup_slack_ns,0.095596
+sam_partition,power_mw,30.9284
+sam_partition,setup_slack_ns,0.091818
 sam_partition,synth_cells,16196
 sam_partition,timed_endpoints,7610
-sam_partition,wire_length_um,865332
+sam_partition,wire_length_um,878219
 sam_partition_128,bench_cycles_per_pixel,256
 sam_partition_128,bench_stream_end_ns,508413
 sam_partition_128,bench_stream_start_ns,30000
@@ -30,20 +30,20 @@ sam_partition_128,synth_cells,20538
 sam_partition_128,timed_endpoints,9890
 sam_partition_128,wire_length_um,1.12841e+06
 tropea_sam,bench_cycles_per_line,65536
-tropea_sam,cell_area_um2,363003
+tropea_sam,cell_area_um2,368936
 tropea_sam,core_area_um2,4.38305e+06
 tropea_sam,die_area_um2,4.4446e+06
 tropea_sam,excepted_endpoints,356
 tropea_sam,exceptions,11
-tropea_sam,hold_slack_ns,0.088108
+tropea_sam,hold_slack_ns,0.063917
 tropea_sam,lines_per_second,2090.45
 tropea_sam,max_delays_ns,7.299
 tropea_sam,period_ns,7.299
-tropea_sam,power_mw,143.905
-tropea_sam,setup_slack_ns,0.467852
+tropea_sam,power_mw,144.096
+tropea_sam,setup_slack_ns,0.437762
 tropea_sam,synth_cells,15128
 tropea_sam,timed_endpoints,11012
-tropea_sam,wire_length_um,1.20885e+06
+tropea_sam,wire_length_um,1.22888e+06
 tropea_sam-revision_02,bench_cycles_per_line,65536
 tropea_sam-revision_02,cell_area_um2,380369
 tropea_sam-revision_02,core_area_um2,4.38305e+06

@@ -10,62 +10,63 @@ IHP SG13G2 at 137 MHz as the top `tropea_sam` with four copies of one hardened
 partition, `sam_partition` (six MAC columns of four templates), and 13 SRAMs.
 Its derivative of 128 templates has eight columns a partition.
 
-<img src="runs/pictures/tropea_sam_r40_routed.png" alt="Routed top: the top region and its SRAMs at the west end, the four partitions around the spine" width="480">
+<img src="runs/pictures/tropea_sam_r49_routed.png" alt="Routed top: the top region and its SRAMs at the west end, the four partitions around the spine" width="480">
 
-The routed top of build `r40` at `3f023cd`.
+The routed top of build `r49`.
 
 ## Status
 
-Build `r44`, `make signoff` at `56f92e5`, wrote final layouts of both levels
-that are byte for byte those of build `r40` at `3f023cd`; the flow changes
-after `3f023cd` act only where neither build went. `make signoff` passed all 19 steps on
-`r44`, with SIGNOFF PASS at both levels; on `r40`, `signoff run --release`
-gave SIGNOFF PASS at both levels.
-Build `r45`, `make signoff-128` at `f31c387` (the flow of `df5f066`), signed
-off the derivative of 128 templates: all 19 steps passed, with SIGNOFF PASS
-at both levels, the top's `record` against the row that the `--record` run
-on build `r43`'s layouts wrote. `r45`'s final layouts are byte for byte
-`r43`'s. In the top's ECO round 1 the incremental global route stops on
-congestion, and the stage routes the level globally in full instead.
-Under `--release` on `r45` both derivative levels gave SIGNOFF PASS.
+Build `r49` laid out the six-column block from synthesis in a fresh clone
+with the flow of `19c5c25`, and `make signoff` on it passed 19 of 20 steps:
+SIGNOFF PASS at both levels, `make antenna-strict` with no marker at either
+level, and every own step except `release-targets`, which finds 9 cells from
+the patch stage against the target of none (see Open). The head is therefore
+not signed off. The figures below are `r49`'s (detail in
+[Antennas behind block edges](runs/antenna_strict.rst)).
 
-The head's flow adds antenna diodes at block edges and SRAM inputs, before
-global routing (from `885d245`) and after the ECO and patch stages (the
-diodes stage, from `53f824c`), so its layouts differ from `r40`'s. Build
-`r48` at `53f824c`: the partition gave SIGNOFF PASS and passes
-`make antenna-strict`; the top's diodes stage did not finish (see
-Open). The figures below are `r40`'s, from the flow before the diodes.
+Build `r50` lays out the derivative of 128 templates from synthesis with
+the same flow; it had not finished at this commit, and its table below is
+still `r45`'s.
+
+The last layouts that passed every step of `make signoff` are build `r40`'s
+at `3f023cd` (written again byte for byte by `r44` at `56f92e5`); at the
+top they break the kit's antenna ratio on 13 nets, which sign-off's
+check_antennas does not see. The revision 0x02 metal patches in
+`eco/revision_02/`, the metal-ECO rehearsal (`make metal-eco`) and
+`runs/release_checksums.sha256` name the released layouts of Releases 1.5
+to 1.7. They stay in the tree outside the build and CI, and run at
+`553e793` (Release 1.6, with `make revision-02`).
 
 The head carries revision 0x02's function in its RTL (`ID` 0x5341_4D02), the
 lower-power spin's clock trees (Release 1.8, in progress), an idle level that
 no longer pulses after a core reset, and the reset-assertion timing into the
 kept SRAMs as the step `reset-sram`. Release 1.6 is the shipped block: check
-out `553e793` to rebuild it (revision 0x02's metal patches, kept in
-`eco/revision_02/`, run there), `3bc28a0` for Release 1.7, `7c47791` for
-Release 1.5 alone, `bd13a96` for Release 1.4 and `54e4288` for Release 1.3.
+out `553e793` to rebuild it, `3bc28a0` for Release 1.7, `7c47791` for Release 1.5 alone, `bd13a96` for
+Release 1.4 and `54e4288` for Release 1.3.
 
 ## Targets
 
-Measured on `r40` at `3f023cd` (`r44` at `56f92e5` wrote the same layouts); Release 1.6's figures (`r25`, `r27`) are
-in [Targets of Release 1.6](runs/releases.rst).
+Measured on `r49` (flow of `19c5c25`); Release 1.6's figures (`r25`, `r27`)
+are in [Targets of Release 1.6](runs/releases.rst).
 
-| target | required | `r40` |
+| target | required | `r49` |
 |---|---|---|
-| sign-off | SIGNOFF PASS at both levels, every `make signoff` step passing | SIGNOFF PASS at both levels, also under `--release` (`r40`); 19 of 19 steps (`r44`, and `r40` run again after its top's `--record` run) |
-| setup, slow, 5% OCV, 220 ps | partition and flat at least +0.060 ns, top at least +0.20 ns | partition +0.092 ns, top +0.468 ns, flat +0.205 ns |
-| hold, fast | partition at least +0.020 ns, top and flat at least +0.030 ns | partition +0.050 ns, top +0.088 ns, flat +0.040 ns |
-| recovery and removal, flat | not negative | +3.119 / +0.768 ns slow, +5.520 / +0.274 ns fast |
-| reset into the kept SRAMs | not negative, slow and fast | partition +0.719 / +0.718 ns, top +2.928 / +0.673 ns (worst setup slow / hold fast) |
-| idle after a core reset | no pulse of the idle level or `irq` | `make idle-reset`: 9 of 9 runs, 360 resets, none |
+| sign-off | SIGNOFF PASS at both levels, every `make signoff` step passing | SIGNOFF PASS at both levels; 19 of 20 steps, `release-targets` missed |
+| setup, slow, 5% OCV, 220 ps | partition and flat at least +0.060 ns, top at least +0.20 ns | partition +0.092 ns, top +0.438 ns, flat +0.145 ns |
+| hold, fast | partition at least +0.020 ns, top and flat at least +0.030 ns | partition +0.068 ns, top +0.064 ns, flat +0.058 ns |
+| recovery and removal, flat | not negative | +3.098 / +0.800 ns slow, +5.573 / +0.283 ns fast |
+| reset into the kept SRAMs | not negative, slow and fast | partition +0.443 / +0.710 ns, top +2.882 / +0.662 ns (worst setup slow / hold fast) |
+| idle after a core reset | no pulse of the idle level or `irq` | `make idle-reset` at `19c5c25`: 9 of 9 runs, 360 resets, none |
 | throughput | 65,536 cycles a line or fewer | 65,536, 2,090.45 lines/s |
-| clock | top registers within 0.25 ns, partition pins within 0.1 ns, partition insertion at most 2.0 ns | 0.104 / 0.045 ns, 0.051 / 0.036 ns (slow / fast), 1.697 ns |
+| clock | top registers within 0.25 ns, partition pins within 0.1 ns, partition insertion at most 2.0 ns | 0.091 / 0.040 ns, 0.026 / 0.061 ns (slow / fast), 1.721 ns |
 | port budgets | 148 ports in budget, both corners | 148 of 148 |
 | latency | broadcast 5, merge 6 cycles | 4 and 6, RTL and final netlist |
-| power, typical | partition 31.7 mW, block 152.7 mW (the spin's goals) | 30.89 mW, 143.91 mW |
-| static IR, worst rail | 1.5% a level | 0.052%, 0.349% |
+| power, typical | partition 31.7 mW, block 152.7 mW (the spin's goals) | 30.93 mW, 144.10 mW |
+| static IR, worst rail | 1.5% a level | 0.052%, 0.350% |
 | outline | partition 2:1 at 56% at sizing | 1,262.88 x 631.26 um; top 3,418.08 x 1,300.32 um |
 | DRC, LVS, TopMetal2 | clean | PASS at both levels |
-| antennas | no net over the kit's ratio, with the gates and wires inside partitions and SRAMs | sign-off's check_antennas PASS at both levels; `make antenna-strict` on the same layouts (build `r46`): partition clean, top 13 nets missed, the worst 2771 on Metal4 against 200. With the diodes (build `r47`, flow of `885d245`): partition clean, top 1 net missed, `u_part2/bc_data[1]` at 1424 on Metal3 ([Antennas behind block edges](runs/antenna_strict.rst)) |
+| antennas | no net over the kit's ratio, with the gates and wires inside partitions and SRAMs | sign-off's check_antennas PASS at both levels; `make antenna-strict`: no marker at either level |
+| patch-stage cells | none at either level (Release 1.4) | partition 8, top 1 (missed) |
 | scan, reset simulation | chains flushed, no unknown control output | 862/861 and 1,722 to 2,232 and 98 flops flushed; PASS |
 | spare cells | at least 1%, every register within 250 um | partition 420 (2.59%), 224.0 um; top 560 (3.70%) |
 | mutants | 85% of 30, 70% of 20 | partition 26 of 30, 18 of 20; top 27 of 30, 17 of 20 (Release 1.6: 28 of 30) |
@@ -91,7 +92,8 @@ Build `r45`, `make signoff-128` at `f31c387`; detail in
 
 ## Open
 
-- Antennas: the signed-off layouts (`r40`, `r44`) break the kit's cumulative ratio on 12 partition input nets and one SRAM input at the top, which sign-off's check_antennas does not see ([Antennas behind block edges](runs/antenna_strict.rst)). The head's flow puts diodes at every block edge and SRAM input, also beside the cells that the ECO and patch stages add there, and `make antenna-strict` is a step of `make signoff`. Build `r47` (diodes before global routing only) missed one net at the top, `u_part2/bc_data[1]` at 1424 on Metal3, behind an ECO hold cell. In build `r48` the partition passes sign-off and the strict check; the top of `r48` went through its patch stage, and its diodes stage, after a full global route, did not finish its antenna round, so the top has no final layout and the head's layouts are not signed off. The derivative has not been built with the diodes, and `antenna-strict` has not run on it.
+- Patch-stage cells (`release-targets`, listed in `signoff/pending`): in `r49` the partition's patch stage buffered 8 SRAM data inputs whose slew after the ECO's reroute stood at up to 0.619 ns against the SRAMs' 0.5952 ns. The detailed-route layout already had 0.653 ns there; the ECO repaired the three nets over the limit, and its reroute put four others over it, since the partition's repairs keep no slew margin. The diodes that the flow now puts at every SRAM pin add to those nets, which may explain why `r40` needed no such buffer; no run has tested that. At the top the patch stage put a delay cell at the vote SRAM's `A_DIN[48]` (fast hold +0.035 ns after ECO round 2, under the 0.04 ns floor). Neither has been mended or rebuilt.
+- The top's pin diodes at the partitions' inputs stand 200 to 1,560 um from their pins, at the east edge of the top region, since the channels have no rows ([Antennas behind block edges](runs/antenna_strict.rst)).
 - The derivative's top stops its incremental global route in ECO round 1 on congestion (GRT-0232) and takes a full global route instead; the congestion was not traced.
 - The top kills 27 of 30 mutants on the head against 28 in Release 1.6, and its synthesis is 15,128 cells against 14,819 in the spin's `r31`; neither was traced.
 - The lower-power spin (Release 1.8) has no release build or records yet ([Lower-power spin](runs/lower_power_spin.rst)).
@@ -108,6 +110,7 @@ Build `r45`, `make signoff-128` at `f31c387`; detail in
 
 Every release from 1.1 passed sign-off, also under `--release`.
 
+- head at `19c5c25`, build `r49` (19 of 20 steps, `release-targets` missed) (not a release)
 - head at `df5f066` (`f31c387`), builds `r40`, `r44` and `r45` (derivative, 19 of 19 steps) (not a release)
 - head at `4a3a7e3`, builds `r38` and `r39` (not a release)
 - 1.7 (derivative of 128 templates) at `3bc28a0`, build `r29`, 18 of 18 steps
