@@ -924,6 +924,16 @@ guide. Area is the placed standard-cell area without macros.
      - DRC PASS at both
      - 313,815 / 368,936
      - ``19c5c25`` flow
+   * - build r50, ``make final-128`` beside r49 (top from its global route stage at ``19c5c25``), then ``signoff run --record``
+     - both
+     - final at both levels; partition SIGNOFF PASS (29 passed), ``antenna-strict`` clean, 1 patch buffer (SRAM enable); top: global route stage at ``4aa09fc`` stopped (EST-0005 after 89 overflows), at ``19c5c25`` 0 router markers and 0 antenna nets in the final layout, no patch cell; the top's sign-off run had not ended
+     - +0.108 / +0.513 (flow)
+     - 0.00
+     - +0.042 / +0.073 (flow, fast)
+     - 89 after the global route stage's repair; 58 in ECO round 1's full route; 0 after ECO round 2
+     - partition DRC PASS; top not judged
+     - 405,870 / not recorded
+     - ``19c5c25`` flow
 
 Records
 -------

@@ -224,3 +224,42 @@ region, since the channels have no rows. They add nothing there to the
 drivers beside them, and the partitions' own pin and gate diodes carry the
 protection; they were left in.
 
+Build r50: the derivative with the same flow
+--------------------------------------------
+
+``r50`` laid out the derivative of 128 templates from synthesis beside
+``r49``, in the same clone and build folder (``make final-128``, 8 threads;
+the partition to detailed routing at ``3fa77b2``, the rest at ``4aa09fc``,
+and the top from its global route stage at ``19c5c25``). At ``4aa09fc`` its
+top's global route stage stopped::
+
+  OVERFLOW timing_repair: 89
+  [ERROR EST-0005] Run global_route before estimating parasitics for global routing.
+
+The 89 overflows lay at the spine's mouth (x 800 to 1,100 um, y 600 to
+800 um, on ``rpt_data``, ``bc_data`` and scan-link nets), after the timing
+repair's full route; repair_antennas then put in 28 jumpers and the next
+estimate found no global routes. The same stage on the same tree database
+kept 87 overflows without the top's pin diodes at the partitions' inputs,
+56 without those and its SRAM pin diodes, and 110 with none of the stage's
+diodes, so the diodes are not their cause. At ``19c5c25`` the stage leaves the
+antennas to the detailed route stage where the route kept overflows::
+
+  ANTENNA global_route: the route kept overflows, antennas are left to detailed routing
+  DRC detail_route: 18 markers
+  DIODES: 19 diodes added on 23 nets behind block edges and at block pins    (partition, ECO round 1)
+  DIODES: 48 diodes added on 56 nets behind block edges and at block pins    (top, ECO round 1)
+
+The top's ECO round 1 fell back to a full global route (GRT-0232, 58
+overflows), round 2 repaired its 8 antenna nets and left 0 markers, and
+its patch stage had nothing to repair (final setup +0.513 ns slow, hold
++0.073 ns fast on the flow's extraction). The partition's patch stage
+buffered ``u_sram_a``'s ``A_MEN``.
+
+* Partition: ``make antenna-strict`` (3 threads) PASS with no marker;
+  ``signoff run --record`` SIGNOFF PASS, 29 passed (setup +0.108 ns, hold
+  +0.042 ns, 37.13 mW).
+* Top: ``signoff run --record`` had not ended when this record was
+  written (its DRC still running after 30 minutes), and neither had
+  ``make antenna-strict`` on the top or the steps of ``make signoff-128``.
+

@@ -17,18 +17,18 @@ sam_partition,wire_length_um,878219
 sam_partition_128,bench_cycles_per_pixel,256
 sam_partition_128,bench_stream_end_ns,508413
 sam_partition_128,bench_stream_start_ns,30000
-sam_partition_128,cell_area_um2,402958
+sam_partition_128,cell_area_um2,405867
 sam_partition_128,core_area_um2,931137
 sam_partition_128,die_area_um2,957257
 sam_partition_128,excepted_endpoints,0
 sam_partition_128,exceptions,4
-sam_partition_128,hold_slack_ns,0.027329
+sam_partition_128,hold_slack_ns,0.041792
 sam_partition_128,period_ns,7.299
-sam_partition_128,power_mw,37.1439
-sam_partition_128,setup_slack_ns,0.086079
+sam_partition_128,power_mw,37.1293
+sam_partition_128,setup_slack_ns,0.107977
 sam_partition_128,synth_cells,20538
 sam_partition_128,timed_endpoints,9890
-sam_partition_128,wire_length_um,1.12841e+06
+sam_partition_128,wire_length_um,1.13375e+06
 tropea_sam,bench_cycles_per_line,65536
 tropea_sam,cell_area_um2,368936
 tropea_sam,core_area_um2,4.38305e+06

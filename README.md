@@ -24,9 +24,15 @@ the patch stage against the target of none (see Open). The head is therefore
 not signed off. The figures below are `r49`'s (detail in
 [Antennas behind block edges](runs/antenna_strict.rst)).
 
-Build `r50` lays out the derivative of 128 templates from synthesis with
-the same flow; it had not finished at this commit, and its table below is
-still `r45`'s.
+Build `r50` laid out the derivative of 128 templates from synthesis with the
+same flow. Its partition gave SIGNOFF PASS (setup +0.108 ns, hold
++0.042 ns, 37.13 mW) and passes `make antenna-strict`; its patch stage
+buffered one SRAM enable, a cell that `release-targets` counts against its
+target. The top's
+final layout has no router marker and no antenna net on the flow's check,
+but its sign-off run had not ended at this commit, and neither
+`antenna-strict` on it nor `make signoff-128` has run. The derivative's
+table below is still `r45`'s.
 
 The last layouts that passed every step of `make signoff` are build `r40`'s
 at `3f023cd` (written again byte for byte by `r44` at `56f92e5`); at the
@@ -110,7 +116,7 @@ Build `r45`, `make signoff-128` at `f31c387`; detail in
 
 Every release from 1.1 passed sign-off, also under `--release`.
 
-- head at `19c5c25`, build `r49` (19 of 20 steps, `release-targets` missed) (not a release)
+- head at `19c5c25`, builds `r49` (19 of 20 steps, `release-targets` missed) and `r50` (derivative: partition signed off, top not judged) (not a release)
 - head at `df5f066` (`f31c387`), builds `r40`, `r44` and `r45` (derivative, 19 of 19 steps) (not a release)
 - head at `4a3a7e3`, builds `r38` and `r39` (not a release)
 - 1.7 (derivative of 128 templates) at `3bc28a0`, build `r29`, 18 of 18 steps
